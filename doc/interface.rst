@@ -1,0 +1,427 @@
+Guntur-FRC interface
+====================
+
+Guntur-FRC takes four cameras on their own timing and sends them out on one
+raster, two cameras to each output lane. This page gives what you see at the
+ports and in the registers. Every number that a testbench needs is given here
+once.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Period (ns)
+     - Use
+   * - ``core_clk``
+     - 6.9444
+     - datapath, AXI4 master, scheduler, staging
+   * - ``cap_hd_clk``
+     - 13.468
+     - capture lanes in HD
+   * - ``cap_sd_clk``
+     - 27.7778
+     - capture lanes in SD
+   * - ``vo_hd_clk``
+     - 6.734
+     - output lanes in HD
+   * - ``vo_sd_clk``
+     - 13.8889
+     - output lanes in SD
+   * - ``hclk``
+     - 10.0
+     - AHB-Lite registers
+   * - ``test_clk``
+     - 40.0
+     - scan shift
+
+All clocks are asynchronous to each other. Every port is sampled or driven on
+the rising edge of its clock. The capture lanes are sampled on the clock that
+the capture mux selects (``cap_hd_clk`` in HD, ``cap_sd_clk`` in SD), and the
+output lanes are driven on the clock that the output mux selects. Both muxes
+follow ``CTRL.SD``. A switch takes effect within 8 cycles of the slower of the
+two clocks after the write, and no pulse at a mux output is shorter than the
+shorter of the two periods' high or low phase.
+
+Each reset is active low and asynchronous. Inside, each is released
+synchronously in its own domain, two cycles of that domain's clock after the
+port rises. Until then the logic behind the port is still in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+   * - ``core_rst_n``
+     - write engine, scheduler, prefetch, staging, motion detector,
+       synthesizer, read sides of the capture queues, write sides of the
+       output queues
+   * - ``cap_rst_n``
+     - capture front ends, write sides of the capture queues, capture mux
+   * - ``vo_rst_n``
+     - raster, output lanes, read sides of the output queues, output mux
+   * - ``hresetn``
+     - registers and the configuration sent to the other domains
+
+The AXI4 protocol state (valid and ready registers, payload registers,
+outstanding beat and response counts) is cleared only while ``core_rst_n`` and
+``hresetn`` are both asserted.
+
+``test_mode`` high puts ``test_clk`` on all four clock trees and bypasses the
+reset synchronizers. ``scan_en`` selects scan shift. Both must be low in normal
+operation. ``scan_in`` and ``scan_out`` carry the eight scan chains.
+
+Capture lanes
+-------------
+
+``cap0_data`` to ``cap3_data`` each carry one camera.
+
+In HD a lane is 16-bit BT.1120 style at 74.25 MHz. Luma is on bits 15:8 and
+chroma on bits 7:0. The timing references FF 00 00 XY appear on bits 15:8 (the
+same codes on bits 7:0 are ignored). In SD a lane is 8-bit BT.656 style at
+36 MHz on bits 7:0, and bits 15:8 are ignored. The references are the same
+four bytes FF 00 00 XY on bits 7:0.
+
+The XY byte is 1 F V H P3 P2 P1 P0 from bit 7 to bit 0. H is 0 in a start of
+active video (SAV) and 1 in an end of active video (EAV). V is 1 on a
+vertical blanking line and F is 1 in the second field. The protection bits
+are not checked.
+
+Active samples follow each SAV with V = 0 and end at the next EAV. In HD the
+samples of a line alternate (Y0, Cb), (Y1, Cr), (Y2, Cb) and so on. In SD the
+bytes run Cb, Y0, Cr, Y1. Every two pixels form one pixel pair. Sample values
+0x00 and 0xFF are clipped to 0x01 and 0xFE.
+
+A picture starts at the first active line after vertical blanking with F = 0.
+An HD picture is progressive and ends at the first line with V = 1. An SD
+picture is interlaced. Its first field (F = 0) holds the even picture lines and
+its second field (F = 1) the odd ones, so field line i of field f is picture
+line 2i + f. It ends at the first V = 1 line of the second field. The start of
+each picture is stamped in core-clock time when its first SAV arrives, and its
+end when the EAV of its last active line arrives.
+
+Each line is written to memory with exactly ``line pixels`` pixels, which is
+``H_ACTIVE`` in HD and ``H_ACTIVE / 2`` in SD. Samples past that are dropped.
+A short line leaves the rest of its memory line unwritten. A picture is
+complete only if it ends with exactly ``CAMn_LINES`` active lines and lost no
+word to a full capture queue. Lines past ``CAMn_LINES`` are not written. An
+incomplete picture is never shown.
+
+Output lanes
+------------
+
+``vo0_data`` carries cameras 0 and 1, and ``vo1_data`` cameras 2 and 3. Each
+lane interleaves its two cameras cycle by cycle: the even camera on one output
+clock cycle and the odd camera on the next. Each camera's stream is then a
+plain BT.1120 (HD, 16 bits) or BT.656 (SD, bits 7:0, bits 15:8 zero) stream.
+
+The raster is the same for all four cameras. It is counted in samples of one
+camera (``h``, from 0 to ``H_TOTAL`` - 1) and in lines (from 0 to
+``V_TOTAL`` - 1). Each line has this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``h``
+     - HD sample
+     - SD byte
+   * - 0 to ``H_ACTIVE`` - 1
+     - active video, or blanking on a blanking line
+     - active video, or blanking on a blanking line
+   * - ``H_ACTIVE`` to ``H_ACTIVE`` + 3
+     - EAV of this line, FF 00 00 XY on both bytes
+     - EAV of this line, FF 00 00 XY
+   * - ``H_TOTAL`` - 4 to ``H_TOTAL`` - 1
+     - SAV of the next line, FF 00 00 XY on both bytes
+     - SAV of the next line, FF 00 00 XY
+   * - other
+     - blanking, Y = 0x10 on bits 15:8, C = 0x80 on bits 7:0
+     - blanking, 0x80 at even ``h`` and 0x10 at odd ``h``
+
+The protection bits are P3 = V xor H, P2 = F xor H, P1 = F xor V and
+P0 = F xor V xor H.
+
+A progressive raster (``CTRL.INTERLACED`` = 0) shows picture lines 0 to
+``V_ACTIVE`` - 1 on raster lines 0 to ``V_ACTIVE`` - 1, and the remaining
+lines are vertical blanking (V = 1, F = 0). An interlaced raster has two fields
+of ``V_TOTAL`` / 2 lines. Field f starts at raster line f x ``V_TOTAL`` / 2,
+shows picture lines f, f + 2, f + 4 and so on in its first ``V_ACTIVE`` / 2
+lines, and blanks the rest. F is 1 in the second field.
+
+Active video carries the synthesized pixels (see Picture content). It carries
+black (Y = 0x10, C = 0x80) on lines past a camera's ``CAMn_LINES``, for a
+camera that has fewer than two complete pictures, while ``CTRL.ENABLE`` is 0,
+and in place of any sample that is not ready in time (an underflow). A lane
+keeps its raster position and its data in step from line and picture flags that
+travel with the data. A line that starts out of step is sent black, and the
+lane drops data until the flags match again, so a picture line is always sent
+on its own raster line or not at all.
+
+After ``vo_rst_n`` is released the raster starts at the first vertical
+blanking line after the active lines (line ``V_ACTIVE`` in a progressive
+raster), at ``h`` = 0. While the output domain is in reset both lanes drive
+0x0000.
+
+Picture content
+---------------
+
+For every output picture and camera the scheduler picks two complete
+pictures, A (older) and B (newer), and a phase p from 0 to 63, and keeps them
+for the whole output picture. How they are picked is specified in the plan
+(Guntur-FRC plan, section Ring ownership and phase).
+
+Each line is cut into segments of W pixels (W = 8), from the left. For
+segment s of line j the detector sums the absolute differences of the W luma
+samples of A and B. The segment's raw flag is set when that sum is greater
+than ``THRESHOLD``. The segment is moving when any of these raw flags is set:
+its own, that of segment s - 1 of line j, and those of segments s - 1, s and
+s + 1 of the line above. The line above is the previous line of the same
+picture (progressive) or field (interlaced) that this camera sent, and the
+first line of each has none. Segments outside the line count as not set.
+
+Each pixel of a moving segment is blended, on luma and chroma alike, as
+(A x (64 - p) + B x p + 32) >> 6. A static segment takes A when p < 32 and B
+otherwise. The result is clipped to 0x01 to 0xFE.
+
+Memory
+------
+
+The AXI4 master writes each camera into a ring of three pictures and reads
+them back. Picture k of camera n is at ``CAMn_BASE`` + k x 0x44_0000, and line
+j of it starts 0x1000 x j bytes further. A pixel pair is one 32-bit word with
+Y0 in bits 7:0, Cb in bits 15:8, Y1 in bits 23:16 and Cr in bits 31:24, and
+pixel pair i of a line is at byte 4i. ``CAMn_BASE`` must be 4 KB aligned, and
+the rings must not overlap.
+
+AXI4 master
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attribute
+     - Value
+   * - IDs
+     - ``m_axi_awid`` and ``m_axi_arid`` are always 0; responses return in
+       order
+   * - size, burst
+     - 16 bytes a beat (``awsize`` = ``arsize`` = 4), INCR
+   * - length
+     - 1 to 16 beats, never across a 4 KB boundary
+   * - cache, protection, QoS
+     - from ``AXI_ATTR``
+   * - outstanding
+     - at most 8 write bursts and 16 read bursts
+   * - write data
+     - a burst's W beats follow its AW; beats of one burst are never
+       interleaved with another's
+   * - responses
+     - ``m_axi_bready`` and ``m_axi_rready`` may be low; ``bid`` and ``rid``
+       are not checked
+
+An AW is only issued when all words of its burst are already in the capture
+queue. If a line ends early, or a picture is abandoned while a burst is open,
+the rest of that burst is sent at once with all strobes low. A burst is never
+left open for lack of camera data.
+
+A response of SLVERR or DECERR on B or R increments ``AXI_ERR_COUNT``,
+latches the burst's address in ``AXI_ERR_ADDR`` and sets ``IRQ_STATUS.AXI``.
+The data of a failed read is used as it is.
+
+A core reset alone keeps every presented request (AW, AR, W) on the port
+until it is accepted, completes every accepted write burst with zero-strobe
+beats, and accepts and discards every outstanding R beat and B response.
+During the reset and until that is done no new request is presented. Both
+sides of the port therefore count the same transfers, and after the reset the
+port starts from an empty state. A response that arrives in the first cycle
+after the reset is handled in the same way.
+
+AHB-Lite registers
+------------------
+
+The slave takes 32-bit registers on ``haddr[11:2]``. Reads and writes complete
+without wait states and always respond OKAY. A write of a byte or halfword
+changes only its own bytes. Unmapped addresses read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4746_5243
+     - identification
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0
+     - bit 0 ENABLE, bit 1 SD (both muxes and both lane formats), bit 2
+       INTERLACED (output raster)
+   * - 0x008
+     - ``IRQ_STATUS``
+     - W1C
+     - 0x0
+     - bits 3:0 SLIP of cameras 0 to 3, bit 4 AXI, bits 8:5 UNDERFLOW of
+       cameras 0 to 3
+   * - 0x00C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x0
+     - same bits as ``IRQ_STATUS``
+   * - 0x010
+     - ``AXI_ATTR``
+     - RW
+     - 0x0000_1803
+     - 3:0 AWCACHE, 6:4 AWPROT, 10:7 AWQOS, 14:11 ARCACHE, 17:15 ARPROT,
+       21:18 ARQOS
+   * - 0x014
+     - ``AXI_ERR_COUNT``
+     - RO
+     - 0x0
+     - 7:0 error responses, wrapping
+   * - 0x018
+     - ``AXI_ERR_ADDR``
+     - RO
+     - 0x0
+     - address of the burst with the latest error response
+   * - 0x01C
+     - ``THRESHOLD``
+     - RW
+     - 0x040
+     - 11:0 SAD threshold
+   * - 0x020
+     - ``H_TIMING``
+     - RW
+     - 0x0898_0780
+     - 11:0 H_ACTIVE (1920), 27:16 H_TOTAL (2200)
+   * - 0x024
+     - ``V_TIMING``
+     - RW
+     - 0x0465_0438
+     - 10:0 V_ACTIVE (1080), 26:16 V_TOTAL (1125)
+   * - 0x040 + 0x10 n
+     - ``CAMn_BASE``
+     - RW
+     - n x 0x0100_0000
+     - 31:12 ring base; 11:0 read 0
+   * - 0x044 + 0x10 n
+     - ``CAMn_LINES``
+     - RW
+     - 1080
+     - 10:0 active lines of camera n
+   * - 0x048 + 0x10 n
+     - ``CAMn_PERIOD``
+     - RO
+     - 0x0
+     - 23:0 measured picture period of camera n, in core cycles
+   * - 0x04C + 0x10 n
+     - ``CAMn_COUNT``
+     - RO
+     - 0x0
+     - 15:0 complete pictures, 31:16 slips, both wrapping
+   * - 0x080
+     - ``UNDERFLOW``
+     - RO
+     - 0x0
+     - byte n counts the lines of camera n with an underflow, wrapping
+
+The reset values give a 1080p30 raster. For 960H, program ``H_TIMING`` with
+H_ACTIVE 1920 and H_TOTAL 2304 (bytes), ``V_TIMING`` with V_ACTIVE 576 and
+V_TOTAL 624, ``CAMn_LINES`` with 576 or 480, and ``CTRL`` with SD and
+INTERLACED set. H_TOTAL must be at least H_ACTIVE + 8, V_TOTAL must be even in
+an interlaced raster, ``line pixels`` must be a multiple of 8, and
+``CAMn_LINES`` must be at most V_ACTIVE.
+
+The irq output is high while any bit is set in both ``IRQ_STATUS`` and
+``IRQ_ENABLE``. A status bit is set when its count (slips, error responses,
+underflow lines) changes.
+
+Configuration reaches the core, capture and output domains as one snapshot of
+all registers, taken after a write and delivered within about 8 cycles of the
+slower clock. A later write starts a new snapshot once the previous one has
+been delivered, so the last value written always arrives. Status registers
+are refreshed in the same way, continuously, and a read returns one
+consistent snapshot.
+
+Read scheduler and staging, as seen from the ports
+--------------------------------------------------
+
+Each camera owns 64 staging slots of 8 pixels of picture A and the same
+8 pixels of picture B. The scheduler grants one camera per core cycle a pair of
+read bursts (A then B, 16 beats each, fewer at the end of a line), and the
+grant takes as many credits as the burst has beats in the same cycle. A slot
+read by the synthesizer returns its credit. A grant is decided on the credits
+before that cycle's return, and both apply in the same cycle. The next grant
+may use the returned credit.
+
+Fills and synthesizer reads share the four staging banks. A read wins, and a
+colliding R beat waits in the R skid register, with ``m_axi_rready`` low, for
+one cycle. A staging read reaches the output queue within 9 + W core cycles
+(17 at W = 8).
+
+Where events meet
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Events in one cycle
+     - Outcome
+   * - ``IRQ_STATUS`` write of 1 and a status event on the same bit
+     - the bit stays set
+   * - register write while a snapshot is in flight
+     - the register changes at once; the new value goes in the next snapshot
+   * - staging fill and synthesizer read
+     - the read goes first; the beat waits one cycle
+   * - grant and credit return on one camera
+     - both apply; the grant was decided on the credits before the return
+   * - output picture start and camera picture start
+     - the pair is chosen first; the writer's slot is then decided on the new
+       pair
+   * - camera picture complete and output picture start
+     - the picture is marked complete first, so it can be chosen
+   * - two camera picture starts
+     - decided in camera order, 0 first
+   * - capture write and write engine read of one capture queue
+     - independent ports; the word is read once its pointer has crossed
+
+Reset of one domain alone
+-------------------------
+
+A reset of one domain leaves every crossing consistent. The side that was not
+reset clears its pointer or reloads its event reference without raising an
+event, and the side that was reset accepts no data until the other side has
+acknowledged.
+
+``cap_rst_n`` alone
+  The picture in progress is abandoned and never marked complete. The core
+  side empties that camera's queue, the write engine closes any open burst with
+  zero-strobe beats, and the other cameras go on. After the release the front
+  ends wait for the next picture start. Samples that arrive while the front
+  end is in reset or waiting are ignored.
+
+``core_rst_n`` alone
+  The ring state is lost, so every camera shows black until two new pictures
+  are complete. The capture queues drop data until the next picture start. The
+  output lanes keep their raster and send black until the synthesizer has
+  waited for the next picture start of the raster and sent it. The AXI4 port
+  behaves as given under AXI4 master.
+
+``vo_rst_n`` alone
+  The raster restarts in vertical blanking. The output queues are emptied, the
+  core side waits while they are held, and the lanes drop stale data until the
+  flags match. Every picture line that is sent lands on its own raster line.
+
+``hresetn`` alone
+  The registers return to their reset values, and that configuration is sent
+  to every domain once the reset ends, so ``CTRL.ENABLE`` is 0 until software
+  writes it again. ``hreadyout`` is high while ``hresetn`` is asserted and low
+  from its release until the registers are out of reset, so a transfer that
+  starts in the first cycle after the release waits and then completes.

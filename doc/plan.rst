@@ -1,0 +1,336 @@
+Guntur-FRC plan
+===============
+
+Guntur-FRC locks four cameras that run at 25 or 30 pictures per second on
+their own timing to one output raster. Each camera is written into a ring of
+three pictures in DRAM. For every output picture the two ring pictures that
+straddle the output time are read back, compared segment by segment, and
+either woven (static segments, nearer picture) or blended by a 6-bit phase
+(moving segments). Two cameras share each 16-bit output lane. The block is one
+flat level, ``guntur_frc``, in IHP SG13G2, signed off at 144 MHz at the slow
+corner. What is seen at the ports and registers is in the Guntur-FRC
+interface.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Source
+     - Period (ns)
+     - Reset
+   * - core
+     - ``core_clk``, or ``test_clk`` in test mode
+     - 6.9444
+     - ``core_rst_n``
+   * - capture
+     - glitch-free mux of ``cap_hd_clk`` and ``cap_sd_clk``
+     - 13.468 or 27.7778
+     - ``cap_rst_n``
+   * - output
+     - glitch-free mux of ``vo_hd_clk`` and ``vo_sd_clk``
+     - 6.734 or 13.8889
+     - ``vo_rst_n``
+   * - register
+     - ``hclk``, or ``test_clk`` in test mode
+     - 10.0
+     - ``hresetn``
+
+``test_clk`` enters each tree through a plain test mux (kit cell
+``sg13g2_mux2_2``) selected by ``test_mode``. For the capture and output
+trees the test mux sits on input 0 of the glitch-free mux, and with
+``test_mode`` high the glitch-free mux passes input 0 whatever its select
+flops hold. The glitch-free mux ends in kit cells: ``u_and0`` gates input 0
+with its enable, ``u_and1`` gates input 1, and ``u_or`` joins them. The
+enables come from falling-edge flops, two in each input's domain, so that an
+enable changes only while its clock is low and one enable falls before the
+other rises. These flops are not scan flops and are reset from their own
+domain's reset, synchronized to each input, so that the mux delivers a clock
+while the logic behind it is held in reset.
+
+Each reset is synchronized in its own tree (asynchronous assert, release two
+cycles later). In test mode the synchronizers are bypassed and the port drives
+the reset directly. The AXI4 protocol state has a reset of its own, asserted
+while both ``core_rst_n`` and ``hresetn`` are low and synchronized to the core
+tree.
+
+Three sign-off modes are closed on one layout: ``hd`` (main), ``sd`` and
+``shift``. Place and route uses one merged SDC with all clocks, the HD and SD
+clocks behind each mux physically exclusive, and ``scan_en`` free.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Domain
+     - Job
+   * - ``capture_front_end`` (x4)
+     - capture
+     - decodes timing codes, clips, packs pixel pairs, writes markers, raises
+       picture start and end toggles
+   * - ``capture_queue`` (x4)
+     - capture, core
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist`` behind ``capture_queue_ram``,
+       Gray pointers, reset handshake, event toggles, read skid
+   * - ``write_engine``
+     - core
+     - drains the queues one word a cycle into 128-bit beats and bursts of up
+       to 16 beats into the ring
+   * - ``axi_master``
+     - core
+     - the five AXI4 channels, outstanding limits, protocol state, error
+       capture, R skid
+   * - ``read_path``
+     - core
+     - holds ``read_scheduler``, ``prefetch`` and ``staging``
+   * - ``read_scheduler``
+     - core
+     - stamps, periods, ring ownership, pair and phase, slips, grants against
+       credits, segment order
+   * - ``prefetch``
+     - core
+     - four read streams, AR requests, R beat routing to slots
+   * - ``staging``
+     - core
+     - four ``RM_IHPSG13_1P_256x64_c2_bm_bist`` behind ``staging_ram``, fill
+       and read arbitration
+   * - ``pixel_path``
+     - core
+     - holds ``motion_detector`` (SAD, threshold, flag lines, dilation) and
+       ``synthesizer`` (weave or blend, clip, output queue writes)
+   * - ``output_queue`` (x4)
+     - core, output
+     - flop FIFO of 48 entries of 34 bits, Gray pointers on the middle 96
+       codes of a 7-bit Gray sequence, reset handshake
+   * - ``video_output``
+     - output
+     - raster timing, two ``output_lane`` units with timing codes,
+       interleave, flag alignment and underflow counts
+   * - ``ahb_registers``
+     - register
+     - AHB-Lite slave, configuration, status, interrupt
+   * - ``word_crossing`` (x5)
+     - any two
+     - snapshot of a word with a request and acknowledge handshake
+   * - ``clock_reset``
+     - all
+     - test muxes, glitch-free muxes, reset synchronizers
+
+Wrappers hold every kit cell and macro that the RTL names:
+``capture_queue_ram``, ``staging_ram``, ``clock_gate`` (``sg13g2_slgcp_1``),
+``clock_mux_test`` (``sg13g2_mux2_2``), ``clock_mux_glitchfree``,
+``sync_bit`` (two-flop synchronizer), ``reset_sync`` and ``toggle_sync``.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+All signals between units are in the core domain unless named otherwise.
+Arrays over cameras are packed, camera 0 in the low bits. A pulse lasts one
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``wr_en``, ``wr_data[31:0]``, ``wr_full``
+     - front end, queue (capture)
+     - one word a cycle; ``wr_full`` means the word is lost
+   * - ``pic_toggle``, ``end_toggle``
+     - front end, queue (capture)
+     - toggle at a picture's first SAV and at its last active line's EAV
+   * - ``cq_valid``, ``cq_data``, ``cq_ready``
+     - queue, write engine
+     - word stream, taken when valid and ready are both high
+   * - ``cq_level[8:0]``
+     - queue, write engine
+     - words that can be taken without waiting, including the skid
+   * - ``cq_pic_start``, ``cq_pic_end``
+     - queue, scheduler
+     - pulse when a toggle arrives; the scheduler stamps it
+   * - ``cq_flushed``
+     - queue, write engine
+     - pulse when the queue was emptied by a capture reset
+   * - ``sch_wr_valid``, ``sch_wr_slot[1:0]``, ``sch_wr_keep``
+     - scheduler, write engine
+     - the decision for the camera's latest picture start: write into the
+       slot, or drop the picture; held until taken or replaced
+   * - ``we_wr_take``
+     - write engine, scheduler
+     - pulse when the picture start marker takes the decision
+   * - ``we_pic_done``, ``we_pic_ok``
+     - write engine, scheduler
+     - pulse when a picture's last burst has its response; ok when the
+       picture is complete
+   * - ``aw_req_*``, ``w_req_*``
+     - write engine, AXI4 master
+     - burst requests and W beats, valid and ready
+   * - ``b_done``, ``b_err``
+     - AXI4 master, write engine
+     - pulse for each B response, in order
+   * - ``ar_req_*``
+     - prefetch, AXI4 master
+     - read burst requests, valid and ready
+   * - ``r_beat_*``
+     - AXI4 master, prefetch
+     - R beats out of the R skid, valid and ready
+   * - ``ras_pic``, ``ras_line``
+     - raster, scheduler
+     - pulse for each raster toggle, through ``toggle_sync``
+   * - ``slot_valid``, ``slot_cam``, ``slot_data[255:0]``
+     - staging, pixel path
+     - one staging slot, in the cycle after its read (B in bits 255:128, A in
+       127:0)
+   * - ``slot_first``, ``slot_last``, ``slot_pic_start``
+     - scheduler, pixel path
+     - first and last slot of a line, first slot of a picture
+   * - ``slot_phase[5:0]``, ``slot_black``
+     - scheduler, pixel path
+     - phase of the pair; a black slot has no staging read
+   * - ``oq_wr_en``, ``oq_wr_data[33:0]``
+     - pixel path, output queue
+     - one pixel pair; bit 32 line start, bit 33 picture start
+   * - ``oq_level[6:0]``
+     - output queue, scheduler
+     - entries written and not yet known to be read
+   * - ``oq_rd_empty``, ``oq_rd_data``, ``oq_rd_pop``
+     - output queue, lanes (output)
+     - first-word-fall-through read side
+
+The raster toggles ``pic_toggle`` at ``h`` = 0 of raster line ``V_TOTAL`` - 1,
+the last line before the first active line of a picture, and ``line_toggle``
+at ``h`` = 0 of every other raster line. The two never toggle on the same
+line, so their order survives the separate synchronizers.
+
+Capture queue words
+~~~~~~~~~~~~~~~~~~~
+
+A pixel pair word has Y0 in bits 7:0, so a word with 0xFF there is a marker.
+Bits 15:8 give its kind and bits 31:16 a line number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Marker
+     - Line field
+   * - 0x01
+     - picture start
+     - 0
+   * - 0x02
+     - line start
+     - picture line
+   * - 0x03
+     - picture end
+     - lines in the picture
+   * - 0x04
+     - picture abort (a word was lost, or the picture was cut short)
+     - 0
+
+The front end raises ``pic_toggle`` one capture cycle before it writes the
+picture start marker, so the stamp always reaches the scheduler before the
+marker reaches the write engine.
+
+Ring ownership and phase
+------------------------
+
+All ownership decisions are made by the read scheduler in the core domain.
+Time is a free-running 32-bit count of core cycles, ``now``. Times are
+compared only as differences modulo 2^32.
+
+Measurements, for each camera:
+
+- ``t_start``, the stamp of the latest picture start, and ``P_cam``, the
+  difference between the latest two picture starts (0 until there are two).
+- ``A_cam``, the time from the latest picture start to its picture end, when
+  that end has arrived (the writer's time to the bottom of a picture).
+
+For the output raster:
+
+- ``L_out``, the time between the latest two ``ras_line`` pulses that have
+  no ``ras_pic`` between them (0 until measured).
+- The reader line: 0 after ``ras_pic``, then counting ``ras_line`` pulses
+  from 0 at the first one after ``ras_pic``. The reader is active while that
+  line is below ``E``, where ``E`` = ``V_ACTIVE`` (progressive) or
+  ``V_TOTAL`` / 2 + ``V_ACTIVE`` / 2 (interlaced). Before the first line and
+  from ``E`` on, the reader counts as being at line 0.
+
+Each camera has three slots, each with a stamp and a complete flag. The
+reader holds a pair (A, B) for each camera for a whole output picture, or no
+pair. The writer holds at most one slot.
+
+Output picture start
+~~~~~~~~~~~~~~~~~~~~
+
+An output picture begins at a ``ras_pic`` pulse, taken when the synthesizer has
+finished the previous picture (otherwise the pulse is missed and the next one
+is used). ``T_out`` is ``now`` at that pulse. For each camera, with
+``D`` = 32 x ``L_out``:
+
+1. Age of each complete slot (not the writer's): a = ``T_out`` - stamp.
+   The display age is a_S = 2 x ``P_cam`` - ``D``.
+2. Sort the complete slots by age, oldest first. The pair is the adjacent
+   pair (A, B) with a_A >= a_S > a_B. If none straddles, the pair is the two
+   newest complete slots. With fewer than two complete slots there is no pair,
+   and the camera is black for this picture.
+3. p = floor(64 x (a_A - a_S) / (a_A - a_B)), 0 if a_A < a_S, and 63 if
+   it would exceed 63.
+
+Taking ``D`` off the two-period trail makes the newer complete pair win when a
+camera runs at the raster's own rate, because the pair then never waits on a
+picture that the writer has just started.
+
+Camera picture start
+~~~~~~~~~~~~~~~~~~~~
+
+At ``cq_pic_start`` the stamp is ``now``. If the writer held a slot, that
+slot's picture is abandoned and the slot is no longer complete. The writer's
+new slot is chosen as follows.
+
+1. A candidate is a slot that is neither in the reader's pair nor the newest
+   complete slot. Take an incomplete candidate first (lowest index), else the
+   oldest complete one.
+2. With no candidate, the reader's slot A is taken only if both tests pass:
+   the reader line is at least 16, and ``A_cam`` >= (``E`` - reader line +
+   16) x ``L_out``, the reader's remaining time with a margin of 16 lines.
+   ``A_cam`` is the last measured value, and a camera with no measurement
+   fails the test.
+3. Otherwise the picture is dropped (a slip, counted), and the writer holds no
+   slot until the next picture start.
+
+The chosen slot loses its complete flag and takes the new stamp. The
+decision is offered to the write engine with ``sch_wr_valid``.
+
+Picture done
+~~~~~~~~~~~~
+
+``we_pic_done`` with ``we_pic_ok`` marks the writer's slot complete and
+counts the picture. Without ok the slot stays incomplete. The writer then
+holds no slot.
+
+When several events fall in one cycle they are applied in this order: picture
+done, output picture start, camera picture starts in camera order.
+
+Read order and credits
+----------------------
+
+Each camera owns 64 staging slots as a ring, and those are its credits. A
+grant sends one burst pair (A and B, n beats each, n = 16 or the rest of the
+line) and takes n credits in the same cycle. Grants go round robin over the
+cameras whose stream has a burst to send and at least n credits. A black line
+or a camera without a pair is not fetched.
+
+The synthesizer side reads one slot in four cycles (two back to back at
+W = 16), round robin over the cameras whose next slot is filled (or black)
+and whose output queue has room for the pairs in flight. A slot read returns
+one credit.
+
+Every SRAM read port is captured by a flop placed at the macro's pins, with no
+logic ahead of it. The read takes 5.2 to 5.4 ns at the slow corner, which
+leaves about 0.8 ns of the 6.94 ns period after uncertainty, 5% OCV and setup.
