@@ -177,6 +177,7 @@ module guntur_frc (
   logic [VO_STAT_W-1:0]   vo_stat;
 
   word_crossing #(.WIDTH(CORE_CFG_W)) u_core_cfg_crossing (
+    .scan_en   (scan_en),
     .src_clk   (clk_reg),
     .src_rst_n (rst_reg_n),
     .src_data  (reg_core_cfg),
@@ -186,6 +187,7 @@ module guntur_frc (
   );
 
   word_crossing #(.WIDTH(CAP_CFG_W)) u_cap_cfg_crossing (
+    .scan_en   (scan_en),
     .src_clk   (clk_reg),
     .src_rst_n (rst_reg_n),
     .src_data  (reg_cap_cfg),
@@ -195,6 +197,7 @@ module guntur_frc (
   );
 
   word_crossing #(.WIDTH(VO_CFG_W)) u_vo_cfg_crossing (
+    .scan_en   (scan_en),
     .src_clk   (clk_reg),
     .src_rst_n (rst_reg_n),
     .src_data  (reg_vo_cfg),
@@ -204,6 +207,7 @@ module guntur_frc (
   );
 
   word_crossing #(.WIDTH(CORE_STAT_W)) u_core_stat_crossing (
+    .scan_en   (scan_en),
     .src_clk   (clk_core),
     .src_rst_n (rst_core_n),
     .src_data  (core_stat),
@@ -213,6 +217,7 @@ module guntur_frc (
   );
 
   word_crossing #(.WIDTH(VO_STAT_W)) u_vo_stat_crossing (
+    .scan_en   (scan_en),
     .src_clk   (clk_vo),
     .src_rst_n (rst_vo_n),
     .src_data  (vo_stat),
@@ -509,6 +514,7 @@ module guntur_frc (
   pixel_path u_pixel_path (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .cfg_threshold   (cfg_threshold),
     .cfg_line_pixels (cfg_line_pixels),
     .slot_valid      (slot_valid),
@@ -530,6 +536,7 @@ module guntur_frc (
 
   for (genvar cam = 0; cam < CAMS; cam++) begin : g_output_queue
     output_queue u_queue (
+      .scan_en     (scan_en),
       .wr_clk      (clk_core),
       .wr_rst_n    (rst_core_n),
       .wr_en       (oq_wr_en[cam]),
