@@ -1,0 +1,135 @@
+# Guntur-FRC constraints, SD mode
+
+# Clocks
+create_clock -name core_clk -period 6.9444 [get_ports core_clk]
+create_clock -name cap_sd_clk -period 27.7778 [get_ports cap_sd_clk]
+create_clock -name vo_sd_clk -period 13.8889 [get_ports vo_sd_clk]
+create_clock -name hclk -period 10.0 [get_ports hclk]
+set_propagated_clock [all_clocks]
+
+# Uncertainty, 3% of each period for setup
+set_clock_uncertainty -setup 0.2083 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.8333 [get_clocks cap_sd_clk]
+set_clock_uncertainty -setup 0.4166 [get_clocks vo_sd_clk]
+set_clock_uncertainty -setup 0.3 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Functional clocks pass the test muxes in this mode
+set_case_analysis 0 [get_ports test_mode]
+# Scan shift is off in this mode, so the scan flops and clock gates take their functional inputs
+set_case_analysis 0 [get_ports scan_en]
+
+# Hold both glitch-free muxes on their SD inputs, so that only the SD clocks reach the capture and output trees.
+# The enables come from select flops behind synchronizers, which static analysis cannot evaluate.
+set_case_analysis 0 [get_pins {u_clock_reset.u_cap_mux.u_and0/B}]
+# See the mux enables above
+set_case_analysis 1 [get_pins {u_clock_reset.u_cap_mux.u_and1/B}]
+# See the mux enables above
+set_case_analysis 0 [get_pins {u_clock_reset.u_vo_mux.u_and0/B}]
+# See the mux enables above
+set_case_analysis 1 [get_pins {u_clock_reset.u_vo_mux.u_and1/B}]
+
+# Hold the HD clocks and the test clock low, because this mode times only its own clocks. The HD side of each
+# glitch-free mux and its reset synchronizer are timed in the other mode.
+set_case_analysis 0 [get_ports cap_hd_clk]
+# See the stopped clocks above
+set_case_analysis 0 [get_ports vo_hd_clk]
+# See the stopped clocks above
+set_case_analysis 0 [get_ports test_clk]
+
+# The chip holds the scan inputs low outside test, and every scan path is timed in the shift mode
+set_case_analysis 0 [get_ports scan_in*]
+
+# Drive and load at every port
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Capture lanes
+set capture [at_mean_arrival cap_sd_clk]
+set_input_delay {*}$capture -max 12.5 [get_ports cap*_data*]
+set_input_delay {*}$capture -min 0.0 [get_ports cap*_data*]
+
+# AXI4 master
+set core [at_mean_arrival core_clk]
+set_input_delay {*}$core -max 3.1 [get_ports -filter "direction == input" m_axi_*]
+set_input_delay {*}$core -min 0.0 [get_ports -filter "direction == input" m_axi_*]
+set_output_delay {*}$core -max 2.8 [get_ports -filter "direction == output" m_axi_*]
+set_output_delay {*}$core -min 0.0 [get_ports -filter "direction == output" m_axi_*]
+
+# Output lanes
+set output [at_mean_arrival vo_sd_clk]
+set_output_delay {*}$output -max 6.9 [get_ports vo*_data*]
+set_output_delay {*}$output -min 0.0 [get_ports vo*_data*]
+
+# AHB-Lite slave and interrupt
+set registers [at_mean_arrival hclk]
+set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+set_input_delay {*}$registers -max 5.5 $ahb_inputs
+set_input_delay {*}$registers -min 0.0 $ahb_inputs
+set_output_delay {*}$registers -max 5.0 [get_ports {hreadyout hresp hrdata* irq}]
+set_output_delay {*}$registers -min 0.0 [get_ports {hreadyout hresp hrdata* irq}]
+
+# Asynchronous resets, each against its own domain
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock cap_sd_clk 0.0 [get_ports cap_rst_n]
+set_input_delay -clock vo_sd_clk 0.0 [get_ports vo_rst_n]
+set_input_delay -clock hclk 0.0 [get_ports hresetn]
+
+# Bound each reset input to 5 ns, under the fastest period (6.9444 ns), so that its release reaches every first synchronizer
+# stage within one cycle of any clock. Hold is false because the two-stage synchronizer absorbs any arrival.
+set_max_delay 5.0 -from [get_ports {core_rst_n cap_rst_n vo_rst_n hresetn}]
+# See the reset bound above
+set_false_path -hold -from [get_ports {core_rst_n cap_rst_n vo_rst_n hresetn}]
+
+# Clock domain crossings
+
+# Every crossing is bounded by the period of the faster of its two clocks. That keeps the skew between the bits of a
+# Gray pointer under one source period, and a handshaked word settled before the destination samples its toggle.
+# Hold is false on each, because synchronizers decide when the destination reads.
+set_max_delay 6.9444 -ignore_clock_latency -from [get_clocks cap_sd_clk] -to [get_clocks core_clk]
+# See the crossing bound above
+set_false_path -hold -from [get_clocks cap_sd_clk] -to [get_clocks core_clk]
+# See the crossing bound above
+set_max_delay 6.9444 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cap_sd_clk]
+# See the crossing bound above
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cap_sd_clk]
+# See the crossing bound above
+set_max_delay 6.9444 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks vo_sd_clk]
+# See the crossing bound above
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks vo_sd_clk]
+# See the crossing bound above
+set_max_delay 6.9444 -ignore_clock_latency -from [get_clocks vo_sd_clk] -to [get_clocks core_clk]
+# See the crossing bound above
+set_false_path -hold -from [get_clocks vo_sd_clk] -to [get_clocks core_clk]
+# See the crossing bound above
+set_max_delay 6.9444 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+# See the crossing bound above
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+# See the crossing bound above
+set_max_delay 6.9444 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+# See the crossing bound above
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+# See the crossing bound above
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks cap_sd_clk]
+# See the crossing bound above
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks cap_sd_clk]
+# See the crossing bound above
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks cap_sd_clk] -to [get_clocks hclk]
+# See the crossing bound above
+set_false_path -hold -from [get_clocks cap_sd_clk] -to [get_clocks hclk]
+# See the crossing bound above
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks vo_sd_clk]
+# See the crossing bound above
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks vo_sd_clk]
+# See the crossing bound above
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks vo_sd_clk] -to [get_clocks hclk]
+# See the crossing bound above
+set_false_path -hold -from [get_clocks vo_sd_clk] -to [get_clocks hclk]

@@ -1,0 +1,34 @@
+# Guntur-FRC constraints, scan shift mode
+
+# Clocks
+create_clock -name test_clk -period 40.0 [get_ports test_clk]
+set_propagated_clock [all_clocks]
+
+# Uncertainty, 3% of the period for setup
+set_clock_uncertainty -setup 1.2 [get_clocks test_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks test_clk]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The test clock reaches all four trees, and each glitch-free mux passes it whatever its select flops hold
+set_case_analysis 1 [get_ports test_mode]
+# Every scan flop takes its scan input and every clock gate is held open while the chains shift
+set_case_analysis 1 [get_ports scan_en]
+
+# Drive and load at every port
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Every port against the tester
+set tester [at_mean_arrival test_clk]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$tester -max 12.0 $inputs
+set_input_delay {*}$tester -min 0.0 $inputs
+set_output_delay {*}$tester -max 12.0 [all_outputs]
+set_output_delay {*}$tester -min 0.0 [all_outputs]
