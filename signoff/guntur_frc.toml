@@ -1,0 +1,8 @@
+include = "signoff/guntur_frc.limits.toml"
+design = "design.json"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
