@@ -7,7 +7,7 @@ all four out on one raster, two cameras to each 16-bit output lane. Each output
 picture is woven or blended, segment by segment, from the two camera pictures
 that straddle its time. The block is one flat level, `guntur_frc`, for IHP
 SG13G2 at 144 MHz at the slow corner, signed off in the modes `hd`, `sd` and
-`shift`. The block is one flat level, so there is no hierarchy to time.
+`shift`. There is no hierarchy to time.
 
 This design is not signed off. It has not been synthesized or laid out yet,
 so there is no layout picture.
