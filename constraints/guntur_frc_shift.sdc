@@ -16,8 +16,9 @@ set_timing_derate -late 1.05 -net_delay
 
 # The test clock reaches all four trees, and each glitch-free mux passes it whatever its select flops hold
 set_case_analysis 1 [get_ports test_mode]
-# Every scan flop takes its scan input and every clock gate is held open while the chains shift
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free, so that the capture cycle of a scan test is timed as well
+# as the shift. With the test clock on all four trees, every functional crossing
+# then becomes a hold path between trees, which neither hd nor sd checks.
 
 # Drive and load at every port
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -103,6 +103,7 @@ yet.
    * - R2-5
      - No sign-off mode checked hold on the crossings during scan capture
      - medium
-     - still open: the specification's mode table holds ``scan_en`` at 1 in
-       ``shift``
-     - none yet
+     - the ``shift`` constraints hold ``test_mode`` at 1 and leave
+       ``scan_en`` free, so functional crossings between trees are checked
+       for hold on ``test_clk`` at both corners
+     - sign-off timing in ``shift`` at the fast corner (not run)

@@ -58,7 +58,11 @@ tree.
 
 Three sign-off modes are closed on one layout: ``hd`` (main), ``sd`` and
 ``shift``. Place and route uses one merged SDC with all clocks, the HD and SD
-clocks behind each mux physically exclusive, and ``scan_en`` free.
+clocks behind each mux physically exclusive, and ``scan_en`` free. The
+``shift`` sign-off mode holds ``test_mode`` at 1 and also leaves ``scan_en``
+free. In the capture cycle of a scan test ``scan_en`` is low while the test
+clock drives all four trees, so every functional crossing is then a hold path
+between trees, and only this mode checks it.
 
 Units and data flow
 -------------------
