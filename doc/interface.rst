@@ -43,11 +43,18 @@ the capture mux selects (``cap_hd_clk`` in HD, ``cap_sd_clk`` in SD), and the
 output lanes are driven on the clock that the output mux selects. Both muxes
 follow ``CTRL.SD``. A switch takes effect within 8 cycles of the slower of the
 two clocks after the write, and no pulse at a mux output is shorter than the
-shorter of the two periods' high or low phase.
+shorter of the two periods' high or low phase. A change of ``CTRL.SD`` that
+comes within 32 ``hclk`` cycles of the previous change is sent to the muxes
+32 ``hclk`` cycles after that change, and the last value written always
+arrives. A select that reverses while a mux is still switching could
+otherwise enable both of its inputs.
 
 Each reset is active low and asynchronous. Inside, each is released
 synchronously in its own domain, two cycles of that domain's clock after the
-port rises. Until then the logic behind the port is still in reset.
+port rises for the core and register trees. The capture and output trees are
+released at most 5 cycles of the selected clock after the port rises, because
+their glitch-free mux restarts the tree clock first. Until then the logic
+behind the port is still in reset.
 
 .. list-table::
    :header-rows: 1
