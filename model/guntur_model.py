@@ -1,0 +1,356 @@
+# Guntur-FRC reference model
+
+BLACK_Y = 0x10
+BLACK_C = 0x80
+BLACK_PAIR = (BLACK_C << 24) | (BLACK_Y << 16) | (BLACK_C << 8) | BLACK_Y
+
+LINE_START_BIT = 1 << 32
+PICTURE_START_BIT = 1 << 33
+
+OVERTAKE_MARGIN_LINES = 16
+TRAIL_SHORTEN_LINES = 32
+TIME_MASK = (1 << 32) - 1
+
+
+def split_pair(word):
+    return [(word >> shift) & 0xFF for shift in (0, 8, 16, 24)]
+
+
+def join_pair(samples):
+    word = 0
+    for index, sample in enumerate(samples):
+        word |= (sample & 0xFF) << (8 * index)
+    return word
+
+
+def pair_luma(word):
+    return [word & 0xFF, (word >> 16) & 0xFF]
+
+
+# Synthesizer
+
+def clip(value):
+    return min(max(value, 0x01), 0xFE)
+
+
+def blend_sample(a, b, phase):
+    return (a * (64 - phase) + b * phase + 32) >> 6
+
+
+def synthesize_sample(a, b, phase, moving):
+    if moving:
+        return clip(blend_sample(a, b, phase))
+    if phase < 32:
+        return clip(a)
+    return clip(b)
+
+
+def synthesize_pair(word_a, word_b, phase, moving):
+    samples_a = split_pair(word_a)
+    samples_b = split_pair(word_b)
+    result = []
+    for a, b in zip(samples_a, samples_b):
+        result.append(synthesize_sample(a, b, phase, moving))
+    return join_pair(result)
+
+
+# Motion detector
+
+def segment_sads(luma_a, luma_b, width):
+    sads = []
+    for start in range(0, len(luma_a), width):
+        total = 0
+        for a, b in zip(luma_a[start:start + width], luma_b[start:start + width]):
+            total += abs(a - b)
+        sads.append(total)
+    return sads
+
+
+def raw_flags(luma_a, luma_b, width, threshold):
+    return [sad > threshold for sad in segment_sads(luma_a, luma_b, width)]
+
+
+def dilate(raw, above):
+    def flag(flags, index):
+        if flags is None or index < 0 or index >= len(flags):
+            return False
+        return flags[index]
+
+    moving = []
+    for index in range(len(raw)):
+        moving.append(raw[index]
+                      or flag(raw, index - 1)
+                      or flag(above, index - 1)
+                      or flag(above, index)
+                      or flag(above, index + 1))
+    return moving
+
+
+class MotionDetector:
+    """Keeps one camera's raw flags of the line above."""
+
+    def __init__(self, width, threshold):
+        self.width = width
+        self.threshold = threshold
+        self.above = None
+
+    def start_picture(self):
+        self.above = None
+
+    def line(self, luma_a, luma_b, black=None):
+        raw = raw_flags(luma_a, luma_b, self.width, self.threshold)
+        if black is not None:
+            raw = [flag and not dark for flag, dark in zip(raw, black)]
+        moving = dilate(raw, self.above)
+        self.above = raw
+        return moving
+
+
+# Pixel path at slot level
+
+class Slot:
+    def __init__(self, cam, words_a, words_b, first=False, last=False,
+                 pic_start=False, phase=0, black=False):
+        self.cam = cam
+        self.words_a = list(words_a)
+        self.words_b = list(words_b)
+        self.first = first
+        self.last = last
+        self.pic_start = pic_start
+        self.phase = phase
+        self.black = black
+
+
+class PixelPath:
+    """Turns staging slots into output queue words, one camera line at a time."""
+
+    PAIRS_PER_SLOT = 4
+
+    def __init__(self, width=8, threshold=0x40, cams=4):
+        if width not in (4, 8, 16):
+            raise ValueError("segment width must be 4, 8 or 16")
+        self.width = width
+        self.detectors = [MotionDetector(width, threshold) for _ in range(cams)]
+        self.pending = [[] for _ in range(cams)]
+        self.words = [[] for _ in range(cams)]
+
+    def feed(self, slot):
+        if slot.pic_start:
+            self.detectors[slot.cam].start_picture()
+        self.pending[slot.cam].append(slot)
+        if slot.last:
+            self._finish_line(slot.cam)
+
+    def _finish_line(self, cam):
+        slots = self.pending[cam]
+        self.pending[cam] = []
+        pairs_per_segment = self.width // 2
+        luma_a = []
+        luma_b = []
+        pair_black = []
+        for slot in slots:
+            for index in range(self.PAIRS_PER_SLOT):
+                luma_a += pair_luma(slot.words_a[index])
+                luma_b += pair_luma(slot.words_b[index])
+                pair_black.append(slot.black)
+        segment_black = []
+        for start in range(0, len(pair_black), pairs_per_segment):
+            segment_black.append(any(pair_black[start:start + pairs_per_segment]))
+        moving = self.detectors[cam].line(luma_a, luma_b, segment_black)
+
+        pair_index = 0
+        for slot in slots:
+            for index in range(self.PAIRS_PER_SLOT):
+                if slot.black:
+                    word = BLACK_PAIR
+                else:
+                    word = synthesize_pair(slot.words_a[index], slot.words_b[index],
+                                           slot.phase, moving[pair_index // pairs_per_segment])
+                if index == 0 and slot.first:
+                    word |= LINE_START_BIT
+                if index == 0 and slot.pic_start:
+                    word |= PICTURE_START_BIT
+                self.words[cam].append(word)
+                pair_index += 1
+
+
+# Read scheduler decisions
+
+def age(now, stamp):
+    return (now - stamp) & TIME_MASK
+
+
+def choose_pair(ages, display_age):
+    """Pick (A, B) and the phase from the ages of the complete slots.
+
+    ages maps slot index to age. Returns (slot_a, slot_b, phase) or None.
+    """
+    if len(ages) < 2:
+        return None
+    oldest_first = sorted(ages, key=lambda slot: ages[slot], reverse=True)
+    pair = None
+    for older, newer in zip(oldest_first, oldest_first[1:]):
+        if ages[older] >= display_age > ages[newer]:
+            pair = (older, newer)
+            break
+    if pair is None:
+        pair = (oldest_first[-2], oldest_first[-1])
+    age_a = ages[pair[0]]
+    age_b = ages[pair[1]]
+    if age_a < display_age:
+        phase = 0
+    else:
+        phase = min(63, (64 * (age_a - display_age)) // (age_a - age_b))
+    return pair[0], pair[1], phase
+
+
+class Camera:
+    def __init__(self):
+        self.stamps = [0, 0, 0]
+        self.complete = [False, False, False]
+        self.t_start = None
+        self.period = 0
+        self.active_time = None
+        self.pair = None
+        self.phase = 0
+        self.writer = None
+        self.slips = 0
+        self.pictures = 0
+
+
+class Scheduler:
+    """Ring ownership, pair and phase of the read scheduler, event by event."""
+
+    def __init__(self, v_active=1080, v_total=1125, interlaced=False, cams=4):
+        if interlaced:
+            self.end_line = v_total // 2 + v_active // 2
+        else:
+            self.end_line = v_active
+        self.cams = [Camera() for _ in range(cams)]
+        self.line_time = 0
+        self.last_line_stamp = None
+        self.picture_since_line = False
+        self.line_count = None
+        self.log = []
+
+    # Raster measurements
+
+    def reader_line(self):
+        if self.line_count is None or self.line_count < 0:
+            return 0
+        if self.line_count >= self.end_line:
+            return 0
+        return self.line_count
+
+    def raster_picture(self, now):
+        self.picture_since_line = True
+        self.line_count = -1
+
+    def raster_line(self, now):
+        if self.last_line_stamp is not None and not self.picture_since_line:
+            self.line_time = age(now, self.last_line_stamp)
+        self.last_line_stamp = now
+        self.picture_since_line = False
+        if self.line_count is not None:
+            self.line_count += 1
+
+    # Camera measurements and writer
+
+    def picture_end(self, cam, now):
+        camera = self.cams[cam]
+        if camera.t_start is not None:
+            camera.active_time = age(now, camera.t_start)
+
+    def picture_done(self, cam, ok):
+        camera = self.cams[cam]
+        if camera.writer is not None and ok:
+            camera.complete[camera.writer] = True
+            camera.pictures += 1
+        camera.writer = None
+
+    # A reader past its last active line has finished with slot A, so the writer may take it.
+    # Counting that reader as line 0 drops every other picture of a camera at the raster's rate.
+    def reader_finished(self):
+        return self.line_count is not None and self.line_count >= self.end_line
+
+    def overtake_allowed(self, camera):
+        if self.reader_finished():
+            return True
+        line = self.reader_line()
+        if line < OVERTAKE_MARGIN_LINES:
+            return False
+        if camera.active_time is None:
+            return False
+        remaining = (self.end_line - line + OVERTAKE_MARGIN_LINES) * self.line_time
+        return camera.active_time >= remaining
+
+    def picture_start(self, cam, now):
+        camera = self.cams[cam]
+        if camera.t_start is not None:
+            camera.period = age(now, camera.t_start)
+        camera.t_start = now
+        if camera.writer is not None:
+            camera.complete[camera.writer] = False
+            camera.writer = None
+
+        reader = set(camera.pair[:2]) if camera.pair else set()
+        complete = [slot for slot in range(3) if camera.complete[slot]]
+        newest = None
+        if complete:
+            newest = min(complete, key=lambda slot: age(now, camera.stamps[slot]))
+        candidates = [slot for slot in range(3) if slot not in reader and slot != newest]
+        incomplete = [slot for slot in candidates if not camera.complete[slot]]
+        if incomplete:
+            chosen = incomplete[0]
+        elif candidates:
+            chosen = max(candidates, key=lambda slot: age(now, camera.stamps[slot]))
+        elif camera.pair and self.overtake_allowed(camera):
+            chosen = camera.pair[0]
+        else:
+            chosen = None
+
+        if chosen is None:
+            camera.slips += 1
+            self.log.append(("slip", cam, now))
+            return None
+        camera.complete[chosen] = False
+        camera.stamps[chosen] = now
+        camera.writer = chosen
+        self.log.append(("write", cam, now, chosen))
+        return chosen
+
+    # Output picture
+
+    def output_start(self, now):
+        display_lines = TRAIL_SHORTEN_LINES * self.line_time
+        for cam, camera in enumerate(self.cams):
+            display_age = 2 * camera.period - display_lines
+            ages = {}
+            for slot in range(3):
+                if camera.complete[slot] and slot != camera.writer:
+                    ages[slot] = age(now, camera.stamps[slot])
+            choice = choose_pair(ages, display_age)
+            if choice is None:
+                camera.pair = None
+                camera.phase = 0
+            else:
+                camera.pair = (choice[0], choice[1])
+                camera.phase = choice[2]
+            self.log.append(("show", cam, now, camera.pair, camera.phase))
+
+    # One core cycle, events in their fixed order
+
+    def cycle(self, now, ras_pic=False, ras_line=False, out_start=False,
+              pic_end=(), pic_done=None, pic_start=()):
+        if ras_pic:
+            self.raster_picture(now)
+        if ras_line:
+            self.raster_line(now)
+        for cam in pic_end:
+            self.picture_end(cam, now)
+        for cam, ok in sorted((pic_done or {}).items()):
+            self.picture_done(cam, ok)
+        if out_start:
+            self.output_start(now)
+        for cam in sorted(pic_start):
+            self.picture_start(cam, now)

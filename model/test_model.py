@@ -1,0 +1,234 @@
+#!/usr/bin/env python3
+# Guntur-FRC model self-test
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import guntur_model as model
+
+failures = 0
+
+
+def check(name, got, expected):
+    global failures
+    if got == expected:
+        print(f"  ok   {name}")
+    else:
+        failures += 1
+        print(f"  FAIL {name}: got {got!r}, expected {expected!r}")
+
+
+def check_rejected(name, got, wrong):
+    global failures
+    if got != wrong:
+        print(f"  ok   {name} (wrong value {wrong!r} rejected)")
+    else:
+        failures += 1
+        print(f"  FAIL {name}: accepted the wrong value {wrong!r}")
+
+
+# Synthesizer cases
+
+print("synthesizer")
+check("blend 100 to 200 at p = 16", model.synthesize_sample(100, 200, 16, True), 125)
+check("blend 100 to 200 at p = 32", model.synthesize_sample(100, 200, 32, True), 150)
+check("blend 1 to 254 at p = 63", model.synthesize_sample(1, 254, 63, True), 250)
+check("blend 254 to 1 at p = 1", model.synthesize_sample(254, 1, 1, True), 250)
+check("static at p = 31 takes A", model.synthesize_sample(40, 90, 31, False), 40)
+check("static at p = 32 takes B", model.synthesize_sample(40, 90, 32, False), 90)
+check("static B of 0xFF clips", model.synthesize_sample(0x20, 0xFF, 40, False), 0xFE)
+check("blend of 0x00 clips", model.synthesize_sample(0x00, 0x00, 10, True), 0x01)
+check("pair packing", model.synthesize_pair(0x80108010, 0x80FE80FE, 63, False), 0x80FE80FE)
+check_rejected("blend rounding is not truncation", model.synthesize_sample(100, 200, 16, True), 126)
+
+# Motion detector cases
+
+print("motion detector")
+luma_a = [50] * 32
+luma_b = [50] * 8 + [60] * 8 + [50] * 16
+check("SAD per segment", model.segment_sads(luma_a, luma_b, 8), [0, 80, 0, 0])
+check("raw flags at threshold 64", model.raw_flags(luma_a, luma_b, 8, 64), [False, True, False, False])
+check("SAD equal to threshold is static", model.raw_flags(luma_a, luma_b, 8, 80), [False] * 4)
+
+detector = model.MotionDetector(8, 64)
+check("first line: own and left", detector.line(luma_a, luma_b), [False, True, True, False])
+check("second line: three above", detector.line(luma_a, luma_a), [True, True, True, False])
+check("third line: above is static", detector.line(luma_a, luma_a), [False] * 4)
+detector.line(luma_a, luma_b)
+detector.start_picture()
+check("picture start clears the line above", detector.line(luma_a, luma_a), [False] * 4)
+
+narrow = model.MotionDetector(4, 30)
+moving = narrow.line([10] * 16, [10] * 12 + [20] * 4)
+check("W = 4, last segment moving", moving, [False, False, False, True])
+check("W = 4, line below", narrow.line([10] * 16, [10] * 16), [False, False, True, True])
+wide = model.MotionDetector(16, 100)
+check("W = 16, SAD over two slots", wide.line([0] * 32, [7] * 16 + [6] * 16), [True, True])
+
+# Pixel path cases
+
+print("pixel path")
+path = model.PixelPath(width=8, threshold=64, cams=1)
+words_a = [0x80328032] * 4
+words_b = [0x80648064] * 4
+path.feed(model.Slot(0, words_a, words_b, first=True, pic_start=True, phase=16))
+path.feed(model.Slot(0, words_a, words_a, last=True, phase=16))
+moving_word = model.synthesize_pair(0x80328032, 0x80648064, 16, True)
+check("moving slot is blended", path.words[0][0], moving_word | model.LINE_START_BIT | model.PICTURE_START_BIT)
+check("left neighbour makes the next slot blend", path.words[0][4], 0x80328032)
+path.feed(model.Slot(0, [0] * 4, [0] * 4, first=True, black=True))
+path.feed(model.Slot(0, words_a, words_a, last=True, phase=40))
+check("black slot", path.words[0][8], model.BLACK_PAIR | model.LINE_START_BIT)
+check("static slot at p = 40 takes B", path.words[0][12], 0x80328032)
+
+# Pair and phase cases
+
+print("pair and phase")
+check("straddling pair", model.choose_pair({0: 300, 1: 200, 2: 100}, 250), (0, 1, 32))
+check("newest pair when none straddles", model.choose_pair({0: 300, 1: 200, 2: 100}, 50), (1, 2, 63))
+check("phase 0 when A is younger than S", model.choose_pair({0: 300, 1: 200}, 400), (0, 1, 0))
+check("phase floors", model.choose_pair({0: 301, 1: 100}, 300), (0, 1, 0))
+check("no pair with one slot", model.choose_pair({2: 100}, 50), None)
+check("pair after a slip is weighted on its own stamps",
+      model.choose_pair({0: 1000, 2: 200}, 800), (0, 2, 16))
+
+# Writer slot choice and overtaking
+
+print("writer slot choice")
+scheduler = model.Scheduler(v_active=100, v_total=110)
+camera = scheduler.cams[0]
+camera.complete = [True, True, False]
+camera.stamps = [0, 100, 0]
+camera.pair = (0, 1)
+check("incomplete candidate first", scheduler.picture_start(0, 200), 2)
+scheduler.picture_done(0, True)
+check("writer slot completes", camera.complete, [True, True, True])
+
+# Reader at line 20 of 100 leaves (100 - 20 + 16) x 10 = 960 cycles
+scheduler.line_time = 10
+scheduler.line_count = 20
+camera.active_time = 959
+check("writer one cycle too fast: slip", scheduler.picture_start(0, 300), None)
+check("slip counted", camera.slips, 1)
+camera.active_time = 960
+scheduler.line_count = 15
+check("reader above line 16: slip", scheduler.picture_start(0, 400), None)
+scheduler.line_count = -1
+check("reader before its first line: slip", scheduler.picture_start(0, 450), None)
+scheduler.line_count = 20
+check("reader at line 20, writer slow enough: takes A", scheduler.picture_start(0, 500), 0)
+scheduler.picture_done(0, False)
+check("failed picture stays incomplete", camera.complete, [False, True, True])
+check("picture count unchanged", camera.pictures, 1)
+camera.complete = [True, True, True]
+camera.stamps = [0, 100, 200]
+camera.active_time = 0
+scheduler.line_count = 100
+check("reader past its last active line releases A", scheduler.picture_start(0, 600), 0)
+
+events = model.Scheduler(v_active=100, v_total=110)
+events.cams[0].complete = [True, True, False]
+events.cams[0].stamps = [1000, 2000, 2900]
+events.cams[0].period = 450
+events.cams[0].writer = 2
+events.cams[0].t_start = 2900
+events.cycle(3000, out_start=True, pic_done={0: True}, pic_start=[0])
+check("done, output start, then picture start in one cycle",
+      [entry[0] for entry in events.log if entry[1] == 0], ["show", "write"])
+check("completed picture is chosen in the same cycle", (events.cams[0].pair, events.cams[0].phase), ((1, 2), 7))
+check("writer then takes the old slot A", events.cams[0].writer, 0)
+
+
+# Camera against raster timelines
+
+def run_timeline(camera_period, camera_offset, line_time, v_total, v_active, pictures):
+    """Drive one camera and the raster and return the scheduler's log."""
+    scheduler = model.Scheduler(v_active=v_active, v_total=v_total)
+    active_time = (v_active - 1) * camera_period // v_total + camera_period // (2 * v_total)
+    done_delay = 600
+    events = []
+    raster_end = camera_offset + pictures * camera_period
+    time = 0
+    line = v_active
+    while time < raster_end:
+        if line == v_total - 1:
+            events.append((time, "ras_pic"))
+        else:
+            events.append((time, "ras_line"))
+        line = (line + 1) % v_total
+        time += line_time
+    for index in range(pictures):
+        start = camera_offset + index * camera_period
+        events.append((start, "pic_start"))
+        events.append((start + active_time, "pic_end"))
+        events.append((start + active_time + done_delay, "pic_done"))
+    events.sort(key=lambda event: event[0])
+
+    index = 0
+    while index < len(events):
+        now = events[index][0]
+        kinds = set()
+        while index < len(events) and events[index][0] == now:
+            kinds.add(events[index][1])
+            index += 1
+        scheduler.cycle(now,
+                        ras_pic="ras_pic" in kinds,
+                        ras_line="ras_line" in kinds,
+                        out_start="ras_pic" in kinds,
+                        pic_end=[0] if "pic_end" in kinds else [],
+                        pic_done={0: True} if "pic_done" in kinds else None,
+                        pic_start=[0] if "pic_start" in kinds else [])
+    return scheduler
+
+
+def shown_sequence(scheduler, camera_offset, camera_period):
+    """Return the camera pictures shown, as (A, B, phase) by picture number."""
+    stamps = {}
+    shown = []
+    for entry in scheduler.log:
+        if entry[0] == "write":
+            stamps[entry[3]] = round((entry[2] - camera_offset) / camera_period)
+        elif entry[0] == "show" and entry[3] is not None:
+            shown.append((stamps[entry[3][0]], stamps[entry[3][1]], entry[4]))
+    return shown
+
+
+def timeline_loses_nothing(name, camera_period, line_time, v_total, v_active):
+    global failures
+    raster_period = line_time * v_total
+    pictures = 40
+    worst = ""
+    for step in range(24):
+        offset = 1 + step * camera_period // 24
+        scheduler = run_timeline(camera_period, offset, line_time, v_total, v_active, pictures)
+        slips = scheduler.cams[0].slips
+        shown = shown_sequence(scheduler, offset, camera_period)
+        nearest = [a if phase < 32 else b for a, b, phase in shown]
+        in_order = all(later >= earlier for earlier, later in zip(nearest, nearest[1:]))
+        pairs_in_order = all(later[0] >= earlier[0] for earlier, later in zip(shown, shown[1:]))
+        settled = [a for a, b, phase in shown[4:-2]] + [b for a, b, phase in shown[4:-2]]
+        missing = [picture for picture in range(min(settled), max(settled) + 1)
+                   if picture not in settled]
+        if slips or not in_order or not pairs_in_order or missing:
+            worst = (f"offset {offset}: {slips} slips, nearest in order {in_order}, "
+                     f"missing pictures {missing[:4]}")
+            break
+    if worst:
+        failures += 1
+        print(f"  FAIL {name}: {worst}")
+    else:
+        print(f"  ok   {name} (24 camera phases, {pictures} pictures each, "
+              f"raster period {raster_period} cycles)")
+
+
+print("camera against raster")
+line_time = 4267
+timeline_loses_nothing("30 Hz camera on its own raster rate", line_time * 1125, line_time, 1125, 1080)
+timeline_loses_nothing("25 Hz camera on a 30 Hz raster", line_time * 1125 * 6 // 5, line_time, 1125, 1080)
+
+if failures:
+    print(f"MODEL FAIL ({failures} failed)")
+    sys.exit(1)
+print("MODEL PASS")
