@@ -262,8 +262,9 @@ For the output raster:
 - The reader line: 0 after ``ras_pic``, then counting ``ras_line`` pulses
   from 0 at the first one after ``ras_pic``. The reader is active while that
   line is below ``E``, where ``E`` = ``V_ACTIVE`` (progressive) or
-  ``V_TOTAL`` / 2 + ``V_ACTIVE`` / 2 (interlaced). Before the first line and
-  from ``E`` on, the reader counts as being at line 0.
+  ``V_TOTAL`` / 2 + ``V_ACTIVE`` / 2 (interlaced). Before the first line the
+  reader counts as being at line 0. From ``E`` on, once the synthesizer has
+  finished the picture, the reader is done with its slot A.
 
 Each camera has three slots, each with a stamp and a complete flag. The
 reader holds a pair (A, B) for each camera for a whole output picture, or no
@@ -286,6 +287,12 @@ is used). ``T_out`` is ``now`` at that pulse. For each camera, with
 3. p = floor(64 x (a_A - a_S) / (a_A - a_B)), 0 if a_A < a_S, and 63 if
    it would exceed 63.
 
+A reader that counted as being at line 0 from ``E`` on would make a camera
+at the raster's own rate lose every second picture whenever its picture start
+falls in the raster's vertical blanking, because slot A then fails the
+overtaking test although it has been read. The reference model showed this in
+9 of 225 start phases.
+
 Taking ``D`` off the two-period trail makes the newer complete pair win when a
 camera runs at the raster's own rate, because the pair then never waits on a
 picture that the writer has just started.
@@ -300,7 +307,8 @@ new slot is chosen as follows.
 1. A candidate is a slot that is neither in the reader's pair nor the newest
    complete slot. Take an incomplete candidate first (lowest index), else the
    oldest complete one.
-2. With no candidate, the reader's slot A is taken only if both tests pass:
+2. With no candidate, the reader's slot A is taken at once if the reader is
+   done with it. Otherwise it is taken only if both tests pass:
    the reader line is at least 16, and ``A_cam`` >= (``E`` - reader line +
    16) x ``L_out``, the reader's remaining time with a margin of 16 lines.
    ``A_cam`` is the last measured value, and a camera with no measurement
