@@ -433,17 +433,30 @@ module guntur_frc (
   logic ras_line_toggle;
   logic ras_pic;
   logic ras_line;
+  logic ras_rst_in_n;
+  logic ras_rst_n;
+
+  // Reload both event references after an output reset as well, because the
+  // raster clears its toggles and would otherwise raise a false event.
+  assign ras_rst_in_n = rst_core_n && rst_vo_n;
+
+  reset_sync u_ras_reset_sync (
+    .clk       (clk_core),
+    .test_mode (test_mode),
+    .rst_in_n  (ras_rst_in_n),
+    .rst_out_n (ras_rst_n)
+  );
 
   toggle_sync u_ras_pic_sync (
     .clk     (clk_core),
-    .rst_n   (rst_core_n),
+    .rst_n   (ras_rst_n),
     .toggle  (ras_pic_toggle),
     .pulse   (ras_pic)
   );
 
   toggle_sync u_ras_line_sync (
     .clk     (clk_core),
-    .rst_n   (rst_core_n),
+    .rst_n   (ras_rst_n),
     .toggle  (ras_line_toggle),
     .pulse   (ras_line)
   );
