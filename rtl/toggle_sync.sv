@@ -7,9 +7,10 @@ module toggle_sync (
   output logic pulse
 );
 
-  logic level;
-  logic reference;
-  logic primed;
+  logic       level;
+  logic       reference;
+  logic [1:0] settle;
+  logic       primed;
 
   sync_bit u_sync (
     .clk   (clk),
@@ -18,16 +19,18 @@ module toggle_sync (
     .q     (level)
   );
 
-  // The first cycle after reset reloads the reference without an event,
-  // because the far side may hold either toggle level.
+  // Raise no event until the synchronizer has carried the far side's level
+  // through, because that side may hold either level when this reset ends.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reference <= 1'b0;
+      settle <= 2'b00;
       primed <= 1'b0;
       pulse <= 1'b0;
     end else begin
       reference <= level;
-      primed <= 1'b1;
+      settle <= {settle[0], 1'b1};
+      primed <= settle[1];
       pulse <= primed && (level != reference);
     end
   end
