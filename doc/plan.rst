@@ -189,11 +189,15 @@ cycle.
      - pulse for each raster toggle, through ``toggle_sync``
    * - ``slot_valid``, ``slot_cam``, ``slot_data[255:0]``
      - staging, pixel path
-     - one staging slot, in the cycle after its read (B in bits 255:128, A in
-       127:0)
+     - one staging slot, two cycles after its bank read is requested (B in
+       bits 255:128, A in 127:0)
    * - ``slot_first``, ``slot_last``, ``slot_pic_start``
      - scheduler, pixel path
      - first and last slot of a line, first slot of a picture
+   * - ``slot_field_start``
+     - scheduler, pixel path
+     - first slot of a picture or of its second field, where the motion
+       detector has no line above
    * - ``slot_phase[5:0]``, ``slot_black``
      - scheduler, pixel path
      - phase of the pair; a black slot has no staging read

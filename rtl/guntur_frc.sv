@@ -472,6 +472,7 @@ module guntur_frc (
   logic         slot_first;
   logic         slot_last;
   logic         slot_pic_start;
+  logic         slot_field_start;
   logic [5:0]   slot_phase;
   logic         slot_black;
 
@@ -516,6 +517,7 @@ module guntur_frc (
     .slot_first      (slot_first),
     .slot_last       (slot_last),
     .slot_pic_start  (slot_pic_start),
+    .slot_field_start (slot_field_start),
     .slot_phase      (slot_phase),
     .slot_black      (slot_black),
     .slips           (sch_slips),
@@ -536,6 +538,7 @@ module guntur_frc (
     .slot_first      (slot_first),
     .slot_last       (slot_last),
     .slot_pic_start  (slot_pic_start),
+    .slot_field_start (slot_field_start),
     .slot_phase      (slot_phase),
     .slot_black      (slot_black),
     .oq_wr_en        (oq_wr_en),

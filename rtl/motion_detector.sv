@@ -16,7 +16,7 @@ module motion_detector
   input  logic [1:0]           step_cam,
   input  logic                 step_first,
   input  logic                 step_last,
-  input  logic                 step_pic_start,
+  input  logic                 step_field_start,
   input  logic                 step_black,
   output logic [STEP_SEGS-1:0] moving
 );
@@ -33,7 +33,7 @@ module motion_detector
     logic [1:0] cam;
     logic       first;
     logic       last;
-    logic       pic_start;
+    logic       field_start;
     logic       black;
   } control_t;
 
@@ -72,7 +72,7 @@ module motion_detector
         diff_control.cam <= step_cam;
         diff_control.first <= step_first;
         diff_control.last <= step_last;
-        diff_control.pic_start <= step_pic_start;
+        diff_control.field_start <= step_field_start;
         diff_control.black <= step_black;
         for (int i = 0; i < 8; i++) begin
           diff_q[i] <= luma_diff[i];
@@ -229,7 +229,7 @@ module motion_detector
   logic [1:0] cam;
 
   assign cam = flag_control.cam;
-  assign line_top = flag_control.pic_start || first_line[cam];
+  assign line_top = flag_control.field_start || first_line[cam];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

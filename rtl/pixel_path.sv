@@ -14,6 +14,7 @@ module pixel_path
   input  logic           slot_first,
   input  logic           slot_last,
   input  logic           slot_pic_start,
+  input  logic           slot_field_start,
   input  logic [5:0]     slot_phase,
   input  logic           slot_black,
   output logic [3:0]     oq_wr_en,
@@ -28,7 +29,7 @@ module pixel_path
   logic       step_end;
   logic       step_first;
   logic       step_last;
-  logic       step_pic_start;
+  logic       step_field_start;
   logic       step_black;
   logic       pairing;
   logic [1:0] pairing_cam;
@@ -37,7 +38,7 @@ module pixel_path
     logic held_valid;
     logic [1:0] held_cam;
     logic held_first;
-    logic held_pic_start;
+    logic held_field_start;
     logic held_black;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -45,14 +46,14 @@ module pixel_path
         held_valid <= 1'b0;
         held_cam <= '0;
         held_first <= 1'b0;
-        held_pic_start <= 1'b0;
+        held_field_start <= 1'b0;
         held_black <= 1'b0;
       end else begin
         held_valid <= slot_valid && !held_valid;
         if (slot_valid) begin
           held_cam <= slot_cam;
           held_first <= slot_first;
-          held_pic_start <= slot_pic_start;
+          held_field_start <= slot_field_start;
           held_black <= slot_black;
         end
       end
@@ -61,7 +62,7 @@ module pixel_path
     assign slot_half = held_valid;
     assign step_end = held_valid;
     assign step_first = held_first;
-    assign step_pic_start = held_pic_start;
+    assign step_field_start = held_field_start;
     assign step_black = held_black || slot_black;
     assign pairing = held_valid;
     assign pairing_cam = held_cam;
@@ -69,7 +70,7 @@ module pixel_path
     assign slot_half = 1'b0;
     assign step_end = 1'b1;
     assign step_first = slot_first;
-    assign step_pic_start = slot_pic_start;
+    assign step_field_start = slot_field_start;
     assign step_black = slot_black;
     assign pairing = 1'b0;
     assign pairing_cam = slot_cam;
@@ -92,7 +93,7 @@ module pixel_path
     .step_cam        (slot_cam),
     .step_first      (step_first),
     .step_last       (step_last),
-    .step_pic_start  (step_pic_start),
+    .step_field_start (step_field_start),
     .step_black      (step_black),
     .moving          (moving)
   );

@@ -1,0 +1,965 @@
+// Read scheduler
+
+module read_scheduler
+  import guntur_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         cfg_enable,
+  input  logic         cfg_interlaced,
+  input  logic [43:0]  cfg_cam_lines,
+  input  logic [11:0]  cfg_line_pixels,
+  input  logic [10:0]  cfg_v_active,
+  input  logic [10:0]  cfg_v_total,
+
+  // Camera events and write engine
+  input  logic [3:0]   cq_pic_start,
+  input  logic [3:0]   cq_pic_end,
+  output logic [3:0]   sch_wr_valid,
+  output logic [7:0]   sch_wr_slot,
+  output logic [3:0]   sch_wr_keep,
+  input  logic [3:0]   we_wr_take,
+  input  logic [3:0]   we_pic_done,
+  input  logic [3:0]   we_pic_ok,
+
+  // Raster events
+  input  logic         ras_pic,
+  input  logic         ras_line,
+
+  // Prefetch streams
+  output logic         pic_go,
+  output logic [3:0]   pair_valid,
+  output logic [7:0]   pair_a,
+  output logic [7:0]   pair_b,
+  input  logic [3:0]   stream_want,
+  input  logic [19:0]  stream_len,
+  input  logic         grant_ready,
+  output logic         grant_valid,
+  output logic [1:0]   grant_cam,
+  input  logic [3:0]   fill_slot,
+
+  // Staging reads
+  output logic         rd_req,
+  output logic [7:0]   rd_addr,
+  input  logic [3:0]   oq_wr_en,
+  input  logic [27:0]  oq_level,
+  output logic         slot_valid,
+  output logic [1:0]   slot_cam,
+  output logic         slot_first,
+  output logic         slot_last,
+  output logic         slot_pic_start,
+  output logic         slot_field_start,
+  output logic [5:0]   slot_phase,
+  output logic         slot_black,
+
+  // Status
+  output logic [63:0]  slips,
+  output logic [63:0]  pictures,
+  output logic [95:0]  periods
+);
+
+  localparam int TURN_SLOTS = (SEG_W == 16) ? 2 : 1;
+  localparam int TURN_CYCLES = 4 * TURN_SLOTS;
+  localparam int SLOT_PAIRS = 4;
+  localparam int MUL_BITS = 12;
+  localparam int TIME_W = 34;
+
+  // Free-running time base
+  logic [31:0] now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now <= '0;
+    end else begin
+      now <= now + 32'd1;
+    end
+  end
+
+  // Raster geometry
+  logic [10:0] end_line;
+  logic [10:0] field_last;
+  logic [8:0]  last_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_line <= '0;
+      field_last <= '0;
+      last_slot <= '0;
+    end else begin
+      end_line <= cfg_interlaced ? (cfg_v_total >> 1) + (cfg_v_active >> 1) : cfg_v_active;
+      field_last <= (cfg_interlaced ? (cfg_v_active >> 1) : cfg_v_active) - 11'd1;
+      last_slot <= cfg_line_pixels[11:3] - 9'd1;
+    end
+  end
+
+  // Output line period and reader line
+  logic [15:0] line_timer;
+  logic [15:0] line_time;
+  logic        line_seen;
+  logic [10:0] reader_line;
+  logic        reader_started;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_timer <= '0;
+      line_time <= '0;
+      line_seen <= 1'b0;
+      reader_line <= '0;
+      reader_started <= 1'b0;
+    end else if (ras_pic) begin
+      line_seen <= 1'b0;
+      reader_line <= '0;
+      reader_started <= 1'b0;
+      if (line_timer != '1) begin
+        line_timer <= line_timer + 16'd1;
+      end
+    end else if (ras_line) begin
+      line_seen <= 1'b1;
+      line_timer <= 16'd1;
+      if (line_seen) begin
+        line_time <= line_timer;
+      end
+      reader_started <= 1'b1;
+      if (reader_started && reader_line != '1) begin
+        reader_line <= reader_line + 11'd1;
+      end
+    end else if (line_timer != '1) begin
+      line_timer <= line_timer + 16'd1;
+    end
+  end
+
+  // Camera period and time to the bottom
+  logic [23:0] since_start [CAMS];
+  logic [23:0] period [CAMS];
+  logic [23:0] active_time [CAMS];
+  logic [31:0] start_stamp [CAMS];
+  logic [CAMS-1:0] start_seen;
+  logic [CAMS-1:0] active_known;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_seen <= '0;
+      active_known <= '0;
+      for (int c = 0; c < CAMS; c++) begin
+        since_start[c] <= '0;
+        period[c] <= '0;
+        active_time[c] <= '0;
+        start_stamp[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < CAMS; c++) begin
+        if (cq_pic_start[c]) begin
+          since_start[c] <= 24'd1;
+          start_stamp[c] <= now;
+          start_seen[c] <= 1'b1;
+          if (start_seen[c]) begin
+            period[c] <= since_start[c];
+          end
+        end else if (since_start[c] != '1) begin
+          since_start[c] <= since_start[c] + 24'd1;
+        end
+        if (cq_pic_end[c] && start_seen[c]) begin
+          active_time[c] <= since_start[c];
+          active_known[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Ring state per camera
+  logic [31:0] stamp [CAMS][3];
+  logic [2:0]  complete [CAMS];
+  logic [1:0]  rank [CAMS][3];
+  logic [1:0]  writer_slot [CAMS];
+  logic [CAMS-1:0] writing;
+  logic [1:0]  reader_a [CAMS];
+  logic [1:0]  reader_b [CAMS];
+  logic [CAMS-1:0] reader_pair;
+  logic [5:0]  phase [CAMS];
+  logic [CAMS-1:0] decision_valid;
+  logic [1:0]  decision_slot [CAMS];
+  logic [CAMS-1:0] decision_keep;
+  logic [15:0] slip_count [CAMS];
+  logic [15:0] picture_count [CAMS];
+  logic [CAMS-1:0] start_pending;
+
+  // Decision engine
+  typedef enum logic [2:0] {
+    ENG_IDLE,
+    ENG_OUT,
+    ENG_DIVIDE,
+    ENG_START,
+    ENG_MULTIPLY,
+    ENG_TEST,
+    ENG_COMMIT
+  } engine_state_t;
+
+  engine_state_t engine_state;
+  logic [1:0]  engine_cam;
+  logic [4:0]  engine_step;
+  logic        out_pending;
+  logic        engine_out;
+  logic [31:0] out_time;
+  logic        go_pulse;
+
+  logic signed [TIME_W-1:0] alu_x;
+  logic signed [TIME_W-1:0] alu_y;
+  logic signed [TIME_W-1:0] alu_q;
+  logic signed [TIME_W-1:0] display_age;
+  logic signed [TIME_W-1:0] numerator;
+  logic signed [TIME_W-1:0] denominator;
+  logic [31:0] age [3];
+  logic [2:0]  reached;
+  logic [1:0]  pick_a;
+  logic [1:0]  pick_b;
+  logic        pick_pair;
+  logic [5:0]  quotient;
+  logic [2:0]  divide_count;
+
+  logic [MUL_BITS-1:0] remain_lines;
+  logic [27:0] product;
+  logic [3:0]  multiply_bit;
+  logic        overtake_allowed;
+  logic        reader_done;
+  logic [CAMS-1:0] reading;
+  logic [1:0]  chosen_slot;
+  logic        chosen_found;
+  logic        chosen_keep;
+
+  // Subtract stage shared by every engine step
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alu_q <= '0;
+    end else begin
+      alu_q <= alu_x - alu_y;
+    end
+  end
+
+  // Registered copy of the engine camera's ring state, to keep the camera select off the decision logic
+  logic [2:0] cam_complete;
+  logic [1:0] cam_rank [3];
+  logic       cam_pair;
+  logic [1:0] cam_a;
+  logic [1:0] cam_b;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cam_complete <= '0;
+      cam_pair <= 1'b0;
+      cam_a <= '0;
+      cam_b <= '0;
+      for (int k = 0; k < 3; k++) begin
+        cam_rank[k] <= '0;
+      end
+    end else begin
+      cam_complete <= complete[engine_cam];
+      cam_pair <= reader_pair[engine_cam];
+      cam_a <= reader_a[engine_cam];
+      cam_b <= reader_b[engine_cam];
+      for (int k = 0; k < 3; k++) begin
+        cam_rank[k] <= rank[engine_cam][k];
+      end
+    end
+  end
+
+  // Pair from the registered age comparisons
+  logic [2:0] slot_usable;
+  logic [1:0] straddle_a;
+  logic [1:0] straddle_b;
+  logic       found_a;
+  logic       found_b;
+  logic [1:0] newest;
+  logic [1:0] second;
+  logic       found_newest;
+  logic       found_second;
+
+  always_comb begin
+    slot_usable = cam_complete;
+    straddle_a = '0;
+    straddle_b = '0;
+    found_a = 1'b0;
+    found_b = 1'b0;
+    newest = '0;
+    second = '0;
+    found_newest = 1'b0;
+    found_second = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      if (slot_usable[k] && reached[k] && (!found_a || cam_rank[k] < cam_rank[straddle_a])) begin
+        straddle_a = 2'(k);
+        found_a = 1'b1;
+      end
+      if (slot_usable[k] && !reached[k] && (!found_b || cam_rank[k] > cam_rank[straddle_b])) begin
+        straddle_b = 2'(k);
+        found_b = 1'b1;
+      end
+      if (slot_usable[k] && (!found_newest || cam_rank[k] < cam_rank[newest])) begin
+        newest = 2'(k);
+        found_newest = 1'b1;
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (slot_usable[k] && 2'(k) != newest && (!found_second || cam_rank[k] < cam_rank[second])) begin
+        second = 2'(k);
+        found_second = 1'b1;
+      end
+    end
+  end
+
+  // Writer slot candidates
+  logic [2:0] candidate;
+  logic [1:0] free_slot;
+  logic       found_free;
+  logic [1:0] oldest_slot;
+  logic       found_oldest;
+  logic [10:0] reader_position;
+
+  always_comb begin
+    candidate = '0;
+    free_slot = '0;
+    found_free = 1'b0;
+    oldest_slot = '0;
+    found_oldest = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      candidate[k] = !(cam_pair && (cam_a == 2'(k) || cam_b == 2'(k)));
+      if (found_newest && newest == 2'(k)) begin
+        candidate[k] = 1'b0;
+      end
+    end
+    for (int k = 2; k >= 0; k--) begin
+      if (candidate[k] && !cam_complete[k]) begin
+        free_slot = 2'(k);
+        found_free = 1'b1;
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (candidate[k] && cam_complete[k] && (!found_oldest || cam_rank[k] > cam_rank[oldest_slot])) begin
+        oldest_slot = 2'(k);
+        found_oldest = 1'b1;
+      end
+    end
+    reader_position = (reader_started && reader_line < end_line) ? reader_line : 11'd0;
+  end
+
+  // Engine sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_state <= ENG_IDLE;
+      engine_cam <= '0;
+      engine_step <= '0;
+      engine_out <= 1'b0;
+      go_pulse <= 1'b0;
+      alu_x <= '0;
+      alu_y <= '0;
+      display_age <= '0;
+      numerator <= '0;
+      denominator <= '0;
+      reached <= '0;
+      pick_a <= '0;
+      pick_b <= '0;
+      pick_pair <= 1'b0;
+      quotient <= '0;
+      divide_count <= '0;
+      remain_lines <= '0;
+      product <= '0;
+      multiply_bit <= '0;
+      overtake_allowed <= 1'b0;
+      reader_done <= 1'b0;
+      chosen_slot <= '0;
+      chosen_found <= 1'b0;
+      chosen_keep <= 1'b0;
+      reader_pair <= '0;
+      for (int k = 0; k < 3; k++) begin
+        age[k] <= '0;
+      end
+      for (int c = 0; c < CAMS; c++) begin
+        reader_a[c] <= '0;
+        reader_b[c] <= '0;
+        phase[c] <= '0;
+      end
+    end else begin
+      go_pulse <= 1'b0;
+      case (engine_state)
+        ENG_IDLE: begin
+          engine_step <= '0;
+          engine_out <= out_pending;
+          if (out_pending) begin
+            engine_state <= ENG_OUT;
+            engine_cam <= '0;
+          end else if (start_pending != '0) begin
+            engine_state <= ENG_START;
+            for (int c = CAMS - 1; c >= 0; c--) begin
+              if (start_pending[c]) begin
+                engine_cam <= 2'(c);
+              end
+            end
+          end
+        end
+
+        // Ages, display age and pair for one camera
+        ENG_OUT: begin
+          engine_step <= engine_step + 5'd1;
+          case (engine_step)
+            5'd0: begin
+              alu_x <= TIME_W'(period[engine_cam]) <<< 1;
+              alu_y <= TIME_W'(line_time) * TIME_W'(TRAIL_SHORTEN_LINES);
+            end
+            5'd1: begin
+              alu_x <= TIME_W'(out_time);
+              alu_y <= TIME_W'(stamp[engine_cam][0]);
+            end
+            5'd2: begin
+              display_age <= alu_q;
+              alu_y <= TIME_W'(stamp[engine_cam][1]);
+            end
+            5'd3: begin
+              age[0] <= alu_q[31:0];
+              alu_y <= TIME_W'(stamp[engine_cam][2]);
+            end
+            5'd4: begin
+              age[1] <= alu_q[31:0];
+              alu_x <= TIME_W'(age[0]);
+              alu_y <= display_age;
+            end
+            5'd5: begin
+              age[2] <= alu_q[31:0];
+              alu_x <= TIME_W'(age[1]);
+            end
+            5'd6: begin
+              reached[0] <= !alu_q[TIME_W-1];
+              alu_x <= TIME_W'(age[2]);
+            end
+            5'd7: begin
+              reached[1] <= !alu_q[TIME_W-1];
+            end
+            5'd8: begin
+              reached[2] <= !alu_q[TIME_W-1];
+            end
+            5'd9: begin
+              if (found_a && found_b) begin
+                pick_a <= straddle_a;
+                pick_b <= straddle_b;
+                pick_pair <= 1'b1;
+              end else begin
+                pick_a <= second;
+                pick_b <= newest;
+                pick_pair <= found_second;
+              end
+            end
+            5'd10: begin
+              alu_x <= TIME_W'(age[pick_a]);
+              alu_y <= display_age;
+            end
+            5'd11: begin
+              alu_y <= TIME_W'(age[pick_b]);
+            end
+            5'd12: begin
+              numerator <= alu_q;
+            end
+            5'd13: begin
+              denominator <= alu_q;
+              alu_x <= numerator;
+              alu_y <= alu_q;
+            end
+            5'd14: begin
+            end
+            default: begin
+              // Clamp before dividing, so the divider only sees 0 <= num < den
+              engine_step <= '0;
+              divide_count <= '0;
+              quotient <= '0;
+              if (!pick_pair || numerator[TIME_W-1]) begin
+                engine_state <= ENG_COMMIT;
+              end else if (!alu_q[TIME_W-1]) begin
+                quotient <= 6'd63;
+                engine_state <= ENG_COMMIT;
+              end else begin
+                alu_x <= numerator <<< 1;
+                alu_y <= denominator;
+                engine_state <= ENG_DIVIDE;
+              end
+            end
+          endcase
+        end
+
+        // Restoring division, one quotient bit every two cycles
+        ENG_DIVIDE: begin
+          engine_step <= {4'd0, !engine_step[0]};
+          if (engine_step[0]) begin
+            quotient <= {quotient[4:0], !alu_q[TIME_W-1]};
+            divide_count <= divide_count + 3'd1;
+            if (alu_q[TIME_W-1]) begin
+              alu_x <= alu_x <<< 1;
+            end else begin
+              alu_x <= alu_q <<< 1;
+            end
+            if (divide_count == 3'd5) begin
+              engine_state <= ENG_COMMIT;
+            end
+          end
+        end
+
+        // Writer slot for a camera picture start
+        ENG_START: begin
+          engine_step <= engine_step + 5'd1;
+          if (engine_step == 5'd0) begin
+            chosen_found <= 1'b0;
+          end else if (engine_step == 5'd1) begin
+            chosen_found <= found_free || found_oldest;
+            chosen_slot <= found_free ? free_slot : oldest_slot;
+            overtake_allowed <= cam_pair && active_known[engine_cam] && reader_position >= 11'(OVERTAKE_MARGIN_LINES);
+            reader_done <= cam_pair && reader_started && reader_line >= end_line && !reading[engine_cam];
+            remain_lines <= MUL_BITS'(end_line) - MUL_BITS'(reader_position) + MUL_BITS'(OVERTAKE_MARGIN_LINES);
+            product <= '0;
+            multiply_bit <= 4'(MUL_BITS - 1);
+          end else if (chosen_found) begin
+            chosen_keep <= 1'b1;
+            engine_state <= ENG_COMMIT;
+          end else if (reader_done) begin
+            chosen_slot <= cam_a;
+            chosen_keep <= 1'b1;
+            engine_state <= ENG_COMMIT;
+          end else if (overtake_allowed) begin
+            chosen_slot <= cam_a;
+            engine_state <= ENG_MULTIPLY;
+          end else begin
+            chosen_keep <= 1'b0;
+            engine_state <= ENG_COMMIT;
+          end
+        end
+
+        // Reader's remaining time, (E - line + 16) x L_out
+        ENG_MULTIPLY: begin
+          multiply_bit <= multiply_bit - 4'd1;
+          if (remain_lines[multiply_bit]) begin
+            product <= (product << 1) + 28'(line_time);
+          end else begin
+            product <= product << 1;
+          end
+          if (multiply_bit == 4'd0) begin
+            engine_state <= ENG_TEST;
+          end
+        end
+
+        ENG_TEST: begin
+          chosen_keep <= 28'(active_time[engine_cam]) >= product;
+          engine_state <= ENG_COMMIT;
+        end
+
+        ENG_COMMIT: begin
+          engine_step <= '0;
+          if (engine_out) begin
+            reader_pair[engine_cam] <= pick_pair && cfg_enable;
+            reader_a[engine_cam] <= pick_a;
+            reader_b[engine_cam] <= pick_b;
+            phase[engine_cam] <= quotient;
+            if (engine_cam == 2'(CAMS - 1)) begin
+              go_pulse <= 1'b1;
+              engine_state <= ENG_IDLE;
+            end else begin
+              engine_cam <= engine_cam + 2'd1;
+              engine_state <= ENG_OUT;
+            end
+          end else begin
+            engine_state <= ENG_IDLE;
+          end
+        end
+
+        default: begin
+          engine_state <= ENG_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign pic_go = go_pulse;
+
+  // Ownership updates
+  logic start_commit;
+  logic read_idle;
+
+  assign start_commit = (engine_state == ENG_COMMIT) && !engine_out;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writing <= '0;
+      decision_valid <= '0;
+      decision_keep <= '0;
+      start_pending <= '0;
+      out_pending <= 1'b0;
+      out_time <= '0;
+      for (int c = 0; c < CAMS; c++) begin
+        complete[c] <= '0;
+        writer_slot[c] <= '0;
+        decision_slot[c] <= '0;
+        slip_count[c] <= '0;
+        picture_count[c] <= '0;
+        for (int k = 0; k < 3; k++) begin
+          stamp[c][k] <= '0;
+          rank[c][k] <= 2'(k);
+        end
+      end
+    end else begin
+      // Picture done
+      for (int c = 0; c < CAMS; c++) begin
+        if (we_pic_done[c] && writing[c]) begin
+          writing[c] <= 1'b0;
+          if (we_pic_ok[c]) begin
+            complete[c][writer_slot[c]] <= 1'b1;
+            picture_count[c] <= picture_count[c] + 16'd1;
+          end
+        end
+      end
+
+      // Output picture start
+      if (ras_pic && read_idle && !out_pending) begin
+        out_pending <= 1'b1;
+        out_time <= now;
+      end
+      if (engine_state == ENG_COMMIT && engine_out && engine_cam == 2'(CAMS - 1)) begin
+        out_pending <= 1'b0;
+      end
+
+      // Camera picture start
+      for (int c = 0; c < CAMS; c++) begin
+        if (engine_state == ENG_START && engine_step == 5'd0 && engine_cam == 2'(c)) begin
+          start_pending[c] <= 1'b0;
+        end
+        if (cq_pic_start[c]) begin
+          start_pending[c] <= 1'b1;
+          decision_valid[c] <= 1'b0;
+          writing[c] <= 1'b0;
+        end else if (we_wr_take[c]) begin
+          decision_valid[c] <= 1'b0;
+          writing[c] <= decision_keep[c];
+        end
+      end
+
+      // Writer decision
+      if (start_commit) begin
+        decision_valid[engine_cam] <= 1'b1;
+        decision_slot[engine_cam] <= chosen_slot;
+        decision_keep[engine_cam] <= chosen_keep;
+        if (chosen_keep) begin
+          writer_slot[engine_cam] <= chosen_slot;
+          complete[engine_cam][chosen_slot] <= 1'b0;
+          stamp[engine_cam][chosen_slot] <= start_stamp[engine_cam];
+          for (int k = 0; k < 3; k++) begin
+            if (cam_rank[k] < cam_rank[chosen_slot]) begin
+              rank[engine_cam][k] <= cam_rank[k] + 2'd1;
+            end
+          end
+          rank[engine_cam][chosen_slot] <= 2'd0;
+        end else begin
+          slip_count[engine_cam] <= slip_count[engine_cam] + 16'd1;
+        end
+      end
+    end
+  end
+
+  // Decisions toward the write engine
+  always_comb begin
+    for (int c = 0; c < CAMS; c++) begin
+      sch_wr_valid[c] = decision_valid[c] && !start_pending[c] && !cq_pic_start[c];
+      sch_wr_slot[c*2 +: 2] = decision_slot[c];
+      sch_wr_keep[c] = decision_keep[c];
+    end
+  end
+
+  // Pairs toward prefetch
+  always_comb begin
+    for (int c = 0; c < CAMS; c++) begin
+      pair_valid[c] = reader_pair[c];
+      pair_a[c*2 +: 2] = reader_a[c];
+      pair_b[c*2 +: 2] = reader_b[c];
+    end
+  end
+
+  // Read order state per camera
+  logic [CAMS-1:0] fresh;
+  logic [CAMS-1:0] field_fresh;
+  logic [CAMS-1:0] field;
+  logic [CAMS-1:0] picture_black;
+  logic [10:0] line_index [CAMS];
+  logic [10:0] line_count [CAMS];
+  logic [8:0]  line_slot [CAMS];
+  logic [5:0]  read_pointer [CAMS];
+  logic [6:0]  filled [CAMS];
+  logic [6:0]  in_flight [CAMS];
+  logic [6:0]  credits [CAMS];
+  logic [CAMS-1:0] room;
+  logic [CAMS-1:0] line_black;
+  logic [CAMS-1:0] eligible;
+
+  assign read_idle = (reading == '0) && !go_pulse;
+
+  // Compare the line against the camera's line count a cycle early. A camera's line only
+  // changes on its own turn, and its next turn is at least four cycles later, so the
+  // registered result is always current when used. Reads wait one cycle after a picture start.
+  logic [CAMS-1:0] beyond_lines;
+  logic            go_settle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beyond_lines <= '0;
+      go_settle <= 1'b0;
+    end else begin
+      go_settle <= go_pulse;
+      for (int c = 0; c < CAMS; c++) begin
+        beyond_lines[c] <= line_index[c] >= cfg_cam_lines[c*11 +: 11];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CAMS; c++) begin
+      line_black[c] = picture_black[c] || beyond_lines[c];
+      eligible[c] = reading[c] && !go_settle && room[c] && (line_black[c] || filled[c] >= 7'(TURN_SLOTS));
+    end
+  end
+
+  // Read turns, round robin
+  logic [2:0] turn_wait;
+  logic       second_slot;
+  logic [1:0] turn_cam;
+  logic [1:0] read_last;
+  logic       issue;
+  logic [1:0] issue_cam;
+
+  always_comb begin
+    issue = 1'b0;
+    issue_cam = turn_cam;
+    if (second_slot) begin
+      issue = 1'b1;
+    end else if (turn_wait == '0) begin
+      for (int i = CAMS; i >= 1; i--) begin
+        if (eligible[2'(read_last + 2'(i))]) begin
+          issue = 1'b1;
+          issue_cam = read_last + 2'(i);
+        end
+      end
+    end
+  end
+
+  // Grants, round robin over streams with credits
+  logic [4:0] burst_len [CAMS];
+  logic [CAMS-1:0] grant_mask;
+  logic [CAMS-1:0] grantable;
+  logic [1:0] grant_last;
+  logic [CAMS-1:0] granted;
+  logic [CAMS-1:0] returned;
+
+  always_comb begin
+    grant_valid = 1'b0;
+    grant_cam = grant_last;
+    for (int c = 0; c < CAMS; c++) begin
+      burst_len[c] = stream_len[c*5 +: 5];
+      grantable[c] = stream_want[c] && !grant_mask[c] && credits[c] >= 7'(burst_len[c]);
+    end
+    if (grant_ready) begin
+      for (int i = CAMS; i >= 1; i--) begin
+        if (grantable[2'(grant_last + 2'(i))]) begin
+          grant_valid = 1'b1;
+          grant_cam = grant_last + 2'(i);
+        end
+      end
+    end
+    for (int c = 0; c < CAMS; c++) begin
+      granted[c] = grant_valid && grant_cam == 2'(c);
+      returned[c] = rd_req && rd_addr[7:6] == 2'(c);
+    end
+  end
+
+  // Slot metadata, two stages behind the bank request
+  logic       meta_valid [2];
+  logic [1:0] meta_cam [2];
+  logic       meta_first [2];
+  logic       meta_last [2];
+  logic       meta_pic_start [2];
+  logic       meta_field_start [2];
+  logic [5:0] meta_phase [2];
+  logic       meta_black [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading <= '0;
+      fresh <= '0;
+      field_fresh <= '0;
+      field <= '0;
+      picture_black <= '0;
+      room <= '0;
+      grant_mask <= '0;
+      grant_last <= '0;
+      read_last <= '0;
+      turn_wait <= '0;
+      second_slot <= 1'b0;
+      turn_cam <= '0;
+      rd_req <= 1'b0;
+      rd_addr <= '0;
+      for (int c = 0; c < CAMS; c++) begin
+        line_index[c] <= '0;
+        line_count[c] <= '0;
+        line_slot[c] <= '0;
+        read_pointer[c] <= '0;
+        filled[c] <= '0;
+        in_flight[c] <= '0;
+        credits[c] <= 7'(CAM_SLOTS);
+      end
+      for (int s = 0; s < 2; s++) begin
+        meta_valid[s] <= 1'b0;
+        meta_cam[s] <= '0;
+        meta_first[s] <= 1'b0;
+        meta_last[s] <= 1'b0;
+        meta_pic_start[s] <= 1'b0;
+        meta_field_start[s] <= 1'b0;
+        meta_phase[s] <= '0;
+        meta_black[s] <= 1'b0;
+      end
+    end else begin
+      // Credits, fills and output queue room
+      grant_mask <= granted;
+      if (grant_valid) begin
+        grant_last <= grant_cam;
+      end
+      for (int c = 0; c < CAMS; c++) begin
+        credits[c] <= credits[c] - (granted[c] ? 7'(burst_len[c]) : 7'd0) + (returned[c] ? 7'd1 : 7'd0);
+        filled[c] <= filled[c] + (fill_slot[c] ? 7'd1 : 7'd0) - ((issue && issue_cam == 2'(c) && !line_black[c]) ? 7'd1 : 7'd0);
+        in_flight[c] <= in_flight[c] + ((issue && issue_cam == 2'(c)) ? 7'(SLOT_PAIRS) : 7'd0) - (oq_wr_en[c] ? 7'd1 : 7'd0);
+        room[c] <= oq_level[c*7 +: 7] + in_flight[c] + 7'(SLOT_PAIRS * TURN_SLOTS) <= 7'(OQ_DEPTH);
+      end
+
+      // Turn pacing
+      second_slot <= 1'b0;
+      if (issue && !second_slot) begin
+        turn_wait <= 3'(TURN_CYCLES - 1);
+        turn_cam <= issue_cam;
+        read_last <= issue_cam;
+        second_slot <= (TURN_SLOTS == 2);
+      end else if (turn_wait != '0) begin
+        turn_wait <= turn_wait - 3'd1;
+      end
+
+      // Bank request and slot fields
+      rd_req <= issue && !line_black[issue_cam];
+      rd_addr <= {issue_cam, read_pointer[issue_cam]};
+      meta_valid[0] <= issue;
+      meta_cam[0] <= issue_cam;
+      meta_first[0] <= line_slot[issue_cam] == '0;
+      meta_last[0] <= line_slot[issue_cam] == last_slot;
+      meta_pic_start[0] <= fresh[issue_cam];
+      meta_field_start[0] <= field_fresh[issue_cam];
+      meta_phase[0] <= phase[issue_cam];
+      meta_black[0] <= line_black[issue_cam];
+      meta_valid[1] <= meta_valid[0];
+      meta_cam[1] <= meta_cam[0];
+      meta_first[1] <= meta_first[0];
+      meta_last[1] <= meta_last[0];
+      meta_pic_start[1] <= meta_pic_start[0];
+      meta_field_start[1] <= meta_field_start[0];
+      meta_phase[1] <= meta_phase[0];
+      meta_black[1] <= meta_black[0];
+
+      // Advance the issuing camera through its lines
+      if (issue) begin
+        fresh[issue_cam] <= 1'b0;
+        field_fresh[issue_cam] <= 1'b0;
+        if (!line_black[issue_cam]) begin
+          read_pointer[issue_cam] <= read_pointer[issue_cam] + 6'd1;
+        end
+        if (line_slot[issue_cam] == last_slot) begin
+          line_slot[issue_cam] <= '0;
+          if (line_count[issue_cam] == field_last) begin
+            line_count[issue_cam] <= '0;
+            if (cfg_interlaced && !field[issue_cam]) begin
+              field[issue_cam] <= 1'b1;
+              field_fresh[issue_cam] <= 1'b1;
+              line_index[issue_cam] <= 11'd1;
+            end else begin
+              reading[issue_cam] <= 1'b0;
+            end
+          end else begin
+            line_count[issue_cam] <= line_count[issue_cam] + 11'd1;
+            line_index[issue_cam] <= line_index[issue_cam] + (cfg_interlaced ? 11'd2 : 11'd1);
+          end
+        end else begin
+          line_slot[issue_cam] <= line_slot[issue_cam] + 9'd1;
+        end
+      end
+
+      // Start every camera on a new output picture
+      if (go_pulse) begin
+        for (int c = 0; c < CAMS; c++) begin
+          reading[c] <= 1'b1;
+          fresh[c] <= 1'b1;
+          field_fresh[c] <= 1'b1;
+          field[c] <= 1'b0;
+          picture_black[c] <= !reader_pair[c];
+          line_index[c] <= '0;
+          line_count[c] <= '0;
+          line_slot[c] <= '0;
+        end
+      end
+    end
+  end
+
+  // Slot fields aligned with the captured bank data
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= 1'b0;
+      slot_cam <= '0;
+      slot_first <= 1'b0;
+      slot_last <= 1'b0;
+      slot_pic_start <= 1'b0;
+      slot_field_start <= 1'b0;
+      slot_phase <= '0;
+      slot_black <= 1'b0;
+    end else begin
+      slot_valid <= meta_valid[1];
+      slot_cam <= meta_cam[1];
+      slot_first <= meta_first[1];
+      slot_last <= meta_last[1];
+      slot_pic_start <= meta_pic_start[1];
+      slot_field_start <= meta_field_start[1];
+      slot_phase <= meta_phase[1];
+      slot_black <= meta_black[1];
+    end
+  end
+
+  // Status
+  always_comb begin
+    for (int c = 0; c < CAMS; c++) begin
+      slips[c*16 +: 16] = slip_count[c];
+      pictures[c*16 +: 16] = picture_count[c];
+      periods[c*24 +: 24] = period[c];
+    end
+  end
+
+  // Check that every grant and credit update closes in one cycle
+  logic [6:0] credit_before [CAMS];
+  logic [6:0] credit_taken [CAMS];
+  logic [CAMS-1:0] credit_back;
+  logic       credit_armed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_armed <= 1'b0;
+      credit_back <= '0;
+      for (int c = 0; c < CAMS; c++) begin
+        credit_before[c] <= '0;
+        credit_taken[c] <= '0;
+      end
+    end else begin
+      credit_armed <= 1'b1;
+      credit_back <= returned;
+      for (int c = 0; c < CAMS; c++) begin
+        credit_before[c] <= credits[c];
+        credit_taken[c] <= granted[c] ? 7'(burst_len[c]) : 7'd0;
+        if (credit_armed) begin
+          assert (credits[c] == credit_before[c] - credit_taken[c] + 7'(credit_back[c])) else $error("credits of camera %0d did not close in one cycle", c);
+        end
+        assert (credits[c] <= 7'(CAM_SLOTS)) else $error("credits of camera %0d above the ring size", c);
+        assert (!granted[c] || credits[c] >= 7'(burst_len[c])) else $error("grant to camera %0d without credits", c);
+      end
+    end
+  end
+
+endmodule
