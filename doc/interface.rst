@@ -107,7 +107,9 @@ picture is interlaced. Its first field (F = 0) holds the even picture lines and
 its second field (F = 1) the odd ones, so field line i of field f is picture
 line 2i + f. It ends at the first V = 1 line of the second field. The start of
 each picture is stamped in core-clock time when its first SAV arrives, and its
-end when the EAV of its last active line arrives.
+end when the first timing reference with V = 1 after its last active line
+arrives. A front end that comes out of reset, or is enabled, first waits for
+vertical blanking, so the picture then in progress is skipped.
 
 Each line is written to memory with exactly ``line pixels`` pixels, which is
 ``H_ACTIVE`` in HD and ``H_ACTIVE / 2`` in SD. Samples past that are dropped.
@@ -168,8 +170,14 @@ on its own raster line or not at all.
 
 After ``vo_rst_n`` is released the raster starts at the first vertical
 blanking line after the active lines (line ``V_ACTIVE`` in a progressive
-raster), at ``h`` = 0. While the output domain is in reset both lanes drive
-0x0000.
+raster, ``V_TOTAL`` / 2 + ``V_ACTIVE`` / 2 in an interlaced one), at
+``h`` = 0, once the first configuration snapshot has arrived. While the output
+domain is in reset, and until then, both lanes drive 0x0000.
+
+``UNDERFLOW`` counts, per camera, the lines in which at least one active
+sample was sent black in place of data, including a whole line out of step.
+Nothing is counted while a lane has not yet found a picture start, which it
+looks for again after ``CTRL.ENABLE`` is cleared.
 
 Picture content
 ---------------
@@ -370,8 +378,8 @@ may use the returned credit.
 
 Fills and synthesizer reads share the four staging banks. A read wins, and a
 colliding R beat waits in the R skid register, with ``m_axi_rready`` low, for
-one cycle. A staging read reaches the output queue within 9 + W core cycles
-(17 at W = 8).
+one cycle (two at W = 16). A staging read reaches the output queue within
+9 + W core cycles (17 at W = 8).
 
 Where events meet
 -----------------
