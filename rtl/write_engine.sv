@@ -1,0 +1,606 @@
+// Capture write engine
+
+module write_engine
+  import guntur_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         cfg_enable,
+  input  logic [79:0]  cfg_cam_base,
+  input  logic [43:0]  cfg_cam_lines,
+  input  logic [11:0]  cfg_line_pixels,
+  input  logic [3:0]   cq_valid,
+  input  logic [127:0] cq_data,
+  output logic [3:0]   cq_ready,
+  input  logic [35:0]  cq_level,
+  input  logic [3:0]   cq_flushed,
+  input  logic [3:0]   sch_wr_valid,
+  input  logic [7:0]   sch_wr_slot,
+  input  logic [3:0]   sch_wr_keep,
+  output logic [3:0]   we_wr_take,
+  output logic [3:0]   we_pic_done,
+  output logic [3:0]   we_pic_ok,
+  output logic         aw_req_valid,
+  input  logic         aw_req_ready,
+  output logic [31:0]  aw_req_addr,
+  output logic [7:0]   aw_req_len,
+  output logic         w_req_valid,
+  input  logic         w_req_ready,
+  output logic [127:0] w_req_data,
+  output logic [15:0]  w_req_strb,
+  output logic         w_req_last,
+  input  logic         b_done,
+  input  logic         b_err
+);
+
+  localparam logic [1:0] MODE_IDLE = 2'd0;
+  localparam logic [1:0] MODE_WRITE = 2'd1;
+  localparam logic [1:0] MODE_DROP = 2'd2;
+
+  localparam logic [1:0] JOB_BURST = 2'd0;
+  localparam logic [1:0] JOB_DISCARD = 2'd1;
+  localparam logic [1:0] JOB_MARKER = 2'd2;
+
+  // Per-camera picture and line state
+  logic [1:0]      mode [CAMS];
+  logic [1:0]      slot [CAMS];
+  logic [19:0]     line_addr [CAMS];
+  logic [7:0]      offset [CAMS];
+  logic [8:0]      remain [CAMS];
+  logic [4:0]      burst_beats [CAMS];
+  logic [3:0]      burst_len [CAMS];
+  logic [3:0]      bursts_open [CAMS];
+  logic [CAMS-1:0] line_active;
+  logic [CAMS-1:0] done_pending;
+  logic [CAMS-1:0] done_good;
+  logic [CAMS-1:0] bad_response;
+  logic [CAMS-1:0] flush_pending;
+
+  // Current job
+  logic       job_active;
+  logic [1:0] job_kind;
+  logic [1:0] job_cam;
+  logic [4:0] job_beats_left;
+  logic       job_pad;
+  logic [5:0] job_count;
+
+  // Camera that finished a job in the previous cycle
+  logic       prev_valid;
+  logic [1:0] prev_cam;
+
+  // Marker pipeline
+  logic        s1_valid;
+  logic [1:0]  s1_cam;
+  logic [7:0]  s1_kind;
+  logic [15:0] s1_line;
+  logic        s1_decided;
+  logic        s1_keep;
+  logic [1:0]  s1_slot;
+  logic        s2_valid;
+  logic        s2_line_ok;
+  logic [1:0]  s2_cam;
+  logic [19:0] s2_sum;
+  logic [10:0] s2_line;
+
+  // Beat being packed
+  logic [127:0] acc_data;
+  logic [3:0]   acc_strb;
+  logic [1:0]   acc_fill;
+  logic         acc_full;
+  logic         acc_last;
+
+  // Camera of each write burst awaiting its response
+  logic [1:0] tag_mem [8];
+  logic [3:0] tag_wr;
+  logic [3:0] tag_rd;
+  logic [1:0] done_cam;
+
+  logic [1:0] rr_last;
+
+  // Cycles a picture start has waited at the head for its decision
+  logic [4:0]      start_wait [CAMS];
+  logic [CAMS-1:0] start_late;
+
+  // Line length in beats, cut at 4 KB so that a line never leaves its stride
+  logic [8:0] line_beats;
+  logic [4:0] line_first_beats;
+
+  assign line_beats = cfg_line_pixels[11] ? 9'd256 : {1'b0, cfg_line_pixels[10:3]};
+
+  // Burst sizes are kept in flops beside the line position, so that the
+  // arbiter compares the queue level against a registered word count.
+  assign line_first_beats = (line_beats[8:4] != 5'd0) ? 5'd16 : {1'b0, line_beats[3:0]};
+
+  // Classify each queue head
+  logic [31:0]     head_word [CAMS];
+  logic [CAMS-1:0] head_marker;
+  logic [CAMS-1:0] head_start;
+  logic [7:0]      offset_next [CAMS];
+  logic [8:0]      remain_next [CAMS];
+  logic [4:0]      beats_after [CAMS];
+  logic [CAMS-1:0] want;
+  logic [CAMS-1:0] level_ok;
+  logic [CAMS-1:0] busy;
+  logic [CAMS-1:0] marker_ready;
+  logic [CAMS-1:0] eligible;
+  logic [1:0]      elig_kind [CAMS];
+
+  always_comb begin
+    for (int c = 0; c < CAMS; c++) begin
+      head_word[c] = cq_data[c*32 +: 32];
+      head_marker[c] = (head_word[c][7:0] == MARK_Y);
+      head_start[c] = (head_word[c][15:8] == MARK_PIC_START);
+
+      offset_next[c] = offset[c] + {3'd0, burst_beats[c]};
+      remain_next[c] = remain[c] - {4'd0, burst_beats[c]};
+      beats_after[c] = (remain_next[c][8:4] != 5'd0) ? 5'd16 : {1'b0, remain_next[c][3:0]};
+
+      want[c] = (mode[c] == MODE_WRITE) && line_active[c] && (remain[c] != 9'd0);
+      level_ok[c] = (cq_level[c*9 +: 9] >= {2'b00, burst_beats[c], 2'b00});
+
+      busy[c] = (job_active && (job_cam == c[1:0]))
+             || (s1_valid && (s1_cam == c[1:0]))
+             || (s2_valid && (s2_cam == c[1:0]))
+             || (prev_valid && (prev_cam == c[1:0]))
+             || flush_pending[c];
+
+      // A picture start waits for its decision and for the previous picture's
+      // last response, so that every done pulse precedes the next take. A
+      // start still without a decision after 31 cycles is dropped untaken,
+      // because a replaced decision would otherwise hold the queue forever.
+      marker_ready[c] = !head_start[c]
+                     || (mode[c] == MODE_WRITE)
+                     || (!done_pending[c] && (sch_wr_valid[c] || start_late[c]));
+
+      if (head_marker[c]) begin
+        elig_kind[c] = JOB_MARKER;
+        eligible[c] = cq_valid[c] && !busy[c] && marker_ready[c];
+      end else if (want[c]) begin
+        elig_kind[c] = JOB_BURST;
+        eligible[c] = cq_valid[c] && !busy[c] && level_ok[c] && aw_req_ready && !aw_req_valid;
+      end else begin
+        elig_kind[c] = JOB_DISCARD;
+        eligible[c] = cq_valid[c] && !busy[c];
+      end
+    end
+  end
+
+  // Pick the next camera round robin, starting after the last one served
+  logic [CAMS-2:0] rotated;
+  logic [1:0]      pick;
+  logic            grant_found;
+  logic [1:0]      grant_cam;
+
+  always_comb begin
+    for (int i = 0; i < CAMS - 1; i++) begin
+      rotated[i] = eligible[rr_last + 2'd1 + i[1:0]];
+    end
+  end
+
+  always_comb begin
+    if (rotated[0]) begin
+      pick = 2'd0;
+    end else if (rotated[1]) begin
+      pick = 2'd1;
+    end else if (rotated[2]) begin
+      pick = 2'd2;
+    end else begin
+      pick = 2'd3;
+    end
+  end
+
+  assign grant_found = (eligible != '0);
+  assign grant_cam = rr_last + 2'd1 + pick;
+
+  // Run the current job against its queue head
+  logic        job_head_valid;
+  logic [31:0] job_head_word;
+  logic        job_head_marker;
+  logic        lane_free;
+  logic        aw_clear;
+  logic        burst_go;
+  logic        pad_now;
+  logic        emit_pad;
+  logic        emit_word;
+  logic        beat_done;
+  logic        burst_end;
+  logic        discard_pop;
+  logic        discard_end;
+  logic        marker_go;
+  logic        marker_abandon;
+  logic        marker_pop;
+  logic        job_finish;
+  logic        job_load;
+  logic        load_burst;
+
+  assign job_head_valid = cq_valid[job_cam];
+  assign job_head_word = head_word[job_cam];
+  assign job_head_marker = head_marker[job_cam];
+
+  assign lane_free = !acc_full || w_req_ready;
+  assign aw_clear = !aw_req_valid || aw_req_ready;
+
+  assign burst_go = job_active && (job_kind == JOB_BURST) && aw_clear && lane_free;
+  assign pad_now = job_pad || flush_pending[job_cam] || cq_flushed[job_cam]
+                || (job_head_valid && job_head_marker);
+  assign emit_pad = burst_go && pad_now;
+  assign emit_word = burst_go && !pad_now && job_head_valid;
+  assign beat_done = emit_pad || (emit_word && (acc_fill == 2'd3));
+  assign burst_end = beat_done && (job_beats_left == 5'd1);
+
+  assign discard_pop = job_active && (job_kind == JOB_DISCARD) && job_head_valid
+                    && !job_head_marker && !flush_pending[job_cam];
+  assign discard_end = !discard_pop || (job_count == 6'd63);
+
+  // A picture start that finds the previous picture still open first closes
+  // that picture as an abort and stays at the head.
+  assign marker_go = job_active && (job_kind == JOB_MARKER) && job_head_valid
+                  && job_head_marker && !flush_pending[job_cam];
+  assign marker_abandon = marker_go && head_start[job_cam] && (mode[job_cam] == MODE_WRITE);
+  assign marker_pop = marker_go && !marker_abandon;
+
+  always_comb begin
+    case (job_kind)
+      JOB_BURST:   job_finish = burst_end;
+      JOB_DISCARD: job_finish = discard_end;
+      default:     job_finish = 1'b1;
+    endcase
+  end
+
+  assign job_load = grant_found && (!job_active || job_finish);
+  assign load_burst = job_load && (elig_kind[grant_cam] == JOB_BURST);
+
+  always_comb begin
+    for (int c = 0; c < CAMS; c++) begin
+      cq_ready[c] = (job_cam == c[1:0]) && (emit_word || discard_pop || marker_pop);
+    end
+  end
+
+  // Job registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_active <= 1'b0;
+      job_kind <= JOB_DISCARD;
+      job_cam <= 2'd0;
+      job_beats_left <= 5'd0;
+      job_pad <= 1'b0;
+      job_count <= 6'd0;
+      rr_last <= 2'd3;
+      prev_valid <= 1'b0;
+      prev_cam <= 2'd0;
+    end else begin
+      prev_valid <= job_active && job_finish;
+      prev_cam <= job_cam;
+
+      if (job_load) begin
+        job_active <= 1'b1;
+        job_kind <= elig_kind[grant_cam];
+        job_cam <= grant_cam;
+        job_beats_left <= burst_beats[grant_cam];
+        job_pad <= 1'b0;
+        job_count <= 6'd0;
+        rr_last <= grant_cam;
+      end else begin
+        if (job_finish) begin
+          job_active <= 1'b0;
+        end
+        if (beat_done) begin
+          job_beats_left <= job_beats_left - 5'd1;
+        end
+        if (emit_pad) begin
+          job_pad <= 1'b1;
+        end
+        if (discard_pop) begin
+          job_count <= job_count + 6'd1;
+        end
+      end
+
+      // Check that an issued burst never waits for camera data
+      assert (!(burst_go && !pad_now && !job_head_valid))
+        else $error("capture queue ran dry inside an issued burst");
+    end
+  end
+
+  // Burst request
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aw_req_valid <= 1'b0;
+      aw_req_addr <= 32'd0;
+      aw_req_len <= 8'd0;
+    end else if (load_burst) begin
+      aw_req_valid <= 1'b1;
+      aw_req_addr <= {line_addr[grant_cam], offset[grant_cam], 4'd0};
+      aw_req_len <= {4'd0, burst_len[grant_cam]};
+    end else if (aw_req_ready) begin
+      aw_req_valid <= 1'b0;
+    end
+  end
+
+  // Pack words into beats, padding with zero strobes when the burst is cut
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_data <= 128'd0;
+      acc_strb <= 4'd0;
+      acc_fill <= 2'd0;
+      acc_full <= 1'b0;
+      acc_last <= 1'b0;
+    end else begin
+      if (acc_full && w_req_ready) begin
+        acc_full <= 1'b0;
+      end
+
+      if (emit_word) begin
+        acc_data[acc_fill*32 +: 32] <= job_head_word;
+        acc_strb[acc_fill] <= 1'b1;
+        acc_fill <= acc_fill + 2'd1;
+      end
+
+      if (emit_pad) begin
+        for (int k = 0; k < 4; k++) begin
+          if (k >= int'(acc_fill)) begin
+            acc_strb[k] <= 1'b0;
+          end
+        end
+        acc_fill <= 2'd0;
+      end
+
+      if (beat_done) begin
+        acc_full <= 1'b1;
+        acc_last <= (job_beats_left == 5'd1);
+      end
+    end
+  end
+
+  assign w_req_valid = acc_full;
+  assign w_req_data = acc_data;
+  assign w_req_last = acc_last;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      w_req_strb[k*4 +: 4] = {4{acc_strb[k]}};
+    end
+  end
+
+  // Marker stage 1: decode and take the scheduler's decision
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_cam <= 2'd0;
+      s1_kind <= 8'd0;
+      s1_line <= 16'd0;
+      s1_decided <= 1'b0;
+      s1_keep <= 1'b0;
+      s1_slot <= 2'd0;
+    end else begin
+      s1_valid <= marker_go;
+      if (marker_go) begin
+        s1_cam <= job_cam;
+        s1_kind <= marker_abandon ? MARK_PIC_ABORT : job_head_word[15:8];
+        s1_line <= job_head_word[31:16];
+        s1_decided <= sch_wr_valid[job_cam];
+        s1_keep <= sch_wr_keep[job_cam];
+        s1_slot <= sch_wr_slot[job_cam*2 +: 2];
+      end
+    end
+  end
+
+  logic        s1_start;
+  logic        s1_line_start;
+  logic        s1_finish;
+  logic [10:0] s1_cam_lines;
+  logic        s1_line_ok;
+  logic        s1_end_good;
+  logic [1:0]  s1_ring_slot;
+  logic [19:0] s1_ring_base;
+
+  assign s1_start = s1_valid && (s1_kind == MARK_PIC_START);
+  assign s1_line_start = s1_valid && (s1_kind == MARK_LINE_START);
+  assign s1_finish = s1_valid && ((s1_kind == MARK_PIC_END) || (s1_kind == MARK_PIC_ABORT));
+  assign s1_cam_lines = cfg_cam_lines[s1_cam*11 +: 11];
+  assign s1_line_ok = (mode[s1_cam] == MODE_WRITE) && (s1_line[15:11] == 5'd0)
+                   && (s1_line[10:0] < s1_cam_lines);
+  assign s1_end_good = (s1_kind == MARK_PIC_END) && (s1_line == {5'd0, s1_cam_lines});
+  assign s1_ring_slot = slot[s1_cam];
+
+  // Ring slot k starts 0x44_0000 x k bytes above the camera base
+  assign s1_ring_base = cfg_cam_base[s1_cam*20 +: 20]
+                     + {8'd0, s1_ring_slot, 2'd0, s1_ring_slot, 6'd0};
+
+  // Marker stage 2: line address
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s2_line_ok <= 1'b0;
+      s2_cam <= 2'd0;
+      s2_sum <= 20'd0;
+      s2_line <= 11'd0;
+    end else begin
+      s2_valid <= s1_valid;
+      s2_line_ok <= s1_line_start && s1_line_ok;
+      s2_cam <= s1_cam;
+      s2_sum <= s1_ring_base;
+      s2_line <= s1_line[10:0];
+    end
+  end
+
+  // Decision pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      we_wr_take <= 4'd0;
+    end else begin
+      for (int c = 0; c < CAMS; c++) begin
+        we_wr_take[c] <= s1_start && s1_decided && (s1_cam == c[1:0]);
+      end
+    end
+  end
+
+  // Time out a picture start with no decision
+  always_comb begin
+    for (int c = 0; c < CAMS; c++) begin
+      start_late[c] = (start_wait[c] == 5'd31);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CAMS; c++) begin
+        start_wait[c] <= 5'd0;
+      end
+    end else begin
+      for (int c = 0; c < CAMS; c++) begin
+        if (cq_ready[c] || !(cq_valid[c] && head_marker[c] && head_start[c])) begin
+          start_wait[c] <= 5'd0;
+        end else if (!sch_wr_valid[c] && !start_late[c]) begin
+          start_wait[c] <= start_wait[c] + 5'd1;
+        end
+      end
+    end
+  end
+
+  // Response tags, taken in request order as the burst request is accepted
+  logic aw_take;
+
+  assign aw_take = aw_req_valid && aw_req_ready;
+  assign done_cam = tag_mem[tag_rd[2:0]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_wr <= 4'd0;
+      tag_rd <= 4'd0;
+      for (int i = 0; i < 8; i++) begin
+        tag_mem[i] <= 2'd0;
+      end
+    end else begin
+      if (aw_take) begin
+        tag_mem[tag_wr[2:0]] <= job_cam;
+        tag_wr <= tag_wr + 4'd1;
+      end
+      if (b_done) begin
+        tag_rd <= tag_rd + 4'd1;
+      end
+      assert (!(b_done && (tag_wr == tag_rd)))
+        else $error("write response with no burst outstanding");
+      assert (!(aw_take && (tag_wr == (tag_rd ^ 4'b1000))))
+        else $error("more than eight write bursts outstanding");
+    end
+  end
+
+  // Camera state updates
+  logic [CAMS-1:0] flush_apply;
+  logic [CAMS-1:0] done_fire;
+
+  always_comb begin
+    for (int c = 0; c < CAMS; c++) begin
+      flush_apply[c] = flush_pending[c]
+                    && !(job_active && (job_cam == c[1:0]))
+                    && !(s1_valid && (s1_cam == c[1:0]))
+                    && !(s2_valid && (s2_cam == c[1:0]));
+      done_fire[c] = done_pending[c] && (bursts_open[c] == 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CAMS; c++) begin
+        mode[c] <= MODE_IDLE;
+        slot[c] <= 2'd0;
+        line_addr[c] <= 20'd0;
+        offset[c] <= 8'd0;
+        remain[c] <= 9'd0;
+        burst_beats[c] <= 5'd0;
+        burst_len[c] <= 4'd0;
+        bursts_open[c] <= 4'd0;
+      end
+      line_active <= '0;
+      done_pending <= '0;
+      done_good <= '0;
+      bad_response <= '0;
+      flush_pending <= '0;
+      we_pic_done <= '0;
+      we_pic_ok <= '0;
+    end else begin
+      for (int c = 0; c < CAMS; c++) begin
+        // Count bursts awaiting a response
+        if ((aw_take && (job_cam == c[1:0])) && !(b_done && (done_cam == c[1:0]))) begin
+          bursts_open[c] <= bursts_open[c] + 4'd1;
+        end else if (!(aw_take && (job_cam == c[1:0])) && (b_done && (done_cam == c[1:0]))) begin
+          bursts_open[c] <= bursts_open[c] - 4'd1;
+        end
+
+        if (b_done && b_err && (done_cam == c[1:0])) begin
+          bad_response[c] <= 1'b1;
+        end
+
+        // Advance along the line
+        if (load_burst && (grant_cam == c[1:0])) begin
+          offset[c] <= offset_next[c];
+          remain[c] <= remain_next[c];
+          burst_beats[c] <= beats_after[c];
+          burst_len[c] <= beats_after[c][3:0] - 4'd1;
+        end
+
+        // Apply a decoded marker
+        if (s1_valid && (s1_cam == c[1:0])) begin
+          if (s1_start) begin
+            line_active[c] <= 1'b0;
+            if (s1_decided && s1_keep && cfg_enable) begin
+              mode[c] <= MODE_WRITE;
+              slot[c] <= s1_slot;
+            end else begin
+              mode[c] <= MODE_DROP;
+            end
+            // A kept picture refused while disabled is closed at once
+            if (s1_decided && s1_keep && !cfg_enable) begin
+              done_pending[c] <= 1'b1;
+              done_good[c] <= 1'b0;
+            end
+          end
+          if (s1_line_start) begin
+            line_active[c] <= 1'b0;
+          end
+          if (s1_finish) begin
+            line_active[c] <= 1'b0;
+            mode[c] <= MODE_IDLE;
+            if (mode[c] == MODE_WRITE) begin
+              done_pending[c] <= 1'b1;
+              done_good[c] <= s1_end_good;
+            end
+          end
+        end
+
+        // Open the line once its address is known
+        if (s2_line_ok && (s2_cam == c[1:0])) begin
+          line_addr[c] <= s2_sum + {9'd0, s2_line};
+          line_active[c] <= 1'b1;
+          offset[c] <= 8'd0;
+          remain[c] <= line_beats;
+          burst_beats[c] <= line_first_beats;
+          burst_len[c] <= line_first_beats[3:0] - 4'd1;
+        end
+
+        // Abandon the picture after a capture reset emptied the queue
+        if (flush_apply[c]) begin
+          flush_pending[c] <= 1'b0;
+          mode[c] <= MODE_IDLE;
+          line_active[c] <= 1'b0;
+          if (mode[c] == MODE_WRITE) begin
+            done_pending[c] <= 1'b1;
+            done_good[c] <= 1'b0;
+          end
+        end
+        if (cq_flushed[c]) begin
+          flush_pending[c] <= 1'b1;
+        end
+
+        // Report the picture after its last response
+        we_pic_done[c] <= done_fire[c];
+        we_pic_ok[c] <= done_fire[c] && done_good[c] && !bad_response[c];
+        if (done_fire[c]) begin
+          done_pending[c] <= 1'b0;
+          bad_response[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule
