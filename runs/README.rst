@@ -1,0 +1,38 @@
+Guntur-FRC runs
+===============
+
+Each row is one run of the flow on the whole design. Slack is at the slow
+corner in mode ``hd`` from the merged constraints, with ideal clocks before the
+clock tree exists. A record of each run that decided something is beside this
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Core WNS (ns)
+     - Core TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`w-trial`
+     - 9530b31
+     - synthesis at W = 4, 8, 16
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 51,961 to 54,226 cells
+   * - :doc:`place-1`
+     - 880cdf8
+     - detailed placement
+     - -2.04
+     - -260.67
+     - not run
+     - 0 (estimate)
+     - not run
+     - 3039.36 x 1527.12 um, 51.3%
