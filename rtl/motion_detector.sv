@@ -173,10 +173,16 @@ module motion_detector
   assign dilate = flag_valid && flag_control.step;
   assign last_group = 8'((cfg_line_pixels >> STEP_SHIFT) - 12'd1);
 
-  // Decode where a line's newest flags enter
-  always_comb begin
-    for (int g = 0; g < FLAG_GROUPS; g++) begin
-      insert_group[g] = (last_group == 8'(g));
+  // Decode where a line's newest flags enter. The decode is registered, so it follows a
+  // write of the line length one cycle late, which is safe because that write never
+  // falls inside a line.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      insert_group <= '0;
+    end else begin
+      for (int g = 0; g < FLAG_GROUPS; g++) begin
+        insert_group[g] <= (last_group == 8'(g));
+      end
     end
   end
 

@@ -226,12 +226,27 @@ module read_scheduler
   logic        chosen_found;
   logic        chosen_keep;
 
-  // Subtract stage shared by every engine step
+  // Subtract in two stages shared by every engine step. The low half and its borrow are
+  // registered ahead of the high half to keep the carry chain short, so a result is read
+  // three cycles after its operands are set.
+  localparam int LOW_W = TIME_W / 2;
+  localparam int HIGH_W = TIME_W - LOW_W;
+
+  logic [LOW_W:0]    low_difference;
+  logic [HIGH_W-1:0] high_x;
+  logic [HIGH_W-1:0] high_y;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      low_difference <= '0;
+      high_x <= '0;
+      high_y <= '0;
       alu_q <= '0;
     end else begin
-      alu_q <= alu_x - alu_y;
+      low_difference <= {1'b0, alu_x[LOW_W-1:0]} - {1'b0, alu_y[LOW_W-1:0]};
+      high_x <= alu_x[TIME_W-1:LOW_W];
+      high_y <= alu_y[TIME_W-1:LOW_W];
+      alu_q <= {high_x - high_y - HIGH_W'(low_difference[LOW_W]), low_difference[LOW_W-1:0]};
     end
   end
 
@@ -408,33 +423,37 @@ module read_scheduler
               alu_y <= TIME_W'(stamp[engine_cam][0]);
             end
             5'd2: begin
-              display_age <= alu_q;
               alu_y <= TIME_W'(stamp[engine_cam][1]);
             end
             5'd3: begin
-              age[0] <= alu_q[31:0];
+              display_age <= alu_q;
               alu_y <= TIME_W'(stamp[engine_cam][2]);
             end
             5'd4: begin
+              age[0] <= alu_q[31:0];
+            end
+            5'd5: begin
               age[1] <= alu_q[31:0];
               alu_x <= TIME_W'(age[0]);
               alu_y <= display_age;
             end
-            5'd5: begin
+            5'd6: begin
               age[2] <= alu_q[31:0];
               alu_x <= TIME_W'(age[1]);
             end
-            5'd6: begin
-              reached[0] <= !alu_q[TIME_W-1];
+            5'd7: begin
               alu_x <= TIME_W'(age[2]);
             end
-            5'd7: begin
-              reached[1] <= !alu_q[TIME_W-1];
-            end
             5'd8: begin
-              reached[2] <= !alu_q[TIME_W-1];
+              reached[0] <= !alu_q[TIME_W-1];
             end
             5'd9: begin
+              reached[1] <= !alu_q[TIME_W-1];
+            end
+            5'd10: begin
+              reached[2] <= !alu_q[TIME_W-1];
+            end
+            5'd11: begin
               if (found_a && found_b) begin
                 pick_a <= straddle_a;
                 pick_b <= straddle_b;
@@ -445,22 +464,26 @@ module read_scheduler
                 pick_pair <= found_second;
               end
             end
-            5'd10: begin
+            5'd12: begin
               alu_x <= TIME_W'(age[pick_a]);
               alu_y <= display_age;
             end
-            5'd11: begin
+            5'd13: begin
               alu_y <= TIME_W'(age[pick_b]);
             end
-            5'd12: begin
+            5'd14: begin
+            end
+            5'd15: begin
               numerator <= alu_q;
             end
-            5'd13: begin
+            5'd16: begin
               denominator <= alu_q;
               alu_x <= numerator;
               alu_y <= alu_q;
             end
-            5'd14: begin
+            5'd17: begin
+            end
+            5'd18: begin
             end
             default: begin
               // Clamp before dividing, so the divider only sees 0 <= num < den
@@ -481,10 +504,11 @@ module read_scheduler
           endcase
         end
 
-        // Restoring division, one quotient bit every two cycles
+        // Restoring division, one quotient bit every three cycles
         ENG_DIVIDE: begin
-          engine_step <= {4'd0, !engine_step[0]};
-          if (engine_step[0]) begin
+          engine_step <= engine_step + 5'd1;
+          if (engine_step == 5'd2) begin
+            engine_step <= '0;
             quotient <= {quotient[4:0], !alu_q[TIME_W-1]};
             divide_count <= divide_count + 3'd1;
             if (alu_q[TIME_W-1]) begin
