@@ -26,7 +26,7 @@ table.
      - not run
      - not run
      - not run
-     - 51,961 to 54,226 cells
+     - 52,035 to 54,226 cells
    * - :doc:`place-1`
      - 880cdf8
      - detailed placement

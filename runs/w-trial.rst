@@ -17,17 +17,22 @@ with ``SEG_W`` changed in a scratch copy of the package for W = 4 and W = 16.
      - 18,669
      - 2.05e6
    * - 8
-     - 51,961
-     - 17,674
-     - 1.98e6
+     - 52,282
+     - 17,710
+     - 1.99e6
    * - 16
      - 52,035
      - 17,504
      - 1.98e6
 
-W = 8 comes nearest the planned 31,000 cells and stays. At W = 4 a slot holds
-two segments, so the SAD and flag logic doubles. At W = 16 the flag lines halve
+W = 16 comes 247 cells (0.5%) nearer the planned 31,000 than W = 8. That
+is less than the spread between two versions of the synthesis script on the
+same RTL at W = 8 (51,961 and 52,282 cells), so the trial does not separate
+the two widths, and W = 8 stays as planned. At W = 4 a slot holds two
+segments, so the SAD and flag logic doubles. At W = 16 the flag lines halve
 but the segment sums and the paired slot registers grow, which cancels out.
+Note that this departs from the rule of taking the width nearest 31,000
+cells, by the margin given above.
 
 Every width is far above the plan's 31,000 cells and 10,000 flops. The plan
 counted 6,144 flops for the output queues, but the queues with their flags,
