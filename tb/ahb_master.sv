@@ -1,0 +1,127 @@
+// AHB-Lite master for the register port
+
+module ahb_master
+  import frc_bench_pkg::*;
+(
+  input  logic        hclk,
+  input  logic        test_clk,
+  input  logic        hresetn,
+  output logic        hsel,
+  output logic [11:0] haddr,
+  output logic [1:0]  htrans,
+  output logic        hwrite,
+  output logic [2:0]  hsize,
+  output logic [31:0] hwdata,
+  input  logic        hreadyout,
+  input  logic        hresp,
+  input  logic [31:0] hrdata,
+  input  logic        irq
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  bit use_test_clock = 1'b0;
+  bit busy = 1'b0;
+  int last_waits = 0;
+  int transfers = 0;
+  int reset_cycles = 0;
+
+  logic bus_clk;
+  assign bus_clk = use_test_clock ? test_clk : hclk;
+
+  initial begin
+    hsel = 1'b0;
+    haddr = 12'h000;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    hwdata = 32'h0;
+  end
+
+  // One transfer with an idle cycle after it
+  task automatic transfer(input logic [11:0] address, input bit write, input logic [2:0] size,
+                          input logic [31:0] write_data, output logic [31:0] read_data);
+    int waits;
+    while (busy)
+      @(negedge bus_clk);
+    busy = 1'b1;
+
+    // Drive the address phase
+    @(negedge bus_clk);
+    hsel = 1'b1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize = size;
+    while (!hreadyout)
+      @(negedge bus_clk);
+
+    // Drive the data phase
+    @(negedge bus_clk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    if (write)
+      hwdata = write_data;
+    waits = 0;
+    while (!hreadyout) begin
+      waits++;
+      @(negedge bus_clk);
+      if (waits > 64) begin
+        fail($sformatf("AHB transfer to 0x%03h never completed", address));
+        break;
+      end
+    end
+    read_data = hrdata;
+    if (hresp !== 1'b0)
+      fail($sformatf("AHB response to 0x%03h is not OKAY", address));
+    last_waits = waits;
+    transfers++;
+    @(posedge bus_clk);
+    busy = 1'b0;
+  endtask
+
+  task automatic write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    transfer(address, 1'b1, 3'd2, value, unused);
+  endtask
+
+  // Write one byte or halfword, with the data on its own lanes
+  task automatic write_sized(input logic [11:0] address, input logic [2:0] size, input logic [31:0] value);
+    logic [31:0] unused;
+    logic [31:0] lanes;
+    lanes = value << (8 * address[1:0]);
+    transfer(address, 1'b1, size, lanes, unused);
+  endtask
+
+  task automatic read(input logic [11:0] address, output logic [31:0] value);
+    transfer(address, 1'b0, 3'd2, 32'h0, value);
+  endtask
+
+  task automatic expect_value(input logic [11:0] address, input logic [31:0] expected,
+                              input logic [31:0] mask, input string name);
+    logic [31:0] value;
+    read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s reads 0x%08h, expected 0x%08h", name, value & mask, expected & mask));
+  endtask
+
+  // Quiet register port while hresetn is asserted
+  always @(negedge hresetn) begin
+    reset_cycles = 0;
+    while (!hresetn) begin
+      @(negedge bus_clk);
+      reset_cycles++;
+      if (reset_cycles >= 2 && !hresetn) begin
+        if (hreadyout !== 1'b1)
+          fail("hreadyout is low while hresetn is asserted");
+        if (irq !== 1'b0)
+          fail("irq is high while hresetn is asserted");
+        if (hresp !== 1'b0)
+          fail("hresp is high while hresetn is asserted");
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,536 @@
+// AXI4 slave memory with protocol checks
+
+module axi_slave_memory
+  import frc_bench_pkg::*;
+(
+  input  logic         clk,
+  input  logic         core_rst_n,
+  input  logic         hresetn,
+
+  input  logic         awvalid,
+  output logic         awready,
+  input  logic [3:0]   awid,
+  input  logic [31:0]  awaddr,
+  input  logic [7:0]   awlen,
+  input  logic [2:0]   awsize,
+  input  logic [1:0]   awburst,
+  input  logic [3:0]   awcache,
+  input  logic [2:0]   awprot,
+  input  logic [3:0]   awqos,
+
+  input  logic         wvalid,
+  output logic         wready,
+  input  logic [127:0] wdata,
+  input  logic [15:0]  wstrb,
+  input  logic         wlast,
+
+  output logic         bvalid,
+  input  logic         bready,
+  output logic [3:0]   bid,
+  output logic [1:0]   bresp,
+
+  input  logic         arvalid,
+  output logic         arready,
+  input  logic [3:0]   arid,
+  input  logic [31:0]  araddr,
+  input  logic [7:0]   arlen,
+  input  logic [2:0]   arsize,
+  input  logic [1:0]   arburst,
+  input  logic [3:0]   arcache,
+  input  logic [2:0]   arprot,
+  input  logic [3:0]   arqos,
+
+  output logic         rvalid,
+  input  logic         rready,
+  output logic [3:0]   rid,
+  output logic [127:0] rdata,
+  output logic [1:0]   rresp,
+  output logic         rlast
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int unsigned RING_BYTES = 3 * 32'h0044_0000;
+
+  // Behaviour set by the test
+  int ready_low_percent = 0;
+  int response_gap_percent = 0;
+  int b_latency_min = 2;
+  int b_latency_max = 4;
+  int r_latency_min = 4;
+  int r_latency_max = 8;
+  bit aw_stall = 1'b0;
+  bit ar_stall = 1'b0;
+  bit response_hold = 1'b0;
+  int w_freeze_after = -1;
+  int r_freeze_after = -1;
+  bit w_frozen = 1'b0;
+  bit r_frozen = 1'b0;
+  int inject_b_error = 0;
+  int inject_r_error = 0;
+  logic [1:0] error_kind = 2'b10;
+  int unsigned axi_attr_previous = 32'h0000_1803;
+
+  // Results
+  int errors_answered = 0;
+  int unsigned last_error_address = 0;
+  longint write_pixels = 0;
+  longint read_pixels = 0;
+  int write_bursts = 0;
+  int read_bursts = 0;
+  int zero_strobe_beats = 0;
+  int discarded_after_reset = 0;
+
+  // Memory in 16-byte beats
+  logic [127:0] memory [int unsigned];
+
+  // Accepted write bursts still owed W beats, in order
+  int unsigned w_address_q [$];
+  int w_length_q [$];
+  bit w_zero_q [$];
+  int w_beat = 0;
+
+  // W beats that arrived ahead of their AW
+  logic [127:0] ahead_data_q [$];
+  logic [15:0] ahead_strobe_q [$];
+  bit ahead_last_q [$];
+
+  // Responses owed
+  int unsigned b_address_q [$];
+  longint b_due_q [$];
+  int unsigned r_address_q [$];
+  int r_length_q [$];
+  longint r_due_q [$];
+  int r_beat = 0;
+  int r_sent_in_burst = 0;
+
+  int write_outstanding = 0;
+  int read_outstanding = 0;
+  longint cycle = 0;
+
+  // Previous samples for the stability rules
+  bit previous_awvalid = 1'b0;
+  bit previous_awready = 1'b0;
+  logic [59:0] previous_aw = '0;
+  bit previous_arvalid = 1'b0;
+  bit previous_arready = 1'b0;
+  logic [59:0] previous_ar = '0;
+  bit previous_wvalid = 1'b0;
+  bit previous_wready = 1'b0;
+  logic [144:0] previous_w = '0;
+
+  // Core reset recovery
+  bit recovering = 1'b0;
+  bit aw_held = 1'b0;
+  bit ar_held = 1'b0;
+  bit w_held = 1'b0;
+  int reset_cycles = 0;
+  int both_reset_cycles = 0;
+
+  // Next outputs
+  bit next_awready;
+  bit next_wready;
+  bit next_arready;
+  bit next_bvalid;
+  logic [1:0] next_bresp;
+  bit next_rvalid;
+  logic [127:0] next_rdata;
+  logic [1:0] next_rresp;
+  bit next_rlast;
+  logic [1:0] current_rresp_kind = 2'b00;
+
+  initial begin
+    awready = 1'b0;
+    wready = 1'b0;
+    arready = 1'b0;
+    bvalid = 1'b0;
+    bid = 4'h0;
+    bresp = 2'b00;
+    rvalid = 1'b0;
+    rid = 4'h0;
+    rdata = '0;
+    rresp = 2'b00;
+    rlast = 1'b0;
+  end
+
+  function automatic bit chance(int percent);
+    return percent > 0 && int'($urandom_range(99)) < percent;
+  endfunction
+
+  function automatic longint latency(int low, int high);
+    return longint'(low) + longint'($urandom_range(high - low));
+  endfunction
+
+  // Map an address to camera, ring picture, line and byte
+  function automatic bit decode(int unsigned address, output int cam, output int picture_slot,
+                                output int line, output int byte_offset);
+    int unsigned offset;
+    for (int c = 0; c < CAMS; c++) begin
+      offset = address - cam_base[c];
+      if (address >= cam_base[c] && offset < RING_BYTES) begin
+        cam = c;
+        picture_slot = int'(offset / 32'h0044_0000);
+        offset = offset % 32'h0044_0000;
+        line = int'(offset >> 12);
+        byte_offset = int'(offset & 32'hFFF);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void check_request(string channel, int unsigned address, int length, logic [3:0] id,
+                                        logic [2:0] size, logic [1:0] burst, logic [3:0] cache,
+                                        logic [2:0] protection, logic [3:0] qos, int attribute_shift);
+    int cam;
+    int picture_slot;
+    int line;
+    int byte_offset;
+    int unsigned attributes [2];
+    bit attributes_match;
+    if (id !== 4'h0)
+      fail($sformatf("%s id is %0d, not 0", channel, id));
+    if (size !== 3'd4)
+      fail($sformatf("%s size is %0d, not 4", channel, size));
+    if (burst !== 2'b01)
+      fail($sformatf("%s burst type is %0d, not INCR", channel, burst));
+    if (length > 15)
+      fail($sformatf("%s length is %0d beats", channel, length + 1));
+    if (address[3:0] != 0)
+      fail($sformatf("%s address 0x%08h is not 16-byte aligned", channel, address));
+    if ((address & 32'hFFF) + 16 * (length + 1) > 32'h1000)
+      fail($sformatf("%s burst at 0x%08h of %0d beats crosses 4 KB", channel, address, length + 1));
+    attributes[0] = axi_attr >> attribute_shift;
+    attributes[1] = axi_attr_previous >> attribute_shift;
+    attributes_match = 1'b0;
+    for (int k = 0; k < 2; k++)
+      if ({qos, protection, cache} == attributes[k][10:0])
+        attributes_match = 1'b1;
+    if (!attributes_match)
+      fail($sformatf("%s cache %0h prot %0h qos %0h do not match AXI_ATTR 0x%08h", channel, cache,
+                     protection, qos, axi_attr));
+    if (!decode(address, cam, picture_slot, line, byte_offset)) begin
+      fail($sformatf("%s address 0x%08h is outside every ring", channel, address));
+      return;
+    end
+    if (line >= limit_lines[cam])
+      fail($sformatf("%s address 0x%08h is line %0d of camera %0d, past its %0d lines", channel, address,
+                     line, cam, limit_lines[cam]));
+    if (byte_offset + 16 * (length + 1) > limit_line_bytes)
+      fail($sformatf("%s burst at 0x%08h of %0d beats runs past the line", channel, address, length + 1));
+  endfunction
+
+  // Store one W beat and check its pixels against the pictures being captured
+  function automatic void store_beat(int unsigned address, logic [127:0] data, logic [15:0] strobe, bit zero_only);
+    int cam;
+    int picture_slot;
+    int line;
+    int byte_offset;
+    int pair;
+    int picture;
+    int slot;
+    bit found;
+    logic [127:0] old;
+    if (strobe == 16'h0) begin
+      zero_strobe_beats++;
+      return;
+    end
+    if (zero_only)
+      fail($sformatf("W beat at 0x%08h carries strobes 0x%04h after a core reset", address, strobe));
+    if (!decode(address, cam, picture_slot, line, byte_offset)) begin
+      fail($sformatf("W beat at 0x%08h is outside every ring", address));
+      return;
+    end
+    old = memory.exists(address >> 4) ? memory[address >> 4] : {4{32'hDEAD_BEEF}};
+    for (int word = 0; word < 4; word++) begin
+      if (strobe[4 * word +: 4] == 4'h0)
+        continue;
+      if (strobe[4 * word +: 4] != 4'hF) begin
+        fail($sformatf("W beat at 0x%08h has partial strobes 0x%04h", address, strobe));
+        continue;
+      end
+      old[32 * word +: 32] = data[32 * word +: 32];
+      pair = byte_offset / 4 + word;
+      found = 1'b0;
+      for (picture = pic_count[cam] - 1; picture >= 0 && picture >= pic_count[cam] - 4; picture--) begin
+        slot = slot_of(picture);
+        if (pic_num[cam][slot] != picture || line >= pic_lines[cam][slot] || pair >= pic_lp[cam][slot] / 2)
+          continue;
+        if (data[32 * word +: 32] == stored_pair(cam, picture, line, pair, pic_lp[cam][slot], pic_sd[cam][slot])) begin
+          found = 1'b1;
+          pic_words[cam][slot]++;
+          break;
+        end
+      end
+      if (!found)
+        fail($sformatf("W data 0x%08h at 0x%08h (camera %0d line %0d pair %0d) matches no recent picture",
+                       data[32 * word +: 32], address + 4 * word, cam, line, pair));
+      else
+        write_pixels += 2;
+    end
+    memory[address >> 4] = old;
+  endfunction
+
+  // Take one W beat for the oldest burst that still owes beats
+  function automatic void take_beat(logic [127:0] data, logic [15:0] strobe, bit last);
+    int unsigned address;
+    address = w_address_q[0] + 16 * w_beat;
+    if (last != (w_beat == w_length_q[0]))
+      fail($sformatf("wlast is %0d on beat %0d of the burst at 0x%08h of %0d beats", last, w_beat,
+                     w_address_q[0], w_length_q[0] + 1));
+    store_beat(address, data, strobe, w_zero_q[0] && !w_held);
+    w_beat++;
+    if (w_beat > w_length_q[0]) begin
+      b_address_q.push_back(w_address_q[0]);
+      b_due_q.push_back(cycle + latency(b_latency_min, b_latency_max));
+      void'(w_address_q.pop_front());
+      void'(w_length_q.pop_front());
+      void'(w_zero_q.pop_front());
+      w_beat = 0;
+    end
+  endfunction
+
+  // Forget everything while both resets are asserted
+  function automatic void clear_protocol();
+    w_address_q.delete();
+    w_length_q.delete();
+    w_zero_q.delete();
+    ahead_data_q.delete();
+    ahead_strobe_q.delete();
+    ahead_last_q.delete();
+    b_address_q.delete();
+    b_due_q.delete();
+    r_address_q.delete();
+    r_length_q.delete();
+    r_due_q.delete();
+    w_beat = 0;
+    r_beat = 0;
+    r_sent_in_burst = 0;
+    write_outstanding = 0;
+    read_outstanding = 0;
+    recovering = 1'b0;
+    aw_held = 1'b0;
+    ar_held = 1'b0;
+    w_held = 1'b0;
+    w_frozen = 1'b0;
+    r_frozen = 1'b0;
+  endfunction
+
+  // Note what the port holds when a core reset starts
+  always @(negedge core_rst_n) begin
+    if (hresetn) begin
+      recovering = 1'b1;
+      aw_held = awvalid;
+      ar_held = arvalid;
+      w_held = wvalid;
+      for (int k = 0; k < w_zero_q.size(); k++)
+        w_zero_q[k] = 1'b1;
+      note($sformatf("core reset: AW held %0d, AR held %0d, W held %0d, write bursts owing beats %0d, reads outstanding %0d, writes outstanding %0d",
+                     aw_held, ar_held, w_held, w_address_q.size(), read_outstanding, write_outstanding));
+    end
+  end
+
+  // Sample and answer at the rising edge; the design's own flops see the outputs one edge later
+  always @(posedge clk) begin
+    cycle++;
+    if (!core_rst_n && !hresetn)
+      both_reset_cycles++;
+    else
+      both_reset_cycles = 0;
+    if (!core_rst_n)
+      reset_cycles++;
+    else
+      reset_cycles = 0;
+
+    // Protocol state cleared by both resets
+    if (both_reset_cycles >= 2) begin
+      if (awvalid || wvalid || arvalid)
+        fail("AXI request valid while core_rst_n and hresetn are both asserted");
+      clear_protocol();
+      previous_awvalid = 1'b0;
+      previous_wvalid = 1'b0;
+      previous_arvalid = 1'b0;
+      next_awready = 1'b0;
+      next_wready = 1'b0;
+      next_arready = 1'b0;
+      next_bvalid = 1'b0;
+      next_rvalid = 1'b0;
+      next_bresp = 2'b00;
+      next_rresp = 2'b00;
+      next_rlast = 1'b0;
+      next_rdata = '0;
+    end else if (both_reset_cycles == 0) begin
+
+      // Check valid and payload held until ready
+      if (previous_awvalid && !previous_awready
+          && (!awvalid || previous_aw != {awaddr, awlen, awid, awsize, awburst, awcache, awprot, awqos}))
+        fail("AW request withdrawn or changed before awready");
+      if (previous_arvalid && !previous_arready
+          && (!arvalid || previous_ar != {araddr, arlen, arid, arsize, arburst, arcache, arprot, arqos}))
+        fail("AR request withdrawn or changed before arready");
+      if (previous_wvalid && !previous_wready && (!wvalid || previous_w != {wdata, wstrb, wlast}))
+        fail("W beat withdrawn or changed before wready");
+
+      // Check that recovery from a core reset presents nothing new
+      if (recovering) begin
+        if (awvalid && !aw_held)
+          fail("new AW request presented during core reset recovery");
+        if (arvalid && !ar_held)
+          fail("new AR request presented during core reset recovery");
+        if (wvalid && w_address_q.size() == 0 && !aw_held && !w_held)
+          fail("W beat presented with no burst owing beats during core reset recovery");
+      end
+
+      // Handshakes at this edge
+      if (awvalid && awready) begin
+        check_request("AW", awaddr, awlen, awid, awsize, awburst, awcache, awprot, awqos, 0);
+        if (write_outstanding >= 8)
+          fail("more than 8 write bursts outstanding");
+        write_outstanding++;
+        write_bursts++;
+        w_address_q.push_back(awaddr);
+        w_length_q.push_back(awlen);
+        w_zero_q.push_back(recovering);
+        aw_held = 1'b0;
+        while (ahead_data_q.size() > 0 && w_address_q.size() > 0) begin
+          take_beat(ahead_data_q[0], ahead_strobe_q[0], ahead_last_q[0]);
+          void'(ahead_data_q.pop_front());
+          void'(ahead_strobe_q.pop_front());
+          void'(ahead_last_q.pop_front());
+        end
+      end
+      if (wvalid && wready) begin
+        if (w_address_q.size() > 0 && ahead_data_q.size() == 0) begin
+          take_beat(wdata, wstrb, wlast);
+        end else begin
+          ahead_data_q.push_back(wdata);
+          ahead_strobe_q.push_back(wstrb);
+          ahead_last_q.push_back(wlast);
+          if (ahead_data_q.size() > 16)
+            fail("more than 16 W beats ahead of their AW");
+        end
+        if (w_freeze_after >= 0 && w_beat == w_freeze_after && w_address_q.size() > 0)
+          w_frozen = 1'b1;
+        w_held = 1'b0;
+      end
+      if (arvalid && arready) begin
+        check_request("AR", araddr, arlen, arid, arsize, arburst, arcache, arprot, arqos, 11);
+        if (read_outstanding >= 16)
+          fail("more than 16 read bursts outstanding");
+        read_outstanding++;
+        read_bursts++;
+        r_address_q.push_back(araddr);
+        r_length_q.push_back(arlen);
+        r_due_q.push_back(cycle + latency(r_latency_min, r_latency_max));
+        ar_held = 1'b0;
+      end
+      if (bvalid && bready) begin
+        if (bresp != 2'b00) begin
+          errors_answered++;
+          last_error_address = b_address_q[0];
+        end
+        if (recovering)
+          discarded_after_reset++;
+        void'(b_address_q.pop_front());
+        void'(b_due_q.pop_front());
+        write_outstanding--;
+      end
+      if (rvalid && rready) begin
+        read_pixels += 8;
+        if (rresp != 2'b00) begin
+          errors_answered++;
+          last_error_address = r_address_q[0];
+        end
+        if (recovering)
+          discarded_after_reset++;
+        r_beat++;
+        r_sent_in_burst++;
+        if (r_freeze_after >= 0 && r_sent_in_burst == r_freeze_after && !rlast)
+          r_frozen = 1'b1;
+        if (rlast) begin
+          void'(r_address_q.pop_front());
+          void'(r_length_q.pop_front());
+          void'(r_due_q.pop_front());
+          r_beat = 0;
+          r_sent_in_burst = 0;
+          read_outstanding--;
+        end
+      end
+
+      // End of recovery
+      if (recovering && core_rst_n && !aw_held && !ar_held && w_address_q.size() == 0
+          && b_address_q.size() == 0 && r_address_q.size() == 0) begin
+        recovering = 1'b0;
+        note($sformatf("AXI port back to an empty state after the core reset, %0d responses discarded",
+                       discarded_after_reset));
+      end
+
+      // Ready for the next edge
+      next_awready = !aw_stall && !chance(ready_low_percent);
+      next_arready = !ar_stall && !chance(ready_low_percent);
+      next_wready = !w_frozen && !chance(ready_low_percent);
+
+      // B response for the next edge
+      if (bvalid && !bready) begin
+        next_bvalid = 1'b1;
+        next_bresp = bresp;
+      end else if (b_address_q.size() > 0 && !response_hold && b_due_q[0] <= cycle
+                   && !chance(response_gap_percent)) begin
+        next_bvalid = 1'b1;
+        next_bresp = 2'b00;
+        if (inject_b_error > 0 && !recovering && core_rst_n) begin
+          next_bresp = error_kind;
+          inject_b_error--;
+        end
+      end else begin
+        next_bvalid = 1'b0;
+        next_bresp = 2'b00;
+      end
+
+      // R beat for the next edge
+      if (rvalid && !rready) begin
+        next_rvalid = 1'b1;
+        next_rdata = rdata;
+        next_rresp = rresp;
+        next_rlast = rlast;
+      end else if (r_address_q.size() > 0 && !response_hold && !r_frozen && r_due_q[0] <= cycle
+                   && !chance(response_gap_percent)) begin
+        next_rvalid = 1'b1;
+        next_rdata = memory.exists((r_address_q[0] >> 4) + r_beat) ? memory[(r_address_q[0] >> 4) + r_beat]
+                                                                   : {4{32'hDEAD_BEEF}};
+        next_rlast = r_beat == r_length_q[0];
+        next_rresp = 2'b00;
+        if (next_rlast && inject_r_error > 0 && !recovering && core_rst_n) begin
+          next_rresp = error_kind;
+          inject_r_error--;
+        end
+      end else begin
+        next_rvalid = 1'b0;
+        next_rlast = 1'b0;
+        next_rresp = 2'b00;
+      end
+    end
+
+    previous_awvalid = awvalid;
+    previous_awready = awready;
+    previous_aw = {awaddr, awlen, awid, awsize, awburst, awcache, awprot, awqos};
+    previous_arvalid = arvalid;
+    previous_arready = arready;
+    previous_ar = {araddr, arlen, arid, arsize, arburst, arcache, arprot, arqos};
+    previous_wvalid = wvalid;
+    previous_wready = wready;
+    previous_w = {wdata, wstrb, wlast};
+
+    awready <= next_awready;
+    wready <= next_wready;
+    arready <= next_arready;
+    bvalid <= next_bvalid;
+    bresp <= next_bresp;
+    rvalid <= next_rvalid;
+    rdata <= next_rdata;
+    rresp <= next_rresp;
+    rlast <= next_rlast;
+  end
+
+endmodule

@@ -1,0 +1,1253 @@
+// Guntur-FRC top-level testbench
+
+module guntur_frc_tb;
+
+  import frc_bench_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Register offsets
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h008;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h00C;
+  localparam logic [11:0] REG_AXI_ATTR = 12'h010;
+  localparam logic [11:0] REG_AXI_ERR_COUNT = 12'h014;
+  localparam logic [11:0] REG_AXI_ERR_ADDR = 12'h018;
+  localparam logic [11:0] REG_THRESHOLD = 12'h01C;
+  localparam logic [11:0] REG_H_TIMING = 12'h020;
+  localparam logic [11:0] REG_V_TIMING = 12'h024;
+  localparam logic [11:0] REG_CAM_BASE = 12'h040;
+  localparam logic [11:0] REG_CAM_LINES = 12'h044;
+  localparam logic [11:0] REG_CAM_PERIOD = 12'h048;
+  localparam logic [11:0] REG_CAM_COUNT = 12'h04C;
+  localparam logic [11:0] REG_UNDERFLOW = 12'h080;
+
+  // Clocks, each stopped in the runs that never select it
+  bit core_on = 1'b1;
+  bit cap_hd_on = 1'b1;
+  bit cap_sd_on = 1'b1;
+  bit vo_hd_on = 1'b1;
+  bit vo_sd_on = 1'b1;
+  bit h_on = 1'b1;
+  bit test_on = 1'b1;
+  real core_period = 6.9444;
+  real cap_hd_period = 13.468;
+  real cap_sd_period = 27.7778;
+  real vo_hd_period = 6.734;
+  real vo_sd_period = 13.8889;
+  real hclk_period = 10.0;
+  real test_period = 40.0;
+
+  logic core_clk = 1'b0;
+  logic cap_hd_clk = 1'b0;
+  logic cap_sd_clk = 1'b0;
+  logic vo_hd_clk = 1'b0;
+  logic vo_sd_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic test_clk = 1'b0;
+
+  initial forever begin
+    wait (core_on);
+    #(core_period / 2.0) core_clk = 1'b1;
+    #(core_period / 2.0) core_clk = 1'b0;
+  end
+
+  initial forever begin
+    wait (cap_hd_on);
+    #(cap_hd_period / 2.0) cap_hd_clk = 1'b1;
+    #(cap_hd_period / 2.0) cap_hd_clk = 1'b0;
+  end
+
+  initial forever begin
+    wait (cap_sd_on);
+    #(cap_sd_period / 2.0) cap_sd_clk = 1'b1;
+    #(cap_sd_period / 2.0) cap_sd_clk = 1'b0;
+  end
+
+  initial forever begin
+    wait (vo_hd_on);
+    #(vo_hd_period / 2.0);
+    rise_vo_hd = $realtime;
+    vo_hd_clk = 1'b1;
+    #(vo_hd_period / 2.0) vo_hd_clk = 1'b0;
+  end
+
+  initial forever begin
+    wait (vo_sd_on);
+    #(vo_sd_period / 2.0);
+    rise_vo_sd = $realtime;
+    vo_sd_clk = 1'b1;
+    #(vo_sd_period / 2.0) vo_sd_clk = 1'b0;
+  end
+
+  initial forever begin
+    wait (h_on);
+    #(hclk_period / 2.0) hclk = 1'b1;
+    #(hclk_period / 2.0) hclk = 1'b0;
+  end
+
+  initial forever begin
+    wait (test_on);
+    #(test_period / 2.0);
+    rise_test = $realtime;
+    test_clk = 1'b1;
+    #(test_period / 2.0) test_clk = 1'b0;
+  end
+
+  // Resets and test pins
+  logic core_rst_n = 1'b0;
+  logic cap_rst_n = 1'b0;
+  logic vo_rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'h00;
+  logic [7:0] scan_out;
+
+  always @(vo_rst_n)
+    vo_reset_change = $realtime;
+
+  // Capture lanes
+  logic [15:0] cap_data [CAMS];
+  logic cap_active [CAMS];
+
+  camera_source #(.CAM(0)) u_camera0 (.data(cap_data[0]), .active(cap_active[0]));
+  camera_source #(.CAM(1)) u_camera1 (.data(cap_data[1]), .active(cap_active[1]));
+  camera_source #(.CAM(2)) u_camera2 (.data(cap_data[2]), .active(cap_active[2]));
+  camera_source #(.CAM(3)) u_camera3 (.data(cap_data[3]), .active(cap_active[3]));
+
+  // AXI4
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [3:0]   m_axi_awid;
+  logic [31:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic [3:0]   m_axi_awcache;
+  logic [2:0]   m_axi_awprot;
+  logic [3:0]   m_axi_awqos;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [127:0] m_axi_wdata;
+  logic [15:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [3:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [3:0]   m_axi_arid;
+  logic [31:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic [3:0]   m_axi_arcache;
+  logic [2:0]   m_axi_arprot;
+  logic [3:0]   m_axi_arqos;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [3:0]   m_axi_rid;
+  logic [127:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+
+  // Output lanes and registers
+  logic [15:0]  vo0_data;
+  logic [15:0]  vo1_data;
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic         hreadyout;
+  logic         hresp;
+  logic [31:0]  hrdata;
+  logic         irq;
+
+  assign hready = hreadyout;
+
+  guntur_frc dut (
+    .core_clk      (core_clk),
+    .cap_hd_clk    (cap_hd_clk),
+    .cap_sd_clk    (cap_sd_clk),
+    .vo_hd_clk     (vo_hd_clk),
+    .vo_sd_clk     (vo_sd_clk),
+    .hclk          (hclk),
+    .test_clk      (test_clk),
+    .core_rst_n    (core_rst_n),
+    .cap_rst_n     (cap_rst_n),
+    .vo_rst_n      (vo_rst_n),
+    .hresetn       (hresetn),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .cap0_data     (cap_data[0]),
+    .cap1_data     (cap_data[1]),
+    .cap2_data     (cap_data[2]),
+    .cap3_data     (cap_data[3]),
+    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awready (m_axi_awready),
+    .m_axi_awid    (m_axi_awid),
+    .m_axi_awaddr  (m_axi_awaddr),
+    .m_axi_awlen   (m_axi_awlen),
+    .m_axi_awsize  (m_axi_awsize),
+    .m_axi_awburst (m_axi_awburst),
+    .m_axi_awcache (m_axi_awcache),
+    .m_axi_awprot  (m_axi_awprot),
+    .m_axi_awqos   (m_axi_awqos),
+    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wready  (m_axi_wready),
+    .m_axi_wdata   (m_axi_wdata),
+    .m_axi_wstrb   (m_axi_wstrb),
+    .m_axi_wlast   (m_axi_wlast),
+    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_bready  (m_axi_bready),
+    .m_axi_bid     (m_axi_bid),
+    .m_axi_bresp   (m_axi_bresp),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_arid    (m_axi_arid),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arsize  (m_axi_arsize),
+    .m_axi_arburst (m_axi_arburst),
+    .m_axi_arcache (m_axi_arcache),
+    .m_axi_arprot  (m_axi_arprot),
+    .m_axi_arqos   (m_axi_arqos),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .m_axi_rid     (m_axi_rid),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .vo0_data      (vo0_data),
+    .vo1_data      (vo1_data),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hwdata        (hwdata),
+    .hready        (hready),
+    .hreadyout     (hreadyout),
+    .hresp         (hresp),
+    .hrdata        (hrdata),
+    .irq           (irq)
+  );
+
+  // The AXI4 port runs on the test clock in test mode
+  logic axi_clk;
+  assign axi_clk = test_mode ? test_clk : core_clk;
+
+  axi_slave_memory u_memory (
+    .clk        (axi_clk),
+    .core_rst_n (core_rst_n),
+    .hresetn    (hresetn),
+    .awvalid    (m_axi_awvalid),
+    .awready    (m_axi_awready),
+    .awid       (m_axi_awid),
+    .awaddr     (m_axi_awaddr),
+    .awlen      (m_axi_awlen),
+    .awsize     (m_axi_awsize),
+    .awburst    (m_axi_awburst),
+    .awcache    (m_axi_awcache),
+    .awprot     (m_axi_awprot),
+    .awqos      (m_axi_awqos),
+    .wvalid     (m_axi_wvalid),
+    .wready     (m_axi_wready),
+    .wdata      (m_axi_wdata),
+    .wstrb      (m_axi_wstrb),
+    .wlast      (m_axi_wlast),
+    .bvalid     (m_axi_bvalid),
+    .bready     (m_axi_bready),
+    .bid        (m_axi_bid),
+    .bresp      (m_axi_bresp),
+    .arvalid    (m_axi_arvalid),
+    .arready    (m_axi_arready),
+    .arid       (m_axi_arid),
+    .araddr     (m_axi_araddr),
+    .arlen      (m_axi_arlen),
+    .arsize     (m_axi_arsize),
+    .arburst    (m_axi_arburst),
+    .arcache    (m_axi_arcache),
+    .arprot     (m_axi_arprot),
+    .arqos      (m_axi_arqos),
+    .rvalid     (m_axi_rvalid),
+    .rready     (m_axi_rready),
+    .rid        (m_axi_rid),
+    .rdata      (m_axi_rdata),
+    .rresp      (m_axi_rresp),
+    .rlast      (m_axi_rlast)
+  );
+
+  output_lane_checker #(.LANE(0)) u_lane0 (.vo_rst_n(vo_rst_n), .data(vo0_data));
+  output_lane_checker #(.LANE(1)) u_lane1 (.vo_rst_n(vo_rst_n), .data(vo1_data));
+
+  // Drive the capture lanes half a period ahead of the sampling edge
+  task automatic step_cameras();
+    u_camera0.step();
+    u_camera1.step();
+    u_camera2.step();
+    u_camera3.step();
+  endtask
+
+  always @(negedge cap_hd_clk)
+    if (src_clock == 0)
+      step_cameras();
+
+  always @(negedge cap_sd_clk)
+    if (src_clock == 1)
+      step_cameras();
+
+  always @(negedge test_clk)
+    if (src_clock == 2)
+      step_cameras();
+
+  // Sample the output lanes half a period after their edge
+  always @(negedge vo_hd_clk)
+    if (lane_clock == 0) begin
+      u_lane0.sample(vo0_data);
+      u_lane1.sample(vo1_data);
+    end
+
+  always @(negedge vo_sd_clk)
+    if (lane_clock == 1) begin
+      u_lane0.sample(vo0_data);
+      u_lane1.sample(vo1_data);
+    end
+
+  always @(negedge test_clk)
+    if (lane_clock == 2) begin
+      u_lane0.sample(vo0_data);
+      u_lane1.sample(vo1_data);
+    end
+
+  ahb_master u_ahb (
+    .hclk      (hclk),
+    .test_clk  (test_clk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .hrdata    (hrdata),
+    .irq       (irq)
+  );
+
+  // Capture throughput: cycles in which all four lanes carry active samples
+  bit measure_capture = 1'b0;
+  longint capture_full_cycles = 0;
+  longint capture_full_pixels = 0;
+
+  always @(posedge measure_capture)
+    while (measure_capture) begin
+      @(posedge cap_hd_clk);
+      if (cap_active[0] && cap_active[1] && cap_active[2] && cap_active[3]) begin
+        capture_full_cycles++;
+        capture_full_pixels += 4;
+      end
+    end
+
+  string test_name = "workload";
+  real watchdog_ns = 4.0e6;
+  int start_line [CAMS] = '{2, 5, 9, 13};
+  int irq_enable_value = 32'h1FF;
+
+  // Watchdog
+  initial begin
+    #1;
+    #(watchdog_ns);
+    fail($sformatf("watchdog after %0.0f ns in test %s", watchdog_ns, test_name));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Helpers
+  function automatic real line_ns();
+    return real'(h_total) * sample_ns;
+  endfunction
+
+  function automatic real picture_ns();
+    return real'(v_total) * line_ns();
+  endfunction
+
+  function automatic real source_period();
+    return (src_clock == 2) ? test_period : (src_clock == 1) ? cap_sd_period : cap_hd_period;
+  endfunction
+
+  function automatic int line_pixels_now();
+    return cfg_sd ? int'(h_active) / 2 : int'(h_active);
+  endfunction
+
+  function automatic logic [31:0] ctrl_value();
+    return {29'h0, cfg_interlaced, cfg_sd, cfg_enable};
+  endfunction
+
+  function automatic void stop_all(string reason);
+    fail(reason);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  task automatic write_register(logic [11:0] address, logic [31:0] value);
+    u_ahb.write(address, value);
+  endtask
+
+  task automatic program_registers();
+    write_register(REG_H_TIMING, (h_total << 16) | h_active);
+    write_register(REG_V_TIMING, (v_total << 16) | v_active);
+    write_register(REG_THRESHOLD, threshold);
+    write_register(REG_AXI_ATTR, axi_attr);
+    write_register(REG_IRQ_ENABLE, irq_enable_value);
+    for (int cam = 0; cam < CAMS; cam++) begin
+      write_register(REG_CAM_BASE + 12'(16 * cam), cam_base[cam]);
+      write_register(REG_CAM_LINES + 12'(16 * cam), cam_lines[cam]);
+    end
+    write_register(REG_CTRL, ctrl_value());
+  endtask
+
+  task automatic wait_lanes_locked(real timeout_ns);
+    realtime deadline;
+    deadline = $realtime + timeout_ns;
+    while (!(lane_locked[0] && lane_locked[1])) begin
+      #500;
+      if ($realtime > deadline)
+        stop_all("output lanes never showed a valid raster");
+    end
+  endtask
+
+  task automatic wait_raster_pictures(int count);
+    int target;
+    realtime deadline;
+    target = raster_pictures[0] + count;
+    deadline = $realtime + (count + 2) * picture_ns() + 50000.0;
+    while (raster_pictures[0] < target) begin
+      #500;
+      if ($realtime > deadline)
+        stop_all("output raster stopped");
+    end
+  endtask
+
+  task automatic wait_shown(int count, int pictures_allowed);
+    int target [CAMS];
+    bit done;
+    realtime deadline;
+    for (int cam = 0; cam < CAMS; cam++)
+      target[cam] = shown_pictures[cam] + count;
+    deadline = $realtime + pictures_allowed * picture_ns();
+    done = 1'b0;
+    while (!done) begin
+      #1000;
+      done = 1'b1;
+      for (int cam = 0; cam < CAMS; cam++)
+        if (shown_pictures[cam] < target[cam])
+          done = 1'b0;
+      if (!done && $realtime > deadline) begin
+        for (int cam = 0; cam < CAMS; cam++) begin
+          logic [31:0] count_value;
+          int words [4];
+          u_ahb.read(REG_CAM_COUNT + 12'(16 * cam), count_value);
+          for (int k = 0; k < 4; k++)
+            words[k] = (pic_count[cam] > k) ? pic_words[cam][slot_of(pic_count[cam] - 1 - k)] : 0;
+          note($sformatf("camera %0d: %0d pictures shown, %0d needed, %0d black, %0d sent, CAM%0d_COUNT %0d complete %0d slips, pairs written to the last four pictures %0d %0d %0d %0d",
+                         cam, shown_pictures[cam], target[cam], black_pictures[cam], pic_count[cam], cam,
+                         count_value[15:0], count_value[31:16], words[0], words[1], words[2], words[3]));
+        end
+        stop_all($sformatf("cameras did not show %0d pictures within %0d output pictures", count,
+                           pictures_allowed));
+      end
+    end
+  endtask
+
+  task automatic start_camera(int cam);
+    case (cam)
+      0: u_camera0.start();
+      1: u_camera1.start();
+      2: u_camera2.start();
+      default: u_camera3.start();
+    endcase
+  endtask
+
+  task automatic stop_camera(int cam);
+    case (cam)
+      0: u_camera0.stop();
+      1: u_camera1.stop();
+      2: u_camera2.stop();
+      default: u_camera3.stop();
+    endcase
+  endtask
+
+  // Start each camera so that its first picture begins near a chosen raster line
+  task automatic start_cameras();
+    realtime origin;
+    real camera_line_ns [CAMS];
+    real delay [CAMS];
+    int order [CAMS];
+    realtime now;
+    wait_raster_pictures(1);
+    origin = raster_picture_time[0];
+    for (int cam = 0; cam < CAMS; cam++) begin
+      set_gate(cam, GATE_SURE);
+      camera_line_ns[cam] = real'(src_h_total[cam]) * source_period();
+      delay[cam] = origin + real'(start_line[cam] + 1) * line_ns() - camera_line_ns[cam] - $realtime;
+      while (delay[cam] < 0.0)
+        delay[cam] += picture_ns();
+      order[cam] = cam;
+    end
+    for (int i = 0; i < CAMS; i++)
+      for (int j = 0; j < CAMS - 1; j++)
+        if (delay[order[j]] > delay[order[j + 1]]) begin
+          int swap;
+          swap = order[j];
+          order[j] = order[j + 1];
+          order[j + 1] = swap;
+        end
+    now = $realtime;
+    for (int i = 0; i < CAMS; i++) begin
+      #(now + delay[order[i]] - $realtime);
+      start_camera(order[i]);
+    end
+    note("cameras started");
+  endtask
+
+  // Power-up with every reset asserted, registers programmed before the other domains start
+  task automatic bring_up();
+    note($sformatf("test %s: core clock %0.4f ns", test_name, core_period));
+    clear_record();
+    for (int cam = 0; cam < CAMS; cam++) begin
+      limit_lines[cam] = cam_lines[cam];
+      set_gate(cam, GATE_BLOCKED);
+    end
+    limit_line_bytes = 2 * line_pixels_now();
+    #203;
+    hresetn = 1'b1;
+    cfg_enable = 1'b0;
+    program_registers();
+    u_ahb.expect_value(REG_ID, 32'h4746_5243, 32'hFFFF_FFFF, "ID");
+    #500;
+    vo_reset_change = $realtime;
+    vo_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    cap_rst_n = 1'b1;
+    cfg_enable = 1'b1;
+    write_register(REG_CTRL, ctrl_value());
+    note("resets released, ENABLE written");
+    wait_lanes_locked(200000.0);
+  endtask
+
+  // Status read at the end of every run
+  task automatic final_checks(int min_shown, bit expect_no_underflow, bit check_periods);
+    logic [31:0] value;
+    logic [31:0] count_value [CAMS];
+    int slips [CAMS];
+    int complete [CAMS];
+    int started_sure;
+    int slot;
+    real expected_period;
+    real period_value;
+    logic [31:0] underflow_value;
+    logic [31:0] status_value;
+
+    for (int cam = 0; cam < CAMS; cam++) begin
+      u_ahb.read(REG_CAM_COUNT + 12'(16 * cam), count_value[cam]);
+      complete[cam] = count_value[cam][15:0];
+      slips[cam] = count_value[cam][31:16];
+      u_ahb.read(REG_CAM_PERIOD + 12'(16 * cam), value);
+      period_value = real'(value[23:0]);
+      started_sure = 0;
+      for (int picture = valid_from[cam]; picture < pic_count[cam]; picture++) begin
+        slot = slot_of(picture);
+        if (picture >= pic_count[cam] - HISTORY && pic_gate[cam][slot] == GATE_SURE)
+          started_sure++;
+      end
+      note($sformatf("camera %0d: sent %0d, shown %0d, black %0d, repeats %0d, lines checked %0d, underflow lines %0d, CAM%0d_COUNT %0d complete %0d slips, CAM%0d_PERIOD %0d",
+                     cam, pic_count[cam], shown_pictures[cam], black_pictures[cam], repeats[cam],
+                     lines_checked[cam], underflow_lines[cam], cam, complete[cam], slips[cam], cam,
+                     value[23:0]));
+      if (shown_pictures[cam] < min_shown)
+        fail($sformatf("camera %0d showed %0d pictures, fewer than %0d", cam, shown_pictures[cam], min_shown));
+      if (check_content && $realtime - last_shown[cam] > 3.0 * picture_ns())
+        fail($sformatf("camera %0d has shown no picture for %0.0f ns", cam, $realtime - last_shown[cam]));
+      if (strict_repeat && repeats[cam] > slips[cam])
+        fail($sformatf("camera %0d repeated a picture %0d times with %0d slips counted", cam, repeats[cam],
+                       slips[cam]));
+      if (check_periods) begin
+        expected_period = real'(src_h_total[cam] * src_v_total[cam])
+                          * source_period() / core_period;
+        if (period_value < expected_period * 0.995 - 2.0 || period_value > expected_period * 1.005 + 2.0)
+          fail($sformatf("CAM%0d_PERIOD is %0.0f, the camera's period is %0.1f core cycles", cam,
+                         period_value, expected_period));
+        if (complete[cam] + slips[cam] > started_sure || complete[cam] + slips[cam] < started_sure - 2)
+          fail($sformatf("camera %0d: %0d complete and %0d slips counted for %0d pictures started", cam,
+                         complete[cam], slips[cam], started_sure));
+      end
+    end
+
+    u_ahb.read(REG_UNDERFLOW, underflow_value);
+    u_ahb.read(REG_IRQ_STATUS, status_value);
+    note($sformatf("UNDERFLOW 0x%08h, IRQ_STATUS 0x%03h, irq %0d", underflow_value, status_value[8:0], irq));
+    if (expect_no_underflow && underflow_value != 0)
+      fail($sformatf("UNDERFLOW counts 0x%08h in a run without back-pressure", underflow_value));
+    for (int cam = 0; cam < CAMS; cam++)
+      if (underflow_lines[cam] > 0 && underflow_value[8 * cam +: 8] == 0 && !expect_no_underflow
+          && underflow_tolerated)
+        fail($sformatf("camera %0d: %0d lines with missing samples seen, UNDERFLOW counts none", cam,
+                       underflow_lines[cam]));
+
+    u_ahb.read(REG_AXI_ERR_COUNT, value);
+    if (value[7:0] != 8'(u_memory.errors_answered))
+      fail($sformatf("AXI_ERR_COUNT is %0d, %0d error responses were given", value[7:0],
+                     u_memory.errors_answered));
+    note($sformatf("AXI: %0d write bursts, %0d read bursts, %0d zero-strobe beats, %0d error responses",
+                   u_memory.write_bursts, u_memory.read_bursts, u_memory.zero_strobe_beats,
+                   u_memory.errors_answered));
+  endtask
+
+  task automatic finish_run();
+    note($sformatf("segments: %0d blended, %0d woven from A, %0d woven from B, %0d dilated, %0d from the line above",
+                   blend_segments, weave_a_segments, weave_b_segments, dilated_segments, above_only_segments));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      note($sformatf("%0d errors", errors));
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic clocks(bit hd, bit sd, bit test);
+    cap_hd_on = hd;
+    vo_hd_on = hd;
+    cap_sd_on = sd;
+    vo_sd_on = sd;
+    test_on = test;
+  endtask
+
+  // Camera rasters
+  task automatic set_camera(int cam, int h_total_value, int v_total_value, int lines);
+    src_h_total[cam] = h_total_value;
+    src_v_total[cam] = v_total_value;
+    src_lines[cam] = lines;
+  endtask
+
+  task automatic hd_raster(int h_active_value, int h_total_value, int v_active_value, int v_total_value);
+    h_active = h_active_value;
+    h_total = h_total_value;
+    v_active = v_active_value;
+    v_total = v_total_value;
+    cfg_sd = 1'b0;
+    cfg_interlaced = 1'b0;
+    src_sd = 1'b0;
+    src_clock = 0;
+    lane_clock = 0;
+    sample_ns = 2.0 * vo_hd_period;
+    src_line_pixels = h_active_value;
+    for (int cam = 0; cam < CAMS; cam++) begin
+      cam_lines[cam] = v_active_value;
+      set_camera(cam, h_total_value, v_total_value, v_active_value);
+    end
+  endtask
+
+  task automatic sd_raster(int h_active_value, int h_total_value, int v_active_value, int v_total_value);
+    h_active = h_active_value;
+    h_total = h_total_value;
+    v_active = v_active_value;
+    v_total = v_total_value;
+    cfg_sd = 1'b1;
+    cfg_interlaced = 1'b1;
+    src_sd = 1'b1;
+    src_clock = 1;
+    lane_clock = 1;
+    sample_ns = 2.0 * vo_sd_period;
+    src_line_pixels = h_active_value / 2;
+    for (int cam = 0; cam < CAMS; cam++) begin
+      cam_lines[cam] = v_active_value;
+      set_camera(cam, h_total_value, v_total_value, v_active_value);
+    end
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    int measured;
+    realtime window_start;
+    realtime window_end;
+    longint write_start;
+    longint write_end;
+    longint read_start;
+    longint read_end;
+    real capture_rate;
+    real capture_line_rate;
+    real output_rate;
+    real output_line_rate;
+    real write_rate;
+    real read_rate;
+    longint expected_words;
+    longint written_words;
+    longint output_pixels_start;
+    real output_window_ns;
+
+    hd_raster(64, 80, 8, 48);
+    clocks(1'b1, 1'b0, 1'b0);
+    strict_repeat = 1'b1;
+    start_line = '{3, 3, 3, 3};
+    watchdog_ns = 2.0e6;
+    bring_up();
+    start_cameras();
+    wait_shown(1, 7);
+    note("all cameras shown, measuring");
+
+    // Capture window: one whole picture, aligned on all four cameras
+    measured = pic_count[0];
+    while (pic_count[0] <= measured)
+      #100;
+    measure_capture = 1'b1;
+    window_start = $realtime;
+    write_start = u_memory.write_pixels;
+    read_start = u_memory.read_pixels;
+    while (pic_state[0][slot_of(measured)] != PIC_SENT)
+      #100;
+    measure_capture = 1'b0;
+    window_end = $realtime;
+    write_end = u_memory.write_pixels;
+    read_end = u_memory.read_pixels;
+
+    // Output window: one raster picture
+    wait_raster_pictures(1);
+    measure_output = 1'b1;
+    output_pixels_start = output_pixels;
+    wait_raster_pictures(1);
+    measure_output = 1'b0;
+    wait_raster_pictures(2);
+
+    // Pixels of the measured picture that reached memory
+    expected_words = 0;
+    written_words = 0;
+    for (int cam = 0; cam < CAMS; cam++) begin
+      expected_words += longint'(src_lines[cam]) * longint'(src_line_pixels / 2);
+      written_words += pic_words[cam][slot_of(measured)];
+    end
+    if (written_words != expected_words)
+      fail($sformatf("picture %0d: %0d of %0d pixel pairs reached memory", measured, written_words, expected_words));
+    capture_rate = 1000.0 * real'(capture_full_pixels) * real'(written_words) / real'(expected_words)
+                   / (real'(capture_full_cycles) * cap_hd_period);
+    capture_line_rate = 1000.0 * real'(2 * written_words) / real'(window_end - window_start);
+    write_rate = 1000.0 * real'(write_end - write_start) / real'(window_end - window_start);
+    output_window_ns = output_active_ns / 2.0;
+    output_rate = 1000.0 * real'(output_pixels - output_pixels_start) / output_window_ns;
+    output_line_rate = 1000.0 * real'(output_pixels - output_pixels_start) / (real'(v_active) * line_ns());
+    read_rate = 1000.0 * real'(read_end - read_start) / real'(window_end - window_start);
+    $display("FIGURE capture_mpixel_per_s %0.1f", capture_rate);
+    $display("FIGURE output_mpixel_per_s %0.1f", output_rate);
+    $display("FIGURE capture_line_mpixel_per_s %0.1f", capture_line_rate);
+    $display("FIGURE output_line_mpixel_per_s %0.1f", output_line_rate);
+    $display("FIGURE axi_write_mpixel_per_s %0.1f", write_rate);
+    $display("FIGURE axi_read_mpixel_per_s %0.1f", read_rate);
+
+    final_checks(4, 1'b1, 1'b1);
+    for (int cam = 0; cam < CAMS; cam++) begin
+      logic [31:0] value;
+      u_ahb.read(REG_CAM_COUNT + 12'(16 * cam), value);
+      if (value[31:16] != 0)
+        fail($sformatf("camera %0d at the raster's own rate slipped %0d pictures", cam, value[31:16]));
+      if (workload_advance_errors[cam] != 0)
+        fail($sformatf("camera %0d at the raster's own rate did not advance one picture per output picture %0d times",
+                       cam, workload_advance_errors[cam]));
+    end
+  endtask
+
+  task automatic test_drift(bit fast);
+    logic [31:0] value;
+    int slips;
+    hd_raster(32, 48, 8, 48);
+    clocks(1'b1, 1'b0, 1'b0);
+    strict_repeat = 1'b1;
+    if (fast) begin
+      cap_hd_period = 13.468 / 1.015;
+      set_camera(1, 46, 48, 8);
+      set_camera(2, 42, 50, 8);
+      set_camera(3, 40, 48, 8);
+    end else begin
+      cap_hd_period = 13.468 * 1.015;
+      set_camera(1, 48, 51, 8);
+      set_camera(2, 50, 52, 8);
+      set_camera(3, 58, 48, 8);
+    end
+    start_line = '{2, 6, 10, 14};
+    watchdog_ns = 3.0e6;
+    bring_up();
+    start_cameras();
+    wait_shown(1, 8);
+    note("all cameras shown, drifting");
+    wait_raster_pictures(9);
+    final_checks(6, 1'b1, 1'b1);
+    u_ahb.read(REG_CAM_COUNT + 12'(16 * 3), value);
+    slips = value[31:16];
+    if (fast && slips == 0)
+      fail("camera 3 at 20% above the raster rate never slipped");
+    u_ahb.read(REG_IRQ_STATUS, value);
+    for (int cam = 0; cam < CAMS; cam++) begin
+      logic [31:0] count_value;
+      u_ahb.read(REG_CAM_COUNT + 12'(16 * cam), count_value);
+      if ((count_value[31:16] != 0) != value[cam])
+        fail($sformatf("IRQ_STATUS.SLIP%0d is %0d with %0d slips counted", cam, value[cam], count_value[31:16]));
+    end
+    if (irq != |(value[8:0] & irq_enable_value[8:0]))
+      fail($sformatf("irq is %0d with IRQ_STATUS 0x%03h", irq, value[8:0]));
+  endtask
+
+  task automatic test_motion();
+    hd_raster(64, 72, 8, 48);
+    clocks(1'b1, 1'b0, 1'b0);
+    pattern = PATTERN_MOTION;
+    threshold = 80;
+    set_camera(2, 72, 50, 8);
+    start_line = '{2, 7, 12, 40};
+    watchdog_ns = 2.0e6;
+    bring_up();
+    start_cameras();
+    wait_shown(1, 8);
+    note("all cameras shown, checking motion");
+    wait_raster_pictures(5);
+    final_checks(4, 1'b1, 1'b0);
+    if (blend_segments == 0)
+      fail("no blended segment was seen");
+    if (weave_a_segments == 0 || weave_b_segments == 0)
+      fail($sformatf("static segments woven from A %0d times and from B %0d times", weave_a_segments,
+                     weave_b_segments));
+    if (above_only_segments == 0)
+      fail("no segment was set by the line above alone");
+    if (threshold_equal_static == 0 || threshold_above_moving == 0)
+      fail($sformatf("threshold probes: %0d equal and static, %0d above and moving", threshold_equal_static,
+                     threshold_above_moving));
+  endtask
+
+  // Hold a write and a read burst part way, with requests waiting on AW and AR
+  task automatic test_reset_core();
+    realtime deadline;
+    logic [31:0] value;
+    int shown_before [CAMS];
+    hd_raster(32, 48, 8, 48);
+    clocks(1'b1, 1'b0, 1'b0);
+    watchdog_ns = 2.5e6;
+    bring_up();
+    u_memory.ready_low_percent = 10;
+    u_memory.response_gap_percent = 10;
+    start_cameras();
+    wait_shown(2, 8);
+
+    note("holding bursts in flight");
+    u_memory.w_freeze_after = 5;
+    u_memory.r_freeze_after = 5;
+    deadline = $realtime + 4.0 * picture_ns();
+    while (!(u_memory.w_frozen && u_memory.r_frozen)) begin
+      @(posedge core_clk);
+      if ($realtime > deadline)
+        stop_all("no write and read burst could be held in flight");
+    end
+    u_memory.w_freeze_after = -1;
+    u_memory.r_freeze_after = -1;
+    u_memory.aw_stall = 1'b1;
+    u_memory.ar_stall = 1'b1;
+    u_memory.response_hold = 1'b1;
+    repeat (20)
+      @(posedge core_clk);
+
+    // Assert the core reset alone
+    @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b0;
+    for (int cam = 0; cam < CAMS; cam++) begin
+      abandon_all(cam);
+      set_gate(cam, GATE_BLOCKED);
+      lenient_until[cam] = $realtime + picture_ns();
+      order_reset_at[cam] = $realtime;
+      shown_before[cam] = shown_pictures[cam];
+    end
+    note("core_rst_n asserted");
+    repeat (6)
+      @(posedge core_clk);
+    u_memory.w_frozen = 1'b0;
+    u_memory.aw_stall = 1'b0;
+    u_memory.ar_stall = 1'b0;
+    repeat (24)
+      @(posedge core_clk);
+
+    // Let responses arrive in the first cycle after the release
+    @(posedge core_clk);
+    #1;
+    u_memory.response_hold = 1'b0;
+    u_memory.r_frozen = 1'b0;
+    @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b1;
+    note("core_rst_n released");
+    fork
+      begin
+        @(posedge hclk);
+        #1;
+        u_ahb.read(REG_CAM_COUNT, value);
+      end
+    join_none
+    for (int cam = 0; cam < CAMS; cam++)
+      set_gate(cam, GATE_MAYBE);
+    #2000;
+    for (int cam = 0; cam < CAMS; cam++)
+      set_gate(cam, GATE_SURE);
+    deadline = $realtime + 100000.0;
+    while (u_memory.recovering) begin
+      #100;
+      if ($realtime > deadline)
+        stop_all("AXI port never returned to an empty state after the core reset");
+    end
+    wait_shown(2, 8);
+    wait_raster_pictures(1);
+    final_checks(3, 1'b0, 1'b0);
+  endtask
+
+  task automatic test_reset_cap();
+    int first_after;
+    int slot;
+    hd_raster(32, 48, 8, 48);
+    clocks(1'b1, 1'b0, 1'b0);
+    watchdog_ns = 2.5e6;
+    bring_up();
+    start_cameras();
+    wait_shown(2, 8);
+
+    // Assert in the middle of camera 0's active lines
+    while (!(pic_count[0] > 0 && pic_state[0][slot_of(pic_count[0] - 1)] == PIC_SENDING))
+      #100;
+    #(4.0 * real'(src_h_total[0]) * cap_hd_period);
+    @(posedge cap_hd_clk);
+    #1;
+    cap_rst_n = 1'b0;
+    for (int cam = 0; cam < CAMS; cam++)
+      set_gate(cam, GATE_BLOCKED);
+    note("cap_rst_n asserted");
+
+    // Release so that camera 0's next picture start is sampled in the first cycle after
+    while (pic_state[0][slot_of(pic_count[0] - 1)] != PIC_SENT)
+      #100;
+    first_after = pic_count[0];
+    while (pic_count[0] == first_after) begin
+      @(negedge cap_hd_clk);
+      #0.5;
+    end
+    cap_rst_n = 1'b1;
+    slot = slot_of(pic_count[0] - 1);
+    pic_gate[0][slot] = GATE_MAYBE;
+    note($sformatf("cap_rst_n released with camera 0 picture %0d starting", pic_count[0] - 1));
+    #2000;
+    for (int cam = 0; cam < CAMS; cam++)
+      set_gate(cam, GATE_SURE);
+    first_after = pic_count[0];
+    wait_shown(4, 10);
+    wait_raster_pictures(1);
+    final_checks(4, 1'b1, 1'b0);
+    if (last_pair_b[0] < first_after)
+      fail($sformatf("camera 0 shows picture %0d, none of those captured after the reset", last_pair_b[0]));
+  endtask
+
+  task automatic test_reset_vo();
+    int shown_before [CAMS];
+    hd_raster(32, 48, 8, 48);
+    clocks(1'b1, 1'b0, 1'b0);
+    watchdog_ns = 2.0e6;
+    bring_up();
+    start_cameras();
+    wait_shown(2, 8);
+
+    // Assert in the middle of the active lines
+    wait_raster_pictures(1);
+    #(4.0 * line_ns());
+    strict_restart = 1'b1;
+    @(posedge vo_hd_clk);
+    #1;
+    vo_reset_change = $realtime;
+    vo_rst_n = 1'b0;
+    for (int cam = 0; cam < CAMS; cam++) begin
+      lenient_until[cam] = $realtime + 2.0 * picture_ns();
+      order_reset_at[cam] = $realtime;
+      shown_before[cam] = shown_pictures[cam];
+    end
+    note("vo_rst_n asserted");
+    repeat (40)
+      @(posedge vo_hd_clk);
+    @(posedge hclk);
+    #1;
+    vo_reset_change = $realtime;
+    vo_rst_n = 1'b1;
+    note("vo_rst_n released");
+    write_register(REG_CTRL, ctrl_value());
+    wait_lanes_locked(100000.0);
+    wait_shown(3, 8);
+    final_checks(4, 1'b0, 1'b0);
+  endtask
+
+  task automatic test_reset_reg();
+    realtime release_time;
+    logic [31:0] value;
+    hd_raster(32, 48, 8, 48);
+    clocks(1'b1, 1'b0, 1'b0);
+    watchdog_ns = 2.5e6;
+    bring_up();
+    start_cameras();
+    wait_shown(2, 8);
+
+    // Raise irq with one error response
+    u_memory.inject_b_error = 1;
+    while (u_memory.errors_answered == 0)
+      #100;
+    #3000;
+    if (irq !== 1'b1)
+      fail("irq is low after an error response with IRQ_ENABLE.AXI set");
+
+    // Assert hresetn alone early in a line
+    wait_raster_pictures(1);
+    #(2.0 * line_ns());
+    lanes_suspended = 1'b1;
+    for (int cam = 0; cam < CAMS; cam++)
+      set_gate(cam, GATE_MAYBE);
+    for (int cam = 0; cam < CAMS; cam++)
+      limit_lines[cam] = 1080;
+    limit_line_bytes = 3840;
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b0;
+    note("hresetn asserted");
+    repeat (12)
+      @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    release_time = $realtime;
+    note("hresetn released");
+
+    // Transfer presented in the first cycle after the release
+    u_ahb.expect_value(REG_ID, 32'h4746_5243, 32'hFFFF_FFFF, "ID after hresetn");
+    if (u_ahb.last_waits == 0)
+      fail("a transfer in the first cycle after hresetn completed without waiting");
+
+    // Reset values, with the raster totals restored at once so that no raster counter runs far past them
+    u_ahb.expect_value(REG_H_TIMING, 32'h0898_0780, 32'h0FFF_0FFF, "H_TIMING after hresetn");
+    u_ahb.expect_value(REG_V_TIMING, 32'h0465_0438, 32'h07FF_07FF, "V_TIMING after hresetn");
+    write_register(REG_H_TIMING, (h_total << 16) | h_active);
+    write_register(REG_V_TIMING, (v_total << 16) | v_active);
+    u_ahb.expect_value(REG_CTRL, 32'h0, 32'h7, "CTRL after hresetn");
+    u_ahb.expect_value(REG_IRQ_ENABLE, 32'h0, 32'h1FF, "IRQ_ENABLE after hresetn");
+    u_ahb.expect_value(REG_AXI_ATTR, 32'h0000_1803, 32'h003F_FFFF, "AXI_ATTR after hresetn");
+    u_ahb.expect_value(REG_THRESHOLD, 32'h40, 32'hFFF, "THRESHOLD after hresetn");
+    for (int cam = 0; cam < CAMS; cam++) begin
+      u_ahb.expect_value(REG_CAM_BASE + 12'(16 * cam), cam * 32'h0100_0000, 32'hFFFF_FFFF, "CAMn_BASE after hresetn");
+      u_ahb.expect_value(REG_CAM_LINES + 12'(16 * cam), 1080, 32'h7FF, "CAMn_LINES after hresetn");
+    end
+    #2000;
+    if (irq !== 1'b0)
+      fail("irq is high after hresetn with IRQ_ENABLE at its reset value");
+
+    // Byte and halfword writes, unmapped addresses, base low bits
+    write_register(REG_THRESHOLD, 32'h0000_0ABC);
+    u_ahb.write_sized(REG_THRESHOLD + 12'h1, 3'd0, 32'h05);
+    u_ahb.expect_value(REG_THRESHOLD, 32'h5BC, 32'hFFF, "THRESHOLD after a byte write");
+    u_ahb.write_sized(REG_AXI_ATTR + 12'h2, 3'd1, 32'h0015);
+    u_ahb.expect_value(REG_AXI_ATTR, 32'h0015_1803, 32'h003F_FFFF, "AXI_ATTR after a halfword write");
+    write_register(12'h0F0, 32'hFFFF_FFFF);
+    u_ahb.expect_value(12'h0F0, 32'h0, 32'hFFFF_FFFF, "unmapped 0x0F0");
+    write_register(REG_CAM_BASE, 32'h0000_0FFF);
+    u_ahb.expect_value(REG_CAM_BASE, 32'h0, 32'hFFFF_FFFF, "CAM0_BASE low bits");
+
+    // Program again and let the lanes find the raster
+    cfg_enable = 1'b1;
+    program_registers();
+    #(2.0 * picture_ns());
+    for (int cam = 0; cam < CAMS; cam++) begin
+      limit_lines[cam] = cam_lines[cam];
+      set_gate(cam, GATE_SURE);
+      lenient_until[cam] = $realtime + 2.0 * picture_ns();
+      order_reset_at[cam] = $realtime;
+    end
+    limit_line_bytes = 2 * line_pixels_now();
+    lanes_suspended = 1'b0;
+    wait_lanes_locked(200000.0);
+    wait_shown(3, 8);
+    final_checks(3, 1'b0, 1'b0);
+  endtask
+
+  task automatic test_sd_mixed();
+    sd_raster(32, 40, 10, 80);
+    clocks(1'b0, 1'b1, 1'b0);
+    pattern = PATTERN_MOTION;
+    cam_lines = '{10, 8, 10, 8};
+    set_camera(1, 40, 66, 8);
+    set_camera(3, 40, 66, 8);
+    start_line = '{2, 10, 20, 30};
+    watchdog_ns = 3.0e6;
+    bring_up();
+    start_cameras();
+    wait_shown(1, 8);
+    note("all cameras shown, checking SD");
+    wait_raster_pictures(3);
+    final_checks(3, 1'b1, 1'b0);
+    if (above_only_segments == 0)
+      fail("no segment was set by the line above alone");
+  endtask
+
+  // Change format under traffic through CTRL.SD
+  task automatic switch_format(bit to_sd);
+    lanes_suspended = 1'b1;
+    lane_clock_switching = 1'b1;
+    for (int cam = 0; cam < CAMS; cam++) begin
+      stop_camera(cam);
+      set_gate(cam, GATE_BLOCKED);
+      limit_lines[cam] = 10;
+    end
+    limit_line_bytes = 64;
+    if (to_sd)
+      sd_raster(32, 40, 10, 80);
+    else
+      hd_raster(32, 40, 8, 80);
+    cfg_enable = 1'b1;
+    write_register(REG_H_TIMING, (h_total << 16) | h_active);
+    write_register(REG_V_TIMING, (v_total << 16) | v_active);
+    write_register(REG_CTRL, ctrl_value());
+    note($sformatf("CTRL.SD written %0d", to_sd));
+    for (int cam = 0; cam < CAMS; cam++) begin
+      abandon_all(cam);
+      lenient_until[cam] = $realtime + 2.0 * picture_ns();
+      format_change_until[cam] = $realtime + 2.0 * picture_ns();
+      order_reset_at[cam] = $realtime;
+    end
+    #3000;
+    lane_clock_switching = 1'b0;
+    lanes_suspended = 1'b0;
+    wait_lanes_locked(100000.0);
+    limit_line_bytes = 2 * line_pixels_now();
+    start_cameras();
+  endtask
+
+  // Both formats share their totals, so no raster counter is ever past a new total
+  task automatic test_mode_switch();
+    hd_raster(32, 40, 8, 80);
+    clocks(1'b1, 1'b1, 1'b0);
+    watchdog_ns = 3.0e6;
+    bring_up();
+    start_cameras();
+    wait_shown(1, 8);
+    switch_format(1'b1);
+    wait_shown(1, 8);
+    note("SD pictures shown");
+    switch_format(1'b0);
+    wait_shown(1, 8);
+    note("HD pictures shown again");
+    final_checks(3, 1'b0, 1'b0);
+  endtask
+
+  task automatic test_axi_errors();
+    logic [31:0] value;
+    int answered;
+    hd_raster(32, 48, 8, 48);
+    clocks(1'b1, 1'b0, 1'b0);
+    axi_attr = 32'hA | (32'h5 << 4) | (32'h9 << 7) | (32'h6 << 11) | (32'h3 << 15) | (32'hC << 18);
+    underflow_tolerated = 1'b1;
+    irq_enable_value = 32'h010;
+    watchdog_ns = 3.0e6;
+    bring_up();
+    u_memory.ready_low_percent = 30;
+    u_memory.response_gap_percent = 30;
+    u_memory.b_latency_max = 20;
+    u_memory.r_latency_max = 24;
+    start_cameras();
+    wait_shown(1, 8);
+
+    for (int round = 0; round < 6; round++) begin
+      answered = u_memory.errors_answered;
+      u_memory.error_kind = (round % 2 == 0) ? 2'b10 : 2'b11;
+      if (round < 3)
+        u_memory.inject_b_error = 1;
+      else
+        u_memory.inject_r_error = 1;
+      while (u_memory.errors_answered == answered)
+        #100;
+      #3000;
+      u_ahb.expect_value(REG_AXI_ERR_COUNT, u_memory.errors_answered, 32'hFF, "AXI_ERR_COUNT");
+      u_ahb.expect_value(REG_AXI_ERR_ADDR, u_memory.last_error_address, 32'hFFFF_FFFF, "AXI_ERR_ADDR");
+      u_ahb.expect_value(REG_IRQ_STATUS, 32'h10, 32'h10, "IRQ_STATUS.AXI");
+      if (irq !== 1'b1)
+        fail("irq is low with IRQ_STATUS.AXI and IRQ_ENABLE.AXI set");
+      write_register(REG_IRQ_STATUS, 32'h10);
+      u_ahb.expect_value(REG_IRQ_STATUS, 32'h0, 32'h10, "IRQ_STATUS.AXI after clearing");
+      #200;
+      if (irq !== 1'b0)
+        fail("irq stays high after IRQ_STATUS.AXI was cleared");
+      note($sformatf("error response %0d checked", round + 1));
+    end
+    wait_raster_pictures(2);
+    final_checks(3, 1'b0, 1'b0);
+  endtask
+
+  // Scan shift, then the design on the test clock alone
+  task automatic test_scan();
+    hd_raster(16, 24, 4, 40);
+    clocks(1'b0, 1'b0, 1'b1);
+    core_on = 1'b0;
+    h_on = 1'b0;
+    check_content = 1'b0;
+    watchdog_ns = 1.0e6;
+    test_mode = 1'b1;
+    sample_ns = 2.0 * test_period;
+    lane_clock = 2;
+    src_clock = 2;
+    u_ahb.use_test_clock = 1'b1;
+    scan_en = 1'b1;
+    repeat (200) begin
+      @(negedge test_clk);
+      scan_in = 8'($urandom);
+    end
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+    note("scan shift done, running on test_clk");
+    bring_up();
+    u_ahb.expect_value(REG_ID, 32'h4746_5243, 32'hFFFF_FFFF, "ID on test_clk");
+    start_cameras();
+    wait_raster_pictures(3);
+    note($sformatf("lanes ran %0d and %0d lines on test_clk", lane_lines[0], lane_lines[1]));
+    if (u_memory.write_bursts == 0)
+      fail("no write burst on the test clock");
+  endtask
+
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("period_ns=%f", core_period))
+      ;
+    case (test_name)
+      "workload": test_workload();
+      "drift_slow": test_drift(1'b0);
+      "drift_fast": test_drift(1'b1);
+      "motion": test_motion();
+      "reset_core": test_reset_core();
+      "reset_cap": test_reset_cap();
+      "reset_vo": test_reset_vo();
+      "reset_reg": test_reset_reg();
+      "sd_mixed": test_sd_mixed();
+      "mode_switch": test_mode_switch();
+      "axi_errors": test_axi_errors();
+      "scan": test_scan();
+      default: stop_all($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
