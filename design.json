@@ -90,7 +90,35 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "guntur_frc_tb",
+    "files": [
+      "tb/frc_bench_pkg.sv",
+      "tb/camera_source.sv",
+      "tb/axi_slave_memory.sv",
+      "tb/ahb_master.sv",
+      "tb/output_lane_checker.sv",
+      "tb/guntur_frc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=drift_slow",
+      "+test=drift_fast",
+      "+test=motion",
+      "+test=reset_core",
+      "+test=reset_cap",
+      "+test=reset_vo",
+      "+test=reset_reg",
+      "+test=sd_mixed",
+      "+test=mode_switch",
+      "+test=axi_errors",
+      "+test=scan"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/guntur_model.py",
   "macros": [
