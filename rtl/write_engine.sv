@@ -63,6 +63,13 @@ module write_engine
   logic [4:0] job_beats_left;
   logic       job_pad;
   logic [5:0] job_count;
+  logic       discard_stop;
+
+  // Job chosen for the next start, with the camera of a chosen burst one-hot
+  logic            next_valid;
+  logic [1:0]      next_kind;
+  logic [1:0]      next_cam;
+  logic [CAMS-1:0] next_burst_cams;
 
   // Camera that finished a job in the previous cycle
   logic       prev_valid;
@@ -81,6 +88,8 @@ module write_engine
   logic [1:0]  s2_cam;
   logic [19:0] s2_sum;
   logic [10:0] s2_line;
+  logic        s3_valid;
+  logic [1:0]  s3_cam;
 
   // Beat being packed
   logic [127:0] acc_data;
@@ -112,9 +121,15 @@ module write_engine
   assign line_first_beats = (line_beats[8:4] != 5'd0) ? 5'd16 : {1'b0, line_beats[3:0]};
 
   // Classify each queue head
+  // Each camera is judged on the head word decoded in the previous cycle. Only
+  // a pop or a flush moves the head. A pop clears head_seen and a flush clears
+  // cq_valid, so the decoded word is still at the head while head_ready is high.
   logic [31:0]     head_word [CAMS];
   logic [CAMS-1:0] head_marker;
-  logic [CAMS-1:0] head_start;
+  logic [CAMS-1:0] head_seen;
+  logic [CAMS-1:0] head_marker_seen;
+  logic [CAMS-1:0] head_start_seen;
+  logic [CAMS-1:0] head_ready;
   logic [7:0]      offset_next [CAMS];
   logic [8:0]      remain_next [CAMS];
   logic [4:0]      beats_after [CAMS];
@@ -129,18 +144,43 @@ module write_engine
     for (int c = 0; c < CAMS; c++) begin
       head_word[c] = cq_data[c*32 +: 32];
       head_marker[c] = (head_word[c][7:0] == MARK_Y);
-      head_start[c] = (head_word[c][15:8] == MARK_PIC_START);
+    end
+  end
+
+  // Register the head decode and the level compare
+  // A camera is kept busy for a cycle after each of its own pops and after
+  // each change of its burst size, so neither flop is read while stale.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_seen <= '0;
+      head_marker_seen <= '0;
+      head_start_seen <= '0;
+      level_ok <= '0;
+    end else begin
+      for (int c = 0; c < CAMS; c++) begin
+        head_seen[c] <= cq_valid[c] && !cq_ready[c];
+        head_marker_seen[c] <= head_marker[c];
+        head_start_seen[c] <= (head_word[c][15:8] == MARK_PIC_START);
+        level_ok[c] <= (cq_level[c*9 +: 9] >= {2'b00, burst_beats[c], 2'b00});
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CAMS; c++) begin
+      head_ready[c] = head_seen[c] && cq_valid[c];
 
       offset_next[c] = offset[c] + {3'd0, burst_beats[c]};
       remain_next[c] = remain[c] - {4'd0, burst_beats[c]};
       beats_after[c] = (remain_next[c][8:4] != 5'd0) ? 5'd16 : {1'b0, remain_next[c][3:0]};
 
       want[c] = (mode[c] == MODE_WRITE) && line_active[c] && (remain[c] != 9'd0);
-      level_ok[c] = (cq_level[c*9 +: 9] >= {2'b00, burst_beats[c], 2'b00});
 
       busy[c] = (job_active && (job_cam == c[1:0]))
+             || (next_valid && (next_cam == c[1:0]))
              || (s1_valid && (s1_cam == c[1:0]))
              || (s2_valid && (s2_cam == c[1:0]))
+             || (s3_valid && (s3_cam == c[1:0]))
              || (prev_valid && (prev_cam == c[1:0]))
              || flush_pending[c];
 
@@ -148,19 +188,19 @@ module write_engine
       // last response, so that every done pulse precedes the next take. A
       // start still without a decision after 31 cycles is dropped untaken,
       // because a replaced decision would otherwise hold the queue forever.
-      marker_ready[c] = !head_start[c]
+      marker_ready[c] = !head_start_seen[c]
                      || (mode[c] == MODE_WRITE)
                      || (!done_pending[c] && (sch_wr_valid[c] || start_late[c]));
 
-      if (head_marker[c]) begin
+      if (head_marker_seen[c]) begin
         elig_kind[c] = JOB_MARKER;
-        eligible[c] = cq_valid[c] && !busy[c] && marker_ready[c];
+        eligible[c] = head_ready[c] && !busy[c] && marker_ready[c];
       end else if (want[c]) begin
         elig_kind[c] = JOB_BURST;
-        eligible[c] = cq_valid[c] && !busy[c] && level_ok[c] && aw_req_ready && !aw_req_valid;
+        eligible[c] = head_ready[c] && !busy[c] && level_ok[c] && aw_req_ready && !aw_req_valid;
       end else begin
         elig_kind[c] = JOB_DISCARD;
-        eligible[c] = cq_valid[c] && !busy[c];
+        eligible[c] = head_ready[c] && !busy[c];
       end
     end
   end
@@ -203,15 +243,18 @@ module write_engine
   logic        emit_pad;
   logic        emit_word;
   logic        beat_done;
-  logic        burst_end;
+  logic        burst_finish;
   logic        discard_pop;
-  logic        discard_end;
+  logic        discard_finish;
   logic        marker_go;
+  logic        marker_closes;
   logic        marker_abandon;
   logic        marker_pop;
   logic        job_finish;
+  logic        job_free;
   logic        job_load;
   logic        load_burst;
+  logic        decide;
 
   assign job_head_valid = cq_valid[job_cam];
   assign job_head_word = head_word[job_cam];
@@ -220,39 +263,75 @@ module write_engine
   assign lane_free = !acc_full || w_req_ready;
   assign aw_clear = !aw_req_valid || aw_req_ready;
 
-  assign burst_go = job_active && (job_kind == JOB_BURST) && aw_clear && lane_free;
+  assign burst_go = job_active && (job_kind == JOB_BURST) && aw_clear && lane_free
+                 && (job_beats_left != 5'd0);
   assign pad_now = job_pad || flush_pending[job_cam] || cq_flushed[job_cam]
                 || (job_head_valid && job_head_marker);
   assign emit_pad = burst_go && pad_now;
   assign emit_word = burst_go && !pad_now && job_head_valid;
   assign beat_done = emit_pad || (emit_word && (acc_fill == 2'd3));
-  assign burst_end = beat_done && (job_beats_left == 5'd1);
 
-  assign discard_pop = job_active && (job_kind == JOB_DISCARD) && job_head_valid
+  // End a burst without looking at the head word, which keeps the queue data
+  // off the path to the next job. A burst cut short on its last beat while
+  // that beat is part full ends one cycle later, with no beats left.
+  assign burst_finish = (job_beats_left == 5'd0)
+                     || (burst_go && (job_beats_left == 5'd1) && ((acc_fill == 2'd3) || job_pad));
+
+  // A discard job that finds no word to drop ends in the following cycle
+  assign discard_pop = job_active && (job_kind == JOB_DISCARD) && !discard_stop && job_head_valid
                     && !job_head_marker && !flush_pending[job_cam];
-  assign discard_end = !discard_pop || (job_count == 6'd63);
+  assign discard_finish = discard_stop || (job_count == 6'd63);
 
   // A picture start that finds the previous picture still open first closes
   // that picture as an abort and stays at the head.
   assign marker_go = job_active && (job_kind == JOB_MARKER) && job_head_valid
-                  && job_head_marker && !flush_pending[job_cam];
-  assign marker_abandon = marker_go && head_start[job_cam] && (mode[job_cam] == MODE_WRITE);
+                  && !flush_pending[job_cam];
+  assign marker_closes = head_start_seen[job_cam] && (mode[job_cam] == MODE_WRITE);
+  assign marker_abandon = marker_go && marker_closes;
   assign marker_pop = marker_go && !marker_abandon;
 
   always_comb begin
     case (job_kind)
-      JOB_BURST:   job_finish = burst_end;
-      JOB_DISCARD: job_finish = discard_end;
+      JOB_BURST:   job_finish = burst_finish;
+      JOB_DISCARD: job_finish = discard_finish;
       default:     job_finish = 1'b1;
     endcase
   end
 
-  assign job_load = grant_found && (!job_active || job_finish);
-  assign load_burst = job_load && (elig_kind[grant_cam] == JOB_BURST);
+  assign job_free = !job_active || job_finish;
+  assign job_load = next_valid && job_free;
+  assign load_burst = job_free && (next_burst_cams != '0);
+  assign decide = !next_valid || job_load;
 
   always_comb begin
     for (int c = 0; c < CAMS; c++) begin
       cq_ready[c] = (job_cam == c[1:0]) && (emit_word || discard_pop || marker_pop);
+    end
+  end
+
+  // Choose the next job
+  // The choice is made at least one cycle before the job starts. A camera
+  // flushed in between loses its choice.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+      next_kind <= JOB_DISCARD;
+      next_cam <= 2'd0;
+      next_burst_cams <= '0;
+      rr_last <= 2'd3;
+    end else if (decide) begin
+      next_valid <= grant_found;
+      for (int c = 0; c < CAMS; c++) begin
+        next_burst_cams[c] <= grant_found && (grant_cam == c[1:0]) && (elig_kind[grant_cam] == JOB_BURST);
+      end
+      if (grant_found) begin
+        next_kind <= elig_kind[grant_cam];
+        next_cam <= grant_cam;
+        rr_last <= grant_cam;
+      end
+    end else if (cq_flushed[next_cam]) begin
+      next_valid <= 1'b0;
+      next_burst_cams <= '0;
     end
   end
 
@@ -265,7 +344,7 @@ module write_engine
       job_beats_left <= 5'd0;
       job_pad <= 1'b0;
       job_count <= 6'd0;
-      rr_last <= 2'd3;
+      discard_stop <= 1'b0;
       prev_valid <= 1'b0;
       prev_cam <= 2'd0;
     end else begin
@@ -274,12 +353,12 @@ module write_engine
 
       if (job_load) begin
         job_active <= 1'b1;
-        job_kind <= elig_kind[grant_cam];
-        job_cam <= grant_cam;
-        job_beats_left <= burst_beats[grant_cam];
+        job_kind <= next_kind;
+        job_cam <= next_cam;
+        job_beats_left <= burst_beats[next_cam];
         job_pad <= 1'b0;
         job_count <= 6'd0;
-        rr_last <= grant_cam;
+        discard_stop <= 1'b0;
       end else begin
         if (job_finish) begin
           job_active <= 1'b0;
@@ -293,11 +372,18 @@ module write_engine
         if (discard_pop) begin
           job_count <= job_count + 6'd1;
         end
+        if (job_active && (job_kind == JOB_DISCARD) && !discard_pop) begin
+          discard_stop <= 1'b1;
+        end
       end
 
       // Check that an issued burst never waits for camera data
       assert (!(burst_go && !pad_now && !job_head_valid))
         else $error("capture queue ran dry inside an issued burst");
+
+      // Check that a marker job still finds its marker at the head
+      assert (!(marker_go && !job_head_marker))
+        else $error("marker job found no marker at the queue head");
     end
   end
 
@@ -309,8 +395,8 @@ module write_engine
       aw_req_len <= 8'd0;
     end else if (load_burst) begin
       aw_req_valid <= 1'b1;
-      aw_req_addr <= {line_addr[grant_cam], offset[grant_cam], 4'd0};
-      aw_req_len <= {4'd0, burst_len[grant_cam]};
+      aw_req_addr <= {line_addr[next_cam], offset[next_cam], 4'd0};
+      aw_req_len <= {4'd0, burst_len[next_cam]};
     end else if (aw_req_ready) begin
       aw_req_valid <= 1'b0;
     end
@@ -329,8 +415,13 @@ module write_engine
         acc_full <= 1'b0;
       end
 
-      if (emit_word) begin
+      // Load the open lane in every burst cycle to keep the head decode off
+      // the data enables. A lane filled on a pad cycle has its strobe low.
+      if (burst_go) begin
         acc_data[acc_fill*32 +: 32] <= job_head_word;
+      end
+
+      if (emit_word) begin
         acc_strb[acc_fill] <= 1'b1;
         acc_fill <= acc_fill + 2'd1;
       end
@@ -362,6 +453,8 @@ module write_engine
   end
 
   // Marker stage 1: decode and take the scheduler's decision
+  // The stage is loaded in every marker job cycle and qualified by s1_valid,
+  // which keeps the pop decision off the enables of its flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
@@ -373,9 +466,9 @@ module write_engine
       s1_slot <= 2'd0;
     end else begin
       s1_valid <= marker_go;
-      if (marker_go) begin
+      if (job_active && (job_kind == JOB_MARKER)) begin
         s1_cam <= job_cam;
-        s1_kind <= marker_abandon ? MARK_PIC_ABORT : job_head_word[15:8];
+        s1_kind <= marker_closes ? MARK_PIC_ABORT : job_head_word[15:8];
         s1_line <= job_head_word[31:16];
         s1_decided <= sch_wr_valid[job_cam];
         s1_keep <= sch_wr_keep[job_cam];
@@ -406,7 +499,7 @@ module write_engine
   assign s1_ring_base = cfg_cam_base[s1_cam*20 +: 20]
                      + {8'd0, s1_ring_slot, 2'd0, s1_ring_slot, 6'd0};
 
-  // Marker stage 2: line address
+  // Marker stages 2 and 3: line address, then a cycle for the level compare
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
@@ -414,7 +507,11 @@ module write_engine
       s2_cam <= 2'd0;
       s2_sum <= 20'd0;
       s2_line <= 11'd0;
+      s3_valid <= 1'b0;
+      s3_cam <= 2'd0;
     end else begin
+      s3_valid <= s2_valid;
+      s3_cam <= s2_cam;
       s2_valid <= s1_valid;
       s2_line_ok <= s1_line_start && s1_line_ok;
       s2_cam <= s1_cam;
@@ -448,7 +545,7 @@ module write_engine
       end
     end else begin
       for (int c = 0; c < CAMS; c++) begin
-        if (cq_ready[c] || !(cq_valid[c] && head_marker[c] && head_start[c])) begin
+        if (cq_ready[c] || !(head_ready[c] && head_marker_seen[c] && head_start_seen[c])) begin
           start_wait[c] <= 5'd0;
         end else if (!sch_wr_valid[c] && !start_late[c]) begin
           start_wait[c] <= start_wait[c] + 5'd1;
@@ -493,6 +590,7 @@ module write_engine
     for (int c = 0; c < CAMS; c++) begin
       flush_apply[c] = flush_pending[c]
                     && !(job_active && (job_cam == c[1:0]))
+                    && !(next_valid && (next_cam == c[1:0]))
                     && !(s1_valid && (s1_cam == c[1:0]))
                     && !(s2_valid && (s2_cam == c[1:0]));
       done_fire[c] = done_pending[c] && (bursts_open[c] == 4'd0);
@@ -532,7 +630,7 @@ module write_engine
         end
 
         // Advance along the line
-        if (load_burst && (grant_cam == c[1:0])) begin
+        if (job_free && next_burst_cams[c]) begin
           offset[c] <= offset_next[c];
           remain[c] <= remain_next[c];
           burst_beats[c] <= beats_after[c];
