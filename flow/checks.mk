@@ -1,0 +1,55 @@
+# Project checks on netlists
+
+PYTHON ?= python3
+BUILD_ROOT ?= build
+CHECKS_DIR := $(BUILD_ROOT)/checks
+
+# Netlists under check
+RESET_X_NETLIST ?= $(BUILD_ROOT)/guntur_frc/synth/synth.v
+MUX_NETLIST ?= $(BUILD_ROOT)/guntur_frc/synth/synth.v
+MUX_SPEF ?=
+SCAN_NETLIST ?= $(BUILD_ROOT)/guntur_frc/finish/guntur_frc.v
+
+.PHONY: checks checks-bad
+.PHONY: check-reset-x check-reset-x-bad check-mux-switch check-mux-switch-bad check-scan-shift check-scan-shift-bad
+
+checks: check-reset-x check-mux-switch check-scan-shift
+
+checks-bad: check-reset-x-bad check-mux-switch-bad check-scan-shift-bad
+
+# Exit status 1 is a check that ran and failed, 2 one that could not run.
+# A bad case passes only on status 1, so that a broken setup never counts
+# as a rejection.
+expect_reject = \
+	status=0; $(1) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "$(2): rejected as expected"; \
+	elif [ $$status -eq 0 ]; then echo "$(2): the bad case passed"; exit 1; \
+	else echo "$(2): the check could not run"; exit 1; fi
+
+# No control output unknown after reset
+check-reset-x:
+	$(PYTHON) scripts/reset_x_check.py --netlist $(RESET_X_NETLIST) --out $(CHECKS_DIR)/reset_x
+
+check-reset-x-bad:
+	@$(call expect_reject,$(PYTHON) scripts/reset_x_check.py --netlist $(RESET_X_NETLIST) \
+	    --plusargs tests/cases/reset_x_core_never_reset.args --out $(CHECKS_DIR)/reset_x_bad,$@)
+
+# Pulse widths at the glitch-free mux outputs over twenty switches each way.
+# Give the routed netlist and its SPEF in MUX_NETLIST and MUX_SPEF once they exist.
+check-mux-switch:
+	$(PYTHON) scripts/mux_switch_check.py --netlist $(MUX_NETLIST) $(if $(MUX_SPEF),--spef $(MUX_SPEF)) \
+	    --out $(CHECKS_DIR)/mux_switch
+
+check-mux-switch-bad:
+	@$(call expect_reject,$(PYTHON) scripts/mux_switch_check.py --mux-rtl tests/cases/clock_mux_plain.sv \
+	    --out $(CHECKS_DIR)/mux_switch_bad,$@)
+
+# A pattern through every scan chain of the stitched netlist
+check-scan-shift:
+	$(PYTHON) scripts/scan_shift_check.py --netlist $(SCAN_NETLIST) --out $(CHECKS_DIR)/scan_shift
+
+check-scan-shift-bad:
+	@mkdir -p $(CHECKS_DIR)/scan_shift_bad
+	$(PYTHON) tests/cases/scan_chain_break.py $(SCAN_NETLIST) $(CHECKS_DIR)/scan_shift_bad/broken.v
+	@$(call expect_reject,$(PYTHON) scripts/scan_shift_check.py --netlist $(CHECKS_DIR)/scan_shift_bad/broken.v \
+	    --out $(CHECKS_DIR)/scan_shift_bad,$@)
