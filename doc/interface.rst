@@ -152,6 +152,12 @@ camera (``h``, from 0 to ``H_TOTAL`` - 1) and in lines (from 0 to
 The protection bits are P3 = V xor H, P2 = F xor H, P1 = F xor V and
 P0 = F xor V xor H.
 
+A raster line must last at least 360 core cycles (2.5 us). The pair and
+phase of all four cameras are chosen in the last blanking line before the
+first active line, and the first line's bursts are fetched behind them, so a
+shorter line starts its pictures black. The 1080p30 and 960H rasters have
+lines of 29.6 us and 64 us.
+
 A progressive raster (``CTRL.INTERLACED`` = 0) shows picture lines 0 to
 ``V_ACTIVE`` - 1 on raster lines 0 to ``V_ACTIVE`` - 1, and the remaining
 lines are vertical blanking (V = 1, F = 0). An interlaced raster has two fields

@@ -698,7 +698,7 @@ module guntur_frc_tb;
     longint output_pixels_start;
     real output_window_ns;
 
-    hd_raster(64, 80, 8, 48);
+    hd_raster(64, 192, 8, 48);
     clocks(1'b1, 1'b0, 1'b0);
     strict_repeat = 1'b1;
     start_line = '{3, 3, 3, 3};
@@ -770,7 +770,7 @@ module guntur_frc_tb;
   task automatic test_drift(bit fast);
     logic [31:0] value;
     int slips;
-    hd_raster(32, 48, 8, 48);
+    hd_raster(32, 192, 8, 48);
     clocks(1'b1, 1'b0, 1'b0);
     strict_repeat = 1'b1;
     if (fast) begin
@@ -808,7 +808,7 @@ module guntur_frc_tb;
   endtask
 
   task automatic test_motion();
-    hd_raster(64, 72, 8, 48);
+    hd_raster(64, 192, 8, 48);
     clocks(1'b1, 1'b0, 1'b0);
     pattern = PATTERN_MOTION;
     threshold = 80;
@@ -838,7 +838,7 @@ module guntur_frc_tb;
     realtime deadline;
     logic [31:0] value;
     int shown_before [CAMS];
-    hd_raster(32, 48, 8, 48);
+    hd_raster(32, 192, 8, 48);
     clocks(1'b1, 1'b0, 1'b0);
     watchdog_ns = 2.5e6;
     bring_up();
@@ -919,7 +919,7 @@ module guntur_frc_tb;
   task automatic test_reset_cap();
     int first_after;
     int slot;
-    hd_raster(32, 48, 8, 48);
+    hd_raster(32, 192, 8, 48);
     clocks(1'b1, 1'b0, 1'b0);
     watchdog_ns = 2.5e6;
     bring_up();
@@ -962,7 +962,7 @@ module guntur_frc_tb;
 
   task automatic test_reset_vo();
     int shown_before [CAMS];
-    hd_raster(32, 48, 8, 48);
+    hd_raster(32, 192, 8, 48);
     clocks(1'b1, 1'b0, 1'b0);
     watchdog_ns = 2.0e6;
     bring_up();
@@ -999,7 +999,7 @@ module guntur_frc_tb;
   task automatic test_reset_reg();
     realtime release_time;
     logic [31:0] value;
-    hd_raster(32, 48, 8, 48);
+    hd_raster(32, 192, 8, 48);
     clocks(1'b1, 1'b0, 1'b0);
     watchdog_ns = 2.5e6;
     bring_up();
@@ -1085,7 +1085,7 @@ module guntur_frc_tb;
   endtask
 
   task automatic test_sd_mixed();
-    sd_raster(32, 40, 10, 80);
+    sd_raster(32, 96, 10, 80);
     clocks(1'b0, 1'b1, 1'b0);
     pattern = PATTERN_MOTION;
     cam_lines = '{10, 8, 10, 8};
@@ -1114,9 +1114,9 @@ module guntur_frc_tb;
     end
     limit_line_bytes = 64;
     if (to_sd)
-      sd_raster(32, 40, 10, 80);
+      sd_raster(32, 96, 10, 80);
     else
-      hd_raster(32, 40, 8, 80);
+      hd_raster(32, 192, 8, 80);
     cfg_enable = 1'b1;
     write_register(REG_H_TIMING, (h_total << 16) | h_active);
     write_register(REG_V_TIMING, (v_total << 16) | v_active);
@@ -1138,7 +1138,7 @@ module guntur_frc_tb;
 
   // Both formats share their totals, so no raster counter is ever past a new total
   task automatic test_mode_switch();
-    hd_raster(32, 40, 8, 80);
+    hd_raster(32, 192, 8, 80);
     clocks(1'b1, 1'b1, 1'b0);
     watchdog_ns = 3.0e6;
     bring_up();
@@ -1156,7 +1156,7 @@ module guntur_frc_tb;
   task automatic test_axi_errors();
     logic [31:0] value;
     int answered;
-    hd_raster(32, 48, 8, 48);
+    hd_raster(32, 192, 8, 48);
     clocks(1'b1, 1'b0, 1'b0);
     axi_attr = 32'hA | (32'h5 << 4) | (32'h9 << 7) | (32'h6 << 11) | (32'h3 << 15) | (32'hC << 18);
     underflow_tolerated = 1'b1;
