@@ -1,0 +1,54 @@
+# Clock tree, routing and layout views
+
+CTS_INPUTS := $(BUILD_DIR)/place/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/scan.tcl $(DESIGN_DIR)/clock.tcl
+ROUTE_INPUTS := $(BUILD_DIR)/cts/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/route.tcl
+FINISH_INPUTS := $(BUILD_DIR)/route/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/finish.tcl
+
+FINISH_DIR := $(BUILD_DIR)/finish
+GDS_FILE := $(FINISH_DIR)/$(DESIGN).gds
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+# The SRAM views hold empty bit-cell shells by design
+export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# Stream the DEF with the kit's cell and SRAM layouts.
+# The technology file is written with absolute LEF paths, because KLayout looks for relative ones beside the DEF and
+# drops every via it cannot find with only a warning.
+STREAM_TECH = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+    --output $(FINISH_DIR)/klayout.lyt --reference-dir $(FINISH_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map \
+    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(IMAGE_LEFS)
+STREAM = klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINISH_DIR)/$(DESIGN).def \
+    -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file="" -rd out_file=$(GDS_FILE) \
+    -rd tech_file=$(FINISH_DIR)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py
+
+.PHONY: cts route finish gds clock-report clock-report-bad
+
+cts: place
+	$(call run_stage,cts,$(CTS_INPUTS),$(OPENROAD_RUN) $(DESIGN_DIR)/clock.tcl)
+
+route: cts
+	$(call run_stage,route,$(ROUTE_INPUTS),$(OPENROAD_RUN) $(DESIGN_DIR)/route.tcl)
+
+finish: route
+	$(call run_stage,finish,$(FINISH_INPUTS),$(OPENROAD_RUN) $(DESIGN_DIR)/finish.tcl && $(STREAM_TECH) && $(STREAM))
+
+gds: finish
+	@ls -l $(GDS_FILE)
+
+# Measure skew and insertion delay per tree in every mode at both corners
+CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --odb $(BUILD_DIR)/route/$(DESIGN).odb \
+    --work $(BUILD_DIR)/clock_report --openroad $(OPENROAD) --threads $(NUM_THREADS) \
+    --mode hd=constraints/$(DESIGN)_hd.sdc --mode sd=constraints/$(DESIGN)_sd.sdc \
+    --mode shift=constraints/$(DESIGN)_shift.sdc
+
+clock-report: route
+	$(CLOCK_REPORT)
+
+# Show that the clock report fails against a skew limit that no tree meets
+clock-report-bad: route
+	@if $(CLOCK_REPORT) --limits tests/cases/clock_limits_bad.toml; then \
+	    echo "clock-report-bad: the bad case passed"; exit 1; \
+	else \
+	    echo "clock-report-bad: rejected as expected"; \
+	fi

@@ -1,0 +1,209 @@
+# Guntur-FRC clock trees
+
+source $::env(DESIGN_DIR)/setup.tcl
+set stage cts
+start_checks $stage
+load_stage place
+set block [ord::get_db_block]
+
+# Stop the clocks at the enables of the glitch-free muxes.
+# Each enable comes from a falling-edge flop on the mux's own input, so the timer would carry that clock (and the test
+# clock, in the merged constraints) through the flop into the whole tree half a period late, and hold repair would then
+# pad every path behind the muxes.
+set mux_gates [get_cells {*.u_and0 *.u_and1}]
+set_disable_timing -from B -to X $mux_gates
+puts "clock enables cut at [llength $mux_gates] mux gates"
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Stitch the scan chains
+source $::env(DESIGN_DIR)/scan.tcl
+
+# Legalize the lockup latches and buffer scan_en
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Build the trees.
+# The kit's fanout limit of 8 holds on clock nets too, so leaves are clustered by eight. Repeaters on the upper levels
+# are 300 um apart and no buffer is weaker than sg13g2_buf_8, to keep the number of stages and so the insertion delay down. The tree gets no non-default
+# rule here, because repair_timing stops with ODB-0445 on such nets. The output trunk gets its rule after repair.
+clock_tree_synthesis \
+    -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 50 \
+    -distance_between_buffers 300 \
+    -balance_levels \
+    -repair_clock_nets \
+    -apply_ndr none
+report_to $stage cts.rpt {report_cts}
+
+# Read the constraints again with the tree built, so that port delays count from the mean clock arrival
+set ::clock_tree_built 1
+read_constraints $sdc_file
+estimate_parasitics -placement
+
+# Group the register and SRAM clock pins by tree
+array unset clock_roots
+set tree_sinks [dict create]
+foreach pin [get_pins -hierarchical {*/CLK */A_CLK */B_CLK}] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]] || [$iterm getNet] eq "NULL"} continue
+    set root [clock_root [$iterm getNet]]
+    if {[dict exists $trees $root]} {
+        dict lappend tree_sinks $root $pin
+    }
+}
+
+# Hold the test muxes and the glitch-free muxes as in the hd mode, so that the functional HD clocks are measured alone
+proc hold_hd_clocks {held} {
+    set mode_pins [list [get_ports test_mode]]
+    foreach gate $::mux_gates {
+        lappend mode_pins [get_pins -of_objects $gate -filter "name == B"]
+    }
+    foreach pin $mode_pins {
+        if {$held} {
+            set_case_analysis [expr {[string match *u_and0/B [get_full_name $pin]] ? 1 : 0}] $pin
+        } else {
+            unset_case_analysis $pin
+        }
+    }
+}
+
+# Mean, least and greatest insertion delay of each tree at the slow corner
+proc tree_latency {pins} {
+    set values {}
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && $arrival < 1e10} {
+            lappend values $arrival
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    return [list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+proc report_latencies {title} {
+    puts "insertion delay, $title:"
+    dict for {root pins} $::tree_sinks {
+        puts [format "  %-40s %6d sinks, mean %.3f, min %.3f, max %.3f ns" $root [llength $pins] {*}[tree_latency $pins]]
+    }
+}
+hold_hd_clocks 1
+report_latencies "as built"
+
+# Bring every tree to one insertion delay.
+# In shift the test clock drives all four trees at once, so any difference between their delays turns into hold
+# repair on every crossing. The trees are padded at their roots, behind the muxes, up to the slowest tree or the
+# target, whichever is later. A delay cell adds about 0.75 ns at the slow corner and a buffer about 0.1 ns.
+set target_ns 2.3
+set limit_ns 2.7
+set goal $target_ns
+dict for {root pins} $tree_sinks {
+    set goal [expr {max($goal, [lindex [tree_latency $pins] 0])}]
+}
+# Never pad a tree past 0.2 ns under the limit, which leaves room for its own spread
+set goal [expr {min($goal, $limit_ns - 0.2)}]
+puts [format "insertion goal %.3f ns" $goal]
+dict for {root pins} $tree_sinks {
+    set root_inst [$block findInst $root]
+    if {$root_inst eq "NULL"} continue
+    set root_net ""
+    foreach iterm [$root_inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            set root_net [[$iterm getNet] getName]
+        }
+    }
+    lassign [$root_inst getLocation] x y
+    set mean [lindex [tree_latency $pins] 0]
+    set step 0.0
+    for {set pad 0} {$pad < 12 && $goal - $mean > max(0.03, $step / 2)} {incr pad} {
+        set cell [expr {$goal - $mean > 0.8 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+        set name "clock_pad_[regsub -all {[^A-Za-z0-9]+} $root _]_$pad"
+        insert_buffer -buffer_cell $cell -net $root_net -buffer_name $name -net_name ${name}_in \
+            -location [list [micron $x] [micron $y]]
+        estimate_parasitics -placement
+        set before $mean
+        set mean [lindex [tree_latency $pins] 0]
+        set step [expr {$mean - $before}]
+        puts [format "pad %s with %s: mean %.3f ns" $root $cell $mean]
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+report_latencies "padded"
+hold_hd_clocks 0
+
+# Repair setup, then hold with a margin at the fast corner
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
+detailed_placement
+optimize_mirroring
+set failed [catch {check_placement -verbose -report_file_name [file join [stage_dir $stage] placement.rpt]} message]
+record_check $stage legal_placement [expr {!$failed}] [expr {$failed ? $message : "check_placement clean"}]
+
+# Route the output trunk at double width and spacing.
+# The trunk is every net of the output tree that spans more than 300 um, which covers the run along the north band to
+# the lane registers. The router has no layer range per net, so the rule cannot hold the trunk to Metal5.
+create_ndr -name output_trunk -spacing *2 -width *2
+set trunk_root [lsearch -inline -glob [dict keys $tree_sinks] *vo_mux*]
+set pending [list [[[$block findInst $trunk_root] findITerm X] getNet]]
+set trunk_nets {}
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > [dbu 300.0]} {
+        lappend trunk_nets [$net getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set output [expr {[string match sg13g2_slgcp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]
+        if {![regexp {^sg13g2_(buf|dlygate|slgcp)} [[$inst getMaster] getName]]} continue
+        set next [[$inst findITerm $output] getNet]
+        if {$next ne "NULL"} {
+            lappend pending $next
+        }
+    }
+}
+foreach name $trunk_nets {
+    assign_ndr -ndr output_trunk -net $name
+}
+puts "output trunk: [llength $trunk_nets] nets over 300 um, [join [lrange $trunk_nets 0 9] {, }]"
+
+save_stage $stage
+
+# Report insertion delay and slack per clock
+estimate_parasitics -placement
+hold_hd_clocks 1
+report_latencies "after repair"
+hold_hd_clocks 0
+set channel [open [file join [stage_dir $stage] timing.rpt] w]
+puts $channel [format "%-12s %10s %10s %10s %10s" clock setup_ns tns_ns hold_slow hold_fast]
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    set figures {}
+    foreach {delay corner} {max slow min slow min fast} {
+        set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 5 -sort_by_slack -to [get_clocks $clock]]
+        lappend figures [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+    }
+    set total 0.0
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max 0 -to [get_clocks $clock]] {
+        set total [expr {$total + [get_property $path slack]}]
+    }
+    set line [format "%-12s %10s %10.3f %10s %10s" $clock [lindex $figures 0] $total {*}[lrange $figures 1 2]]
+    puts $line
+    puts $channel $line
+}
+close $channel
+report_to $stage worst_paths.rpt {report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded}
+report_to $stage hold_paths.rpt {report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded}

@@ -1,0 +1,81 @@
+# Guntur-FRC routing
+
+source $::env(DESIGN_DIR)/setup.tcl
+set stage route
+start_checks $stage
+load_stage cts
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set block [ord::get_db_block]
+
+# Stop the clocks at the enables of the glitch-free muxes, as in the clock tree stage
+set_disable_timing -from B -to X [get_cells {*.u_and0 *.u_and1}]
+
+# Keep signals on Metal1 to Metal5, below the TopMetal1 grid and the chip's TopMetal2
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment Metal1 0.8
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Route globally, and stop on overflow before the detailed router spends hours on it
+set congestion_file [file join [stage_dir $stage] congestion.rpt]
+tee -file [file join [stage_dir $stage] global_route.rpt] -variable route_log \
+    [list global_route -congestion_report_file $congestion_file -allow_congestion -verbose]
+set overflow unknown
+regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
+record_check $stage global_route_overflow [expr {$overflow eq "0"}] "$overflow overflow"
+if {$overflow ne "0"} {
+    error "global route left $overflow overflow"
+}
+
+# Repair antennas with diodes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+tee -quiet -variable antenna_log {check_antennas}
+set global_antennas 0
+regexp {Found (\d+) net violations} $antenna_log -> global_antennas
+puts "antenna nets after repair at global route: $global_antennas"
+
+# Fill the rows before detailed routing.
+# Decap cells break rule M1.b in the kit's deck, so only plain fill is used.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+set failed [catch {check_placement -verbose -report_file_name [file join [stage_dir $stage] placement.rpt]} message]
+record_check $stage legal_placement [expr {!$failed}] [expr {$failed ? $message : "check_placement clean"}]
+
+# Route in detail
+set drc_file [file join [stage_dir $stage] route_drc.rpt]
+detailed_route -output_drc $drc_file -or_seed 1 -verbose 1
+set markers [llength [regexp -all -inline {violation type:} [read_file $drc_file]]]
+record_check $stage router_violations [expr {$markers == 0}] "$markers markers left by the detailed router"
+
+# Count antenna violations on the routed wires
+tee -quiet -variable antenna_log [list check_antennas -report_file [file join [stage_dir $stage] antenna.rpt]]
+set antennas unknown
+regexp {Found (\d+) net violations} $antenna_log -> antennas
+record_check $stage antennas [expr {$antennas eq "0"}] "$antennas nets break the antenna rule"
+
+save_stage $stage
+
+# Report slack per clock on extracted parasitics
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+set channel [open [file join [stage_dir $stage] timing.rpt] w]
+puts $channel [format "%-12s %10s %10s %10s %10s" clock setup_ns tns_ns hold_slow hold_fast]
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    set figures {}
+    foreach {delay corner} {max slow min slow min fast} {
+        set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 5 -sort_by_slack -to [get_clocks $clock]]
+        lappend figures [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+    }
+    set total 0.0
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max 0 -to [get_clocks $clock]] {
+        set total [expr {$total + [get_property $path slack]}]
+    }
+    set line [format "%-12s %10s %10.3f %10s %10s" $clock [lindex $figures 0] $total {*}[lrange $figures 1 2]]
+    puts $line
+    puts $channel $line
+}
+close $channel
+report_to $stage worst_paths.rpt {report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded}
+report_to $stage hold_paths.rpt {report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded}
