@@ -20,4 +20,5 @@ early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/guntur_frc.odb
 
 include flow/flow.mk
+include flow/backend.mk
 include flow/checks.mk
