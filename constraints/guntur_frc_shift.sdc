@@ -16,6 +16,11 @@ set_timing_derate -late 1.05 -net_delay
 
 # The test clock reaches all four trees, and each glitch-free mux passes it whatever its select flops hold
 set_case_analysis 1 [get_ports test_mode]
+# The tester stops the SD clocks during scan, and the glitch-free muxes pass
+# input 0 in test mode, so the SD-side mux flops hold their state.
+set_case_analysis 0 [get_ports cap_sd_clk]
+# See the SD clocks above
+set_case_analysis 0 [get_ports vo_sd_clk]
 # Leave scan_en free, so that the capture cycle of a scan test is timed as well
 # as the shift. With the test clock on all four trees, every functional crossing
 # then becomes a hold path between trees, which neither hd nor sd checks.

@@ -256,6 +256,9 @@ Measurements, for each camera:
 
 - ``t_start``, the stamp of the latest picture start, and ``P_cam``, the
   difference between the latest two picture starts (0 until there are two).
+  ``P_cam`` is only updated when the earlier of the two pictures reached its
+  picture end, because a start lost in a capture reset would double it and
+  move the display time back by a whole period.
 - ``A_cam``, the time from the latest picture start to its picture end, when
   that end has arrived (the writer's time to the bottom of a picture).
 

@@ -211,6 +211,7 @@ class Camera:
         self.t_start = None
         self.period = 0
         self.active_time = None
+        self.end_seen = False
         self.pair = None
         self.phase = 0
         self.writer = None
@@ -260,6 +261,7 @@ class Scheduler:
         camera = self.cams[cam]
         if camera.t_start is not None:
             camera.active_time = age(now, camera.t_start)
+            camera.end_seen = True
 
     def picture_done(self, cam, ok):
         camera = self.cams[cam]
@@ -286,8 +288,9 @@ class Scheduler:
 
     def picture_start(self, cam, now):
         camera = self.cams[cam]
-        if camera.t_start is not None:
+        if camera.t_start is not None and camera.end_seen:
             camera.period = age(now, camera.t_start)
+        camera.end_seen = False
         camera.t_start = now
         if camera.writer is not None:
             camera.complete[camera.writer] = False

@@ -134,11 +134,13 @@ module read_scheduler
   logic [23:0] active_time [CAMS];
   logic [31:0] start_stamp [CAMS];
   logic [CAMS-1:0] start_seen;
+  logic [CAMS-1:0] end_seen;
   logic [CAMS-1:0] active_known;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_seen <= '0;
+      end_seen <= '0;
       active_known <= '0;
       for (int c = 0; c < CAMS; c++) begin
         since_start[c] <= '0;
@@ -152,15 +154,20 @@ module read_scheduler
           since_start[c] <= 24'd1;
           start_stamp[c] <= now;
           start_seen[c] <= 1'b1;
-          if (start_seen[c]) begin
+          end_seen[c] <= 1'b0;
+
+          // Measure the period only across a picture that ended normally,
+          // because a start lost to a capture reset would double it.
+          if (start_seen[c] && end_seen[c]) begin
             period[c] <= since_start[c];
           end
         end else if (since_start[c] != '1) begin
           since_start[c] <= since_start[c] + 24'd1;
         end
-        if (cq_pic_end[c] && start_seen[c]) begin
+        if (cq_pic_end[c] && start_seen[c] && !cq_pic_start[c]) begin
           active_time[c] <= since_start[c];
           active_known[c] <= 1'b1;
+          end_seen[c] <= 1'b1;
         end
       end
     end
