@@ -43,6 +43,7 @@ module ahb_master
   task automatic transfer(input logic [11:0] address, input bit write, input logic [2:0] size,
                           input logic [31:0] write_data, output logic [31:0] read_data);
     int waits;
+    int address_waits;
     while (busy)
       @(negedge bus_clk);
     busy = 1'b1;
@@ -54,8 +55,11 @@ module ahb_master
     htrans = 2'b10;
     hwrite = write;
     hsize = size;
-    while (!hreadyout)
+    address_waits = 0;
+    while (!hreadyout) begin
+      address_waits++;
       @(negedge bus_clk);
+    end
 
     // Drive the data phase
     @(negedge bus_clk);
@@ -76,7 +80,7 @@ module ahb_master
     read_data = hrdata;
     if (hresp !== 1'b0)
       fail($sformatf("AHB response to 0x%03h is not OKAY", address));
-    last_waits = waits;
+    last_waits = address_waits + waits;
     transfers++;
     @(posedge bus_clk);
     busy = 1'b0;
