@@ -353,3 +353,49 @@ one credit.
 Every SRAM read port is captured by a flop placed at the macro's pins, with no
 logic ahead of it. The read takes 5.2 to 5.4 ns at the slow corner, which
 leaves about 0.8 ns of the 6.94 ns period after uncertainty, 5% OCV and setup.
+
+Sizes and floorplan
+-------------------
+
+The outline follows from the synthesized netlist. The floorplan script sums
+the cell area, the growth of every flop into a scan flop, tie cells, an
+estimate of the buffers that placement adds and the macros, and divides by
+the 52% utilization. The eight SRAMs take 757,789 um2 (four 784.48 x
+118.78 um staging banks and four 702.83 x 136.97 um capture queues). For the
+first netlist at W = 8 (52,282 cells, 17,710 flops) the sum is
+2,377,170 um2, which gives a core of 3024 x 1512 um inside a die of
+3039.36 x 1527.12 um. The plan's first estimate of 31,000 cells and about
+2.6 x 1.3 mm was low, mainly because the output queues, the scheduler's
+stamps and the AXI4 burst queues hold about 7,700 more flops than it counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Placement
+   * - North band, 300 um deep
+     - capture and AXI4 port registers under their pins, the raster and
+       lane registers at the east end
+   * - West corridor, 120 um wide
+     - AHB-Lite pins and registers, clock muxes, reset synchronizers
+   * - Staging rows
+     - two banks a row, directly below the band, pins facing the shared
+       channel between the rows (orientations R0 and MX)
+   * - Capture queue rows
+     - below the staging rows, backs against the lower staging row, the
+       bottom row on the south edge
+   * - East region
+     - scheduler, prefetch, pixel path, write engine and most of the output
+       queues
+
+Every macro has a 10 um halo in which no cell is placed. The staging and
+queue channels take the height left below the band, about 335 um and 343 um.
+To keep the output queues from crowding one region (at 63.5 um2 a scan flop
+they are about a quarter of the cell area), every output queue cell is padded
+by one site on each side and the design is placed at a target density of 60%.
+The floorplan check measures the density of each region against 65%.
+
+The power grid is Metal1 rails, TopMetal1 straps north to south (6 um wide at
+a 75.6 um pitch) that carry the block's supply pins, and over each SRAM a
+Metal5 grid (2 um straps at a 20 um pitch) that reaches its Metal4 supply
+pins. TopMetal2 is left to the chip. Signals are routed on Metal1 to Metal5.
