@@ -159,7 +159,7 @@ cycle.
      - queue, scheduler
      - pulse when a toggle arrives; the scheduler stamps it
    * - ``cq_flushed``
-     - queue, write engine
+     - queue, write engine and scheduler
      - pulse when the queue was emptied by a capture reset
    * - ``sch_wr_valid``, ``sch_wr_slot[1:0]``, ``sch_wr_keep``
      - scheduler, write engine
@@ -257,7 +257,7 @@ Measurements, for each camera:
 - ``t_start``, the stamp of the latest picture start, and ``P_cam``, the
   difference between the latest two picture starts (0 until there are two).
   ``P_cam`` is only updated when the earlier of the two pictures reached its
-  picture end, because a start lost in a capture reset would double it and
+  picture end with no capture reset since, because a start lost in a capture reset would double it and
   move the display time back by a whole period.
 - ``A_cam``, the time from the latest picture start to its picture end, when
   that end has arrived (the writer's time to the bottom of a picture).

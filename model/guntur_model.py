@@ -263,6 +263,9 @@ class Scheduler:
             camera.active_time = age(now, camera.t_start)
             camera.end_seen = True
 
+    def capture_flushed(self, cam):
+        self.cams[cam].end_seen = False
+
     def picture_done(self, cam, ok):
         camera = self.cams[cam]
         if camera.writer is not None and ok:

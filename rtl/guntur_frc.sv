@@ -492,6 +492,7 @@ module guntur_frc (
     .cfg_v_total     (cfg_v_total),
     .cq_pic_start    (cq_pic_start),
     .cq_pic_end      (cq_pic_end),
+    .cq_flushed      (cq_flushed),
     .sch_wr_valid    (sch_wr_valid),
     .sch_wr_slot     (sch_wr_slot),
     .sch_wr_keep     (sch_wr_keep),

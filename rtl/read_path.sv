@@ -16,6 +16,7 @@ module read_path
   // Camera events and write engine
   input  logic [3:0]   cq_pic_start,
   input  logic [3:0]   cq_pic_end,
+  input  logic [3:0]   cq_flushed,
   output logic [3:0]   sch_wr_valid,
   output logic [7:0]   sch_wr_slot,
   output logic [3:0]   sch_wr_keep,
@@ -88,6 +89,7 @@ module read_path
     .cfg_v_total     (cfg_v_total),
     .cq_pic_start    (cq_pic_start),
     .cq_pic_end      (cq_pic_end),
+    .cq_flushed      (cq_flushed),
     .sch_wr_valid    (sch_wr_valid),
     .sch_wr_slot     (sch_wr_slot),
     .sch_wr_keep     (sch_wr_keep),

@@ -15,6 +15,7 @@ module read_scheduler
   // Camera events and write engine
   input  logic [3:0]   cq_pic_start,
   input  logic [3:0]   cq_pic_end,
+  input  logic [3:0]   cq_flushed,
   output logic [3:0]   sch_wr_valid,
   output logic [7:0]   sch_wr_slot,
   output logic [3:0]   sch_wr_keep,
@@ -168,6 +169,11 @@ module read_scheduler
           active_time[c] <= since_start[c];
           active_known[c] <= 1'b1;
           end_seen[c] <= 1'b1;
+        end
+
+        // Forget the last end after a capture reset, which can swallow a start
+        if (cq_flushed[c]) begin
+          end_seen[c] <= 1'b0;
         end
       end
     end
