@@ -36,3 +36,12 @@ table.
      - 0 (estimate)
      - not run
      - 3039.36 x 1527.12 um, 51.3%
+   * - :doc:`place-2`
+     - a4377d6
+     - detailed placement
+     - -1.127
+     - -350.05
+     - not run
+     - 0 (estimate)
+     - not run
+     - 3054.72 x 1534.68 um, 51%

@@ -99,6 +99,7 @@ queue's pointer reset, bounded at 5 ns.
 Fix
 ---
 
-The four RTL paths are cut by a register each (the subtractor over two
-cycles). Not checked in this run: hold, the fast corner, and anything after
+The scheduler's subtract was split over two cycles and the write engine's
+burst decision and the flag line entry decode were registered for the second
+placement. The read-turn issue path was left as it was. Not checked in this run: hold, the fast corner, and anything after
 placement.
