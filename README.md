@@ -47,9 +47,9 @@ final netlist, mutants and coverage.
 
 Open items that are known:
 
-- The bench runs take about 118 s together on this machine (measured at commit
-  3f91089, with the runs side by side), over the 40 s that the sign-off
-  allows.
+- The bench runs took 150 s together in `signoff run --only lock,design,bench`
+  at commit 7e52cc1, over the 40 s that the sign-off allows, and the bench's
+  AXI read-rate figure reads 0, which is a fault of its measurement window.
 - Three bench runs fail: `test=reset_core` could not hold a write and a read
   burst in flight across the reset, and `test=reset_reg` and
   `test=mode_switch` see output lines that no pair of complete pictures
