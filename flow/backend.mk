@@ -22,7 +22,7 @@ STREAM = klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINISH_DIR)/$(DESIGN
     -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file="" -rd out_file=$(GDS_FILE) \
     -rd tech_file=$(FINISH_DIR)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py
 
-.PHONY: cts route finish gds clock-report clock-report-bad
+.PHONY: cts route finish gds clock-report clock-report-bad power-sources
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(OPENROAD_RUN) $(DESIGN_DIR)/clock.tcl)
@@ -52,3 +52,9 @@ clock-report-bad: route
 	else \
 	    echo "clock-report-bad: rejected as expected"; \
 	fi
+
+# Feed points for static IR drop where the chip's TopMetal2 straps cross the block.
+# The chip's straps are taken as horizontal, alternating VDD and VSS every 100 um, so that each net's straps are 200 um apart.
+power-sources: place
+	$(PYTHON) scripts/power_sources.py --def $(BUILD_DIR)/place/$(DESIGN).def --out signoff/$(DESIGN).power.toml \
+	    --pitch 200 --offset VDD=50 --offset VSS=150
