@@ -24,3 +24,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 record_check $stage views 1 "$cells cells and $fill fill cells written"
+
+# Write the abstract for the chip top
+write_abstract_lef -bloat_occupied_layers [file join $out $::env(DESIGN).lef]
+
+# Extract parasitics for the hand-off and the netlist simulations
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+write_spef [file join $out $::env(DESIGN).spef]
