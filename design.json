@@ -106,8 +106,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=drift_slow",
-      "+test=drift_fast",
+      "+test=drift",
       "+test=motion",
       "+test=reset_core",
       "+test=reset_cap",

@@ -214,7 +214,8 @@ module axi_master (
       if (w_skid_valid) begin
         m_axi_wvalid <= 1'b1;
         m_axi_wdata <= w_skid_data;
-        m_axi_wstrb <= w_skid_strb;
+        // A beat still in the skid at a core reset was never presented, so it goes out empty
+        m_axi_wstrb <= serve ? w_skid_strb : 16'd0;
         m_axi_wlast <= w_skid_last;
         w_skid_valid <= 1'b0;
       end else if (w_in_take) begin

@@ -101,6 +101,11 @@ module output_lane
           end else begin
             sending_next = 1'b0;
             flagged_next = locked;
+            // A line of an earlier picture still at the head when the raster starts a new
+            // picture can never come into step, so drop everything up to the next picture start
+            if (locked && (line_index == '0) && head_valid && !head_picture) begin
+              locked_next = 1'b0;
+            end
           end
         end else if (take) begin
           pair_load = 1'b1;

@@ -38,19 +38,17 @@ module word_crossing #(
     end
   end
 
+  // Keep the last snapshot through a source reset. The request falls with the reset, so
+  // the destination may load the hold register then, and a cleared one would hand it zeros.
   clock_gate u_hold_gate (
     .clk       (src_clk),
-    .enable    (src_load),
+    .enable    (src_load && src_rst_n),
     .scan_en   (scan_en),
     .gated_clk (src_gclk)
   );
 
-  always_ff @(posedge src_gclk or negedge src_rst_n) begin
-    if (!src_rst_n) begin
-      hold <= '0;
-    end else begin
-      hold <= src_data;
-    end
+  always_ff @(posedge src_gclk) begin
+    hold <= src_data;
   end
 
   // Destination side

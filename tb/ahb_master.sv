@@ -39,22 +39,43 @@ module ahb_master
     hwdata = 32'h0;
   end
 
-  // One transfer with an idle cycle after it
+  // Transfer handed to the bus process
+  logic [11:0] request_address;
+  bit          request_write;
+  logic [2:0]  request_size;
+  logic [31:0] request_data;
+  logic [31:0] response_data;
+  bit          request_pending = 1'b0;
+
+  // Queue one transfer and wait for it; the bus work runs in one process below
   task automatic transfer(input logic [11:0] address, input bit write, input logic [2:0] size,
                           input logic [31:0] write_data, output logic [31:0] read_data);
-    int waits;
-    int address_waits;
     while (busy)
       @(negedge bus_clk);
     busy = 1'b1;
+    request_address = address;
+    request_write = write;
+    request_size = size;
+    request_data = write_data;
+    request_pending = 1'b1;
+    wait (!request_pending);
+    read_data = response_data;
+    busy = 1'b0;
+  endtask
+
+  // One transfer with an idle cycle after it
+  always begin
+    int waits;
+    int address_waits;
+    wait (request_pending);
 
     // Drive the address phase
     @(negedge bus_clk);
     hsel = 1'b1;
-    haddr = address;
+    haddr = request_address;
     htrans = 2'b10;
-    hwrite = write;
-    hsize = size;
+    hwrite = request_write;
+    hsize = request_size;
     address_waits = 0;
     while (!hreadyout) begin
       address_waits++;
@@ -66,25 +87,25 @@ module ahb_master
     hsel = 1'b0;
     htrans = 2'b00;
     hwrite = 1'b0;
-    if (write)
-      hwdata = write_data;
+    if (request_write)
+      hwdata = request_data;
     waits = 0;
     while (!hreadyout) begin
       waits++;
       @(negedge bus_clk);
       if (waits > 64) begin
-        fail($sformatf("AHB transfer to 0x%03h never completed", address));
+        fail($sformatf("AHB transfer to 0x%03h never completed", request_address));
         break;
       end
     end
-    read_data = hrdata;
+    response_data = hrdata;
     if (hresp !== 1'b0)
-      fail($sformatf("AHB response to 0x%03h is not OKAY", address));
+      fail($sformatf("AHB response to 0x%03h is not OKAY", request_address));
     last_waits = address_waits + waits;
     transfers++;
     @(posedge bus_clk);
-    busy = 1'b0;
-  endtask
+    request_pending = 1'b0;
+  end
 
   task automatic write(input logic [11:0] address, input logic [31:0] value);
     logic [31:0] unused;

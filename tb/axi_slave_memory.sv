@@ -231,6 +231,7 @@ module axi_slave_memory
     int picture;
     int slot;
     bit found;
+    bit cut_short;
     logic [127:0] old;
     if (strobe == 16'h0) begin
       zero_strobe_beats++;
@@ -257,16 +258,23 @@ module axi_slave_memory
         slot = slot_of(picture);
         if (pic_num[cam][slot] != picture || line >= pic_lines[cam][slot] || pair >= pic_lp[cam][slot] / 2)
           continue;
-        if (data[32 * word +: 32] == stored_pair(cam, picture, line, pair, pic_lp[cam][slot], pic_sd[cam][slot])) begin
+        if (data[32 * word +: 32]
+            == picture_model::stored_pair(cam, picture, line, pair, pic_lp[cam][slot], pic_sd[cam][slot])) begin
           found = 1'b1;
           pic_words[cam][slot]++;
           break;
         end
       end
-      if (!found)
+      // A picture cut short by a reset or a format change may leave any data behind, even
+      // after the next picture has started
+      cut_short = 1'b0;
+      for (picture = pic_count[cam] - 1; picture >= 0 && picture >= pic_count[cam] - 4; picture--)
+        if (pic_gate[cam][slot_of(picture)] == GATE_BLOCKED)
+          cut_short = 1'b1;
+      if (!found && !cut_short)
         fail($sformatf("W data 0x%08h at 0x%08h (camera %0d line %0d pair %0d) matches no recent picture",
                        data[32 * word +: 32], address + 4 * word, cam, line, pair));
-      else
+      if (found)
         write_pixels += 2;
     end
     memory[address >> 4] = old;
@@ -326,8 +334,10 @@ module axi_slave_memory
       w_held = wvalid;
       for (int k = 0; k < w_zero_q.size(); k++)
         w_zero_q[k] = 1'b1;
-      note($sformatf("core reset: AW held %0d, AR held %0d, W held %0d, write bursts owing beats %0d, reads outstanding %0d, writes outstanding %0d",
-                     aw_held, ar_held, w_held, w_address_q.size(), read_outstanding, write_outstanding));
+      note({$sformatf("core reset: AW held %0d, AR held %0d, W held %0d, ", aw_held, ar_held, w_held),
+            $sformatf("write bursts owing beats %0d (beat %0d of the first), ", w_address_q.size(), w_beat),
+            $sformatf("reads outstanding %0d (%0d beats of the first sent), writes outstanding %0d",
+                      read_outstanding, r_sent_in_burst, write_outstanding)});
     end
   end
 

@@ -92,18 +92,18 @@ module camera_source
         data = src_sd ? ((h % 2 == 0) ? 16'h0080 : 16'h0010) : 16'h1080;
       end else if (!src_sd) begin
         pair = h / 2;
-        luma = 8'(source_luma(CAM, picture, picture_line, h, src_line_pixels, src_sd));
-        chroma = 8'((h % 2 == 0) ? source_cb(CAM, picture, picture_line, pair)
-                                 : source_cr(CAM, picture, picture_line, pair));
+        luma = 8'(picture_model::source_luma(CAM, picture, picture_line, h, src_line_pixels, src_sd));
+        chroma = 8'((h % 2 == 0) ? picture_model::source_cb(CAM, picture, picture_line, pair)
+                                 : picture_model::source_cr(CAM, picture, picture_line, pair));
         data = {luma, chroma};
         active = 1'b1;
       end else begin
         pair = h / 4;
         x = 2 * pair + ((h % 4 == 3) ? 1 : 0);
         case (h % 4)
-          0: value = 8'(source_cb(CAM, picture, picture_line, pair));
-          2: value = 8'(source_cr(CAM, picture, picture_line, pair));
-          default: value = 8'(source_luma(CAM, picture, picture_line, x, src_line_pixels, src_sd));
+          0: value = 8'(picture_model::source_cb(CAM, picture, picture_line, pair));
+          2: value = 8'(picture_model::source_cr(CAM, picture, picture_line, pair));
+          default: value = 8'(picture_model::source_luma(CAM, picture, picture_line, x, src_line_pixels, src_sd));
         endcase
         data = {8'h00, value};
         active = 1'b1;
@@ -114,7 +114,7 @@ module camera_source
       case (h - h_active)
         0: data = lane_word(8'hFF);
         1, 2: data = lane_word(8'h00);
-        default: data = lane_word(timing_xy(field, blank, 1'b1));
+        default: data = lane_word(picture_model::timing_xy(field, blank, 1'b1));
       endcase
       if (h == h_active && !blank && picture >= 0 && picture_line == src_lines[CAM] - 1)
         end_picture(CAM, picture);
@@ -124,7 +124,7 @@ module camera_source
       case (h - (h_total - 4))
         0: data = lane_word(8'hFF);
         1, 2: data = lane_word(8'h00);
-        default: data = lane_word(timing_xy(next_field, next_blank, 1'b0));
+        default: data = lane_word(picture_model::timing_xy(next_field, next_blank, 1'b0));
       endcase
       if (h == h_total - 4 && next_line == 0)
         picture = begin_picture(CAM, src_sd, src_line_pixels, src_lines[CAM]);

@@ -134,168 +134,175 @@ package frc_bench_pkg;
     $display("[%t] %s", $realtime, message);
   endfunction
 
-  // Clip a sample to the active range
-  function automatic int clip(int value);
-    if (value <= 0)
-      return 1;
-    if (value >= 255)
-      return 254;
-    return value;
-  endfunction
+  // Picture content and the expected synthesis. Keep these in a class, because the simulator
+  // compiles class methods once and would otherwise copy them into every caller.
+  class picture_model;
 
-  // Segment kinds of the source content
-  function automatic bit moving_segment(int cam, int field_line, int segment, int segments);
-    if (pattern == PATTERN_MOTION) begin
-      if (field_line % 4 == 0 && segment == 1)
-        return 1'b1;
-      if (field_line % 4 == 2 && segment == segments - 2)
-        return 1'b1;
-      return 1'b0;
-    end
-    return segment == (1 + cam) % segments;
-  endfunction
+    // Clip a sample to the active range
+    static function int clip(int value);
+      if (value <= 0)
+        return 1;
+      if (value >= 255)
+        return 254;
+      return value;
+    endfunction
 
-  // Threshold probes: 1 for a sum equal to THRESHOLD, 2 for one above
-  function automatic int threshold_segment(int field_line, int segment, int segments);
-    if (pattern != PATTERN_MOTION || segments < 8 || segment != 4)
+    // Segment kinds of the source content
+    static function bit moving_segment(int cam, int field_line, int segment, int segments);
+      if (pattern == PATTERN_MOTION) begin
+        if (field_line % 4 == 0 && segment == 1)
+          return 1'b1;
+        if (field_line % 4 == 2 && segment == segments - 2)
+          return 1'b1;
+        return 1'b0;
+      end
+      return segment == (1 + cam) % segments;
+    endfunction
+
+    // Threshold probes: 1 for a sum equal to THRESHOLD, 2 for one above
+    static function int threshold_segment(int field_line, int segment, int segments);
+      if (pattern != PATTERN_MOTION || segments < 8 || segment != 4)
+        return 0;
+      if (field_line % 4 == 1)
+        return 1;
+      if (field_line % 4 == 3)
+        return 2;
       return 0;
-    if (field_line % 4 == 1)
-      return 1;
-    if (field_line % 4 == 3)
-      return 2;
-    return 0;
-  endfunction
+    endfunction
 
-  function automatic int field_line_of(int line, bit interlaced);
-    return interlaced ? line / 2 : line;
-  endfunction
+    static function int field_line_of(int line, bit interlaced);
+      return interlaced ? line / 2 : line;
+    endfunction
 
-  // Luma sample as the camera sends it (before clipping)
-  function automatic int source_luma(int cam, int picture, int line, int x, int line_pixels, bit interlaced);
-    int segments;
-    int segment;
-    int offset;
-    int field_line;
-    int probe;
-    int target;
-    int delta;
-    segments = line_pixels / SEG_W;
-    segment = x / SEG_W;
-    offset = x % SEG_W;
-    field_line = field_line_of(line, interlaced);
-    if (moving_segment(cam, field_line, segment, segments))
-      return 8'h20 + 8'h40 * (picture & 3) + 2 * offset + cam;
-    probe = threshold_segment(field_line, segment, segments);
-    if (probe != 0) begin
-      target = (probe == 1) ? int'(threshold) : int'(threshold) + 1;
-      delta = target / SEG_W + ((offset < target % SEG_W) ? 1 : 0);
-      return 8'h60 + 4 * offset + ((picture & 1) ? delta : 0);
-    end
-    if (line % 5 == 2 && x == line_pixels - 3)
-      return 8'hFF;
-    if (line % 5 == 4 && x == 1)
-      return 8'h00;
-    return 8'h18 + (cam * 53 + line * 11 + x * 5) % 8'hD0;
-  endfunction
+    // Luma sample as the camera sends it (before clipping)
+    static function int source_luma(int cam, int picture, int line, int x, int line_pixels, bit interlaced);
+      int segments;
+      int segment;
+      int offset;
+      int field_line;
+      int probe;
+      int target;
+      int delta;
+      segments = line_pixels / SEG_W;
+      segment = x / SEG_W;
+      offset = x % SEG_W;
+      field_line = field_line_of(line, interlaced);
+      if (moving_segment(cam, field_line, segment, segments))
+        return 8'h20 + 8'h40 * (picture & 3) + 2 * offset + cam;
+      probe = threshold_segment(field_line, segment, segments);
+      if (probe != 0) begin
+        target = (probe == 1) ? int'(threshold) : int'(threshold) + 1;
+        delta = target / SEG_W + ((offset < target % SEG_W) ? 1 : 0);
+        return 8'h60 + 4 * offset + ((picture & 1) ? delta : 0);
+      end
+      if (line % 5 == 2 && x == line_pixels - 3)
+        return 8'hFF;
+      if (line % 5 == 4 && x == 1)
+        return 8'h00;
+      return 8'h18 + (cam * 53 + line * 11 + x * 5) % 8'hD0;
+    endfunction
 
-  function automatic int source_cb(int cam, int picture, int line, int pair);
-    return 8'h40 + 4 * (picture & 8'h1F);
-  endfunction
+    static function int source_cb(int cam, int picture, int line, int pair);
+      return 8'h40 + 4 * (picture & 8'h1F);
+    endfunction
 
-  function automatic int source_cr(int cam, int picture, int line, int pair);
-    if (line % 7 == 3 && pair == 1)
-      return 8'h00;
-    if (line % 7 == 5 && pair == 2)
-      return 8'hFF;
-    return 8'h20 + cam * 8'h30 + (line & 8'h1F);
-  endfunction
+    static function int source_cr(int cam, int picture, int line, int pair);
+      if (line % 7 == 3 && pair == 1)
+        return 8'h00;
+      if (line % 7 == 5 && pair == 2)
+        return 8'hFF;
+      return 8'h20 + cam * 8'h30 + (line & 8'h1F);
+    endfunction
 
-  // Pixel pair as stored in memory: Y0, Cb, Y1, Cr from bit 0
-  function automatic logic [31:0] stored_pair(int cam, int picture, int line, int pair, int line_pixels, bit interlaced);
-    logic [7:0] y0;
-    logic [7:0] y1;
-    logic [7:0] cb;
-    logic [7:0] cr;
-    y0 = 8'(clip(source_luma(cam, picture, line, 2 * pair, line_pixels, interlaced)));
-    y1 = 8'(clip(source_luma(cam, picture, line, 2 * pair + 1, line_pixels, interlaced)));
-    cb = 8'(clip(source_cb(cam, picture, line, pair)));
-    cr = 8'(clip(source_cr(cam, picture, line, pair)));
-    return {cr, y1, cb, y0};
-  endfunction
+    // Pixel pair as stored in memory: Y0, Cb, Y1, Cr from bit 0
+    static function logic [31:0] stored_pair(int cam, int picture, int line, int pair, int line_pixels,
+                                             bit interlaced);
+      logic [7:0] y0;
+      logic [7:0] y1;
+      logic [7:0] cb;
+      logic [7:0] cr;
+      y0 = 8'(clip(source_luma(cam, picture, line, 2 * pair, line_pixels, interlaced)));
+      y1 = 8'(clip(source_luma(cam, picture, line, 2 * pair + 1, line_pixels, interlaced)));
+      cb = 8'(clip(source_cb(cam, picture, line, pair)));
+      cr = 8'(clip(source_cr(cam, picture, line, pair)));
+      return {cr, y1, cb, y0};
+    endfunction
 
-  // Raw motion flag of one segment for a pair of pictures
-  function automatic bit raw_flag(int cam, int picture_a, int picture_b, int line, int segment,
-                                  int line_pixels, bit interlaced);
-    int sum;
-    int luma_a;
-    int luma_b;
-    if (segment < 0 || segment >= line_pixels / SEG_W)
-      return 1'b0;
-    sum = 0;
-    for (int x = segment * SEG_W; x < segment * SEG_W + SEG_W; x++) begin
-      luma_a = clip(source_luma(cam, picture_a, line, x, line_pixels, interlaced));
-      luma_b = clip(source_luma(cam, picture_b, line, x, line_pixels, interlaced));
-      sum += (luma_a > luma_b) ? luma_a - luma_b : luma_b - luma_a;
-    end
-    return sum > int'(threshold);
-  endfunction
+    // Raw motion flag of one segment for a pair of pictures
+    static function bit raw_flag(int cam, int picture_a, int picture_b, int line, int segment,
+                                 int line_pixels, bit interlaced);
+      int sum;
+      int luma_a;
+      int luma_b;
+      if (segment < 0 || segment >= line_pixels / SEG_W)
+        return 1'b0;
+      sum = 0;
+      for (int x = segment * SEG_W; x < segment * SEG_W + SEG_W; x++) begin
+        luma_a = clip(source_luma(cam, picture_a, line, x, line_pixels, interlaced));
+        luma_b = clip(source_luma(cam, picture_b, line, x, line_pixels, interlaced));
+        sum += (luma_a > luma_b) ? luma_a - luma_b : luma_b - luma_a;
+      end
+      return sum > int'(threshold);
+    endfunction
 
-  // Moving flags of a whole line after dilation
-  function automatic void line_flags(int cam, int picture_a, int picture_b, int line, int line_pixels,
-                                     bit interlaced, output bit moving [64], output bit raw [64]);
-    int segments;
-    int above;
-    bit raw_above [66];
-    segments = line_pixels / SEG_W;
-    above = interlaced ? line - 2 : line - 1;
-    for (int s = 0; s < 66; s++)
-      raw_above[s] = 1'b0;
-    if (above >= 0)
+    // Moving flags of a whole line after dilation
+    static function void line_flags(int cam, int picture_a, int picture_b, int line, int line_pixels,
+                                    bit interlaced, output bit moving [64], output bit raw [64]);
+      int segments;
+      int above;
+      bit raw_above [66];
+      segments = line_pixels / SEG_W;
+      above = interlaced ? line - 2 : line - 1;
+      for (int s = 0; s < 66; s++)
+        raw_above[s] = 1'b0;
+      if (above >= 0)
+        for (int s = 0; s < segments; s++)
+          raw_above[s + 1] = raw_flag(cam, picture_a, picture_b, above, s, line_pixels, interlaced);
+      for (int s = 0; s < 64; s++) begin
+        raw[s] = 1'b0;
+        moving[s] = 1'b0;
+      end
       for (int s = 0; s < segments; s++)
-        raw_above[s + 1] = raw_flag(cam, picture_a, picture_b, above, s, line_pixels, interlaced);
-    for (int s = 0; s < 64; s++) begin
-      raw[s] = 1'b0;
-      moving[s] = 1'b0;
-    end
-    for (int s = 0; s < segments; s++)
-      raw[s] = raw_flag(cam, picture_a, picture_b, line, s, line_pixels, interlaced);
-    for (int s = 0; s < segments; s++)
-      moving[s] = raw[s] | (s > 0 && raw[s - 1]) | raw_above[s] | raw_above[s + 1] | raw_above[s + 2];
-  endfunction
+        raw[s] = raw_flag(cam, picture_a, picture_b, line, s, line_pixels, interlaced);
+      for (int s = 0; s < segments; s++)
+        moving[s] = raw[s] | (s > 0 && raw[s - 1]) | raw_above[s] | raw_above[s + 1] | raw_above[s + 2];
+    endfunction
 
-  function automatic logic [7:0] blend(logic [7:0] a, logic [7:0] b, int phase);
-    int value;
-    value = (int'(a) * (64 - phase) + int'(b) * phase + 32) >>> 6;
-    return 8'(clip(value));
-  endfunction
+    static function logic [7:0] blend(logic [7:0] a, logic [7:0] b, int phase);
+      int value;
+      value = (int'(a) * (64 - phase) + int'(b) * phase + 32) >>> 6;
+      return 8'(clip(value));
+    endfunction
 
-  // Expected output pair for one pixel pair of a line
-  function automatic logic [31:0] expected_pair(int cam, int picture_a, int picture_b, int phase, int line,
-                                                int pair, int line_pixels, bit interlaced, bit moving);
-    logic [31:0] a;
-    logic [31:0] b;
-    logic [31:0] result;
-    a = stored_pair(cam, picture_a, line, pair, line_pixels, interlaced);
-    b = stored_pair(cam, picture_b, line, pair, line_pixels, interlaced);
-    if (!moving)
-      return (phase < 32) ? a : b;
-    for (int k = 0; k < 4; k++)
-      result[8 * k +: 8] = blend(a[8 * k +: 8], b[8 * k +: 8], phase);
-    return result;
-  endfunction
+    // Expected output pair for one pixel pair of a line
+    static function logic [31:0] expected_pair(int cam, int picture_a, int picture_b, int phase, int line,
+                                               int pair, int line_pixels, bit interlaced, bit moving);
+      logic [31:0] a;
+      logic [31:0] b;
+      logic [31:0] result;
+      a = stored_pair(cam, picture_a, line, pair, line_pixels, interlaced);
+      b = stored_pair(cam, picture_b, line, pair, line_pixels, interlaced);
+      if (!moving)
+        return (phase < 32) ? a : b;
+      for (int k = 0; k < 4; k++)
+        result[8 * k +: 8] = blend(a[8 * k +: 8], b[8 * k +: 8], phase);
+      return result;
+    endfunction
+
+    // Timing reference byte with protection bits
+    static function logic [7:0] timing_xy(bit field, bit vertical, bit horizontal);
+      logic [3:0] protection;
+      protection[3] = vertical ^ horizontal;
+      protection[2] = field ^ horizontal;
+      protection[1] = field ^ vertical;
+      protection[0] = field ^ vertical ^ horizontal;
+      return {1'b1, field, vertical, horizontal, protection};
+    endfunction
+
+  endclass
 
   function automatic bit black_sample(logic [7:0] luma, logic [7:0] chroma);
     return luma == 8'h10 && chroma == 8'h80;
-  endfunction
-
-  // Timing reference byte with protection bits
-  function automatic logic [7:0] timing_xy(bit field, bit vertical, bit horizontal);
-    logic [3:0] protection;
-    protection[3] = vertical ^ horizontal;
-    protection[2] = field ^ horizontal;
-    protection[1] = field ^ vertical;
-    protection[0] = field ^ vertical ^ horizontal;
-    return {1'b1, field, vertical, horizontal, protection};
   endfunction
 
   // Clear the picture record

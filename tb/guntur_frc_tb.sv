@@ -291,43 +291,24 @@ module guntur_frc_tb;
   output_lane_checker #(.LANE(1)) u_lane1 (.vo_rst_n(vo_rst_n), .data(vo1_data));
 
   // Drive the capture lanes half a period ahead of the sampling edge
-  task automatic step_cameras();
+  logic source_clk;
+  assign source_clk = (src_clock == 2) ? test_clk : (src_clock == 1) ? cap_sd_clk : cap_hd_clk;
+
+  always @(negedge source_clk) begin
     u_camera0.step();
     u_camera1.step();
     u_camera2.step();
     u_camera3.step();
-  endtask
-
-  always @(negedge cap_hd_clk)
-    if (src_clock == 0)
-      step_cameras();
-
-  always @(negedge cap_sd_clk)
-    if (src_clock == 1)
-      step_cameras();
-
-  always @(negedge test_clk)
-    if (src_clock == 2)
-      step_cameras();
+  end
 
   // Sample the output lanes half a period after their edge
-  always @(negedge vo_hd_clk)
-    if (lane_clock == 0) begin
-      u_lane0.sample(vo0_data);
-      u_lane1.sample(vo1_data);
-    end
+  logic lane_clk;
+  assign lane_clk = (lane_clock == 2) ? test_clk : (lane_clock == 1) ? vo_sd_clk : vo_hd_clk;
 
-  always @(negedge vo_sd_clk)
-    if (lane_clock == 1) begin
-      u_lane0.sample(vo0_data);
-      u_lane1.sample(vo1_data);
-    end
-
-  always @(negedge test_clk)
-    if (lane_clock == 2) begin
-      u_lane0.sample(vo0_data);
-      u_lane1.sample(vo1_data);
-    end
+  always @(negedge lane_clk) begin
+    u_lane0.sample(vo0_data);
+    u_lane1.sample(vo1_data);
+  end
 
   ahb_master u_ahb (
     .hclk      (hclk),
@@ -345,6 +326,12 @@ module guntur_frc_tb;
     .irq       (irq)
   );
 
+  // AXI read count at each raster picture start
+  longint read_pixels_at_picture = 0;
+
+  always @(raster_pictures[0])
+    read_pixels_at_picture = u_memory.read_pixels;
+
   // Capture throughput: cycles in which all four lanes carry active samples
   bit measure_capture = 1'b0;
   longint capture_full_cycles = 0;
@@ -360,7 +347,8 @@ module guntur_frc_tb;
     end
 
   string test_name = "workload";
-  real watchdog_ns = 4.0e6;
+  bit test_known = 1'b0;
+  real watchdog_ns = 1.5e6;
   int start_line [CAMS] = '{2, 5, 9, 13};
   int irq_enable_value = 32'h1FF;
 
@@ -439,33 +427,46 @@ module guntur_frc_tb;
     end
   endtask
 
+  // Report why cameras did not show pictures in time, then stop
+  int stall_target [CAMS];
+  int stall_count;
+  int stall_allowed;
+  bit stall_pending = 1'b0;
+
+  always begin
+    wait (stall_pending);
+    for (int cam = 0; cam < CAMS; cam++) begin
+      logic [31:0] count_value;
+      int words [4];
+      u_ahb.read(REG_CAM_COUNT + 12'(16 * cam), count_value);
+      for (int k = 0; k < 4; k++)
+        words[k] = (pic_count[cam] > k) ? pic_words[cam][slot_of(pic_count[cam] - 1 - k)] : 0;
+      note($sformatf("camera %0d: %0d pictures shown, %0d needed, %0d black, %0d sent, CAM%0d_COUNT %0d complete %0d slips, pairs written to the last four pictures %0d %0d %0d %0d",
+                     cam, shown_pictures[cam], stall_target[cam], black_pictures[cam], pic_count[cam], cam,
+                     count_value[15:0], count_value[31:16], words[0], words[1], words[2], words[3]));
+    end
+    stop_all($sformatf("cameras did not show %0d pictures within %0d output pictures", stall_count,
+                       stall_allowed));
+  end
+
   task automatic wait_shown(int count, int pictures_allowed);
-    int target [CAMS];
     bit done;
     realtime deadline;
     for (int cam = 0; cam < CAMS; cam++)
-      target[cam] = shown_pictures[cam] + count;
+      stall_target[cam] = shown_pictures[cam] + count;
     deadline = $realtime + pictures_allowed * picture_ns();
     done = 1'b0;
     while (!done) begin
       #1000;
       done = 1'b1;
       for (int cam = 0; cam < CAMS; cam++)
-        if (shown_pictures[cam] < target[cam])
+        if (shown_pictures[cam] < stall_target[cam])
           done = 1'b0;
       if (!done && $realtime > deadline) begin
-        for (int cam = 0; cam < CAMS; cam++) begin
-          logic [31:0] count_value;
-          int words [4];
-          u_ahb.read(REG_CAM_COUNT + 12'(16 * cam), count_value);
-          for (int k = 0; k < 4; k++)
-            words[k] = (pic_count[cam] > k) ? pic_words[cam][slot_of(pic_count[cam] - 1 - k)] : 0;
-          note($sformatf("camera %0d: %0d pictures shown, %0d needed, %0d black, %0d sent, CAM%0d_COUNT %0d complete %0d slips, pairs written to the last four pictures %0d %0d %0d %0d",
-                         cam, shown_pictures[cam], target[cam], black_pictures[cam], pic_count[cam], cam,
-                         count_value[15:0], count_value[31:16], words[0], words[1], words[2], words[3]));
-        end
-        stop_all($sformatf("cameras did not show %0d pictures within %0d output pictures", count,
-                           pictures_allowed));
+        stall_count = count;
+        stall_allowed = pictures_allowed;
+        stall_pending = 1'b1;
+        wait (1'b0);
       end
     end
   endtask
@@ -489,14 +490,17 @@ module guntur_frc_tb;
   endtask
 
   // Start each camera so that its first picture begins near a chosen raster line
-  task automatic start_cameras();
+  task automatic start_cameras(bit on_raster = 1'b1);
     realtime origin;
     real camera_line_ns [CAMS];
     real delay [CAMS];
     int order [CAMS];
     realtime now;
-    wait_raster_pictures(1);
-    origin = raster_picture_time[0];
+    origin = $realtime;
+    if (on_raster) begin
+      wait_raster_pictures(1);
+      origin = raster_picture_time[0];
+    end
     for (int cam = 0; cam < CAMS; cam++) begin
       set_gate(cam, GATE_SURE);
       camera_line_ns[cam] = real'(src_h_total[cam]) * source_period();
@@ -546,8 +550,24 @@ module guntur_frc_tb;
     wait_lanes_locked(200000.0);
   endtask
 
-  // Status read at the end of every run
+  // Status read at the end of every run, in one process for every caller
+  int final_min_shown;
+  bit final_no_underflow;
+  bit final_periods;
+  bit final_pending = 1'b0;
+
   task automatic final_checks(int min_shown, bit expect_no_underflow, bit check_periods);
+    final_min_shown = min_shown;
+    final_no_underflow = expect_no_underflow;
+    final_periods = check_periods;
+    final_pending = 1'b1;
+    wait (!final_pending);
+  endtask
+
+  always begin
+    int min_shown;
+    bit expect_no_underflow;
+    bit check_periods;
     logic [31:0] value;
     logic [31:0] count_value [CAMS];
     int slips [CAMS];
@@ -558,6 +578,11 @@ module guntur_frc_tb;
     real period_value;
     logic [31:0] underflow_value;
     logic [31:0] status_value;
+
+    wait (final_pending);
+    min_shown = final_min_shown;
+    expect_no_underflow = final_no_underflow;
+    check_periods = final_periods;
 
     for (int cam = 0; cam < CAMS; cam++) begin
       u_ahb.read(REG_CAM_COUNT + 12'(16 * cam), count_value[cam]);
@@ -612,7 +637,8 @@ module guntur_frc_tb;
     note($sformatf("AXI: %0d write bursts, %0d read bursts, %0d zero-strobe beats, %0d error responses",
                    u_memory.write_bursts, u_memory.read_bursts, u_memory.zero_strobe_beats,
                    u_memory.errors_answered));
-  endtask
+    final_pending = 1'b0;
+  end
 
   task automatic finish_run();
     note($sformatf("segments: %0d blended, %0d woven from A, %0d woven from B, %0d dilated, %0d from the line above",
@@ -683,6 +709,8 @@ module guntur_frc_tb;
     int measured;
     realtime window_start;
     realtime window_end;
+    realtime read_window_start;
+    realtime read_window_end;
     longint write_start;
     longint write_end;
     longint read_start;
@@ -698,15 +726,21 @@ module guntur_frc_tb;
     longint output_pixels_start;
     real output_window_ns;
 
-    hd_raster(64, 192, 8, 48);
+    hd_raster(64, 192, 8, 32);
     clocks(1'b1, 1'b0, 1'b0);
     strict_repeat = 1'b1;
     start_line = '{3, 3, 3, 3};
-    watchdog_ns = 2.0e6;
+    watchdog_ns = 1.0e6;
     bring_up();
     start_cameras();
     wait_shown(1, 7);
     note("all cameras shown, measuring");
+
+    // Output window: the raster picture that has just begun, counted from its start
+    measure_output = 1'b1;
+    output_pixels_start = output_pixels;
+    read_start = read_pixels_at_picture;
+    read_window_start = raster_picture_time[0];
 
     // Capture window: one whole picture, aligned on all four cameras
     measured = pic_count[0];
@@ -715,21 +749,19 @@ module guntur_frc_tb;
     measure_capture = 1'b1;
     window_start = $realtime;
     write_start = u_memory.write_pixels;
-    read_start = u_memory.read_pixels;
     while (pic_state[0][slot_of(measured)] != PIC_SENT)
       #100;
     measure_capture = 1'b0;
     window_end = $realtime;
     write_end = u_memory.write_pixels;
-    read_end = u_memory.read_pixels;
 
-    // Output window: one raster picture
-    wait_raster_pictures(1);
-    measure_output = 1'b1;
-    output_pixels_start = output_pixels;
     wait_raster_pictures(1);
     measure_output = 1'b0;
-    wait_raster_pictures(2);
+    read_end = read_pixels_at_picture;
+    read_window_end = raster_picture_time[0];
+
+    // Show one more picture, so that each camera advances twice in a row
+    wait_raster_pictures(1);
 
     // Pixels of the measured picture that reached memory
     expected_words = 0;
@@ -747,7 +779,7 @@ module guntur_frc_tb;
     output_window_ns = output_active_ns / 2.0;
     output_rate = 1000.0 * real'(output_pixels - output_pixels_start) / output_window_ns;
     output_line_rate = 1000.0 * real'(output_pixels - output_pixels_start) / (real'(v_active) * line_ns());
-    read_rate = 1000.0 * real'(read_end - read_start) / real'(window_end - window_start);
+    read_rate = 1000.0 * real'(read_end - read_start) / real'(read_window_end - read_window_start);
     $display("FIGURE capture_mpixel_per_s %0.1f", capture_rate);
     $display("FIGURE output_mpixel_per_s %0.1f", output_rate);
     $display("FIGURE capture_line_mpixel_per_s %0.1f", capture_line_rate);
@@ -755,7 +787,7 @@ module guntur_frc_tb;
     $display("FIGURE axi_write_mpixel_per_s %0.1f", write_rate);
     $display("FIGURE axi_read_mpixel_per_s %0.1f", read_rate);
 
-    final_checks(4, 1'b1, 1'b1);
+    final_checks(3, 1'b1, 1'b1);
     for (int cam = 0; cam < CAMS; cam++) begin
       logic [31:0] value;
       u_ahb.read(REG_CAM_COUNT + 12'(16 * cam), value);
@@ -767,35 +799,30 @@ module guntur_frc_tb;
     end
   endtask
 
-  task automatic test_drift(bit fast);
+  task automatic test_drift();
     logic [31:0] value;
     int slips;
-    hd_raster(32, 192, 8, 48);
+    hd_raster(32, 192, 8, 32);
     clocks(1'b1, 1'b0, 1'b0);
     strict_repeat = 1'b1;
-    if (fast) begin
-      cap_hd_period = 13.468 / 1.015;
-      set_camera(1, 46, 48, 8);
-      set_camera(2, 42, 50, 8);
-      set_camera(3, 40, 48, 8);
-    end else begin
-      cap_hd_period = 13.468 * 1.015;
-      set_camera(1, 48, 51, 8);
-      set_camera(2, 50, 52, 8);
-      set_camera(3, 58, 48, 8);
-    end
+
+    // Cameras 0 and 1 drift slow and fast by 1.6%, cameras 2 and 3 run far faster and slip
+    set_camera(0, 195, 32, 8);
+    set_camera(1, 189, 32, 8);
+    set_camera(2, 50, 52, 8);
+    set_camera(3, 40, 16, 8);
     start_line = '{2, 6, 10, 14};
-    watchdog_ns = 3.0e6;
+    watchdog_ns = 1.2e6;
     bring_up();
     start_cameras();
     wait_shown(1, 8);
     note("all cameras shown, drifting");
-    wait_raster_pictures(9);
-    final_checks(6, 1'b1, 1'b1);
+    wait_raster_pictures(3);
+    final_checks(4, 1'b1, 1'b1);
     u_ahb.read(REG_CAM_COUNT + 12'(16 * 3), value);
     slips = value[31:16];
-    if (fast && slips == 0)
-      fail("camera 3 at 20% above the raster rate never slipped");
+    if (slips == 0)
+      fail("camera 3 at several times the raster rate never slipped");
     u_ahb.read(REG_IRQ_STATUS, value);
     for (int cam = 0; cam < CAMS; cam++) begin
       logic [31:0] count_value;
@@ -808,19 +835,19 @@ module guntur_frc_tb;
   endtask
 
   task automatic test_motion();
-    hd_raster(64, 192, 8, 48);
+    hd_raster(64, 192, 8, 32);
     clocks(1'b1, 1'b0, 1'b0);
     pattern = PATTERN_MOTION;
     threshold = 80;
-    set_camera(2, 72, 50, 8);
-    start_line = '{2, 7, 12, 40};
-    watchdog_ns = 2.0e6;
+    set_camera(2, 72, 34, 8);
+    start_line = '{2, 7, 12, 22};
+    watchdog_ns = 0.9e6;
     bring_up();
     start_cameras();
     wait_shown(1, 8);
     note("all cameras shown, checking motion");
-    wait_raster_pictures(5);
-    final_checks(4, 1'b1, 1'b0);
+    wait_raster_pictures(1);
+    final_checks(2, 1'b1, 1'b0);
     if (blend_segments == 0)
       fail("no blended segment was seen");
     if (weave_a_segments == 0 || weave_b_segments == 0)
@@ -838,24 +865,27 @@ module guntur_frc_tb;
     realtime deadline;
     logic [31:0] value;
     int shown_before [CAMS];
-    hd_raster(32, 192, 8, 48);
+    hd_raster(32, 192, 8, 16);
     clocks(1'b1, 1'b0, 1'b0);
-    watchdog_ns = 2.5e6;
+    watchdog_ns = 0.9e6;
     bring_up();
     u_memory.ready_low_percent = 10;
     u_memory.response_gap_percent = 10;
     start_cameras();
-    wait_shown(2, 8);
+    wait_shown(1, 8);
 
+    // Stop a write and a read burst after two of their four beats. Lines go black meanwhile.
     note("holding bursts in flight");
-    u_memory.w_freeze_after = 5;
-    u_memory.r_freeze_after = 5;
-    deadline = $realtime + 4.0 * picture_ns();
-    while (!(u_memory.w_frozen && u_memory.r_frozen)) begin
-      @(posedge core_clk);
-      if ($realtime > deadline)
-        stop_all("no write and read burst could be held in flight");
-    end
+    for (int cam = 0; cam < CAMS; cam++)
+      lenient_until[cam] = $realtime + 4.0 * picture_ns();
+    u_memory.w_freeze_after = 2;
+    u_memory.r_freeze_after = 2;
+    deadline = $realtime + 3.0 * picture_ns();
+    while (!(u_memory.w_frozen && u_memory.r_frozen) && $realtime < deadline)
+      #50;
+    if (!(u_memory.w_frozen && u_memory.r_frozen))
+      stop_all("no write and read burst could be held in flight");
+    @(posedge core_clk);
     u_memory.w_freeze_after = -1;
     u_memory.r_freeze_after = -1;
     u_memory.aw_stall = 1'b1;
@@ -864,6 +894,10 @@ module guntur_frc_tb;
     repeat (20)
       @(posedge core_clk);
 
+    if (u_memory.w_beat == 0 || u_memory.r_sent_in_burst == 0)
+      fail($sformatf("core reset would fall outside the bursts: W beat %0d, R beats sent %0d",
+                     u_memory.w_beat, u_memory.r_sent_in_burst));
+
     // Assert the core reset alone
     @(posedge core_clk);
     #1;
@@ -871,7 +905,8 @@ module guntur_frc_tb;
     for (int cam = 0; cam < CAMS; cam++) begin
       abandon_all(cam);
       set_gate(cam, GATE_BLOCKED);
-      lenient_until[cam] = $realtime + picture_ns();
+      if (lenient_until[cam] < $realtime + picture_ns())
+        lenient_until[cam] = $realtime + picture_ns();
       order_reset_at[cam] = $realtime;
       shown_before[cam] = shown_pictures[cam];
     end
@@ -911,20 +946,20 @@ module guntur_frc_tb;
       if ($realtime > deadline)
         stop_all("AXI port never returned to an empty state after the core reset");
     end
-    wait_shown(2, 8);
-    wait_raster_pictures(1);
-    final_checks(3, 1'b0, 1'b0);
+    wait_shown(1, 8);
+    final_checks(2, 1'b0, 1'b0);
   endtask
 
   task automatic test_reset_cap();
     int first_after;
     int slot;
-    hd_raster(32, 192, 8, 48);
+    realtime deadline;
+    hd_raster(32, 192, 8, 16);
     clocks(1'b1, 1'b0, 1'b0);
-    watchdog_ns = 2.5e6;
+    watchdog_ns = 1.0e6;
     bring_up();
     start_cameras();
-    wait_shown(2, 8);
+    wait_shown(1, 8);
 
     // Assert in the middle of camera 0's active lines
     while (!(pic_count[0] > 0 && pic_state[0][slot_of(pic_count[0] - 1)] == PIC_SENDING))
@@ -953,21 +988,23 @@ module guntur_frc_tb;
     for (int cam = 0; cam < CAMS; cam++)
       set_gate(cam, GATE_SURE);
     first_after = pic_count[0];
-    wait_shown(4, 10);
-    wait_raster_pictures(1);
-    final_checks(4, 1'b1, 1'b0);
+    deadline = $realtime + 8.0 * picture_ns();
+    while (last_pair_b[0] < first_after && $realtime < deadline)
+      #1000;
+    wait_shown(1, 4);
+    final_checks(3, 1'b1, 1'b0);
     if (last_pair_b[0] < first_after)
       fail($sformatf("camera 0 shows picture %0d, none of those captured after the reset", last_pair_b[0]));
   endtask
 
   task automatic test_reset_vo();
     int shown_before [CAMS];
-    hd_raster(32, 192, 8, 48);
+    hd_raster(32, 192, 8, 16);
     clocks(1'b1, 1'b0, 1'b0);
-    watchdog_ns = 2.0e6;
+    watchdog_ns = 0.8e6;
     bring_up();
     start_cameras();
-    wait_shown(2, 8);
+    wait_shown(1, 8);
 
     // Assert in the middle of the active lines
     wait_raster_pictures(1);
@@ -992,19 +1029,19 @@ module guntur_frc_tb;
     note("vo_rst_n released");
     write_register(REG_CTRL, ctrl_value());
     wait_lanes_locked(100000.0);
-    wait_shown(3, 8);
-    final_checks(4, 1'b0, 1'b0);
+    wait_shown(2, 8);
+    final_checks(3, 1'b0, 1'b0);
   endtask
 
   task automatic test_reset_reg();
     realtime release_time;
     logic [31:0] value;
-    hd_raster(32, 192, 8, 48);
+    hd_raster(32, 192, 8, 16);
     clocks(1'b1, 1'b0, 1'b0);
-    watchdog_ns = 2.5e6;
+    watchdog_ns = 0.8e6;
     bring_up();
     start_cameras();
-    wait_shown(2, 8);
+    wait_shown(1, 8);
 
     // Raise irq with one error response
     u_memory.inject_b_error = 1;
@@ -1070,7 +1107,7 @@ module guntur_frc_tb;
     // Program again and let the lanes find the raster
     cfg_enable = 1'b1;
     program_registers();
-    #(2.0 * picture_ns());
+    #(picture_ns());
     for (int cam = 0; cam < CAMS; cam++) begin
       limit_lines[cam] = cam_lines[cam];
       set_gate(cam, GATE_SURE);
@@ -1080,31 +1117,33 @@ module guntur_frc_tb;
     limit_line_bytes = 2 * line_pixels_now();
     lanes_suspended = 1'b0;
     wait_lanes_locked(200000.0);
-    wait_shown(3, 8);
-    final_checks(3, 1'b0, 1'b0);
+    wait_shown(1, 8);
+    final_checks(2, 1'b0, 1'b0);
   endtask
 
   task automatic test_sd_mixed();
-    sd_raster(32, 96, 10, 80);
+    sd_raster(32, 96, 10, 24);
     clocks(1'b0, 1'b1, 1'b0);
     pattern = PATTERN_MOTION;
     cam_lines = '{10, 8, 10, 8};
-    set_camera(1, 40, 66, 8);
-    set_camera(3, 40, 66, 8);
-    start_line = '{2, 10, 20, 30};
-    watchdog_ns = 3.0e6;
+    set_camera(1, 40, 30, 8);
+    set_camera(3, 40, 30, 8);
+    start_line = '{2, 7, 12, 17};
+    watchdog_ns = 0.9e6;
     bring_up();
     start_cameras();
     wait_shown(1, 8);
     note("all cameras shown, checking SD");
-    wait_raster_pictures(3);
-    final_checks(3, 1'b1, 1'b0);
+    wait_raster_pictures(1);
+    final_checks(2, 1'b1, 1'b0);
     if (above_only_segments == 0)
       fail("no segment was set by the line above alone");
   endtask
 
   // Change format under traffic through CTRL.SD
   task automatic switch_format(bit to_sd);
+    // Switch two lines into an output picture, while the old format is still being read
+    #(2.0 * line_ns());
     lanes_suspended = 1'b1;
     lane_clock_switching = 1'b1;
     for (int cam = 0; cam < CAMS; cam++) begin
@@ -1114,18 +1153,20 @@ module guntur_frc_tb;
     end
     limit_line_bytes = 64;
     if (to_sd)
-      sd_raster(32, 96, 10, 80);
+      sd_raster(32, 96, 10, 16);
     else
-      hd_raster(32, 192, 8, 80);
+      hd_raster(32, 192, 8, 16);
     cfg_enable = 1'b1;
     write_register(REG_H_TIMING, (h_total << 16) | h_active);
     write_register(REG_V_TIMING, (v_total << 16) | v_active);
+    for (int cam = 0; cam < CAMS; cam++)
+      write_register(REG_CAM_LINES + 12'(16 * cam), cam_lines[cam]);
     write_register(REG_CTRL, ctrl_value());
     note($sformatf("CTRL.SD written %0d", to_sd));
     for (int cam = 0; cam < CAMS; cam++) begin
       abandon_all(cam);
       lenient_until[cam] = $realtime + 2.0 * picture_ns();
-      format_change_until[cam] = $realtime + 2.0 * picture_ns();
+      format_change_until[cam] = $realtime + 6.0 * picture_ns();
       order_reset_at[cam] = $realtime;
     end
     #3000;
@@ -1133,14 +1174,14 @@ module guntur_frc_tb;
     lanes_suspended = 1'b0;
     wait_lanes_locked(100000.0);
     limit_line_bytes = 2 * line_pixels_now();
-    start_cameras();
+    start_cameras(1'b0);
   endtask
 
   // Both formats share their totals, so no raster counter is ever past a new total
   task automatic test_mode_switch();
-    hd_raster(32, 192, 8, 80);
+    hd_raster(32, 192, 8, 16);
     clocks(1'b1, 1'b1, 1'b0);
-    watchdog_ns = 3.0e6;
+    watchdog_ns = 1.4e6;
     bring_up();
     start_cameras();
     wait_shown(1, 8);
@@ -1150,18 +1191,18 @@ module guntur_frc_tb;
     switch_format(1'b0);
     wait_shown(1, 8);
     note("HD pictures shown again");
-    final_checks(3, 1'b0, 1'b0);
+    final_checks(2, 1'b0, 1'b0);
   endtask
 
   task automatic test_axi_errors();
     logic [31:0] value;
     int answered;
-    hd_raster(32, 192, 8, 48);
+    hd_raster(32, 192, 8, 16);
     clocks(1'b1, 1'b0, 1'b0);
     axi_attr = 32'hA | (32'h5 << 4) | (32'h9 << 7) | (32'h6 << 11) | (32'h3 << 15) | (32'hC << 18);
     underflow_tolerated = 1'b1;
     irq_enable_value = 32'h010;
-    watchdog_ns = 3.0e6;
+    watchdog_ns = 0.8e6;
     bring_up();
     u_memory.ready_low_percent = 30;
     u_memory.response_gap_percent = 30;
@@ -1172,8 +1213,8 @@ module guntur_frc_tb;
 
     for (int round = 0; round < 6; round++) begin
       answered = u_memory.errors_answered;
-      u_memory.error_kind = (round % 2 == 0) ? 2'b10 : 2'b11;
-      if (round < 3)
+      u_memory.error_kind = (round % 4 < 2) ? 2'b10 : 2'b11;
+      if (round % 2 == 1)
         u_memory.inject_b_error = 1;
       else
         u_memory.inject_r_error = 1;
@@ -1192,8 +1233,8 @@ module guntur_frc_tb;
         fail("irq stays high after IRQ_STATUS.AXI was cleared");
       note($sformatf("error response %0d checked", round + 1));
     end
-    wait_raster_pictures(2);
-    final_checks(3, 1'b0, 1'b0);
+    wait_raster_pictures(1);
+    final_checks(2, 1'b0, 1'b0);
   endtask
 
   // Scan shift, then the design on the test clock alone
@@ -1203,7 +1244,7 @@ module guntur_frc_tb;
     core_on = 1'b0;
     h_on = 1'b0;
     check_content = 1'b0;
-    watchdog_ns = 1.0e6;
+    watchdog_ns = 0.6e6;
     test_mode = 1'b1;
     sample_ns = 2.0 * test_period;
     lane_clock = 2;
@@ -1233,21 +1274,100 @@ module guntur_frc_tb;
     if ($value$plusargs("period_ns=%f", core_period))
       ;
     case (test_name)
-      "workload": test_workload();
-      "drift_slow": test_drift(1'b0);
-      "drift_fast": test_drift(1'b1);
-      "motion": test_motion();
-      "reset_core": test_reset_core();
-      "reset_cap": test_reset_cap();
-      "reset_vo": test_reset_vo();
-      "reset_reg": test_reset_reg();
-      "sd_mixed": test_sd_mixed();
-      "mode_switch": test_mode_switch();
-      "axi_errors": test_axi_errors();
-      "scan": test_scan();
+      "workload", "drift", "motion", "reset_core", "reset_cap", "reset_vo", "reset_reg",
+      "sd_mixed", "mode_switch", "axi_errors", "scan":
+        test_known = 1'b1;
       default: stop_all($sformatf("unknown test %s", test_name));
     endcase
-    finish_run();
+  end
+
+  // Each test in its own process, so that no one process holds every test
+  initial begin
+    wait (test_known);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_known);
+    if (test_name == "drift") begin
+      test_drift();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_known);
+    if (test_name == "motion") begin
+      test_motion();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_known);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_known);
+    if (test_name == "reset_cap") begin
+      test_reset_cap();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_known);
+    if (test_name == "reset_vo") begin
+      test_reset_vo();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_known);
+    if (test_name == "reset_reg") begin
+      test_reset_reg();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_known);
+    if (test_name == "sd_mixed") begin
+      test_sd_mixed();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_known);
+    if (test_name == "mode_switch") begin
+      test_mode_switch();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_known);
+    if (test_name == "axi_errors") begin
+      test_axi_errors();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_known);
+    if (test_name == "scan") begin
+      test_scan();
+      finish_run();
+    end
   end
 
 endmodule

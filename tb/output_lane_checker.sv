@@ -30,6 +30,11 @@ module output_lane_checker
   bit waiting_restart = 1'b0;
   int samples_since_lock = 0;
 
+  // Work handed from the sampling edge to the line checks
+  bit deferred = 1'b0;
+  int line_to_check = -1;
+  int pictures_to_start = 0;
+
   // Collected pixel pairs of the current line, per camera of the lane
   logic [31:0] words [2][MAX_PAIRS];
 
@@ -128,8 +133,8 @@ module output_lane_checker
     pairs = pic_lp[cam][slot] / 2;
     worst = 0;
     for (int pair = 0; pair < pairs; pair++) begin
-      expected = expected_pair(cam, picture_a, picture_b, phase_value, picture_line, pair, pic_lp[cam][slot],
-                               pic_sd[cam][slot], moving[(2 * pair) / SEG_W]);
+      expected = picture_model::expected_pair(cam, picture_a, picture_b, phase_value, picture_line, pair,
+                                              pic_lp[cam][slot], pic_sd[cam][slot], moving[(2 * pair) / SEG_W]);
       result = compare_pair(words[index][pair], expected);
       if (result == 2)
         return 2;
@@ -149,8 +154,9 @@ module output_lane_checker
     cam = lane_cam(index);
     slot = slot_of(picture_a);
     segments = pic_lp[cam][slot] / SEG_W;
-    field_line = field_line_of(picture_line, pic_sd[cam][slot]);
-    line_flags(cam, picture_a, picture_b, picture_line, pic_lp[cam][slot], pic_sd[cam][slot], moving, raw);
+    field_line = picture_model::field_line_of(picture_line, pic_sd[cam][slot]);
+    picture_model::line_flags(cam, picture_a, picture_b, picture_line, pic_lp[cam][slot], pic_sd[cam][slot],
+                              moving, raw);
     for (int s = 0; s < segments; s++) begin
       if (moving[s] && !raw[s] && !(s > 0 && raw[s - 1]))
         above_only_segments++;
@@ -162,9 +168,10 @@ module output_lane_checker
         weave_a_segments++;
       if (!moving[s] && phase_value >= 32)
         weave_b_segments++;
-      if (threshold_segment(field_line, s, segments) == 1 && !raw[s] && ((picture_b - picture_a) % 2 == 1))
+      if (picture_model::threshold_segment(field_line, s, segments) == 1 && !raw[s]
+          && ((picture_b - picture_a) % 2 == 1))
         threshold_equal_static++;
-      if (threshold_segment(field_line, s, segments) == 2 && raw[s])
+      if (picture_model::threshold_segment(field_line, s, segments) == 2 && raw[s])
         threshold_above_moving++;
     end
   endfunction
@@ -195,8 +202,8 @@ module output_lane_checker
       for (int picture_a = picture_b - 1; picture_a >= 0 && picture_a > newest - WINDOW; picture_a--) begin
         if (!showable(cam, picture_a))
           continue;
-        line_flags(cam, picture_a, picture_b, picture_line, pic_lp[cam][slot_of(picture_a)],
-                   pic_sd[cam][slot_of(picture_a)], moving, raw);
+        picture_model::line_flags(cam, picture_a, picture_b, picture_line, pic_lp[cam][slot_of(picture_a)],
+                                  pic_sd[cam][slot_of(picture_a)], moving, raw);
         for (int phase_value = 0; phase_value < 64; phase_value++) begin
           result = match_line(index, picture_a, picture_b, phase_value, picture_line, moving);
           if (result == 2)
@@ -237,8 +244,8 @@ module output_lane_checker
       if (candidate_a[index][k] != last_a || candidate_b[index][k] != last_b) begin
         last_a = candidate_a[index][k];
         last_b = candidate_b[index][k];
-        line_flags(cam, last_a, last_b, picture_line, pic_lp[cam][slot_of(last_a)], pic_sd[cam][slot_of(last_a)],
-                   moving, raw);
+        picture_model::line_flags(cam, last_a, last_b, picture_line, pic_lp[cam][slot_of(last_a)],
+                                  pic_sd[cam][slot_of(last_a)], moving, raw);
       end
       result = match_line(index, candidate_a[index][k], candidate_b[index][k], candidate_p[index][k],
                           picture_line, moving);
@@ -447,21 +454,21 @@ module output_lane_checker
       case (position - h_active_value)
         0: return code_word(8'hFF);
         1, 2: return code_word(8'h00);
-        default: return code_word(timing_xy(field, blank, 1'b1));
+        default: return code_word(picture_model::timing_xy(field, blank, 1'b1));
       endcase
     end
     if (position >= h_total_value - 4) begin
       case (position - (h_total_value - 4))
         0: return code_word(8'hFF);
         1, 2: return code_word(8'h00);
-        default: return code_word(timing_xy(next_field, next_blank, 1'b0));
+        default: return code_word(picture_model::timing_xy(next_field, next_blank, 1'b0));
       endcase
     end
     return blank_word(position);
   endfunction
 
   function automatic bit xy_consistent(logic [7:0] xy);
-    return xy[7] == 1'b1 && xy == timing_xy(xy[6], xy[5], xy[4]);
+    return xy[7] == 1'b1 && xy == picture_model::timing_xy(xy[6], xy[5], xy[4]);
   endfunction
 
   // One lane sample at the sampling edge
@@ -622,14 +629,8 @@ module output_lane_checker
       phase = 0;
       h++;
       if (h == int'(h_active) && line >= 0 && !blank) begin
-        for (int index = 0; index < 2; index++)
-          check_line(index, line);
-        if (measure_output) begin
-          for (int index = 0; index < 2; index++)
-            if (line_good[index])
-              output_pixels += line_pixels();
-          output_active_ns += real'(h_active) * sample_ns;
-        end
+        line_to_check = line;
+        deferred = !deferred;
       end
       if (h == int'(h_total)) begin
         h = 0;
@@ -639,17 +640,39 @@ module output_lane_checker
         end else if (line_blank && !sav_blank) begin
           line = sav_field ? field_lines() : 0;
           note($sformatf("lane %0d finds line %0d", LANE, line));
-          start_picture();
+          pictures_to_start++;
+          deferred = !deferred;
         end else begin
           line_field = sav_field;
           line_blank = sav_blank;
         end
-        if (line == int'(v_total) - 1)
-          start_picture();
+        if (line == int'(v_total) - 1) begin
+          pictures_to_start++;
+          deferred = !deferred;
+        end
       end
     end else begin
       phase = 1;
     end
   endfunction
+
+  // Check lines and close pictures in their own process, which keeps the per-sample one small
+  always @(deferred) begin
+    if (line_to_check >= 0) begin
+      for (int index = 0; index < 2; index++)
+        check_line(index, line_to_check);
+      if (measure_output) begin
+        for (int index = 0; index < 2; index++)
+          if (line_good[index])
+            output_pixels += line_pixels();
+        output_active_ns += real'(h_active) * sample_ns;
+      end
+      line_to_check = -1;
+    end
+    while (pictures_to_start > 0) begin
+      start_picture();
+      pictures_to_start--;
+    end
+  end
 
 endmodule
