@@ -273,6 +273,44 @@ module capture_queue (
     end
   end
 
+  // Next-state candidates without and with a pop
+  // Each pair is built from local state only, and the pop from the write engine
+  // just picks one of them, to keep the write engine's decision off the adders.
+  logic [2:0]  reserved_hold;
+  logic [2:0]  reserved_pop;
+  logic [2:0]  skid_count_hold;
+  logic [2:0]  skid_count_pop;
+  logic [1:0]  skid_head_pop;
+  logic [31:0] head_hold;
+  logic [31:0] head_pop;
+  logic [8:0]  level_hold;
+  logic [8:0]  level_pop;
+  logic [8:0]  level_next;
+  logic [8:0]  pop_ptr_step;
+  logic [8:0]  pop_ptr_next;
+  logic [31:0] head_data;
+
+  assign reserved_hold = reserved + {2'b00, issue};
+  assign reserved_pop = reserved_hold - 3'd1;
+  assign skid_count_hold = skid_count + {2'b00, push};
+  assign skid_count_pop = skid_count_hold - 3'd1;
+  assign skid_head_pop = skid_head + 2'd1;
+
+  // Take a word being pushed straight into the head when it lands there
+  assign head_hold = (push && (skid_tail == skid_head)) ? ram_data : skid[skid_head];
+  assign head_pop = (push && (skid_tail == skid_head_pop)) ? ram_data : skid[skid_head_pop];
+
+  // Subtract the pop from the level as the carry in of a second adder
+  assign level_hold = wr_bin_delay2 - pop_ptr;
+  assign level_pop = wr_bin_delay2 + ~pop_ptr;
+  assign pop_ptr_step = pop_ptr + 9'd1;
+
+  // Select the level and pop pointer candidates with AND-OR gates
+  // Written as a multiplexer, the pair is folded back by synthesis into one
+  // adder with the pop as carry in, which puts the pop ahead of the carry chain.
+  assign level_next = ({9{pop}} & level_pop) | ({9{!pop}} & level_hold);
+  assign pop_ptr_next = ({9{pop}} & pop_ptr_step) | ({9{!pop}} & pop_ptr);
+
   // Count words read out of the RAM and not yet popped
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
@@ -280,7 +318,7 @@ module capture_queue (
     end else if (flush) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + {2'b00, issue} - {2'b00, pop};
+      reserved <= pop ? reserved_pop : reserved_hold;
       assert (reserved <= 3'd4)
         else $error("capture queue read reservation above four");
     end
@@ -302,13 +340,11 @@ module capture_queue (
       if (push) begin
         skid_tail <= skid_tail + 2'd1;
       end
-      if (pop) begin
-        skid_head <= skid_head + 2'd1;
-      end
-      skid_count <= skid_count + {2'b00, push} - {2'b00, pop};
+      skid_head <= pop ? skid_head_pop : skid_head;
+      skid_count <= pop ? skid_count_pop : skid_count_hold;
       assert (!(push && skid_count == 3'd4 && !pop))
         else $error("capture queue skid overflow");
-      rd_valid <= (skid_count + {2'b00, push} - {2'b00, pop}) != 3'd0;
+      rd_valid <= pop ? (skid_count_hold != 3'd1) : (skid_count_hold != 3'd0);
     end
   end
 
@@ -322,7 +358,20 @@ module capture_queue (
     end
   end
 
-  assign rd_data = skid[skid_head];
+  // Register the head entry
+  // It always holds the skid entry at the head pointer, valid or not, so that
+  // the write engine decodes the head straight from a flop.
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      head_data <= '0;
+    end else if (flush) begin
+      head_data <= skid[0];
+    end else begin
+      head_data <= pop ? head_pop : head_hold;
+    end
+  end
+
+  assign rd_data = head_data;
 
   // Report words that can be taken, net of this cycle's pop
   // The write pointer is delayed two cycles to match the RAM read latency, so
@@ -341,14 +390,8 @@ module capture_queue (
     end else begin
       wr_bin_delay1 <= wr_bin;
       wr_bin_delay2 <= wr_bin_delay1;
-      if (pop) begin
-        pop_ptr <= pop_ptr + 9'd1;
-      end
-      if (rd_open) begin
-        rd_level <= wr_bin_delay2 - pop_ptr - {8'd0, pop};
-      end else begin
-        rd_level <= '0;
-      end
+      pop_ptr <= pop_ptr_next;
+      rd_level <= rd_open ? level_next : 9'd0;
     end
   end
 

@@ -171,15 +171,17 @@ module motion_detector
   logic                   dilate;
 
   assign dilate = flag_valid && flag_control.step;
-  assign last_group = 8'((cfg_line_pixels >> STEP_SHIFT) - 12'd1);
 
-  // Decode where a line's newest flags enter. The decode is registered, so it follows a
-  // write of the line length one cycle late, which is safe because that write never
-  // falls inside a line.
+  // Decode where a line's newest flags enter
+  // The last group and its decode are registered in turn, so they follow a write
+  // of the line length two cycles late. That is safe because the write never
+  // falls inside a line, and it keeps the line length's wide fanout off the decode.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      last_group <= '1;
       insert_group <= '0;
     end else begin
+      last_group <= 8'((cfg_line_pixels >> STEP_SHIFT) - 12'd1);
       for (int g = 0; g < FLAG_GROUPS; g++) begin
         insert_group[g] <= (last_group == 8'(g));
       end

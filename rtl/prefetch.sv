@@ -45,17 +45,23 @@ module prefetch
   localparam int GRANT_DEPTH = 2;
   localparam int TRACK_DEPTH = 16;
 
-  // Line geometry
+  // Line geometry, held for the whole output picture like the scheduler's
   logic [8:0]  line_beats;
   logic [10:0] field_last;
+  logic        picture_interlaced;
+  logic [43:0] picture_lines;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_beats <= '0;
       field_last <= '0;
-    end else begin
+      picture_interlaced <= 1'b0;
+      picture_lines <= '0;
+    end else if (pic_go) begin
       line_beats <= cfg_line_pixels[11:3];
       field_last <= (cfg_interlaced ? (cfg_v_active >> 1) : cfg_v_active) - 11'd1;
+      picture_interlaced <= cfg_interlaced;
+      picture_lines <= cfg_cam_lines;
     end
   end
 
@@ -74,7 +80,7 @@ module prefetch
 
   always_comb begin
     for (int c = 0; c < CAMS; c++) begin
-      black[c] = line_index[c] >= cfg_cam_lines[c*11 +: 11];
+      black[c] = line_index[c] >= picture_lines[c*11 +: 11];
       granted[c] = grant_valid && grant_cam == 2'(c);
       line_done[c] = black[c] || (granted[c] && line_remain[c] <= 9'(BURST_BEATS));
       stream_len[c*5 +: 5] = want_len[c];
@@ -110,13 +116,13 @@ module prefetch
           line_index[c] <= '0;
           line_count[c] <= '0;
           line_beat[c] <= '0;
-          line_remain[c] <= line_beats;
+          line_remain[c] <= cfg_line_pixels[11:3];
         end else if (active[c] && line_done[c]) begin
           line_beat[c] <= '0;
           line_remain[c] <= line_beats;
           if (line_count[c] == field_last) begin
             line_count[c] <= '0;
-            if (cfg_interlaced && !field[c]) begin
+            if (picture_interlaced && !field[c]) begin
               field[c] <= 1'b1;
               line_index[c] <= 11'd1;
             end else begin
@@ -124,7 +130,7 @@ module prefetch
             end
           end else begin
             line_count[c] <= line_count[c] + 11'd1;
-            line_index[c] <= line_index[c] + (cfg_interlaced ? 11'd2 : 11'd1);
+            line_index[c] <= line_index[c] + (picture_interlaced ? 11'd2 : 11'd1);
           end
         end else if (granted[c]) begin
           line_beat[c] <= line_beat[c] + 9'(want_len[c]);

@@ -66,15 +66,28 @@ module read_scheduler
   localparam int TIME_W = 34;
 
   // Free-running time base
+  // The upper half steps on a carry registered one cycle ahead, when the lower
+  // half reaches 0xFFFE, so the count stays exact with two 16-bit chains.
   logic [31:0] now;
+  logic [15:0] now_low;
+  logic [15:0] now_high;
+  logic        now_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      now <= '0;
+      now_low <= '0;
+      now_high <= '0;
+      now_carry <= 1'b0;
     end else begin
-      now <= now + 32'd1;
+      now_low <= now_low + 16'd1;
+      now_carry <= (now_low == 16'hFFFE);
+      if (now_carry) begin
+        now_high <= now_high + 16'd1;
+      end
     end
   end
+
+  assign now = {now_high, now_low};
 
   // Raster geometry
   logic [10:0] end_line;
@@ -84,12 +97,8 @@ module read_scheduler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_line <= '0;
-      field_last <= '0;
-      last_slot <= '0;
     end else begin
       end_line <= cfg_interlaced ? (cfg_v_total >> 1) + (cfg_v_active >> 1) : cfg_v_active;
-      field_last <= (cfg_interlaced ? (cfg_v_active >> 1) : cfg_v_active) - 11'd1;
-      last_slot <= cfg_line_pixels[11:3] - 9'd1;
     end
   end
 
@@ -610,6 +619,25 @@ module read_scheduler
 
   assign pic_go = go_pulse;
 
+  // Take the read geometry at the picture start, as prefetch does. A configuration that
+  // changes while a picture is read would otherwise leave fills and reads out of step for good.
+  logic        picture_interlaced;
+  logic [43:0] picture_lines;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_last <= '0;
+      last_slot <= '0;
+      picture_interlaced <= 1'b0;
+      picture_lines <= '0;
+    end else if (go_pulse) begin
+      field_last <= (cfg_interlaced ? (cfg_v_active >> 1) : cfg_v_active) - 11'd1;
+      last_slot <= cfg_line_pixels[11:3] - 9'd1;
+      picture_interlaced <= cfg_interlaced;
+      picture_lines <= cfg_cam_lines;
+    end
+  end
+
   // Ownership updates
   logic start_commit;
   logic read_idle;
@@ -742,13 +770,20 @@ module read_scheduler
     end else begin
       go_settle <= go_pulse;
       for (int c = 0; c < CAMS; c++) begin
-        beyond_lines[c] <= line_index[c] >= cfg_cam_lines[c*11 +: 11];
+        beyond_lines[c] <= line_index[c] >= picture_lines[c*11 +: 11];
       end
     end
   end
 
+  // Compare each camera's position with its line and field ends ahead of the
+  // read turn, so that the turn only selects settled results.
+  logic [CAMS-1:0] line_end;
+  logic [CAMS-1:0] field_end;
+
   always_comb begin
     for (int c = 0; c < CAMS; c++) begin
+      line_end[c] = (line_slot[c] == last_slot);
+      field_end[c] = (line_count[c] == field_last);
       line_black[c] = picture_black[c] || beyond_lines[c];
       eligible[c] = reading[c] && !go_settle && room[c] && (line_black[c] || filled[c] >= 7'(TURN_SLOTS));
     end
@@ -881,7 +916,7 @@ module read_scheduler
       meta_valid[0] <= issue;
       meta_cam[0] <= issue_cam;
       meta_first[0] <= line_slot[issue_cam] == '0;
-      meta_last[0] <= line_slot[issue_cam] == last_slot;
+      meta_last[0] <= line_end[issue_cam];
       meta_pic_start[0] <= fresh[issue_cam];
       meta_field_start[0] <= field_fresh[issue_cam];
       meta_phase[0] <= phase[issue_cam];
@@ -896,29 +931,31 @@ module read_scheduler
       meta_black[1] <= meta_black[0];
 
       // Advance the issuing camera through its lines
-      if (issue) begin
-        fresh[issue_cam] <= 1'b0;
-        field_fresh[issue_cam] <= 1'b0;
-        if (!line_black[issue_cam]) begin
-          read_pointer[issue_cam] <= read_pointer[issue_cam] + 6'd1;
-        end
-        if (line_slot[issue_cam] == last_slot) begin
-          line_slot[issue_cam] <= '0;
-          if (line_count[issue_cam] == field_last) begin
-            line_count[issue_cam] <= '0;
-            if (cfg_interlaced && !field[issue_cam]) begin
-              field[issue_cam] <= 1'b1;
-              field_fresh[issue_cam] <= 1'b1;
-              line_index[issue_cam] <= 11'd1;
+      for (int c = 0; c < CAMS; c++) begin
+        if (issue && issue_cam == 2'(c)) begin
+          fresh[c] <= 1'b0;
+          field_fresh[c] <= 1'b0;
+          if (!line_black[c]) begin
+            read_pointer[c] <= read_pointer[c] + 6'd1;
+          end
+          if (line_end[c]) begin
+            line_slot[c] <= '0;
+            if (field_end[c]) begin
+              line_count[c] <= '0;
+              if (picture_interlaced && !field[c]) begin
+                field[c] <= 1'b1;
+                field_fresh[c] <= 1'b1;
+                line_index[c] <= 11'd1;
+              end else begin
+                reading[c] <= 1'b0;
+              end
             end else begin
-              reading[issue_cam] <= 1'b0;
+              line_count[c] <= line_count[c] + 11'd1;
+              line_index[c] <= line_index[c] + (picture_interlaced ? 11'd2 : 11'd1);
             end
           end else begin
-            line_count[issue_cam] <= line_count[issue_cam] + 11'd1;
-            line_index[issue_cam] <= line_index[issue_cam] + (cfg_interlaced ? 11'd2 : 11'd1);
+            line_slot[c] <= line_slot[c] + 9'd1;
           end
-        end else begin
-          line_slot[issue_cam] <= line_slot[issue_cam] + 9'd1;
         end
       end
 

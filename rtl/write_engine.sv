@@ -90,6 +90,9 @@ module write_engine
   logic [10:0] s2_line;
   logic        s3_valid;
   logic [1:0]  s3_cam;
+  logic        s3_line_ok;
+  logic [11:0] s3_line_low;
+  logic [8:0]  s3_line_high;
 
   // Beat being packed
   logic [127:0] acc_data;
@@ -303,9 +306,23 @@ module write_engine
   assign load_burst = job_free && (next_burst_cams != '0);
   assign decide = !next_valid || job_load;
 
+  // Pop each queue from its own head decode
+  // These are the pops of emit_word, discard_pop and marker_pop, rebuilt per
+  // camera so that the head word reaches cq_ready through no camera select.
+  logic take_word;
+  logic take_discard;
+  logic take_marker;
+
+  assign take_word = burst_go && !job_pad;
+  assign take_discard = job_active && (job_kind == JOB_DISCARD) && !discard_stop;
+  assign take_marker = job_active && (job_kind == JOB_MARKER) && !marker_closes;
+
   always_comb begin
     for (int c = 0; c < CAMS; c++) begin
-      cq_ready[c] = (job_cam == c[1:0]) && (emit_word || discard_pop || marker_pop);
+      cq_ready[c] = (job_cam == c[1:0]) && cq_valid[c] && !flush_pending[c]
+                 && ((take_word && !cq_flushed[c] && !head_marker[c])
+                     || (take_discard && !head_marker[c])
+                     || take_marker);
     end
   end
 
@@ -384,6 +401,16 @@ module write_engine
       // Check that a marker job still finds its marker at the head
       assert (!(marker_go && !job_head_marker))
         else $error("marker job found no marker at the queue head");
+
+      // Check that a burst request never reads a line address still in stage 3
+      assert (!(load_burst && s3_line_ok && (s3_cam == next_cam)))
+        else $error("burst request ahead of its line address");
+
+      // Check the per-camera pops against the job's own pop terms
+      for (int c = 0; c < CAMS; c++) begin
+        assert (cq_ready[c] == ((job_cam == c[1:0]) && (emit_word || discard_pop || marker_pop)))
+          else $error("pop of camera %0d differs from the job's pop", c);
+      end
     end
   end
 
@@ -500,6 +527,11 @@ module write_engine
                      + {8'd0, s1_ring_slot, 2'd0, s1_ring_slot, 6'd0};
 
   // Marker stages 2 and 3: line address, then a cycle for the level compare
+  // The line address is added in two halves, the low 11 bits in stage 2 and
+  // the carry into the upper bits in stage 3, which stores it a cycle after the
+  // line opens. It is still in place before the line's first burst request,
+  // because the camera stays busy until stage 3 has passed and the request
+  // follows its choice a cycle later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
@@ -509,9 +541,15 @@ module write_engine
       s2_line <= 11'd0;
       s3_valid <= 1'b0;
       s3_cam <= 2'd0;
+      s3_line_ok <= 1'b0;
+      s3_line_low <= 12'd0;
+      s3_line_high <= 9'd0;
     end else begin
       s3_valid <= s2_valid;
       s3_cam <= s2_cam;
+      s3_line_ok <= s2_line_ok;
+      s3_line_low <= {1'b0, s2_sum[10:0]} + {1'b0, s2_line};
+      s3_line_high <= s2_sum[19:11];
       s2_valid <= s1_valid;
       s2_line_ok <= s1_line_start && s1_line_ok;
       s2_cam <= s1_cam;
@@ -666,14 +704,18 @@ module write_engine
           end
         end
 
-        // Open the line once its address is known
+        // Open the line
         if (s2_line_ok && (s2_cam == c[1:0])) begin
-          line_addr[c] <= s2_sum + {9'd0, s2_line};
           line_active[c] <= 1'b1;
           offset[c] <= 8'd0;
           remain[c] <= line_beats;
           burst_beats[c] <= line_first_beats;
           burst_len[c] <= line_first_beats[3:0] - 4'd1;
+        end
+
+        // Store the line address
+        if (s3_line_ok && (s3_cam == c[1:0])) begin
+          line_addr[c] <= {s3_line_high + {8'd0, s3_line_low[11]}, s3_line_low[10:0]};
         end
 
         // Abandon the picture after a capture reset emptied the queue
