@@ -444,8 +444,13 @@ module write_engine
 
       // Load the open lane in every burst cycle to keep the head decode off
       // the data enables. A lane filled on a pad cycle has its strobe low.
-      if (burst_go) begin
-        acc_data[acc_fill*32 +: 32] <= job_head_word;
+      // Pick the lane by comparing each index. Yosys turns a variable
+      // part-select write into a shift by a negative amount, which a
+      // simulation of its output in Verilator takes as no shift at all.
+      for (int k = 0; k < 4; k++) begin
+        if (burst_go && (acc_fill == 2'(k))) begin
+          acc_data[k*32 +: 32] <= job_head_word;
+        end
       end
 
       if (emit_word) begin
