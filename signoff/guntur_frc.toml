@@ -38,3 +38,62 @@ sdc = ["constraints/guntur_frc_sd.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/guntur_frc_shift.sdc"]
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cap_rst_n", "vo_rst_n", "hresetn"]
+to = ["u_clock_reset.*"]
+reason = "each reset input is asserted asynchronously and reaches only the two-flop reset synchronizers of its domain and of the glitch-free mux inputs"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_registers.*"]
+reason = "AHB-Lite releases HRESETn synchronously to HCLK, and hreadyout is held high through one gate while hresetn is low, so the register block's address and data phase flops see hresetn as an hclk input"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_core_reset.held*", "u_clock_reset.u_vo_reset.held*"]
+to = ["g_output_queue[*].u_queue.u_rd_reset.*", "g_output_queue[*].u_queue.u_wr_reset.*"]
+reason = "each output queue is cleared when either side is reset, so the synchronized reset of one side enters a reset synchronizer on the other"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+    "g_capture[*].u_queue.end_cross*",
+    "g_capture[*].u_queue.pic_cross*",
+    "g_capture[*].u_queue.g_pointer_sync[*].u_rd_gray_sync.d*",
+    "g_capture[*].u_queue.g_pointer_sync[*].u_wr_gray_sync.d*",
+    "g_capture[*].u_queue.rd_ack*",
+    "g_capture[*].u_queue.rd_hold*",
+    "g_capture[*].u_queue.u_wr_ack_sync.d*",
+    "g_capture[*].u_queue.u_wr_hold_sync.d*",
+    "g_output_queue[*].u_queue.g_rd_sync[*].u_sync.d*",
+    "g_output_queue[*].u_queue.g_wr_sync[*].u_sync.d*",
+    "ras_line_toggle*",
+    "ras_pic_toggle*",
+    "reg_sel_sd*",
+    "u_cap_cfg_crossing.acknowledge*",
+    "u_cap_cfg_crossing.request*",
+    "u_core_cfg_crossing.acknowledge*",
+    "u_core_cfg_crossing.request*",
+    "u_core_stat_crossing.acknowledge*",
+    "u_core_stat_crossing.request*",
+    "u_vo_cfg_crossing.acknowledge*",
+    "u_vo_cfg_crossing.request*",
+    "u_vo_stat_crossing.acknowledge*",
+    "u_vo_stat_crossing.request*",
+]
+reason = "picture and line event toggles, Gray-coded queue pointers, the reset handshake of each capture queue, the SD select, and the request and acknowledge of each word crossing, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cap_cfg_crossing.hold*", "u_core_cfg_crossing.hold*", "u_vo_cfg_crossing.hold*", "u_core_stat_crossing.hold*", "u_vo_stat_crossing.hold*"]
+reason = "each word crossing holds its snapshot while the request crosses, and the destination loads it only on the synchronized request edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_output_queue[*].u_queue.entry*"]
+reason = "an output queue entry is read only after the Gray write pointer that covers it has passed the synchronizer, and is not written again until the read pointer has come back"

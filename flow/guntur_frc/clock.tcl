@@ -24,6 +24,15 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# Hold the clock muxes beside the west clock pins.
+# The tree builder otherwise moves each root driver to the centre of its sinks, which put the core test mux 1.7 mm
+# from its pin and cost 1 ns of insertion delay ahead of the tree.
+foreach inst [$block getInsts] {
+    if {[regexp {^u_clock_reset\.u_\w+_mux\.u_(mux|and0|and1|or)$} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # Build the trees.
 # The kit's fanout limit of 8 holds on clock nets too, so leaves are clustered by eight. Repeaters on the upper levels
 # are 300 um apart and no buffer is weaker than sg13g2_buf_8, to keep the number of stages and so the insertion delay down. The tree gets no non-default

@@ -49,6 +49,26 @@ detailed_route -output_drc $drc_file -or_seed 1 -verbose 1
 set markers [llength [regexp -all -inline {violation type:} [read_file $drc_file]]]
 record_check $stage router_violations [expr {$markers == 0}] "$markers markers left by the detailed router"
 
+# Repair what antenna violations the routed wires still have, rerouting after each round
+set rounds 0
+# The fill comes out first, to leave room for the diodes beside the gates.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+while {$rounds < 2} {
+    remove_fillers
+    if {![repair_antennas sg13g2_antennanp -ratio_margin 10]} {
+        filler_placement $fill_cells
+        break
+    }
+    detailed_placement
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $drc_file -or_seed 1 -verbose 1
+    incr rounds
+}
+puts "antenna repair after detailed routing: $rounds rounds"
+set markers [llength [regexp -all -inline {violation type:} [read_file $drc_file]]]
+record_check $stage router_violations_after_antenna_repair [expr {$markers == 0}] "$markers markers after antenna repair"
+
 # Count antenna violations on the routed wires
 tee -quiet -variable antenna_log [list check_antennas -report_file [file join [stage_dir $stage] antenna.rpt]]
 set antennas unknown
