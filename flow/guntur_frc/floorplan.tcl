@@ -188,6 +188,12 @@ set band_depth 300.0
 set corridor_width 120.0
 set halo 10.0
 set back_gap [expr {2 * $halo}]
+
+# Leave a channel between the two macros of each row for north-south wires.
+# The SRAMs block Metal1 to Metal4 and Metal5 runs east to west, so a vertical wire can cross a row only between
+# macros. With the macros 20 um apart, the first routed run sent such nets round the east end of the rows, 2.5 mm out
+# of their way.
+set crossing_gap 80.0
 set core_box [$block getCoreArea]
 set core_x [micron [$core_box xMin]]
 set core_y [micron [$core_box yMin]]
@@ -234,11 +240,11 @@ foreach {row y orientation width} $placements {
     foreach inst $row {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         lappend intended [$inst getName] $orientation
-        set x [site_ceil [expr {$x + $width + 2 * $halo}]]
+        set x [site_ceil [expr {$x + $width + 2 * $halo + $crossing_gap}]]
     }
 }
-set staging_end [expr {$column_x + 2 * $staging_width + 2 * $halo}]
-set queue_end [expr {$column_x + 2 * $queue_width + 2 * $halo}]
+set staging_end [expr {$column_x + 2 * $staging_width + 2 * $halo + $crossing_gap}]
+set queue_end [expr {$column_x + 2 * $queue_width + 2 * $halo + $crossing_gap}]
 
 # Keep cells out of a halo round every macro
 foreach inst [concat $staging_macros $queue_macros] {

@@ -29,6 +29,21 @@ if {$overflow ne "0"} {
     error "global route left $overflow overflow"
 }
 
+# Repair slew, load and timing on the global routes, which are longer than the placement estimate where
+# wires go round the macro rows, then route the moved nets again
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+report_to $stage global_route_timing.rpt {report_checks -path_delay max -corner slow -group_path_count 3}
+
 # Repair antennas with diodes
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 tee -quiet -variable antenna_log {check_antennas}
