@@ -45,6 +45,9 @@ set_case_analysis 0 [get_ports test_clk]
 
 # The chip holds the scan inputs low outside test, and every scan path is timed in the shift mode
 set_case_analysis 0 [get_ports scan_in*]
+set_output_delay -clock core_clk 0.0 [get_ports scan_out*]
+# scan_out follows the last flop of its chain, which carries functional data in this mode, and is read only in shift
+set_false_path -to [get_ports scan_out*]
 
 # Drive and load at every port
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

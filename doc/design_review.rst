@@ -21,7 +21,7 @@ that test on the RTL as it stands.
      - display time S = T_out - 2 P_cam + 32 L_out, pair straddling S, phase
        from the pair's own stamps (Guntur-FRC plan, section Ring ownership
        and phase)
-     - bench runs ``test=drift_slow`` and ``test=drift_fast`` (both pass)
+     - bench run ``test=drift`` (passes)
    * - DR-2
      - Right-neighbour dilation broke the 17-cycle latency
      - high
@@ -33,20 +33,19 @@ that test on the RTL as it stands.
      - high
      - protocol state on its own reset, owed beats completed with zero
        strobes, stale responses discarded
-     - bench run ``test=reset_core`` (fails: the bench could not hold a
-       burst in each direction across the reset)
+     - bench run ``test=reset_core``, which holds a write and a read burst
+       open across the reset (passes)
    * - DR-4
      - A one-sided reset corrupted a crossing
      - high
      - reset handshake on every crossing
      - bench runs ``test=reset_cap``, ``test=reset_core``, ``test=reset_vo``,
-       ``test=reset_reg`` (reset_cap and reset_vo pass, reset_core and
-       reset_reg fail)
+       ``test=reset_reg`` (all pass)
    * - DR-5
      - Nothing realigned the synthesizer with the raster
      - high
      - line and picture flags in the output queues, lanes discard or pad
-     - bench runs ``test=reset_vo`` (passes) and ``test=reset_core`` (fails)
+     - bench runs ``test=reset_vo`` and ``test=reset_core`` (both pass)
    * - DR-6
      - SD line width leaked credits and misread the flag line
      - medium
@@ -83,7 +82,7 @@ that test on the RTL as it stands.
      - high
      - the reader must also be at least 16 lines into its active lines, a
        reader in vertical blanking counts as line 0
-     - bench run ``test=drift_fast`` (passes)
+     - bench run ``test=drift`` (passes)
    * - R2-2
      - A camera at the raster's own rate could lose every third picture
      - high
@@ -95,7 +94,7 @@ that test on the RTL as it stands.
      - high
      - valid, ready and payload registers on the protocol-state reset;
        presented requests held until accepted
-     - bench run ``test=reset_core`` (fails, see DR-3)
+     - bench run ``test=reset_core`` (passes)
    * - R2-4
      - A capture reset in mid-burst left write data owed and stopped every
        camera

@@ -28,9 +28,9 @@ foreach macro $::env(SRAM_MACROS) {
 
 EXTRACT = """
 read_liberty $::env(STDCELL_SLOW_LIB)
-foreach lib $::env(SRAM_SLOW_LIBS) {
+foreach lib $::env(SRAM_SLOW_LIBS) {{
     read_liberty $lib
-}
+}}
 read_db {odb}
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef {spef}
