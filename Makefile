@@ -13,7 +13,7 @@ lock:
 
 # Run the function checks that need only the sources
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # Hold the placed design's constraints and taps to the limits
 early: ci-place

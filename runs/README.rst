@@ -2,8 +2,8 @@ Guntur-FRC runs
 ===============
 
 Each row is one run of the flow on the whole design. Slack is at the slow
-corner in mode ``hd`` from the merged constraints, with ideal clocks before the
-clock tree exists. A record of each run that decided something is beside this
+corner in mode ``hd``: from the merged constraints with ideal clocks for a
+placement, and from the sign-off for a routed run. A record of each run that decided something is beside this
 table.
 
 .. list-table::
@@ -45,3 +45,21 @@ table.
      - 0 (estimate)
      - not run
      - 3054.72 x 1534.68 um, 51%
+   * - :doc:`route-1`
+     - 3d0930b
+     - GDS and full sign-off
+     - -8.86 (hd, routed, sign-off)
+     - -2295 (hd, routed, sign-off)
+     - -0.78 ns, 350 endpoints (fast)
+     - 0
+     - see record
+     - 3054.72 x 1534.68 um, 78,474 cells
+   * - :doc:`place-3`
+     - 69ad763
+     - detailed placement
+     - -0.083
+     - -0.552
+     - not run
+     - 0 (estimate)
+     - not run
+     - 3077.28 x 1546.02 um, 51%

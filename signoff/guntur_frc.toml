@@ -20,6 +20,42 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a chain that passes from one clock tree to another goes through a lockup latch, so that the shift holds across the tree's skew"
 
+# Constant outputs and unread inputs of the AXI4 and AHB-Lite ports
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awid", "m_axi_arid", "m_axi_awsize", "m_axi_arsize", "m_axi_awburst", "m_axi_arburst"]
+reason = "every transaction uses ID 0 and incrementing bursts of 16-byte beats"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]"]
+reason = "every burst starts on a 16-byte beat boundary"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "a write burst never exceeds 16 beats"
+
+[[allow]]
+what = "constant_output"
+names = ["hresp"]
+reason = "the register block never answers with an error, so HRESP is always OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid", "m_axi_rid", "m_axi_rlast"]
+reason = "with one ID, responses return in order, and the master counts the beats of each read burst itself"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp[0]", "m_axi_rresp[0]"]
+reason = "only bit 1 tells an error response (SLVERR, DECERR) from OKAY and EXOKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "NONSEQ and SEQ transfers are handled alike, so only bit 1, which marks an active transfer, is read"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

@@ -1,0 +1,115 @@
+First routed run
+================
+
+The whole design from the third placement through scan stitching, clock
+trees, routing and the GDS (``make finish``, 8 threads), at the RTL and flow
+of commit 3d0930b with the finish stage of 32d25f4, followed by the whole
+sign-off (``signoff run signoff/guntur_frc.toml``) with the configuration of
+0a4999e. The clock report (``scripts/clock_report.py``) ran on the routed
+database with the fix of e957c33.
+
+.. image:: route-1.png
+   :width: 600
+
+The stages took 25 minutes (clock trees, scan and repair), 77 minutes
+(routing) and 2 minutes (views and GDS). The routed block holds 78,474 cells
+and 167,120 fill cells.
+
+What the tools reported
+-----------------------
+
+.. code-block:: text
+
+   insertion delay, as built:
+     u_clock_reset.u_core_test_mux.u_mux   15131 sinks, mean 4.024, min 3.498, max 4.312 ns
+     u_clock_reset.u_cap_mux.u_or            980 sinks, mean 3.405, min 3.101, max 3.819 ns
+     u_clock_reset.u_vo_mux.u_or             998 sinks, mean 3.443, min 3.242, max 3.853 ns
+     u_clock_reset.u_reg_test_mux.u_mux      922 sinks, mean 2.039, min 1.851, max 2.178 ns
+   [INFO RSZ-0032] Inserted 2892 hold buffers.
+   Total          3080285        842177           27.34%             0 /  0 /  0
+   PASS route router_violations: 0 markers left by the detailed router
+   FAIL route antennas: 34 nets break the antenna rule
+
+   PASS  lvs          11 of 11 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  electrical   0 of 28 items passed
+           fail slew/hd/slow_1p08V_125C: 1084 pins over
+           fail capacitance/hd/slow_1p08V_125C: 327 pins over; worst ... reg_core_cfg[36]_sg13g2_dfrbpq_1_Q/Q 674.4 fF (at most 300)
+   FAIL  slack        38 of 63 items passed
+           fail setup/hd/slow_1p08V_125C: -8.8596 ns ... 1275 of 36750 endpoints miss
+           fail recovery/hd/slow_1p08V_125C: -1.9 ns ... 420 of 18027 endpoints miss
+           fail hold/hd/fast_1p32V_m40C: -0.78016 ns ... 350 of 36040 endpoints miss
+
+Diagnosis
+---------
+
+The clock tree builder moved each clock mux, the root driver of its tree, to
+the centre of the tree's sinks. The core test mux went from beside its pin on
+the west edge to the middle of the die, 1.7 mm away, and the path from the pin
+to the first tree buffer cost about 1.3 ns of the core tree's 4.0 ns. A
+tree-only trial with the mux cells held in place brought the mean insertion
+delay to 3.90 ns (core), 2.77 ns (capture) and 3.20 ns (output). Two more
+trials changed the buffer list, the buffer distance and the delay buffer
+derate, and did not help (4.56 ns and 4.03 ns on the core tree).
+
+The slew, capacitance and setup misses come from routes that go round the
+macro rows. One five-pin net with its pins inside 500 um was routed 2.5 mm
+east round the end of the staging rows and carried 0.59 pF. The SRAMs block
+Metal1 to Metal4, and Metal5 runs east to west, so a north-south wire can
+cross a row only between two macros, which were 20 um apart. The flow also
+ran no repair after global routing, so nothing buffered those nets.
+
+The 34 antenna violations are on long Metal3 and Metal4 wires into single
+gates, left after the repair at global routing.
+
+Fixes for the next run
+----------------------
+
+- The clock muxes are held in place through the tree build (7918239).
+- Each macro row has an 80 um channel between its two macros (69ad763).
+- repair_design and setup and hold repair run on the global-route
+  parasitics, and the moved nets are routed again (69ad763).
+- Up to two rounds of diode repair and rerouting follow detailed routing
+  (7918239).
+- The crossings are listed with their schemes, and ``scan_out`` is
+  constrained in ``hd`` and ``sd`` (7918239, e957c33).
+
+Clock report on the routed database
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Insertion, hd slow (ns)
+     - Skew, hd slow (ns)
+     - Insertion, hd fast (ns)
+     - Skew, hd fast (ns)
+   * - core
+     - 4.744
+     - 1.980
+     - 2.856
+     - 1.504
+   * - capture
+     - 5.103
+     - 0.811
+     - 2.788
+     - 0.662
+   * - output
+     - 3.552
+     - 0.455
+     - 1.600
+     - 0.240
+   * - register
+     - 3.094
+     - 0.945
+     - 1.671
+     - 0.744
+
+Not checked in this run
+-----------------------
+
+The sign-off's bench, gate simulation, coverage and mutants ran on the bench
+of commit 3d0930b, which had three failing runs, so their failures here repeat
+the RTL's. The netlist simulations failed exactly those three runs.
