@@ -368,6 +368,36 @@ first netlist at W = 8 (52,282 cells, 17,710 flops) the sum is
 2.6 x 1.3 mm was low, mainly because the output queues, the scheduler's
 stamps and the AXI4 burst queues hold about 7,700 more flops than it counted.
 
+The RTL is frozen at commit b3bbcbd. Its netlist has 53,742 cells (18,239
+flops) and gives this sum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Area (um2)
+   * - Cells from synthesis
+     - 1,275,774
+   * - Growth into scan flops (18,223 flops)
+     - 264,510
+   * - Tie cells (2,427 loads)
+     - 17,600
+   * - Buffers that placement adds (estimate, 8,280)
+     - 120,186
+   * - SRAMs
+     - 757,789
+   * - Total placed
+     - 2,435,858
+
+Divided by 0.52 this is 4,684,343 um2. Rounded up to whole rows and sites in
+a 2:1 core, the core is 3061.92 x 1530.90 um, and with the 7.68 um and
+7.56 um margins for the rows' ends and the power rails the die is
+3077.28 x 1546.02 um (4,757,536 um2).
+
+The two macros of each row stand 100 um apart, a 10 um halo on each and an
+80 um channel between. The SRAMs block Metal1 to Metal4 and Metal5 runs east
+to west, so this channel is where north-south wires cross a row.
+
 .. list-table::
    :header-rows: 1
 

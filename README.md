@@ -17,7 +17,7 @@ whole sign-off once (runs/route-1.rst). The misses of that run stand in
 taken through a second routed run.
 
 RTL freeze: the RTL is frozen at commit b3bbcbd. At 52% utilization the
-frozen netlist gives a die of 3077.28 um x 1546.02 um (4,757,499 um2); the
+frozen netlist gives a die of 3077.28 um x 1546.02 um (4,757,536 um2); the
 derivation is in runs/place-3.rst.
 
 | Target | Specification | Measured | Run |
