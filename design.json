@@ -115,7 +115,8 @@
       "+test=sd_mixed",
       "+test=mode_switch",
       "+test=axi_errors",
-      "+test=scan"
+      "+test=scan",
+      "+test=long_line"
     ]
   },
   "spec": "doc/interface.rst",

@@ -69,6 +69,7 @@ module axi_slave_memory
   bit r_frozen = 1'b0;
   int inject_b_error = 0;
   int inject_r_error = 0;
+  bit r_error_first_beat = 1'b0;
   logic [1:0] error_kind = 2'b10;
   int unsigned axi_attr_previous = 32'h0000_1803;
 
@@ -511,7 +512,8 @@ module axi_slave_memory
                                                                    : {4{32'hDEAD_BEEF}};
         next_rlast = r_beat == r_length_q[0];
         next_rresp = 2'b00;
-        if (next_rlast && inject_r_error > 0 && !recovering && core_rst_n) begin
+        if ((r_error_first_beat ? (r_beat == 0 && !next_rlast) : next_rlast) && inject_r_error > 0 && !recovering
+            && core_rst_n) begin
           next_rresp = error_kind;
           inject_r_error--;
         end

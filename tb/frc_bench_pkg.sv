@@ -43,7 +43,8 @@ package frc_bench_pkg;
   int limit_lines [CAMS] = '{24, 24, 24, 24};
   int limit_line_bytes = 128;
 
-  // Camera rasters
+  // Camera rasters, with each running camera's picture period (0 while unknown)
+  real camera_period_ns [CAMS] = '{0.0, 0.0, 0.0, 0.0};
   int src_h_total [CAMS] = '{96, 96, 96, 96};
   int src_v_total [CAMS] = '{64, 64, 64, 64};
   int src_lines [CAMS] = '{24, 24, 24, 24};
@@ -202,7 +203,11 @@ package frc_bench_pkg;
       return 8'h18 + (cam * 53 + line * 11 + x * 5) % 8'hD0;
     endfunction
 
+    // The motion pattern swings Cb between pictures, which makes a blend differ from a weave even at
+    // phase 63 in segments with no luma motion
     static function int source_cb(int cam, int picture, int line, int pair);
+      if (pattern == PATTERN_MOTION)
+        return 8'h30 + 2 * (picture & 8'h1F) + ((picture & 1) ? 8'h70 : 8'h00);
       return 8'h40 + 4 * (picture & 8'h1F);
     endfunction
 
@@ -382,6 +387,14 @@ package frc_bench_pkg;
     slot = slot_of(picture);
     return pic_num[cam][slot] == picture && pic_state[cam][slot] == PIC_SENT
            && pic_gate[cam][slot] != GATE_BLOCKED && pic_sd[cam][slot] == cfg_sd;
+  endfunction
+
+  // A camera whose two periods are shorter than 32 output lines always has its display age past
+  // its newest picture, so its phase is clamped to 63
+  function automatic bit phase_clamped(int cam);
+    real output_line_ns;
+    output_line_ns = real'(h_total) * sample_ns;
+    return camera_period_ns[cam] > 0.0 && 2.0 * camera_period_ns[cam] < 0.97 * 32.0 * output_line_ns;
   endfunction
 
   // Complete pictures the design must hold by a given time

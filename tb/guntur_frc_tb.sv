@@ -504,6 +504,7 @@ module guntur_frc_tb;
     for (int cam = 0; cam < CAMS; cam++) begin
       set_gate(cam, GATE_SURE);
       camera_line_ns[cam] = real'(src_h_total[cam]) * source_period();
+      camera_period_ns[cam] = camera_line_ns[cam] * real'(src_v_total[cam]);
       delay[cam] = origin + real'(start_line[cam] + 1) * line_ns() - camera_line_ns[cam] - $realtime;
       while (delay[cam] < 0.0)
         delay[cam] += picture_ns();
@@ -625,10 +626,14 @@ module guntur_frc_tb;
     if (expect_no_underflow && underflow_value != 0)
       fail($sformatf("UNDERFLOW counts 0x%08h in a run without back-pressure", underflow_value));
     for (int cam = 0; cam < CAMS; cam++)
-      if (underflow_lines[cam] > 0 && underflow_value[8 * cam +: 8] == 0 && !expect_no_underflow
-          && underflow_tolerated)
-        fail($sformatf("camera %0d: %0d lines with missing samples seen, UNDERFLOW counts none", cam,
-                       underflow_lines[cam]));
+      if (underflow_lines[cam] > 0 && !expect_no_underflow && underflow_tolerated) begin
+        if (underflow_value[8 * cam +: 8] == 0)
+          fail($sformatf("camera %0d: %0d lines with missing samples seen, UNDERFLOW counts none", cam,
+                         underflow_lines[cam]));
+        if (!status_value[5 + cam])
+          fail($sformatf("camera %0d: %0d lines with missing samples seen, IRQ_STATUS.UNDERFLOW%0d is clear", cam,
+                         underflow_lines[cam], cam));
+      end
 
     u_ahb.read(REG_AXI_ERR_COUNT, value);
     if (value[7:0] != 8'(u_memory.errors_answered))
@@ -950,8 +955,27 @@ module guntur_frc_tb;
     final_checks(2, 1'b0, 1'b0);
   endtask
 
+  // Read every camera's period register until a deadline
+  task automatic watch_periods(realtime deadline);
+    logic [31:0] value;
+    real expected_period;
+    while ($realtime < deadline) begin
+      for (int cam = 0; cam < CAMS; cam++) begin
+        u_ahb.read(REG_CAM_PERIOD + 12'(16 * cam), value);
+        expected_period = real'(src_h_total[cam] * src_v_total[cam]) * source_period() / core_period;
+        if (value[23:0] != 0 && (real'(value[23:0]) < expected_period * 0.995 - 2.0
+                                 || real'(value[23:0]) > expected_period * 1.005 + 2.0))
+          fail($sformatf("CAM%0d_PERIOD reads %0d after a capture reset, the camera's period is %0.1f core cycles",
+                         cam, value[23:0], expected_period));
+      end
+      #2000;
+    end
+    note("periods watched through the capture reset");
+  endtask
+
   task automatic test_reset_cap();
     int first_after;
+    int swallowed;
     int slot;
     realtime deadline;
     hd_raster(32, 192, 8, 16);
@@ -961,15 +985,16 @@ module guntur_frc_tb;
     start_cameras();
     wait_shown(1, 8);
 
-    // Assert in the middle of camera 0's active lines
+    // Assert in camera 0's active lines, ahead of camera 1's next picture start
     while (!(pic_count[0] > 0 && pic_state[0][slot_of(pic_count[0] - 1)] == PIC_SENDING))
       #100;
-    #(4.0 * real'(src_h_total[0]) * cap_hd_period);
+    #(1.0 * real'(src_h_total[0]) * cap_hd_period);
     @(posedge cap_hd_clk);
     #1;
     cap_rst_n = 1'b0;
     for (int cam = 0; cam < CAMS; cam++)
       set_gate(cam, GATE_BLOCKED);
+    swallowed = pic_count[1];
     note("cap_rst_n asserted");
 
     // Release so that camera 0's next picture start is sampled in the first cycle after
@@ -984,6 +1009,13 @@ module guntur_frc_tb;
     slot = slot_of(pic_count[0] - 1);
     pic_gate[0][slot] = GATE_MAYBE;
     note($sformatf("cap_rst_n released with camera 0 picture %0d starting", pic_count[0] - 1));
+    if (pic_count[1] == swallowed)
+      fail("camera 1 started no picture during the capture reset");
+
+    // A start lost in the reset must not double any measured period
+    fork
+      watch_periods($realtime + 3.0 * picture_ns());
+    join_none
     #2000;
     for (int cam = 0; cam < CAMS; cam++)
       set_gate(cam, GATE_SURE);
@@ -997,9 +1029,10 @@ module guntur_frc_tb;
       fail($sformatf("camera 0 shows picture %0d, none of those captured after the reset", last_pair_b[0]));
   endtask
 
+  // Lines of five beats, so that every write burst has an even AWLEN
   task automatic test_reset_vo();
     int shown_before [CAMS];
-    hd_raster(32, 192, 8, 16);
+    hd_raster(40, 192, 8, 16);
     clocks(1'b1, 1'b0, 1'b0);
     watchdog_ns = 0.8e6;
     bring_up();
@@ -1104,6 +1137,29 @@ module guntur_frc_tb;
     write_register(REG_CAM_BASE, 32'h0000_0FFF);
     u_ahb.expect_value(REG_CAM_BASE, 32'h0, 32'hFFFF_FFFF, "CAM0_BASE low bits");
 
+    // Write each byte lane of every ring base alone, with the other bytes set
+    for (int cam = 0; cam < CAMS; cam++) begin
+      logic [31:0] base;
+      logic [11:0] address;
+      address = REG_CAM_BASE + 12'(16 * cam);
+      base = 32'hA5C3_F000 ^ (32'h1111_1000 * cam);
+      write_register(address, base);
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [7:0] value;
+        value = 8'h3C ^ 8'(17 * (lane + 4 * cam));
+        u_ahb.write_sized(address + 12'(lane), 3'd0, 32'(value));
+        base[8 * lane +: 8] = value;
+        base[11:0] = 12'h000;
+        u_ahb.expect_value(address, base, 32'hFFFF_FFFF, $sformatf("CAM%0d_BASE after a write to byte %0d", cam, lane));
+      end
+      u_ahb.write_sized(address + 12'h2, 3'd1, 32'h0000_7E81);
+      base[31:16] = 16'h7E81;
+      u_ahb.expect_value(address, base, 32'hFFFF_FFFF, $sformatf("CAM%0d_BASE after a write to its upper half", cam));
+      u_ahb.write_sized(address, 3'd1, 32'h0000_9DFF);
+      base[15:12] = 4'h9;
+      u_ahb.expect_value(address, base, 32'hFFFF_FFFF, $sformatf("CAM%0d_BASE after a write to its lower half", cam));
+    end
+
     // Program again and let the lanes find the raster
     cfg_enable = 1'b1;
     program_registers();
@@ -1121,6 +1177,21 @@ module guntur_frc_tb;
     final_checks(2, 1'b0, 1'b0);
   endtask
 
+  // Let the capture mux settle on HD, stop cap_hd_clk and assert cap_rst_n. The reset must clear
+  // the HD enable without that clock, or the mux could never switch to SD.
+  task automatic lose_hd_capture_clock();
+    cap_hd_on = 1'b1;
+    #50;
+    cap_rst_n = 1'b1;
+    repeat (12)
+      @(posedge cap_hd_clk);
+    cap_hd_on = 1'b0;
+    @(negedge cap_hd_clk);
+    #(2.0 * cap_hd_period);
+    cap_rst_n = 1'b0;
+    note("capture mux left on a stopped cap_hd_clk, cap_rst_n asserted");
+  endtask
+
   task automatic test_sd_mixed();
     sd_raster(32, 96, 10, 24);
     clocks(1'b0, 1'b1, 1'b0);
@@ -1130,12 +1201,32 @@ module guntur_frc_tb;
     set_camera(3, 40, 30, 8);
     start_line = '{2, 7, 12, 17};
     watchdog_ns = 0.9e6;
+    lose_hd_capture_clock();
     bring_up();
     start_cameras();
     wait_shown(1, 8);
     note("all cameras shown, checking SD");
     wait_raster_pictures(1);
     final_checks(2, 1'b1, 1'b0);
+    if (above_only_segments == 0)
+      fail("no segment was set by the line above alone");
+  endtask
+
+  // Lines of 512 pixels fill the whole flag line of the motion detector. Two periods of a camera are
+  // shorter than 32 lines, so every phase is 63. The cameras run a line short to show sooner.
+  task automatic test_long_line();
+    hd_raster(512, 520, 2, 4);
+    clocks(1'b1, 1'b0, 1'b0);
+    for (int cam = 0; cam < CAMS; cam++)
+      set_camera(cam, 520, 3, 2);
+    pattern = PATTERN_MOTION;
+    start_line = '{0, 0, 0, 0};
+    watchdog_ns = 0.5e6;
+    bring_up();
+    start_cameras(1'b0);
+    wait_shown(1, 8);
+    note("all cameras shown, checking long lines");
+    final_checks(1, 1'b1, 1'b0);
     if (above_only_segments == 0)
       fail("no segment was set by the line above alone");
   endtask
@@ -1148,6 +1239,7 @@ module guntur_frc_tb;
     lane_clock_switching = 1'b1;
     for (int cam = 0; cam < CAMS; cam++) begin
       stop_camera(cam);
+      camera_period_ns[cam] = 0.0;
       set_gate(cam, GATE_BLOCKED);
       limit_lines[cam] = 10;
     end
@@ -1197,6 +1289,10 @@ module guntur_frc_tb;
   task automatic test_axi_errors();
     logic [31:0] value;
     int answered;
+    int lines_before;
+    int underflowed;
+    realtime freeze_at;
+    realtime deadline;
     hd_raster(32, 192, 8, 16);
     clocks(1'b1, 1'b0, 1'b0);
     axi_attr = 32'hA | (32'h5 << 4) | (32'h9 << 7) | (32'h6 << 11) | (32'h3 << 15) | (32'hC << 18);
@@ -1214,6 +1310,7 @@ module guntur_frc_tb;
     for (int round = 0; round < 6; round++) begin
       answered = u_memory.errors_answered;
       u_memory.error_kind = (round % 4 < 2) ? 2'b10 : 2'b11;
+      u_memory.r_error_first_beat = round == 4;
       if (round % 2 == 1)
         u_memory.inject_b_error = 1;
       else
@@ -1233,7 +1330,33 @@ module guntur_frc_tb;
         fail("irq stays high after IRQ_STATUS.AXI was cleared");
       note($sformatf("error response %0d checked", round + 1));
     end
-    wait_raster_pictures(1);
+
+    // Hold every R beat from late in the vertical blanking into the third line of the next picture. The
+    // staging banks hold a whole short picture, so only the first lines can underflow.
+    freeze_at = raster_picture_time[0] - 2.0 * line_ns();
+    while (freeze_at < $realtime)
+      freeze_at += picture_ns();
+    #(freeze_at - $realtime);
+    lines_before = 0;
+    for (int cam = 0; cam < CAMS; cam++)
+      lines_before += underflow_lines[cam];
+    u_memory.r_frozen = 1'b1;
+    #(5.5 * line_ns());
+    u_memory.r_frozen = 1'b0;
+    note("R beats held across a picture start");
+
+    // Wait for the checker to count the black lines in front of the first line with content
+    deadline = $realtime + picture_ns();
+    underflowed = lines_before;
+    while (underflowed == lines_before && $realtime < deadline) begin
+      #500;
+      underflowed = 0;
+      for (int cam = 0; cam < CAMS; cam++)
+        underflowed += underflow_lines[cam];
+    end
+    if (underflowed == lines_before)
+      fail("no line underflowed while every R beat was held");
+    #2000;
     final_checks(2, 1'b0, 1'b0);
   endtask
 
@@ -1275,7 +1398,7 @@ module guntur_frc_tb;
       ;
     case (test_name)
       "workload", "drift", "motion", "reset_core", "reset_cap", "reset_vo", "reset_reg",
-      "sd_mixed", "mode_switch", "axi_errors", "scan":
+      "sd_mixed", "mode_switch", "axi_errors", "scan", "long_line":
         test_known = 1'b1;
       default: stop_all($sformatf("unknown test %s", test_name));
     endcase
@@ -1358,6 +1481,14 @@ module guntur_frc_tb;
     wait (test_known);
     if (test_name == "axi_errors") begin
       test_axi_errors();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_known);
+    if (test_name == "long_line") begin
+      test_long_line();
       finish_run();
     end
   end

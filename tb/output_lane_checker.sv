@@ -12,7 +12,7 @@ module output_lane_checker
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MAX_PAIRS = 128;
+  localparam int MAX_PAIRS = 256;
   localparam int MAX_CANDIDATES = 512;
   localparam int WINDOW = 12;
 
@@ -46,6 +46,7 @@ module output_lane_checker
   int candidate_p [2][MAX_CANDIDATES];
   bit picture_failed [2] = '{1'b0, 1'b0};
   bit picture_black_lines [2] = '{1'b0, 1'b0};
+  int leading_black_lines [2] = '{0, 0};
   realtime picture_time [2] = '{0.0, 0.0};
   bit previous_valid [2] = '{1'b0, 1'b0};
   int previous_a [2];
@@ -313,6 +314,7 @@ module output_lane_checker
         end
       end else begin
         context_state[index] = 1;
+        leading_black_lines[index]++;
         if (!black_allowed(index)) begin
           fail($sformatf("lane %0d: camera %0d picture line %0d is black with %0d complete pictures sent",
                          LANE, cam, picture_line,
@@ -325,6 +327,8 @@ module output_lane_checker
 
     // Line with picture content
     if (context_state[index] == 1) begin
+      // Count the black lines ahead of it as underflows, because this camera had a pair all along
+      underflow_lines[cam] += leading_black_lines[index];
       picture_black_lines[index] = 1'b1;
       if (!underflow_allowed(index)) begin
         fail($sformatf("lane %0d: camera %0d picture starts black and shows content from line %0d", LANE, cam,
@@ -371,6 +375,7 @@ module output_lane_checker
     int low;
     int high;
     bit single;
+    bit clamped;
     real position_low;
     real position_high;
     real previous_position;
@@ -406,6 +411,15 @@ module output_lane_checker
       previous_valid[index] = 1'b0;
       return;
     end
+    if (phase_clamped(cam)) begin
+      clamped = 1'b0;
+      for (int k = 0; k < candidate_count[index]; k++)
+        if (candidate_p[index][k] == 63)
+          clamped = 1'b1;
+      if (!clamped)
+        fail($sformatf("lane %0d: camera %0d shows pictures (%0d, %0d) at phase %0d..%0d, not at the clamped phase 63",
+                       LANE, cam, a, b, low, high));
+    end
     position_low = real'(a) + real'(low) / 64.0 * real'(b - a);
     position_high = real'(a) + real'(high) / 64.0 * real'(b - a);
     if (previous_valid[index] && picture_time[index] > order_reset_at[cam]) begin
@@ -438,10 +452,19 @@ module output_lane_checker
       candidate_count[index] = 0;
       picture_failed[index] = 1'b0;
       picture_black_lines[index] = 1'b0;
+      leading_black_lines[index] = 0;
       picture_time[index] = $realtime;
     end
     raster_picture_time[LANE] = $realtime;
     raster_pictures[LANE]++;
+  endfunction
+
+  // Drop the pictures in progress, so that a picture cut by a reset or a suspension never counts as shown
+  function automatic void forget_pictures();
+    for (int index = 0; index < 2; index++) begin
+      context_state[index] = 0;
+      candidate_count[index] = 0;
+    end
   endfunction
 
   // Expected word at a raster position that is not active video
@@ -494,6 +517,7 @@ module output_lane_checker
       locked = 1'b0;
       lane_locked[LANE] = 1'b0;
       waiting_restart = strict_restart;
+      forget_pictures();
       return;
     end
     reset_samples = 0;
@@ -502,11 +526,13 @@ module output_lane_checker
       locked = 1'b0;
       lane_locked[LANE] = 1'b0;
       waiting_restart = 1'b0;
+      forget_pictures();
       return;
     end
 
     if (relock[LANE]) begin
       relock[LANE] = 1'b0;
+      forget_pictures();
       locked = 1'b0;
       lane_locked[LANE] = 1'b0;
       waiting_restart = 1'b0;
