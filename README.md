@@ -27,9 +27,9 @@ derivation is in runs/place-3.rst.
 | hold, routed, hd, fast corner | WNS 0 | -0.78 ns (350 endpoints) | runs/route-1.rst, 3d0930b |
 | capture throughput | 288 Mpixel/s | 297.0 Mpixel/s | bench run `test=workload`, b3bbcbd |
 | output throughput | 288 Mpixel/s | 297.0 Mpixel/s | bench run `test=workload`, b3bbcbd |
-| bench | every run passes in 40 s | 11 of 11 pass, 37 s in the sign-off run | `signoff run --only bench`, b3bbcbd |
-| coverage | 90% of lines and branches | passes | `signoff run --only coverage`, b3bbcbd |
-| mutants | 26 of 30 and 14 of 20 caught | 20 of 30 and 16 of 20 | `signoff run --only mutants`, b3bbcbd |
+| bench | every run passes in 40 s | 12 of 12 pass; 40.6 s of CPU on a loaded machine, which the sign-off notes | `signoff run --only bench`, 6240b3a |
+| coverage | 90% of lines and branches | 97.8% of lines, 96.2% of branches | `signoff run --only coverage`, 6240b3a |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20 | `signoff run --only mutants`, 6240b3a |
 | cells at synthesis | about 31,000 | 53,742 at W = 8 | runs/place-3.rst, 69ad763 |
 | utilization | 52% | 51% | runs/place-3.rst, 69ad763 |
 | region density | 65% or less | 51.2% at most (staging channel) | runs/place-3.rst, 69ad763 |
