@@ -107,6 +107,24 @@ Clock report on the routed database
      - 1.671
      - 0.744
 
+The project's own checks
+------------------------
+
+On the routed netlist of this run, each check passed:
+
+.. code-block:: text
+
+   scan_shift: chain 7: 2253 flops, 65 bits through, none lost
+   scan_shift: PASS
+   reset_x: final awvalid 0 wvalid 0 wlast 0 bready 1 arvalid 0 rready 1 hreadyout 1 hresp 0 irq 0
+   reset_x: PASS
+   mux_switch: slow: clk_cap 4253 edges, narrowest high 6.664 ns, low 6.804 ns, limit 6.061 ns
+   mux_switch: slow: clk_vo 8655 edges, narrowest high 3.054 ns, low 3.387 ns, limit 3.030 ns
+   mux_switch: fast: clk_vo 8661 edges, narrowest high 3.357 ns, low 3.377 ns, limit 3.030 ns
+
+The mux check takes its delays from OpenSTA with this run's SPEF, for 195 of
+the 199 cells of the mux cone.
+
 Not checked in this run
 -----------------------
 

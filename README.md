@@ -39,7 +39,9 @@ derivation is in runs/place-3.rst.
 | DRC | clean | see runs/route-1.rst | runs/route-1.rst |
 | LVS | clean | clean | runs/route-1.rst |
 | antennas | none | 34 nets | runs/route-1.rst |
-| mux pulse width | 45% of the faster period | 3.26 ns against 3.03 ns (output), 6.62 ns against 6.06 ns (capture) | `make check-mux-switch`, synthesized netlist |
+| mux pulse width | 45% of the faster period | 3.054 ns against 3.03 ns (output), 6.664 ns against 6.061 ns (capture), slow corner | `make check-mux-switch`, routed netlist with SPEF, runs/route-1.rst |
+| scan shift | no bit lost in any chain | 8 chains of 2,252 or 2,253 flops, none lost | `make check-scan-shift`, runs/route-1.rst |
+| control outputs after reset | none unknown | none unknown | `make check-reset-x`, runs/route-1.rst |
 
 ## Tools
 
