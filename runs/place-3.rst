@@ -78,6 +78,27 @@ high, which the merged constraints leave free, so these paths do not exist in
 the ``hd`` and ``sd`` modes. They are left to the timing repair of the clock
 tree and global routing stages.
 
+Timed with each sign-off mode's own constraints on the same placed database
+(ideal clocks, placement parasitics, slow corner), the output clock misses
+are gone and one core endpoint misses, the prefetch path from ``grant_read``
+to ``ar_req_addr``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Core WNS (ns)
+     - Core TNS (ns)
+     - Failing endpoints, every clock
+   * - ``hd``
+     - -0.083
+     - -0.083
+     - 1
+   * - ``sd``
+     - -0.083
+     - -0.083
+     - 1
+
 Cells at synthesis are 53,742 (18,239 flops). Utilization is 51%, and the
 region densities are 43.7% (north band), 4.6% (west corridor), 51.2%
 (staging channel), 49.1% (queue channel) and 40.7% (east region). The global
