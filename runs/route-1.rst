@@ -75,6 +75,30 @@ Fixes for the next run
 - The crossings are listed with their schemes, and ``scan_out`` is
   constrained in ``hd`` and ``sd`` (7918239, e957c33).
 
+Slack per mode and corner
+-------------------------
+
+From the sign-off's timing tables of this run (worst slack in ns, total
+negative slack in ns, failing endpoints):
+
+.. code-block:: text
+
+   mode  corner  setup                   hold                  recovery                removal
+   hd    slow    -8.860 -2294.9 1275     -0.766    -7.4   27     -1.900  -131.6  420     +0.945
+   hd    typ     -1.575   -71.1   92     -0.793   -23.6  190     +1.592                  +0.455
+   hd    fast    +0.863                  -0.780   -51.3  350     +2.917                  +0.199
+   sd    slow    -8.860 -2286.7 1242     -0.766    -7.4   27     -0.834  -118.7  413     +0.945
+   sd    typ     -1.575   -71.1   92     -0.793   -23.6  190     +1.794                  +0.455
+   sd    fast    +0.863                  -0.780   -51.2  342     +3.347                  +0.199
+   shift slow   +11.314                  -1.963  -117.6  125     +6.297                  -2.262 -104.1 357
+   shift typ    +14.605                  -1.365  -112.0  289     +6.579                  -1.572 -125.9 498
+   shift fast   +16.031                  -0.998  -127.0  571     +6.682                  -1.118 -125.6 619
+
+Output setup to ``hrdata`` misses by 9.03 ns at the slow corner in ``hd`` and
+``sd``. In ``shift``, the hold and removal misses are the crossings between
+trees that the test clock drives at once, which differ by up to 2 ns in
+insertion delay in this run.
+
 Clock report on the routed database
 -----------------------------------
 
