@@ -30,6 +30,9 @@ What the tools reported
    PASS route router_violations: 0 markers left by the detailed router
    FAIL route antennas: 34 nets break the antenna rule
 
+   PASS  drc          3 of 3 items passed, 10309 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
    PASS  lvs          11 of 11 items passed
    PASS  equiv        6 of 6 items passed
    PASS  ir           2 of 2 items passed
@@ -40,6 +43,11 @@ What the tools reported
            fail setup/hd/slow_1p08V_125C: -8.8596 ns ... 1275 of 36750 endpoints miss
            fail recovery/hd/slow_1p08V_125C: -1.9 ns ... 420 of 18027 endpoints miss
            fail hold/hd/fast_1p32V_m40C: -0.78016 ns ... 350 of 36040 endpoints miss
+
+The sign-off took 172 minutes, of which the DRC decks took 10,309 s. Power
+on the workload run is 123.83 mW. The ``record`` check failed because
+``runs/signoff.csv`` does not yet exist; it is written by a run with
+``--record``.
 
 Diagnosis
 ---------

@@ -35,8 +35,8 @@ derivation is in runs/place-3.rst.
 | region density | 65% or less | 51.2% at most (staging channel) | runs/place-3.rst, 69ad763 |
 | clock insertion | 2.7 ns or less | 3.1 to 5.1 ns (hd, slow, routed) | runs/route-1.rst, clock report |
 | clock skew | 0.6 ns or less | 0.46 to 1.98 ns (hd, slow, routed) | runs/route-1.rst, clock report |
-| static IR drop | 2.5% per rail | 0.37% (VDD), 0.12% (VSS) | runs/route-1.rst |
-| DRC | clean | see runs/route-1.rst | runs/route-1.rst |
+| static IR drop | 2.5% per rail | 0.37% (VDD), 0.12% (VSS), at 123.83 mW | runs/route-1.rst |
+| DRC | clean | clean (SRAM insides and density not checked) | runs/route-1.rst |
 | LVS | clean | clean | runs/route-1.rst |
 | antennas | none | 34 nets | runs/route-1.rst |
 | mux pulse width | 45% of the faster period | 3.054 ns against 3.03 ns (output), 6.664 ns against 6.061 ns (capture), slow corner | `make check-mux-switch`, routed netlist with SPEF, runs/route-1.rst |
