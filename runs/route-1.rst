@@ -107,6 +107,13 @@ Output setup to ``hrdata`` misses by 9.03 ns at the slow corner in ``hd`` and
 trees that the test clock drives at once, which differ by up to 2 ns in
 insertion delay in this run.
 
+The clock tree stage of the next run (commit 69ad763, on the third
+placement) confirmed the held muxes. Mean insertion delays after repair, at
+placement parasitics, were 4.10 ns (core, 15,335 sinks), 2.95 ns (capture),
+2.92 ns (output) and 2.51 ns (register, padded). The core tree alone stays
+over 2.7 ns, and its distance from the three others made hold repair add
+4,909 buffers, against 2,892 in this run.
+
 Clock report on the routed database
 -----------------------------------
 
