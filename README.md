@@ -43,6 +43,21 @@ derivation is in runs/place-3.rst.
 | scan shift | no bit lost in any chain | 8 chains of 2,252 or 2,253 flops, none lost | `make check-scan-shift`, runs/route-1.rst |
 | control outputs after reset | none unknown | none unknown | `make check-reset-x`, runs/route-1.rst |
 
+## Open items
+
+- The core clock tree, 15,335 sinks on a 3 mm die fed from the west edge,
+  has a mean insertion delay of about 4.1 ns against the limit of 2.7 ns, in
+  three tree trials and two full runs. The other trees come to 2.5 to 3.0 ns
+  once the clock muxes are held at their pins. The difference between the
+  trees makes every crossing a hold path in `shift`, which costs thousands of
+  hold buffers and still misses by up to 2 ns in the first routed run.
+- The first routed run's setup, slew and capacitance misses came from nets
+  routed round the macro rows. The rows now have an 80 um channel, and the
+  flow repairs on the global routes; the second routed run that carries these
+  fixes has not finished.
+- The crossing entries and the allowed constant outputs and unread inputs
+  have not yet been checked on a netlist.
+
 ## Tools
 
 You need the `signoff` command (version 1.6d was used), which is the project's
