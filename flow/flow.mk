@@ -38,10 +38,14 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/synth/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/floor
 PDN_INPUTS := $(BUILD_DIR)/floorplan/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/pdn.tcl
 PLACE_INPUTS := $(BUILD_DIR)/pdn/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/place.tcl
 
+# The stages read only these entries of design.json, so the bench list and the notes in it rerun no stage
+DESIGN_FLOW_VIEW = $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
+    print(json.dumps({k: d.get(k) for k in ("top", "files", "inc", "macros", "platform", "flow")}, sort_keys=True))'
+
 # Run a stage when the hash of its inputs differs from its stamp: $(call run_stage,NAME,INPUTS,COMMAND)
 define run_stage
 	@mkdir -p $(BUILD_DIR)/$(1)
-	@hash=$$({ cat $(2); echo "$(NUM_THREADS) $(RTL_FILES) $(PLATFORM_DIR) $(SRAM_DIR)"; } | sha256sum | cut -d' ' -f1); \
+	@hash=$$({ cat $(filter-out $(DESIGN_JSON),$(2)); $(DESIGN_FLOW_VIEW); echo "$(NUM_THREADS) $(RTL_FILES) $(PLATFORM_DIR) $(SRAM_DIR)"; } | sha256sum | cut -d' ' -f1); \
 	if [ -f $(BUILD_DIR)/$(1)/stamp ] && [ "$$(cat $(BUILD_DIR)/$(1)/stamp)" = "$$hash" ]; then \
 	    echo "$(1): inputs unchanged, kept"; \
 	else \
