@@ -78,6 +78,19 @@ sdc = ["constraints/guntur_frc_shift.sdc"]
 # Clock-domain crossings
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cap_rst_n", "vo_rst_n", "hresetn"]
+modes = ["shift"]
+reason = "under test_mode each reset synchronizer passes its reset input straight through, so that the tester drives every reset directly; the tester holds the resets released while it shifts and changes them only with the test clock stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+modes = ["hd", "sd"]
+reason = "scan_out follows the last flop of its chain and is read by the tester only in the shift mode, where the test clock drives that flop; in hd and sd the chip leaves it unread"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cap_rst_n", "vo_rst_n", "hresetn"]
 to = ["u_clock_reset.*"]
