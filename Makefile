@@ -19,14 +19,22 @@ signoff-function:
 early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/guntur_frc.odb
 
-# Rebuild to GDS, run the project's own checks on the final netlist, then the whole sign-off
+# Rebuild to GDS, then run the project's own checks on the final netlist beside the whole sign-off.
+# The own checks need a few cores for about half an hour and the sign-off needs hours, so they run side by side.
+# Give RECORD=1 to write the sign-off figures to runs/signoff.csv.
 FINAL_NETLIST = $(BUILD_DIR)/finish/$(DESIGN).v
 FINAL_SPEF = $(BUILD_DIR)/finish/$(DESIGN).spef
+OWN_CHECKS_LOG = $(BUILD_DIR)/own_checks.log
 signoff: gds
 	@status=0; \
-	$(MAKE) clock-report clock-report-bad check-floorplan check-floorplan-bad || status=1; \
-	$(MAKE) checks checks-bad RESET_X_NETLIST=$(FINAL_NETLIST) MUX_NETLIST=$(FINAL_NETLIST) MUX_SPEF=$(FINAL_SPEF) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	{ status=0; \
+	  $(MAKE) clock-report clock-report-bad check-floorplan check-floorplan-bad || status=1; \
+	  $(MAKE) checks checks-bad RESET_X_NETLIST=$(FINAL_NETLIST) MUX_NETLIST=$(FINAL_NETLIST) MUX_SPEF=$(FINAL_SPEF) || status=1; \
+	  exit $$status; } > $(OWN_CHECKS_LOG) 2>&1 & checks=$$!; \
+	echo "signoff: own checks started, log in $(OWN_CHECKS_LOG)"; \
+	signoff run $(SIGNOFF_CONFIG) $(if $(RECORD),--record) || status=1; \
+	wait $$checks || { status=1; echo "signoff: an own check failed, see $(OWN_CHECKS_LOG)"; }; \
+	echo "signoff: own checks, last lines of $(OWN_CHECKS_LOG):"; tail -n 60 $(OWN_CHECKS_LOG); \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed, see above"; fi; \
 	exit $$status
 

@@ -56,6 +56,11 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "NONSEQ and SEQ transfers are handled alike, so only bit 1, which marks an active transfer, is read"
 
+# Leave out the kit's extra DRC rules, as a release of this size does.
+# They run on one core and took most of the 2.9 hours of DRC in the first routed run's sign-off, where they passed.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
