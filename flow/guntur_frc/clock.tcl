@@ -37,12 +37,16 @@ foreach inst [$block getInsts] {
 # The kit's fanout limit of 8 holds on clock nets too, so leaves are clustered by eight. Repeaters on the upper levels
 # are 300 um apart and no buffer is weaker than sg13g2_buf_8, to keep the number of stages and so the insertion delay down. The tree gets no non-default
 # rule here, because repair_timing stops with ODB-0445 on such nets. The output trunk gets its rule after repair.
+# The core tree's clock gates and SRAMs form a tree of their own, which is clustered by eight within 100 um. Its
+# default clusters spanned 1.6 mm, and the delay buffers that balanced it against the registers added 0.6 ns.
 clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 50 \
+    -macro_clustering_size 8 \
+    -macro_clustering_max_diameter 100 \
     -distance_between_buffers 300 \
     -balance_levels \
     -repair_clock_nets \
