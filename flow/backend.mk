@@ -22,7 +22,7 @@ STREAM = klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINISH_DIR)/$(DESIGN
     -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file="" -rd out_file=$(GDS_FILE) \
     -rd tech_file=$(FINISH_DIR)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py
 
-.PHONY: cts route finish gds clock-report clock-report-bad power-sources
+.PHONY: cts route finish gds clock-report clock-report-bad power-sources congestion-map
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(OPENROAD_RUN) $(DESIGN_DIR)/clock.tcl)
@@ -58,3 +58,11 @@ clock-report-bad: route
 power-sources: place
 	$(PYTHON) scripts/power_sources.py --def $(BUILD_DIR)/place/$(DESIGN).def --out signoff/$(DESIGN).power.toml \
 	    --pitch 200 --offset VDD=50 --offset VSS=150
+
+# Map the global route's use of each gcell on the clock tree stage's database
+CONGESTION_DIR := $(BUILD_DIR)/congestion
+congestion-map: cts
+	@mkdir -p $(CONGESTION_DIR)
+	CONGESTION_CSV=$(CONGESTION_DIR)/gcells.csv $(OPENROAD_RUN) scripts/congestion_map.tcl > $(CONGESTION_DIR)/congestion.log 2>&1 || \
+	    { tail -n 20 $(CONGESTION_DIR)/congestion.log; exit 1; }
+	$(PYTHON) scripts/congestion_map.py --csv $(CONGESTION_DIR)/gcells.csv --out $(CONGESTION_DIR)/congestion.png
