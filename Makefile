@@ -28,8 +28,8 @@ OWN_CHECKS_LOG = $(BUILD_DIR)/own_checks.log
 signoff: gds
 	@status=0; \
 	{ status=0; \
-	  $(MAKE) clock-report clock-report-bad check-floorplan check-floorplan-bad || status=1; \
-	  $(MAKE) checks checks-bad RESET_X_NETLIST=$(FINAL_NETLIST) MUX_NETLIST=$(FINAL_NETLIST) MUX_SPEF=$(FINAL_SPEF) || status=1; \
+	  $(MAKE) -k clock-report clock-report-bad check-floorplan check-floorplan-bad || status=1; \
+	  $(MAKE) -k checks checks-bad RESET_X_NETLIST=$(FINAL_NETLIST) MUX_NETLIST=$(FINAL_NETLIST) MUX_SPEF=$(FINAL_SPEF) || status=1; \
 	  exit $$status; } > $(OWN_CHECKS_LOG) 2>&1 & checks=$$!; \
 	echo "signoff: own checks started, log in $(OWN_CHECKS_LOG)"; \
 	signoff run $(SIGNOFF_CONFIG) $(if $(RECORD),--record) || status=1; \
