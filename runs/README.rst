@@ -63,3 +63,12 @@ table.
      - 0 (estimate)
      - not run
      - 3077.28 x 1546.02 um, 51%
+   * - :doc:`route-2`
+     - 61debc1
+     - GDS and full sign-off
+     - -2.68 (hd, routed, sign-off)
+     - -290.5 (hd, routed, sign-off)
+     - -0.083 ns, 34 endpoints (hd, fast); -0.43 ns (shift, slow)
+     - 0
+     - 0 (without the kit's extra rules)
+     - 3077.28 x 1546.02 um, 80,764 cells

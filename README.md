@@ -9,12 +9,13 @@ that straddle its time. The block is one flat level, `guntur_frc`, for IHP
 SG13G2 at 144 MHz at the slow corner, signed off in the modes `hd`, `sd` and
 `shift`. It has no hierarchy, so there is no timing across levels to close.
 
-![Routed layout, first routed run](runs/route-1.png)
+![Routed layout, second routed run](runs/route-2.png)
 
-This design is not signed off. It has been taken to GDS once and through the
-whole sign-off once (runs/route-1.rst). The misses of that run stand in
-`signoff/pending` with their figures, and the fixes that followed are being
-taken through a second routed run.
+This design is not signed off. It has been taken to GDS and through the whole
+sign-off twice (runs/route-1.rst, runs/route-2.rst). The second run ends in
+SIGNOFF OPEN: DRC, LVS, IR drop, antennas, equivalence, crossings and the gate
+simulations pass, while slack, clock skew and the electrical limits miss.
+Each miss stands in `signoff/pending` with its figure.
 
 RTL freeze: the RTL is frozen at commit b3bbcbd. At 52% utilization the
 frozen netlist gives a die of 3077.28 um x 1546.02 um (4,757,536 um2); the
@@ -23,8 +24,9 @@ derivation is in runs/place-3.rst.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | core clock, placed, before repair | WNS no worse than -0.35 ns | -0.083 ns, TNS -0.552 ns | runs/place-3.rst, 69ad763 |
-| setup, routed, hd, slow corner | WNS 0 | -8.86 ns (1,275 endpoints) | runs/route-1.rst, 3d0930b |
-| hold, routed, hd, fast corner | WNS 0 | -0.78 ns (350 endpoints) | runs/route-1.rst, 3d0930b |
+| setup, routed, hd and sd, slow corner | WNS 0 | -2.68 ns, TNS -290.5 ns (489 endpoints) | runs/route-2.rst, 61debc1 |
+| hold, routed, hd and sd, fast corner | WNS 0 | -0.083 ns (34 endpoints) | runs/route-2.rst, 61debc1 |
+| hold, routed, shift | WNS 0 | -0.43 ns slow, -0.32 ns fast (38 endpoints) | runs/route-2.rst, 61debc1 |
 | capture throughput | 288 Mpixel/s | 297.0 Mpixel/s | bench run `test=workload`, b3bbcbd |
 | output throughput | 288 Mpixel/s | 297.0 Mpixel/s | bench run `test=workload`, b3bbcbd |
 | bench | every run passes in 40 s | 12 of 12 pass; 40.6 s of CPU on a loaded machine, which the sign-off notes | `signoff run --only bench`, 6240b3a |
@@ -33,30 +35,34 @@ derivation is in runs/place-3.rst.
 | cells at synthesis | about 31,000 | 53,742 at W = 8 | runs/place-3.rst, 69ad763 |
 | utilization | 52% | 51% | runs/place-3.rst, 69ad763 |
 | region density | 65% or less | 51.2% at most (staging channel) | runs/place-3.rst, 69ad763 |
-| clock insertion | 2.7 ns or less | 3.1 to 5.1 ns (hd, slow, routed) | runs/route-1.rst, clock report |
-| clock skew | 0.6 ns or less | 0.46 to 1.98 ns (hd, slow, routed) | runs/route-1.rst, clock report |
-| static IR drop | 2.5% per rail | 0.37% (VDD), 0.12% (VSS), at 123.83 mW | runs/route-1.rst |
-| DRC | clean | clean (SRAM insides and density not checked) | runs/route-1.rst |
-| LVS | clean | clean | runs/route-1.rst |
-| antennas | none | 34 nets | runs/route-1.rst |
-| mux pulse width | 45% of the faster period | 3.054 ns against 3.03 ns (output), 6.664 ns against 6.061 ns (capture), slow corner | `make check-mux-switch`, routed netlist with SPEF, runs/route-1.rst |
-| scan shift | no bit lost in any chain | 8 chains of 2,252 or 2,253 flops, none lost | `make check-scan-shift`, runs/route-1.rst |
-| control outputs after reset | none unknown | none unknown | `make check-reset-x`, runs/route-1.rst |
+| clock insertion | 2.7 ns or less | means 2.59 ns (register) to 3.27 ns (core), greatest 4.08 ns (hd, slow, routed) | runs/route-2.rst, clock report |
+| clock skew | 0.6 ns or less | 0.45 ns (output) to 1.32 ns (core) (hd, slow, routed) | runs/route-2.rst, clock report |
+| static IR drop | 2.5% per rail | 0.10% (VDD), 0.10% (VSS), at 127.6 mW | runs/route-2.rst |
+| DRC | clean | clean, without the kit's extra rules (clean with them in runs/route-1.rst); SRAM insides and density not checked | runs/route-2.rst |
+| LVS | clean | clean | runs/route-2.rst |
+| antennas | none | none | runs/route-2.rst |
+| mux pulse width | 45% of the faster period | 3.257 ns against 3.03 ns (output), 6.624 ns against 6.061 ns (capture), slow corner | `make check-mux-switch`, routed netlist with SPEF, runs/route-2.rst |
+| scan shift | no bit lost in any chain | 8 chains of 2,277 or 2,278 flops, none lost | `make check-scan-shift`, runs/route-2.rst |
+| control outputs after reset | none unknown | `scan_out[3:0]` unknown, cause not found | `make check-reset-x`, runs/route-2.rst |
 
 ## Open items
 
 - The core clock tree, 15,335 sinks on a 3 mm die fed from the west edge,
-  has a mean insertion delay of about 4.1 ns against the limit of 2.7 ns, in
-  three tree trials and two full runs. The other trees come to 2.5 to 3.0 ns
-  once the clock muxes are held at their pins. The difference between the
-  trees makes every crossing a hold path in `shift`, which costs thousands of
-  hold buffers and still misses by up to 2 ns in the first routed run.
-- The first routed run's setup, slew and capacitance misses came from nets
-  routed round the macro rows. The rows now have an 80 um channel, and the
-  flow repairs on the global routes; the second routed run that carries these
-  fixes has not finished.
-- The crossing entries and the allowed constant outputs and unread inputs
-  have not yet been checked on a netlist.
+  has a mean insertion delay of 3.27 ns and a skew of 1.32 ns at the routed
+  database, against 2.7 ns and 0.6 ns. In `shift` the trees' differences
+  leave hold misses of up to 0.43 ns on crossings. A buffer beside each
+  root mux took the core tree's mean to 2.87 ns at global routing in a tree
+  trial.
+- The flow's layer capacitance came from the platform, which puts Metal5 at
+  less than half of what the sign-off extracts, so long Metal5 nets passed
+  the flow's repair and miss the slew and capacitance limits (305 and 115
+  pins) and setup (-2.68 ns). A fit of the sign-off's extraction over the
+  second routed run's nets gives Metal5 0.192 fF/um against the platform's
+  0.086 (runs/route-2.rst).
+- The four-state reset check finds `scan_out[3:0]` unknown after reset, and
+  its cause is not found.
+- The sign-off leaves out the kit's extra DRC rules, as a release of this
+  size does; they passed on the first routed run.
 
 ## Tools
 
@@ -80,12 +86,21 @@ PARTIAL or OPEN while the items in `signoff/pending` are open.
 
     make signoff
 
-This rebuilds the design to GDS, runs the project's own checks on the final
-netlist (clock skew and insertion per tree, the floorplan check, the
-four-state reset check, the mux pulse-width check with the SPEF and the scan
-shift check, each with its rejected bad case), then the whole sign-off. It
-takes several hours. The stages are `make synth floorplan pdn place cts route
-finish gds`, each kept in `build/` and rerun only when its inputs change.
+This rebuilds the design to GDS, then runs the whole sign-off and, beside it,
+the project's own checks on the final netlist (clock skew and insertion per
+tree, the floorplan check, the four-state reset check, the mux pulse-width
+check with the SPEF and the scan shift check, each with its rejected bad
+case). From an empty `build/` it takes about two hours on 15 cores: 80
+minutes to the GDS and 20 minutes of sign-off in the second routed run, with
+the own checks taking 35 minutes beside it. The stages are `make synth
+floorplan pdn place cts route finish gds`, each kept in `build/` and rerun
+only when its inputs change. `make signoff RECORD=1` also writes the
+sign-off's figures to `runs/signoff.csv`. `make congestion-map` draws the
+global route's use of each gcell.
+
+The sign-off leaves out the kit's extra DRC rules (`decks.extra_rules =
+false`), as a release of over 10,000 cells does. They took most of the 2.9
+hours of DRC in the first routed run, where they passed.
 
 The project's own checks stand for what the sign-off command does not
 measure: scan shift through every chain, no unknown control output after
