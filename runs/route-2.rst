@@ -289,10 +289,14 @@ tree into the core tree), and the removal misses are ``core_rst_n`` into the fir
 synchronizer, whose test clock arrives about 3.4 ns after the pin's edge at
 the slow corner.
 
-Reset check. ``scan_out[3:0]`` reads unknown from 386 ns, during and after
-reset. The flops that end chains 0 to 3 all have resets, so the cause is not
-found yet. The sign-off's gate simulation leaves ``scan_out`` out of its
-comparison.
+Reset check. The check watches ``scan_out`` with the control outputs, and
+``scan_out[2]`` reads unknown from 386 ns. A probe of the same simulation
+shows that chain 2 ends on ``slot_data[186]``, a staging read-data flop, which
+is reset to 0 and, once the core reset ends at 386 ns, takes the unwritten
+(unknown) contents of its SRAM. The control outputs (AXI4 valid, ready and
+last, ``hreadyout``, ``hresp``, ``irq``) are all known. The miss stands,
+because the check counts ``scan_out``. The sign-off's gate simulation leaves
+``scan_out`` out of its comparison.
 
 Fixes for the next run
 ----------------------

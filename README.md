@@ -43,7 +43,7 @@ derivation is in runs/place-3.rst.
 | antennas | none | none | runs/route-2.rst |
 | mux pulse width | 45% of the faster period | 3.257 ns against 3.03 ns (output), 6.624 ns against 6.061 ns (capture), slow corner | `make check-mux-switch`, routed netlist with SPEF, runs/route-2.rst |
 | scan shift | no bit lost in any chain | 8 chains of 2,277 or 2,278 flops, none lost | `make check-scan-shift`, runs/route-2.rst |
-| control outputs after reset | none unknown | `scan_out[3:0]` unknown, cause not found | `make check-reset-x`, runs/route-2.rst |
+| control outputs after reset | none unknown | control outputs known; `scan_out[2]` unknown (SRAM data at the end of chain 2) | `make check-reset-x`, runs/route-2.rst |
 
 ## Open items
 
@@ -59,8 +59,9 @@ derivation is in runs/place-3.rst.
   pins) and setup (-2.68 ns). A fit of the sign-off's extraction over the
   second routed run's nets gives Metal5 0.192 fF/um against the platform's
   0.086 (runs/route-2.rst).
-- The four-state reset check finds `scan_out[3:0]` unknown after reset, and
-  its cause is not found.
+- The four-state reset check finds `scan_out[2]` unknown after reset. Its
+  chain ends on a staging read-data flop, which takes the SRAM's unwritten
+  contents once the core reset ends.
 - The sign-off leaves out the kit's extra DRC rules, as a release of this
   size does; they passed on the first routed run.
 
