@@ -39,7 +39,8 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+# The hold margin covers the detailed routes, which left 34 hold misses of up to 0.083 ns at 0.05 ns of margin
+repair_timing -hold -hold_margin 0.1 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
