@@ -72,3 +72,12 @@ table.
      - 0
      - 0 (without the kit's extra rules)
      - 3077.28 x 1546.02 um, 80,764 cells
+   * - :doc:`route-3`
+     - 492e69f
+     - GDS and full sign-off
+     - -3.62 (hd, routed, sign-off)
+     - -231.1 (hd, routed, sign-off)
+     - -0.499 ns, 175 endpoints (hd, fast)
+     - 0
+     - 0 (without the kit's extra rules)
+     - 3077.28 x 1546.02 um, 82,212 cells

@@ -53,21 +53,6 @@ clock_tree_synthesis \
     -apply_ndr none
 report_to $stage cts.rpt {report_cts}
 
-# Drive each trunk from a sg13g2_buf_16 beside its root mux.
-# The mux cells are too weak for the first millimetre of trunk. A buffer added before the tree build was padded with
-# hundreds of delay buffers by the tree's latency balancing, so it goes in once the tree is built.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![regexp {^u_clock_reset\.u_(core_test|reg_test|cap|vo)_mux\.u_(mux|or)$} $name]} continue
-    set net [[$inst findITerm X] getNet]
-    lassign [$inst getLocation] x y
-    set buffer "clock_root_buf_[regsub -all {[^A-Za-z0-9]+} $name _]"
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -buffer_name $buffer -net_name ${buffer}_in \
-        -location [list [micron $x] [expr {[micron $y] + 3.78}]]
-    puts "trunk of [$net getName] driven by $buffer"
-}
-detailed_placement
-
 # Read the constraints again with the tree built, so that port delays count from the mean clock arrival
 set ::clock_tree_built 1
 read_constraints $sdc_file

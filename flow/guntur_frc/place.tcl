@@ -56,8 +56,7 @@ global_placement -density $place_density -timing_driven -routability_driven
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
-# Put a buffer between each port and the logic behind it, then buffer long and heavy nets and legalize
-buffer_ports -inputs -outputs
+# Buffer long and heavy nets, then legalize
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -58,7 +58,11 @@ derivation is in runs/place-3.rst.
   the flow's repair and miss the slew and capacitance limits (305 and 115
   pins) and setup (-2.68 ns). A fit of the sign-off's extraction over the
   second routed run's nets gives Metal5 0.192 fF/um against the platform's
-  0.086 (runs/route-2.rst).
+  0.086 (runs/route-2.rst). A third routed run with those values, root
+  buffers and port buffers cut the slew and capacitance misses to 178 and
+  70 pins but spread the clock trees further (core skew 1.81 ns) and grew
+  the fast-corner hold misses to 175, so the flow stays at the second run's
+  scripts (runs/route-3.rst).
 - The four-state reset check finds `scan_out[2]` unknown after reset. Its
   chain ends on a staging read-data flop, which takes the SRAM's unwritten
   contents once the core reset ends.
