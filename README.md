@@ -12,8 +12,9 @@ SG13G2 at 144 MHz at the slow corner, signed off in the modes `hd`, `sd` and
 ![Routed layout, second routed run](runs/route-2.png)
 
 This design is not signed off. It has been taken to GDS and through the whole
-sign-off twice (runs/route-1.rst, runs/route-2.rst). The second run ends in
-SIGNOFF OPEN: DRC, LVS, IR drop, antennas, equivalence, crossings and the gate
+sign-off three times (runs/route-1.rst, runs/route-2.rst, runs/route-3.rst).
+The second routed run is the reference layout, and the committed flow
+rebuilds it. It ends in SIGNOFF OPEN: DRC, LVS, IR drop, antennas, equivalence, crossings and the gate
 simulations pass, while slack, clock skew and the electrical limits miss.
 Each miss stands in `signoff/pending` with its figure.
 
