@@ -32,7 +32,7 @@ export ABC_PERIOD_PS := 6944
 export OMP_NUM_THREADS := $(NUM_THREADS)
 
 # Stage inputs, hashed by content
-SETUP_INPUTS := $(wildcard $(FLOW_LIB)/*.tcl) $(DESIGN_DIR)/setup.tcl $(SDC) $(DESIGN_JSON)
+SETUP_INPUTS := $(wildcard $(FLOW_LIB)/*.tcl) $(DESIGN_DIR)/setup.tcl $(DESIGN_DIR)/rc.tcl $(SDC) $(DESIGN_JSON)
 SYNTH_INPUTS := $(DESIGN_DIR)/synth.tcl $(RTL_FILES) $(DESIGN_JSON)
 FLOORPLAN_INPUTS := $(BUILD_DIR)/synth/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/floorplan.tcl $(PIN_ORDER)
 PDN_INPUTS := $(BUILD_DIR)/floorplan/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/pdn.tcl

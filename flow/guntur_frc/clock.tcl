@@ -18,6 +18,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Stitch the scan chains
 source $::env(DESIGN_DIR)/scan.tcl
 
+# Buffer each scan input at its port, since the chains were stitched after the other ports were buffered
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    set box [$bterm getBBox]
+    set buffer "[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]_buffer"
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [[$bterm getNet] getName] -buffer_name $buffer -net_name ${buffer}_in \
+        -location [list [expr {[micron [$box xMax]] + 10.0}] [micron [$box yMin]]]
+}
+
 # Legalize the lockup latches and buffer scan_en
 detailed_placement
 estimate_parasitics -placement
@@ -36,7 +45,7 @@ foreach inst [$block getInsts] {
 # Build the trees.
 # The kit's fanout limit of 8 holds on clock nets too, so leaves are clustered by eight. Repeaters on the upper levels
 # are 300 um apart and no buffer is weaker than sg13g2_buf_8, to keep the number of stages and so the insertion delay down. The tree gets no non-default
-# rule here, because repair_timing stops with ODB-0445 on such nets. The output trunk gets its rule after repair.
+# rule here, because repair_timing stops with ODB-0445 on such nets. The trunks get theirs after repair.
 # The core tree's clock gates and SRAMs form a tree of their own, which is clustered by eight within 100 um. Its
 # default clusters spanned 1.6 mm, and the delay buffers that balanced it against the registers added 0.6 ns.
 clock_tree_synthesis \
@@ -52,6 +61,83 @@ clock_tree_synthesis \
     -repair_clock_nets \
     -apply_ndr none
 report_to $stage cts.rpt {report_cts}
+
+# Drive each tree from its mux through a buffered trunk.
+# The tree builder leaves the mux to drive the wire to the tree's first buffers, up to 1.7 mm away, which took 1.1 ns
+# in the second routed run. A trunk of sg13g2_buf_16 every 250 um runs from beside the mux to those buffers, along the
+# corridor and then east along the macro channel nearest to them, because no cell can sit on a macro. It goes in once
+# the tree is built, because the tree's latency balancing padded a buffer added before with hundreds of delay buffers.
+set trunk_spacing 250.0
+set floorplan [json::json2dict [read_file [file join [stage_dir floorplan] floorplan.json]]]
+set channel_ys {}
+foreach region {staging_channel queue_channel} {
+    lassign [dict get $floorplan regions $region] x0 y0 x1 y1
+    lappend channel_ys [expr {($y0 + $y1) / 2.0}]
+}
+set root_muxes {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_clock_reset\.u_(core_test|reg_test|cap|vo)_mux\.u_(mux|or)$} [$inst getName]]} {
+        lappend root_muxes $inst
+    }
+}
+foreach mux $root_muxes {
+    set net [[$mux findITerm X] getNet]
+    lassign [$mux getLocation] mux_x mux_y
+    set mux_x [micron $mux_x]
+    set mux_y [micron $mux_y]
+
+    # Aim at the centre of the net's loads
+    set load_x 0.0
+    set load_y 0.0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set load_x [expr {$load_x + [micron $x]}]
+        set load_y [expr {$load_y + [micron $y]}]
+        incr loads
+    }
+    set load_x [expr {$load_x / $loads}]
+    set load_y [expr {$load_y / $loads}]
+
+    # Run north or south to the channel nearest the loads, east along it, then to the loads
+    set channel_y $mux_y
+    if {abs($load_x - $mux_x) > $trunk_spacing} {
+        foreach y $channel_ys {
+            if {$channel_y == $mux_y || abs($y - $load_y) < abs($channel_y - $load_y)} {
+                set channel_y $y
+            }
+        }
+    }
+    set legs [list $mux_x $mux_y $mux_x $channel_y $mux_x $channel_y $load_x $channel_y $load_x $channel_y $load_x $load_y]
+    set length [expr {abs($channel_y - $mux_y) + abs($load_x - $mux_x) + abs($load_y - $channel_y)}]
+    set stages [expr {max(1, int(ceil($length / $trunk_spacing)))}]
+
+    # Insert from the far end back to the mux, each buffer taking over the loads of the one after it
+    for {set stage_index [expr {$stages - 1}]} {$stage_index >= 0} {incr stage_index -1} {
+        set along [expr {$stage_index * $length / $stages}]
+        set position [list $load_x $load_y]
+        foreach {ax ay bx by} $legs {
+            set leg [expr {abs($bx - $ax) + abs($by - $ay)}]
+            if {$along <= $leg} {
+                set fraction [expr {$leg > 0 ? $along / $leg : 0.0}]
+                set position [list [expr {$ax + $fraction * ($bx - $ax)}] [expr {$ay + $fraction * ($by - $ay)}]]
+                break
+            }
+            set along [expr {$along - $leg}]
+        }
+        if {$stage_index == 0} {
+            set position [list $mux_x [expr {$mux_y + 3.78}]]
+        }
+        set buffer "clock_trunk_[regsub -all {[^A-Za-z0-9]+} [$mux getName] _]_$stage_index"
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -buffer_name $buffer -net_name ${buffer}_in \
+            -location $position
+        set net [[$mux findITerm X] getNet]
+    }
+    puts [format "trunk of %s: %d buffers over %.0f um to %d loads at (%.0f, %.0f)" [$mux getName] $stages $length \
+        $loads $load_x $load_y]
+}
+detailed_placement
 
 # Read the constraints again with the tree built, so that port delays count from the mean clock arrival
 set ::clock_tree_built 1
@@ -156,42 +242,44 @@ optimize_mirroring
 set failed [catch {check_placement -verbose -report_file_name [file join [stage_dir $stage] placement.rpt]} message]
 record_check $stage legal_placement [expr {!$failed}] [expr {$failed ? $message : "check_placement clean"}]
 
-# Route the output trunk at double width and spacing.
-# The trunk is every net of the output tree that spans more than 300 um, which covers the run along the north band to
-# the lane registers. The router has no layer range per net, so the rule cannot hold the trunk to Metal5.
-create_ndr -name output_trunk -spacing *2 -width *2
-set trunk_root [lsearch -inline -glob [dict keys $tree_sinks] *vo_mux*]
-set pending [list [[[$block findInst $trunk_root] findITerm X] getNet]]
+# Route the trunks at double width and spacing.
+# A trunk is every tree net that spans more than 300 um, which covers the runs from the muxes and, for the output and
+# capture trees, along the north band. The router has no layer range per net, so the rule cannot hold a trunk to
+# Metal5.
+create_ndr -name clock_trunk -spacing *2 -width *2
 set trunk_nets {}
-while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span > [dbu 300.0]} {
-        lappend trunk_nets [$net getName]
-    }
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-        set inst [$iterm getInst]
-        set output [expr {[string match sg13g2_slgcp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]
-        if {![regexp {^sg13g2_(buf|dlygate|slgcp)} [[$inst getMaster] getName]]} continue
-        set next [[$inst findITerm $output] getNet]
-        if {$next ne "NULL"} {
-            lappend pending $next
+foreach mux $root_muxes {
+    set pending [list [[$mux findITerm X] getNet]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span > [dbu 300.0]} {
+            lappend trunk_nets [$net getName]
+        }
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set output [expr {[string match sg13g2_slgcp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]
+            if {![regexp {^sg13g2_(buf|dlygate|slgcp)} [[$inst getMaster] getName]]} continue
+            set next [[$inst findITerm $output] getNet]
+            if {$next ne "NULL"} {
+                lappend pending $next
+            }
         }
     }
 }
 foreach name $trunk_nets {
-    assign_ndr -ndr output_trunk -net $name
+    assign_ndr -ndr clock_trunk -net $name
 }
-puts "output trunk: [llength $trunk_nets] nets over 300 um, [join [lrange $trunk_nets 0 9] {, }]"
+puts "clock trunks: [llength $trunk_nets] nets over 300 um, [join [lrange $trunk_nets 0 9] {, }]"
 
 save_stage $stage
 

@@ -49,14 +49,62 @@ if {[llength $spread] > 0} {
 }
 puts "spread: [llength $spread] cells of $spread_pattern padded by one site on each side"
 
+# Fence the register domain into the west corridor, under its pins.
+# The members are the flops of the register tree, the AHB-Lite slave and the clock and reset logic. Spread over the
+# die, they gave the register tree 1.27 ns of skew and the read path to hrdata 2.5 ns of negative slack. The fence
+# holds for global placement only, so that buffers added later are placed freely.
+set floorplan [json::json2dict [read_file [file join [stage_dir floorplan] floorplan.json]]]
+lassign [dict get $floorplan regions west_corridor] corridor_x0 corridor_y0 corridor_x1 corridor_y1
+set register_root [[[$block findInst u_clock_reset.u_reg_test_mux.u_mux] findITerm X] getNet]
+set register_cells {}
+set pending [list $register_root]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        lappend register_cells $inst
+        if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+            lappend pending [[$inst findITerm GCLK] getNet]
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_(registers|clock_reset)\.} [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        lappend register_cells $inst
+    }
+}
+set register_cells [lsort -unique $register_cells]
+set register_region [odb::dbRegion_create $block register_domain]
+$register_region setRegionType EXCLUSIVE
+odb::dbBox_create $register_region [dbu $corridor_x0] [dbu $corridor_y0] [dbu $corridor_x1] [dbu $corridor_y1]
+set register_group [odb::dbGroup_create $register_region register_domain]
+set register_area 0.0
+foreach inst $register_cells {
+    $register_group addInst $inst
+    set master [$inst getMaster]
+    set register_area [expr {$register_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+}
+puts [format "register domain: %d cells, %.0f um2, fenced into %.1f x %.1f um" [llength $register_cells] $register_area \
+    [expr {$corridor_x1 - $corridor_x0}] [expr {$corridor_y1 - $corridor_y0}]]
+
 # Place globally, timing and routability driven
 global_placement -density $place_density -timing_driven -routability_driven
+
+# Lift the fence
+foreach inst $register_cells {
+    $register_group removeInst $inst
+}
+odb::dbGroup_destroy $register_group
+odb::dbRegion_destroy $register_region
 
 # Split the tie cells next to their loads
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
-# Buffer long and heavy nets, then legalize
+# Put a buffer between each port and the logic behind it, then buffer long and heavy nets and legalize
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -31,14 +31,16 @@ if {$overflow ne "0"} {
 
 # Repair slew, load and timing on the global routes, which are longer than the placement estimate where
 # wires go round the macro rows, then route the moved nets again
+# The margins cover the sign-off's slow corner, which reads 1.12 times the extracted capacitance.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+# The hold margin covers the detailed routes, which left 34 hold misses of up to 0.083 ns at 0.05 ns of margin
+repair_timing -hold -hold_margin 0.1 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -92,8 +94,12 @@ record_check $stage antennas [expr {$antennas eq "0"}] "$antennas nets break the
 
 save_stage $stage
 
-# Report slack per clock on extracted parasitics
+# Report slack per clock on extracted parasitics.
+# The timer reads the extraction only from a SPEF, so it is written and read back.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+set spef_file [file join [stage_dir $stage] $::env(DESIGN).spef]
+write_spef $spef_file
+read_spef $spef_file
 set channel [open [file join [stage_dir $stage] timing.rpt] w]
 puts $channel [format "%-12s %10s %10s %10s %10s" clock setup_ns tns_ns hold_slow hold_fast]
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {

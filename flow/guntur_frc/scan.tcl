@@ -90,13 +90,40 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend chains [lrange $ordered $first $last]
 }
 
-# Move a synchronizer's first stage away from the end of a chain
+# Keep two kinds of flop away from the end of a chain.
+# A synchronizer's first stage would carry a crossing to scan_out. A flop that captures an SRAM's read port loads the
+# macro's unwritten contents once the core reset ends, which leaves scan_out unknown after reset.
 proc first_stage {inst} {
     return [regexp {(^|\.)meta_} [$inst getName]]
 }
+proc sram_capture {inst} {
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        if {[[$driver getMaster] isBlock]} {
+            return 1
+        }
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+proc bad_chain_end {inst} {
+    return [expr {[first_stage $inst] || [sram_capture $inst]}]
+}
 set chains [lmap flops $chains {
     set index [expr {[llength $flops] - 1}]
-    while {$index > 0 && [first_stage [lindex $flops $index]]} {
+    while {$index > 0 && [bad_chain_end [lindex $flops $index]]} {
         incr index -1
     }
     concat [lreplace $flops $index $index] [list [lindex $flops $index]]
@@ -202,7 +229,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     set last [lindex $flops end]
-    lappend report [list $chain [llength $flops] $chain_lockups [first_stage $last] $chain_trees]
+    lappend report [list $chain [llength $flops] $chain_lockups [bad_chain_end $last] $chain_trees]
     puts $channel [format "chain %d: %d flops, %d lockup latches, scan_in\[%d\] to scan_out\[%d\], trees %s" \
         $chain [llength $flops] $chain_lockups $chain $chain [join $chain_trees ", "]]
     puts $channel "  first [[lindex $flops 0] getName]"
@@ -229,4 +256,4 @@ foreach row $report {
 }
 record_check $stage scan_chains [expr {[llength $report] == $chain_count && $spread <= 1 && $stitched == $flop_total}] \
     "$chain_count chains of $lengths flops, $stitched of $flop_total scan flops, $lockups lockup latches"
-record_check $stage scan_chain_ends [expr {$bad_ends == 0}] "$bad_ends chains end on a synchronizer's first stage"
+record_check $stage scan_chain_ends [expr {$bad_ends == 0}] "$bad_ends chains end on a synchronizer's first stage or an SRAM capture flop"

@@ -13,8 +13,8 @@ set corner_libs [dict create \
     slow [list $::env(STDCELL_SLOW_LIB) {*}$::env(SRAM_SLOW_LIBS)] \
     fast [list $::env(STDCELL_FAST_LIB) {*}$::env(SRAM_FAST_LIBS)]]
 
-# Layer and via RC, read in place from the platform
-set rc_script $::env(PLATFORM_DIR)/setRC.tcl
+# Layer and via RC, the platform's with the sign-off's Metal2 to Metal5 capacitance and via resistance
+set rc_script $::env(DESIGN_DIR)/rc.tcl
 
 # Merged constraints for place and route
 set sdc_file $::env(SDC)
