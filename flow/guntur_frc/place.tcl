@@ -49,12 +49,17 @@ if {[llength $spread] > 0} {
 }
 puts "spread: [llength $spread] cells of $spread_pattern padded by one site on each side"
 
-# Fence the register domain into the west corridor, under its pins.
+# Place globally, timing and routability driven
+global_placement -density $place_density -timing_driven -routability_driven
+
+# Pull the register domain into the west corridor, under its pins.
 # The members are the flops of the register tree, the AHB-Lite slave and the clock and reset logic. Spread over the
-# die, they gave the register tree 1.27 ns of skew and the read path to hrdata 2.5 ns of negative slack. The fence
-# holds for global placement only, so that buffers added later are placed freely.
+# die, they gave the register tree 1.27 ns of skew and the read path to hrdata 2.5 ns of negative slack. The placer's
+# fence could not be used, because it counts every macro of the die as fixed area inside the region and so gave the
+# region a negative target density. Instead the box that global placement gave the domain is mapped onto the
+# corridor, which keeps the members' order, and detailed placement then legalizes them there.
 set floorplan [json::json2dict [read_file [file join [stage_dir floorplan] floorplan.json]]]
-lassign [dict get $floorplan regions west_corridor] corridor_x0 corridor_y0 corridor_x1 corridor_y1
+lassign [lmap value [dict get $floorplan regions west_corridor] {dbu $value}] corridor_x0 corridor_y0 corridor_x1 corridor_y1
 set register_root [[[$block findInst u_clock_reset.u_reg_test_mux.u_mux] findITerm X] getNet]
 set register_cells {}
 set pending [list $register_root]
@@ -76,28 +81,21 @@ foreach inst [$block getInsts] {
     }
 }
 set register_cells [lsort -unique $register_cells]
-set register_region [odb::dbRegion_create $block register_domain]
-$register_region setRegionType EXCLUSIVE
-odb::dbBox_create $register_region [dbu $corridor_x0] [dbu $corridor_y0] [dbu $corridor_x1] [dbu $corridor_y1]
-set register_group [odb::dbGroup_create $register_region register_domain]
-set register_area 0.0
-foreach inst $register_cells {
-    $register_group addInst $inst
-    set master [$inst getMaster]
-    set register_area [expr {$register_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+set xs [lmap inst $register_cells {lindex [$inst getLocation] 0}]
+set ys [lmap inst $register_cells {lindex [$inst getLocation] 1}]
+set domain_x0 [tcl::mathfunc::min {*}$xs]
+set domain_y0 [tcl::mathfunc::min {*}$ys]
+set domain_dx [expr {max(1, [tcl::mathfunc::max {*}$xs] - $domain_x0)}]
+set domain_dy [expr {max(1, [tcl::mathfunc::max {*}$ys] - $domain_y0)}]
+set margin [dbu 5.0]
+foreach inst $register_cells x $xs y $ys {
+    set width [[$inst getMaster] getWidth]
+    set new_x [expr {$corridor_x0 + $margin + int(double($x - $domain_x0) / $domain_dx * ($corridor_x1 - $corridor_x0 - 2 * $margin - $width))}]
+    set new_y [expr {$corridor_y0 + int(double($y - $domain_y0) / $domain_dy * ($corridor_y1 - $corridor_y0 - [dbu 3.78]))}]
+    $inst setLocation $new_x $new_y
 }
-puts [format "register domain: %d cells, %.0f um2, fenced into %.1f x %.1f um" [llength $register_cells] $register_area \
-    [expr {$corridor_x1 - $corridor_x0}] [expr {$corridor_y1 - $corridor_y0}]]
-
-# Place globally, timing and routability driven
-global_placement -density $place_density -timing_driven -routability_driven
-
-# Lift the fence
-foreach inst $register_cells {
-    $register_group removeInst $inst
-}
-odb::dbGroup_destroy $register_group
-odb::dbRegion_destroy $register_region
+puts [format "register domain: %d cells moved from a %.0f x %.0f um box into the corridor" [llength $register_cells] \
+    [micron $domain_dx] [micron $domain_dy]]
 
 # Split the tie cells next to their loads
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
