@@ -6,8 +6,8 @@ CHECKS_DIR := $(BUILD_ROOT)/checks
 
 # Netlists under check
 RESET_X_NETLIST ?= $(BUILD_ROOT)/guntur_frc/synth/synth.v
-MUX_NETLIST ?= $(BUILD_ROOT)/guntur_frc/synth/synth.v
-MUX_SPEF ?=
+MUX_NETLIST ?= $(BUILD_ROOT)/guntur_frc/finish/guntur_frc.v
+MUX_SPEF ?= $(BUILD_ROOT)/guntur_frc/finish/guntur_frc.spef
 SCAN_NETLIST ?= $(BUILD_ROOT)/guntur_frc/finish/guntur_frc.v
 
 .PHONY: checks checks-bad
@@ -34,15 +34,18 @@ check-reset-x-bad:
 	@$(call expect_reject,$(PYTHON) scripts/reset_x_check.py --netlist $(RESET_X_NETLIST) \
 	    --plusargs tests/cases/reset_x_core_never_reset.args --out $(CHECKS_DIR)/reset_x_bad,$@)
 
-# Pulse widths at the glitch-free mux outputs over twenty switches each way.
-# Give the routed netlist and its SPEF in MUX_NETLIST and MUX_SPEF once they exist.
+# Pulse widths at the glitch-free mux outputs over twenty switches each way,
+# on the routed netlist with delays from its SPEF at the slow and fast corners
 check-mux-switch:
-	$(PYTHON) scripts/mux_switch_check.py --netlist $(MUX_NETLIST) $(if $(MUX_SPEF),--spef $(MUX_SPEF)) \
-	    --out $(CHECKS_DIR)/mux_switch
+	$(PYTHON) scripts/mux_switch_check.py --netlist $(MUX_NETLIST) --spef $(MUX_SPEF) \
+	    --corner slow --corner fast --out $(CHECKS_DIR)/mux_switch
 
+# The plain mux must be rejected at each corner on its own
 check-mux-switch-bad:
 	@$(call expect_reject,$(PYTHON) scripts/mux_switch_check.py --mux-rtl tests/cases/clock_mux_plain.sv \
-	    --out $(CHECKS_DIR)/mux_switch_bad,$@)
+	    --corner slow --out $(CHECKS_DIR)/mux_switch_bad/slow,$@ at the slow corner)
+	@$(call expect_reject,$(PYTHON) scripts/mux_switch_check.py --mux-rtl tests/cases/clock_mux_plain.sv \
+	    --corner fast --out $(CHECKS_DIR)/mux_switch_bad/fast,$@ at the fast corner)
 
 # A pattern through every scan chain of the stitched netlist
 check-scan-shift:

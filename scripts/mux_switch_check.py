@@ -55,6 +55,7 @@ read_verilog $::env(SDF_NETLIST)
 link_design $::env(SDF_TOP)
 if {$::env(SDF_SPEF) ne ""} {
     read_spef $::env(SDF_SPEF)
+    report_parasitic_annotation -report_unannotated
 }
 if {$::env(SDF_OUTPUT_LOAD) ne ""} {
     set_load $::env(SDF_OUTPUT_LOAD) [all_outputs]
@@ -147,15 +148,52 @@ def write_cone(netlist, cells, inputs, outputs, select, path):
     text += [f"  output {port};" for port in outputs]
     text += [f"  wire {wire};" for wire in sorted(wires)]
     path.write_text("\n".join(text + lines + ["endmodule", ""]))
-    return ports
+    return ports, names
 
 
-def cone_sdf(text, cells):
-    """Keep the cone's cells and what Icarus can annotate. Its SDF reader takes
-    neither COND nor INTERCONNECT entries, nor min::max triples with an empty
-    typical value, so conditional arcs and wire delays are dropped and the late
-    value is kept. Timing checks are dropped too, since Icarus ignores them."""
-    wanted = {plain(name) for name in cells}
+def split_pin(token):
+    """Instance and pin of an SDF port path, or no instance for a port."""
+    match = re.match(r"^(.*[^\\])\.([A-Za-z0-9_]+)$", token)
+    if not match:
+        return None, token.replace("\\", "")
+    return match.group(1).replace("\\", ""), match.group(2)
+
+
+def cone_wire(line, netlist, cone_names, cone_ports, net_names):
+    """An INTERCONNECT entry in the cone's names, or None when it feeds no cone pin."""
+    match = re.match(r"\s*\(INTERCONNECT\s+(\S+)\s+(\S+)\s+(.*)\)\s*$", line)
+    if not match:
+        return None
+    source, sink, values = match.groups()
+    sink_instance, sink_pin = split_pin(sink)
+    name = cone_names.get(plain(sink_instance or ""))
+    if name is None:
+        return None
+    master, pins = netlist.instances[name]
+    net = pins.get(sink_pin)
+    if not net or "'" in net or (master.startswith("sg13g2_sdf") and sink_pin in ("SCD", "SCE")):
+        return None
+
+    # Name the source as the cone sees it
+    source_instance, source_pin = split_pin(source)
+    cone_net = net_names.get(netlist.find(net))
+    if source_instance and plain(source_instance) in cone_names:
+        source = f"{plain(source_instance)}.{source_pin}"
+    elif cone_net in cone_ports:
+        source = cone_net
+    else:
+        return None
+    delay = max((float(value) for value in re.findall(r"-?[0-9]+\.?[0-9]*", values)), default=0.0)
+    return f"    (INTERCONNECT {source} {plain(name)}.{sink_pin} {values})", delay
+
+
+def cone_sdf(text, cells, netlist, net_names, cone_ports):
+    """Keep the cone's cells and wires in a form that Icarus can annotate. Its
+    SDF reader takes no COND entries, nor min::max triples with an empty
+    typical value, so conditional arcs are dropped and the late value is kept.
+    Wire delays are renamed to the cone's instances and ports and need
+    -ginterconnect. Timing checks are dropped too, since Icarus ignores them."""
+    cone_names = {plain(name): name for name in cells}
     before, blocks, after = [], [], []
     block = None
     depth = 0
@@ -172,12 +210,29 @@ def cone_sdf(text, cells):
             blocks.append(block)
             block = None
 
-    # Keep the cone's cells
+    # Keep the wires into cone pins
+    wires = []
+    longest = 0.0
+    for block in blocks:
+        if not re.search(r"\(INSTANCE\s*\)", "\n".join(block[:4])):
+            continue
+        for line in block:
+            if line.strip().startswith("(INTERCONNECT"):
+                wire = cone_wire(line, netlist, cone_names, cone_ports, net_names)
+                if wire:
+                    wires.append(wire[0])
+                    longest = max(longest, wire[1])
     kept = []
+    if wires:
+        kept.append("\n".join([" (CELL", '  (CELLTYPE "mux_cone")', "  (INSTANCE)", "  (DELAY", "   (ABSOLUTE"]
+                              + wires + ["   )", "  )", " )"]))
+
+    # Keep the cone's cells
+    cells_kept = 0
     for block in blocks:
         match = re.search(r"\(INSTANCE\s*([^)]*)\)", "\n".join(block))
         instance = plain(match.group(1).replace("\\", "")) if match else ""
-        if not instance or instance not in wanted:
+        if not instance or instance not in cone_names:
             continue
         lines = []
         skip = 0
@@ -193,27 +248,45 @@ def cone_sdf(text, cells):
                 line = f"  (INSTANCE {instance})"
             lines.append(line)
         kept.append("\n".join(lines))
+        cells_kept += 1
 
     # Keep single values and drop empty delay groups
     text = "\n".join(before + kept + after) + "\n"
     text = re.sub(r"(-?[0-9.]+)::(-?[0-9.]+)", r"\2", text)
     text = re.sub(r"\(ABSOLUTE\s*\)", "", text)
     text = re.sub(r"\(DELAY\s*\)", "", text)
-    return text, len(kept)
+    return text, cells_kept, len(wires), longest
+
+
+def annotated_drivers(log_path, netlist, cells, inputs):
+    """Count the cone's drivers that OpenSTA found parasitics for. A driver
+    without them would leave its wire at zero delay."""
+    text = log_path.read_text()
+    match = re.search(r"Found (\d+) unannotated drivers", text)
+    if not match:
+        fail(f"no parasitic annotation report in {log_path}")
+    unannotated = {line.strip().replace("\\", "") for line in text.splitlines() if line.startswith(" ")}
+    drivers = set(inputs)
+    for name in cells:
+        master, pins = netlist.instances[name]
+        drivers.update(f"{name}/{pin}" for pin, net in pins.items() if net and pin in netlist.outputs.get(master, ()))
+    missing = sorted(drivers & unannotated)
+    if missing:
+        fail(f"no parasitics for {len(missing)} cone drivers in {log_path}: {', '.join(missing[:5])}")
+    return len(drivers)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", default="build/guntur_frc/synth/synth.v",
-                        help="the block's netlist, synthesized or routed, or a clock_reset netlist")
-    parser.add_argument("--sdf", action="append", default=[], metavar="CORNER=FILE",
-                        help="delays for a corner; default: written by OpenSTA at the slow and fast corners")
-    parser.add_argument("--spef", help="parasitics to read before writing the delays")
+    parser.add_argument("--netlist", default="build/guntur_frc/finish/guntur_frc.v", help="the routed netlist")
+    parser.add_argument("--spef", default="build/guntur_frc/finish/guntur_frc.spef", help="its parasitics")
     parser.add_argument("--mux-rtl", help="synthesize clock_reset alone with this source of clock_mux_glitchfree")
+    parser.add_argument("--corner", action="append", choices=list(CORNERS), help="default: every corner")
     parser.add_argument("--out", default="build/checks/mux_switch")
     args = parser.parse_args()
 
     os.chdir(ROOT)
+    started = time.monotonic()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     pdk_root = os.environ.get("PDK_ROOT")
@@ -224,8 +297,10 @@ def main():
     sram_lib_dir = Path(pdk_root, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lib")
     cells = Path(pdk_root, "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "verilog")
     macros = json.loads(Path("design.json").read_text())["macros"]
+    corners = args.corner or list(CORNERS)
 
-    # Synthesize the unit alone with another mux, or take the given netlist
+    # Synthesize the unit alone with another mux, or take the routed netlist and its parasitics
+    spef = None
     if args.mux_rtl:
         netlist_path = out / "clock_reset.v"
         files = [args.mux_rtl if name.endswith("clock_mux_glitchfree.sv") else name for name in UNIT_FILES]
@@ -237,8 +312,14 @@ def main():
         run_logged(["yosys", "-c", str(script)], out / "synth.log", env)
     else:
         netlist_path = Path(args.netlist)
-        if not netlist_path.is_file():
-            fail(f"{netlist_path} is missing")
+        spef = Path(args.spef)
+        for path in (netlist_path, spef):
+            if not path.is_file():
+                fail(f"{path} is missing")
+        header = dict(re.findall(r"^\*(DESIGN|PROGRAM|DATE) \"([^\"]*)\"", spef.read_text(errors="replace")[:2000],
+                                 re.M))
+        say(f"parasitics {spef}: one extraction of {header.get('DESIGN', '?')} by {header.get('PROGRAM', '?')}"
+            f" ({header.get('DATE', 'no date')})")
     say(f"netlist {netlist_path}")
 
     # Find the mux outputs and the select
@@ -263,7 +344,7 @@ def main():
     # Cut out the cone that drives both mux outputs
     cone_cells, cone_inputs = mux_cone(netlist, outputs, select)
     cone_path = out / "mux_cone.v"
-    ports = write_cone(netlist, cone_cells, cone_inputs, outputs, select, cone_path)
+    ports, net_names = write_cone(netlist, cone_cells, cone_inputs, outputs, select, cone_path)
     masters = sorted({netlist.instances[name][0] for name in cone_cells})
     say(f"{netlist.top}: mux cone of {len(cone_cells)} cells from {', '.join(sorted(cone_inputs))} and the select,"
         f" read in {time.monotonic() - start:.0f} s")
@@ -277,21 +358,20 @@ def main():
     connections += [f".{port}({port})" for port in outputs]
     (out / "mux_dut.svh").write_text(f"`define MUX_DUT mux_cone dut ({', '.join(connections)});\n")
 
-    # Write the delays for each corner with OpenSTA unless given. With parasitics
-    # they come from the whole netlist. Without, they come from the cone alone
+    # Write the delays for each corner with OpenSTA. With parasitics they come
+    # from the whole routed netlist. Without, they come from the cone alone
     # with each mux output loaded by one clock tree root buffer, because before
     # clock tree synthesis a mux output drives every flop of its tree and its
     # delays would be far off.
-    delays = dict(item.partition("=")[::2] for item in args.sdf)
+    delays = {}
     used_macros = [name for name in macros if any(master == name for master, _ in netlist.instances.values())]
-    for corner, (cell_lib, sram_corner) in CORNERS.items():
-        if corner in delays:
-            continue
+    for corner in corners:
+        cell_lib, sram_corner = CORNERS[corner]
         sdf = out / f"delays_{corner}.sdf"
         libs = [str(lib_dir / cell_lib)]
-        if args.spef:
+        if spef:
             libs += [str(sram_lib_dir / f"{name}_{sram_corner}.lib") for name in used_macros]
-            env = dict(os.environ, SDF_NETLIST=str(netlist_path), SDF_TOP=netlist.top, SDF_SPEF=args.spef,
+            env = dict(os.environ, SDF_NETLIST=str(netlist_path), SDF_TOP=netlist.top, SDF_SPEF=str(spef),
                        SDF_OUTPUT_LOAD="")
         else:
             env = dict(os.environ, SDF_NETLIST=str(cone_path), SDF_TOP="mux_cone", SDF_SPEF="",
@@ -299,40 +379,59 @@ def main():
         env.update(SDF_LIBS=" ".join(libs), SDF_OUT=str(sdf))
         script = out / "write_sdf.tcl"
         script.write_text(WRITE_SDF)
+        say(f"{corner} corner: writing delays with OpenSTA, cells from {cell_lib}")
         run_logged(["sta", "-no_init", "-no_splash", "-exit", str(script)], out / f"sdf_{corner}.log", env)
-        delays[corner] = str(sdf)
-        if args.spef:
-            say(f"{corner} corner: delays written by OpenSTA from {netlist_path} and {args.spef}")
+        delays[corner] = sdf
+        if spef:
+            drivers = annotated_drivers(out / f"sdf_{corner}.log", netlist, cone_cells, cone_inputs)
+            say(f"{corner} corner: parasitics found for all {drivers} drivers of the cone")
+
+            # The flow extracts once with the kit's nominal rules, so both corners see the same wires
+            if corner == "slow":
+                say(f"{corner} corner: wire delays rest on {spef.name}, the flow's one extraction with the kit's"
+                    f" nominal rules, not raised to a maximum-RC corner")
+            else:
+                say(f"{corner} corner: wire delays rest on the same nominal extraction as the slow corner"
+                    f" ({spef.name}), not on a minimum-RC one, and differ from the slow corner's only through"
+                    f" the fast cells that drive them")
         else:
-            say(f"{corner} corner: delays written by OpenSTA from the cone, outputs loaded with {ROOT_BUFFER_LOAD_PF} pF")
+            say(f"{corner} corner: no parasitics, cone outputs loaded with {ROOT_BUFFER_LOAD_PF} pF")
 
     # Simulate each corner
-    passed = True
-    for corner, source in delays.items():
-        if not Path(source).is_file():
-            fail(f"{source} is missing")
+    results = []
+    for corner in corners:
         sdf = out / f"mux_cone_{corner}.sdf"
-        text, annotated = cone_sdf(Path(source).read_text(), cone_cells)
+        text, annotated, wires, longest = cone_sdf(delays[corner].read_text(), cone_cells, netlist, net_names,
+                                                   set(ports) | set(outputs))
         sdf.write_text(text)
-        say(f"{corner} corner: delays of {annotated} of {len(cone_cells)} cone cells from {source}")
+        say(f"{corner} corner: delays of {annotated} of {len(cone_cells)} cone cells and {wires} wires"
+            f" (longest {longest:.3f} ns) from {delays[corner]}")
+        if spef and wires == 0:
+            fail(f"{corner} corner: no wire delay reached the cone")
         image = out / f"mux_switch_{corner}.vvp"
-        run_logged(["iverilog", "-g2012", "-gspecify", f'-DSDF_FILE="{sdf}"', f"-I{out}", "-o", str(image),
-                    "-s", "mux_switch_tb", "tests/reset_x/mux_switch_tb.sv", str(cone_path),
+        run_logged(["iverilog", "-g2012", "-gspecify", "-ginterconnect", f'-DSDF_FILE="{sdf}"', f"-I{out}",
+                    "-o", str(image), "-s", "mux_switch_tb", "tests/reset_x/mux_switch_tb.sv", str(cone_path),
                     str(cells / "sg13g2_stdcell.v"), str(cells / "sg13g2_udp.v")],
                    out / f"build_{corner}.log")
         say(f"{corner} corner: simulating")
         start = time.monotonic()
         verdict = None
-        sdf_errors = 0
+        sdf_problems = 0
+        narrowest = {}
         with open(out / f"run_{corner}.log", "w") as log:
             run = subprocess.Popen(["vvp", "-n", str(image)], stdout=subprocess.PIPE,
                                    stderr=subprocess.STDOUT, text=True)
             for line in run.stdout:
                 log.write(line)
-                if "SDF ERROR" in line:
-                    sdf_errors += 1
-                    if sdf_errors <= 5:
+                if "SDF ERROR" in line or "SDF WARNING" in line:
+                    sdf_problems += 1
+                    if sdf_problems <= 5:
                         say(f"{corner} corner: {line.strip()}")
+                pulse = re.match(r"mux_switch: (clk_\w+) \d+ edges, narrowest high ([0-9.]+) ns, low ([0-9.]+) ns,"
+                                 r" limit ([0-9.]+) ns", line)
+                if pulse:
+                    narrowest[pulse.group(1)] = (min(float(pulse.group(2)), float(pulse.group(3))),
+                                                 float(pulse.group(4)))
                 if line.startswith("mux_switch:"):
                     print(f"mux_switch: {corner}:{line[len('mux_switch:'):]}", end="", flush=True)
                     if line.startswith("mux_switch: PASS"):
@@ -341,15 +440,22 @@ def main():
                         verdict = False
             run.wait()
         say(f"{corner} corner: ran in {time.monotonic() - start:.0f} s, log in {out / f'run_{corner}.log'}")
-        if sdf_errors:
-            fail(f"{corner} corner: {sdf_errors} SDF errors, so the delays were not all annotated")
-        if verdict is None:
-            fail(f"{corner} corner: the testbench gave no verdict")
-        if not verdict:
-            passed = False
+        if sdf_problems:
+            fail(f"{corner} corner: {sdf_problems} SDF errors or warnings, so the delays were not all annotated")
+        if verdict is None or set(narrowest) != set(outputs):
+            fail(f"{corner} corner: the testbench gave no verdict or no pulse widths")
+        results.append((corner, verdict, narrowest))
 
-    say("PASS" if passed else "FAIL")
-    sys.exit(0 if passed else 1)
+    # Summarize
+    for corner, verdict, narrowest in results:
+        for port, (width, limit) in sorted(narrowest.items()):
+            say(f"{corner} corner: {port} narrowest pulse {width:.3f} ns, limit {limit:.3f} ns,"
+                f" {'PASS' if width >= limit else 'FAIL'}")
+    failed = [corner for corner, verdict, _ in results if not verdict]
+    say(f"{' and '.join(corners)} {'corners' if len(corners) > 1 else 'corner'} checked in"
+        f" {time.monotonic() - started:.0f} s")
+    say(f"FAIL at {', '.join(failed)}" if failed else "PASS")
+    sys.exit(1 if failed else 0)
 
 
 if __name__ == "__main__":
