@@ -107,7 +107,7 @@ def measure(args, spef, mode, sdc, corner):
     log = args.work / f"{mode}_{corner}.log"
     print(f"clock report: timing {mode} at the {corner} corner", flush=True)
     if spef is None:
-        parasitics = "source $::env(PLATFORM_DIR)/setRC.tcl\nestimate_parasitics -placement"
+        parasitics = f"source {Path(os.environ['DESIGN_DIR'], 'rc.tcl').resolve()}\nestimate_parasitics -placement"
     else:
         parasitics = f"read_spef {spef.resolve()}"
     script = READ_VIEWS + MEASURE.format(corner=corner.upper(), odb=args.odb.resolve(), parasitics=parasitics,

@@ -60,6 +60,9 @@ global_placement -density $place_density -timing_driven -routability_driven
 # corridor, which keeps the members' order, and detailed placement then legalizes them there.
 set floorplan [json::json2dict [read_file [file join [stage_dir floorplan] floorplan.json]]]
 lassign [lmap value [dict get $floorplan regions west_corridor] {dbu $value}] corridor_x0 corridor_y0 corridor_x1 corridor_y1
+
+# Use the corridor's full height, up to the core's north edge, as the west pins run that far
+set corridor_y1 [[$block getCoreArea] yMax]
 set register_root [[[$block findInst u_clock_reset.u_reg_test_mux.u_mux] findITerm X] getNet]
 set register_cells {}
 set pending [list $register_root]
@@ -81,6 +84,47 @@ foreach inst [$block getInsts] {
     }
 }
 set register_cells [lsort -unique $register_cells]
+
+# Take along the logic in front of the members and of the AHB-Lite outputs, back to the nearest flop or port.
+# Synthesis names that logic after the flop it feeds, not after u_registers, and left behind it would sit where the
+# members were, up to 1 mm away. Nets of more than 32 pins, such as the resets, are not followed.
+set members [dict create]
+foreach inst $register_cells {
+    dict set members [$inst getName] 1
+}
+set pending {}
+foreach inst $register_cells {
+    if {![[$inst getMaster] isSequential]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL" && [[$iterm getMTerm] getName] ne "CLK"} {
+            lappend pending [$iterm getNet]
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [regexp {^(hrdata|hreadyout|hresp|irq)} [$bterm getName]]} {
+        lappend pending [$bterm getNet]
+    }
+}
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set cell [$iterm getInst]
+        set master [$cell getMaster]
+        if {[dict exists $members [$cell getName]] || [$master isSequential] || [$master isBlock]} continue
+        if {[string match sg13g2_tie* [$master getName]]} continue
+        dict set members [$cell getName] 1
+        lappend register_cells $cell
+        foreach input [$cell getITerms] {
+            if {[$input isInputSignal]} {
+                lappend pending [$input getNet]
+            }
+        }
+    }
+}
 set xs [lmap inst $register_cells {lindex [$inst getLocation] 0}]
 set ys [lmap inst $register_cells {lindex [$inst getLocation] 1}]
 set domain_x0 [tcl::mathfunc::min {*}$xs]
