@@ -67,6 +67,7 @@ report_to $stage cts.rpt {report_cts}
 # in the second routed run. A trunk of sg13g2_buf_16 every 250 um runs from beside the mux to those buffers, along the
 # corridor and then east along the macro channel nearest to them, because no cell can sit on a macro. It goes in once
 # the tree is built, because the tree's latency balancing padded a buffer added before with hundreds of delay buffers.
+package require json
 set trunk_spacing 250.0
 set floorplan [json::json2dict [read_file [file join [stage_dir floorplan] floorplan.json]]]
 set channel_ys {}
