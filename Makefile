@@ -41,3 +41,4 @@ signoff: gds
 include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk
+include flow/correlation.mk
