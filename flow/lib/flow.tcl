@@ -70,6 +70,24 @@ proc load_stage {stage} {
     use_ideal_clocks
 }
 
+# Read an extracted SPEF at each corner with its capacitance scaled as the sign-off scales it.
+# The timer takes extracted wires only from a SPEF, and the flow's extraction is nominal, so a copy with the corner's
+# capacitance unit is written beside it for each corner in capacitance_scale.
+proc read_corner_spefs {spef} {
+    set text [read_file $spef]
+    if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT SCALE PF\n" template]} {
+        error "$spef has no capacitance unit of 1 PF to scale"
+    }
+    dict for {corner scale} $::capacitance_scale {
+        set path "[file rootname $spef]_$corner.spef"
+        set channel [open $path w]
+        puts -nonewline $channel [string map [list "*C_UNIT SCALE PF" "*C_UNIT $scale PF"] $template]
+        close $channel
+        read_spef -corner $corner $path
+        puts "read $path with the capacitance scaled by $scale"
+    }
+}
+
 proc save_stage {stage} {
     write_db [file join [stage_dir $stage] $::env(DESIGN).odb]
 }
