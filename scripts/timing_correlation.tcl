@@ -12,8 +12,23 @@ foreach lib [list $::env(STDCELL_${key}_LIB) {*}$::env(SRAM_${key}_LIBS)] {
     read_liberty $lib
 }
 
-# Read the routed database and the flow's own extraction
+# Read the routed database and the flow's own extraction, with the capacitance scaled for this corner as the flow's
+# layer RC file scales it
 read_db $::env(CORRELATION_ODB)
+source $::env(DESIGN_DIR)/rc.tcl
+set scale [dict get $::capacitance_scale $corner]
+set source [open $spef]
+set text [read $source]
+close $source
+if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" text]} {
+    error "$spef has no capacitance unit of 1 PF to scale"
+}
+set spef [file join $out flow_$corner.spef]
+set channel [open $spef w]
+puts -nonewline $channel $text
+close $channel
+unset text
+puts "flow SPEF read with the capacitance scaled by $scale"
 read_spef $spef
 
 # Read the mode's constraints on the built tree, with the checks that the sign-off turns on
