@@ -439,6 +439,11 @@ acknowledged.
   The raster restarts in vertical blanking. The output queues are emptied, the
   core side waits while they are held, and the lanes drop stale data until the
   flags match. Every picture line that is sent lands on its own raster line.
+  The reset raises no raster event in the core domain, and no output picture
+  starts until the restarted raster reaches its next picture start. If the
+  synthesizer had finished its picture when the reset came, the reader is done
+  with its slot A, and a camera at the raster's rate does not slip while the
+  output domain is held in reset.
 
 ``hresetn`` alone
   The registers return to their reset values, and that configuration is sent

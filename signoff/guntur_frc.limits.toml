@@ -121,3 +121,10 @@ min = 288
 [[goal]]
 figure = "bench_output_mpixel_per_s"
 min = 288
+
+# Outline at RTL freeze: 52% utilization of the frozen netlist in a 2:1 core,
+# die 3077.28 x 1546.02 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 4757600

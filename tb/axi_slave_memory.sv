@@ -63,6 +63,8 @@ module axi_slave_memory
   bit aw_stall = 1'b0;
   bit ar_stall = 1'b0;
   bit response_hold = 1'b0;
+  int w_stall_every = 0;
+  int w_stall_cycles = 0;
   int w_freeze_after = -1;
   int r_freeze_after = -1;
   bit w_frozen = 1'b0;
@@ -480,7 +482,8 @@ module axi_slave_memory
       // Ready for the next edge
       next_awready = !aw_stall && !chance(ready_low_percent);
       next_arready = !ar_stall && !chance(ready_low_percent);
-      next_wready = !w_frozen && !chance(ready_low_percent);
+      next_wready = !w_frozen && !chance(ready_low_percent)
+                    && !(w_stall_every > 0 && cycle % w_stall_every < w_stall_cycles);
 
       // B response for the next edge
       if (bvalid && !bready) begin

@@ -8,6 +8,7 @@ package frc_bench_pkg;
   localparam int CAMS = 4;
   localparam int HISTORY = 64;
   localparam int SEG_W = 8;
+  localparam int MAX_SEGMENTS = 1920 / SEG_W;
 
   // Capture states of a camera
   localparam int GATE_BLOCKED = 0;
@@ -252,18 +253,19 @@ package frc_bench_pkg;
 
     // Moving flags of a whole line after dilation
     static function void line_flags(int cam, int picture_a, int picture_b, int line, int line_pixels,
-                                    bit interlaced, output bit moving [64], output bit raw [64]);
+                                    bit interlaced, output bit moving [MAX_SEGMENTS],
+                                    output bit raw [MAX_SEGMENTS]);
       int segments;
       int above;
-      bit raw_above [66];
+      bit raw_above [MAX_SEGMENTS + 2];
       segments = line_pixels / SEG_W;
       above = interlaced ? line - 2 : line - 1;
-      for (int s = 0; s < 66; s++)
+      for (int s = 0; s < MAX_SEGMENTS + 2; s++)
         raw_above[s] = 1'b0;
       if (above >= 0)
         for (int s = 0; s < segments; s++)
           raw_above[s + 1] = raw_flag(cam, picture_a, picture_b, above, s, line_pixels, interlaced);
-      for (int s = 0; s < 64; s++) begin
+      for (int s = 0; s < MAX_SEGMENTS; s++) begin
         raw[s] = 1'b0;
         moving[s] = 1'b0;
       end

@@ -645,6 +645,32 @@ module guntur_frc_tb;
     final_pending = 1'b0;
   end
 
+  // A picture sent whole while capture was sure reaches memory whole, or not at all when it was dropped
+  function automatic void check_pictures_written(realtime settled);
+    int slot;
+    int expected;
+    int whole;
+    whole = 0;
+    for (int cam = 0; cam < CAMS; cam++)
+      for (int picture = valid_from[cam]; picture < pic_count[cam]; picture++) begin
+        if (picture < pic_count[cam] - HISTORY)
+          continue;
+        slot = slot_of(picture);
+        if (pic_state[cam][slot] != PIC_SENT || pic_gate[cam][slot] != GATE_SURE || pic_end[cam][slot] > settled)
+          continue;
+        expected = ((pic_lines[cam][slot] < int'(cam_lines[cam])) ? pic_lines[cam][slot] : int'(cam_lines[cam]))
+                   * pic_lp[cam][slot] / 2;
+        if (pic_words[cam][slot] == expected)
+          whole++;
+        else if (pic_words[cam][slot] != 0)
+          fail($sformatf("camera %0d picture %0d: %0d of %0d pixel pairs reached memory", cam, picture,
+                         pic_words[cam][slot], expected));
+      end
+    if (whole == 0)
+      fail("no picture reached memory whole");
+    note($sformatf("%0d pictures reached memory whole", whole));
+  endfunction
+
   task automatic finish_run();
     note($sformatf("segments: %0d blended, %0d woven from A, %0d woven from B, %0d dilated, %0d from the line above",
                    blend_segments, weave_a_segments, weave_b_segments, dilated_segments, above_only_segments));
@@ -1032,6 +1058,9 @@ module guntur_frc_tb;
   // Lines of five beats, so that every write burst has an even AWLEN
   task automatic test_reset_vo();
     int shown_before [CAMS];
+    int restart_pictures;
+    int slips_before [CAMS];
+    logic [31:0] value;
     hd_raster(40, 192, 8, 16);
     clocks(1'b1, 1'b0, 1'b0);
     watchdog_ns = 0.8e6;
@@ -1062,7 +1091,45 @@ module guntur_frc_tb;
     note("vo_rst_n released");
     write_register(REG_CTRL, ctrl_value());
     wait_lanes_locked(100000.0);
+    restart_pictures = raster_pictures[0];
     wait_shown(2, 8);
+
+    // Assert again early in vertical blanking, after an odd number of raster pictures since the restart
+    // so that the raster's picture toggle is away from its reset level, and hold it over two camera periods
+    wait_raster_pictures(1);
+    if ((raster_pictures[0] - restart_pictures) % 2 == 0)
+      wait_raster_pictures(1);
+    #(raster_picture_time[0] + real'(v_active + 3) * line_ns() - $realtime);
+    for (int cam = 0; cam < CAMS; cam++) begin
+      u_ahb.read(REG_CAM_COUNT + 12'(16 * cam), value);
+      slips_before[cam] = value[31:16];
+    end
+    @(posedge vo_hd_clk);
+    #1;
+    vo_reset_change = $realtime;
+    vo_rst_n = 1'b0;
+    for (int cam = 0; cam < CAMS; cam++) begin
+      lenient_until[cam] = $realtime + 4.5 * picture_ns();
+      order_reset_at[cam] = $realtime;
+    end
+    note("vo_rst_n asserted in vertical blanking");
+    #(2.5 * picture_ns());
+    @(posedge hclk);
+    #1;
+    vo_reset_change = $realtime;
+    vo_rst_n = 1'b1;
+    note("vo_rst_n released");
+    write_register(REG_CTRL, ctrl_value());
+    wait_lanes_locked(100000.0);
+    wait_shown(1, 8);
+
+    // The finished picture's slots stay free for the writer, so cameras at the raster's rate never slip
+    for (int cam = 0; cam < CAMS; cam++) begin
+      u_ahb.read(REG_CAM_COUNT + 12'(16 * cam), value);
+      if (value[31:16] != slips_before[cam])
+        fail($sformatf("camera %0d slipped %0d times across an output reset in vertical blanking", cam,
+                       value[31:16] - slips_before[cam]));
+    end
     final_checks(3, 1'b0, 1'b0);
   endtask
 
@@ -1212,23 +1279,45 @@ module guntur_frc_tb;
       fail("no segment was set by the line above alone");
   endtask
 
-  // Lines of 512 pixels fill the whole flag line of the motion detector. Two periods of a camera are
-  // shorter than 32 lines, so every phase is 63. The cameras run a line short to show sooner.
+  // Lines of 512 and then 848 pixels (64 and 106 segments) take the line above from two taps of the flag
+  // line, a power of two and a length that no standard raster uses. Two periods of a camera are shorter
+  // than 32 lines, so every phase is 63. The cameras run a line short to show sooner.
   task automatic test_long_line();
-    hd_raster(512, 520, 2, 4);
+    int line_lengths [2] = '{512, 848};
+    int above_before;
     clocks(1'b1, 1'b0, 1'b0);
-    for (int cam = 0; cam < CAMS; cam++)
-      set_camera(cam, 520, 3, 2);
     pattern = PATTERN_MOTION;
     start_line = '{0, 0, 0, 0};
-    watchdog_ns = 0.5e6;
-    bring_up();
-    start_cameras(1'b0);
-    wait_shown(1, 8);
-    note("all cameras shown, checking long lines");
+    watchdog_ns = 0.6e6;
+    foreach (line_lengths[k]) begin
+      hd_raster(line_lengths[k], line_lengths[k] + 8, 2, 4);
+      for (int cam = 0; cam < CAMS; cam++)
+        set_camera(cam, line_lengths[k] + 8, 3, 2);
+      above_before = above_only_segments;
+      bring_up();
+      start_cameras(1'b0);
+      wait_shown(1, 8);
+      note($sformatf("all cameras shown in lines of %0d pixels", line_lengths[k]));
+      if (above_only_segments == above_before)
+        fail($sformatf("no segment was set by the line above alone in lines of %0d pixels", line_lengths[k]));
+
+      // Reset every domain before the next line length
+      if (k == 0) begin
+        for (int cam = 0; cam < CAMS; cam++) begin
+          stop_camera(cam);
+          abandon_all(cam);
+        end
+        hresetn = 1'b0;
+        #1;
+        vo_reset_change = $realtime;
+        core_rst_n = 1'b0;
+        cap_rst_n = 1'b0;
+        vo_rst_n = 1'b0;
+        note("every reset asserted");
+        #1000;
+      end
+    end
     final_checks(1, 1'b1, 1'b0);
-    if (above_only_segments == 0)
-      fail("no segment was set by the line above alone");
   endtask
 
   // Change format under traffic through CTRL.SD
@@ -1304,6 +1393,11 @@ module guntur_frc_tb;
     u_memory.response_gap_percent = 30;
     u_memory.b_latency_max = 20;
     u_memory.r_latency_max = 24;
+
+    // Hold wready low for nine cycles in every 61, longer than a beat takes to pack, so that beats queue
+    // behind a waiting one
+    u_memory.w_stall_every = 61;
+    u_memory.w_stall_cycles = 9;
     start_cameras();
     wait_shown(1, 8);
 
@@ -1357,6 +1451,7 @@ module guntur_frc_tb;
     if (underflowed == lines_before)
       fail("no line underflowed while every R beat was held");
     #2000;
+    check_pictures_written($realtime - 4.0 * line_ns());
     final_checks(2, 1'b0, 1'b0);
   endtask
 

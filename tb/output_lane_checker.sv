@@ -12,7 +12,7 @@ module output_lane_checker
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MAX_PAIRS = 256;
+  localparam int MAX_PAIRS = 1920 / 2;
   localparam int MAX_CANDIDATES = 512;
   localparam int WINDOW = 12;
 
@@ -122,7 +122,7 @@ module output_lane_checker
 
   // Check one line against a pair of pictures and a phase
   function automatic int match_line(int index, int picture_a, int picture_b, int phase_value, int picture_line,
-                                    input bit moving [64]);
+                                    input bit moving [MAX_SEGMENTS]);
     int cam;
     int pairs;
     int slot;
@@ -150,8 +150,8 @@ module output_lane_checker
     int slot;
     int segments;
     int field_line;
-    bit moving [64];
-    bit raw [64];
+    bit moving [MAX_SEGMENTS];
+    bit raw [MAX_SEGMENTS];
     cam = lane_cam(index);
     slot = slot_of(picture_a);
     segments = pic_lp[cam][slot] / SEG_W;
@@ -191,8 +191,8 @@ module output_lane_checker
     int found;
     int worst;
     int result;
-    bit moving [64];
-    bit raw [64];
+    bit moving [MAX_SEGMENTS];
+    bit raw [MAX_SEGMENTS];
     cam = lane_cam(index);
     newest = pic_count[cam] - 1;
     found = 0;
@@ -232,8 +232,8 @@ module output_lane_checker
     int result;
     int last_a;
     int last_b;
-    bit moving [64];
-    bit raw [64];
+    bit moving [MAX_SEGMENTS];
+    bit raw [MAX_SEGMENTS];
     cam = lane_cam(index);
     kept = 0;
     worst = 0;
