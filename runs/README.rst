@@ -81,3 +81,12 @@ table.
      - 0
      - 0 (without the kit's extra rules)
      - 3077.28 x 1546.02 um, 82,212 cells
+   * - :doc:`route-4`
+     - 01fc2c6
+     - global route, stopped (overflow not cleared)
+     - +0.045 (hd, clock tree stage, placement parasitics)
+     - 0.000 (clock tree stage)
+     - not timed after routing
+     - 145 at placement, not cleared at routing
+     - not run
+     - 3077.28 x 1546.02 um
