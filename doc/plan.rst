@@ -64,6 +64,33 @@ free. In the capture cycle of a scan test ``scan_en`` is low while the test
 clock drives all four trees, so every functional crossing is then a hold path
 between trees, and only this mode checks it.
 
+Clock distribution
+------------------
+
+The seven clock pins sit at the middle of the west edge, with the AHB-Lite
+request pins north of them and the read data, resets and test pins south.
+Each test mux and glitch-free mux is held beside its pins. The tree builder
+(``flow/guntur_frc/clock.tcl``) clusters leaves by eight, the kit's fanout
+limit, and gives the clock gates and SRAMs of the core tree a tree of their
+own, clustered by eight within 100 um.
+
+Once the trees are built, each mux drives its tree through a trunk of
+``sg13g2_buf_16``, one every 250 um, which runs from beside the mux along the
+corridor and then east along the macro channel nearest the tree's first
+buffers. The trunk goes in after the tree build, because the builder's latency
+balancing pads a buffer placed ahead of the tree with delay buffers. Every
+tree net longer than 300 um is then routed at double width and spacing. The
+four trees are padded at their roots to one common insertion delay, so that
+the hold repair on crossings in ``shift`` stays small. The target is 2.3 ns,
+raised to the slowest tree's mean and capped at 2.5 ns, 0.2 ns under the
+2.7 ns limit.
+
+The core tree cannot reach that target from the west edge. Its 15,335 sinks
+cover the whole die, the trunk to its first buffers takes about 0.9 ns, and
+the clock gates' branches, which the registers are balanced against, add a
+chain of delay buffers ahead of the registers' ten levels. The measured
+figures are in the README.
+
 Units and data flow
 -------------------
 
