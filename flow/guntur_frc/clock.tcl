@@ -243,13 +243,15 @@ optimize_mirroring
 set failed [catch {check_placement -verbose -report_file_name [file join [stage_dir $stage] placement.rpt]} message]
 record_check $stage legal_placement [expr {!$failed}] [expr {$failed ? $message : "check_placement clean"}]
 
-# Route the trunks at double width and spacing.
-# A trunk is every tree net that spans more than 300 um, which covers the runs from the muxes and, for the output and
-# capture trees, along the north band. The router has no layer range per net, so the rule cannot hold a trunk to
-# Metal5.
+# Route the output tree's trunk at double width and spacing.
+# The trunk is every net of the output tree that spans more than 300 um, which covers the run from the mux and along
+# the north band to the lane registers. The rule is kept off the other trees, because with it on every tree net over
+# 300 um the global router stopped with GRT-0183 (heap underflow) on a core tree leaf net after repair. The router
+# has no layer range per net, so the rule cannot hold the trunk to Metal5.
 create_ndr -name clock_trunk -spacing *2 -width *2
 set trunk_nets {}
 foreach mux $root_muxes {
+    if {![string match *vo_mux* [$mux getName]]} continue
     set pending [list [[$mux findITerm X] getNet]]
     while {[llength $pending] > 0} {
         set net [lindex $pending 0]
@@ -280,7 +282,7 @@ foreach mux $root_muxes {
 foreach name $trunk_nets {
     assign_ndr -ndr clock_trunk -net $name
 }
-puts "clock trunks: [llength $trunk_nets] nets over 300 um, [join [lrange $trunk_nets 0 9] {, }]"
+puts "output trunk: [llength $trunk_nets] nets over 300 um, [join [lrange $trunk_nets 0 9] {, }]"
 
 save_stage $stage
 
