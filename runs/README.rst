@@ -90,3 +90,12 @@ table.
      - 145 at placement, not cleared at routing
      - not run
      - 3077.28 x 1546.02 um
+   * - :doc:`route-5`
+     - 41c7b75
+     - global route after repair, stopped (GRT-0183)
+     - +0.024 (hd, clock tree stage, placement parasitics)
+     - 0.000 (clock tree stage)
+     - -0.023 ns (clock tree stage)
+     - 0 at placement and at the first global route
+     - not run
+     - 3077.28 x 1546.02 um
