@@ -41,4 +41,5 @@ signoff: gds
 include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk
+include flow/views.mk
 include flow/correlation.mk
