@@ -40,8 +40,17 @@ Views
    * - Timing models, one a mode and corner
      - ``guntur_frc_MODE_CORNER.lib``
 
-The three SPEF files hold one extraction with the kit's nominal rules, written
-three times, because the kit gives its interconnect data at one corner only.
+The three SPEF files hold one extraction with the kit's nominal rules, because
+the kit gives its interconnect data at one corner only. The slow and fast files
+scale every capacitance by 1.12 and 0.88, as the sign-off does, with the
+resistance unchanged, so treat figures at those corners as estimates. The
+timing models are written one mode and corner per session on that corner's
+SPEF, without the driving cell, load, derates or clock uncertainty, so apply
+your own. They carry only the latest clock-to-output of each output, so hold
+on the block's outputs is optimistic by up to 3.5 ns in them: time those paths
+from the netlist and the fast SPEF. ``make check-views`` holds each view to the
+database, and the models' setup, hold and clock-to-output arcs to the block's
+own timing at a few ports.
 The constraint files are the block's own mode files below a header. Their port
 budgets are placed with the procedure ``at_mean_arrival`` from the sign-off's
 ``sdc.tcl``, which they source, so read them where that installation is
