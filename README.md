@@ -9,64 +9,59 @@ that straddle its time. The block is one flat level, `guntur_frc`, for IHP
 SG13G2 at 144 MHz at the slow corner, signed off in the modes `hd`, `sd` and
 `shift`. It has no hierarchy, so there is no timing across levels to close.
 
-![Routed layout, second routed run](runs/route-2.png)
+![Routed layout, release 1.0 run](runs/release-1.0.png)
 
-This design is not signed off. It has been taken to GDS and through the whole
-sign-off three times (runs/route-1.rst, runs/route-2.rst, runs/route-3.rst).
-The second routed run is the reference layout, and the committed flow
-rebuilds it. It ends in SIGNOFF OPEN: DRC, LVS, IR drop, antennas, equivalence, crossings and the gate
-simulations pass, while slack, clock skew and the electrical limits miss.
-Each miss stands in `signoff/pending` with its figure.
+This design is not signed off. Release 1.0 (commit a45a2a4, runs/release-1.0.rst) was built from a
+clean checkout and ended in SIGNOFF OPEN: slack, clocks and the electrical limits miss, and it is
+worse on setup than the second routed run (runs/route-2.rst), which stays the best routed database
+of the project. Every miss stands in `signoff/pending` with its figure.
 
 RTL freeze: the RTL is frozen at commit b3bbcbd. At 52% utilization the
 frozen netlist gives a die of 3077.28 um x 1546.02 um (4,757,536 um2); the
 derivation is in runs/place-3.rst.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.0 (a45a2a4) | Best earlier figure |
 | --- | --- | --- | --- |
-| core clock, placed, before repair | WNS no worse than -0.35 ns | -0.083 ns, TNS -0.552 ns | runs/place-3.rst, 69ad763 |
-| setup, routed, hd and sd, slow corner | WNS 0 | -2.68 ns, TNS -290.5 ns (489 endpoints) | runs/route-2.rst, 61debc1 |
-| hold, routed, hd and sd, fast corner | WNS 0 | -0.083 ns (34 endpoints) | runs/route-2.rst, 61debc1 |
-| hold, routed, shift | WNS 0 | -0.43 ns slow, -0.32 ns fast (38 endpoints) | runs/route-2.rst, 61debc1 |
-| capture throughput | 288 Mpixel/s | 297.0 Mpixel/s | bench run `test=workload`, b3bbcbd |
-| output throughput | 288 Mpixel/s | 297.0 Mpixel/s | bench run `test=workload`, b3bbcbd |
-| bench | every run passes in 40 s | 12 of 12 pass; 40.6 s of CPU on a loaded machine, which the sign-off notes | `signoff run --only bench`, 6240b3a |
-| coverage | 90% of lines and branches | 97.8% of lines, 96.2% of branches | `signoff run --only coverage`, 6240b3a |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20 | `signoff run --only mutants`, 6240b3a |
-| cells at synthesis | about 31,000 | 53,742 at W = 8 | runs/place-3.rst, 69ad763 |
-| utilization | 52% | 51% | runs/place-3.rst, 69ad763 |
-| region density | 65% or less | 51.2% at most (staging channel) | runs/place-3.rst, 69ad763 |
-| clock insertion | 2.7 ns or less | means 2.59 ns (register) to 3.27 ns (core), greatest 4.08 ns (hd, slow, routed) | runs/route-2.rst, clock report |
-| clock skew | 0.6 ns or less | 0.45 ns (output) to 1.32 ns (core) (hd, slow, routed) | runs/route-2.rst, clock report |
-| static IR drop | 2.5% per rail | 0.10% (VDD), 0.10% (VSS), at 127.6 mW | runs/route-2.rst |
-| DRC | clean | clean, without the kit's extra rules (clean with them in runs/route-1.rst); SRAM insides and density not checked | runs/route-2.rst |
-| LVS | clean | clean | runs/route-2.rst |
-| antennas | none | none | runs/route-2.rst |
-| mux pulse width | 45% of the faster period | 3.257 ns against 3.03 ns (output), 6.624 ns against 6.061 ns (capture), slow corner | `make check-mux-switch`, routed netlist with SPEF, runs/route-2.rst |
-| scan shift | no bit lost in any chain | 8 chains of 2,277 or 2,278 flops, none lost | `make check-scan-shift`, runs/route-2.rst |
-| control outputs after reset | none unknown | control outputs known; `scan_out[2]` unknown (SRAM data at the end of chain 2) | `make check-reset-x`, runs/route-2.rst |
+| setup, hd, slow corner | WNS 0 | -10.21 ns, 458 endpoints | -2.68 ns, 489 endpoints (route-2, 61debc1) |
+| setup, sd, slow corner | WNS 0 | -9.36 ns, 429 endpoints | -2.68 ns (route-2) |
+| hrdata output setup, slow | 0 | -7.34 ns | -2.50 ns (route-2) |
+| hold, hd, fast corner | WNS 0 | -0.376 ns, 15 endpoints | -0.083 ns, 34 endpoints (route-2) |
+| slew, capacitance, fanout (hd, slow) | none over | 248, 84 and 4 pins | 178, 70 and 2 pins (route-3, 492e69f) |
+| clock tree stage timing (placement parasitics) | 0 | core -0.135 ns, hclk +0.110 ns, hold -0.035 ns | core +0.045 ns (route-4, 01fc2c6) |
+| capture throughput | 288 Mpixel/s | 297 Mpixel/s (bench `test=workload`) | 297 |
+| output throughput | 288 Mpixel/s | 297 Mpixel/s (bench `test=workload`) | 297 |
+| bench | every run passes in 40 s | 21 of 21 items pass | |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 (`signoff run --only mutants`, 2a96a67) | 27 and 17 (6240b3a) |
+| utilization | 52% | 51% (runs/place-3.rst) | |
+| clock insertion, clock tree stage | 2.7 ns or less | means 2.54 ns (register) to 3.63 ns (core) | 2.59 to 3.27 ns routed (route-2) |
+| clock skew, clock tree stage | 0.6 ns or less | spreads 0.44 ns (register) to 0.67 ns (capture) | 0.45 to 1.32 ns routed (route-2) |
+| static IR drop | 2.5% per rail | see runs/release-1.0.rst | 0.10% per rail (route-2) |
+| DRC, LVS, antennas | clean | see runs/release-1.0.rst | clean (route-2) |
+| mux pulse width, both corners | 45% of the faster period | see runs/release-1.0.rst | slow 3.257 and 6.624 ns, fast 3.307 and 6.704 ns (route-2 netlist) |
+| scan shift | no bit lost | see runs/release-1.0.rst | none lost (route-2) |
+| control outputs after reset | none unknown | see runs/release-1.0.rst | `scan_out[2]` unknown (route-2) |
 
 ## Open items
 
-- The core clock tree, 15,335 sinks on a 3 mm die fed from the west edge,
-  has a mean insertion delay of 3.27 ns and a skew of 1.32 ns at the routed
-  database, against 2.7 ns and 0.6 ns. In `shift` the trees' differences
-  leave hold misses of up to 0.43 ns on crossings. A buffer beside each
-  root mux took the core tree's mean to 2.87 ns at global routing in a tree
-  trial.
-- The flow's layer capacitance came from the platform, which puts Metal5 at
-  less than half of what the sign-off extracts, so long Metal5 nets passed
-  the flow's repair and miss the slew and capacitance limits (305 and 115
-  pins) and setup (-2.68 ns). A fit of the sign-off's extraction over the
-  second routed run's nets gives Metal5 0.192 fF/um against the platform's
-  0.086 (runs/route-2.rst). A third routed run with those values, root
-  buffers and port buffers cut the slew and capacitance misses to 178 and
-  70 pins but spread the clock trees further (core skew 1.81 ns) and grew
-  the fast-corner hold misses to 175, so the flow stays at the second run's
-  scripts (runs/route-3.rst).
-- The four-state reset check finds `scan_out[2]` unknown after reset. Its
-  chain ends on a staging read-data flop, which takes the SRAM's unwritten
-  contents once the core reset ends.
+- Release 1.0 lost the clock tree stage's near closure in routing: a few
+  weak gates and buffers (an input port buffer at 753 fF) drive nets that
+  grew between the repair at global routing and the routed extraction
+  (runs/release-1.0.rst). The cause among the run's changes was not
+  separated. An ECO stage that repairs on the extracted routes is written
+  (`flow/guntur_frc/eco.tcl` is not yet part of the flow) but was not run.
+- The core clock tree (15,335 sinks fed from the west edge) stays over the
+  2.7 ns insertion target: the trunk takes about 0.9 ns and the clock gates'
+  branches put a chain of delay buffers ahead of the registers
+  (runs/route-4.rst).
+- Moving the register domain into the west corridor met placement timing
+  but packed it into two clusters and left 145 overflow (runs/route-4.rst).
+- The output lane, while its raster waits for configuration after a short
+  output reset (about 35 ns or less), takes a queue entry every cycle
+  instead of every other one, which trips the bench's "popped while empty"
+  assertion. No run of the bench reaches it with the reset pulses that the
+  specification's tests use.
+- Two mutants survive (0 and 92); mutant 1 is equivalent by reasoning and a
+  bounded formal comparison, not a full proof.
 - The sign-off leaves out the kit's extra DRC rules, as a release of this
   size does; they passed on the first routed run.
 
@@ -112,3 +107,39 @@ The project's own checks stand for what the sign-off command does not
 measure: scan shift through every chain, no unknown control output after
 reset, the glitch-free muxes' narrowest pulse, and skew and insertion delay
 per tree in every mode and corner.
+
+`make correlation` sets the flow's worst setup and hold slack per clock, mode
+and corner beside the sign-off's on the finished database, and flags every
+difference over 0.1 ns. The flow scales the layer capacitance and its
+extracted SPEF by 1.12 at the slow corner and 0.88 at the fast, as the
+sign-off does, and the routing stage then agreed with the sign-off's worst
+setup slack in release 1.0.
+
+## Hand-off views
+
+`make views` builds the views for the chip top into `build/guntur_frc/views`
+from the finished database, `make check-views` holds each view to that
+database, and `make views-bad` shows that each check rejects a broken view.
+`make views-write` writes the views without touching any stage.
+
+| View | File | Rests on |
+| --- | --- | --- |
+| Layout | `guntur_frc.gds` | The flow's GDS, with the kit's SRAM layouts (empty bit-cell shells). |
+| Abstract | `guntur_frc.lef` | Pins as placed (north Metal4, west Metal3, supplies TopMetal1); Metal1 to Metal5 and TopMetal1 obstructed over the outline, clear of each pin by the layer's spacing. |
+| Netlist | `guntur_frc.v`, `guntur_frc_supply.v` | The database without fill cells, the second with supply pins. |
+| Parasitics | `guntur_frc_{slow,typical,fast}.spef` | One extraction with the kit's nominal rules; slow and fast scale the capacitance by 1.12 and 0.88, so treat them as estimates. |
+| Timing models | `guntur_frc_{hd,sd,shift}_{slow,typical,fast}.lib` | `write_timing_model`, one mode and corner a session; no derates or uncertainty; only the latest clock-to-output, so hold on outputs is optimistic. |
+| Constraints | `guntur_frc_{hd,sd,shift}.sdc` | The mode files of `constraints/` below a header. |
+| Pin order | `guntur_frc.pins` | The database's placed pins; the north order is the hub's. |
+
+The views and their checks were run on the second routed run's database. They
+were not built on the release 1.0 database, because `flow/views.mk` landed after
+the release commit.
+
+## Release 1.0
+
+Release 1.0 is commit a45a2a4. `make signoff RECORD=1` was run from a clean
+checkout of it with an empty build folder, and `signoff run
+signoff/guntur_frc.toml --release` on the same build (runs/release-1.0.rst).
+Nothing is signed off. What passes and what stands open is in the record,
+and every open item stands in `signoff/pending`.
