@@ -57,3 +57,47 @@ What was not run
   built on this database. Their checks were run on the second routed run's
   database only.
 - The ECO stage was not run.
+
+Own checks on the final netlist
+-------------------------------
+
+From ``make signoff``'s own checks beside the sign-off:
+
+- Reset check: PASS. No control output and no ``scan_out`` is unknown after
+  reset, because no chain now ends on a flop that captures an SRAM read port.
+- Mux pulse width: PASS at both corners. Narrowest pulses 3.257 ns (output)
+  and 6.624 ns (capture) at the slow corner, 3.327 ns and 6.684 ns at the
+  fast, against 3.03 ns and 6.061 ns.
+- Clock report: FAIL. Routed, hd, slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Least (ns)
+     - Mean (ns)
+     - Greatest (ns)
+     - Skew (ns)
+   * - core
+     - 2.923
+     - 3.414
+     - 4.522
+     - 1.599
+   * - capture
+     - 2.427
+     - 2.689
+     - 3.552
+     - 1.125
+   * - output
+     - 2.688
+     - 2.873
+     - 3.837
+     - 1.150
+   * - register
+     - 2.339
+     - 2.601
+     - 3.109
+     - 0.771
+
+The register tree meets 0.6 ns of skew at the fast corner only (0.598 ns).
+Every tree spread further after routing than at the clock tree stage.

@@ -33,13 +33,13 @@ derivation is in runs/place-3.rst.
 | bench | every run passes in 40 s | 21 of 21 items pass | |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 (`signoff run --only mutants`, 2a96a67) | 27 and 17 (6240b3a) |
 | utilization | 52% | 51% (runs/place-3.rst) | |
-| clock insertion, clock tree stage | 2.7 ns or less | means 2.54 ns (register) to 3.63 ns (core) | 2.59 to 3.27 ns routed (route-2) |
-| clock skew, clock tree stage | 0.6 ns or less | spreads 0.44 ns (register) to 0.67 ns (capture) | 0.45 to 1.32 ns routed (route-2) |
+| clock insertion, routed (hd, slow) | 2.7 ns or less | means 2.60 ns (register) to 3.41 ns (core), greatest 4.52 ns (`make clock-report`) | means 2.59 to 3.27 ns, greatest 4.08 ns (route-2) |
+| clock skew, routed (hd, slow) | 0.6 ns or less | 0.77 ns (register) to 1.60 ns (core) | 0.45 to 1.32 ns (route-2) |
 | static IR drop | 2.5% per rail | see runs/release-1.0.rst | 0.10% per rail (route-2) |
 | DRC, LVS, antennas | clean | see runs/release-1.0.rst | clean (route-2) |
-| mux pulse width, both corners | 45% of the faster period | see runs/release-1.0.rst | slow 3.257 and 6.624 ns, fast 3.307 and 6.704 ns (route-2 netlist) |
+| mux pulse width, both corners | 45% of the faster period (3.03 and 6.061 ns) | slow 3.257 and 6.624 ns, fast 3.327 and 6.684 ns, PASS | slow 3.257 and 6.624 ns (route-2) |
 | scan shift | no bit lost | see runs/release-1.0.rst | none lost (route-2) |
-| control outputs after reset | none unknown | see runs/release-1.0.rst | `scan_out[2]` unknown (route-2) |
+| control outputs after reset | none unknown | none unknown, PASS (`make check-reset-x`) | `scan_out[2]` unknown (route-2) |
 
 ## Open items
 
