@@ -43,8 +43,8 @@ placement buffer (742 fF). The repair at global routing saw these nets within
 their limits, so the loads grew between that repair and the routed
 extraction. Which of this run's changes (the port buffers, the per-corner
 capacitance in the repair, or the trunks) lengthened them was not separated
-in this session. The ECO stage that would repair slew, capacitance and timing
-on the extracted routes is not part of this release.
+in this session. The flow has no ECO stage yet that would repair slew, capacitance
+and timing on the extracted routes.
 
 This run is therefore worse than the second routed run on setup (-10.21 ns
 against -2.68 ns) and hold (-0.376 ns against -0.083 ns), and the second

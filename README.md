@@ -47,8 +47,8 @@ derivation is in runs/place-3.rst.
   weak gates and buffers (an input port buffer at 753 fF) drive nets that
   grew between the repair at global routing and the routed extraction
   (runs/release-1.0.rst). The cause among the run's changes was not
-  separated. An ECO stage that repairs on the extracted routes is written
-  (`flow/guntur_frc/eco.tcl` is not yet part of the flow) but was not run.
+  separated. The flow has no ECO stage yet that repairs on the extracted
+  routes.
 - The core clock tree (15,335 sinks fed from the west edge) stays over the
   2.7 ns insertion target: the trunk takes about 0.9 ns and the clock gates'
   branches put a chain of delay buffers ahead of the registers
