@@ -99,3 +99,12 @@ table.
      - 0 at placement and at the first global route
      - not run
      - 3077.28 x 1546.02 um
+   * - :doc:`release-1.0`
+     - a45a2a4
+     - GDS and full sign-off, clean checkout
+     - -10.21 (hd, routed, sign-off)
+     - -582.9 (hd, routed, sign-off)
+     - -0.376 ns, 15 endpoints (hd, fast)
+     - 0
+     - see the record
+     - 3077.28 x 1546.02 um
