@@ -53,6 +53,12 @@ routed run stays the best routed database of the project.
 What was not run
 ----------------
 
+- The sign-off's DRC, LVS, IR drop and clocks items of both sign-off runs had
+  not finished when this record was written, so their results are not here.
+  Every other item had finished: design, size, bench, placement, structure,
+  grid, antenna, coverage, equivalence, crossings, macros, parasitics,
+  corners and power pass, and slack and electrical are open.
+
 - The hand-off views (``make views``) are not in commit a45a2a4 and were not
   built on this database. Their checks were run on the second routed run's
   database only.

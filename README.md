@@ -12,8 +12,8 @@ SG13G2 at 144 MHz at the slow corner, signed off in the modes `hd`, `sd` and
 ![Routed layout, release 1.0 run](runs/release-1.0.png)
 
 This design is not signed off. Release 1.0 (commit a45a2a4, runs/release-1.0.rst) was built from a
-clean checkout and ended in SIGNOFF OPEN: slack, clocks and the electrical limits miss, and it is
-worse on setup than the second routed run (runs/route-2.rst), which stays the best routed database
+clean checkout. Its sign-off has slack and the electrical limits open; its DRC, LVS, IR drop and
+clocks items had not finished when this was written. It is worse on setup than the second routed run (runs/route-2.rst), which stays the best routed database
 of the project. Every miss stands in `signoff/pending` with its figure.
 
 RTL freeze: the RTL is frozen at commit b3bbcbd. At 52% utilization the
