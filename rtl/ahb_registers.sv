@@ -52,8 +52,6 @@ module ahb_registers (
   // Cycles after reset in which status changes raise no event
   localparam int SETTLE_CYCLES = 16;
 
-  // Stall from the release of hresetn until the bank is out of reset
-  assign hreadyout = !hresetn || rst_n;
   assign hresp = 1'b0;
 
   // Decode the address phase into one slot
@@ -101,12 +99,49 @@ module ahb_registers (
     end
   end
 
-  // Byte mask and slot of the data phase
+  // Insert one wait state in every transfer, so that hrdata and the bank are
+  // fed from flops and not straight from the port pins. The wait state lasts
+  // until the bank is out of reset, which stalls a transfer taken in the
+  // first cycle after the release of hresetn.
+  logic data_capture;
+
+  always_ff @(posedge clk or negedge hresetn) begin
+    if (!hresetn) begin
+      hreadyout <= 1'b1;
+    end else if (hready && hsel && htrans[1]) begin
+      hreadyout <= 1'b0;
+    end else if (rst_n) begin
+      hreadyout <= 1'b1;
+    end
+  end
+
+  assign data_capture = !hreadyout && rst_n;
+
+  // Capture hwdata at the end of the wait state
+  logic [31:0] write_data;
+  logic        write_commit;
+
+  always_ff @(posedge clk) begin
+    if (data_capture && data_write) begin
+      write_data <= hwdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge hresetn) begin
+    if (!hresetn) begin
+      write_commit <= 1'b0;
+    end else begin
+      write_commit <= data_capture && data_write;
+    end
+  end
+
+  // Write the bank in the second data-phase cycle. The address-phase flops
+  // still hold this transfer then, because hready was low in the wait state.
   logic [31:0]      write_mask;
   logic [SLOTS-1:0] write_select;
 
   assign write_mask = {{8{data_strobe[3]}}, {8{data_strobe[2]}}, {8{data_strobe[1]}}, {8{data_strobe[0]}}};
-  assign write_select = data_write ? data_select : '0;
+  assign write_select = write_commit ? data_select : '0;
 
   // Configuration registers
   logic [2:0]  ctrl;
@@ -132,24 +167,24 @@ module ahb_registers (
       v_total <= 11'd1125;
     end else begin
       if (write_select[CTRL]) begin
-        ctrl <= (ctrl & ~write_mask[2:0]) | (hwdata[2:0] & write_mask[2:0]);
+        ctrl <= (ctrl & ~write_mask[2:0]) | (write_data[2:0] & write_mask[2:0]);
       end
       if (write_select[IRQ_ENABLE]) begin
-        irq_enable <= (irq_enable & ~write_mask[8:0]) | (hwdata[8:0] & write_mask[8:0]);
+        irq_enable <= (irq_enable & ~write_mask[8:0]) | (write_data[8:0] & write_mask[8:0]);
       end
       if (write_select[AXI_ATTR]) begin
-        axi_attr <= (axi_attr & ~write_mask[21:0]) | (hwdata[21:0] & write_mask[21:0]);
+        axi_attr <= (axi_attr & ~write_mask[21:0]) | (write_data[21:0] & write_mask[21:0]);
       end
       if (write_select[THRESHOLD]) begin
-        threshold <= (threshold & ~write_mask[11:0]) | (hwdata[11:0] & write_mask[11:0]);
+        threshold <= (threshold & ~write_mask[11:0]) | (write_data[11:0] & write_mask[11:0]);
       end
       if (write_select[H_TIMING]) begin
-        h_active <= (h_active & ~write_mask[11:0]) | (hwdata[11:0] & write_mask[11:0]);
-        h_total <= (h_total & ~write_mask[27:16]) | (hwdata[27:16] & write_mask[27:16]);
+        h_active <= (h_active & ~write_mask[11:0]) | (write_data[11:0] & write_mask[11:0]);
+        h_total <= (h_total & ~write_mask[27:16]) | (write_data[27:16] & write_mask[27:16]);
       end
       if (write_select[V_TIMING]) begin
-        v_active <= (v_active & ~write_mask[10:0]) | (hwdata[10:0] & write_mask[10:0]);
-        v_total <= (v_total & ~write_mask[26:16]) | (hwdata[26:16] & write_mask[26:16]);
+        v_active <= (v_active & ~write_mask[10:0]) | (write_data[10:0] & write_mask[10:0]);
+        v_total <= (v_total & ~write_mask[26:16]) | (write_data[26:16] & write_mask[26:16]);
       end
     end
   end
@@ -161,10 +196,10 @@ module ahb_registers (
         cam_lines[cam] <= 11'd1080;
       end else begin
         if (write_select[CAM_BASE + 4 * cam]) begin
-          cam_base[cam] <= (cam_base[cam] & ~write_mask[31:12]) | (hwdata[31:12] & write_mask[31:12]);
+          cam_base[cam] <= (cam_base[cam] & ~write_mask[31:12]) | (write_data[31:12] & write_mask[31:12]);
         end
         if (write_select[CAM_LINES + 4 * cam]) begin
-          cam_lines[cam] <= (cam_lines[cam] & ~write_mask[10:0]) | (hwdata[10:0] & write_mask[10:0]);
+          cam_lines[cam] <= (cam_lines[cam] & ~write_mask[10:0]) | (write_data[10:0] & write_mask[10:0]);
         end
       end
     end
@@ -238,7 +273,7 @@ module ahb_registers (
   logic [8:0] irq_status;
   logic [8:0] irq_clear;
 
-  assign irq_clear = write_select[IRQ_STATUS] ? (hwdata[8:0] & write_mask[8:0]) : 9'd0;
+  assign irq_clear = write_select[IRQ_STATUS] ? (write_data[8:0] & write_mask[8:0]) : 9'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -289,10 +324,21 @@ module ahb_registers (
   end
 
   // Read mux, an unmapped word selects nothing and reads 0
+  logic [31:0] read_data;
+
   always_comb begin
-    hrdata = 32'd0;
+    read_data = 32'd0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      hrdata = hrdata | (data_select[slot] ? read_value[slot] : 32'd0);
+      read_data = read_data | (data_select[slot] ? read_value[slot] : 32'd0);
+    end
+  end
+
+  // Load hrdata at the end of the wait state
+  always_ff @(posedge clk or negedge hresetn) begin
+    if (!hresetn) begin
+      hrdata <= '0;
+    end else if (data_capture && !data_write) begin
+      hrdata <= read_data;
     end
   end
 

@@ -1173,8 +1173,8 @@ module guntur_frc_tb;
 
     // Transfer presented in the first cycle after the release
     u_ahb.expect_value(REG_ID, 32'h4746_5243, 32'hFFFF_FFFF, "ID after hresetn");
-    if (u_ahb.last_waits == 0)
-      fail("a transfer in the first cycle after hresetn completed without waiting");
+    if (u_ahb.last_waits <= 1)
+      fail("a transfer in the first cycle after hresetn completed without waiting for the registers");
 
     // Reset values, with the raster totals restored at once so that no raster counter runs far past them
     u_ahb.expect_value(REG_H_TIMING, 32'h0898_0780, 32'h0FFF_0FFF, "H_TIMING after hresetn");
