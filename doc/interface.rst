@@ -262,9 +262,14 @@ after the reset is handled in the same way.
 AHB-Lite registers
 ------------------
 
-The slave takes 32-bit registers on ``haddr[11:2]``. Reads and writes complete
-without wait states and always respond OKAY. A write of a byte or halfword
-changes only its own bytes. Unmapped addresses read 0 and ignore writes.
+The slave takes 32-bit registers on ``haddr[11:2]``. Every read and write
+takes one wait state, so its data phase lasts two ``hclk`` cycles with
+``hreadyout`` low in the first. A read returns the register as it stands at
+the end of the wait state, and a write changes the register at the end of the
+second cycle, as the transfer completes. Idle and busy transfers, and
+transfers with ``hsel`` low, take no wait state and leave ``hreadyout`` high.
+Every transfer responds OKAY. A write of a byte or halfword changes only its
+own bytes. Unmapped addresses read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -397,6 +402,9 @@ Where events meet
      - Outcome
    * - ``IRQ_STATUS`` write of 1 and a status event on the same bit
      - the bit stays set
+   * - AHB-Lite write completing in the address phase of a read of the same
+       register
+     - the read returns the written value
    * - register write while a snapshot is in flight
      - the register changes at once; the new value goes in the next snapshot
    * - staging fill and synthesizer read
@@ -448,6 +456,6 @@ acknowledged.
 ``hresetn`` alone
   The registers return to their reset values, and that configuration is sent
   to every domain once the reset ends, so ``CTRL.ENABLE`` is 0 until software
-  writes it again. ``hreadyout`` is high while ``hresetn`` is asserted and low
-  from its release until the registers are out of reset, so a transfer that
-  starts in the first cycle after the release waits and then completes.
+  writes it again. ``hreadyout`` is high while ``hresetn`` is asserted. A
+  transfer that starts in the first cycle after the release stays in its wait
+  state until the registers are out of reset, and then completes.
