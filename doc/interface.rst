@@ -40,16 +40,24 @@ Clocks and resets
 All clocks are asynchronous to each other. Every port is sampled or driven on
 the rising edge of its clock. The capture lanes are sampled on the clock that
 the capture mux selects (``cap_hd_clk`` in HD, ``cap_sd_clk`` in SD), and the
-output lanes are driven on the clock that the output mux selects. Both muxes
-follow ``CTRL.SD``. A switch takes effect within 8 cycles of the slower of the
-two clocks after the write, and no pulse at a mux output is shorter than the
-shorter of the two periods' high or low phase. A change of ``CTRL.SD`` that
-comes within 32 ``hclk`` cycles of the previous change is sent to the muxes
-32 ``hclk`` cycles after that change, and the last value written always
-arrives. A select that reverses while a mux is still switching could
-otherwise enable both of its inputs.
+output lanes are driven on the clock that the output mux selects.
 
-Each reset is active low and asynchronous. Inside, each is released
+Both muxes follow one select, which the register block drives from
+``CTRL.SD``. The select takes the value of ``CTRL.SD`` at the first ``hclk``
+edge after the write lands, but no sooner than the 32nd ``hclk`` edge after
+its previous change. A value that is written and undone before then is never
+sent, and the last value written always arrives. The hold is there because a
+select that reverses while a mux is still switching could enable both of its
+inputs. Each mux completes a switch within 8 cycles of the slower of its two
+clocks after the select changes, and no pulse at its output is shorter than
+the shorter of the two periods' high or low phase.
+
+Each reset is active low and is asserted asynchronously. ``core_rst_n``,
+``cap_rst_n`` and ``vo_rst_n`` can also be released at any time. ``hresetn``
+must be released synchronously to ``hclk``, as the AMBA 3 AHB-Lite Protocol
+Specification requires of HRESETn (section Reset), and it has the same input
+delay as the other AHB-Lite inputs. The AHB-Lite port flops are released by
+``hresetn`` itself, not through a synchronizer. Inside, each reset is released
 synchronously in its own domain, two cycles of that domain's clock after the
 port rises for the core and register trees. The capture and output trees are
 released at most 5 cycles of the selected clock after the port rises, because
@@ -262,14 +270,17 @@ after the reset is handled in the same way.
 AHB-Lite registers
 ------------------
 
-The slave takes 32-bit registers on ``haddr[11:2]``. Every read and write
-takes one wait state, so its data phase lasts two ``hclk`` cycles with
-``hreadyout`` low in the first. A read returns the register as it stands at
-the end of the wait state, and a write changes the register at the end of the
-second cycle, as the transfer completes. Idle and busy transfers, and
-transfers with ``hsel`` low, take no wait state and leave ``hreadyout`` high.
-Every transfer responds OKAY. A write of a byte or halfword changes only its
-own bytes. Unmapped addresses read 0 and ignore writes.
+The slave takes 32-bit registers on ``haddr[11:2]``. A read or write takes one
+wait state, so its data phase lasts two ``hclk`` cycles with ``hreadyout`` low
+in the first. The only exception is a transfer whose address phase is sampled
+at the first ``hclk`` edge after ``hresetn`` rises. It takes two wait states,
+because the registers are still in reset in the first. A read returns the
+register as it stands at the end of the last wait state, and a write changes
+the register at the ``hclk`` edge that completes the transfer. Idle and busy
+transfers, and transfers with ``hsel`` low, take no wait state and leave
+``hreadyout`` high. Every transfer responds OKAY. A write of a byte or
+halfword changes only its own bytes. Unmapped addresses read 0 and ignore
+writes.
 
 .. list-table::
    :header-rows: 1
@@ -366,15 +377,26 @@ an interlaced raster, ``line pixels`` must be a multiple of 8, and
 ``CAMn_LINES`` must be at most V_ACTIVE.
 
 The irq output is high while any bit is set in both ``IRQ_STATUS`` and
-``IRQ_ENABLE``. A status bit is set when its count (slips, error responses,
-underflow lines) changes.
+``IRQ_ENABLE``. Each status bit watches its count (the slips in
+``CAMn_COUNT``, ``AXI_ERR_COUNT`` or a byte of ``UNDERFLOW``) as a read would
+return it, and is set one ``hclk`` cycle after the count changes to a value
+other than 0. A change to 0 sets nothing, whether it comes from a reset of the
+counting domain or from the count wrapping. After a register reset, only a
+change that appears at the 17th ``hclk`` edge after ``hresetn`` rises, or
+later, sets its bit, so that the first snapshots after the reset raise no
+event.
 
 Configuration reaches the core, capture and output domains as one snapshot of
-all registers, taken after a write and delivered within about 8 cycles of the
-slower clock. A later write starts a new snapshot once the previous one has
-been delivered, so the last value written always arrives. Status registers
-are refreshed in the same way, continuously, and a read returns one
-consistent snapshot.
+all registers, and the status counts reach the registers in the same way. A
+crossing takes snapshots continuously, each as soon as the previous one has
+been acknowledged, so the last value written always arrives and a read
+returns one consistent snapshot. While both sides are out of reset, a
+change reaches the other side within 4 cycles of the sending clock plus 8
+cycles of the receiving clock. This is an upper bound derived from the
+handshake. It allows for a snapshot taken on the edge of the change itself,
+which still carries the old value and must be delivered and acknowledged
+before the next one is taken, and it counts one extra cycle for every
+synchronizer sample that misses a change.
 
 Read scheduler and staging, as seen from the ports
 --------------------------------------------------
@@ -454,8 +476,13 @@ acknowledged.
   output domain is held in reset.
 
 ``hresetn`` alone
-  The registers return to their reset values, and that configuration is sent
-  to every domain once the reset ends, so ``CTRL.ENABLE`` is 0 until software
-  writes it again. ``hreadyout`` is high while ``hresetn`` is asserted. A
-  transfer that starts in the first cycle after the release stays in its wait
-  state until the registers are out of reset, and then completes.
+  ``hresetn`` also resets the AHB-Lite master and interconnect, which must
+  present only IDLE transfers while it is low. The registers return to their
+  reset values, and that configuration is sent to every domain once the reset
+  ends, so ``CTRL.ENABLE`` is 0 until software writes it again. ``hreadyout``
+  is high and ``hrdata`` is 0 while ``hresetn`` is asserted. A transfer that
+  is in its data phase when ``hresetn`` falls is abandoned, and it has no
+  effect, because every register takes its reset value. The clock mux select
+  returns to HD as soon as ``hresetn`` falls, even within the 32-cycle hold,
+  and starts again with no hold. ``hresetn`` must therefore not be asserted
+  alone within 32 ``hclk`` cycles after the select changes to SD.
