@@ -381,6 +381,31 @@ Every SRAM read port is captured by a flop placed at the macro's pins, with no
 logic ahead of it. The read takes 5.2 to 5.4 ns at the slow corner, which
 leaves about 0.8 ns of the 6.94 ns period after uncertainty, 5% OCV and setup.
 
+Register port
+-------------
+
+The AHB-Lite slave takes one wait state on every transfer. Its address phase
+is captured into flops, ``hrdata`` and ``hreadyout`` are driven straight from
+flops, and ``hwdata`` is captured into a flop at the end of the wait state and
+written into the register bank one cycle later. Only the address, strobe and
+transfer decode then lie between an input pin and its flop.
+
+The budgets leave room for little more. ``hclk`` has a 10 ns period and
+0.3 ns of setup uncertainty. The 5.0 ns output delay leaves 4.7 ns from the
+clock at the registers to ``hrdata`` and ``hreadyout`` at their pins, and the
+5.5 ns input delay leaves 4.2 ns from the input pins to the first flop, before
+its setup time. A combinational read multiplexer over registers spread across
+the 3 mm die takes several nanoseconds more than 4.7 ns, and ``hwdata`` did not
+reach the bank in 4.2 ns either. The wait state costs one ``hclk`` cycle on
+each register access.
+
+The port flops are reset by ``hresetn`` itself, so that ``hreadyout`` is high
+as soon as it falls. The bank is reset through the register tree's
+synchronizer and leaves reset two cycles after ``hresetn`` rises, so a
+transfer taken at the first edge after the release waits one cycle more.
+Because the port flops have no synchronizer, ``hresetn`` must be released
+synchronously to ``hclk``, as AHB-Lite requires of its reset.
+
 Sizes and floorplan
 -------------------
 
@@ -395,8 +420,13 @@ first netlist at W = 8 (52,282 cells, 17,710 flops) the sum is
 2.6 x 1.3 mm was low, mainly because the output queues, the scheduler's
 stamps and the AXI4 burst queues hold about 7,700 more flops than it counted.
 
-The RTL is frozen at commit b3bbcbd. Its netlist has 53,742 cells (18,239
-flops) and gives this sum:
+The RTL is frozen at commit b3bbcbd. Only the register port was changed after
+the freeze, in commit 2d75da4, for timing (see Register port). Its
+combinational read path had missed the output budget by 7.34 ns in the
+sign-off of release 1.0 (from ``u_registers.data_select[5]`` to
+``hrdata[7]``) and by 4.8 ns at the global-route stage of the current flow
+(on ``hrdata[18]``). The change adds 66 flops, which the sum below leaves
+out. The frozen netlist has 53,742 cells (18,239 flops) and gives this sum:
 
 .. list-table::
    :header-rows: 1
