@@ -448,10 +448,12 @@ Use this sequence at power-up:
 4. Program the registers and set ``CTRL.ENABLE``.
 
 Any domain can later be reset alone, in mid-traffic, as the Guntur-FRC
-interface describes in section Reset of one domain alone. A reset needs no
-timing against any clock at the top, because its release is synchronized
-inside. The constraints bound each reset to 5 ns from its pin to the first
-stage of its synchronizers.
+interface describes in section Reset of one domain alone. ``core_rst_n``,
+``cap_rst_n`` and ``vo_rst_n`` need no timing against any clock at the top,
+because their release is synchronized inside. ``hresetn`` also releases the
+AHB-Lite port flops directly, so you must release it synchronously to
+``hclk``, as AHB-Lite requires, and time it at the top as an AHB-Lite input.
+The constraints bound each reset to 5 ns from its pin.
 
 Switching between HD and SD
 ---------------------------
