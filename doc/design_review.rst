@@ -6,6 +6,13 @@ requirements and the plan. Each finding below gives the failing case, its
 severity, the fix, and the test or run that must cover it, with the result of
 that test on the RTL as it stands.
 
+The register port was changed after the RTL freeze to take one wait state on
+every transfer. The change got the same review as the plan, in one read given
+only the requirements, the plan, the interface specification and the changed
+unit. Its findings are AHB-1 to AHB-7. AHB-2 to AHB-6 were fixed in the
+interface specification only and AHB-7 in the plan, and the RTL was not
+changed for any of them. AHB-1 is a real hazard and is open.
+
 .. list-table::
    :header-rows: 1
 
@@ -109,3 +116,82 @@ that test on the RTL as it stands.
        ``scan_en`` free, so functional crossings between trees are checked
        for hold on ``test_clk`` at both corners
      - sign-off timing in ``shift`` at the fast corner (not run)
+   * - AHB-1
+     - ``CTRL.SD`` is set and ``hresetn`` alone falls while a mux is switching
+       to SD. The select returns to HD at once, inside the 32-cycle hold. If
+       the SD chain's first flop has already taken the request while its
+       enable is still low, the HD chain sees that enable low and rises too,
+       so both enables are high and the mux output carries both clocks.
+     - medium
+     - open, the RTL is unchanged. Running the hold to its end through a
+       register reset, or making each chain also wait for the other chain's
+       first flop, would fix it. Until then the interface forbids ``hresetn``
+       alone within 32 ``hclk`` cycles after a change to SD.
+     - none. The mux switching simulation drives the select directly, and
+       the bench asserts ``hresetn`` away from any switch.
+   * - AHB-2
+     - The port flops (``hreadyout``, the address-phase flops,
+       ``write_commit``, ``hrdata``) are released by the ``hresetn`` pin
+       itself, not by the synchronized reset, so a release that is
+       asynchronous to ``hclk`` can free them on different edges
+     - medium
+     - specified, ``hresetn`` is released synchronously to ``hclk`` with the
+       AHB-Lite input delay, as AHB-Lite requires of its reset
+     - bench run ``test=reset_reg``, which releases ``hresetn`` 1 ns after an
+       ``hclk`` edge (passes). The constraints give ``hresetn`` an input
+       delay of 0 and bound it at 5.0 ns from the pin, so a release that
+       arrives with the full AHB-Lite input delay is not timed.
+   * - AHB-3
+     - ``hresetn`` falling in a transfer's data phase completes it OKAY and
+       abandons it, with no write done and a read returning 0
+     - medium
+     - specified, ``hresetn`` also resets the master and interconnect, which
+       present only IDLE while it is low, and a transfer in its data phase
+       when it falls is abandoned with no effect
+     - none. The bench asserts ``hresetn`` only between transfers.
+   * - AHB-4
+     - A transfer whose address phase is sampled at the first ``hclk`` edge
+       after ``hresetn`` rises takes two wait states, not the one that the
+       specification gave every transfer
+     - low
+     - specified once, as the only exception to one wait state
+     - bench run ``test=reset_reg`` presents a read at that edge and checks
+       that it waits more than one cycle (passes). That it waits exactly two
+       is not checked.
+   * - AHB-5
+     - The specification put the select change one ``hclk`` cycle early. The
+       select changes at the first ``hclk`` edge after the ``CTRL.SD`` write
+       lands, and a later change waits for the 32nd edge after the previous
+       one.
+     - low
+     - specified as the RTL does it
+     - bench run ``test=mode_switch`` switches once each way (passes). The
+       timing of the select is not checked cycle by cycle.
+   * - AHB-6
+     - Status events are ignored for 15 cycles after the register reset ends,
+       not the 16 that the RTL's comment gives, a count that changes to 0
+       raises no event, and the snapshot delivery was given only as about
+       8 cycles
+     - low
+     - specified, the first edge at which a change counts (the 17th after
+       ``hresetn`` rises), the rule for 0 including a wrap, and an upper
+       bound of 4 sending plus 8 receiving cycles derived from the crossing's
+       handshake. The RTL comment is left as it is.
+     - bench runs ``test=drift`` (slip bits), ``test=axi_errors`` (AXI bit)
+       and the final checks (underflow bits) see the bits set after their
+       counts change (pass). The settling edge, the rule for 0 and the bound
+       are not tested.
+   * - AHB-7
+     - The plan did not record the wait state or derive the AHB-Lite budgets
+       that call for it
+     - low
+     - the plan derives 4.7 ns from the clock to the output pins and 4.2 ns
+       from the input pins to the first flop, and records the change after
+       the freeze (Guntur-FRC plan, section Register port)
+     - routed timing of the changed RTL (no result yet)
+
+The bench passed all of its runs on the changed RTL, in
+``signoff run --only design,bench,coverage``. Its AHB-Lite master leaves an
+idle cycle after every transfer, so back-to-back transfers are not exercised,
+among them a read right after a write to the same register, which the
+interface specification gives as returning the written value.
