@@ -60,8 +60,30 @@ derivation is in runs/place-3.rst.
   instead of every other one, which trips the bench's "popped while empty"
   assertion. No run of the bench reaches it with the reset pulses that the
   specification's tests use.
-- Two mutants survive (0 and 92); mutant 1 is equivalent by reasoning and a
-  bounded formal comparison, not a full proof.
+- Three mutants of the default draw survive (0, 1 and 92), and no bench run
+  that passes on the design as it stands can catch them.
+- Mutant 1 (the write engine's `job_cam` without its reset) is equivalent.
+  Every use of `job_cam` is qualified by `job_active`, which is reset, and
+  `job_cam` is loaded in the cycle that sets `job_active`. An unbounded
+  comparison (abc pdr) of the write engine with and without that reset, from
+  any power-up state with a reset in the first cycle and any inputs after
+  it, proved every output equal in 30 minutes. The sign-off's own proof
+  stops after a minute, so it still counts the mutant as a survivor.
+- Mutant 0 (bit 0 of output queue 1's write address cleared in every cycle
+  without a write) shows only when a reset of the queue's write side splits
+  one of the synthesizer's groups of four writes. The writes in flight land
+  within about 12 core cycles of the reset, so only a `vo_rst_n` pulse
+  shorter than about 33 ns in the synthesizer's traffic can do that. In
+  that range the lane fault above trips the "popped while empty" check. Of
+  120 pulses of 8 to 40 ns, 75 came in the synthesizer's traffic, 31 split
+  a group, and 19 of those tripped the check. A 9 ns pulse that split queue
+  1's group without tripping it made camera 1 show wrong lines with the
+  mutant on. A test for this mutant has to wait for that fault to be fixed.
+- Mutant 92 (bit 2 of the write engine's discard count inverted before the
+  increment) ends a discard job after 60 words instead of 64. No bench run
+  has a discard job that long. With camera lines four times the output line
+  it moved 196 of 224 write bursts by a few cycles, but not their order or
+  addresses, and the interface leaves that timing free.
 - The sign-off leaves out the kit's extra DRC rules, as a release of this
   size does; they passed on the first routed run.
 
