@@ -1,0 +1,342 @@
+# Guntur-FRC routed repair
+
+source $::env(DESIGN_DIR)/setup.tcl
+set stage eco
+start_checks $stage
+load_stage route
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+set ::started [clock seconds]
+set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+
+proc progress {step} {
+    puts [format "eco: %s at %.1f min" $step [expr {([clock seconds] - $::started) / 60.0}]]
+}
+
+# Stop the clocks at the enables of the glitch-free muxes, as in the clock tree stage
+set_disable_timing -from B -to X [get_cells {*.u_and0 *.u_and1}]
+
+# Route on the routing stage's layers and adjustments
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment Metal1 0.8
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Read an extraction at both corners, then the constraints again so that the port delays follow the extracted clock
+# arrival
+proc read_extraction {spef} {
+    read_corner_spefs $spef
+    read_constraints $::sdc_file
+    set_disable_timing -from B -to X [get_cells {*.u_and0 *.u_and1}]
+}
+
+# Count the drivers over the kit's fanout limit of 8.
+# The sign-off leaves antenna diodes out of the fanout, so the loads are counted on the database.
+proc fanout_misses {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set driven 0
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driven 1
+            } elseif {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                incr loads
+            }
+        }
+        if {$driven && $loads > 8} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# List the pins over a slew or capacitance limit at one corner
+proc limit_misses {check corner} {
+    tee -quiet -variable text [list report_check_types $check -violators -no_line_splits -scenes $corner]
+    return [lmap {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {set name}]
+}
+
+# Give the worst slack, total negative slack and failing endpoints at one corner.
+# An endpoint that two clocks capture counts once, at its worst slack.
+proc slack_figures {delay corner} {
+    set worst [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack]
+    set figure [expr {[llength $worst] ? [format %.3f [get_property [lindex $worst 0] slack]] : "none"}]
+    set ends [dict create]
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max 0] {
+        set end [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {![dict exists $ends $end] || $slack < [dict get $ends $end]} {
+            dict set ends $end $slack
+        }
+    }
+    set total 0.0
+    dict for {end slack} $ends {
+        set total [expr {$total + $slack}]
+    }
+    return [list $figure [format %.3f $total] [dict size $ends]]
+}
+
+# Gather the misses on the extracted wires
+proc misses {} {
+    set figures [dict create]
+    foreach corner {slow fast} {
+        dict set figures "slew pins, $corner" [llength [limit_misses -max_slew $corner]]
+        dict set figures "capacitance pins, $corner" [llength [limit_misses -max_capacitance $corner]]
+    }
+    dict set figures "fanout drivers" [llength [fanout_misses]]
+    foreach {delay corner} {max slow min slow min fast} {
+        set name [expr {$delay eq "max" ? "setup" : "hold"}]
+        lassign [slack_figures $delay $corner] worst total count
+        dict set figures "$name worst ns, $corner" $worst
+        dict set figures "$name total ns, $corner" $total
+        dict set figures "$name endpoints, $corner" $count
+    }
+    dict for {name value} $figures {
+        puts [format "  %-28s %s" $name $value]
+    }
+    return $figures
+}
+
+# Extract a saved database in a session of its own.
+# extract_parasitics rewrites the block's wires into its own segments, and a detailed route on those wires stops with
+# DRT-1010, so this session keeps its wires as routed.
+proc extract_saved {odb spef} {
+    set script [file rootname $spef]_extract.tcl
+    set channel [open $script w]
+    puts $channel [list read_db $odb]
+    puts $channel [list extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules]
+    puts $channel [list write_spef $spef]
+    close $channel
+    exec openroad -no_init -no_splash -threads $::env(NUM_THREADS) -exit $script >@ stdout 2>@ stderr
+    file delete $script
+}
+
+# Note each cell's master and place, and each net's pins
+proc cell_signature {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc cell_signatures {} {
+    set signatures [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set signatures [$inst getName] [cell_signature $inst]
+    }
+    return $signatures
+}
+
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+        dict set signatures [$net getName] [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+    }
+    return $signatures
+}
+
+# Legalize only the cells that are new or differ from their noted master and place
+proc legalize_changed {before} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+                [dict get $before $name] eq [cell_signature $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Measure the routed database on the routing stage's extraction
+read_extraction [file join [stage_dir route] $::env(DESIGN).spef]
+puts "misses before repair:"
+set before [misses]
+progress "routed database measured"
+
+
+# Repair, legalize and route again until the extracted wires meet the limits and hold
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set drc_file [file join [stage_dir $stage] route_drc.rpt]
+set spef [file join [stage_dir $stage] $::env(DESIGN).spef]
+set after $before
+for {set round 1} {$round <= $max_rounds} {incr round} {
+    remove_fillers
+    set cells_before [cell_signatures]
+    set nets_before [net_signatures]
+
+    # Repair slew, capacitance and fanout on the extracted wires.
+    # The nets that the repair changes are timed on placement estimates until they are routed again, and every other
+    # net keeps its extracted wires. A net that crosses a macro row detours to a channel, so its estimate is low (in
+    # release 1.0 a placement buffer's net read 0.08 pF on its Steiner tree and 0.75 pF extracted), and a second round
+    # repairs what such detours put back. Global routes would be closer, but repair_design stops on them with RSZ-0074.
+    est::set_parasitics_src placement
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    progress "round $round repair_design"
+
+    # Split clock nets over the fanout limit between their buffer and a copy of it.
+    # repair_design leaves clock nets alone. The copy is placed on the buffer and takes the eastern half of the sinks,
+    # so both halves keep about the same delay.
+    set split 0
+    foreach net [fanout_misses] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver NULL
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+            }
+        }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            puts "eco: [$net getName] is driven by [$inst getName], not a buffer, left as it is"
+            continue
+        }
+        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+        $copy setLocation {*}[$inst getLocation]
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        set half [odb::dbNet_create $block "[$net getName]_split"]
+        $half setSigType CLOCK
+        [$copy findITerm X] connect $half
+        set sinks [lsort -integer -index 0 $sinks]
+        foreach sink [lrange $sinks [expr {[llength $sinks] / 2}] end] {
+            set iterm [lindex $sink 1]
+            $iterm disconnect
+            $iterm connect $half
+        }
+        incr split
+    }
+    puts "eco: round $round, $split clock nets split"
+
+    # Repair setup, then hold at both corners with a margin for the new wires
+    repair_timing -setup -verbose
+    progress "round $round repair_timing -setup"
+    repair_timing -hold -hold_margin 0.1 -verbose
+    progress "round $round repair_timing -hold"
+
+    # Legalize only new and resized cells
+    legalize_changed $cells_before
+    progress "round $round detailed_placement"
+
+    # Take the wires off every net whose pins changed or whose cells were added, resized or moved
+    set touched [dict create]
+    dict for {name pins} [net_signatures] {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+            dict set touched $name 1
+        }
+    }
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_signature $inst]} continue
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    foreach name [dict keys $touched] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: round $round, $changed cells new, resized or moved, [dict size $touched] nets to route again"
+
+    # Route globally from scratch, which gives every net a guide that reaches all its pins.
+    # Incremental global routing starts from the saved guides, which predate the antenna diodes added after detailed
+    # routing, and stopped with GRT-0703 on such a net. The detailed router keeps the wires of the nets left alone.
+    tee -variable route_log {global_route -allow_congestion -verbose}
+    set overflow unknown
+    regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
+    record_check $stage global_route_overflow_$round [expr {$overflow eq "0"}] "$overflow overflow"
+    progress "round $round global_route"
+
+    # Fill the rows and route in detail
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $drc_file -or_seed 1 -verbose 1
+    progress "round $round detailed_route"
+
+    # Repair antennas on the new wires, rerouting after each pass as the routing stage does.
+    # Only the diodes are legalized, so that a pass moves no other cell.
+    set passes 0
+    while {$passes < 2} {
+        remove_fillers
+        set cells_before [cell_signatures]
+        if {![repair_antennas sg13g2_antennanp -ratio_margin 10]} {
+            filler_placement $fill_cells
+            break
+        }
+        legalize_changed $cells_before
+        filler_placement $fill_cells
+        global_connect
+        detailed_route -output_drc $drc_file -or_seed 1 -verbose 1
+        incr passes
+    }
+    set markers [llength [regexp -all -inline {violation type:} [read_file $drc_file]]]
+    record_check $stage router_violations_$round [expr {$markers == 0}] \
+        "$markers markers left by the detailed router after $passes antenna passes"
+    progress "round $round antenna repair"
+
+    # Measure the round on its own extraction
+    save_stage $stage
+    extract_saved [file join [stage_dir $stage] $::env(DESIGN).odb] $spef
+    read_extraction $spef
+    puts "misses after round $round:"
+    set after [misses]
+    progress "round $round measured"
+    set open [dict get $after "fanout drivers"]
+    foreach name {"slew pins, slow" "slew pins, fast" "capacitance pins, slow" "capacitance pins, fast"
+            "setup endpoints, slow" "hold endpoints, slow" "hold endpoints, fast"} {
+        incr open [dict get $after $name]
+    }
+    if {$open == 0} {
+        break
+    }
+}
+
+# Check the saved database
+set failed [catch {check_placement -verbose -report_file_name [file join [stage_dir $stage] placement.rpt]} message]
+record_check $stage legal_placement [expr {!$failed}] [expr {$failed ? $message : "check_placement clean"}]
+tee -quiet -variable antenna_log [list check_antennas -report_file [file join [stage_dir $stage] antenna.rpt]]
+set antennas unknown
+regexp {Found (\d+) net violations} $antenna_log -> antennas
+record_check $stage antennas [expr {$antennas eq "0"}] "$antennas nets break the antenna rule"
+
+# Write the misses before and after
+set channel [open [file join [stage_dir $stage] misses.rpt] w]
+puts $channel [format "%-28s %12s %12s" figure route eco]
+dict for {name value} $before {
+    puts $channel [format "%-28s %12s %12s" $name $value [dict get $after $name]]
+}
+close $channel
+
+set electrical [dict get $after "fanout drivers"]
+foreach corner {slow fast} {
+    incr electrical [dict get $after "slew pins, $corner"]
+    incr electrical [dict get $after "capacitance pins, $corner"]
+}
+record_check $stage electrical [expr {$electrical == 0}] \
+    [format "%d slew, %d capacitance pins over, %d drivers over the fanout limit" \
+        [expr {[dict get $after {slew pins, slow}] + [dict get $after {slew pins, fast}]}] \
+        [expr {[dict get $after {capacitance pins, slow}] + [dict get $after {capacitance pins, fast}]}] \
+        [dict get $after "fanout drivers"]]
+record_check $stage setup [expr {[dict get $after "setup endpoints, slow"] == 0}] \
+    [format "worst %s ns, total %s ns, %d failing endpoints at the slow corner" [dict get $after "setup worst ns, slow"] \
+        [dict get $after "setup total ns, slow"] [dict get $after "setup endpoints, slow"]]
+set hold_ends [expr {[dict get $after "hold endpoints, slow"] + [dict get $after "hold endpoints, fast"]}]
+record_check $stage hold [expr {$hold_ends == 0}] [format "worst %s ns slow, %s ns fast, %d failing endpoints" \
+    [dict get $after "hold worst ns, slow"] [dict get $after "hold worst ns, fast"] $hold_ends]
