@@ -486,3 +486,25 @@ The power grid is Metal1 rails, TopMetal1 straps north to south (6 um wide at
 a 75.6 um pitch) that carry the block's supply pins, and over each SRAM a
 Metal5 grid (2 um straps at a 20 um pitch) that reaches its Metal4 supply
 pins. TopMetal2 is left to the chip. Signals are routed on Metal1 to Metal5.
+
+Routing and repair
+------------------
+
+The flow repairs loads and timing three times: on placement estimates, on the
+global routes, and on the routed design's own extraction in the ECO stage
+(``flow/guntur_frc/eco.tcl``). The last repair is needed because a net whose
+pins lie on both sides of a macro row cannot cross it. The SRAMs block Metal1
+to Metal4 and Metal5 runs east to west, so such a net goes round to the 80 um
+channel in the middle of the row or to the row's end. On its Steiner tree it
+reads up to nine times lighter than routed, while its global route is within
+about 10% of the extraction (runs/route-6.rst).
+
+The ECO stage reads the routing stage's extraction with the capacitance scaled
+per corner, as the sign-off reads it. It then repairs slew, capacitance and
+fanout, splits the clock nets over the fanout limit, repairs setup and, with a
+0.1 ns margin, hold at both corners. Only new and changed cells are legalized.
+The changed nets lose their wires, the design is routed globally again, and
+the detailed router routes those nets and keeps every other wire. Antennas are
+repaired as in the routing stage. The stage extracts its result and measures it
+again, and runs a second round when a miss remains, since the nets that it
+changed were planned on Steiner trees.
