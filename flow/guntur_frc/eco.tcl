@@ -7,7 +7,10 @@ load_stage route
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set ::started [clock seconds]
-set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+# Repair in one round.
+# A second round, on the first round's new extraction, stopped at once with EST-0104 (inconsistent parasitics state),
+# so what the first round's Steiner-planned nets put back stays for the next run to measure.
+set max_rounds 1
 
 proc progress {step} {
     puts [format "eco: %s at %.1f min" $step [expr {([clock seconds] - $::started) / 60.0}]]
