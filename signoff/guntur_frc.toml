@@ -104,8 +104,8 @@ reason = "each reset input is asserted asynchronously and reaches only the two-f
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-to = ["u_registers.*"]
-reason = "AHB-Lite releases HRESETn synchronously to HCLK, and hreadyout is held high through one gate while hresetn is low, so the register block's address and data phase flops see hresetn as an hclk input"
+to = ["u_registers.*", "hrdata*", "hreadyout*"]
+reason = "AHB-Lite releases HRESETn synchronously to HCLK, and hresetn sets the hreadyout flop while it is low, so the register port's address phase, data phase, hrdata and hreadyout flops see hresetn as an hclk input"
 
 [[crossing]]
 scheme = "reset"
