@@ -91,10 +91,6 @@ set_input_delay -clock hclk 0.0 [get_ports hresetn]
 set_max_delay 5.0 -from [get_ports {core_rst_n cap_rst_n vo_rst_n hresetn}]
 # See the reset bound above
 set_false_path -hold -from [get_ports {core_rst_n cap_rst_n vo_rst_n hresetn}]
-# hresetn sets the hreadyout flop asynchronously while the registers are in
-# reset. The bus master is reset by the same hresetn, so no transfer samples
-# hreadyout on the edge where it changes, and the path has no budget.
-set_false_path -from [get_ports hresetn] -to [get_ports hreadyout]
 
 # Clock domain crossings
 
