@@ -8,10 +8,9 @@ ports and test it. What is seen at the ports and in the registers is specified
 in the Guntur-FRC interface, and the floorplan and clocking are derived in the
 Guntur-FRC plan.
 
-The figures below come from the second routed run (commit 61debc1,
-runs/route-2.rst), which is the reference layout until a release run
-replaces it. That run is not signed off, and the README lists what it misses.
-Where this note gives a figure of that run, the release run will give its own.
+The figures below come from the route-7 run (commit b7810ec,
+runs/route-7.rst), the best routed database so far. It is not signed off,
+and the README lists what it misses. A release run will give its own figures.
 
 Views
 -----
@@ -205,11 +204,10 @@ insertion delay below. The tables give the late arrival of the rising edge
 from the block's clock pin to every flop and SRAM clock pin (clock gates are
 not counted as sinks), with the constraints' 5% late derate, on the routed
 database with its extracted parasitics. Skew is the greatest arrival less the
-least. The figures are those of the second routed run's clock report
-(``make clock-report``). The figures for balancing will be those of the
-release run.
+least. The figures are those of the route-7 run's clock report
+(``make clock-report``).
 
-.. list-table:: Insertion delay and skew at the slow corner, second routed run (ns)
+.. list-table:: Insertion delay and skew at the slow corner, route-7 run (ns)
    :header-rows: 1
 
    * - Mode
@@ -220,78 +218,78 @@ release run.
      - Skew
    * - hd
      - core
-     - 2.763
-     - 3.271
-     - 4.084
-     - 1.322
+     - 2.854
+     - 3.298
+     - 3.833
+     - 0.979
    * - hd
      - capture
-     - 2.638
-     - 2.879
-     - 3.374
-     - 0.736
+     - 2.648
+     - 2.941
+     - 3.414
+     - 0.766
    * - hd
      - output
-     - 2.501
-     - 2.707
-     - 2.946
-     - 0.445
+     - 2.447
+     - 2.625
+     - 3.077
+     - 0.630
    * - hd
      - register
-     - 2.220
-     - 2.586
-     - 3.489
-     - 1.270
+     - 2.200
+     - 2.516
+     - 3.098
+     - 0.898
    * - sd
      - core
-     - 2.763
-     - 3.271
-     - 4.084
-     - 1.322
+     - 2.854
+     - 3.298
+     - 3.833
+     - 0.979
    * - sd
      - capture
-     - 2.380
-     - 2.620
-     - 3.115
-     - 0.736
+     - 2.408
+     - 2.702
+     - 3.175
+     - 0.766
    * - sd
      - output
-     - 2.235
-     - 2.441
-     - 2.680
-     - 0.445
+     - 2.182
+     - 2.360
+     - 2.812
+     - 0.630
    * - sd
      - register
-     - 2.220
-     - 2.586
-     - 3.489
-     - 1.270
+     - 2.200
+     - 2.516
+     - 3.098
+     - 0.898
    * - shift
      - core
-     - 3.010
-     - 3.519
-     - 4.332
-     - 1.322
+     - 3.113
+     - 3.556
+     - 4.091
+     - 0.979
    * - shift
      - capture
-     - 2.884
-     - 3.124
-     - 3.620
-     - 0.736
+     - 2.910
+     - 3.203
+     - 3.676
+     - 0.766
    * - shift
      - output
-     - 2.746
-     - 2.952
-     - 3.190
-     - 0.445
+     - 2.705
+     - 2.883
+     - 3.335
+     - 0.630
    * - shift
      - register
-     - 2.479
-     - 2.846
-     - 3.749
-     - 1.270
+     - 2.463
+     - 2.780
+     - 3.361
+     - 0.898
 
-.. list-table:: Insertion delay and skew at the fast corner, second routed run (ns)
+.. list-table:: Insertion delay and skew at the fast corner, route-7 run (ns)
    :header-rows: 1
 
    * - Mode
@@ -302,81 +300,81 @@ release run.
      - Skew
    * - hd
      - core
-     - 1.277
-     - 1.520
-     - 2.110
-     - 0.833
+     - 1.348
+     - 1.535
+     - 1.940
+     - 0.592
    * - hd
      - capture
-     - 1.205
-     - 1.357
-     - 1.755
-     - 0.550
+     - 1.185
+     - 1.415
+     - 1.742
+     - 0.557
    * - hd
      - output
-     - 1.175
-     - 1.281
-     - 1.409
-     - 0.234
+     - 1.124
+     - 1.219
+     - 1.582
+     - 0.458
    * - hd
      - register
-     - 0.945
-     - 1.193
-     - 1.922
-     - 0.977
+     - 0.987
+     - 1.176
+     - 1.615
+     - 0.627
    * - sd
      - core
-     - 1.277
-     - 1.520
-     - 2.110
-     - 0.833
+     - 1.348
+     - 1.535
+     - 1.940
+     - 0.592
    * - sd
      - capture
-     - 1.097
-     - 1.248
-     - 1.647
-     - 0.550
+     - 1.083
+     - 1.314
+     - 1.640
+     - 0.557
    * - sd
      - output
-     - 1.064
-     - 1.170
-     - 1.298
-     - 0.234
+     - 1.011
+     - 1.107
+     - 1.470
+     - 0.458
    * - sd
      - register
-     - 0.945
-     - 1.193
-     - 1.922
-     - 0.977
+     - 0.987
+     - 1.176
+     - 1.615
+     - 0.627
    * - shift
      - core
-     - 1.386
-     - 1.630
-     - 2.220
-     - 0.833
+     - 1.463
+     - 1.650
+     - 2.056
+     - 0.592
    * - shift
      - capture
-     - 1.315
-     - 1.467
-     - 1.865
-     - 0.550
+     - 1.303
+     - 1.533
+     - 1.860
+     - 0.557
    * - shift
      - output
-     - 1.284
-     - 1.390
-     - 1.518
-     - 0.234
+     - 1.239
+     - 1.334
+     - 1.697
+     - 0.458
    * - shift
      - register
-     - 1.059
-     - 1.307
-     - 2.036
-     - 0.977
+     - 1.105
+     - 1.294
+     - 1.732
+     - 0.627
 
 The specification asks for at most 0.6 ns of skew and 2.7 ns of insertion
-delay per tree in every mode. At the slow corner of the second routed run only
-the output tree meets the skew, and it meets the insertion delay only in
-``sd``. At the fast corner the core and register trees still miss the skew.
+delay per tree in every mode. At the slow corner of the route-7 run no tree
+meets either (skew 0.63 ns to 0.98 ns). At the fast corner only the register
+tree misses the skew, by 27 ps.
 
 Port budgets
 ------------
@@ -419,9 +417,9 @@ every output, which you must replace with your own drivers and wires when you
 time the top. Setup uncertainty is 3% of each period, hold uncertainty 50 ps,
 and cell and net delays are derated by 5% early and late.
 
-In the second routed run the AHB-Lite port misses its budgets at the slow
-corner, by 2.68 ns from ``hwdata`` into the interrupt status and by 2.50 ns to
-``hrdata``.
+With the register port's wait state the AHB-Lite port meets its budgets in
+``hd`` and ``sd`` in the route-7 run. In ``shift`` the ``hrdata`` outputs
+miss their 0 ns hold by up to 0.045 ns at the fast corner.
 
 Resets
 ------

@@ -108,3 +108,21 @@ table.
      - 0
      - see the record
      - 3077.28 x 1546.02 um
+   * - :doc:`route-6`
+     - 6d47607
+     - routing stage (release 1.0 repeated), and the 61debc1 flow to its routing stage beside it
+     - -10.36 (vo_hd_clk, routing stage's extraction)
+     - -135.6 (vo_hd_clk)
+     - -0.379 ns (fast)
+     - 0
+     - 0 router markers
+     - 3077.28 x 1546.02 um
+   * - :doc:`route-7`
+     - b7810ec
+     - GDS and full sign-off (the ECO stage's database beside it failed LVS)
+     - -0.412 (hd, routed, sign-off)
+     - -0.733 (hd, routed, sign-off)
+     - -0.135 ns, 11 endpoints (hd, slow); -0.089 ns, 4 endpoints (hd, fast)
+     - 0
+     - 0 (without the kit's extra rules)
+     - 3077.28 x 1546.02 um

@@ -9,46 +9,57 @@ that straddle its time. The block is one flat level, `guntur_frc`, for IHP
 SG13G2 at 144 MHz at the slow corner, signed off in the modes `hd`, `sd` and
 `shift`. It has no hierarchy, so there is no timing across levels to close.
 
-![Routed layout, release 1.0 run](runs/release-1.0.png)
+![Routed layout, route-7 run](runs/route-7.png)
 
-This design is not signed off. Release 1.0 (commit a45a2a4, runs/release-1.0.rst) was built from a
-clean checkout. Its sign-off has slack and the electrical limits open; its DRC, LVS, IR drop and
-clocks items had not finished when this was written. It is worse on setup than the second routed run (runs/route-2.rst), which stays the best routed database
-of the project. Every miss stands in `signoff/pending` with its figure.
+This design is not signed off. The best routed database is the route-7 run
+(commit b7810ec, runs/route-7.rst): the register port with one wait state,
+routed by the flow and checked by `make signoff`. Its sign-off is open on
+2 setup endpoints (-0.412 ns), hold at both corners (-0.135 ns at worst),
+slew, capacitance and fanout, and clock pin slew at the typical corner (555 ps on 12 pins). The flow's new ECO stage
+repaired most of the electrical misses on the same database, but its result
+failed LVS with 23 opens in the output clock tree, so the finish stage does
+not read it yet. Release 1.0 (a45a2a4, runs/release-1.0.rst) is the last run
+recorded as a release. Every miss stands in `signoff/pending` with its figure.
 
-RTL freeze: the RTL is frozen at commit b3bbcbd. At 52% utilization the
-frozen netlist gives a die of 3077.28 um x 1546.02 um (4,757,536 um2); the
-derivation is in runs/place-3.rst.
+RTL freeze: the RTL was frozen at commit b3bbcbd. The register port was changed
+after the freeze, in commit 2d75da4, for timing (doc/plan.rst, Register port).
+At 52% utilization the frozen netlist gives a die of 3077.28 um x 1546.02 um
+(4,757,536 um2); the derivation is in runs/place-3.rst.
 
-| Target | Specification | Release 1.0 (a45a2a4) | Best earlier figure |
-| --- | --- | --- | --- |
-| setup, hd, slow corner | WNS 0 | -10.21 ns, 458 endpoints | -2.68 ns, 489 endpoints (route-2, 61debc1) |
-| setup, sd, slow corner | WNS 0 | -9.36 ns, 429 endpoints | -2.68 ns (route-2) |
-| hrdata output setup, slow | 0 | -7.34 ns | -2.50 ns (route-2) |
-| hold, hd, fast corner | WNS 0 | -0.376 ns, 15 endpoints | -0.083 ns, 34 endpoints (route-2) |
-| slew, capacitance, fanout (hd, slow) | none over | 248, 84 and 4 pins | 178, 70 and 2 pins (route-3, 492e69f) |
-| clock tree stage timing (placement parasitics) | 0 | core -0.135 ns, hclk +0.110 ns, hold -0.035 ns | core +0.045 ns (route-4, 01fc2c6) |
-| capture throughput | 288 Mpixel/s | 297 Mpixel/s (bench `test=workload`) | 297 |
-| output throughput | 288 Mpixel/s | 297 Mpixel/s (bench `test=workload`) | 297 |
-| bench | every run passes in 40 s | 21 of 21 items pass | |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 (`signoff run --only mutants`, 2a96a67) | 27 and 17 (6240b3a) |
-| utilization | 52% | 51% (runs/place-3.rst) | |
-| clock insertion, routed (hd, slow) | 2.7 ns or less | means 2.60 ns (register) to 3.41 ns (core), greatest 4.52 ns (`make clock-report`) | means 2.59 to 3.27 ns, greatest 4.08 ns (route-2) |
-| clock skew, routed (hd, slow) | 0.6 ns or less | 0.77 ns (register) to 1.60 ns (core) | 0.45 to 1.32 ns (route-2) |
-| static IR drop | 2.5% per rail | see runs/release-1.0.rst | 0.10% per rail (route-2) |
-| DRC, LVS, antennas | clean | see runs/release-1.0.rst | clean (route-2) |
-| mux pulse width, both corners | 45% of the faster period (3.03 and 6.061 ns) | slow 3.257 and 6.624 ns, fast 3.327 and 6.684 ns, PASS | slow 3.257 and 6.624 ns (route-2) |
-| scan shift | no bit lost | see runs/release-1.0.rst | none lost (route-2) |
-| control outputs after reset | none unknown | none unknown, PASS (`make check-reset-x`) | `scan_out[2]` unknown (route-2) |
+| Target | Specification | Route-7, routed (b7810ec) | Route-7 after the ECO stage (e6b283c, LVS fails) | Release 1.0 (a45a2a4) |
+| --- | --- | --- | --- | --- |
+| setup, hd and sd, slow corner | WNS 0 | -0.412 ns, 2 endpoints, TNS -0.73 ns | -0.113 ns, 6 endpoints | -10.21 ns (hd), -9.36 ns (sd) |
+| hrdata output setup, slow | 0 | passes | passes | -7.34 ns |
+| hold, hd and sd | WNS 0 | slow -0.135 ns (11 endpoints), fast -0.089 ns (4) | slow -0.073 ns (1), fast passes | fast -0.376 ns (15) |
+| hold, shift | WNS 0 | -0.135 ns (slow); output hold -0.045 ns on 24 hrdata outputs (fast) | -0.168 ns (fast); output hold -0.177 ns (slow) | see runs/release-1.0.rst |
+| slew, capacitance, fanout (hd, slow) | none over | 155, 43 and 4 pins | 4, 7 and 0 pins | 248, 84 and 4 pins |
+| clock pin slew, typical | 150 ps | 555 ps on 12 pins | 472 ps on 11 pins | 721 ps on 10 pins (route-2) |
+| parasitics | every loaded net extracted | passes | 23 output tree nets partial | passes |
+| capture throughput | 288 Mpixel/s | 297 Mpixel/s (bench `test=workload`) | | 297 |
+| output throughput | 288 Mpixel/s | 297 Mpixel/s (bench `test=workload`) | | 297 |
+| bench | every run passes in 40 s | 21 of 21 items pass | | 21 of 21 |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 (survivors 0, 1 and 92) | 28 of 30 and 19 of 20 | 28 and 19 (2a96a67) |
+| utilization | 52% | 51% (runs/place-3.rst) | | 51% |
+| clock insertion, routed (hd, slow) | 2.7 ns or less | greatest 3.08 ns (output) to 3.83 ns (core) (`make clock-report`) | greatest 2.82 ns (output) to 3.84 ns (core) | greatest 3.11 to 4.52 ns |
+| clock skew, routed (hd, slow) | 0.6 ns or less | 0.63 ns (output) to 0.98 ns (core) | 0.65 ns (output) to 0.98 ns (core) | 0.77 to 1.60 ns |
+| static IR drop | 2.5% per rail | 0.16% (VDD), 0.12% (VSS) | passes | not finished |
+| DRC, LVS, antennas | clean | DRC (without the kit's extra rules), LVS and antennas clean | LVS 23 opens, antennas clean | not finished |
+| mux pulse width, both corners | 45% of the faster period (3.03 and 6.061 ns) | output mux 0.323 ns at slow, FAIL; capture 6.625 ns and fast corner pass | output mux 0.323 ns at slow, FAIL | PASS, slow 3.257 and 6.624 ns |
+| scan shift | no bit lost | none lost, PASS | PASS | see runs/release-1.0.rst |
+| control outputs after reset | none unknown | AXI4 valid outputs and `scan_out` unknown during reset, FAIL | `scan_out` unknown during reset, FAIL | PASS |
 
 ## Open items
 
-- Release 1.0 lost the clock tree stage's near closure in routing: a few
-  weak gates and buffers (an input port buffer at 753 fF) drive nets that
-  grew between the repair at global routing and the routed extraction
-  (runs/release-1.0.rst). The cause among the run's changes was not
-  separated. The flow has no ECO stage yet that repairs on the extracted
-  routes.
+- Nets whose pins lie on both sides of a macro row detour to the row's
+  channel, so every repair planned on Steiner trees underestimates them by up
+  to nine times (runs/route-6.rst). The ECO stage repairs on the extraction,
+  but its one round plans the new buffers on Steiner trees again, and a
+  second round stops with EST-0104. The routing stage should repeat its load
+  repair after its last global route.
+- The ECO stage routes the design globally from scratch before its detailed
+  route, because incremental global routing from the saved guides stopped
+  with GRT-0703. After it, 23 output tree nets under the double-width rule
+  have partial parasitics in the sign-off's extraction.
 - The core clock tree (15,335 sinks fed from the west edge) stays over the
   2.7 ns insertion target: the trunk takes about 0.9 ns and the clock gates'
   branches put a chain of delay buffers ahead of the registers
@@ -117,7 +128,11 @@ case). From an empty `build/` it takes about two hours on 15 cores: 80
 minutes to the GDS and 20 minutes of sign-off in the second routed run, with
 the own checks taking 35 minutes beside it. The stages are `make synth
 floorplan pdn place cts route finish gds`, each kept in `build/` and rerun
-only when its inputs change. `make signoff RECORD=1` also writes the
+only when its inputs change. `make eco` runs the ECO stage
+(`flow/guntur_frc/eco.tcl`), which repairs slew, capacitance, fanout, setup
+and hold on the routed database's own extraction and routes the changed nets
+again. The finish stage does not read its database yet, because on route-7 it
+left 23 opens in the output clock tree (runs/route-7.rst). `make signoff RECORD=1` also writes the
 sign-off's figures to `runs/signoff.csv`. `make congestion-map` draws the
 global route's use of each gcell.
 
@@ -154,9 +169,9 @@ database, and `make views-bad` shows that each check rejects a broken view.
 | Constraints | `guntur_frc_{hd,sd,shift}.sdc` | The mode files of `constraints/` below a header. |
 | Pin order | `guntur_frc.pins` | The database's placed pins; the north order is the hub's. |
 
-The views and their checks were run on the second routed run's database. They
-were not built on the release 1.0 database, because `flow/views.mk` landed after
-the release commit.
+The views were built and checked on the route-7 database (b7810ec): all eight
+checks pass, and each check rejects its broken view. They were not built on
+the release 1.0 database, because `flow/views.mk` landed after that commit.
 
 ## Release 1.0
 
