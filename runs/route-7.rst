@@ -166,7 +166,9 @@ Sign-off of the routed database
 -------------------------------
 
 ``make signoff RECORD=1`` at b7810ec, on the routed database (the finish
-stage reading the routing stage's database). Passed: design, size, bench,
+stage reading the routing stage's database), wrote runs/signoff.csv and ended
+SIGNOFF OPEN: 25 items passed, and slack, clocks and electrical are open.
+Passed: design, size, bench,
 placement, structure, antenna, grid, equivalence, crossings, macros,
 coverage, parasitics, corners, gate simulation, power, mutants (28 of 30 and
 19 of 20), routing, constraints, exceptions, SDC, IR drop (0.16% on VDD,
