@@ -59,7 +59,12 @@ At 52% utilization the frozen netlist gives a die of 3077.28 um x 1546.02 um
 - The ECO stage routes the design globally from scratch before its detailed
   route, because incremental global routing from the saved guides stopped
   with GRT-0703. After it, 23 output tree nets under the double-width rule
-  have partial parasitics in the sign-off's extraction.
+  are open (LVS) and partly extracted, so `make finish` reads the routed
+  database and not the ECO stage's.
+- In route-7 the output mux gives a 0.323 ns runt at switches at the slow
+  corner, and the reset check finds AXI4 valid outputs and `scan_out`
+  unknown while every reset is asserted. Release 1.0 had neither. Neither
+  cause was traced.
 - The core clock tree (15,335 sinks fed from the west edge) stays over the
   2.7 ns insertion target: the trunk takes about 0.9 ns and the clock gates'
   branches put a chain of delay buffers ahead of the registers
