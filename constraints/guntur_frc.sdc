@@ -75,8 +75,12 @@ set_output_delay {*}$registers -min 0.0 [get_ports {hreadyout hresp hrdata* irq}
 set tester [at_mean_arrival test_clk]
 set_input_delay {*}$tester -max 12.0 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$tester -min 0.0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$tester -max 12.0 [get_ports scan_out*]
-set_output_delay {*}$tester -min 0.0 [get_ports scan_out*]
+
+# Every output against the tester, as in the shift mode.
+# Registers early on the test clock's spread of arrivals miss output hold in shift, and without this budget no repair
+# saw it (route-7 missed by 0.045 ns on 24 hrdata outputs at the fast corner).
+set_output_delay {*}$tester -max 12.0 -add_delay [all_outputs]
+set_output_delay {*}$tester -min 0.0 -add_delay [all_outputs]
 
 set_input_delay -clock test_clk 0.0 [get_ports test_mode]
 # test_mode only selects clocks and is changed with every clock stopped, so it starts no timed path
@@ -93,10 +97,6 @@ set_input_delay -clock hclk 0.0 [get_ports hresetn]
 set_max_delay 5.0 -from [get_ports {core_rst_n cap_rst_n vo_rst_n hresetn}]
 # See the reset bound above
 set_false_path -hold -from [get_ports {core_rst_n cap_rst_n vo_rst_n hresetn}]
-# hresetn sets the hreadyout flop asynchronously while the registers are in
-# reset. The bus master is reset by the same hresetn, so no transfer samples
-# hreadyout on the edge where it changes, and the path has no budget.
-set_false_path -from [get_ports hresetn] -to [get_ports hreadyout]
 
 # Clock domain crossings
 

@@ -3,7 +3,7 @@
 CTS_INPUTS := $(BUILD_DIR)/place/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/scan.tcl $(DESIGN_DIR)/clock.tcl
 ROUTE_INPUTS := $(BUILD_DIR)/cts/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/route.tcl
 ECO_INPUTS := $(BUILD_DIR)/route/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/eco.tcl
-FINISH_INPUTS := $(BUILD_DIR)/route/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/finish.tcl
+FINISH_INPUTS := $(BUILD_DIR)/eco/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/finish.tcl
 
 FINISH_DIR := $(BUILD_DIR)/finish
 GDS_FILE := $(FINISH_DIR)/$(DESIGN).gds
@@ -31,29 +31,27 @@ cts: place
 route: cts
 	$(call run_stage,route,$(ROUTE_INPUTS),$(OPENROAD_RUN) $(DESIGN_DIR)/route.tcl)
 
-# Repair the routed database on its own extraction.
-# The finish stage does not read this stage yet: its database failed LVS with 23 opens on the output clock tree's
-# double-width nets (runs/route-7.rst).
+# Repair the routed database on its own extraction
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),$(OPENROAD_RUN) $(DESIGN_DIR)/eco.tcl)
 
-finish: route
+finish: eco
 	$(call run_stage,finish,$(FINISH_INPUTS),$(OPENROAD_RUN) $(DESIGN_DIR)/finish.tcl && $(STREAM_TECH) && $(STREAM))
 
 gds: finish
 	@ls -l $(GDS_FILE)
 
 # Measure skew and insertion delay per tree in every mode at both corners
-CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --odb $(BUILD_DIR)/route/$(DESIGN).odb \
+CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --odb $(BUILD_DIR)/eco/$(DESIGN).odb \
     --work $(BUILD_DIR)/clock_report --openroad $(OPENROAD) --threads $(NUM_THREADS) \
     --mode hd=constraints/$(DESIGN)_hd.sdc --mode sd=constraints/$(DESIGN)_sd.sdc \
     --mode shift=constraints/$(DESIGN)_shift.sdc
 
-clock-report: route
+clock-report: eco
 	$(CLOCK_REPORT)
 
 # Show that the clock report fails against a skew limit that no tree meets
-clock-report-bad: route
+clock-report-bad: eco
 	@if $(CLOCK_REPORT) --limits tests/cases/clock_limits_bad.toml; then \
 	    echo "clock-report-bad: the bad case passed"; exit 1; \
 	else \

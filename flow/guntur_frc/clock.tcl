@@ -62,6 +62,34 @@ clock_tree_synthesis \
     -apply_ndr none
 report_to $stage cts.rpt {report_cts}
 
+# Take the latency balancer's delay buffers off the glitch-free muxes' own flops.
+# The tree builder takes each mux AND gate for a clock gate and delays the select flops ahead of it by the latency of
+# the whole tree behind it. In route-7 that was 26 buffers (2.9 ns) on each vo input, so at the slow corner the vo_hd
+# enable changed 0.24 ns after the clock had risen at the gate, and every switch from HD to SD gave a 0.32 ns pulse.
+# The mux flops time only against each other, so they need no balancing.
+set mux_delays [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^u_clock_reset\.u_(cap|vo)_mux\.} [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set net [$clock_pin getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$cell getMaster] getName]]} break
+        if {[string match delaybuf_* [$cell getName]]} {
+            dict set mux_delays [$cell getName] 1
+        }
+        set net [[$cell findITerm A] getNet]
+    }
+}
+puts "glitch-free mux flops: [dict size $mux_delays] delay buffers to remove"
+# Pass the cells one by one, because remove_buffers given no cell removes every buffer in the design
+if {[dict size $mux_delays] > 0} {
+    remove_buffers {*}[get_cells [dict keys $mux_delays]]
+}
+
 # Drive each tree from its mux through a buffered trunk.
 # The tree builder leaves the mux to drive the wire to the tree's first buffers, up to 1.7 mm away, which took 1.1 ns
 # in the second routed run. A trunk of sg13g2_buf_16 every 250 um runs from beside the mux to those buffers, along the

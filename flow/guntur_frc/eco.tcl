@@ -250,6 +250,14 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             }
         }
     }
+    # Route the nets under a non-default rule again from scratch as well.
+    # The detailed router reroutes them anyway, and starting from their saved double-width wires it left 23 of the
+    # output tree's 30 such nets open, with Metal2 to Metal5 minimum-area errors.
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            dict set touched [$net getName] 1
+        }
+    }
     foreach name [dict keys $touched] {
         set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} {

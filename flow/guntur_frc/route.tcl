@@ -44,6 +44,14 @@ repair_timing -hold -hold_margin 0.1 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+
+# Repair slew and load once more, because hold repair also drives long routes.
+# In route-7 a hold delay cell drove 319 fF at 2.0 ns of slew to a staging bank's address, the worst setup path.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 report_to $stage global_route_timing.rpt {report_checks -path_delay max -corner slow -group_path_count 3}
 
 # Repair antennas with diodes
@@ -119,4 +127,19 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
 }
 close $channel
 report_to $stage worst_paths.rpt {report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded}
+
 report_to $stage hold_paths.rpt {report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded}
+
+# Time each glitch-free mux enable against the clock at its gate.
+# The repair leaves these arcs cut, and the sign-off modes hold the enables by case analysis, so only here does the
+# timer see an enable that changes while the clock is high.
+set mux_enables [get_pins -of_objects [get_cells {*.u_and0 *.u_and1}] -filter "name == B"]
+unset_disable_timing -from B -to X [get_cells {*.u_and0 *.u_and1}]
+report_to $stage mux_enables.rpt {report_checks -path_delay min_max -corner slow -to $mux_enables -group_path_count 4}
+set enable_paths [find_timing_paths -path_delay max -corner slow -to $mux_enables -sort_by_slack]
+if {[llength $enable_paths] == 0} {
+    record_check $stage mux_enable_setup 0 "no enable path was timed"
+} else {
+    set enable_slack [get_property [lindex $enable_paths 0] slack]
+    record_check $stage mux_enable_setup [expr {$enable_slack >= 0}] [format "worst %.3f ns at the slow corner" $enable_slack]
+}

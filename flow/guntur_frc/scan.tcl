@@ -90,9 +90,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend chains [lrange $ordered $first $last]
 }
 
-# Keep two kinds of flop away from the end of a chain.
+# Keep three kinds of flop away from the end of a chain.
 # A synchronizer's first stage would carry a crossing to scan_out. A flop that captures an SRAM's read port loads the
-# macro's unwritten contents once the core reset ends, which leaves scan_out unknown after reset.
+# macro's unwritten contents once the core reset ends, and a flop without reset (a word crossing's hold register) keeps
+# its power-up value through every reset, so either would leave scan_out unknown.
 proc first_stage {inst} {
     return [regexp {(^|\.)meta_} [$inst getName]]
 }
@@ -118,8 +119,20 @@ proc sram_capture {inst} {
     }
     return 0
 }
+proc no_reset {inst} {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+        return 0
+    }
+    foreach iterm [[$reset getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
 proc bad_chain_end {inst} {
-    return [expr {[first_stage $inst] || [sram_capture $inst]}]
+    return [expr {[first_stage $inst] || [sram_capture $inst] || [no_reset $inst]}]
 }
 set chains [lmap flops $chains {
     set index [expr {[llength $flops] - 1}]
@@ -256,4 +269,4 @@ foreach row $report {
 }
 record_check $stage scan_chains [expr {[llength $report] == $chain_count && $spread <= 1 && $stitched == $flop_total}] \
     "$chain_count chains of $lengths flops, $stitched of $flop_total scan flops, $lockups lockup latches"
-record_check $stage scan_chain_ends [expr {$bad_ends == 0}] "$bad_ends chains end on a synchronizer's first stage or an SRAM capture flop"
+record_check $stage scan_chain_ends [expr {$bad_ends == 0}] "$bad_ends chains end on a synchronizer's first stage, an SRAM capture flop or a flop without reset"

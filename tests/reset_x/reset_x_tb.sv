@@ -60,15 +60,15 @@ module reset_x_tb;
   logic [15:0] cap_data = 'x;
 
   // AXI4 inputs that the system leaves undriven. The response valids are
-  // driven low from the core reset release on, as AXI4 requires of a
-  // slave, because an unknown valid would be taken as a transfer.
+  // held low throughout, because nothing is outstanding and the port takes
+  // responses as soon as either core_rst_n or hresetn is released.
   logic         m_axi_awready = 'x;
   logic         m_axi_wready = 'x;
-  logic         m_axi_bvalid = 'x;
+  logic         m_axi_bvalid = 1'b0;
   logic [3:0]   m_axi_bid = 'x;
   logic [1:0]   m_axi_bresp = 'x;
   logic         m_axi_arready = 'x;
-  logic         m_axi_rvalid = 'x;
+  logic         m_axi_rvalid = 1'b0;
   logic [3:0]   m_axi_rid = 'x;
   logic [127:0] m_axi_rdata = 'x;
   logic [1:0]   m_axi_rresp = 'x;
@@ -256,8 +256,6 @@ module reset_x_tb;
     hresetn = 1'b1;
     #31.3;
     core_rst_n = 1'b1;
-    m_axi_bvalid = 1'b0;
-    m_axi_rvalid = 1'b0;
     #17.9;
     vo_rst_n = 1'b1;
     #23.5;
