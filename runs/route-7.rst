@@ -146,9 +146,13 @@ Own checks
   0.323 ns, so the runt comes from the routing stage's layout. Its cause was
   not traced.
 - Scan shift: PASS through all eight chains, and its broken case is rejected.
-- Reset check: FAIL. ``scan_out`` is unknown at 187 ns and 351 ns while
-  every reset is asserted, and 0 before the release. Release 1.0 passed with
-  other chain ends. The cause was not traced.
+- Reset check: FAIL. ``scan_out[7]`` is unknown from the start until
+  421.3 ns, 11.6 ns after the last reset is released. Chain 7 ends on
+  ``u_vo_stat_crossing.hold[31]``, a word crossing's hold register, which has
+  no reset and loads only on the first gated output clock edge after
+  ``vo_rst_n`` ends. The scan script kept synchronizer first stages and SRAM
+  capture flops off chain ends, but not flops without reset. The register
+  port change added 66 scan flops, and the new placement put this flop last.
 - The bad cases of the reset and mux checks are rejected.
 
 How the figures were taken
@@ -196,17 +200,46 @@ chains; the clock report fails (hd slow: core 2.854 to 3.833 ns, skew
 0.979 ns; capture 0.766 ns; output 0.630 ns; register 0.898 ns; at the fast
 corner only the register tree misses, 0.627 ns); the mux check fails at the
 slow corner with the same 0.323 ns runt at the output mux; the reset check
-fails with ``m_axi_awvalid``, ``wvalid``, ``wlast``, ``arvalid``, ``rready``
-and ``scan_out`` unknown at 187 ns while every reset is asserted. Each
-check's bad case is rejected. The hand-off views (``make views-write``,
+fails on ``scan_out[7]`` as above. Each check's bad case is rejected. (An
+earlier version of this record listed the AXI4 valid outputs as unknown too.
+That list came from the reset check's bad case, in which ``core_rst_n`` is
+never asserted and which must fail.) The hand-off views (``make views-write``,
 ``check-views``, ``views-bad``) were built on this database: all eight checks
 pass and every broken view is rejected.
 
 What to try next: repeat the load repair after the routing stage's last
 global route; keep the ECO stage's global routing incremental, from guides
 rewritten after the antenna diodes, so that the output tree keeps its wires;
-trace the output mux runt and the reset check's unknowns, which release 1.0
-did not have.
+trace the output mux runt and the reset check's unknown.
+
+Causes traced later
+-------------------
+
+Both own-check failures were traced on this run's data after it was
+recorded.
+
+The output mux runt comes from the clock tree stage. The tree builder takes
+each mux AND gate for a clock gate and balances the mux's own select flops
+against the whole tree behind it, with 26 ``sg13g2_buf_16`` delay buffers
+(2.888 ns at the slow corner) on each input. The enable flop, clocked on the
+falling edge, then changes 3.54 ns after the clock fell at the gate, in a
+low phase of 3.297 ns, so the enable reaches ``u_vo_mux.u_and0/B`` 0.243 ns
+after the gate clock has risen. The flow could not see it, because the
+enable-to-output arc of the AND gates is cut for the repair, and the hd and
+sd modes hold the enables by case analysis. With the arc enabled, the
+timer's inferred clock gating check on ``u_vo_mux.u_and0/B`` reads
+-0.651 ns on the routing stage's extraction. A simulation of the check's
+cone with those buffers cut out gave a narrowest pulse of 3.497 ns. The
+clock tree stage now removes them, and the routing stage reports the
+gating checks.
+
+The reset check's unknown is ``scan_out[7]``, explained above. The scan
+script now also keeps flops without reset off chain ends. The check's
+testbench also left ``m_axi_bvalid`` and ``m_axi_rvalid`` unknown until the
+core reset ended, although the port takes responses once ``hresetn`` is
+released. No watched output showed it, since nothing made a request in that
+window, but the protocol state went unknown. The testbench now holds both
+valids low from the start, as a slave with nothing outstanding does.
 
 The sign-off's crossings item first failed on 33 paths from ``hresetn`` to
 the new ``hrdata`` and ``hreadyout`` flops, which the register port resets

@@ -46,7 +46,7 @@ At 52% utilization the frozen netlist gives a die of 3077.28 um x 1546.02 um
 | DRC, LVS, antennas | clean | DRC (without the kit's extra rules), LVS and antennas clean | LVS 23 opens, antennas clean | not finished |
 | mux pulse width, both corners | 45% of the faster period (3.03 and 6.061 ns) | output mux 0.323 ns at slow, FAIL; capture 6.625 ns and fast corner pass | output mux 0.323 ns at slow, FAIL | PASS, slow 3.257 and 6.624 ns |
 | scan shift | no bit lost | none lost, PASS | PASS | see runs/release-1.0.rst |
-| control outputs after reset | none unknown | AXI4 valid outputs and `scan_out` unknown during reset, FAIL | `scan_out` unknown during reset, FAIL | PASS |
+| control outputs after reset | none unknown | `scan_out[7]` unknown until 11.6 ns after the last reset ends, FAIL | `scan_out` unknown after reset, FAIL | PASS |
 
 ## Open items
 
@@ -61,10 +61,11 @@ At 52% utilization the frozen netlist gives a die of 3077.28 um x 1546.02 um
   with GRT-0703. After it, 23 output tree nets under the double-width rule
   are open (LVS) and partly extracted, so `make finish` reads the routed
   database and not the ECO stage's.
-- In route-7 the output mux gives a 0.323 ns runt at switches at the slow
-  corner, and the reset check finds AXI4 valid outputs and `scan_out`
-  unknown while every reset is asserted. Release 1.0 had neither. Neither
-  cause was traced.
+- In route-7 the output mux gives a 0.323 ns runt at each switch from HD to
+  SD at the slow corner, because the tree builder delayed the mux's own
+  select flops by 2.9 ns, and `scan_out[7]` stays unknown after reset,
+  because chain 7 ends on a flop without reset (runs/route-7.rst). The flow
+  fixes both from d7d2f7c on, which no routed run has confirmed yet.
 - The core clock tree (15,335 sinks fed from the west edge) stays over the
   2.7 ns insertion target: the trunk takes about 0.9 ns and the clock gates'
   branches put a chain of delay buffers ahead of the registers
