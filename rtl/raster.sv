@@ -101,7 +101,9 @@ module raster (
   assign h_end = (h >= h_last);
 
   // Start in vertical blanking once a configuration has arrived, because
-  // the configuration reads zero until its first snapshot lands.
+  // the configuration reads zero until its first snapshot lands. Turn the
+  // phase while waiting as well. A lane decides a pop in each even cycle and
+  // the pop lands a cycle later, so an even that stays high pops one head twice.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -119,6 +121,7 @@ module raster (
       line_toggle <= 1'b0;
     end else if (!running) begin
       running <= cfg_ready;
+      phase <= !phase;
       v <= start_line;
       field_line <= field_active;
       field <= cfg_interlaced;
