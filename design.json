@@ -110,7 +110,7 @@
       "+test=motion",
       "+test=reset_core",
       "+test=reset_cap",
-      "+test=reset_vo",
+      "+test=reset_vo +vo_pulses=24",
       "+test=reset_reg",
       "+test=sd_mixed",
       "+test=mode_switch",

@@ -347,6 +347,7 @@ module guntur_frc_tb;
     end
 
   string test_name = "workload";
+  int vo_pulses = 0;
   bit test_known = 1'b0;
   real watchdog_ns = 1.5e6;
   int start_line [CAMS] = '{2, 5, 9, 13};
@@ -1055,6 +1056,39 @@ module guntur_frc_tb;
       fail($sformatf("camera 0 shows picture %0d, none of those captured after the reset", last_pair_b[0]));
   endtask
 
+  // Short output resets in lines 1 to 3 of the first picture after the last restart, while the lanes
+  // drain the output queues and the synthesizer refills them. The lines before each pulse are checked,
+  // and a whole picture on every camera follows the last one.
+  task automatic short_vo_resets(int count);
+    realtime target;
+    real width;
+    for (int k = 0; k < count; k++) begin
+      // Aim at the active samples of a line after the next picture start
+      wait_raster_pictures(1);
+      target = raster_picture_time[0] + real'(2 + k % 3) * line_ns()
+               + real'(12 + (k * 11) % (int'(h_active) - 13)) * sample_ns;
+      width = 1.5 + real'((k * 3) % 13) + 0.25 * real'(k % 4);
+      #(target - $realtime);
+
+      // Pulse on a spread of core clock phases
+      @(posedge core_clk);
+      #(0.5 + 0.9 * real'(k % 7));
+      vo_reset_change = $realtime;
+      vo_rst_n = 1'b0;
+      for (int cam = 0; cam < CAMS; cam++) begin
+        lenient_until[cam] = $realtime + 2.0 * picture_ns();
+        order_reset_at[cam] = $realtime;
+      end
+      #(width);
+      vo_reset_change = $realtime;
+      vo_rst_n = 1'b1;
+      note($sformatf("vo_rst_n pulse %0d of %0.2f ns", k + 1, width));
+    end
+
+    // Show a whole picture after the last pulse
+    wait_shown(1, 4);
+  endtask
+
   // Lines of five beats, so that every write burst has an even AWLEN
   task automatic test_reset_vo();
     int shown_before [CAMS];
@@ -1063,7 +1097,7 @@ module guntur_frc_tb;
     logic [31:0] value;
     hd_raster(40, 192, 8, 16);
     clocks(1'b1, 1'b0, 1'b0);
-    watchdog_ns = 0.8e6;
+    watchdog_ns = 0.8e6 + real'(vo_pulses) * 0.5e5;
     bring_up();
     start_cameras();
     wait_shown(1, 8);
@@ -1130,6 +1164,9 @@ module guntur_frc_tb;
         fail($sformatf("camera %0d slipped %0d times across an output reset in vertical blanking", cam,
                        value[31:16] - slips_before[cam]));
     end
+
+    if (vo_pulses > 0)
+      short_vo_resets(vo_pulses);
     final_checks(3, 1'b0, 1'b0);
   endtask
 
@@ -1490,6 +1527,8 @@ module guntur_frc_tb;
     if ($value$plusargs("test=%s", test_name))
       ;
     if ($value$plusargs("period_ns=%f", core_period))
+      ;
+    if ($value$plusargs("vo_pulses=%d", vo_pulses))
       ;
     case (test_name)
       "workload", "drift", "motion", "reset_core", "reset_cap", "reset_vo", "reset_reg",

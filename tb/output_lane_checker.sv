@@ -59,6 +59,12 @@ module output_lane_checker
     for (int k = 0; k < 8; k++)
       history[k] = 16'h0;
 
+  // Remember a reset pulse that falls between two samples
+  bit reset_missed = 1'b0;
+
+  always @(negedge vo_rst_n)
+    reset_missed = 1'b1;
+
   function automatic int lane_cam(int index);
     return 2 * LANE + index;
   endfunction
@@ -510,7 +516,8 @@ module output_lane_checker
     history[0] = value;
 
     // Quiet lanes in reset
-    if (!vo_rst_n) begin
+    if (!vo_rst_n || reset_missed) begin
+      reset_missed = 1'b0;
       reset_samples++;
       if (reset_samples > 2 && value !== 16'h0000)
         fail($sformatf("lane %0d drives 0x%04h while vo_rst_n is asserted", LANE, value));
