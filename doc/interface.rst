@@ -475,6 +475,17 @@ acknowledged.
   with its slot A, and a camera at the raster's rate does not slip while the
   output domain is held in reset.
 
+  A pulse of any width has this effect, even one shorter than an output clock
+  period, because the reset is asserted asynchronously and the output domain
+  then stays in reset until its clock has restarted. The core side of each
+  output queue leaves reset at the second core clock edge after the output
+  domain does. Pixel pairs that the synthesizer had in flight when the reset
+  came can still reach a queue after that, and so can the rest of the
+  interrupted picture. The lanes drop them as stale data, also while the
+  restarted raster waits for its first configuration snapshot, so the first
+  picture shown is the one that starts at the restarted raster's next picture
+  start.
+
 ``hresetn`` alone
   ``hresetn`` also resets the AHB-Lite master and interconnect, which must
   present only IDLE transfers while it is low. The registers return to their

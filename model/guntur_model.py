@@ -174,6 +174,69 @@ class PixelPath:
                 pair_index += 1
 
 
+# Output lane, line by line
+
+LINE_FLAGS = LINE_START_BIT | PICTURE_START_BIT
+PAIR_MASK = (1 << 32) - 1
+
+
+class OutputLane:
+    """Queue words that one camera of an output lane sends on each active raster line."""
+
+    def __init__(self, line_pairs):
+        self.line_pairs = line_pairs
+        self.queue = []
+        self.locked = False
+        self.next_line = 0
+
+    def reset(self):
+        self.queue = []
+        self.locked = False
+
+    def write(self, words):
+        self.queue.extend(words)
+
+    def _drop_line(self):
+        self.queue.pop(0)
+        while self.queue and not self.queue[0] & LINE_FLAGS:
+            self.queue.pop(0)
+
+    def active_line(self, line):
+        """Return the pairs sent on the raster line that shows this picture line, or None for black."""
+        # Drop stale words up to a picture start
+        while not self.locked and self.queue:
+            if self.queue[0] & PICTURE_START_BIT:
+                self.locked = True
+                self.next_line = 0
+            else:
+                self.queue.pop(0)
+        if not self.locked:
+            return None
+
+        # Drop the rest of a line, then the lines that the raster has passed
+        while self.queue and not self.queue[0] & LINE_FLAGS:
+            self.queue.pop(0)
+        while self.queue and self.next_line < line and not self.queue[0] & PICTURE_START_BIT:
+            self._drop_line()
+            self.next_line += 1
+        if self.queue and self.queue[0] & PICTURE_START_BIT:
+            self.next_line = 0
+
+        # Send the line only on its own raster line
+        if not self.queue or self.next_line != line:
+            if line == 0 and self.queue and not self.queue[0] & PICTURE_START_BIT:
+                self.locked = False
+            return None
+        pairs = [self.queue.pop(0) & PAIR_MASK]
+        while len(pairs) < self.line_pairs:
+            if self.queue and not self.queue[0] & LINE_FLAGS:
+                pairs.append(self.queue.pop(0))
+            else:
+                pairs.append(BLACK_PAIR)
+        self.next_line += 1
+        return pairs
+
+
 # Read scheduler decisions
 
 def age(now, stamp):

@@ -141,6 +141,53 @@ check("completed picture is chosen in the same cycle", (events.cams[0].pair, eve
 check("writer then takes the old slot A", events.cams[0].writer, 0)
 
 
+# Output lane after a reset
+
+print("output lane")
+
+
+def picture_words(picture, lines, pairs):
+    words = []
+    for line in range(lines):
+        for pair in range(pairs):
+            word = (picture << 16) | (line << 8) | pair
+            if pair == 0:
+                word |= model.LINE_START_BIT
+            if pair == 0 and line == 0:
+                word |= model.PICTURE_START_BIT
+            words.append(word)
+    return words
+
+
+def line_words(picture, line, pairs):
+    return [(picture << 16) | (line << 8) | pair for pair in range(pairs)]
+
+
+lane = model.OutputLane(line_pairs=4)
+old = picture_words(1, 4, 4)
+lane.write(old[:7])
+lane.reset()
+lane.write(old[7:9])
+lane.write(old[9:])
+lane.write(picture_words(2, 4, 4))
+check("stale words after a reset are dropped, the next picture is shown line by line",
+      [lane.active_line(line) for line in range(4)], [line_words(2, line, 4) for line in range(4)])
+
+lane = model.OutputLane(line_pairs=4)
+new_picture = picture_words(3, 4, 4)
+lane.write(new_picture[:4])
+check("line 0 in step", lane.active_line(0), line_words(3, 0, 4))
+check("line 1 not yet written is black", lane.active_line(1), None)
+lane.write(new_picture[4:])
+check("late line 1 is dropped, line 2 lands on its own line", lane.active_line(2), line_words(3, 2, 4))
+next_picture = picture_words(4, 2, 4)
+lane.write(next_picture[:2] + next_picture[4:])
+check("old line at the head of line 0 is black", lane.active_line(0), None)
+check("old line is dropped up to the picture start, a short line is padded with black", lane.active_line(0),
+      line_words(4, 0, 2) + [model.BLACK_PAIR] * 2)
+check("next line is in step", lane.active_line(1), line_words(4, 1, 4))
+
+
 # Camera against raster timelines
 
 def run_timeline(camera_period, camera_offset, line_time, v_total, v_active, pictures):
