@@ -13,6 +13,11 @@ unit. Its findings are AHB-1 to AHB-7. AHB-2 to AHB-6 were fixed in the
 interface specification only and AHB-7 in the plan, and the RTL was not
 changed for any of them. AHB-1 is a real hazard and is open.
 
+The raster was also changed after the RTL freeze, for LANE-1, a fault that
+the bench found. The fix stays inside the raster and changes no port,
+latency, crossing or structure of the plan, so it does not change the
+architecture and was not given a review read of its own.
+
 .. list-table::
    :header-rows: 1
 
@@ -189,6 +194,23 @@ changed for any of them. AHB-1 is a real hazard and is open.
        from the input pins to the first flop, and records the change after
        the freeze (Guntur-FRC plan, section Register port)
      - routed timing of the changed RTL (no result yet)
+   * - LANE-1
+     - A ``vo_rst_n`` pulse of about 35 ns or less while the synthesizer
+       writes the output queues. The raster holds its phase while it waits
+       for its first configuration snapshot, so ``even`` stays high and each
+       lane decides a pop in every cycle. A pop lands a cycle after its
+       decision, so an entry that reaches an empty queue's head then is
+       popped twice, and the read pointer passes the write pointer.
+     - high
+     - the raster turns its phase while it waits, so ``even`` alternates
+       from the release on. The interface specification now states that a
+       pulse of any width restarts the output and that stale pairs are
+       dropped.
+     - bench run ``test=reset_vo`` with ``+vo_pulses=24``: 24 pulses of 1.5
+       to 14.25 ns in active lines, each followed by lines checked against
+       the picture model (passes; failed with ``output queue popped while
+       empty`` before the fix). It also catches mutant 0, which clears bit 0
+       of output queue 1's write address in every cycle without a write.
 
 The bench passed all of its runs on the changed RTL, in
 ``signoff run --only design,bench,coverage``. Its AHB-Lite master leaves an

@@ -420,13 +420,16 @@ first netlist at W = 8 (52,282 cells, 17,710 flops) the sum is
 2.6 x 1.3 mm was low, mainly because the output queues, the scheduler's
 stamps and the AXI4 burst queues hold about 7,700 more flops than it counted.
 
-The RTL is frozen at commit b3bbcbd. Only the register port was changed after
-the freeze, in commit 2d75da4, for timing (see Register port). Its
+The RTL is frozen at commit b3bbcbd. The register port was changed after the
+freeze, in commit 2d75da4, for timing (see Register port). Its
 combinational read path had missed the output budget by 7.34 ns in the
 sign-off of release 1.0 (from ``u_registers.data_select[5]`` to
 ``hrdata[7]``) and by 4.8 ns at the global-route stage of the current flow
 (on ``hrdata[18]``). The change adds 66 flops, which the sum below leaves
-out. The frozen netlist has 53,742 cells (18,239 flops) and gives this sum:
+out. The raster was changed in commit 9647d44 for a fault in the output lanes
+after a short output reset (Design review, item LANE-1). That change adds no
+flop and changes no interface. The frozen netlist has 53,742 cells (18,239
+flops) and gives this sum:
 
 .. list-table::
    :header-rows: 1
