@@ -22,7 +22,9 @@ not read it yet. Release 1.0 (a45a2a4, runs/release-1.0.rst) is the last run
 recorded as a release. Every miss stands in `signoff/pending` with its figure.
 
 RTL freeze: the RTL was frozen at commit b3bbcbd. The register port was changed
-after the freeze, in commit 2d75da4, for timing (doc/plan.rst, Register port).
+after the freeze, in commit 2d75da4, for timing (doc/plan.rst, Register port),
+and the raster in commit 9647d44, for the output lane fault below
+(doc/design_review.rst, LANE-1). Neither change alters the architecture.
 At 52% utilization the frozen netlist gives a die of 3077.28 um x 1546.02 um
 (4,757,536 um2); the derivation is in runs/place-3.rst.
 
@@ -72,13 +74,15 @@ At 52% utilization the frozen netlist gives a die of 3077.28 um x 1546.02 um
   (runs/route-4.rst).
 - Moving the register domain into the west corridor met placement timing
   but packed it into two clusters and left 145 overflow (runs/route-4.rst).
-- The output lane, while its raster waits for configuration after a short
-  output reset (about 35 ns or less), takes a queue entry every cycle
-  instead of every other one, which trips the bench's "popped while empty"
-  assertion. No run of the bench reaches it with the reset pulses that the
-  specification's tests use.
-- Three mutants of the default draw survive (0, 1 and 92), and no bench run
-  that passes on the design as it stands can catch them.
+- While its raster waited for configuration after a short output reset
+  (about 35 ns or less), the output lane took a queue entry in every cycle
+  instead of every other one, which tripped the bench's "popped while empty"
+  assertion. The raster now turns its phase while it waits (9647d44), and
+  bench run `test=reset_vo` applies 24 pulses of 1.5 to 14.25 ns in active
+  lines (`+vo_pulses=24`). No routed run has the fix yet.
+- Two mutants of the default draw survive (1 and 92), and no bench run that
+  passes on the design as it stands can catch them. With the fix above, the
+  sign-off catches 29 of 30 and 19 of 20.
 - Mutant 1 (the write engine's `job_cam` without its reset) is equivalent.
   Every use of `job_cam` is qualified by `job_active`, which is reset, and
   `job_cam` is loaded in the cycle that sets `job_active`. An unbounded
@@ -87,15 +91,11 @@ At 52% utilization the frozen netlist gives a die of 3077.28 um x 1546.02 um
   it, proved every output equal in 30 minutes. The sign-off's own proof
   stops after a minute, so it still counts the mutant as a survivor.
 - Mutant 0 (bit 0 of output queue 1's write address cleared in every cycle
-  without a write) shows only when a reset of the queue's write side splits
-  one of the synthesizer's groups of four writes. The writes in flight land
-  within about 12 core cycles of the reset, so only a `vo_rst_n` pulse
-  shorter than about 33 ns in the synthesizer's traffic can do that. In
-  that range the lane fault above trips the "popped while empty" check. Of
-  120 pulses of 8 to 40 ns, 75 came in the synthesizer's traffic, 31 split
-  a group, and 19 of those tripped the check. A 9 ns pulse that split queue
-  1's group without tripping it made camera 1 show wrong lines with the
-  mutant on. A test for this mutant has to wait for that fault to be fixed.
+  without a write) shows only when a `vo_rst_n` pulse splits one of the
+  synthesizer's groups of four writes to queue 1 and leaves an odd number of
+  them after the queue's write side leaves reset. Four of the 24 pulses of
+  `test=reset_vo` do so, and the mutant then shows three lines of camera 1
+  that no pair of pictures explains, so the sign-off counts it caught.
 - Mutant 92 (bit 2 of the write engine's discard count inverted before the
   increment) ends a discard job after 60 words instead of 64. No bench run
   has a discard job that long. With camera lines four times the output line
