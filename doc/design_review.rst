@@ -211,6 +211,21 @@ architecture and was not given a review read of its own.
        the picture model (passes; failed with ``output queue popped while
        empty`` before the fix). It also catches mutant 0, which clears bit 0
        of output queue 1's write address in every cycle without a write.
+   * - MUX-1
+     - ``vo_rst_n`` (or ``cap_rst_n``) is asserted while the selected input
+       clock is high. The mux's enable flops are reset asynchronously, so the
+       enable falls at once and cuts the high phase at the AND gate, and the
+       mux output can give a pulse of any width as the domain enters reset.
+       Flops behind the mux that have a reset are being reset by the same
+       assertion. Flops without one (word crossing hold registers) can take
+       an undefined value.
+     - low
+     - open, the RTL is unchanged. Whether any flop without reset is read
+       before it is loaded again after the reset has not been analysed in
+       full. Releasing the enable only on the clock's falling edge would
+       remove the pulse.
+     - not covered: the switching check switches only the select, and the
+       bench's reset runs use the RTL's ideal clocks.
 
 The bench passed all of its runs on the changed RTL, in
 ``signoff run --only design,bench,coverage``. Its AHB-Lite master leaves an
