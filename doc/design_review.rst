@@ -222,8 +222,8 @@ architecture and was not given a review read of its own.
      - low
      - open, the RTL is unchanged. Whether any flop without reset is read
        before it is loaded again after the reset has not been analysed in
-       full. Releasing the enable only on the clock's falling edge would
-       remove the pulse.
+       full. Taking the enable down on the clock's falling edge, as a switch
+       does, would remove the pulse.
      - not covered: the switching check switches only the select, and the
        bench's reset runs use the RTL's ideal clocks.
 
