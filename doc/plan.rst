@@ -506,8 +506,13 @@ The ECO stage reads the routing stage's extraction with the capacitance scaled
 per corner, as the sign-off reads it. It then repairs slew, capacitance and
 fanout, splits the clock nets over the fanout limit, repairs setup and, with a
 0.1 ns margin, hold at both corners. Only new and changed cells are legalized.
-The changed nets lose their wires, the design is routed globally again, and
-the detailed router routes those nets and keeps every other wire. Antennas are
-repaired as in the routing stage. The stage extracts its result and measures it
-again, and runs a second round when a miss remains, since the nets that it
-changed were planned on Steiner trees.
+The changed nets lose their wires, and so does every net under a non-default
+rule (the output tree's double-width trunk), because the detailed router
+reroutes those nets in any case and, starting from their saved wires, left
+most of them open (runs/eco-1.rst). The design is then routed globally again,
+and the detailed router routes those nets and keeps every other wire.
+Antennas are repaired as in the routing stage. The stage extracts its result
+and measures it again. It runs one round. A second round in the same session
+stops with EST-0104, and one in a session of its own cured the hold misses
+but made setup worse, because the load repair's new buffers are again planned
+on Steiner trees. The finish stage reads the ECO stage's database.

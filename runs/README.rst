@@ -126,3 +126,12 @@ table.
      - 0
      - 0 (without the kit's extra rules)
      - 3077.28 x 1546.02 um
+   * - :doc:`eco-1`
+     - b7810ec with the ECO stage of d7d2f7c
+     - ECO stage, GDS, sign-off of routing, LVS, parasitics, slack, electrical and clocks
+     - -0.137 (hd, sign-off)
+     - -0.720 (hd, sign-off)
+     - -0.074 ns, 1 endpoint (hd, slow); -0.198 ns, 8 endpoints (hd, fast)
+     - 0
+     - router 0; sign-off DRC not run
+     - 3077.28 x 1546.02 um

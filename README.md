@@ -133,13 +133,12 @@ check with the SPEF and the scan shift check, each with its rejected bad
 case). From an empty `build/` it takes about two hours on 15 cores: 80
 minutes to the GDS and 20 minutes of sign-off in the second routed run, with
 the own checks taking 35 minutes beside it. The stages are `make synth
-floorplan pdn place cts route finish gds`, each kept in `build/` and rerun
-only when its inputs change. `make eco` runs the ECO stage
-(`flow/guntur_frc/eco.tcl`), which repairs slew, capacitance, fanout, setup
-and hold on the routed database's own extraction and routes the changed nets
-again. The finish stage does not read its database yet, because on route-7 it
-left 23 opens in the output clock tree (runs/route-7.rst). `make signoff RECORD=1` also writes the
-sign-off's figures to `runs/signoff.csv`. `make congestion-map` draws the
+floorplan pdn place cts route eco finish gds`, each kept in `build/` and
+rerun only when its inputs change. The ECO stage (`flow/guntur_frc/eco.tcl`)
+repairs slew, capacitance, fanout, setup and hold on the routed database's
+own extraction, routes the changed nets again, and is what the finish stage
+reads (runs/eco-1.rst). `make signoff RECORD=1` also writes the sign-off's
+figures to `runs/signoff.csv`. `make congestion-map` draws the
 global route's use of each gcell.
 
 The sign-off leaves out the kit's extra DRC rules (`decks.extra_rules =
