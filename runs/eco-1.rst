@@ -115,6 +115,40 @@ at 1.0 and 1.5 ns of slew. The hold miss at the capture queue's data pin
 never buffered it, although the flow's own timing reports it. Neither cause
 is fixed yet.
 
+Without the weakest buffer
+--------------------------
+
+A third run repeated the first round from route-7 with ``sg13g2_buf_1``
+kept out of the repair (``set_dont_use``). Measured by the stage on its own
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow, extracted)
+     - Route-7
+     - Round 1
+     - Round 1 without sg13g2_buf_1
+   * - setup, slow
+     - -0.412 ns, 3 endpoints
+     - -0.219 ns, 7 endpoints
+     - +0.036 ns, none
+   * - hold, slow
+     - -0.135 ns, 11 endpoints
+     - -0.074 ns, 1 endpoint
+     - -0.075 ns, 1 endpoint
+   * - hold, fast
+     - -0.089 ns, 4 endpoints
+     - -0.198 ns, 8 endpoints
+     - -0.143 ns, 3 endpoints
+   * - slew and capacitance pins, slow
+     - 155 and 43
+     - 5 and 7
+     - 9 and 5
+
+The ECO stage now keeps ``sg13g2_buf_1`` out of its repair. The sign-off was
+not run on this third database.
+
 What was not run
 ----------------
 

@@ -181,6 +181,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     # release 1.0 a placement buffer's net read 0.08 pF on its Steiner tree and 0.75 pF extracted), and a second round
     # repairs what such detours put back. Global routes would be closer, but repair_design stops on them with RSZ-0074.
     est::set_parasitics_src placement
+    # Keep the weakest buffer out of the repair, because its loads are planned on Steiner trees too.
+    # On route-7, sg13g2_buf_1 fanout buffers on nets that cross a macro row drove up to 240 fF at 1.5 ns of slew once
+    # routed, and without them the stage's setup went from -0.219 ns to +0.036 ns (runs/eco-1.rst).
+    set_dont_use [get_lib_cells */sg13g2_buf_1]
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     progress "round $round repair_design"
 
