@@ -286,9 +286,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     progress "round $round detailed_route"
 
     # Repair antennas on the new wires, rerouting after each pass as the routing stage does.
-    # Only the diodes are legalized, so that a pass moves no other cell.
+    # Only the diodes are legalized, so that a pass moves no other cell. Up to three passes are run, because two left
+    # one net over the ratio in release 1.1.
     set passes 0
-    while {$passes < 2} {
+    while {$passes < 3} {
         remove_fillers
         set cells_before [cell_signatures]
         if {![repair_antennas sg13g2_antennanp -ratio_margin 10]} {
