@@ -135,3 +135,12 @@ table.
      - 0
      - router 0; sign-off DRC not run
      - 3077.28 x 1546.02 um
+   * - :doc:`release-1.1`
+     - d7d2f7c
+     - GDS after the ECO stage, full sign-off and views (release run)
+     - -0.373 (hd, routed, sign-off)
+     - -4.687 (hd, routed, sign-off)
+     - -0.012 ns, 1 endpoint (hd, slow); fast passes
+     - 0
+     - 0 (without the kit's extra rules)
+     - 3077.28 x 1546.02 um

@@ -9,69 +9,73 @@ that straddle its time. The block is one flat level, `guntur_frc`, for IHP
 SG13G2 at 144 MHz at the slow corner, signed off in the modes `hd`, `sd` and
 `shift`. It has no hierarchy, so there is no timing across levels to close.
 
-![Routed layout, route-7 run](runs/route-7.png)
+![Routed layout, release 1.1](runs/release-1.1.png)
 
-This design is not signed off. The best routed database is the route-7 run
-(commit b7810ec, runs/route-7.rst): the register port with one wait state,
-routed by the flow and checked by `make signoff`. Its sign-off is open on
-2 setup endpoints (-0.412 ns), hold at both corners (-0.135 ns at worst),
-slew, capacitance and fanout, and clock pin slew at the typical corner (555 ps on 12 pins). The flow's new ECO stage
-repaired most of the electrical misses on the same database, but its result
-failed LVS with 23 opens in the output clock tree, so the finish stage does
-not read it yet. Release 1.0 (a45a2a4, runs/release-1.0.rst) is the last run
-recorded as a release. Every miss stands in `signoff/pending` with its figure.
+This design is not signed off. Release 1.1 (commit d7d2f7c,
+runs/release-1.1.rst) is the last release run and the database that the
+hand-off views come from. `make signoff` from a clean checkout gave SIGNOFF
+FAIL with 24 items passed: one net breaks the antenna rule, and slack,
+clocks and electrical are open. DRC, LVS, IR drop, crossings, equivalence
+and gate simulation pass, and so do the mux pulse-width, reset and scan
+shift checks. Every open item stands in `signoff/pending` with its figure,
+its cause and what was tried.
 
-RTL freeze: the RTL was frozen at commit b3bbcbd. The register port was changed
-after the freeze, in commit 2d75da4, for timing (doc/plan.rst, Register port),
-and the raster in commit 9647d44, for the output lane fault below
-(doc/design_review.rst, LANE-1). Neither change alters the architecture.
-At 52% utilization the frozen netlist gives a die of 3077.28 um x 1546.02 um
-(4,757,536 um2); the derivation is in runs/place-3.rst.
+RTL freeze: the RTL was frozen at commit b3bbcbd. The register port was
+changed after the freeze, in commit 2d75da4, for timing (doc/plan.rst,
+Register port), and the raster in commit 9647d44, for the output lane fault
+below (doc/design_review.rst, LANE-1). Neither change alters the
+architecture. The raster change came after release 1.1, so no routed run has
+it yet. At 52% utilization the frozen netlist gives a die of 3077.28 um x
+1546.02 um (4,757,536 um2); the derivation is in runs/place-3.rst.
 
-| Target | Specification | Route-7, routed (b7810ec) | Route-7 after the ECO stage (e6b283c, LVS fails) | Release 1.0 (a45a2a4) |
-| --- | --- | --- | --- | --- |
-| setup, hd and sd, slow corner | WNS 0 | -0.412 ns, 2 endpoints, TNS -0.73 ns | -0.113 ns, 6 endpoints | -10.21 ns (hd), -9.36 ns (sd) |
-| hrdata output setup, slow | 0 | passes | passes | -7.34 ns |
-| hold, hd and sd | WNS 0 | slow -0.135 ns (11 endpoints), fast -0.089 ns (4) | slow -0.073 ns (1), fast passes | fast -0.376 ns (15) |
-| hold, shift | WNS 0 | -0.135 ns (slow); output hold -0.045 ns on 24 hrdata outputs (fast) | -0.168 ns (fast); output hold -0.177 ns (slow) | see runs/release-1.0.rst |
-| slew, capacitance, fanout (hd, slow) | none over | 155, 43 and 4 pins | 4, 7 and 0 pins | 248, 84 and 4 pins |
-| clock pin slew, typical | 150 ps | 555 ps on 12 pins | 472 ps on 11 pins | 721 ps on 10 pins (route-2) |
-| parasitics | every loaded net extracted | passes | 23 output tree nets partial | passes |
-| capture throughput | 288 Mpixel/s | 297 Mpixel/s (bench `test=workload`) | | 297 |
-| output throughput | 288 Mpixel/s | 297 Mpixel/s (bench `test=workload`) | | 297 |
-| bench | every run passes in 40 s | 21 of 21 items pass | | 21 of 21 |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 (survivors 0, 1 and 92) | 28 of 30 and 19 of 20 | 28 and 19 (2a96a67) |
-| utilization | 52% | 51% (runs/place-3.rst) | | 51% |
-| clock insertion, routed (hd, slow) | 2.7 ns or less | greatest 3.08 ns (output) to 3.83 ns (core) (`make clock-report`) | greatest 2.82 ns (output) to 3.84 ns (core) | greatest 3.11 to 4.52 ns |
-| clock skew, routed (hd, slow) | 0.6 ns or less | 0.63 ns (output) to 0.98 ns (core) | 0.65 ns (output) to 0.98 ns (core) | 0.77 to 1.60 ns |
-| static IR drop | 2.5% per rail | 0.16% (VDD), 0.12% (VSS) | passes | not finished |
-| DRC, LVS, antennas | clean | DRC (without the kit's extra rules), LVS and antennas clean | LVS 23 opens, antennas clean | not finished |
-| mux pulse width, both corners | 45% of the faster period (3.03 and 6.061 ns) | output mux 0.323 ns at slow, FAIL; capture 6.625 ns and fast corner pass | output mux 0.323 ns at slow, FAIL | PASS, slow 3.257 and 6.624 ns |
-| scan shift | no bit lost | none lost, PASS | PASS | see runs/release-1.0.rst |
-| control outputs after reset | none unknown | `scan_out[7]` unknown until 11.6 ns after the last reset ends, FAIL | `scan_out` unknown after reset, FAIL | PASS |
+| Target | Specification | Release 1.1 (d7d2f7c) | Route-7 (b7810ec) |
+| --- | --- | --- | --- |
+| setup, hd and sd, slow corner | WNS 0 | -0.373 ns, 39 endpoints, TNS -4.69 ns | -0.412 ns, 2 endpoints, TNS -0.73 ns |
+| hrdata output setup, slow | 0 | passes | passes |
+| hold, hd and sd | WNS 0 | slow -0.012 ns (1 endpoint), fast passes | slow -0.135 ns (11), fast -0.089 ns (4) |
+| hold and removal, shift | WNS 0 | hold -0.012 ns (slow); `core_rst_n` removal -0.194 ns (fast, 2 endpoints) | hold -0.135 ns (slow); output hold -0.045 ns (fast) |
+| slew, capacitance, fanout (hd, slow) | none over | 3, 5 and 0 pins | 155, 43 and 4 pins |
+| clock pin slew, typical | 150 ps | 517 ps on 9 pins | 555 ps on 12 pins |
+| port register skew | 0.5 ns (1.2 ns in shift) | core_clk 0.616 ns, cap_hd_clk 0.548 ns; test_clk 2.507 ns | passes |
+| clock insertion, routed (hd, slow) | 2.7 ns or less | greatest 3.05 ns (output) to 3.98 ns (core) | 3.08 to 3.83 ns |
+| clock skew, routed (hd, slow) | 0.6 ns or less | 0.53 ns (output) to 1.13 ns (register) | 0.63 to 0.98 ns |
+| antennas | none | 1 net at a ratio of 379 | none |
+| DRC, LVS | clean | clean (DRC without the kit's extra rules) | clean |
+| static IR drop | 2.5% per rail | 0.149% (VDD), 0.120% (VSS) | 0.16%, 0.12% |
+| mux pulse width, both corners | 45% of the faster period (3.03 and 6.061 ns) | PASS, slow 3.238 and 6.614 ns, fast 3.317 and 6.684 ns | output mux 0.323 ns at slow, FAIL |
+| control outputs after reset | none unknown | PASS | `scan_out[7]` unknown, FAIL |
+| scan shift | no bit lost | PASS | PASS |
+| capture and output throughput | 288 Mpixel/s | 297 and 297 Mpixel/s (bench `test=workload`) | 297 and 297 |
+| bench | every run passes in 40 s | 21 of 21 items | 21 of 21 |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 (29 of 30 from 9647d44 on) | 28 and 19 |
+| utilization | 52% | 51% (runs/place-3.rst) | 51% |
+| power | none set | 125.9 mW | |
+
+Release 1.0 (a45a2a4, runs/release-1.0.rst) had setup at -10.21 ns. The
+runs table is in runs/README.rst.
 
 ## Open items
 
-- Nets whose pins lie on both sides of a macro row detour to the row's
-  channel, so every repair planned on Steiner trees underestimates them by up
-  to nine times (runs/route-6.rst). The ECO stage repairs on the extraction,
-  but its one round plans the new buffers on Steiner trees again, and a
-  second round stops with EST-0104. The routing stage should repeat its load
-  repair after its last global route.
-- The ECO stage routes the design globally from scratch before its detailed
-  route, because incremental global routing from the saved guides stopped
-  with GRT-0703. After it, 23 output tree nets under the double-width rule
-  are open (LVS) and partly extracted, so `make finish` reads the routed
-  database and not the ECO stage's.
-- In route-7 the output mux gives a 0.323 ns runt at each switch from HD to
-  SD at the slow corner, because the tree builder delayed the mux's own
-  select flops by 2.9 ns, and `scan_out[7]` stays unknown after reset,
-  because chain 7 ends on a flop without reset (runs/route-7.rst). The flow
-  fixes both from d7d2f7c on, which no routed run has confirmed yet.
 - The core clock tree (15,335 sinks fed from the west edge) stays over the
-  2.7 ns insertion target: the trunk takes about 0.9 ns and the clock gates'
-  branches put a chain of delay buffers ahead of the registers
-  (runs/route-4.rst).
+  2.7 ns insertion target, and every tree but the output tree over the
+  0.6 ns skew target. The core tree spends about 0.8 ns in its trunk, up to
+  0.8 ns in delay buffers that balance the clock gates' branches, and nine
+  buffer levels. The same skew makes the hold repair pad paths from gated
+  configuration registers, which then limit setup (runs/release-1.1.rst).
+- Nets whose pins lie on both sides of a macro row detour to the row's
+  channel, so every repair planned on Steiner trees underestimates them by
+  up to nine times (runs/route-6.rst). In release 1.1 the ECO stage's own
+  `sg13g2_buf_1` fanout buffers gave the worst setup path. The stage now
+  keeps that buffer out of its repair (b41c8e5), which met setup in the flow
+  on route-7 (runs/eco-1.rst), and allows three antenna passes (3936c86).
+  No release run has either yet.
+- Removing the delay buffers from the glitch-free muxes' flops cured the
+  runt, but the muxes' reset synchronizers now sit 2.5 ns before the test
+  clock's mean arrival, which breaks the port register skew in shift.
+- A capture flop's hold into its queue SRAM's data pin is left alone by
+  every hold repair (runs/eco-1.rst). Its miss is 0.012 ns in release 1.1.
+- Asserting a domain reset cuts the selected clock's high phase at the
+  glitch-free mux (doc/design_review.rst, MUX-1). No check covers it.
 - Moving the register domain into the west corridor met placement timing
   but packed it into two clusters and left 145 overflow (runs/route-4.rst).
 - While its raster waited for configuration after a short output reset
@@ -95,7 +99,9 @@ At 52% utilization the frozen netlist gives a die of 3077.28 um x 1546.02 um
   synthesizer's groups of four writes to queue 1 and leaves an odd number of
   them after the queue's write side leaves reset. Four of the 24 pulses of
   `test=reset_vo` do so, and the mutant then shows three lines of camera 1
-  that no pair of pictures explains, so the sign-off counts it caught.
+  that no pair of pictures explains, so the sign-off counts it caught. The
+  catch rests on those four pulses, and a timing change elsewhere can move
+  it.
 - Mutant 92 (bit 2 of the write engine's discard count inverted before the
   increment) ends a discard job after 60 words instead of 64. No bench run
   has a discard job that long. With camera lines four times the output line
@@ -130,9 +136,10 @@ This rebuilds the design to GDS, then runs the whole sign-off and, beside it,
 the project's own checks on the final netlist (clock skew and insertion per
 tree, the floorplan check, the four-state reset check, the mux pulse-width
 check with the SPEF and the scan shift check, each with its rejected bad
-case). From an empty `build/` it takes about two hours on 15 cores: 80
-minutes to the GDS and 20 minutes of sign-off in the second routed run, with
-the own checks taking 35 minutes beside it. The stages are `make synth
+case). From an empty `build/` it takes about three and a quarter hours on 15
+cores: 2 hours 45 minutes to the GDS (89 minutes of it in the routing stage
+and 43 in the ECO stage) and 26 minutes of sign-off in release 1.1, with the
+own checks taking 32 minutes beside it. The stages are `make synth
 floorplan pdn place cts route eco finish gds`, each kept in `build/` and
 rerun only when its inputs change. The ECO stage (`flow/guntur_frc/eco.tcl`)
 repairs slew, capacitance, fanout, setup and hold on the routed database's
@@ -174,14 +181,18 @@ database, and `make views-bad` shows that each check rejects a broken view.
 | Constraints | `guntur_frc_{hd,sd,shift}.sdc` | The mode files of `constraints/` below a header. |
 | Pin order | `guntur_frc.pins` | The database's placed pins; the north order is the hub's. |
 
-The views were built and checked on the route-7 database (b7810ec): all eight
-checks pass, and each check rejects its broken view. They were not built on
-the release 1.0 database, because `flow/views.mk` landed after that commit.
+The views were built and checked on the release 1.1 build (d7d2f7c): all
+eight checks pass, and each check rejects its broken view.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit a45a2a4. `make signoff RECORD=1` was run from a clean
+Release 1.1 is commit d7d2f7c. `make signoff RECORD=1` was run from a clean
 checkout of it with an empty build folder, and `signoff run
-signoff/guntur_frc.toml --release` on the same build (runs/release-1.0.rst).
-Nothing is signed off. What passes and what stands open is in the record,
-and every open item stands in `signoff/pending`.
+signoff/guntur_frc.toml --release` on the same build (runs/release-1.1.rst).
+Nothing is signed off. The verdict is SIGNOFF FAIL, because one antenna
+violation was not on the pending list. What passes and what stands open is
+in the record, and every open item now stands in `signoff/pending`. The
+commits after it change the ECO stage, the raster and the documents, and no
+release run has them.
+
+Release 1.0 is commit a45a2a4 (runs/release-1.0.rst).
