@@ -8,9 +8,12 @@ ports and test it. What is seen at the ports and in the registers is specified
 in the Guntur-FRC interface, and the floorplan and clocking are derived in the
 Guntur-FRC plan.
 
-The figures below come from the route-7 run (commit b7810ec,
-runs/route-7.rst), the best routed database so far. It is not signed off,
-and the README lists what it misses. A release run will give its own figures.
+The figures below come from release 1.1 (commit d7d2f7c,
+runs/release-1.1.rst), the database that the hand-off views are built from.
+It is not signed off, and the README lists what it misses. A figure that
+release 1.1 did not measure is marked as coming from an earlier run. The
+commits after release 1.1 change the ECO stage and the output raster, and no
+routed run has them yet.
 
 Views
 -----
@@ -46,10 +49,11 @@ resistance unchanged, so treat figures at those corners as estimates. The
 timing models are written one mode and corner per session on that corner's
 SPEF, without the driving cell, load, derates or clock uncertainty, so apply
 your own. They carry only the latest clock-to-output of each output, so hold
-on the block's outputs is optimistic by up to 3.5 ns in them: time those paths
-from the netlist and the fast SPEF. ``make check-views`` holds each view to the
-database, and the models' setup, hold and clock-to-output arcs to the block's
-own timing at a few ports.
+on the block's outputs is optimistic in them, by up to 3.5 ns before release
+1.1 (not measured on release 1.1). Time those paths from the netlist and the
+fast SPEF. ``make check-views`` holds each view to the database, and the
+models' setup, hold and clock-to-output arcs to the block's own timing at a
+few ports. On release 1.1 every view passes its check.
 The constraint files are the block's own mode files below a header. Their port
 budgets are placed with the procedure ``at_mean_arrival`` from the sign-off's
 ``sdc.tcl``, which they source, so read them where that installation is
@@ -58,7 +62,7 @@ present and in the block's scope.
 Outline and pins
 ----------------
 
-The block is a 2:1 rectangle of 3077.28 um by 1546.02 um (second routed run)
+The block is a 2:1 rectangle of 3077.28 um by 1546.02 um (release 1.1)
 whose long edge faces north, toward the video hub. Signal pins are on the
 north and west edges only. The order is written once, in the pin-order file
 that the floorplan reads (``flow/guntur_frc.pins``), and the views write it
@@ -99,12 +103,13 @@ run low to high from west to east inside every group.
      - 32
 
 The 512 north pins are on Metal4 at a 5.76 um pitch, the first centred at
-x = 67.2 um. The 116 west pins are on Metal3 at a 13.02 um pitch (second
-routed run). The west edge carries the AHB-Lite port, the seven clocks, the
-four resets and the test ports. Its order is not frozen. In the second routed
-run the clocks and resets sat at the north end of the west edge. The flow now
-puts them near its middle, between the other AHB-Lite pins and ``hrdata``, to
-shorten the path to the core tree.
+x = 67.2 um. The 116 west pins are on Metal3 at a 13.02 um pitch (release
+1.1). The west edge carries the AHB-Lite port, the seven clocks, the four
+resets and the test ports. Its order is not frozen. The clocks and resets are
+placed near the middle of the west edge, between the other AHB-Lite pins and
+``hrdata``, to shorten the path to the core tree. In release 1.1 they span
+y = 675 um to 806 um. In the second routed run they sat at the north end of
+the edge.
 
 The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps (see
 Power).
@@ -116,8 +121,8 @@ The block's grid is Metal1 rails under TopMetal1 straps that run north to
 south over the whole height, with a Metal5 grid over each SRAM that reaches
 its Metal4 supply pins. The TopMetal1 straps are 6 um wide and repeat every
 75.6 um for each net, VSS and VDD alternating 37.8 um apart (40 straps a net,
-first VSS centred at x = 26.58 um and first VDD at x = 64.38 um in the second
-routed run). They are the block's supply pins.
+first VSS centred at x = 26.58 um and first VDD at x = 64.38 um in release
+1.1). They are the block's supply pins.
 
 You feed the block from TopMetal2 straps that run east to west across it, with
 a via array wherever a strap crosses a TopMetal1 strap of its own net.
@@ -132,37 +137,39 @@ that alternate VDD and VSS every 100 um, VDD centred at y = 50 um and VSS at
 y = 150 um, so each net's straps are 200 um apart. That gives 320 VDD and
 280 VSS feed points.
 
-.. list-table:: Static IR drop, second routed run (estimate, see SRAM models)
+.. list-table:: Static IR drop, release 1.1 (estimate, see SRAM models)
    :header-rows: 1
 
    * - Rail
      - Drop
      - Worst point
    * - VDD
-     - 0.101% (1.22 mV)
-     - a clock tree load cell at (1817, 745) um
+     - 0.149% (1.79 mV)
+     - a core clock tree buffer at (1161, 791) um
    * - VSS
-     - 0.103% (1.23 mV)
-     - a clock tree load cell at (984, 771) um
+     - 0.120% (1.44 mV)
+     - a core clock tree buffer at (1430, 787) um
 
-The analysis is at 1.2 V with 127.6 mW, the power of the bench run
+The analysis is at 1.2 V with 125.9 mW, the power of the bench run
 ``test=workload`` in mode ``hd`` at the typical corner.
 
 The specification allows 2.5% of the supply per rail. In a hierarchy the
 drops of the levels add, so that limit is shared. The block takes 0.5% per
 rail (6 mV at 1.2 V) from the TopMetal2 straps to its cells and leaves 2.0%
 (24 mV) to the chip, from its supply to the TopMetal2 straps over the block.
-The measured 0.10% is a fifth of the block's share, which leaves room for a
-sparser strap grid than the one assumed. Only the assumed grid has been
-analysed, so if your straps are further apart or shifted, the feed points
-must be written with your pitch and offsets and the drop analysed again. Note
-that the block's own sign-off still checks against the whole 2.5%, so the
-0.5% share is held by the reported figure, not by that check.
+The 0.149% measured on VDD in release 1.1 is under a third of the block's
+share, which leaves room for a sparser strap grid than the one assumed. Only
+the assumed grid has been analysed, so if your straps are further apart or
+shifted, the feed points must be written with your pitch and offsets and the
+drop analysed again. Note that the block's own sign-off still checks against
+the whole 2.5%, so the 0.5% share is held by the reported figure, not by that
+check.
 
 Clocks and balancing
 --------------------
 
-Every clock enters on the west edge and drives one of four trees.
+Every clock enters on the west edge and drives one of four trees. The sink
+counts are those of the release 1.1 clock report.
 
 .. list-table::
    :header-rows: 1
@@ -188,26 +195,27 @@ Every clock enters on the west edge and drives one of four trees.
      - ``vo_sd_clk``
      - ``test_clk``
    * - register
-     - 922
+     - 988
      - ``hclk``
      - ``hclk``
      - ``test_clk``
 
 ``test_clk`` reaches each tree through a test mux selected by ``test_mode``.
 The HD clocks pass their test mux and then input 0 of their glitch-free mux,
-while the SD clocks enter input 1 directly, so an HD tree is about 0.26 ns
-later than the same tree in SD at the slow corner.
+while the SD clocks enter input 1 directly, so an HD tree is about 0.25 ns
+later than the same tree in SD at the slow corner (0.245 ns for the capture
+tree and 0.266 ns for the output tree in release 1.1).
 
 The port budgets count from the mean clock arrival at the block's registers,
-so balance each block clock pin against your own flops with the mean
-insertion delay below. The tables give the late arrival of the rising edge
-from the block's clock pin to every flop and SRAM clock pin (clock gates are
-not counted as sinks), with the constraints' 5% late derate, on the routed
+so balance each block clock pin against your own flops with the mean arrival
+given under Port budgets. The tables below give the late arrival of the rising
+edge from the block's clock pin to every flop and SRAM clock pin (clock gates
+are not counted as sinks), with the constraints' 5% late derate, on the routed
 database with its extracted parasitics. Skew is the greatest arrival less the
-least. The figures are those of the route-7 run's clock report
+least. The figures are those of the release 1.1 clock report
 (``make clock-report``).
 
-.. list-table:: Insertion delay and skew at the slow corner, route-7 run (ns)
+.. list-table:: Insertion delay and skew at the slow corner, release 1.1 (ns)
    :header-rows: 1
 
    * - Mode
@@ -218,78 +226,78 @@ least. The figures are those of the route-7 run's clock report
      - Skew
    * - hd
      - core
-     - 2.854
-     - 3.298
-     - 3.833
-     - 0.979
+     - 2.859
+     - 3.325
+     - 3.982
+     - 1.123
    * - hd
      - capture
-     - 2.648
-     - 2.941
-     - 3.414
-     - 0.766
+     - 2.631
+     - 2.917
+     - 3.433
+     - 0.803
    * - hd
      - output
-     - 2.447
-     - 2.625
-     - 3.077
-     - 0.630
+     - 2.519
+     - 2.693
+     - 3.046
+     - 0.527
    * - hd
      - register
-     - 2.200
-     - 2.516
-     - 3.098
-     - 0.898
+     - 2.149
+     - 2.495
+     - 3.278
+     - 1.129
    * - sd
      - core
-     - 2.854
-     - 3.298
-     - 3.833
-     - 0.979
+     - 2.859
+     - 3.325
+     - 3.982
+     - 1.123
    * - sd
      - capture
-     - 2.408
-     - 2.702
-     - 3.175
-     - 0.766
+     - 2.386
+     - 2.672
+     - 3.188
+     - 0.803
    * - sd
      - output
-     - 2.182
-     - 2.360
-     - 2.812
-     - 0.630
-   * - sd
-     - register
-     - 2.200
-     - 2.516
-     - 3.098
-     - 0.898
-   * - shift
-     - core
-     - 3.113
-     - 3.556
-     - 4.091
-     - 0.979
-   * - shift
-     - capture
-     - 2.910
-     - 3.203
-     - 3.676
-     - 0.766
-   * - shift
-     - output
-     - 2.705
-     - 2.883
-     - 3.335
-     - 0.630
-   * - shift
-     - register
-     - 2.463
+     - 2.253
+     - 2.427
      - 2.780
-     - 3.361
-     - 0.898
+     - 0.527
+   * - sd
+     - register
+     - 2.149
+     - 2.495
+     - 3.278
+     - 1.129
+   * - shift
+     - core
+     - 3.112
+     - 3.579
+     - 4.236
+     - 1.123
+   * - shift
+     - capture
+     - 2.884
+     - 3.170
+     - 3.686
+     - 0.803
+   * - shift
+     - output
+     - 2.772
+     - 2.946
+     - 3.299
+     - 0.527
+   * - shift
+     - register
+     - 2.403
+     - 2.750
+     - 3.532
+     - 1.129
 
-.. list-table:: Insertion delay and skew at the fast corner, route-7 run (ns)
+.. list-table:: Insertion delay and skew at the fast corner, release 1.1 (ns)
    :header-rows: 1
 
    * - Mode
@@ -300,89 +308,93 @@ least. The figures are those of the route-7 run's clock report
      - Skew
    * - hd
      - core
-     - 1.348
-     - 1.535
-     - 1.940
-     - 0.592
+     - 1.358
+     - 1.557
+     - 2.104
+     - 0.746
    * - hd
      - capture
-     - 1.185
-     - 1.415
-     - 1.742
-     - 0.557
+     - 1.180
+     - 1.406
+     - 1.784
+     - 0.604
    * - hd
      - output
-     - 1.124
-     - 1.219
-     - 1.582
-     - 0.458
+     - 1.199
+     - 1.290
+     - 1.514
+     - 0.315
    * - hd
      - register
-     - 0.987
-     - 1.176
-     - 1.615
-     - 0.627
+     - 0.979
+     - 1.183
+     - 1.785
+     - 0.806
    * - sd
      - core
-     - 1.348
-     - 1.535
-     - 1.940
-     - 0.592
+     - 1.358
+     - 1.557
+     - 2.104
+     - 0.746
    * - sd
      - capture
-     - 1.083
-     - 1.314
-     - 1.640
-     - 0.557
+     - 1.075
+     - 1.301
+     - 1.679
+     - 0.604
    * - sd
      - output
-     - 1.011
-     - 1.107
+     - 1.087
+     - 1.178
+     - 1.402
+     - 0.315
+   * - sd
+     - register
+     - 0.979
+     - 1.183
+     - 1.785
+     - 0.806
+   * - shift
+     - core
      - 1.470
-     - 0.458
-   * - sd
-     - register
-     - 0.987
-     - 1.176
-     - 1.615
-     - 0.627
-   * - shift
-     - core
-     - 1.463
-     - 1.650
-     - 2.056
-     - 0.592
+     - 1.669
+     - 2.217
+     - 0.746
    * - shift
      - capture
-     - 1.303
-     - 1.533
-     - 1.860
-     - 0.557
+     - 1.292
+     - 1.518
+     - 1.896
+     - 0.604
    * - shift
      - output
-     - 1.239
-     - 1.334
-     - 1.697
-     - 0.458
+     - 1.312
+     - 1.403
+     - 1.627
+     - 0.315
    * - shift
      - register
-     - 1.105
-     - 1.294
-     - 1.732
-     - 0.627
+     - 1.091
+     - 1.295
+     - 1.897
+     - 0.806
 
 The specification asks for at most 0.6 ns of skew and 2.7 ns of insertion
-delay per tree in every mode. At the slow corner of the route-7 run no tree
-meets either (skew 0.63 ns to 0.98 ns). At the fast corner only the register
-tree misses the skew, by 27 ps.
+delay per tree in every mode. At the slow corner of release 1.1 no tree meets
+the insertion limit, and only the output tree meets the skew limit (0.527 ns).
+The other trees have 0.803 ns (capture) to 1.129 ns (register) of skew. At
+the fast corner every tree is within 2.7 ns, but only the output tree meets
+the skew limit (0.315 ns). The capture tree misses it by 4 ps, the core tree
+by 0.146 ns and the register tree by 0.206 ns.
 
 Port budgets
 ------------
 
 Each budget is the time that the chip takes outside the block, counted from
 the mean clock arrival at the block's registers. An input budget is the
-latest time after that edge at which valid data may reach the pin, and an output budget is the time that the chip needs from the pin to its
-capturing flop ahead of the next edge. Every minimum is 0 ns, so the chip must
+latest time after that edge at which valid data may reach the pin, and an
+output budget is the time that the chip needs from the pin to its capturing
+flop ahead of the next edge. Every minimum is 0 ns, so the chip must
 hold inputs until the edge and needs no hold time on outputs.
 
 .. list-table::
@@ -417,9 +429,102 @@ every output, which you must replace with your own drivers and wires when you
 time the top. Setup uncertainty is 3% of each period, hold uncertainty 50 ps,
 and cell and net delays are derated by 5% early and late.
 
-With the register port's wait state the AHB-Lite port meets its budgets in
-``hd`` and ``sd`` in the route-7 run. In ``shift`` the ``hrdata`` outputs
-miss their 0 ns hold by up to 0.045 ns at the fast corner.
+The constraints take the mean arrival from the sign-off's own measurement.
+In ``hd`` and ``sd`` of release 1.1 it lies 0.06 ns to 0.11 ns below the
+clock report's mean in the tables under Clocks and balancing, so use the
+figures below when you balance the block's clock pins.
+
+.. list-table:: Mean arrival for the budgets, release 1.1 sign-off (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Modes
+     - Slow corner
+     - Fast corner
+   * - ``core_clk``
+     - ``hd``, ``sd``
+     - 3.233
+     - 1.449
+   * - ``cap_hd_clk``
+     - ``hd``
+     - 2.839
+     - 1.297
+   * - ``cap_sd_clk``
+     - ``sd``
+     - 2.605
+     - 1.198
+   * - ``vo_hd_clk``
+     - ``hd``
+     - 2.611
+     - 1.195
+   * - ``vo_sd_clk``
+     - ``sd``
+     - 2.356
+     - 1.090
+   * - ``hclk``
+     - ``hd``, ``sd``
+     - 2.435
+     - 1.096
+   * - ``test_clk``
+     - ``shift``
+     - 3.378
+     - 1.514
+
+The sign-off of release 1.1 gives these worst slacks against the budgets.
+
+.. list-table:: Worst port slack, release 1.1 sign-off (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow, ``hd``
+     - Setup, slow, ``sd``
+     - Hold, fast, ``hd`` and ``sd``
+   * - ``cap0_data`` to ``cap3_data``
+     - 3.293
+     - 10.798
+     - 0.173
+   * - ``m_axi_*`` inputs
+     - -0.310
+     - -0.310
+     - 0.111
+   * - ``m_axi_*`` outputs
+     - 0.972
+     - 0.972
+     - 0.494
+   * - ``vo0_data``, ``vo1_data``
+     - 0.118
+     - 3.558
+     - 0.737
+   * - AHB-Lite inputs
+     - 0.151
+     - 0.151
+     - 0.247
+   * - AHB-Lite outputs
+     - 0.808
+     - 0.808
+     - 0.617
+
+Six R-channel inputs miss their setup budget at the slow corner in ``hd`` and
+``sd``. The worst is ``m_axi_rdata[95]`` by 0.310 ns, behind a 0.77 ns hold
+delay cell at the pin, and ``m_axi_rdata[69]``, ``[85]``, ``[50]``, ``[68]``
+and ``m_axi_rvalid`` miss by 0.043 ns or less. They are among the 39 setup
+misses of release 1.1. Every other port meets its budgets in ``hd`` and ``sd``
+at every corner. The AHB-Lite port meets them with the register port's wait
+state. In ``shift`` every data port meets its budgets at every corner, and
+the removal miss of ``core_rst_n`` is described under Scan. The worst output
+hold in ``shift`` is 0.320 ns (``irq``, fast corner), so the ``hrdata`` hold
+miss of the route-7 run (0.045 ns at the fast corner) is gone.
+
+The sign-off also holds the clock of every port register to within 0.5 ns of
+that mean (0.833 ns for ``cap_sd_clk`` and 1.2 ns for ``test_clk``). Release
+1.1 misses this at the slow corner. The ``core_clk`` port registers reach
+0.616 ns after the mean in ``hd`` and ``sd`` (102 of 694 over, worst
+``r_beat_data[78]`` at 3.849 ns), and the ``cap_hd_clk`` ones 0.548 ns in
+``hd`` (16 of 64 over). In ``shift``
+the glitch-free muxes' reset synchronizers take ``test_clk`` 2.507 ns before
+its mean at the slow corner and 1.623 ns before it at the typical corner (8 of
+18,297 port registers over). Allow for these offsets when you time those ports
+at the top.
 
 Resets
 ------
@@ -472,7 +577,7 @@ new input is stopped stops its tree until that clock runs again. With
 The switching check (``make check-mux-switch``) simulates twenty switches each
 way under traffic on the routed netlist, with delays from its own parasitics,
 and holds every pulse at each mux output to 45% of the faster input's
-period. Its results on the second routed run's netlist and SPEF:
+period. Its results on the release 1.1 netlist and SPEF:
 
 .. list-table::
    :header-rows: 1
@@ -483,25 +588,27 @@ period. Its results on the second routed run's netlist and SPEF:
      - Limit (ns)
    * - slow
      - capture
-     - 6.624
+     - 6.614
      - 6.061
    * - slow
      - output
-     - 3.257
+     - 3.238
      - 3.030
    * - fast
      - capture
-     - 6.704
+     - 6.684
      - 6.061
    * - fast
      - output
-     - 3.307
+     - 3.317
      - 3.030
 
 Both corners use the flow's one extraction, so the fast corner's wire delays
-rest on the nominal parasitics and not on minimum ones. The narrowest pulse
-in each case is an ordinary low phase, shortened by the difference between
-rise and fall delays through the mux, and no switch produced a narrower one.
+rest on the nominal parasitics and not on minimum ones. The check passes at
+both corners. The narrowest pulse at each mux is a low phase 0.12 ns to
+0.13 ns (slow) or 0.05 ns (fast) short of half the HD clock's period, which is
+about what the difference between rise and fall delays through the mux takes
+off every phase. Every pulse stays at least 0.208 ns above its limit.
 
 Scan
 ----
@@ -513,7 +620,7 @@ wherever a chain passes to another tree. The clock gates open on ``scan_en``.
 ``build/guntur_frc/cts/scan_chains.rpt`` lists each chain's flops in shift
 order.
 
-.. list-table:: Chains, second routed run
+.. list-table:: Chains, release 1.1
    :header-rows: 1
 
    * - Chains
@@ -521,20 +628,20 @@ order.
      - Trees
      - Lockup latches
    * - 0 to 5
-     - 2,277 (chain 0) or 2,278
+     - 2,286
      - core
      - none
    * - 6
-     - 2,278
+     - 2,286
      - core, then capture
      - 1
    * - 7
-     - 2,278
+     - 2,287
      - capture, register, output
      - 2
 
-The 18,223 scan flops shift without loss and no chain inverts (``make
-check-scan-shift`` on the second routed run).
+The 18,289 scan flops of release 1.1 shift without loss and no chain inverts
+(``make check-scan-shift``).
 
 .. list-table:: Test ports
    :header-rows: 1
@@ -568,25 +675,31 @@ the test clock stopped, because in test mode a reset pin acts on its flops
 directly. After a test, lower ``test_mode`` and ``scan_en`` and reset every
 domain as at power-up before functional use.
 
-In the capture cycle every crossing between trees becomes a hold path. In the
-second routed run those paths miss hold by up to 0.435 ns at the slow corner
-(2 endpoints) and 0.323 ns at the fast corner (38 endpoints), and the release of
-``core_rst_n`` into its synchronizer misses removal by 0.415 ns at the slow
-corner. Mask those endpoints in the capture patterns of any test built on that
-run.
+In the capture cycle every crossing between trees becomes a hold path. In
+release 1.1 those paths meet hold at every corner in ``shift``. The second
+routed run missed hold on them by up to 0.435 ns at the slow corner (2
+endpoints) and 0.323 ns at the fast corner (38 endpoints). In release 1.1 one
+endpoint inside the capture tree misses hold at the slow corner by 0.012 ns,
+the capture flop ``g_capture[2].fe_wr_data[2]`` into its queue SRAM's data
+pin, and it misses by the same amount in ``hd`` and ``sd``. The release of
+``core_rst_n`` into the AXI reset synchronizer (``u_clock_reset.u_axi_reset``,
+its ``meta`` and ``held`` flops) misses removal by 0.133 ns at the slow corner,
+0.180 ns at the typical and 0.194 ns at the fast. Mask those endpoints in the
+capture patterns of any test built on release 1.1.
 
-In the second routed run chain 2 ends on a flop that captures SRAM read data,
-so ``scan_out[2]`` reads unknown in simulation once the core reset ends,
-because that flop takes the SRAM's unwritten contents. The scan script now
-keeps such flops, and synchronizer first stages, away from the end of every
-chain. No routed run has confirmed that yet.
+The scan script keeps three kinds of flop away from the end of every chain:
+synchronizer first stages, flops that capture SRAM read data and flops
+without reset. A chain that ends on either of the last two reads unknown at
+``scan_out`` in simulation after reset, as chain 2 did in the second routed
+run and chain 7 in the route-7 run. In release 1.1 the four-state reset check
+(``make check-reset-x``) passes, and every ``scan_out`` is known after reset.
 
 SRAM models and estimates
 -------------------------
 
 The eight SRAMs are the kit's macros, placed from their abstracts. DRC and
-LVS treat them as black boxes, so the clean DRC and LVS of the second routed
-run do not cover the SRAMs' insides. Their Liberty models exist at the slow
+LVS treat them as black boxes, so the clean DRC and LVS of release 1.1 do not
+cover the SRAMs' insides. Their Liberty models exist at the slow
 (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -55 C) corners. The
 fast model is 15 C colder than the cells' fast corner (-40 C), so the fast
 corner mixes the two. Timing and the clock figures above therefore rest on
@@ -594,9 +707,9 @@ Liberty models at every corner and are not estimates.
 
 Two figures rest on a typical-only or abstract SRAM model and are estimates:
 
-- Power (127.6 mW, second routed run) is computed at the typical corner only,
-  and the SRAMs' share comes from the scalar internal power of their Liberty
-  pins (0.12 mW for all eight).
-- Static IR drop (0.10% per rail, second routed run) uses that power, and the
-  SRAMs' own supply grids are not part of the analysis, since the layout holds
-  only their abstracts.
+- Power (125.9 mW, release 1.1) is computed at the typical corner only, and
+  the SRAMs' share comes from the scalar internal power of their Liberty pins
+  (0.12 mW for all eight).
+- Static IR drop (0.149% on VDD and 0.120% on VSS, release 1.1) uses that
+  power, and the SRAMs' own supply grids are not part of the analysis, since
+  the layout holds only their abstracts.
