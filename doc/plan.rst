@@ -79,11 +79,22 @@ Once the trees are built, each mux drives its tree through a trunk of
 corridor and then east along the macro channel nearest the tree's first
 buffers. The trunk goes in after the tree build, because the builder's latency
 balancing pads a buffer placed ahead of the tree with delay buffers. Every
-tree net longer than 300 um is then routed at double width and spacing. The
+output tree net longer than 300 um is then routed at double width and
+spacing. The
 four trees are padded at their roots to one common insertion delay, so that
 the hold repair on crossings in ``shift`` stays small. The target is 2.3 ns,
 raised to the slowest tree's mean and capped at 2.5 ns, 0.2 ns under the
 2.7 ns limit.
+
+The builder takes each glitch-free mux's AND gates for clock gates and
+balances the mux's own flops against the whole tree behind them, with about
+2.9 ns of delay buffers at the slow corner. An enable flop, clocked on the
+falling edge, then changed after the clock had risen again at its gate and
+cut a 0.32 ns pulse at every switch from HD to SD (runs/route-7.rst). Those
+buffers are removed after the build, so that every flop inside a mux is
+clocked ahead of its gate. The routing stage times each enable against its
+gate clock, which the sign-off modes cannot, because they hold the enables
+by case analysis.
 
 The core tree cannot reach that target from the west edge. Its 15,335 sinks
 cover the whole die, the trunk to its first buffers takes about 0.9 ns, and
