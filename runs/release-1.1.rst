@@ -176,7 +176,14 @@ on the same build:
 
 .. code-block:: text
 
-   RELEASE_VERDICT
+   SIGNOFF FAIL guntur_frc (not signed off): 25 passed; failed: antenna, slack, clocks, electrical;
+   not applicable: lock, frozen, rebuilt, levels, faults
+
+Under the release bars nothing may stand open, so slack, clocks and
+electrical fail as well, with the same figures as above. The record item
+passes here (21 of 21 figures match ``runs/signoff.csv``). Lock is not
+applicable because the build's checkout has no copy of the specification's
+lock folder beside it; the copied limits file is the locked one.
 
 Hand-off views
 --------------
