@@ -181,9 +181,9 @@ on the same build:
 
 Under the release bars nothing may stand open, so slack, clocks and
 electrical fail as well, with the same figures as above. The record item
-passes here (21 of 21 figures match ``runs/signoff.csv``). Lock is not
-applicable because the build's checkout has no copy of the specification's
-lock folder beside it; the copied limits file is the locked one.
+passes here (21 of 21 figures match ``runs/signoff.csv``). Lock was not
+applicable in this checkout, since the sign-off had nothing there to compare
+the limits file with, so the limits were not compared in either run.
 
 Hand-off views
 --------------
