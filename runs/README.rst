@@ -144,3 +144,12 @@ table.
      - 0
      - 0 (without the kit's extra rules)
      - 3077.28 x 1546.02 um
+   * - :doc:`eco-2`
+     - d7d2f7c with the ECO stage of 3936c86
+     - ECO stage, GDS, sign-off of antennas, routing, LVS, parasitics, slack, electrical and clocks
+     - -0.601 (hd, sign-off)
+     - -2.177 (hd, sign-off)
+     - -0.011 ns, 1 endpoint (hd, slow); fast passes
+     - 0
+     - router 0; sign-off DRC not run
+     - 3077.28 x 1546.02 um

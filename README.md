@@ -66,9 +66,11 @@ runs table is in runs/README.rst.
   channel, so every repair planned on Steiner trees underestimates them by
   up to nine times (runs/route-6.rst). In release 1.1 the ECO stage's own
   `sg13g2_buf_1` fanout buffers gave the worst setup path. The stage now
-  keeps that buffer out of its repair (b41c8e5), which met setup in the flow
-  on route-7 (runs/eco-1.rst), and allows three antenna passes (3936c86).
-  No release run has either yet.
+  keeps that buffer out of its repair (b41c8e5) and allows three antenna
+  passes (3936c86). On release 1.1's routed database that stage cleared the
+  antenna net and cut the setup misses from 39 to 12 endpoints (TNS -2.18
+  ns), but the worst path, through hold delay cells from gated configuration
+  registers, reads -0.601 ns (runs/eco-2.rst). No release run has it yet.
 - Removing the delay buffers from the glitch-free muxes' flops cured the
   runt, but the muxes' reset synchronizers now sit 2.5 ns before the test
   clock's mean arrival, which breaks the port register skew in shift.
