@@ -95,8 +95,15 @@ set_input_delay -clock hclk 0.0 [get_ports hresetn]
 # Bound each reset input to 5 ns, under the fastest period (6.734 ns), so that its release reaches every first synchronizer
 # stage within one cycle of any clock. Hold is false because the two-stage synchronizer absorbs any arrival.
 set_max_delay 5.0 -from [get_ports {core_rst_n cap_rst_n vo_rst_n hresetn}]
-# See the reset bound above
-set_false_path -hold -from [get_ports {core_rst_n cap_rst_n vo_rst_n hresetn}]
+# See the reset bound above. The test clock is left out, so that removal in shift is repaired as below.
+set_false_path -hold -from [get_ports {core_rst_n cap_rst_n vo_rst_n hresetn}] \
+    -to [get_clocks {core_clk cap_hd_clk cap_sd_clk vo_hd_clk vo_sd_clk hclk}]
+
+# Reset releases against the tester, as in the shift mode.
+# The shift mode times removal from each reset port at the test clock's mean arrival, and the synchronizers late on
+# the core tree missed it by up to 0.194 ns in release 1.1, because no repair saw that check. Only the early arrival is
+# given, because the 5 ns reset bound above would count the tester's late arrival and reference latency.
+set_input_delay {*}$tester -min 0.0 -add_delay [get_ports {core_rst_n cap_rst_n vo_rst_n hresetn}]
 
 # Clock domain crossings
 
