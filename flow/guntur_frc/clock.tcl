@@ -1,6 +1,7 @@
 # Guntur-FRC clock trees
 
 source $::env(DESIGN_DIR)/setup.tcl
+source $::env(DESIGN_DIR)/repair.tcl
 set stage cts
 start_checks $stage
 load_stage place
@@ -225,14 +226,14 @@ report_latencies "as built"
 # In shift the test clock drives all four trees at once, so any difference between their delays turns into hold
 # repair on every crossing. The trees are padded at their roots, behind the muxes, up to the slowest tree or the
 # target, whichever is later. A delay cell adds about 0.75 ns at the slow corner and a buffer about 0.1 ns.
-set target_ns 2.3
-set limit_ns 2.7
-set goal $target_ns
+# The goal is not capped at the insertion limit. Release 1.1 capped it at 2.5 ns while the core tree stood at 3.6 ns,
+# In shift a configuration crossing's register-side flops were then clocked 0.68 ns before its core-side flops at the
+# fast corner, and hold repair put three delay cells on such a bit at this stage and seven after routing (5,112 delay
+# cells in the routed design), which cost setup on the paths that share them.
+set goal 2.3
 dict for {root pins} $tree_sinks {
     set goal [expr {max($goal, [lindex [tree_latency $pins] 0])}]
 }
-# Never pad a tree past 0.2 ns under the limit, which leaves room for its own spread
-set goal [expr {min($goal, $limit_ns - 0.2)}]
 puts [format "insertion goal %.3f ns" $goal]
 dict for {root pins} $tree_sinks {
     set root_inst [$block findInst $root]
@@ -265,6 +266,7 @@ hold_hd_clocks 0
 
 # Repair setup, then hold with a margin at the fast corner
 repair_timing -setup -verbose
+remove_buffer_chains
 repair_timing -hold -hold_margin 0.1 -verbose
 detailed_placement
 optimize_mirroring

@@ -1,6 +1,7 @@
 # Guntur-FRC routed repair
 
 source $::env(DESIGN_DIR)/setup.tcl
+source $::env(DESIGN_DIR)/repair.tcl
 set stage eco
 start_checks $stage
 load_stage route
@@ -228,6 +229,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     # Repair setup, then hold at both corners with a margin for the new wires
     repair_timing -setup -verbose
     progress "round $round repair_timing -setup"
+    remove_buffer_chains
     repair_timing -hold -hold_margin 0.1 -verbose
     progress "round $round repair_timing -hold"
 
@@ -235,27 +237,34 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     # repair_timing -hold left a capture flop's path into its queue SRAM's data pin at -0.012 ns in release 1.1,
     # because every buffer it tried on the shared net cost the other loads setup. A delay cell goes in where the
     # endpoint has a nanosecond of setup to spare, and a buffer elsewhere.
-    set padded 0
+    # The endpoints are gathered before any other query or edit, because either frees the timer's paths.
+    set hold_ends [dict create]
     foreach corner {fast slow} {
         foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
                 -slack_max 0.0] {
             set pin [get_property $path endpoint]
-            if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
-            set net [get_nets -of_objects $pin]
-            set setup 0.0
-            foreach setup_path [find_timing_paths -path_delay max -corner slow -to $pin] {
-                set setup [get_property $setup_path slack]
+            set name [get_full_name $pin]
+            if {![dict exists $hold_ends $name]} {
+                dict set hold_ends $name [list $pin [get_property $path slack] $corner]
             }
-            set cell [expr {$setup > 1.0 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-            set iterm [sta::sta_to_db_pin $pin]
-            lassign [[$iterm getInst] getLocation] x y
-            set name "hold_pad_$padded"
-            insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins [list [get_full_name $pin]] \
-                -buffer_name $name -net_name ${name}_net -location [list [micron $x] [micron $y]]
-            puts [format "eco: %s before %s (hold %.3f ns at %s, setup %.3f ns)" $cell [get_full_name $pin] \
-                [get_property $path slack] $corner $setup]
-            incr padded
         }
+    }
+    set padded 0
+    dict for {name figures} $hold_ends {
+        lassign $figures pin slack corner
+        if {[llength [get_ports -quiet $name]]} continue
+        set net [get_nets -of_objects $pin]
+        set setup 0.0
+        foreach setup_path [find_timing_paths -path_delay max -corner slow -to $pin] {
+            set setup [get_property $setup_path slack]
+        }
+        set cell [expr {$setup > 1.0 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        set buffer "hold_pad_$padded"
+        insert_buffer -buffer_cell $cell -net $net -load_pins [list $pin] -buffer_name $buffer \
+            -net_name ${buffer}_net -location [list [micron $x] [micron $y]]
+        puts [format "eco: %s before %s (hold %.3f ns at %s, setup %.3f ns)" $cell $name $slack $corner $setup]
+        incr padded
     }
     progress "round $round, $padded hold endpoints padded"
 

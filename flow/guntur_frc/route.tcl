@@ -1,6 +1,7 @@
 # Guntur-FRC routing
 
 source $::env(DESIGN_DIR)/setup.tcl
+source $::env(DESIGN_DIR)/repair.tcl
 set stage route
 start_checks $stage
 load_stage cts
@@ -39,6 +40,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -verbose
+remove_buffer_chains
 # The hold margin covers the detailed routes, which left 34 hold misses of up to 0.083 ns at 0.05 ns of margin
 repair_timing -hold -hold_margin 0.1 -verbose
 global_route -start_incremental
