@@ -86,11 +86,13 @@ set_input_delay -clock test_clk 0.0 [get_ports test_mode]
 # test_mode only selects clocks and is changed with every clock stopped, so it starts no timed path
 set_false_path -from [get_ports test_mode]
 
-# Asynchronous resets, each against its own domain
-set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
-set_input_delay -clock cap_hd_clk 0.0 [get_ports cap_rst_n]
-set_input_delay -clock vo_hd_clk 0.0 [get_ports vo_rst_n]
-set_input_delay -clock hclk 0.0 [get_ports hresetn]
+# Asynchronous resets, each against its own domain.
+# These are added beside the tester's early arrival below, because a plain set_input_delay on a port that already has
+# a delay with a reference pin stops the second reading of these constraints after the tree is built.
+set_input_delay -clock core_clk 0.0 -add_delay [get_ports core_rst_n]
+set_input_delay -clock cap_hd_clk 0.0 -add_delay [get_ports cap_rst_n]
+set_input_delay -clock vo_hd_clk 0.0 -add_delay [get_ports vo_rst_n]
+set_input_delay -clock hclk 0.0 -add_delay [get_ports hresetn]
 
 # Bound each reset input to 5 ns, under the fastest period (6.734 ns), so that its release reaches every first synchronizer
 # stage within one cycle of any clock. Hold is false because the two-stage synchronizer absorbs any arrival.
