@@ -153,3 +153,12 @@ table.
      - 0
      - router 0; sign-off DRC not run
      - 3077.28 x 1546.02 um
+   * - :doc:`release-1.2`
+     - 5d56f79
+     - GDS after the ECO stage, full sign-off and views (release run)
+     - -0.387 (hd, routed, sign-off)
+     - -1.174 (hd, routed, sign-off)
+     - slow passes; -0.128 ns, 13 endpoints (hd, fast); -0.167 ns, 15 endpoints (shift, fast)
+     - 0
+     - 0 (without the kit's extra rules)
+     - 3077.28 x 1546.02 um, 83,038 cells
