@@ -9,47 +9,47 @@ that straddle its time. The block is one flat level, `guntur_frc`, for IHP
 SG13G2 at 144 MHz at the slow corner, signed off in the modes `hd`, `sd` and
 `shift`. It has no hierarchy, so there is no timing across levels to close.
 
-![Routed layout, release 1.1](runs/release-1.1.png)
+![Routed layout, release 1.2](runs/release-1.2.png)
 
-This design is not signed off. Release 1.1 (commit d7d2f7c,
-runs/release-1.1.rst) is the last release run and the database that the
+This design is not signed off. Release 1.2 (commit 5d56f79,
+runs/release-1.2.rst) is the last release run and the database that the
 hand-off views come from. `make signoff` from a clean checkout gave SIGNOFF
-FAIL with 24 items passed: one net breaks the antenna rule, and slack,
-clocks and electrical are open. DRC, LVS, IR drop, crossings, equivalence
-and gate simulation pass, and so do the mux pulse-width, reset and scan
-shift checks. Every open item stands in `signoff/pending` with its figure,
-its cause and what was tried.
+FAIL with 24 items passed: slack, clocks and electrical are open, and the
+antenna item failed only because its pending row no longer matched a
+violation (no net breaks an antenna rule; the row is removed since). DRC,
+LVS, IR drop, crossings, equivalence and gate simulation pass, and so do
+the mux pulse-width, reset, scan shift and floorplan checks. Every open item
+stands in `signoff/pending` with its figure, its cause and what was tried.
 
 RTL freeze: the RTL was frozen at commit b3bbcbd. The register port was
 changed after the freeze, in commit 2d75da4, for timing (doc/plan.rst,
 Register port), and the raster in commit 9647d44, for the output lane fault
 below (doc/design_review.rst, LANE-1). Neither change alters the
-architecture. The raster change came after release 1.1, so no routed run has
-it yet. At 52% utilization the frozen netlist gives a die of 3077.28 um x
+architecture. Release 1.2 is the first routed run with the raster change. At 52% utilization the frozen netlist gives a die of 3077.28 um x
 1546.02 um (4,757,536 um2); the derivation is in runs/place-3.rst.
 
-| Target | Specification | Release 1.1 (d7d2f7c) | Route-7 (b7810ec) |
+| Target | Specification | Release 1.2 (5d56f79) | Release 1.1 (d7d2f7c) |
 | --- | --- | --- | --- |
-| setup, hd and sd, slow corner | WNS 0 | -0.373 ns, 39 endpoints, TNS -4.69 ns | -0.412 ns, 2 endpoints, TNS -0.73 ns |
+| setup, hd and sd, slow corner | WNS 0 | -0.387 ns, 6 endpoints, TNS -1.17 ns | -0.373 ns, 39 endpoints, TNS -4.69 ns |
 | hrdata output setup, slow | 0 | passes | passes |
-| hold, hd and sd | WNS 0 | slow -0.012 ns (1 endpoint), fast passes | slow -0.135 ns (11), fast -0.089 ns (4) |
-| hold and removal, shift | WNS 0 | hold -0.012 ns (slow); `core_rst_n` removal -0.194 ns (fast, 2 endpoints) | hold -0.135 ns (slow); output hold -0.045 ns (fast) |
-| slew, capacitance, fanout (hd, slow) | none over | 3, 5 and 0 pins | 155, 43 and 4 pins |
-| clock pin slew, typical | 150 ps | 517 ps on 9 pins | 555 ps on 12 pins |
-| port register skew | 0.5 ns (1.2 ns in shift) | core_clk 0.616 ns, cap_hd_clk 0.548 ns; test_clk 2.507 ns | passes |
-| clock insertion, routed (hd, slow) | 2.7 ns or less | greatest 3.05 ns (output) to 3.98 ns (core) | 3.08 to 3.83 ns |
-| clock skew, routed (hd, slow) | 0.6 ns or less | 0.53 ns (output) to 1.13 ns (register) | 0.63 to 0.98 ns |
-| antennas | none | 1 net at a ratio of 379 | none |
+| hold, hd and sd | WNS 0 | slow passes, fast -0.128 ns (13 endpoints) | slow -0.012 ns (1 endpoint), fast passes |
+| hold and removal, shift | WNS 0 | hold -0.167 ns (fast, 15 endpoints); removal passes | hold -0.012 ns (slow); `core_rst_n` removal -0.194 ns (fast) |
+| slew, capacitance, fanout (hd, slow) | none over | 5, 0 and 0 pins | 3, 5 and 0 pins |
+| clock pin slew, typical | 150 ps | 1002 ps on 36 pins | 517 ps on 9 pins |
+| port register skew | 0.5 ns (1.2 ns in shift) | cap_hd_clk 0.529 ns; test_clk 2.798 ns; core_clk passes | core_clk 0.616 ns, cap_hd_clk 0.548 ns; test_clk 2.507 ns |
+| clock insertion, routed (hd, slow) | 2.7 ns or less | greatest 4.34 ns (core) to 4.67 ns (output) | 3.05 ns (output) to 3.98 ns (core) |
+| clock skew, routed (hd, slow) | 0.6 ns or less | 0.71 ns (capture) to 1.34 ns (core) | 0.53 ns (output) to 1.13 ns (register) |
+| antennas | none | none | 1 net at a ratio of 379 |
 | DRC, LVS | clean | clean (DRC without the kit's extra rules) | clean |
-| static IR drop | 2.5% per rail | 0.149% (VDD), 0.120% (VSS) | 0.16%, 0.12% |
-| mux pulse width, both corners | 45% of the faster period (3.03 and 6.061 ns) | PASS, slow 3.238 and 6.614 ns, fast 3.317 and 6.684 ns | output mux 0.323 ns at slow, FAIL |
-| control outputs after reset | none unknown | PASS | `scan_out[7]` unknown, FAIL |
+| static IR drop | 2.5% per rail | 0.177% | 0.149% (VDD), 0.120% (VSS) |
+| mux pulse width, both corners | 45% of the faster period (3.03 and 6.061 ns) | PASS, slow 3.257 and 6.625 ns, fast 3.317 and 6.684 ns | PASS, slow 3.238 and 6.614 ns |
+| control outputs after reset | none unknown | PASS | PASS |
 | scan shift | no bit lost | PASS | PASS |
 | capture and output throughput | 288 Mpixel/s | 297 and 297 Mpixel/s (bench `test=workload`) | 297 and 297 |
 | bench | every run passes in 40 s | 21 of 21 items | 21 of 21 |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 (29 of 30 from 9647d44 on) | 28 and 19 |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | 28 of 30 and 19 of 20 |
 | utilization | 52% | 51% (runs/place-3.rst) | 51% |
-| power | none set | 125.9 mW | |
+| power | none set | 125.6 mW | 125.9 mW |
 
 Release 1.0 (a45a2a4, runs/release-1.0.rst) had setup at -10.21 ns. The
 runs table is in runs/README.rst.
@@ -57,25 +57,25 @@ runs table is in runs/README.rst.
 ## Open items
 
 - The core clock tree (15,335 sinks fed from the west edge) stays over the
-  2.7 ns insertion target, and every tree but the output tree over the
-  0.6 ns skew target. The core tree spends about 0.8 ns in its trunk, up to
-  0.8 ns in delay buffers that balance the clock gates' branches, and nine
-  buffer levels. The same skew makes the hold repair pad paths from gated
-  configuration registers, which then limit setup (runs/release-1.1.rst).
+  2.7 ns insertion target, and every tree over the 0.6 ns skew target. In
+  release 1.1 it spent 0.9 ns from the pin through the mux and trunk, 0.8 ns
+  in delay buffers that balance the clock gates' branches, and nine buffer
+  levels. Release 1.2 pads the other trees to its mean (about 3.8 ns at the
+  clock tree stage), which keeps the shift hold repair off the crossings but
+  puts every tree near 4.3 to 4.7 ns at its greatest (runs/release-1.2.rst).
+- Clock leaf nets whose sinks lie on both sides of a macro row detour round
+  it. In release 1.2 one such net behind the output configuration crossing's
+  clock gate gives 1 ns of clock pin slew on 36 pins, the output tree's
+  1.22 ns of skew and the hold misses on the raster's scan paths.
 - Nets whose pins lie on both sides of a macro row detour to the row's
   channel, so every repair planned on Steiner trees underestimates them by
-  up to nine times (runs/route-6.rst). In release 1.1 the ECO stage's own
-  `sg13g2_buf_1` fanout buffers gave the worst setup path. The stage now
-  keeps that buffer out of its repair (b41c8e5) and allows three antenna
-  passes (3936c86). On release 1.1's routed database that stage cleared the
-  antenna net and cut the setup misses from 39 to 12 endpoints (TNS -2.18
-  ns), but the worst path, through hold delay cells from gated configuration
-  registers, reads -0.601 ns (runs/eco-2.rst). No release run has it yet.
-- Removing the delay buffers from the glitch-free muxes' flops cured the
-  runt, but the muxes' reset synchronizers now sit 2.5 ns before the test
-  clock's mean arrival, which breaks the port register skew in shift.
-- A capture flop's hold into its queue SRAM's data pin is left alone by
-  every hold repair (runs/eco-1.rst). Its miss is 0.012 ns in release 1.1.
+  up to nine times (runs/route-6.rst). In release 1.2 the worst setup path
+  (-0.387 ns, 6 endpoints) runs from the write engine's camera select through
+  a buffer driving 579 fF, and the 5 slew misses sit on staging bank 1's
+  BIST and data pins.
+- The glitch-free muxes' reset synchronizers sit near the tree roots, 2.8 ns
+  before the test clock's mean arrival in release 1.2, which breaks the port
+  register skew in shift.
 - Asserting a domain reset cuts the selected clock's high phase at the
   glitch-free mux (doc/design_review.rst, MUX-1). No check covers it.
 - Moving the register domain into the west corridor met placement timing
@@ -85,10 +85,10 @@ runs table is in runs/README.rst.
   instead of every other one, which tripped the bench's "popped while empty"
   assertion. The raster now turns its phase while it waits (9647d44), and
   bench run `test=reset_vo` applies 24 pulses of 1.5 to 14.25 ns in active
-  lines (`+vo_pulses=24`). No routed run has the fix yet.
+  lines (`+vo_pulses=24`). Release 1.2 has the fix.
 - Two mutants of the default draw survive (1 and 92), and no bench run that
-  passes on the design as it stands can catch them. With the fix above, the
-  sign-off catches 29 of 30 and 19 of 20.
+  passes on the design as it stands can catch them. The sign-off catches 29
+  of 30 and 19 of 20 (release 1.2).
 - Mutant 1 (the write engine's `job_cam` without its reset) is equivalent.
   Every use of `job_cam` is qualified by `job_active`, which is reset, and
   `job_cam` is loaded in the cycle that sets `job_active`. An unbounded
@@ -141,7 +141,9 @@ check with the SPEF and the scan shift check, each with its rejected bad
 case). From an empty `build/` it takes about three and a quarter hours on 15
 cores: 2 hours 45 minutes to the GDS (89 minutes of it in the routing stage
 and 43 in the ECO stage) and 26 minutes of sign-off in release 1.1, with the
-own checks taking 32 minutes beside it. The stages are `make synth
+own checks taking 32 minutes beside it. In release 1.2 the stages from the
+floorplan on took 2 hours 28 minutes (81 in routing, 44 in the ECO stage)
+and the sign-off 20 minutes. The stages are `make synth
 floorplan pdn place cts route eco finish gds`, each kept in `build/` and
 rerun only when its inputs change. The ECO stage (`flow/guntur_frc/eco.tcl`)
 repairs slew, capacitance, fanout, setup and hold on the routed database's
@@ -183,18 +185,17 @@ database, and `make views-bad` shows that each check rejects a broken view.
 | Constraints | `guntur_frc_{hd,sd,shift}.sdc` | The mode files of `constraints/` below a header. |
 | Pin order | `guntur_frc.pins` | The database's placed pins; the north order is the hub's. |
 
-The views were built and checked on the release 1.1 build (d7d2f7c): all
+The views were built and checked on the release 1.2 build (5d56f79): all
 eight checks pass, and each check rejects its broken view.
 
 ## Releases
 
-Release 1.1 is commit d7d2f7c. `make signoff RECORD=1` was run from a clean
-checkout of it with an empty build folder, and `signoff run
-signoff/guntur_frc.toml --release` on the same build (runs/release-1.1.rst).
-Nothing is signed off. The verdict is SIGNOFF FAIL, because one antenna
-violation was not on the pending list. What passes and what stands open is
-in the record, and every open item now stands in `signoff/pending`. The
-commits after it change the ECO stage, the raster and the documents, and no
-release run has them.
+Release 1.2 is commit 5d56f79. `make signoff RECORD=1` was run from a clean
+checkout of it with an empty build folder, with the views built on the same
+build (runs/release-1.2.rst). Nothing is signed off. The verdict is SIGNOFF
+FAIL, because the antenna row in `signoff/pending` matched no violation; the
+row is removed in the commits after it, which change only the documents and
+the pending list. The `--release` run was not made on this build.
 
-Release 1.0 is commit a45a2a4 (runs/release-1.0.rst).
+Release 1.1 is commit d7d2f7c (runs/release-1.1.rst), and release 1.0 is
+commit a45a2a4 (runs/release-1.0.rst).
