@@ -253,6 +253,17 @@ foreach inst [concat $staging_macros $queue_macros] {
         [expr {max([$box xMin] - [dbu $halo], [dbu $core_x])}] [expr {max([$box yMin] - [dbu $halo], [dbu $core_y])}] \
         [expr {[$box xMax] + [dbu $halo]}] [expr {[$box yMax] + [dbu $halo]}]
 }
+
+# Keep cells out of the crossing gap between the two macros of each row.
+# Release 1.2 placed about 1,000 cells there (raster, configuration and capture front-end flops, tie cells), and the
+# wires that had to leave the gap for a channel went round the east end of the row: clock leaf nets of 2.7 mm with
+# 0.8 ns of wire delay at the fast corner, and tie nets of 2.5 mm at an SRAM's BIST pins.
+foreach {row y orientation width} $placements {
+    set west [[lindex $row 0] getBBox]
+    set east [[lindex $row 1] getBBox]
+    odb::dbBlockage_create $block [expr {[$west xMax] + [dbu $halo]}] [$west yMin] \
+        [expr {[$east xMin] - [dbu $halo]}] [$west yMax]
+}
 cut_rows -halo_width_x $halo -halo_width_y $halo
 check_macros $stage
 
