@@ -83,6 +83,7 @@ module write_engine
   logic        s1_decided;
   logic        s1_keep;
   logic [1:0]  s1_slot;
+  logic [19:0] s1_cam_base;
   logic        s2_valid;
   logic        s2_line_ok;
   logic [1:0]  s2_cam;
@@ -486,7 +487,10 @@ module write_engine
 
   // Marker stage 1: decode and take the scheduler's decision
   // The stage is loaded in every marker job cycle and qualified by s1_valid,
-  // which keeps the pop decision off the enables of its flops.
+  // which keeps the pop decision off the enables of its flops. The camera's
+  // ring base is selected here too, because its registers sit at the core
+  // configuration crossing, across the die, and the select, the wires and
+  // the ring slot adder missed setup by 0.39 ns at the slow corner in release 1.2.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
@@ -496,6 +500,7 @@ module write_engine
       s1_decided <= 1'b0;
       s1_keep <= 1'b0;
       s1_slot <= 2'd0;
+      s1_cam_base <= 20'd0;
     end else begin
       s1_valid <= marker_go;
       if (job_active && (job_kind == JOB_MARKER)) begin
@@ -505,6 +510,7 @@ module write_engine
         s1_decided <= sch_wr_valid[job_cam];
         s1_keep <= sch_wr_keep[job_cam];
         s1_slot <= sch_wr_slot[job_cam*2 +: 2];
+        s1_cam_base <= cfg_cam_base[job_cam*20 +: 20];
       end
     end
   end
@@ -528,8 +534,7 @@ module write_engine
   assign s1_ring_slot = slot[s1_cam];
 
   // Ring slot k starts 0x44_0000 x k bytes above the camera base
-  assign s1_ring_base = cfg_cam_base[s1_cam*20 +: 20]
-                     + {8'd0, s1_ring_slot, 2'd0, s1_ring_slot, 6'd0};
+  assign s1_ring_base = s1_cam_base + {8'd0, s1_ring_slot, 2'd0, s1_ring_slot, 6'd0};
 
   // Marker stages 2 and 3: line address, then a cycle for the level compare
   // The line address is added in two halves, the low 11 bits in stage 2 and
