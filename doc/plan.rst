@@ -467,7 +467,10 @@ a 2:1 core, the core is 3061.92 x 1530.90 um, and with the 7.68 um and
 
 The two macros of each row stand 100 um apart, a 10 um halo on each and an
 80 um channel between. The SRAMs block Metal1 to Metal4 and Metal5 runs east
-to west, so this channel is where north-south wires cross a row.
+to west, so this channel is where north-south wires cross a row. No cell is
+placed in it. In release 1.2 the placer put about 1,000 cells there, and the
+leaf clock and tie nets that had to leave it for a macro channel were routed
+round the row's east end, up to 2.7 mm long.
 
 .. list-table::
    :header-rows: 1

@@ -33,11 +33,14 @@ if {$overflow ne "0"} {
 # Repair slew, load and timing on the global routes, which are longer than the placement estimate where
 # wires go round the macro rows, then route the moved nets again
 # The margins cover the scatter of the layer fit, whose 90th percentile net extracts 1.18 times the fitted value.
+# The incremental routes may leave some overflow for the detailed router, whose violations are checked below. After
+# the crossing gaps were closed to cells, the last of them stopped with GRT-0116 on a design that had routed from
+# scratch without overflow.
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -verbose
 remove_buffer_chains
@@ -45,7 +48,7 @@ remove_buffer_chains
 repair_timing -hold -hold_margin 0.1 -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # Repair slew and load once more, because hold repair also drives long routes.
 # In route-7 a hold delay cell drove 319 fF at 2.0 ns of slew to a staging bank's address, the worst setup path.
@@ -53,7 +56,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 report_to $stage global_route_timing.rpt {report_checks -path_delay max -corner slow -group_path_count 3}
 
 # Repair antennas with diodes
