@@ -83,8 +83,8 @@ output tree net longer than 300 um is then routed at double width and
 spacing. The
 four trees are padded at their roots to one common insertion delay, so that
 the hold repair on crossings in ``shift`` stays small. The target is 2.3 ns,
-raised to the slowest tree's mean and capped at 2.5 ns, 0.2 ns under the
-2.7 ns limit.
+raised to the slowest tree's mean, which is the core tree's (about 3.8 ns at
+the clock tree stage in release 1.2), so the 2.7 ns limit is not met.
 
 The builder takes each glitch-free mux's AND gates for clock gates and
 balances the mux's own flops against the whole tree behind them, with about
@@ -95,6 +95,15 @@ buffers are removed after the build, so that every flop inside a mux is
 clocked ahead of its gate. The routing stage times each enable against its
 gate clock, which the sign-off modes cannot, because they hold the enables
 by case analysis.
+
+In ``shift`` the input-0 flops of each mux (its reset synchronizer and enable
+chain) take the test clock and the tester's reset timing, so the sign-off
+counts them among the port registers, whose clocks must lie within 1.2 ns of
+the mean. Ahead of the trees they sit at about 0.9 ns against a mean of about
+3.7 ns. The ECO stage therefore delays their branch of the input clock to
+1 ns under the mean, by at most 1.8 ns at the slow corner. The enable flops
+then change the enable about 1 ns before the next rising edge of
+``vo_hd_clk`` at the gate, and the mux switching check measures the pulses.
 
 The core tree cannot reach that target from the west edge. Its 15,335 sinks
 cover the whole die, the trunk to its first buffers takes about 0.9 ns, and

@@ -226,6 +226,78 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
     puts "eco: round $round, $split clock nets split"
 
+    # Delay the glitch-free muxes' input-0 flops towards the trees' insertion delay.
+    # In shift the test clock reaches these flops through input 0 of each mux at about 0.9 ns, against a mean of 3.7 ns
+    # at every other flop, and the sign-off read 2.8 ns of port register skew (release 1.2). A chain on their branch of
+    # the input clock brings the reset synchronizer's flops to 1 ns under the mean, adding at most 1.8 ns at the slow
+    # corner. The enable flops on the same branch change the enable on the falling edge, so the change still comes
+    # about 1 ns ahead of the next rising edge of vo_hd_clk (half period 3.37 ns). The mux switching check measures the
+    # pulses at both corners.
+    set clock_pins [get_pins -hierarchical {*/CLK */A_CLK */B_CLK}]
+    set arrivals {}
+    foreach pin $clock_pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && $arrival < 1e10} {
+            lappend arrivals $arrival
+        }
+    }
+    set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    foreach mux {u_clock_reset.u_cap_mux u_clock_reset.u_vo_mux} {
+        set gate_nets {}
+        set net [[[$block findInst $mux.u_and0] findITerm A] getNet]
+        while {$net ne "NULL"} {
+            lappend gate_nets [$net getName]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)} [[[$driver getInst] getMaster] getName]]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        set branches {}
+        set flop_pins {}
+        foreach inst [$block getInsts] {
+            if {![regexp "^[string map {. \\.} $mux]\\.(u_reset0\\.|meta0|enable0)" [$inst getName]]} continue
+            set clock [$inst findITerm CLK]
+            if {$clock eq "NULL"} continue
+            if {[string match *.u_reset0.* [$inst getName]]} {
+                lappend flop_pins [get_pins [$inst getName]/CLK]
+            }
+            set net [$clock getNet]
+            while {$net ne "NULL"} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} break
+                set input [[$driver getInst] findITerm A]
+                if {$input eq "NULL"} break
+                if {[[$input getNet] getName] in $gate_nets} {
+                    dict set branches [$net getName] 1
+                    break
+                }
+                set net [$input getNet]
+            }
+        }
+        if {[dict size $branches] != 1 || [llength $flop_pins] != 2} {
+            error "$mux: [llength $flop_pins] input-0 flops on [dict size $branches] branches of the input clock"
+        }
+        set branch [lindex [dict keys $branches] 0]
+        lassign [[[[$block findNet $branch] getFirstOutput] getInst] getLocation] x y
+        set arrival [tcl::mathfunc::max {*}[lmap pin $flop_pins {get_property $pin arrival_max_rise}]]
+        set goal [expr {min($mean_arrival - 1.0, $arrival + 1.8)}]
+        set first_arrival $arrival
+        for {set pad 0} {$pad < 12 && $goal - $arrival > 0.05} {incr pad} {
+            set cell [expr {$goal - $arrival > 0.8 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+            set name "mux_pad_[regsub -all {[^A-Za-z0-9]+} $mux _]_$pad"
+            insert_buffer -buffer_cell $cell -net $branch -buffer_name $name -net_name ${name}_in \
+                -location [list [micron $x] [micron $y]]
+            set next [tcl::mathfunc::max {*}[lmap pin $flop_pins {get_property $pin arrival_max_rise}]]
+            if {$next > $goal + 0.05} {
+                remove_buffers [get_cells $name]
+                break
+            }
+            set arrival $next
+        }
+        puts [format "eco: %s input-0 flops from %.3f to %.3f ns (mean of all flops %.3f ns)" $mux $first_arrival $arrival \
+            $mean_arrival]
+    }
+
+
     # Repair setup, then hold at both corners with a margin for the new wires
     repair_timing -setup -verbose
     progress "round $round repair_timing -setup"
