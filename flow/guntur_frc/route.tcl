@@ -33,9 +33,7 @@ if {$overflow ne "0"} {
 # Repair slew, load and timing on the global routes, which are longer than the placement estimate where
 # wires go round the macro rows, then route the moved nets again
 # The margins cover the scatter of the layer fit, whose 90th percentile net extracts 1.18 times the fitted value.
-# The incremental routes may leave some overflow for the detailed router, whose violations are checked below. After
-# the crossing gaps were closed to cells, the last of them stopped with GRT-0116 on a design that had routed from
-# scratch without overflow.
+# The incremental routes may leave some overflow, so the design is routed again from scratch after the last repair.
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
@@ -54,9 +52,20 @@ global_route -end_incremental -allow_congestion
 # In route-7 a hold delay cell drove 319 fF at 2.0 ns of slew to a staging bank's address, the worst setup path.
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion
+
+# Route globally from scratch, and stop on overflow.
+# After the crossing gaps were closed to cells, the last incremental route left overflow, and the detailed router
+# refused its guides with DRT-0352, while a route from scratch ends without overflow after its extra iterations.
+tee -file [file join [stage_dir $stage] global_route_final.rpt] -variable route_log \
+    [list global_route -congestion_report_file $congestion_file -allow_congestion -verbose]
+set overflow unknown
+regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
+record_check $stage global_route_overflow_final [expr {$overflow eq "0"}] "$overflow overflow"
+if {$overflow ne "0"} {
+    error "global route after repair left $overflow overflow"
+}
+estimate_parasitics -global_routing
 report_to $stage global_route_timing.rpt {report_checks -path_delay max -corner slow -group_path_count 3}
 
 # Repair antennas with diodes
