@@ -16,7 +16,9 @@ changed for any of them. AHB-1 is a real hazard and is open.
 The raster was also changed after the RTL freeze, for LANE-1, a fault that
 the bench found. The fix stays inside the raster and changes no port,
 latency, crossing or structure of the plan, so it does not change the
-architecture and was not given a review read of its own.
+architecture and was not given a review read of its own. The same holds for
+the write engine's change for timing (Guntur-FRC plan, section Sizes and
+floorplan), which selects the camera's ring base one stage earlier.
 
 .. list-table::
    :header-rows: 1

@@ -448,7 +448,12 @@ sign-off of release 1.0 (from ``u_registers.data_select[5]`` to
 (on ``hrdata[18]``). The change adds 66 flops, which the sum below leaves
 out. The raster was changed in commit 9647d44 for a fault in the output lanes
 after a short output reset (Design review, item LANE-1). That change adds no
-flop and changes no interface. The frozen netlist has 53,742 cells (18,239
+flop and changes no interface. The write engine was changed in commit 889c178
+for timing. It selects the camera's ring base in its first marker stage, a
+cycle ahead of the ring slot adder, because the select from the core
+configuration crossing, its wires and the adder missed setup by 0.387 ns in
+release 1.2. That change adds 20 flops and changes no interface or latency.
+The frozen netlist has 53,742 cells (18,239
 flops) and gives this sum:
 
 .. list-table::
