@@ -162,3 +162,21 @@ table.
      - 0
      - 0 (without the kit's extra rules)
      - 3077.28 x 1546.02 um, 83,038 cells
+   * - :doc:`cts-1`
+     - 6a14631 with trial changes
+     - clock tree stage on release 1.2's placement, four trials
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 3077.28 x 1546.02 um
+   * - :doc:`release-1.3`
+     - 539fd44
+     - GDS after the ECO stage, full sign-off and views; routing stage run three times
+     - -0.159 (hd, routed, sign-off)
+     - -0.922 (hd, routed, sign-off)
+     - passes in every mode and corner (worst 0.054 ns, shift, fast)
+     - 0
+     - 0 (without the kit's extra rules)
+     - 3077.28 x 1546.02 um
