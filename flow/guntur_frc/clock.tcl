@@ -201,18 +201,6 @@ proc hold_hd_clocks {held} {
     }
 }
 
-# Mean, least and greatest insertion delay of each tree at the slow corner
-proc tree_latency {pins} {
-    set values {}
-    foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
-        if {[string is double -strict $arrival] && $arrival < 1e10} {
-            lappend values $arrival
-        }
-    }
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    return [list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
 proc report_latencies {title} {
     puts "insertion delay, $title:"
     dict for {root pins} $::tree_sinks {

@@ -233,15 +233,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     # corner. The enable flops on the same branch change the enable on the falling edge, so the change still comes
     # about 1 ns ahead of the next rising edge of vo_hd_clk (half period 3.37 ns). The mux switching check measures the
     # pulses at both corners.
-    set clock_pins [get_pins -hierarchical {*/CLK */A_CLK */B_CLK}]
-    set arrivals {}
-    foreach pin $clock_pins {
-        set arrival [get_property $pin arrival_max_rise]
-        if {[string is double -strict $arrival] && $arrival < 1e10} {
-            lappend arrivals $arrival
-        }
-    }
-    set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set mean_arrival [lindex [tree_latency [get_pins -hierarchical {*/CLK */A_CLK */B_CLK}]] 0]
     foreach mux {u_clock_reset.u_cap_mux u_clock_reset.u_vo_mux} {
         set gate_nets {}
         set net [[[$block findInst $mux.u_and0] findITerm A] getNet]

@@ -45,3 +45,16 @@ proc remove_buffer_chains {{min_length 4}} {
     }
     return [llength $doomed]
 }
+
+# Give the mean, least and greatest clock arrival over a set of clock pins
+proc tree_latency {pins} {
+    set values {}
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && $arrival < 1e10} {
+            lappend values $arrival
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    return [list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}

@@ -19,16 +19,19 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# Route globally, and stop on overflow before the detailed router spends hours on it
+# Route globally from scratch, and stop on overflow before the detailed router spends hours on it
 set congestion_file [file join [stage_dir $stage] congestion.rpt]
-tee -file [file join [stage_dir $stage] global_route.rpt] -variable route_log \
-    [list global_route -congestion_report_file $congestion_file -allow_congestion -verbose]
-set overflow unknown
-regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
-record_check $stage global_route_overflow [expr {$overflow eq "0"}] "$overflow overflow"
-if {$overflow ne "0"} {
-    error "global route left $overflow overflow"
+proc route_globally {check report} {
+    tee -file [file join [stage_dir $::stage] $report] -variable route_log \
+        [list global_route -congestion_report_file $::congestion_file -allow_congestion -verbose]
+    set overflow unknown
+    regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
+    record_check $::stage $check [expr {$overflow eq "0"}] "$overflow overflow"
+    if {$overflow ne "0"} {
+        error "global route left $overflow overflow"
+    }
 }
+route_globally global_route_overflow global_route.rpt
 
 # Repair slew, load and timing on the global routes, which are longer than the placement estimate where
 # wires go round the macro rows, then route the moved nets again
@@ -54,17 +57,10 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 
-# Route globally from scratch, and stop on overflow.
+# Route globally from scratch once more.
 # After the crossing gaps were closed to cells, the last incremental route left overflow, and the detailed router
 # refused its guides with DRT-0352, while a route from scratch ends without overflow after its extra iterations.
-tee -file [file join [stage_dir $stage] global_route_final.rpt] -variable route_log \
-    [list global_route -congestion_report_file $congestion_file -allow_congestion -verbose]
-set overflow unknown
-regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
-record_check $stage global_route_overflow_final [expr {$overflow eq "0"}] "$overflow overflow"
-if {$overflow ne "0"} {
-    error "global route after repair left $overflow overflow"
-}
+route_globally global_route_overflow_final global_route_final.rpt
 estimate_parasitics -global_routing
 report_to $stage global_route_timing.rpt {report_checks -path_delay max -corner slow -group_path_count 3}
 
