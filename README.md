@@ -201,7 +201,10 @@ release carries, and every stage's inputs are those of 539fd44, at which
 `make signoff RECORD=1` ran, with the views built on the same build
 (runs/release-1.3.rst). Nothing is signed off. The verdict is SIGNOFF OPEN.
 The `--release` run was not made on this build, and the build was not
-repeated from an empty folder.
+repeated from an empty folder. Commit 340c31e moves two repeated pieces of
+the clock tree, routing and ECO scripts into shared procedures without
+changing a step, so a build of a later commit reruns the stages from the
+clock tree on; no such build has been run.
 
 Release 1.2 is commit 5d56f79 (runs/release-1.2.rst), release 1.1 is commit
 d7d2f7c (runs/release-1.1.rst), and release 1.0 is
