@@ -36,7 +36,7 @@ SETUP_INPUTS := $(wildcard $(FLOW_LIB)/*.tcl) $(DESIGN_DIR)/setup.tcl $(DESIGN_D
 SYNTH_INPUTS := $(DESIGN_DIR)/synth.tcl $(RTL_FILES) $(DESIGN_JSON)
 FLOORPLAN_INPUTS := $(BUILD_DIR)/synth/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/floorplan.tcl $(PIN_ORDER)
 PDN_INPUTS := $(BUILD_DIR)/floorplan/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/pdn.tcl
-PLACE_INPUTS := $(BUILD_DIR)/pdn/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/place.tcl
+PLACE_INPUTS := $(BUILD_DIR)/pdn/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/place.tcl $(DESIGN_DIR)/repair.tcl
 
 # The stages read only these entries of design.json, so the bench list and the notes in it rerun no stage
 DESIGN_FLOW_VIEW = $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \

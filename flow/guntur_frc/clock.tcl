@@ -62,6 +62,7 @@ clock_tree_synthesis \
     -repair_clock_nets \
     -apply_ndr none
 report_to $stage cts.rpt {report_cts}
+hang_far_clock_sinks
 
 # Take the latency balancer's delay buffers off the glitch-free muxes' own flops.
 # The tree builder takes each mux AND gate for a clock gate and delays the select flops ahead of it by the latency of

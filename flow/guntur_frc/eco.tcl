@@ -176,18 +176,57 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     set cells_before [cell_signatures]
     set nets_before [net_signatures]
 
-    # Repair slew, capacitance and fanout on the extracted wires.
-    # The nets that the repair changes are timed on placement estimates until they are routed again, and every other
-    # net keeps its extracted wires. A net that crosses a macro row detours to a channel, so its estimate is low (in
-    # release 1.0 a placement buffer's net read 0.08 pF on its Steiner tree and 0.75 pF extracted), and a second round
-    # repairs what such detours put back. Global routes would be closer, but repair_design stops on them with RSZ-0074.
+    # Work the SRAM pins that miss a limit on the extracted wires at their macro.
+    # In release 1.3 a hold buffer north of staging bank 1 drove A_DIN[10], whose pin faces the channel south of the
+    # row, round the row (1.733 ns against the macro's 0.595 ns), and read-capture flops stood up to 290 um from their
+    # A_DOUT pins (108 fF against 64 fF). An input pin gets a buffer beside it, which takes the long wire at the
+    # standard cells' limit of 2.5 ns, and an output pin's capture flop moves beside the pin.
+    set slow_pins [concat [limit_misses -max_slew slow] [limit_misses -max_capacitance slow]]
+    set pin_misses [lsort -unique [lsearch -all -inline -glob $slow_pins *u_macro/*]]
+
+    # Time the nets that change from here on placement estimates.
+    # Every other net keeps its extracted wires until it is routed again. A net that crosses a macro row detours to a
+    # channel, so its estimate is low (in release 1.0 a placement buffer's net read 0.08 pF on its Steiner tree and
+    # 0.75 pF extracted), and a second round repairs what such detours put back. Global routes would be closer, but
+    # repair_design stops on them with RSZ-0074.
     est::set_parasitics_src placement
+    set capture_flops [dict create]
+    foreach pair [read_capture_flops] {
+        lassign $pair iterm flop
+        dict set capture_flops "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $pair
+    }
+    set pin_buffers 0
+    set pin_flops {}
+    foreach name $pin_misses {
+        set pin [get_pins $name]
+        set iterm [sta::sta_to_db_pin $pin]
+        set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[dict exists $capture_flops $key]} {
+            lappend pin_flops [dict get $capture_flops $key]
+        } elseif {[get_property $pin direction] eq "input"} {
+            set master [[ord::get_db] findMaster sg13g2_buf_4]
+            lassign [beside_macro_pin $iterm $master] x y
+            set buffer "sram_pin_buffer_$pin_buffers"
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+                -buffer_name $buffer -net_name ${buffer}_net -location [list [micron $x] [micron $y]]
+            incr pin_buffers
+        } else {
+            puts "eco: $name misses a limit and has no capture flop, left to repair_design"
+        }
+    }
+    place_read_capture_flops $pin_flops
+    puts "eco: round $round, [llength $pin_misses] SRAM pins over a limit, $pin_buffers buffered"
+
+    # Repair slew, capacitance and fanout on the extracted wires.
     # Keep the weakest buffer out of the repair, because its loads are planned on Steiner trees too.
     # On route-7, sg13g2_buf_1 fanout buffers on nets that cross a macro row drove up to 240 fF at 1.5 ns of slew once
     # routed, and without them the stage's setup went from -0.219 ns to +0.036 ns (runs/eco-1.rst).
     set_dont_use [get_lib_cells */sg13g2_buf_1]
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     progress "round $round repair_design"
+
+    # Hang far clock sinks on a leaf buffer beside them
+    hang_far_clock_sinks
 
     # Split clock nets over the fanout limit between their buffer and a copy of it.
     # repair_design leaves clock nets alone. The copy is placed on the buffer and takes the eastern half of the sinks,
@@ -290,8 +329,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
 
 
-    # Repair setup, then hold at both corners with a margin for the new wires
-    repair_timing -setup -verbose
+    # Repair setup, then hold at both corners with a margin for the new wires.
+    # The setup margin covers the routed wires of the repaired nets. In release 1.3 this repair ended at +0.013 ns on
+    # the placement estimates, and the stage's own extraction then read -0.159 ns.
+    repair_timing -setup -setup_margin 0.2 -verbose
     progress "round $round repair_timing -setup"
     remove_buffer_chains
     repair_timing -hold -hold_margin 0.1 -verbose

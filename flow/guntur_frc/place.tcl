@@ -1,6 +1,7 @@
 # Guntur-FRC placement
 
 source $::env(DESIGN_DIR)/setup.tcl
+source $::env(DESIGN_DIR)/repair.tcl
 set stage place
 start_checks $stage
 load_stage pdn
@@ -51,6 +52,12 @@ puts "spread: [llength $spread] cells of $spread_pattern padded by one site on e
 
 # Place globally, timing and routability driven
 global_placement -density $place_density -timing_driven -routability_driven
+
+# Put every SRAM read-capture flop beside its data pin.
+# Global placement pulls these flops towards their loads, in release 1.3 up to 290 um from the pin, where staging
+# bank 0's A_DOUT[57] drove 108 fF against the macro's limit of 64 fF. The read leaves only about 0.8 ns of the period,
+# so the flop goes on the channel side of its pin, and the legalizer seats it.
+place_read_capture_flops [read_capture_flops]
 
 # Split the tie cells next to their loads
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
