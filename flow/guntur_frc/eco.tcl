@@ -184,6 +184,16 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     set slow_pins [concat [limit_misses -max_slew slow] [limit_misses -max_capacitance slow]]
     set pin_misses [lsort -unique [lsearch -all -inline -glob $slow_pins *u_macro/*]]
 
+    # Note the clock pins over 0.15 ns of slew at the slow corner, with their nets.
+    # The sign-off's limit is 150 ps at the typical corner, which the slow corner exceeds by 17 to 25% on these pins.
+    set slow_clock_pins [dict create]
+    foreach pin [get_pins -hierarchical {*/CLK */A_CLK */B_CLK}] {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > 0.15} {
+            dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+        }
+    }
+
     # Time the nets that change from here on placement estimates.
     # Every other net keeps its extracted wires until it is routed again. A net that crosses a macro row detours to a
     # channel, so its estimate is low (in release 1.0 a placement buffer's net read 0.08 pF on its Steiner tree and
@@ -227,6 +237,49 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
     # Hang far clock sinks on a leaf buffer beside them
     hang_far_clock_sinks
+
+    # Drive the clock pins still over the slew goal through a buffer beside them.
+    # These hang on leaf nets that cross a macro row, so the wire to them runs round the row. In release 1.3 three output
+    # configuration registers north of staging bank 1 read 0.51 ns at the slow corner from a leaf buffer south of it.
+    # Pins of one net within 60 um of each other share a buffer, up to eight.
+    set clock_buffers 0
+    dict for {net_name pin_names} $slow_clock_pins {
+        set pins {}
+        foreach name $pin_names {
+            set pin [get_pins $name]
+            if {[get_full_name [get_nets -of_objects $pin]] eq $net_name} {
+                set iterm [sta::sta_to_db_pin $pin]
+                set box [$iterm getBBox]
+                lappend pins [list [$box xMin] [$box yMin] $pin $iterm]
+            }
+        }
+        set pins [lsort -integer -index 0 $pins]
+        while {[llength $pins] > 0} {
+            lassign [lindex $pins 0] x y pin iterm
+            set group {}
+            set rest {}
+            foreach entry $pins {
+                lassign $entry other_x other_y
+                if {[llength $group] < 8 && abs($other_x - $x) + abs($other_y - $y) <= [dbu 60.0]} {
+                    lappend group [lindex $entry 2]
+                } else {
+                    lappend rest $entry
+                }
+            }
+            set pins $rest
+            set master [[ord::get_db] findMaster sg13g2_buf_8]
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lassign [beside_macro_pin $iterm $master] x y
+            }
+            set buffer "clkbuf_slew_$clock_buffers"
+            set inst [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [lindex $group 0]] -load_pins $group \
+                -buffer_name $buffer -net_name ${buffer}_net -location [list [micron $x] [micron $y]]]
+            [[[$block findInst [get_full_name $inst]] findITerm X] getNet] setSigType CLOCK
+            puts "eco: $buffer drives [llength $group] clock pins of $net_name"
+            incr clock_buffers
+        }
+    }
+    puts "eco: round $round, $clock_buffers buffers for clock pins over the slew goal"
 
     # Split clock nets over the fanout limit between their buffer and a copy of it.
     # repair_design leaves clock nets alone. The copy is placed on the buffer and takes the eastern half of the sinks,
@@ -315,11 +368,11 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         for {set pad 0} {$pad < 12 && $goal - $arrival > 0.05} {incr pad} {
             set cell [expr {$goal - $arrival > 0.8 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
             set name "mux_pad_[regsub -all {[^A-Za-z0-9]+} $mux _]_$pad"
-            insert_buffer -buffer_cell $cell -net $branch -buffer_name $name -net_name ${name}_in \
-                -location [list [micron $x] [micron $y]]
+            set inst [insert_buffer -buffer_cell $cell -net $branch -buffer_name $name -net_name ${name}_in \
+                -location [list [micron $x] [micron $y]]]
             set next [tcl::mathfunc::max {*}[lmap pin $flop_pins {get_property $pin arrival_max_rise}]]
             if {$next > $goal + 0.05} {
-                remove_buffers [get_cells $name]
+                remove_buffers $inst
                 break
             }
             set arrival $next
