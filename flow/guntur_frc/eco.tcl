@@ -180,7 +180,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     # In release 1.3 a hold buffer north of staging bank 1 drove A_DIN[10], whose pin faces the channel south of the
     # row, round the row (1.733 ns against the macro's 0.595 ns), and read-capture flops stood up to 290 um from their
     # A_DOUT pins (108 fF against 64 fF). An input pin gets a buffer beside it, which takes the long wire at the
-    # standard cells' limit of 2.5 ns, and an output pin's capture flop moves beside the pin.
+    # standard cells' limit of 2.5 ns, and an output pin's one load (the capture flop, or a buffer that repair put in
+    # front of it) moves beside the pin.
     set slow_pins [concat [limit_misses -max_slew slow] [limit_misses -max_capacitance slow]]
     set pin_misses [lsort -unique [lsearch -all -inline -glob $slow_pins *u_macro/*]]
 
@@ -200,31 +201,28 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     # 0.75 pF extracted), and a second round repairs what such detours put back. Global routes would be closer, but
     # repair_design stops on them with RSZ-0074.
     est::set_parasitics_src placement
-    set capture_flops [dict create]
-    foreach pair [read_capture_flops] {
-        lassign $pair iterm flop
-        dict set capture_flops "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $pair
-    }
     set pin_buffers 0
-    set pin_flops {}
+    set pin_loads {}
     foreach name $pin_misses {
         set pin [get_pins $name]
         set iterm [sta::sta_to_db_pin $pin]
-        set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        if {[dict exists $capture_flops $key]} {
-            lappend pin_flops [dict get $capture_flops $key]
-        } elseif {[get_property $pin direction] eq "input"} {
+        set loads [lsearch -all -inline -not [lmap term [[$iterm getNet] getITerms] {
+            expr {[$term isOutputSignal] ? "" : $term}
+        }] ""]
+        if {[get_property $pin direction] eq "input"} {
             set master [[ord::get_db] findMaster sg13g2_buf_4]
             lassign [beside_macro_pin $iterm $master] x y
             set buffer "sram_pin_buffer_$pin_buffers"
             insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
                 -buffer_name $buffer -net_name ${buffer}_net -location [list [micron $x] [micron $y]]
             incr pin_buffers
+        } elseif {[llength $loads] == 1} {
+            lappend pin_loads [list $iterm [[lindex $loads 0] getInst]]
         } else {
-            puts "eco: $name misses a limit and has no capture flop, left to repair_design"
+            puts "eco: $name misses a limit and drives [llength $loads] loads, left to repair_design"
         }
     }
-    place_read_capture_flops $pin_flops
+    place_read_capture_flops $pin_loads
     puts "eco: round $round, [llength $pin_misses] SRAM pins over a limit, $pin_buffers buffered"
 
     # Repair slew, capacitance and fanout on the extracted wires.
