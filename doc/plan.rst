@@ -80,7 +80,15 @@ corridor and then east along the macro channel nearest the tree's first
 buffers. The trunk goes in after the tree build, because the builder's latency
 balancing pads a buffer placed ahead of the tree with delay buffers. Every
 output tree net longer than 300 um is then routed at double width and
-spacing. The
+spacing.
+
+The builder's clusters take no account of the macro rows, so a few sinks end
+up on a tree net whose wire runs round a row. Right after the build, every
+sink more than 300 um from its driver moves to a leaf buffer of the same net
+within 60 um that drives fewer than eight loads, or else gets a new buffer of
+that leaf's type beside it, which later far sinks can share. In release 1.3 a
+capture lane register hung on a net of 2.7 mm that crossed two rows, with
+627 ps of clock slew at the typical corner against the sign-off's 150 ps. The
 four trees are padded at their roots to one common insertion delay, so that
 the hold repair on crossings in ``shift`` stays small. The target is 2.3 ns,
 raised to the slowest tree's mean, which is the core tree's (about 3.8 ns at
@@ -508,6 +516,11 @@ round the row's east end, up to 2.7 mm long.
 
 Every macro has a 10 um halo in which no cell is placed. The staging and
 queue channels take the height left below the band, about 335 um and 343 um.
+After global placement every SRAM read-capture flop is moved beside its data
+pin on the channel side, and the legalizer seats it. The placer otherwise
+pulls these flops towards their loads, up to 290 um from the pin in release
+1.3, where a staging bank's read-data pin drove 108 fF against the macro's
+64 fF.
 To keep the output queues from crowding one region (at 63.5 um2 a scan flop
 they are about a quarter of the cell area), every output queue cell is padded
 by one site on each side and the design is placed at a target density of 60%.
@@ -531,9 +544,18 @@ reads up to nine times lighter than routed, while its global route is within
 about 10% of the extraction (runs/route-6.rst).
 
 The ECO stage reads the routing stage's extraction with the capacitance scaled
-per corner, as the sign-off reads it. It then repairs slew, capacitance and
-fanout, splits the clock nets over the fanout limit, repairs setup and, with a
-0.1 ns margin, hold at both corners. Only new and changed cells are legalized.
+per corner, as the sign-off reads it. It first works the SRAM pins that miss a
+slew or capacitance limit at the slow corner. An input pin gets a buffer
+beside it, which takes the long wire at the standard cells' 2.5 ns limit, and
+an output pin's one load moves beside the pin. Clock pins over 0.15 ns of
+slew at the slow corner, which corresponds to the sign-off's 150 ps at the
+typical corner with a little margin, are driven through a new buffer beside
+them, shared by up to eight pins of one net within 60 um. The stage then
+repairs slew, capacitance and fanout, moves far clock sinks as the clock tree
+stage does, splits the clock nets over the fanout limit, repairs setup with a
+0.2 ns margin for the wires that the changed nets get once routed, and repairs
+hold at both corners with a 0.1 ns margin. Only new and changed cells are
+legalized.
 The changed nets lose their wires, and so does every net under a non-default
 rule (the output tree's double-width trunk), because the detailed router
 reroutes those nets in any case and, starting from their saved wires, left
