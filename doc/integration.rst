@@ -10,14 +10,14 @@ Guntur-FRC plan.
 
 The figures below come from release 1.1 (commit d7d2f7c,
 runs/release-1.1.rst). A figure that release 1.1 did not measure is marked as
-coming from an earlier run. The hand-off views are now built from release 1.3
-(commit 539fd44, runs/release-1.3.rst), whose clock trees, slacks and IR drop
-are in its record and the README and were not carried into this guide.
-Neither release is signed off, and the README lists what each misses.
-Release 1.3 keeps every port, budget and clock of release 1.1. It delays the
+coming from an earlier run. The hand-off views are now built from release 1.4
+(build of commit d391665, runs/release-1.4.rst), whose clock trees, slacks
+and IR drop are in its record and the README and were not carried into this
+guide. Neither release is signed off, and the README lists what each misses.
+Release 1.4 keeps every port, budget and clock of release 1.1. It delays the
 glitch-free muxes' input-0 flops by about 1.8 ns at the slow corner
-(Guntur-FRC plan, section Clock distribution), and its trees reach 3.6 to
-4.0 ns at their greatest.
+(Guntur-FRC plan, section Clock distribution), and its trees reach 3.65 to
+3.92 ns at their greatest.
 
 Views
 -----

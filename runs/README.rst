@@ -180,3 +180,30 @@ table.
      - 0
      - 0 (without the kit's extra rules)
      - 3077.28 x 1546.02 um
+   * - :doc:`release-1.4` (trial)
+     - 539fd44 with the ECO stage of af497d2
+     - ECO stage on release 1.3's routed database, sign-off of clocks, electrical and slack
+     - -0.065 (hd, sign-off)
+     - -0.065 (hd, sign-off)
+     - -0.065 ns, 32 endpoints (shift, fast)
+     - 0
+     - router 0; sign-off DRC not run
+     - 3077.28 x 1546.02 um
+   * - :doc:`release-1.4`
+     - d391665 (sign-off at d4986da)
+     - GDS after the ECO stage from an empty build folder, full sign-off and views (release run)
+     - 0.033 (hd, routed, sign-off)
+     - 0 (hd, routed, sign-off)
+     - passes in every mode and corner (worst 0.080 ns, fast)
+     - 0
+     - 0 (without the kit's extra rules)
+     - 3077.28 x 1546.02 um
+   * - :doc:`release-1.4` (trial)
+     - d391665 with a fix stage
+     - fix stage on release 1.4's ECO database, measured by the flow only
+     - not timed by the sign-off
+     - not timed by the sign-off
+     - -0.41 ns at the fast corner (flow)
+     - 0
+     - router 0
+     - 3077.28 x 1546.02 um

@@ -9,18 +9,19 @@ that straddle its time. The block is one flat level, `guntur_frc`, for IHP
 SG13G2 at 144 MHz at the slow corner, signed off in the modes `hd`, `sd` and
 `shift`. It has no hierarchy, so there is no timing across levels to close.
 
-![Routed layout, release 1.3](runs/release-1.3.png)
+![Routed layout, release 1.4](runs/release-1.4.png)
 
-This design is not signed off. Release 1.3 (commit 539fd44,
-runs/release-1.3.rst) is the last release run and the database that the
-hand-off views come from. `make signoff` on its build gave SIGNOFF OPEN with
-25 items passed: slack (setup -0.159 ns), clocks (clock pin slew and the
-capture clock's port register skew) and electrical are open. Hold and
-removal pass in every mode and corner. DRC, LVS, antennas, IR drop,
-crossings, equivalence and gate simulation pass, and so do the mux
-pulse-width, reset, scan shift and floorplan checks. The clock report
-fails. Every open item stands in `signoff/pending` with its figure, its
-cause and what was tried.
+This design is not signed off. Release 1.4 (commit d4986da, build of
+d391665, runs/release-1.4.rst) is the last release run and the database that
+the hand-off views come from. `make signoff` on its build gave SIGNOFF OPEN
+with 27 items passed: only electrical is open, with 2 slew and 4 capacitance
+pins on four register block nets. Setup, hold, removal, clock pin slew and
+port register skew pass in every mode and corner. DRC, LVS, antennas, IR
+drop, crossings, equivalence and gate simulation pass, and so do the mux
+pulse-width, reset, scan shift and floorplan checks. The clock report fails
+(insertion over 2.7 ns on every tree, core and output skew over 0.6 ns).
+Every open item stands in `signoff/pending` with its figure, its cause and
+what was tried.
 
 RTL freeze: the RTL was frozen at commit b3bbcbd. The register port was
 changed after the freeze, in commit 2d75da4, for timing (doc/plan.rst,
@@ -28,57 +29,60 @@ Register port), and the raster in commit 9647d44, for the output lane fault
 below (doc/design_review.rst, LANE-1). Neither change alters the
 architecture. The write engine was changed in commit 889c178 for timing: it
 selects the camera's ring base one stage earlier, which adds 20 flops
-(doc/plan.rst, Sizes and floorplan). Release 1.3 is the first routed run
-with that change. At 52% utilization the frozen netlist gives a die of 3077.28 um x
+(doc/plan.rst, Sizes and floorplan). Releases 1.3 and 1.4 carry that
+change. At 52% utilization the frozen netlist gives a die of 3077.28 um x
 1546.02 um (4,757,536 um2); the derivation is in runs/place-3.rst.
 
-| Target | Specification | Release 1.3 (539fd44) | Release 1.2 (5d56f79) |
+| Target | Specification | Release 1.4 (d391665) | Release 1.3 (539fd44) |
 | --- | --- | --- | --- |
-| setup, hd and sd, slow corner | WNS 0 | -0.159 ns, 12 endpoints, TNS -0.92 ns | -0.387 ns, 6 endpoints, TNS -1.17 ns |
-| hrdata output setup, slow | 0 | passes (1.278 ns) | passes |
-| hold, hd and sd | WNS 0 | passes (slow 0.109 ns, fast 0.060 ns) | slow passes, fast -0.128 ns (13 endpoints) |
-| hold and removal, shift | WNS 0 | pass (hold 0.054 ns, removal 0.089 ns, fast) | hold -0.167 ns (fast, 15 endpoints); removal passes |
-| slew, capacitance, fanout (hd, slow) | none over | 4, 8 and 0 pins | 5, 0 and 0 pins |
-| clock pin slew, typical | 150 ps | 627 ps on 23 pins | 1002 ps on 36 pins |
-| port register skew | 0.5 ns (1.2 ns in shift) | cap_hd_clk 0.503 ns; the others pass (test_clk 0.851 ns) | cap_hd_clk 0.529 ns; test_clk 2.798 ns; core_clk passes |
-| clock insertion, routed (hd, slow) | 2.7 ns or less | greatest 3.58 ns (register) to 3.98 ns (capture) | 4.34 ns (core) to 4.67 ns (output) |
-| clock skew, routed (hd, slow) | 0.6 ns or less | 0.50 ns (register) to 0.78 ns (capture); output and register pass | 0.71 ns (capture) to 1.34 ns (core) |
+| setup, hd and sd, slow corner | WNS 0 | passes (0.033 ns) | -0.159 ns, 12 endpoints, TNS -0.92 ns |
+| hrdata output setup, slow | 0 | passes | passes (1.278 ns) |
+| hold, hd and sd | WNS 0 | passes (slow 0.109 ns, fast 0.080 ns) | passes (slow 0.109 ns, fast 0.060 ns) |
+| hold and removal, shift | WNS 0 | pass (hold 0.080 ns, removal 0.098 ns, fast) | pass (hold 0.054 ns, removal 0.089 ns, fast) |
+| slew, capacitance, fanout (hd, slow) | none over | 2, 4 and 0 pins | 4, 8 and 0 pins |
+| clock pin slew, typical | 150 ps | passes (87 ps) | 627 ps on 23 pins |
+| port register skew | 0.5 ns (1.2 ns in shift) | passes (worst 0.272 ns, hclk; test_clk 0.761 ns) | cap_hd_clk 0.503 ns; the others pass |
+| clock insertion, routed (hd, slow) | 2.7 ns or less | greatest 3.65 ns (register) to 3.92 ns (core) | 3.58 ns (register) to 3.98 ns (capture) |
+| clock skew, routed (hd, slow) | 0.6 ns or less | 0.48 ns (capture) to 0.81 ns (core); capture and register pass | 0.50 ns (register) to 0.78 ns (capture) |
 | antennas | none | none | none |
 | DRC, LVS | clean | clean (DRC without the kit's extra rules) | clean (DRC without the kit's extra rules) |
-| static IR drop | 2.5% per rail | 0.147% (VDD), 0.111% (VSS) | 0.177% |
-| mux pulse width, both corners | 45% of the faster period (3.03 and 6.061 ns) | PASS, slow 3.257 and 6.624 ns, fast 3.327 and 6.694 ns | PASS, slow 3.257 and 6.625 ns, fast 3.317 and 6.684 ns |
+| static IR drop | 2.5% per rail | 0.232% (VDD), 0.097% (VSS) | 0.147% (VDD), 0.111% (VSS) |
+| mux pulse width, both corners | 45% of the faster period (3.03 and 6.061 ns) | PASS, slow 3.247 and 6.615 ns, fast 3.327 and 6.684 ns | PASS, slow 3.257 and 6.624 ns, fast 3.327 and 6.694 ns |
 | control outputs after reset | none unknown | PASS | PASS |
 | scan shift | no bit lost | PASS | PASS |
 | capture and output throughput | 288 Mpixel/s | 297 and 297 Mpixel/s (bench `test=workload`) | 297 and 297 |
 | bench | every run passes in 40 s | 21 of 21 items | 21 of 21 |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 |
-| utilization | 52% | 51.4% (floorplan check) | 51% (runs/place-3.rst) |
-| power | none set | 126.1 mW | 125.6 mW |
+| utilization | 52% | 51.4% (floorplan check) | 51.4% |
+| power | none set | 125.9 mW | 126.1 mW |
 
-Release 1.0 (a45a2a4, runs/release-1.0.rst) had setup at -10.21 ns and
-release 1.1 (d7d2f7c, runs/release-1.1.rst) at -0.373 ns. The runs table is
+Release 1.0 (a45a2a4, runs/release-1.0.rst) had setup at -10.21 ns,
+release 1.1 (d7d2f7c, runs/release-1.1.rst) at -0.373 ns and release 1.2
+(5d56f79, runs/release-1.2.rst) at -0.387 ns. The runs table is
 in runs/README.rst.
 
 ## Open items
 
-- Every tree stays over the 2.7 ns insertion target (3.58 to 3.98 ns at its
-  greatest in release 1.3), and the core and capture trees over the 0.6 ns
-  skew target (0.76 and 0.78 ns). The core tree's latency balancer adds about
+- Every tree stays over the 2.7 ns insertion target (3.65 to 3.92 ns at its
+  greatest in release 1.4), and the core and output trees over the 0.6 ns
+  skew target (0.81 and 0.65 ns). The core tree's latency balancer adds about
   1 ns of delay buffers against the clock gates' subtrees, and the other
   trees are padded to its mean, which keeps the shift hold repair off the
   crossings. Splitting the clock gates by eight and building without the
   insertion delay lowered the core tree's mean by 0.6 ns but left the gated
-  flops 0.5 ns behind (runs/cts-1.rst).
-- A capture tree net (`clknet_5_23__leaf_clk_cap_regs`) reaches from capture
-  queue 0's channel to capture front end 1's lane registers under the north
-  edge, across two macro rows, and gives 627 ps of clock pin slew on 23 pins
-  at the typical corner. The capture clock's port register skew misses by
-  3.5 ps (0.503 ns, capture front end 2).
-- Setup misses by 0.159 ns on 12 endpoints, the worst from the write engine's
-  camera select through the queue head word select into the AXI4 master's
-  write data. The electrical misses are at staging banks 0 and 1: two read
-  capture flops 180 um from their bank's pins (108 fF), and a hold buffer
-  north of a row that drives a data pin on its south side (1.7 ns of slew).
+  flops 0.5 ns behind (runs/cts-1.rst). The output tree's latest sinks are
+  the output configuration registers, which sit across a staging row from
+  their leaf drivers.
+- Four nets that the ECO stage changed and repaired on placement estimates
+  came out over the electrical limits once routed: a read multiplexer gate
+  of the register block's status word (345 fF and 4.4 ns of slew against
+  300 fF and 2.5 ns) and three drivers just over 300 fF. A stage that buffers
+  such nets beside their driver after the ECO stage removed them in a trial,
+  but it rerouted the output tree's nets under a non-default rule and broke
+  hold (runs/release-1.4.rst, Trials), so it is not in the flow.
+- The ECO stage's own measure reports one setup miss (-0.305 ns) on an
+  antenna diode's input behind `hresetn`, which only the merged place and
+  route constraints time; the sign-off modes pass setup.
 - Asserting a domain reset cuts the selected clock's high phase at the
   glitch-free mux (doc/design_review.rst, MUX-1). No check covers it.
 - Moving the register domain into the west corridor met placement timing
@@ -88,10 +92,10 @@ in runs/README.rst.
   instead of every other one, which tripped the bench's "popped while empty"
   assertion. The raster now turns its phase while it waits (9647d44), and
   bench run `test=reset_vo` applies 24 pulses of 1.5 to 14.25 ns in active
-  lines (`+vo_pulses=24`). Releases 1.2 and 1.3 have the fix.
+  lines (`+vo_pulses=24`). Releases 1.2 to 1.4 have the fix.
 - Two mutants of the default draw survive (1 and 92), and no bench run that
   passes on the design as it stands can catch them. The sign-off catches 29
-  of 30 and 19 of 20 (release 1.3).
+  of 30 and 19 of 20 (release 1.4).
 - Mutant 1 (the write engine's `job_cam` without its reset) is equivalent.
   Every use of `job_cam` is qualified by `job_active`, which is reset, and
   `job_cam` is loaded in the cycle that sets `job_active`. An unbounded
@@ -147,7 +151,9 @@ and 43 in the ECO stage) and 26 minutes of sign-off in release 1.1, with the
 own checks taking 32 minutes beside it. In release 1.2 the stages from the
 floorplan on took 2 hours 28 minutes (81 in routing, 44 in the ECO stage)
 and the sign-off 20 minutes. In release 1.3 the last routing stage took
-86 minutes, the ECO stage 45 and the sign-off 21. The stages are `make synth
+86 minutes, the ECO stage 45 and the sign-off 21. In release 1.4 the build
+from an empty folder took 2 hours 33 minutes to the GDS (80 minutes of
+routing, 45 of ECO) and the sign-off 26 minutes. The stages are `make synth
 floorplan pdn place cts route eco finish gds`, each kept in `build/` and
 rerun only when its inputs change. The ECO stage (`flow/guntur_frc/eco.tcl`)
 repairs slew, capacitance, fanout, setup and hold on the routed database's
@@ -189,23 +195,19 @@ database, and `make views-bad` shows that each check rejects a broken view.
 | Constraints | `guntur_frc_{hd,sd,shift}.sdc` | The mode files of `constraints/` below a header. |
 | Pin order | `guntur_frc.pins` | The database's placed pins; the north order is the hub's. |
 
-The views were built and checked on the release 1.3 build (539fd44): all
+The views were built and checked on the release 1.4 build (d391665): all
 eight checks pass, and each check rejects its broken view.
 
 ## Releases
 
-Release 1.3 is commit 539fd44. Its build was made in one clone whose build
-folder held only the previous release's synthesis, which was rebuilt; the
-routing stage failed twice on the way and was fixed by commits that the
-release carries, and every stage's inputs are those of 539fd44, at which
-`make signoff RECORD=1` ran, with the views built on the same build
-(runs/release-1.3.rst). Nothing is signed off. The verdict is SIGNOFF OPEN.
-The `--release` run was not made on this build, and the build was not
-repeated from an empty folder. Commit 340c31e moves two repeated pieces of
-the clock tree, routing and ECO scripts into shared procedures without
-changing a step, so a build of a later commit reruns the stages from the
-clock tree on; no such build has been run.
+Release 1.4 is the build of commit d391665, made from an empty build folder
+in one clone, with `make signoff RECORD=1` run on it at commit d4986da, which
+changes only the pending rows and documents, so every stage was kept
+(runs/release-1.4.rst). The views were built on the same build. Nothing is
+signed off. The verdict is SIGNOFF OPEN. The `--release` run was not made on
+this build.
 
-Release 1.2 is commit 5d56f79 (runs/release-1.2.rst), release 1.1 is commit
+Release 1.3 is commit 539fd44 (runs/release-1.3.rst), release 1.2 is
+commit 5d56f79 (runs/release-1.2.rst), release 1.1 is commit
 d7d2f7c (runs/release-1.1.rst), and release 1.0 is
 commit a45a2a4 (runs/release-1.0.rst).
