@@ -565,16 +565,4 @@ Antennas are repaired as in the routing stage. The stage extracts its result
 and measures it again. It runs one round. A second round in the same session
 stops with EST-0104, and one in a session of its own cured the hold misses
 but made setup worse, because the load repair's new buffers are again planned
-on Steiner trees.
-
-The nets that the ECO stage changes are repaired on placement estimates, so a
-few of them can miss a limit once routed. A fix stage (``flow/guntur_frc/fix.tcl``)
-therefore reads the ECO stage's database and extraction in a session of its
-own and buffers each standard-cell net that misses a slew or capacitance limit
-with an ``sg13g2_buf_8`` beside its driver. The buffer takes the wire as it
-is routed, so no other cell moves. The stage routes only those nets. The
-output tree's trunk nets lose their non-default rule first, because the
-detailed router otherwise reroutes them, and in a trial that did so one leaf
-net came out 0.5 ns slower and broke hold in ``shift``. The stage repairs
-antennas once and measures the result on its own extraction. The finish stage
-reads the fix stage's database.
+on Steiner trees. The finish stage reads the ECO stage's database.

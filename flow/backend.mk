@@ -3,8 +3,7 @@
 CTS_INPUTS := $(BUILD_DIR)/place/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/scan.tcl $(DESIGN_DIR)/clock.tcl $(DESIGN_DIR)/repair.tcl
 ROUTE_INPUTS := $(BUILD_DIR)/cts/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/route.tcl $(DESIGN_DIR)/repair.tcl
 ECO_INPUTS := $(BUILD_DIR)/route/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/eco.tcl $(DESIGN_DIR)/repair.tcl
-FIX_INPUTS := $(BUILD_DIR)/eco/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/fix.tcl
-FINISH_INPUTS := $(BUILD_DIR)/fix/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/finish.tcl
+FINISH_INPUTS := $(BUILD_DIR)/eco/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/finish.tcl
 
 FINISH_DIR := $(BUILD_DIR)/finish
 GDS_FILE := $(FINISH_DIR)/$(DESIGN).gds
@@ -24,7 +23,7 @@ STREAM = klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINISH_DIR)/$(DESIGN
     -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file="" -rd out_file=$(GDS_FILE) \
     -rd tech_file=$(FINISH_DIR)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py
 
-.PHONY: cts route eco fix finish gds clock-report clock-report-bad power-sources congestion-map
+.PHONY: cts route eco finish gds clock-report clock-report-bad power-sources congestion-map
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(OPENROAD_RUN) $(DESIGN_DIR)/clock.tcl)
@@ -36,27 +35,23 @@ route: cts
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),$(OPENROAD_RUN) $(DESIGN_DIR)/eco.tcl)
 
-# Buffer the nets that still miss a limit on the ECO stage's extraction, in a session of its own
-fix: eco
-	$(call run_stage,fix,$(FIX_INPUTS),$(OPENROAD_RUN) $(DESIGN_DIR)/fix.tcl)
-
-finish: fix
+finish: eco
 	$(call run_stage,finish,$(FINISH_INPUTS),$(OPENROAD_RUN) $(DESIGN_DIR)/finish.tcl && $(STREAM_TECH) && $(STREAM))
 
 gds: finish
 	@ls -l $(GDS_FILE)
 
 # Measure skew and insertion delay per tree in every mode at both corners
-CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --odb $(BUILD_DIR)/fix/$(DESIGN).odb \
+CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --odb $(BUILD_DIR)/eco/$(DESIGN).odb \
     --work $(BUILD_DIR)/clock_report --openroad $(OPENROAD) --threads $(NUM_THREADS) \
     --mode hd=constraints/$(DESIGN)_hd.sdc --mode sd=constraints/$(DESIGN)_sd.sdc \
     --mode shift=constraints/$(DESIGN)_shift.sdc
 
-clock-report: fix
+clock-report: eco
 	$(CLOCK_REPORT)
 
 # Show that the clock report fails against a skew limit that no tree meets
-clock-report-bad: fix
+clock-report-bad: eco
 	@if $(CLOCK_REPORT) --limits tests/cases/clock_limits_bad.toml; then \
 	    echo "clock-report-bad: the bad case passed"; exit 1; \
 	else \

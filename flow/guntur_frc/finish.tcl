@@ -4,13 +4,8 @@ source $::env(DESIGN_DIR)/setup.tcl
 set stage finish
 start_checks $stage
 read_libraries
-read_db [file join [stage_dir fix] $::env(DESIGN).odb]
+read_db [file join [stage_dir eco] $::env(DESIGN).odb]
 set out [stage_dir $stage]
-
-# Tie every cell's supply pins.
-# The fix stage places new fill cells after its last detailed route and leaves them untied when no antenna diode is
-# needed, which the sign-off's grid check read as 330,814 supply pins on no net.
-global_connect
 
 # Write the final database, DEF and netlist
 write_db [file join $out $::env(DESIGN).odb]

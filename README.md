@@ -154,13 +154,11 @@ and the sign-off 20 minutes. In release 1.3 the last routing stage took
 86 minutes, the ECO stage 45 and the sign-off 21. In release 1.4 the build
 from an empty folder took 2 hours 33 minutes to the GDS (80 minutes of
 routing, 45 of ECO) and the sign-off 26 minutes. The stages are `make synth
-floorplan pdn place cts route eco fix finish gds`, each kept in `build/`
-and rerun only when its inputs change. The ECO stage (`flow/guntur_frc/eco.tcl`)
+floorplan pdn place cts route eco finish gds`, each kept in `build/` and
+rerun only when its inputs change. The ECO stage (`flow/guntur_frc/eco.tcl`)
 repairs slew, capacitance, fanout, setup and hold on the routed database's
-own extraction and routes the changed nets again (runs/eco-1.rst). The fix
-stage (`flow/guntur_frc/fix.tcl`) then buffers, beside its driver, each net
-still over a slew or capacitance limit on the ECO stage's extraction, and is
-what the finish stage reads. `make signoff RECORD=1` also writes the sign-off's
+own extraction, routes the changed nets again, and is what the finish stage
+reads (runs/eco-1.rst). `make signoff RECORD=1` also writes the sign-off's
 figures to `runs/signoff.csv`. `make congestion-map` draws the
 global route's use of each gcell.
 
