@@ -198,7 +198,7 @@ table.
      - 0
      - 0 (without the kit's extra rules)
      - 3077.28 x 1546.02 um
-   * - :doc:`release-1.4` (trial)
+   * - :doc:`fix-1` (first trial)
      - d391665 with a fix stage
      - fix stage on release 1.4's ECO database, measured by the flow only
      - not timed by the sign-off
@@ -206,4 +206,13 @@ table.
      - -0.41 ns at the fast corner (flow)
      - 0
      - router 0
+     - 3077.28 x 1546.02 um
+   * - :doc:`fix-1` (release build)
+     - aa01e3b and 2e5e5b4
+     - fix stage and GDS on release 1.4's stages, sign-off; three output tree nets open
+     - 0.039 (hd, routed, sign-off)
+     - 0 (sign-off)
+     - passes (worst 0.069 ns, fast)
+     - 0
+     - 0 (without the kit's extra rules); routing check 3 opens
      - 3077.28 x 1546.02 um

@@ -239,7 +239,8 @@ database. It removed all six electrical misses in its own measure, but it
 rerouted the output tree's nets under a non-default rule, as the ECO stage
 does, and one output configuration leaf net came out about 0.5 ns slower:
 hold then missed by 0.41 ns at the fast corner in shift (``u_vo_cfg_crossing.hold[3]``
-to ``u_video_output.cfg[3]``). It is not part of the flow.
+to ``u_video_output.cfg[3]``). A second version and its sign-off are in
+runs/fix-1.rst. It is not part of the flow.
 
 Hand-off views
 --------------

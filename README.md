@@ -77,9 +77,9 @@ in runs/README.rst.
   came out over the electrical limits once routed: a read multiplexer gate
   of the register block's status word (345 fF and 4.4 ns of slew against
   300 fF and 2.5 ns) and three drivers just over 300 fF. A stage that buffers
-  such nets beside their driver after the ECO stage removed them in a trial,
-  but it rerouted the output tree's nets under a non-default rule and broke
-  hold (runs/release-1.4.rst, Trials), so it is not in the flow.
+  such nets beside their driver after the ECO stage passed electrical and
+  slack in the sign-off, but three output tree nets under a non-default rule
+  came out open (runs/fix-1.rst), so it is not in the flow.
 - The ECO stage's own measure reports one setup miss (-0.305 ns) on an
   antenna diode's input behind `hresetn`, which only the merged place and
   route constraints time; the sign-off modes pass setup.
