@@ -87,5 +87,6 @@ of the ECO stage before its detailed route.
 What was not run
 ----------------
 
-The RTL comparison and the project's own checks were not read for this
-build, and its views were not checked.
+The sign-off was stopped before its RTL comparison ended, the project's own
+checks and the views on this build were stopped as well, and nothing of it
+was signed off.
