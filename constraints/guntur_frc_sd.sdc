@@ -84,13 +84,21 @@ set_output_delay {*}$registers -min 0.0 [get_ports {hreadyout hresp hrdata* irq}
 set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 set_input_delay -clock cap_sd_clk 0.0 [get_ports cap_rst_n]
 set_input_delay -clock vo_sd_clk 0.0 [get_ports vo_rst_n]
-set_input_delay -clock hclk 0.0 [get_ports hresetn]
 
 # Bound each reset input to 5 ns, under the fastest period (6.9444 ns), so that its release reaches every first synchronizer
 # stage within one cycle of any clock. Hold is false because the two-stage synchronizer absorbs any arrival.
-set_max_delay 5.0 -from [get_ports {core_rst_n cap_rst_n vo_rst_n hresetn}]
+set_max_delay 5.0 -from [get_ports {core_rst_n cap_rst_n vo_rst_n}]
 # See the reset bound above
-set_false_path -hold -from [get_ports {core_rst_n cap_rst_n vo_rst_n hresetn}]
+set_false_path -hold -from [get_ports {core_rst_n cap_rst_n vo_rst_n}]
+
+# AHB-Lite reset
+# hresetn is released synchronously to hclk and clears the register port's flops directly, so it takes the budget of
+# the other AHB-Lite inputs, and recovery and removal are timed on those flops. Its path into the AXI4 protocol reset
+# synchronizer is a crossing to core_clk and is bounded below with the other hclk crossings.
+set_input_delay {*}$registers -max 5.5 [get_ports hresetn]
+set_input_delay {*}$registers -min 0.0 [get_ports hresetn]
+# Removal is false only into the register tree's reset synchronizer, whose two stages absorb any arrival
+set_false_path -hold -from [get_ports hresetn] -to [get_pins {u_clock_reset.u_reg_reset.*/RESET_B}]
 
 # Clock domain crossings
 

@@ -560,7 +560,10 @@ interface describes in section Reset of one domain alone. ``core_rst_n``,
 because their release is synchronized inside. ``hresetn`` also releases the
 AHB-Lite port flops directly, so you must release it synchronously to
 ``hclk``, as AHB-Lite requires, and time it at the top as an AHB-Lite input.
-The constraints bound each reset to 5 ns from its pin.
+The constraints bound ``core_rst_n``, ``cap_rst_n`` and ``vo_rst_n`` to
+5 ns from the pin, and give ``hresetn`` the budget of the other AHB-Lite
+inputs (5.5 ns after ``hclk`` at the registers' mean arrival), with recovery
+and removal timed on the port flops.
 
 Switching between HD and SD
 ---------------------------
