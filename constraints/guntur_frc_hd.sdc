@@ -93,12 +93,15 @@ set_false_path -hold -from [get_ports {core_rst_n cap_rst_n vo_rst_n}]
 
 # AHB-Lite reset
 # hresetn is released synchronously to hclk and clears the register port's flops directly, so it takes the budget of
-# the other AHB-Lite inputs, and recovery and removal are timed on those flops. Its path into the AXI4 protocol reset
-# synchronizer is a crossing to core_clk and is bounded below with the other hclk crossings.
+# the other AHB-Lite inputs, and recovery and removal are timed on those flops.
 set_input_delay {*}$registers -max 5.5 [get_ports hresetn]
 set_input_delay {*}$registers -min 0.0 [get_ports hresetn]
 # Removal is false only into the register tree's reset synchronizer, whose two stages absorb any arrival
 set_false_path -hold -from [get_ports hresetn] -to [get_pins {u_clock_reset.u_reg_reset.*/RESET_B}]
+# hresetn also reaches the AXI4 protocol reset synchronizer on core_clk, through an OR with core_rst_n. That crossing is
+# false because the synchronizer's two stages absorb any arrival, and the 5.5 ns AHB-Lite budget would leave the pin
+# only 1.4 ns of the crossing bound to reach it.
+set_false_path -from [get_ports hresetn] -to [get_pins {u_clock_reset.u_axi_reset.*/RESET_B}]
 
 # Clock domain crossings
 
