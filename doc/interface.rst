@@ -106,25 +106,30 @@ are not checked.
 
 Active samples follow each SAV with V = 0 and end at the next EAV. In HD the
 samples of a line alternate (Y0, Cb), (Y1, Cr), (Y2, Cb) and so on. In SD the
-bytes run Cb, Y0, Cr, Y1. Every two pixels form one pixel pair. Sample values
-0x00 and 0xFF are clipped to 0x01 and 0xFE.
+bytes run Cb, Y0, Cr, Y1. Every two pixels form one pixel pair. An incomplete
+pixel pair at the end of a line is dropped. Sample values 0x00 and 0xFF are
+clipped to 0x01 and 0xFE.
 
 A picture starts at the first active line after vertical blanking with F = 0.
 An HD picture is progressive and ends at the first line with V = 1. An SD
 picture is interlaced. Its first field (F = 0) holds the even picture lines and
 its second field (F = 1) the odd ones, so field line i of field f is picture
-line 2i + f. It ends at the first V = 1 line of the second field. The start of
-each picture is stamped in core-clock time when its first SAV arrives, and its
-end when the first timing reference with V = 1 after its last active line
+line 2i + f. It ends at the first reference with V = 1 after an active line of
+the second field, so each field must hold at least one active line. The start
+of each picture is stamped in core-clock time when its first SAV arrives, and
+its end when the first timing reference with V = 1 after its last active line
 arrives. A front end that comes out of reset, or is enabled, first waits for
-vertical blanking, so the picture then in progress is skipped.
+vertical blanking, so the picture then in progress is skipped. A front end
+that cannot yet write a picture's abort marker to a full capture queue takes no
+picture start, so a picture that starts then is skipped.
 
 Each line is written to memory with exactly ``line pixels`` pixels, which is
 ``H_ACTIVE`` in HD and ``H_ACTIVE / 2`` in SD. Samples past that are dropped.
 A short line leaves the rest of its memory line unwritten. A picture is
-complete only if it ends with exactly ``CAMn_LINES`` active lines and lost no
-word to a full capture queue. Lines past ``CAMn_LINES`` are not written. An
-incomplete picture is never shown.
+complete only if it ends with exactly ``CAMn_LINES`` active lines, lost no
+word to a full capture queue, and had no write answered with SLVERR or DECERR.
+Lines past ``CAMn_LINES`` are not written. An incomplete picture is never
+shown.
 
 Output lanes
 ------------
