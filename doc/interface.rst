@@ -136,8 +136,9 @@ Output lanes
 
 ``vo0_data`` carries cameras 0 and 1, and ``vo1_data`` cameras 2 and 3. Each
 lane interleaves its two cameras cycle by cycle: the even camera on one output
-clock cycle and the odd camera on the next. Each camera's stream is then a
-plain BT.1120 (HD, 16 bits) or BT.656 (SD, bits 7:0, bits 15:8 zero) stream.
+clock cycle and the odd camera on the next. The even camera's sample of each
+``h`` comes first. Each camera's stream is then a plain BT.1120 (HD, 16 bits)
+or BT.656 (SD, bits 7:0, bits 15:8 zero) stream.
 
 The raster is the same for all four cameras. It is counted in samples of one
 camera (``h``, from 0 to ``H_TOTAL`` - 1) and in lines (from 0 to
@@ -185,18 +186,30 @@ and in place of any sample that is not ready in time (an underflow). A lane
 keeps its raster position and its data in step from line and picture flags that
 travel with the data. A line that starts out of step is sent black, and the
 lane drops data until the flags match again, so a picture line is always sent
-on its own raster line or not at all.
+on its own raster line or not at all. After a missed output picture start
+(Guntur-FRC plan, section Output picture start), late lines of the last
+picture that reach a lane after the first line of the next raster picture has
+begun are sent on their own line numbers of that raster picture.
 
 After ``vo_rst_n`` is released the raster starts at the first vertical
 blanking line after the active lines (line ``V_ACTIVE`` in a progressive
 raster, ``V_TOTAL`` / 2 + ``V_ACTIVE`` / 2 in an interlaced one), at
 ``h`` = 0, once the first configuration snapshot has arrived. While the output
-domain is in reset, and until then, both lanes drive 0x0000.
+domain is in reset, and until then, both lanes drive 0x0000. The lanes leave
+0x0000 with the even camera's sample, either at ``h`` = 0 or one blanking
+sample of each camera earlier.
+
+The raster takes new ``H_TIMING``, ``V_TIMING``, ``CTRL.SD`` and
+``CTRL.INTERLACED`` values at once, so the line and picture in progress can be
+malformed or mix the two formats. The next raster picture start follows
+within two pictures of the new raster.
 
 ``UNDERFLOW`` counts, per camera, the lines in which at least one active
 sample was sent black in place of data, including a whole line out of step.
 Nothing is counted while a lane has not yet found a picture start, which it
-looks for again after ``CTRL.ENABLE`` is cleared.
+looks for again after ``CTRL.ENABLE`` is cleared and when the first line of a
+raster picture begins with data of an earlier picture at the head of its
+queue.
 
 Picture content
 ---------------
