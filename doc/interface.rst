@@ -262,8 +262,9 @@ AXI4 master
    * - outstanding
      - at most 8 write bursts and 16 read bursts
    * - write data
-     - a burst's W beats follow its AW; beats of one burst are never
-       interleaved with another's
+     - W beats may be presented while their AW waits for
+       ``m_axi_awready``, never before it is presented; beats of one burst
+       are never interleaved with another's
    * - responses
      - ``m_axi_bready`` and ``m_axi_rready`` may be low; ``bid`` and ``rid``
        are not checked
@@ -275,6 +276,7 @@ left open for lack of camera data.
 
 A response of SLVERR or DECERR on B or R increments ``AXI_ERR_COUNT``,
 latches the burst's address in ``AXI_ERR_ADDR`` and sets ``IRQ_STATUS.AXI``.
+A read burst counts once, at its last beat, however many of its beats fail.
 The data of a failed read is used as it is.
 
 A core reset alone keeps every presented request (AW, AR, W) on the port
