@@ -377,7 +377,8 @@ writes.
      - ``CAMn_PERIOD``
      - RO
      - 0x0
-     - 23:0 measured picture period of camera n, in core cycles
+     - 23:0 ``P_cam`` of camera n (Guntur-FRC plan, section Ring ownership
+       and phase), in core cycles
    * - 0x04C + 0x10 n
      - ``CAMn_COUNT``
      - RO
@@ -389,12 +390,21 @@ writes.
      - 0x0
      - byte n counts the lines of camera n with an underflow, wrapping
 
+Bits outside the listed fields read 0 and ignore writes.
+
 The reset values give a 1080p30 raster. For 960H, program ``H_TIMING`` with
 H_ACTIVE 1920 and H_TOTAL 2304 (bytes), ``V_TIMING`` with V_ACTIVE 576 and
 V_TOTAL 624, ``CAMn_LINES`` with 576 or 480, and ``CTRL`` with SD and
 INTERLACED set. H_TOTAL must be at least H_ACTIVE + 8, V_TOTAL must be even in
-an interlaced raster, ``line pixels`` must be a multiple of 8, and
-``CAMn_LINES`` must be at most V_ACTIVE.
+an interlaced raster, ``line pixels`` must be a multiple of 8 and at most
+1920, and ``CAMn_LINES`` must be at most V_ACTIVE.
+
+Clearing ``CTRL.ENABLE`` abandons the camera pictures in progress, except one
+whose end has reached its front end, and keeps ``P_cam``, the stamps and the
+complete pictures. A camera whose pair is chosen while ``ENABLE`` is 0 has no
+pair for that output picture. If a camera's last picture had ended before
+``ENABLE`` was cleared, the first ``P_cam`` measured after it is set again
+also spans the pictures that the front end skipped in between.
 
 The irq output is high while any bit is set in both ``IRQ_STATUS`` and
 ``IRQ_ENABLE``. Each status bit watches its count (the slips in
@@ -416,7 +426,10 @@ cycles of the receiving clock. This is an upper bound derived from the
 handshake. It allows for a snapshot taken on the edge of the change itself,
 which still carries the old value and must be delivered and acknowledged
 before the next one is taken, and it counts one extra cycle for every
-synchronizer sample that misses a change.
+synchronizer sample that misses a change. A change of ``H_TIMING``,
+``V_TIMING``, ``CAMn_BASE`` or ``CAMn_LINES`` takes effect in each domain when
+its snapshot arrives, so the camera and output pictures in progress can mix
+the old and new values.
 
 Read scheduler and staging, as seen from the ports
 --------------------------------------------------
