@@ -106,33 +106,39 @@ are not checked.
 
 Active samples follow each SAV with V = 0 and end at the next EAV. In HD the
 samples of a line alternate (Y0, Cb), (Y1, Cr), (Y2, Cb) and so on. In SD the
-bytes run Cb, Y0, Cr, Y1. Every two pixels form one pixel pair. Sample values
-0x00 and 0xFF are clipped to 0x01 and 0xFE.
+bytes run Cb, Y0, Cr, Y1. Every two pixels form one pixel pair. An incomplete
+pixel pair at the end of a line is dropped. Sample values 0x00 and 0xFF are
+clipped to 0x01 and 0xFE.
 
 A picture starts at the first active line after vertical blanking with F = 0.
 An HD picture is progressive and ends at the first line with V = 1. An SD
 picture is interlaced. Its first field (F = 0) holds the even picture lines and
 its second field (F = 1) the odd ones, so field line i of field f is picture
-line 2i + f. It ends at the first V = 1 line of the second field. The start of
-each picture is stamped in core-clock time when its first SAV arrives, and its
-end when the first timing reference with V = 1 after its last active line
+line 2i + f. It ends at the first reference with V = 1 after an active line of
+the second field, so each field must hold at least one active line. The start
+of each picture is stamped in core-clock time when its first SAV arrives, and
+its end when the first timing reference with V = 1 after its last active line
 arrives. A front end that comes out of reset, or is enabled, first waits for
-vertical blanking, so the picture then in progress is skipped.
+vertical blanking, so the picture then in progress is skipped. A front end
+that cannot yet write a picture's abort marker to a full capture queue takes no
+picture start, so a picture that starts then is skipped.
 
 Each line is written to memory with exactly ``line pixels`` pixels, which is
 ``H_ACTIVE`` in HD and ``H_ACTIVE / 2`` in SD. Samples past that are dropped.
 A short line leaves the rest of its memory line unwritten. A picture is
-complete only if it ends with exactly ``CAMn_LINES`` active lines and lost no
-word to a full capture queue. Lines past ``CAMn_LINES`` are not written. An
-incomplete picture is never shown.
+complete only if it ends with exactly ``CAMn_LINES`` active lines, lost no
+word to a full capture queue, and had no write answered with SLVERR or DECERR.
+Lines past ``CAMn_LINES`` are not written. An incomplete picture is never
+shown.
 
 Output lanes
 ------------
 
 ``vo0_data`` carries cameras 0 and 1, and ``vo1_data`` cameras 2 and 3. Each
 lane interleaves its two cameras cycle by cycle: the even camera on one output
-clock cycle and the odd camera on the next. Each camera's stream is then a
-plain BT.1120 (HD, 16 bits) or BT.656 (SD, bits 7:0, bits 15:8 zero) stream.
+clock cycle and the odd camera on the next. The even camera's sample of each
+``h`` comes first. Each camera's stream is then a plain BT.1120 (HD, 16 bits)
+or BT.656 (SD, bits 7:0, bits 15:8 zero) stream.
 
 The raster is the same for all four cameras. It is counted in samples of one
 camera (``h``, from 0 to ``H_TOTAL`` - 1) and in lines (from 0 to
@@ -180,18 +186,30 @@ and in place of any sample that is not ready in time (an underflow). A lane
 keeps its raster position and its data in step from line and picture flags that
 travel with the data. A line that starts out of step is sent black, and the
 lane drops data until the flags match again, so a picture line is always sent
-on its own raster line or not at all.
+on its own raster line or not at all. After a missed output picture start
+(Guntur-FRC plan, section Output picture start), late lines of the last
+picture that reach a lane after the first line of the next raster picture has
+begun are sent on their own line numbers of that raster picture.
 
 After ``vo_rst_n`` is released the raster starts at the first vertical
 blanking line after the active lines (line ``V_ACTIVE`` in a progressive
 raster, ``V_TOTAL`` / 2 + ``V_ACTIVE`` / 2 in an interlaced one), at
 ``h`` = 0, once the first configuration snapshot has arrived. While the output
-domain is in reset, and until then, both lanes drive 0x0000.
+domain is in reset, and until then, both lanes drive 0x0000. The lanes leave
+0x0000 with the even camera's sample, either at ``h`` = 0 or one blanking
+sample of each camera earlier.
+
+The raster takes new ``H_TIMING``, ``V_TIMING``, ``CTRL.SD`` and
+``CTRL.INTERLACED`` values at once, so the line and picture in progress can be
+malformed or mix the two formats. The next raster picture start follows
+within two pictures of the new raster.
 
 ``UNDERFLOW`` counts, per camera, the lines in which at least one active
 sample was sent black in place of data, including a whole line out of step.
 Nothing is counted while a lane has not yet found a picture start, which it
-looks for again after ``CTRL.ENABLE`` is cleared.
+looks for again after ``CTRL.ENABLE`` is cleared and when the first line of a
+raster picture begins with data of an earlier picture at the head of its
+queue.
 
 Picture content
 ---------------
@@ -244,8 +262,9 @@ AXI4 master
    * - outstanding
      - at most 8 write bursts and 16 read bursts
    * - write data
-     - a burst's W beats follow its AW; beats of one burst are never
-       interleaved with another's
+     - W beats may be presented while their AW waits for
+       ``m_axi_awready``, never before it is presented; beats of one burst
+       are never interleaved with another's
    * - responses
      - ``m_axi_bready`` and ``m_axi_rready`` may be low; ``bid`` and ``rid``
        are not checked
@@ -257,6 +276,7 @@ left open for lack of camera data.
 
 A response of SLVERR or DECERR on B or R increments ``AXI_ERR_COUNT``,
 latches the burst's address in ``AXI_ERR_ADDR`` and sets ``IRQ_STATUS.AXI``.
+A read burst counts once, at its last beat, however many of its beats fail.
 The data of a failed read is used as it is.
 
 A core reset alone keeps every presented request (AW, AR, W) on the port
@@ -357,7 +377,8 @@ writes.
      - ``CAMn_PERIOD``
      - RO
      - 0x0
-     - 23:0 measured picture period of camera n, in core cycles
+     - 23:0 ``P_cam`` of camera n (Guntur-FRC plan, section Ring ownership
+       and phase), in core cycles
    * - 0x04C + 0x10 n
      - ``CAMn_COUNT``
      - RO
@@ -369,12 +390,21 @@ writes.
      - 0x0
      - byte n counts the lines of camera n with an underflow, wrapping
 
+Bits outside the listed fields read 0 and ignore writes.
+
 The reset values give a 1080p30 raster. For 960H, program ``H_TIMING`` with
 H_ACTIVE 1920 and H_TOTAL 2304 (bytes), ``V_TIMING`` with V_ACTIVE 576 and
 V_TOTAL 624, ``CAMn_LINES`` with 576 or 480, and ``CTRL`` with SD and
 INTERLACED set. H_TOTAL must be at least H_ACTIVE + 8, V_TOTAL must be even in
-an interlaced raster, ``line pixels`` must be a multiple of 8, and
-``CAMn_LINES`` must be at most V_ACTIVE.
+an interlaced raster, ``line pixels`` must be a multiple of 8 and at most
+1920, and ``CAMn_LINES`` must be at most V_ACTIVE.
+
+Clearing ``CTRL.ENABLE`` abandons the camera pictures in progress, except one
+whose end has reached its front end, and keeps ``P_cam``, the stamps and the
+complete pictures. A camera whose pair is chosen while ``ENABLE`` is 0 has no
+pair for that output picture. If a camera's last picture had ended before
+``ENABLE`` was cleared, the first ``P_cam`` measured after it is set again
+also spans the pictures that the front end skipped in between.
 
 The irq output is high while any bit is set in both ``IRQ_STATUS`` and
 ``IRQ_ENABLE``. Each status bit watches its count (the slips in
@@ -396,7 +426,10 @@ cycles of the receiving clock. This is an upper bound derived from the
 handshake. It allows for a snapshot taken on the edge of the change itself,
 which still carries the old value and must be delivered and acknowledged
 before the next one is taken, and it counts one extra cycle for every
-synchronizer sample that misses a change.
+synchronizer sample that misses a change. A change of ``H_TIMING``,
+``V_TIMING``, ``CAMn_BASE`` or ``CAMn_LINES`` takes effect in each domain when
+its snapshot arrives, so the camera and output pictures in progress can mix
+the old and new values.
 
 Read scheduler and staging, as seen from the ports
 --------------------------------------------------
