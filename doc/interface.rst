@@ -390,7 +390,10 @@ Configuration reaches the core, capture and output domains as one snapshot of
 all registers, and the status counts reach the registers in the same way. A
 crossing takes snapshots continuously, each as soon as the previous one has
 been acknowledged, so the last value written always arrives and a read
-returns one consistent snapshot. While both sides are out of reset, a
+returns one consistent snapshot. A receiving side that leaves reset
+acknowledges the first snapshot it receives without loading it, because that
+snapshot can predate writes made during the reset, and loads the next one.
+While both sides are out of reset, a
 change reaches the other side within 4 cycles of the sending clock plus 8
 cycles of the receiving clock. This is an upper bound derived from the
 handshake. It allows for a snapshot taken on the edge of the change itself,

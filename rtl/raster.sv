@@ -104,6 +104,8 @@ module raster (
   // the configuration reads zero until its first snapshot lands. Turn the
   // phase while waiting as well. A lane decides a pop in each even cycle and
   // the pop lands a cycle later, so an even that stays high pops one head twice.
+  // Start only into an odd cycle, because the lanes show h = 0 a sample late
+  // when the first running cycle is even.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -120,7 +122,7 @@ module raster (
       pic_toggle <= 1'b0;
       line_toggle <= 1'b0;
     end else if (!running) begin
-      running <= cfg_ready;
+      running <= cfg_ready && !phase;
       phase <= !phase;
       v <= start_line;
       field_line <= field_active;

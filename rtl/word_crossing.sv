@@ -53,6 +53,7 @@ module word_crossing #(
 
   // Destination side
   logic request_sync;
+  logic primed;
   logic dst_load;
   logic dst_gclk;
 
@@ -65,13 +66,20 @@ module word_crossing #(
 
   // Compare levels, not edges, so that a reset on either side recovers with
   // one extra transfer instead of a lost request.
-  assign dst_load = (request_sync != acknowledge);
+  assign dst_load = (request_sync != acknowledge) && primed;
 
+  // Acknowledge the first transfer after a destination reset without loading it.
+  // The source stops taking snapshots while this side is in reset, so that hold
+  // register predates any write made during the reset.
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
       acknowledge <= 1'b0;
+      primed <= 1'b0;
     end else begin
       acknowledge <= request_sync;
+      if (request_sync != acknowledge) begin
+        primed <= 1'b1;
+      end
     end
   end
 

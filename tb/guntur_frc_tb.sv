@@ -1089,15 +1089,59 @@ module guntur_frc_tb;
     wait_shown(1, 4);
   endtask
 
+  // Release the output domain alone after a raster was programmed while it was held in reset. Its first
+  // line must already follow the programmed raster: line V_ACTIVE from h = 0, then the next picture start.
+  task automatic first_raster_after_vo_reset();
+    int lines_before;
+    int pictures_before;
+    realtime deadline;
+    hd_raster(64, 200, 48, 60);
+    #203;
+    hresetn = 1'b1;
+    core_rst_n = 1'b1;
+    cap_rst_n = 1'b1;
+    write_register(REG_H_TIMING, (h_total << 16) | h_active);
+    write_register(REG_V_TIMING, (v_total << 16) | v_active);
+    cfg_enable = 1'b1;
+    write_register(REG_CTRL, ctrl_value());
+    strict_restart = 1'b1;
+    @(posedge hclk);
+    #1;
+    vo_reset_change = $realtime;
+    vo_rst_n = 1'b1;
+    note("vo_rst_n released after H_TIMING and V_TIMING were written");
+    wait_lanes_locked(20000.0);
+    lines_before = lane_lines[0];
+    pictures_before = raster_pictures[0];
+    deadline = $realtime + real'(v_total - v_active + 3) * line_ns();
+    while (lane_lines[0] < lines_before + int'(v_total - v_active) + 2 && $realtime < deadline)
+      #500;
+    if (raster_pictures[0] == pictures_before)
+      fail($sformatf("no picture start within %0d lines of the release, the raster ignored the programmed timing",
+                     v_total - v_active + 2));
+    else
+      note("first raster after the output reset follows the programmed timing");
+
+    // Assert every reset again for the main part of the run
+    vo_reset_change = $realtime;
+    vo_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    cap_rst_n = 1'b0;
+    hresetn = 1'b0;
+    strict_restart = 1'b0;
+    #500;
+  endtask
+
   // Lines of five beats, so that every write burst has an even AWLEN
   task automatic test_reset_vo();
     int shown_before [CAMS];
     int restart_pictures;
     int slips_before [CAMS];
     logic [31:0] value;
-    hd_raster(40, 192, 8, 16);
     clocks(1'b1, 1'b0, 1'b0);
-    watchdog_ns = 0.8e6 + real'(vo_pulses) * 0.5e5;
+    watchdog_ns = 0.85e6 + real'(vo_pulses) * 0.5e5;
+    first_raster_after_vo_reset();
+    hd_raster(40, 192, 8, 16);
     bring_up();
     start_cameras();
     wait_shown(1, 8);
