@@ -54,7 +54,9 @@ Each reset is synchronized in its own tree (asynchronous assert, release two
 cycles later). In test mode the synchronizers are bypassed and the port drives
 the reset directly. The AXI4 protocol state has a reset of its own, asserted
 while both ``core_rst_n`` and ``hresetn`` are low and synchronized to the core
-tree.
+tree. Inside the AXI4 master the protocol flops see a core reset alone only
+through a synchronized copy, because an asynchronous clear that lands near a
+clock edge could load one protocol register and not another.
 
 Three sign-off modes are closed on one layout: ``hd`` (main), ``sd`` and
 ``shift``. Place and route uses one merged SDC with all clocks, the HD and SD

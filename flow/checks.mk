@@ -12,10 +12,11 @@ SCAN_NETLIST ?= $(BUILD_ROOT)/guntur_frc/finish/guntur_frc.v
 
 .PHONY: checks checks-bad
 .PHONY: check-reset-x check-reset-x-bad check-mux-switch check-mux-switch-bad check-scan-shift check-scan-shift-bad
+.PHONY: check-reset-paths check-reset-paths-bad
 
-checks: check-reset-x check-mux-switch check-scan-shift
+checks: check-reset-x check-mux-switch check-scan-shift check-reset-paths
 
-checks-bad: check-reset-x-bad check-mux-switch-bad check-scan-shift-bad
+checks-bad: check-reset-x-bad check-mux-switch-bad check-scan-shift-bad check-reset-paths-bad
 
 # Exit status 1 is a check that ran and failed, 2 one that could not run.
 # A bad case passes only on status 1, so that a broken setup never counts
@@ -56,3 +57,11 @@ check-scan-shift-bad:
 	$(PYTHON) tests/cases/scan_chain_break.py $(SCAN_NETLIST) $(CHECKS_DIR)/scan_shift_bad/broken.v
 	@$(call expect_reject,$(PYTHON) scripts/scan_shift_check.py --netlist $(CHECKS_DIR)/scan_shift_bad/broken.v \
 	    --out $(CHECKS_DIR)/scan_shift_bad,$@)
+
+# No combinational path from the core reset or its flops into the AXI4 protocol flops
+check-reset-paths:
+	$(PYTHON) scripts/reset_path_check.py --out $(CHECKS_DIR)/reset_paths
+
+check-reset-paths-bad:
+	@$(call expect_reject,$(PYTHON) scripts/reset_path_check.py \
+	    --replace rtl/axi_master.sv tests/cases/axi_master_async_serve.sv --out $(CHECKS_DIR)/reset_paths_bad,$@)
