@@ -625,7 +625,10 @@ module write_engine
       end
       assert (!(b_done && (tag_wr == tag_rd)))
         else $error("write response with no burst outstanding");
-      assert (!(aw_take && (tag_wr == (tag_rd ^ 4'b1000))))
+
+      // The master frees a burst at its B handshake, a cycle before b_done, so
+      // it can take a request while eight tags are counted and one is retiring.
+      assert (!(aw_take && !b_done && (tag_wr == (tag_rd ^ 4'b1000))))
         else $error("more than eight write bursts outstanding");
     end
   end

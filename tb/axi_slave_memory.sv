@@ -73,6 +73,14 @@ module axi_slave_memory
   int inject_r_error = 0;
   bit r_error_first_beat = 1'b0;
   logic [1:0] error_kind = 2'b10;
+
+  // Rounds of held write responses. Each round holds B until eight bursts are outstanding, then for
+  // b_hold_min to b_hold_max cycles, and releases the responses back to back. Holding awready with
+  // six outstanding lets camera data pile up, so that a request waits behind the eighth.
+  int b_hold_rounds = 0;
+  int b_hold_min = 50;
+  int b_hold_max = 400;
+  int b_hold_aw_cycles = 600;
   int unsigned axi_attr_previous = 32'h0000_1803;
 
   // Results
@@ -84,6 +92,7 @@ module axi_slave_memory
   int read_bursts = 0;
   int zero_strobe_beats = 0;
   int discarded_after_reset = 0;
+  int b_hold_hits = 0;
 
   // Memory in 16-byte beats
   logic [127:0] memory [int unsigned];
@@ -109,6 +118,13 @@ module axi_slave_memory
   int r_sent_in_burst = 0;
 
   int write_outstanding = 0;
+
+  // Held response round: 0 filling, 1 holding, 2 releasing
+  int b_hold_phase = 0;
+  int b_hold_left = 0;
+  int aw_hold_left = 0;
+  bit aw_held_in_round = 1'b0;
+  longint full_freed_cycle = -10;
   int read_outstanding = 0;
   longint cycle = 0;
 
@@ -396,6 +412,10 @@ module axi_slave_memory
       end
 
       // Handshakes at this edge
+      // Count requests taken by the master in the cycle after a B handshake freed the eighth burst
+      if (awvalid && !previous_awvalid && cycle == full_freed_cycle + 2)
+        b_hold_hits++;
+
       if (awvalid && awready) begin
         check_request("AW", awaddr, awlen, awid, awsize, awburst, awcache, awprot, awqos, 0);
         if (write_outstanding >= 8)
@@ -445,6 +465,8 @@ module axi_slave_memory
         end
         if (recovering)
           discarded_after_reset++;
+        if (write_outstanding == 8)
+          full_freed_cycle = cycle;
         void'(b_address_q.pop_front());
         void'(b_due_q.pop_front());
         write_outstanding--;
@@ -479,8 +501,40 @@ module axi_slave_memory
                        discarded_after_reset));
       end
 
+      // Step the held response round
+      if (b_hold_rounds > 0) begin
+        case (b_hold_phase)
+          0: begin
+            if (write_outstanding == 6 && !aw_held_in_round) begin
+              aw_hold_left = b_hold_aw_cycles;
+              aw_held_in_round = 1'b1;
+            end
+            if (write_outstanding == 8) begin
+              b_hold_phase = 1;
+              b_hold_left = int'(latency(b_hold_min, b_hold_max));
+            end
+          end
+          1: begin
+            b_hold_left--;
+            if (b_hold_left <= 0)
+              b_hold_phase = 2;
+          end
+          default: begin
+            if (b_address_q.size() == 0 && !(bvalid && !bready)) begin
+              b_hold_phase = 0;
+              aw_held_in_round = 1'b0;
+              b_hold_rounds--;
+              note($sformatf("write responses released, %0d rounds left, %0d requests taken as the eighth burst retired",
+                             b_hold_rounds, b_hold_hits));
+            end
+          end
+        endcase
+      end
+      if (aw_hold_left > 0)
+        aw_hold_left--;
+
       // Ready for the next edge
-      next_awready = !aw_stall && !chance(ready_low_percent);
+      next_awready = !aw_stall && !chance(ready_low_percent) && aw_hold_left == 0;
       next_arready = !ar_stall && !chance(ready_low_percent);
       next_wready = !w_frozen && !chance(ready_low_percent)
                     && !(w_stall_every > 0 && cycle % w_stall_every < w_stall_cycles);
@@ -489,6 +543,12 @@ module axi_slave_memory
       if (bvalid && !bready) begin
         next_bvalid = 1'b1;
         next_bresp = bresp;
+      end else if (b_hold_rounds > 0 && b_hold_phase != 2) begin
+        next_bvalid = 1'b0;
+        next_bresp = 2'b00;
+      end else if (b_hold_rounds > 0) begin
+        next_bvalid = b_address_q.size() > 0;
+        next_bresp = 2'b00;
       end else if (b_address_q.size() > 0 && !response_hold && b_due_q[0] <= cycle
                    && !chance(response_gap_percent)) begin
         next_bvalid = 1'b1;

@@ -1490,6 +1490,19 @@ module guntur_frc_tb;
     #2000;
     check_pictures_written($realtime - 4.0 * line_ns());
     final_checks(2, 1'b0, 1'b0);
+
+    // Hold write responses with eight bursts outstanding, and release them back to back
+    u_memory.b_hold_rounds = 12;
+    deadline = $realtime + 400000.0;
+    while (u_memory.b_hold_rounds > 0 && $realtime < deadline)
+      #500;
+    if (u_memory.b_hold_rounds > 0)
+      fail($sformatf("%0d rounds of held write responses never finished", u_memory.b_hold_rounds));
+    if (u_memory.b_hold_hits < 3)
+      fail($sformatf("a request was taken as the eighth burst retired in %0d rounds of 12", u_memory.b_hold_hits));
+    wait_shown(1, 4);
+    check_pictures_written($realtime - 4.0 * line_ns());
+    final_checks(2, 1'b0, 1'b0);
   endtask
 
   // Scan shift, then the design on the test clock alone
