@@ -379,7 +379,13 @@ new slot is chosen as follows.
    slot until the next picture start.
 
 The chosen slot loses its complete flag and takes the new stamp. The
-decision is offered to the write engine with ``sch_wr_valid``.
+decision is offered to the write engine with ``sch_wr_valid``. The picture
+start marker waits at the head of its capture queue until the decision comes,
+so every start is either written into the chosen slot or counted as a slip.
+The scheduler decides a start after at most one pass over the four output
+pairs and the four starts, far below the 511 core cycles that the testbench
+allows. In 511 cycles an HD camera puts 132 words behind the marker, about
+half of its queue.
 
 Picture done
 ~~~~~~~~~~~~

@@ -110,10 +110,6 @@ module write_engine
 
   logic [1:0] rr_last;
 
-  // Cycles a picture start has waited at the head for its decision
-  logic [4:0]      start_wait [CAMS];
-  logic [CAMS-1:0] start_late;
-
   // Line length in beats, cut at 4 KB so that a line never leaves its stride
   logic [8:0] line_beats;
   logic [4:0] line_first_beats;
@@ -189,12 +185,11 @@ module write_engine
              || flush_pending[c];
 
       // A picture start waits for its decision and for the previous picture's
-      // last response, so that every done pulse precedes the next take. A
-      // start still without a decision after 31 cycles is dropped untaken,
-      // because a replaced decision would otherwise hold the queue forever.
+      // last response, so that every done pulse precedes the next take. Its
+      // cq_pic_start always comes first, and the scheduler decides every start.
       marker_ready[c] = !head_start_seen[c]
                      || (mode[c] == MODE_WRITE)
-                     || (!done_pending[c] && (sch_wr_valid[c] || start_late[c]));
+                     || (!done_pending[c] && sch_wr_valid[c]);
 
       if (head_marker_seen[c]) begin
         elig_kind[c] = JOB_MARKER;
@@ -579,25 +574,25 @@ module write_engine
     end
   end
 
-  // Time out a picture start with no decision
-  always_comb begin
-    for (int c = 0; c < CAMS; c++) begin
-      start_late[c] = (start_wait[c] == 5'd31);
-    end
-  end
+  // Check the wait of a picture start for its decision
+  // The camera's words pile up behind the marker meanwhile. At one word per
+  // two HD capture cycles, 511 core cycles take 132 of the queue's 256 words.
+  logic [8:0] start_wait [CAMS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < CAMS; c++) begin
-        start_wait[c] <= 5'd0;
+        start_wait[c] <= 9'd0;
       end
     end else begin
       for (int c = 0; c < CAMS; c++) begin
-        if (cq_ready[c] || !(head_ready[c] && head_marker_seen[c] && head_start_seen[c])) begin
-          start_wait[c] <= 5'd0;
-        end else if (!sch_wr_valid[c] && !start_late[c]) begin
-          start_wait[c] <= start_wait[c] + 5'd1;
+        if (!(head_ready[c] && head_marker_seen[c] && head_start_seen[c]) || sch_wr_valid[c]) begin
+          start_wait[c] <= 9'd0;
+        end else if (start_wait[c] != 9'd511) begin
+          start_wait[c] <= start_wait[c] + 9'd1;
         end
+        assert (start_wait[c] != 9'd511)
+          else $error("picture start of camera %0d waited 511 cycles for its decision", c);
       end
     end
   end

@@ -890,6 +890,53 @@ module guntur_frc_tb;
     if (threshold_equal_static == 0 || threshold_above_moving == 0)
       fail($sformatf("threshold probes: %0d equal and static, %0d above and moving", threshold_equal_static,
                      threshold_above_moving));
+    genlocked_starts();
+  endtask
+
+  // Four genlocked cameras at the raster's rate whose picture starts reach the core together, just
+  // after the raster's picture toggle, so that the scheduler decides them after the four pairs
+  task automatic genlocked_starts();
+    logic [31:0] value;
+    int counted_before [CAMS];
+    int first [CAMS];
+    int counted;
+    int started;
+    realtime target;
+    for (int cam = 0; cam < CAMS; cam++) begin
+      stop_camera(cam);
+      set_camera(cam, int'(h_total), int'(v_total), int'(v_active));
+      u_ahb.read(REG_CAM_COUNT + 12'(16 * cam), value);
+      counted_before[cam] = value[15:0] + value[31:16];
+    end
+
+    // Start one line ahead of a raster picture, so that the first picture start is taken a line later
+    target = raster_picture_time[0] + real'(v_total - 1) * line_ns();
+    while (target < $realtime + 1000.0)
+      target += picture_ns();
+    #(target - $realtime);
+    for (int cam = 0; cam < CAMS; cam++) begin
+      order_reset_at[cam] = $realtime + 2.0 * picture_ns();
+      first[cam] = pic_count[cam];
+      camera_period_ns[cam] = real'(src_h_total[cam] * src_v_total[cam]) * source_period();
+      start_camera(cam);
+    end
+    note("genlocked cameras started");
+    wait_raster_pictures(3);
+
+    // Every picture sent whole is counted, as complete or as a slip
+    for (int cam = 0; cam < CAMS; cam++) begin
+      u_ahb.read(REG_CAM_COUNT + 12'(16 * cam), value);
+      counted = value[15:0] + value[31:16] - counted_before[cam];
+      started = 0;
+      for (int picture = first[cam]; picture < pic_count[cam]; picture++)
+        if (pic_state[cam][slot_of(picture)] == PIC_SENT)
+          started++;
+      note($sformatf("camera %0d: %0d genlocked pictures sent, %0d counted as complete or slipped", cam, started,
+                     counted));
+      if (counted < started)
+        fail($sformatf("camera %0d: %0d of %0d genlocked pictures neither completed nor counted as slips", cam,
+                       started - counted, started));
+    end
   endtask
 
   // Hold a write and a read burst part way, with requests waiting on AW and AR
