@@ -16,6 +16,7 @@ module camera_source
   int line = 0;
   int h = 0;
   int picture = -1;
+  int last_line_pixels = 0;
 
   initial begin
     data = 16'h1080;
@@ -84,6 +85,10 @@ module camera_source
     next_line = (line + 1) % src_v_total[CAM];
     line_kind(line, field, blank, picture_line);
     line_kind(next_line, next_field, next_blank, next_picture_line);
+
+    // End the last line early when the test asks for it, from the next picture on
+    if (last_line_pixels > 0 && !blank && picture_line == src_lines[CAM] - 1)
+      h_active = last_line_pixels;
     active = 1'b0;
 
     // Active samples
@@ -126,8 +131,10 @@ module camera_source
         1, 2: data = lane_word(8'h00);
         default: data = lane_word(picture_model::timing_xy(next_field, next_blank, 1'b0));
       endcase
-      if (h == h_total - 4 && next_line == 0)
+      if (h == h_total - 4 && next_line == 0) begin
         picture = begin_picture(CAM, src_sd, src_line_pixels, src_lines[CAM]);
+        last_line_pixels = src_last_line_pixels;
+      end
 
     // Horizontal blanking
     end else begin

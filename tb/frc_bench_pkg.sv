@@ -50,6 +50,7 @@ package frc_bench_pkg;
   int src_v_total [CAMS] = '{64, 64, 64, 64};
   int src_lines [CAMS] = '{24, 24, 24, 24};
   int src_line_pixels = 64;
+  int src_last_line_pixels = 0;
   bit src_sd = 1'b0;
   int src_clock = 0;
 

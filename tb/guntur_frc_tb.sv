@@ -1402,6 +1402,35 @@ module guntur_frc_tb;
       end
     end
     final_checks(1, 1'b1, 1'b0);
+    short_last_line();
+  endtask
+
+  // End every picture's last line after 6 samples. The words of that line must be written at once,
+  // so that every picture is complete and counted. The rest of the line keeps older data, so content
+  // is not checked.
+  task automatic short_last_line();
+    logic [31:0] value;
+    int complete_before [CAMS];
+    int sent_before [CAMS];
+    int complete;
+    int sent;
+    check_content = 1'b0;
+    src_last_line_pixels = 6;
+    for (int cam = 0; cam < CAMS; cam++) begin
+      u_ahb.read(REG_CAM_COUNT + 12'(16 * cam), value);
+      complete_before[cam] = value[15:0];
+      sent_before[cam] = pic_count[cam];
+    end
+    note("last lines end after 6 samples");
+    #(6.0 * real'(src_h_total[0] * src_v_total[0]) * source_period());
+    for (int cam = 0; cam < CAMS; cam++) begin
+      u_ahb.read(REG_CAM_COUNT + 12'(16 * cam), value);
+      complete = value[15:0] - complete_before[cam];
+      sent = pic_count[cam] - sent_before[cam];
+      note($sformatf("camera %0d: %0d pictures with a short last line sent, %0d complete", cam, sent, complete));
+      if (complete < sent - 2)
+        fail($sformatf("camera %0d: %0d of %0d pictures with a short last line complete", cam, complete, sent));
+    end
   endtask
 
   // Change format under traffic through CTRL.SD
