@@ -890,6 +890,53 @@ module guntur_frc_tb;
     if (threshold_equal_static == 0 || threshold_above_moving == 0)
       fail($sformatf("threshold probes: %0d equal and static, %0d above and moving", threshold_equal_static,
                      threshold_above_moving));
+    genlocked_starts();
+  endtask
+
+  // Four genlocked cameras at the raster's rate whose picture starts reach the core together, just
+  // after the raster's picture toggle, so that the scheduler decides them after the four pairs
+  task automatic genlocked_starts();
+    logic [31:0] value;
+    int counted_before [CAMS];
+    int first [CAMS];
+    int counted;
+    int started;
+    realtime target;
+    for (int cam = 0; cam < CAMS; cam++) begin
+      stop_camera(cam);
+      set_camera(cam, int'(h_total), int'(v_total), int'(v_active));
+      u_ahb.read(REG_CAM_COUNT + 12'(16 * cam), value);
+      counted_before[cam] = value[15:0] + value[31:16];
+    end
+
+    // Start one line ahead of a raster picture, so that the first picture start is taken a line later
+    target = raster_picture_time[0] + real'(v_total - 1) * line_ns();
+    while (target < $realtime + 1000.0)
+      target += picture_ns();
+    #(target - $realtime);
+    for (int cam = 0; cam < CAMS; cam++) begin
+      order_reset_at[cam] = $realtime + 2.0 * picture_ns();
+      first[cam] = pic_count[cam];
+      camera_period_ns[cam] = real'(src_h_total[cam] * src_v_total[cam]) * source_period();
+      start_camera(cam);
+    end
+    note("genlocked cameras started");
+    wait_raster_pictures(3);
+
+    // Every picture sent whole is counted, as complete or as a slip
+    for (int cam = 0; cam < CAMS; cam++) begin
+      u_ahb.read(REG_CAM_COUNT + 12'(16 * cam), value);
+      counted = value[15:0] + value[31:16] - counted_before[cam];
+      started = 0;
+      for (int picture = first[cam]; picture < pic_count[cam]; picture++)
+        if (pic_state[cam][slot_of(picture)] == PIC_SENT)
+          started++;
+      note($sformatf("camera %0d: %0d genlocked pictures sent, %0d counted as complete or slipped", cam, started,
+                     counted));
+      if (counted < started)
+        fail($sformatf("camera %0d: %0d of %0d genlocked pictures neither completed nor counted as slips", cam,
+                       started - counted, started));
+    end
   endtask
 
   // Hold a write and a read burst part way, with requests waiting on AW and AR
@@ -1399,6 +1446,35 @@ module guntur_frc_tb;
       end
     end
     final_checks(1, 1'b1, 1'b0);
+    short_last_line();
+  endtask
+
+  // End every picture's last line after 6 samples. The words of that line must be written at once,
+  // so that every picture is complete and counted. The rest of the line keeps older data, so content
+  // is not checked.
+  task automatic short_last_line();
+    logic [31:0] value;
+    int complete_before [CAMS];
+    int sent_before [CAMS];
+    int complete;
+    int sent;
+    check_content = 1'b0;
+    src_last_line_pixels = 6;
+    for (int cam = 0; cam < CAMS; cam++) begin
+      u_ahb.read(REG_CAM_COUNT + 12'(16 * cam), value);
+      complete_before[cam] = value[15:0];
+      sent_before[cam] = pic_count[cam];
+    end
+    note("last lines end after 6 samples");
+    #(6.0 * real'(src_h_total[0] * src_v_total[0]) * source_period());
+    for (int cam = 0; cam < CAMS; cam++) begin
+      u_ahb.read(REG_CAM_COUNT + 12'(16 * cam), value);
+      complete = value[15:0] - complete_before[cam];
+      sent = pic_count[cam] - sent_before[cam];
+      note($sformatf("camera %0d: %0d pictures with a short last line sent, %0d complete", cam, sent, complete));
+      if (complete < sent - 2)
+        fail($sformatf("camera %0d: %0d of %0d pictures with a short last line complete", cam, complete, sent));
+    end
   endtask
 
   // Change format under traffic through CTRL.SD
@@ -1532,6 +1608,19 @@ module guntur_frc_tb;
     if (underflowed == lines_before)
       fail("no line underflowed while every R beat was held");
     #2000;
+    check_pictures_written($realtime - 4.0 * line_ns());
+    final_checks(2, 1'b0, 1'b0);
+
+    // Hold write responses with eight bursts outstanding, and release them back to back
+    u_memory.b_hold_rounds = 12;
+    deadline = $realtime + 400000.0;
+    while (u_memory.b_hold_rounds > 0 && $realtime < deadline)
+      #500;
+    if (u_memory.b_hold_rounds > 0)
+      fail($sformatf("%0d rounds of held write responses never finished", u_memory.b_hold_rounds));
+    if (u_memory.b_hold_hits < 3)
+      fail($sformatf("a request was taken as the eighth burst retired in %0d rounds of 12", u_memory.b_hold_hits));
+    wait_shown(1, 4);
     check_pictures_written($realtime - 4.0 * line_ns());
     final_checks(2, 1'b0, 1'b0);
   endtask
