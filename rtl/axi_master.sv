@@ -4,6 +4,7 @@ module axi_master (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         proto_rst_n,
+  input  logic         core_run,
   input  logic [21:0]  cfg_axi_attr,
 
   input  logic         aw_req_valid,
@@ -79,16 +80,6 @@ module axi_master (
   assign m_axi_arid = 4'd0;
   assign m_axi_arsize = 3'd4;
   assign m_axi_arburst = 2'b01;
-
-  // Core reset as seen by the protocol state
-  logic core_run;
-
-  sync_bit u_core_sync (
-    .clk   (clk),
-    .rst_n (proto_rst_n),
-    .d     (rst_n),
-    .q     (core_run)
-  );
 
   // Open is low from a core reset until every owed transfer has finished, so
   // the port never takes a new request while stale ones are in the fabric.

@@ -19,6 +19,8 @@ module clock_reset (
   output logic clk_vo,
   output logic clk_reg,
   output logic rst_core_n,
+  output logic rst_core_edge_n,
+  output logic core_run,
   output logic rst_cap_n,
   output logic rst_vo_n,
   output logic rst_reg_n,
@@ -77,12 +79,28 @@ module clock_reset (
   );
 
   // Synchronize each reset in its own tree
+  logic core_sync_n;
+
   reset_sync u_core_reset (
     .clk       (clk_core),
     .test_mode (test_mode),
     .rst_in_n  (core_rst_n),
-    .rst_out_n (rst_core_n)
+    .rst_out_n (core_sync_n)
   );
+
+  // Take the core reset on a clock edge as well, for the flops that the AXI4 protocol state reads.
+  // Those flops change only on an edge, so the protocol flops never load a half-cleared request.
+  // The core tree waits for this copy before it leaves reset, so that no such flop is still held
+  // while the logic that drives it runs.
+  sync_bit u_core_run (
+    .clk   (clk_core),
+    .rst_n (rst_axi_n),
+    .d     (core_rst_n),
+    .q     (core_run)
+  );
+
+  assign rst_core_n = test_mode ? core_sync_n : (core_sync_n && core_run);
+  assign rst_core_edge_n = test_mode ? core_sync_n : core_run;
 
   reset_sync u_cap_reset (
     .clk       (clk_cap),

@@ -102,6 +102,8 @@ module guntur_frc (
   logic clk_vo;
   logic clk_reg;
   logic rst_core_n;
+  logic rst_core_edge_n;
+  logic core_run;
   logic rst_cap_n;
   logic rst_vo_n;
   logic rst_reg_n;
@@ -127,6 +129,8 @@ module guntur_frc (
     .clk_vo      (clk_vo),
     .clk_reg     (clk_reg),
     .rst_core_n  (rst_core_n),
+    .rst_core_edge_n (rst_core_edge_n),
+    .core_run    (core_run),
     .rst_cap_n   (rst_cap_n),
     .rst_vo_n    (rst_vo_n),
     .rst_reg_n   (rst_reg_n),
@@ -182,7 +186,7 @@ module guntur_frc (
     .src_rst_n (rst_reg_n),
     .src_data  (reg_core_cfg),
     .dst_clk   (clk_core),
-    .dst_rst_n (rst_core_n),
+    .dst_rst_n (rst_core_edge_n),
     .dst_data  (core_cfg)
   );
 
@@ -336,6 +340,7 @@ module guntur_frc (
   write_engine u_write_engine (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
+    .port_rst_n      (rst_core_edge_n),
     .cfg_enable      (cfg_enable),
     .cfg_cam_base    (cfg_cam_base),
     .cfg_cam_lines   (cfg_cam_lines),
@@ -368,6 +373,7 @@ module guntur_frc (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
     .proto_rst_n     (rst_axi_n),
+    .core_run        (core_run),
     .cfg_axi_attr    (cfg_axi_attr),
     .aw_req_valid    (aw_req_valid),
     .aw_req_ready    (aw_req_ready),
@@ -483,6 +489,7 @@ module guntur_frc (
   read_path u_read_path (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
+    .port_rst_n      (rst_core_edge_n),
     .cfg_enable      (cfg_enable),
     .cfg_interlaced  (cfg_interlaced),
     .cfg_cam_base    (cfg_cam_base),

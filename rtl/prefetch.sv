@@ -5,6 +5,7 @@ module prefetch
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         cfg_interlaced,
   input  logic [79:0]  cfg_cam_base,
   input  logic [43:0]  cfg_cam_lines,
@@ -196,12 +197,8 @@ module prefetch
       grant_read <= 1'b0;
       grant_count <= '0;
       second_half <= 1'b0;
-      ar_req_valid <= 1'b0;
-      ar_req_addr <= '0;
-      ar_req_len <= '0;
       track_write <= '0;
       track_read <= '0;
-      track_count <= '0;
       beat_count <= '0;
       for (int i = 0; i < GRANT_DEPTH; i++) begin
         grant_fifo_cam[i] <= '0;
@@ -229,9 +226,6 @@ module prefetch
 
       // Send picture A, then picture B, for each grant
       if (ar_load) begin
-        ar_req_valid <= 1'b1;
-        ar_req_addr <= {head_page + 20'(grant_fifo_line[grant_read]) * LINE_STRIDE[31:12], grant_fifo_beat[grant_read], 4'h0};
-        ar_req_len <= 8'(grant_fifo_len[grant_read]) - 8'd1;
         track_cam[track_write] <= grant_fifo_cam[grant_read];
         track_half[track_write] <= second_half;
         track_pointer[track_write] <= grant_fifo_pointer[grant_read];
@@ -240,18 +234,34 @@ module prefetch
         if (second_half) begin
           grant_read <= !grant_read;
         end
-      end else if (ar_req_ready) begin
-        ar_req_valid <= 1'b0;
       end
 
       // Retire beats into the slot ring
-      track_count <= track_count + (ar_load ? 5'd1 : 5'd0) - (burst_end ? 5'd1 : 5'd0);
       if (burst_end) begin
         beat_count <= '0;
         track_read <= track_read + 4'd1;
       end else if (beat_take) begin
         beat_count <= beat_count + 4'd1;
       end
+    end
+  end
+
+  // Request and burst count on the port reset, which takes effect on a clock edge, because the AXI4 master reads them
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      ar_req_valid <= 1'b0;
+      ar_req_addr <= '0;
+      ar_req_len <= '0;
+      track_count <= '0;
+    end else begin
+      if (ar_load) begin
+        ar_req_valid <= 1'b1;
+        ar_req_addr <= {head_page + 20'(grant_fifo_line[grant_read]) * LINE_STRIDE[31:12], grant_fifo_beat[grant_read], 4'h0};
+        ar_req_len <= 8'(grant_fifo_len[grant_read]) - 8'd1;
+      end else if (ar_req_ready) begin
+        ar_req_valid <= 1'b0;
+      end
+      track_count <= track_count + (ar_load ? 5'd1 : 5'd0) - (burst_end ? 5'd1 : 5'd0);
     end
   end
 

@@ -5,6 +5,7 @@ module read_path
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         cfg_enable,
   input  logic         cfg_interlaced,
   input  logic [79:0]  cfg_cam_base,
@@ -128,6 +129,7 @@ module read_path
   prefetch u_prefetch (
     .clk             (clk),
     .rst_n           (rst_n),
+    .port_rst_n      (port_rst_n),
     .cfg_interlaced  (cfg_interlaced),
     .cfg_cam_base    (cfg_cam_base),
     .cfg_cam_lines   (cfg_cam_lines),

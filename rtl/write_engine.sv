@@ -5,6 +5,7 @@ module write_engine
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         cfg_enable,
   input  logic [79:0]  cfg_cam_base,
   input  logic [43:0]  cfg_cam_lines,
@@ -410,9 +411,9 @@ module write_engine
     end
   end
 
-  // Burst request
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Burst request, on the port reset like the beat packer, because the AXI4 master reads both
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       aw_req_valid <= 1'b0;
       aw_req_addr <= 32'd0;
       aw_req_len <= 8'd0;
@@ -426,8 +427,8 @@ module write_engine
   end
 
   // Pack words into beats, padding with zero strobes when the burst is cut
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       acc_data <= 128'd0;
       acc_strb <= 4'd0;
       acc_fill <= 2'd0;
