@@ -1,6 +1,8 @@
 // Capture queue
 
-module capture_queue (
+module capture_queue
+  import guntur_pkg::*;
+(
   input  logic        wr_clk,
   input  logic        wr_rst_n,
   input  logic        wr_en,
@@ -16,6 +18,7 @@ module capture_queue (
   output logic [8:0]  rd_level,
   output logic        pic_start,
   output logic        pic_end,
+  output logic        pic_close,
   output logic        flushed
 );
 
@@ -25,6 +28,7 @@ module capture_queue (
   logic [8:0] wr_gray;
   logic       pic_cross;
   logic       end_cross;
+  logic       close_cross;
   logic       rd_hold;
   logic       rd_ack;
   logic [8:0] rd_gray;
@@ -128,6 +132,7 @@ module capture_queue (
       end_seen <= 1'b0;
       pic_cross <= 1'b0;
       end_cross <= 1'b0;
+      close_cross <= 1'b0;
     end else begin
       pic_seen <= pic_toggle;
       end_seen <= end_toggle;
@@ -141,6 +146,11 @@ module capture_queue (
       end
       if (end_change && wr_open && !dropping) begin
         end_cross <= !end_cross;
+      end
+      // Tell the read side when a picture's end or abort marker is written, so that the words of a
+      // line cut short ahead of it go out without waiting for the next picture's words
+      if (accept && wr_data[7:0] == MARK_Y && (wr_data[15:8] == MARK_PIC_END || wr_data[15:8] == MARK_PIC_ABORT)) begin
+        close_cross <= !close_cross;
       end
     end
   end
@@ -203,6 +213,7 @@ module capture_queue (
   logic [2:0]  skid_count;
   logic        pic_pulse;
   logic        end_pulse;
+  logic        close_pulse;
 
   // Hold the write side until it has cleared, then wait for its release
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
@@ -407,6 +418,13 @@ module capture_queue (
     .pulse  (pic_pulse)
   );
 
+  toggle_sync u_close_sync (
+    .clk    (rd_clk),
+    .rst_n  (rd_rst_n),
+    .toggle (close_cross),
+    .pulse  (close_pulse)
+  );
+
   toggle_sync u_end_sync (
     .clk    (rd_clk),
     .rst_n  (rd_rst_n),
@@ -415,6 +433,7 @@ module capture_queue (
   );
 
   assign pic_start = pic_pulse && rd_settled && !flush;
+  assign pic_close = close_pulse && rd_settled && !flush;
   assign pic_end = end_pulse && rd_settled && !flush;
 
   // RAM

@@ -257,6 +257,7 @@ module guntur_frc (
   logic [35:0]  cq_level;
   logic [3:0]   cq_pic_start;
   logic [3:0]   cq_pic_end;
+  logic [3:0]   cq_close;
   logic [3:0]   cq_flushed;
 
   assign cap_data[0] = cap0_data;
@@ -300,6 +301,7 @@ module guntur_frc (
       .rd_level    (cq_level[cam*9 +: 9]),
       .pic_start   (cq_pic_start[cam]),
       .pic_end     (cq_pic_end[cam]),
+      .pic_close   (cq_close[cam]),
       .flushed     (cq_flushed[cam])
     );
   end
@@ -350,6 +352,7 @@ module guntur_frc (
     .cq_ready        (cq_ready),
     .cq_level        (cq_level),
     .cq_flushed      (cq_flushed),
+    .cq_close        (cq_close),
     .sch_wr_valid    (sch_wr_valid),
     .sch_wr_slot     (sch_wr_slot),
     .sch_wr_keep     (sch_wr_keep),

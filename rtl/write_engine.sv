@@ -15,6 +15,7 @@ module write_engine
   output logic [3:0]   cq_ready,
   input  logic [35:0]  cq_level,
   input  logic [3:0]   cq_flushed,
+  input  logic [3:0]   cq_close,
   input  logic [3:0]   sch_wr_valid,
   input  logic [7:0]   sch_wr_slot,
   input  logic [3:0]   sch_wr_keep,
@@ -136,6 +137,7 @@ module write_engine
   logic [4:0]      beats_after [CAMS];
   logic [CAMS-1:0] want;
   logic [CAMS-1:0] level_ok;
+  logic [CAMS-1:0] closing;
   logic [CAMS-1:0] busy;
   logic [CAMS-1:0] marker_ready;
   logic [CAMS-1:0] eligible;
@@ -162,7 +164,42 @@ module write_engine
         head_seen[c] <= cq_valid[c] && !cq_ready[c];
         head_marker_seen[c] <= head_marker[c];
         head_start_seen[c] <= (head_word[c][15:8] == MARK_PIC_START);
-        level_ok[c] <= (cq_level[c*9 +: 9] >= {2'b00, burst_beats[c], 2'b00});
+        level_ok[c] <= (cq_level[c*9 +: 9] >= {2'b00, burst_beats[c], 2'b00}) || closing[c];
+      end
+    end
+  end
+
+  // Count the end and abort markers in each queue
+  // Every word ahead of such a marker is in the queue, so a burst may start on fewer words than it
+  // holds and pad the rest. The pulse comes through its own synchronizer, so it is delayed two cycles
+  // to let the pointer that covers the marker arrive first.
+  logic [1:0] close_delay [CAMS];
+  logic [3:0] close_count [CAMS];
+  logic [CAMS-1:0] close_pop;
+
+  always_comb begin
+    for (int c = 0; c < CAMS; c++) begin
+      close_pop[c] = cq_ready[c] && head_marker[c]
+                  && (head_word[c][15:8] == MARK_PIC_END || head_word[c][15:8] == MARK_PIC_ABORT);
+      closing[c] = (close_count[c] != 4'd0) && !close_count[c][3];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CAMS; c++) begin
+        close_delay[c] <= '0;
+        close_count[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < CAMS; c++) begin
+        if (cq_flushed[c]) begin
+          close_delay[c] <= '0;
+          close_count[c] <= '0;
+        end else begin
+          close_delay[c] <= {close_delay[c][0], cq_close[c]};
+          close_count[c] <= close_count[c] + {3'd0, close_delay[c][1]} - {3'd0, close_pop[c]};
+        end
       end
     end
   end
