@@ -116,6 +116,7 @@ reason = "each output queue is cleared when either side is reset, so the synchro
 [[crossing]]
 scheme = "synchroniser"
 from = [
+    "g_capture[*].u_queue.close_cross*",
     "g_capture[*].u_queue.end_cross*",
     "g_capture[*].u_queue.pic_cross*",
     "g_capture[*].u_queue.g_pointer_sync[*].u_rd_gray_sync.d*",
