@@ -79,6 +79,8 @@ module axi_slave_memory
   int errors_answered = 0;
   int unsigned last_error_address = 0;
   longint write_pixels = 0;
+  longint write_pairs [CAMS] = '{0, 0, 0, 0};
+  longint write_line_starts = 0;
   longint read_pixels = 0;
   int write_bursts = 0;
   int read_bursts = 0;
@@ -277,8 +279,12 @@ module axi_slave_memory
       if (!found && !cut_short)
         fail($sformatf("W data 0x%08h at 0x%08h (camera %0d line %0d pair %0d) matches no recent picture",
                        data[32 * word +: 32], address + 4 * word, cam, line, pair));
-      if (found)
+      if (found) begin
         write_pixels += 2;
+        write_pairs[cam]++;
+        if (pair == 0)
+          write_line_starts++;
+      end
     end
     memory[address >> 4] = old;
   endfunction

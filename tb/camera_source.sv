@@ -134,6 +134,9 @@ module camera_source
       data = src_sd ? ((h % 2 == 0) ? 16'h0080 : 16'h0010) : 16'h1080;
     end
 
+    if (active)
+      lane_samples[CAM]++;
+
     h++;
     if (h == h_total) begin
       h = 0;

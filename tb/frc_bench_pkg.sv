@@ -78,6 +78,7 @@ package frc_bench_pkg;
   real sample_ns = 13.468;
   longint output_pixels = 0;
   real output_active_ns = 0.0;
+  longint lane_samples [CAMS] = '{0, 0, 0, 0};
   int workload_advance_errors [CAMS] = '{0, 0, 0, 0};
 
   // Rules that depend on the run

@@ -332,19 +332,59 @@ module guntur_frc_tb;
   always @(raster_pictures[0])
     read_pixels_at_picture = u_memory.read_pixels;
 
-  // Capture throughput: cycles in which all four lanes carry active samples
-  bit measure_capture = 1'b0;
-  longint capture_full_cycles = 0;
-  longint capture_full_pixels = 0;
+  // Capture throughput, from one stored W beat to another while every camera is at least
+  // CAPTURE_BEHIND pairs ahead of memory. That leaves more than a 16-beat burst in every capture
+  // queue, so the write engine is never short of data. A backlog of CAPTURE_HOLD pairs stays above
+  // it through the engine's 64-word turns and leaves room in the 256-word queues.
+  localparam int CAPTURE_BEHIND = 96;
+  localparam int CAPTURE_HOLD = 160;
 
-  always @(posedge measure_capture)
-    while (measure_capture) begin
-      @(posedge cap_hd_clk);
-      if (cap_active[0] && cap_active[1] && cap_active[2] && cap_active[3]) begin
-        capture_full_cycles++;
-        capture_full_pixels += 4;
+  bit measure_capture = 1'b0;
+  bit capture_closed = 1'b0;
+  longint capture_offset [CAMS] = '{0, 0, 0, 0};
+  longint capture_stored_last = 0;
+  longint capture_first_pairs = -1;
+  longint capture_last_pairs = 0;
+  longint capture_first_lines = 0;
+  longint capture_last_lines = 0;
+  realtime capture_first_time = 0.0;
+  realtime capture_last_time = 0.0;
+
+  function automatic longint pairs_behind(int cam);
+    return lane_samples[cam] / 2 - u_memory.write_pairs[cam] - capture_offset[cam];
+  endfunction
+
+  function automatic longint least_behind();
+    longint least;
+    least = pairs_behind(0);
+    for (int cam = 1; cam < CAMS; cam++)
+      if (pairs_behind(cam) < least)
+        least = pairs_behind(cam);
+    return least;
+  endfunction
+
+  // Sample on the falling edge, clear of the memory's own updates
+  always @(negedge core_clk) begin
+    longint stored;
+    stored = 0;
+    for (int cam = 0; cam < CAMS; cam++)
+      stored += u_memory.write_pairs[cam];
+    if (measure_capture && !capture_closed) begin
+      if (least_behind() < CAPTURE_BEHIND) begin
+        capture_closed = capture_first_pairs >= 0;
+      end else if (stored != capture_stored_last) begin
+        if (capture_first_pairs < 0) begin
+          capture_first_pairs = stored;
+          capture_first_lines = u_memory.write_line_starts;
+          capture_first_time = $realtime;
+        end
+        capture_last_pairs = stored;
+        capture_last_lines = u_memory.write_line_starts;
+        capture_last_time = $realtime;
       end
     end
+    capture_stored_last = stored;
+  end
 
   string test_name = "workload";
   int vo_pulses = 0;
@@ -737,28 +777,32 @@ module guntur_frc_tb;
 
   // Tests
 
+  // Lines of 256 samples in 264 carry 288 Mpixel/s on four cameras and on the output raster. W is
+  // held at the start of one picture until every capture queue has a backlog, which the cameras then
+  // keep up for the rest of its active lines.
   task automatic test_workload();
     int measured;
     realtime window_start;
     realtime window_end;
     realtime read_window_start;
     realtime read_window_end;
+    realtime deadline;
     longint write_start;
     longint write_end;
     longint read_start;
     longint read_end;
     real capture_rate;
     real capture_line_rate;
+    real capture_cycles;
     real output_rate;
-    real output_line_rate;
+    real output_lines;
     real write_rate;
     real read_rate;
     longint expected_words;
     longint written_words;
     longint output_pixels_start;
-    real output_window_ns;
 
-    hd_raster(64, 192, 8, 32);
+    hd_raster(256, 264, 8, 16);
     clocks(1'b1, 1'b0, 1'b0);
     strict_repeat = 1'b1;
     start_line = '{3, 3, 3, 3};
@@ -768,29 +812,58 @@ module guntur_frc_tb;
     wait_shown(1, 7);
     note("all cameras shown, measuring");
 
-    // Output window: the raster picture that has just begun, counted from its start
-    measure_output = 1'b1;
-    output_pixels_start = output_pixels;
-    read_start = read_pixels_at_picture;
-    read_window_start = raster_picture_time[0];
+    fork
+      // Output window: the active lines of the next raster picture
+      begin
+        wait_raster_pictures(1);
+        measure_output = 1'b1;
+        output_pixels_start = output_pixels;
+        read_start = read_pixels_at_picture;
+        read_window_start = raster_picture_time[0];
+        wait_raster_pictures(1);
+        measure_output = 1'b0;
+        read_end = read_pixels_at_picture;
+        read_window_end = raster_picture_time[0];
+      end
 
-    // Capture window: one whole picture, aligned on all four cameras
-    measured = pic_count[0];
-    while (pic_count[0] <= measured)
-      #100;
-    measure_capture = 1'b1;
-    window_start = $realtime;
-    write_start = u_memory.write_pixels;
-    while (pic_state[0][slot_of(measured)] != PIC_SENT)
-      #100;
-    measure_capture = 1'b0;
-    window_end = $realtime;
-    write_end = u_memory.write_pixels;
+      // Capture window: the next whole picture, aligned on all four cameras
+      begin
+        // Count from the vertical blanking, where every queue has drained
+        while (pic_state[0][slot_of(pic_count[0] - 1)] != PIC_SENDING)
+          #100;
+        while (pic_state[0][slot_of(pic_count[0] - 1)] != PIC_SENT)
+          #100;
+        #(2.0 * line_ns());
+        for (int cam = 0; cam < CAMS; cam++)
+          capture_offset[cam] = lane_samples[cam] / 2 - u_memory.write_pairs[cam];
+        measured = pic_count[0];
+        while (pic_count[0] <= measured)
+          #100;
+        window_start = $realtime;
+        write_start = u_memory.write_pixels;
 
-    wait_raster_pictures(1);
-    measure_output = 1'b0;
-    read_end = read_pixels_at_picture;
-    read_window_end = raster_picture_time[0];
+        // Hold W until every queue holds a backlog
+        u_memory.w_frozen = 1'b1;
+        deadline = $realtime + 4.0 * line_ns();
+        while (least_behind() < CAPTURE_HOLD && $realtime < deadline)
+          @(posedge core_clk);
+        u_memory.w_frozen = 1'b0;
+        note($sformatf("W held until every camera was %0d pairs behind", least_behind()));
+
+        // Start after the W path has sent the beats that it held
+        repeat (64)
+          @(posedge core_clk);
+        measure_capture = 1'b1;
+        while (pic_state[0][slot_of(measured)] != PIC_SENT)
+          #100;
+        window_end = $realtime;
+        write_end = u_memory.write_pixels;
+        deadline = $realtime + 2.0 * line_ns();
+        while (!capture_closed && $realtime < deadline)
+          #100;
+        measure_capture = 1'b0;
+      end
+    join
 
     // Show one more picture, so that each camera advances twice in a row
     wait_raster_pictures(1);
@@ -804,18 +877,35 @@ module guntur_frc_tb;
     end
     if (written_words != expected_words)
       fail($sformatf("picture %0d: %0d of %0d pixel pairs reached memory", measured, written_words, expected_words));
-    capture_rate = 1000.0 * real'(capture_full_pixels) * real'(written_words) / real'(expected_words)
-                   / (real'(capture_full_cycles) * cap_hd_period);
+
+    // Capture: pairs stored per core cycle, at two pixels a pair
+    capture_rate = 0.0;
+    capture_cycles = real'(capture_last_time - capture_first_time) / core_period;
+    if (capture_first_pairs < 0 || capture_cycles < 1.0) begin
+      fail($sformatf("no W beat was stored while every camera was %0d pairs behind", CAPTURE_BEHIND));
+    end else begin
+      if (capture_cycles * core_period < 4.0 * line_ns())
+        fail($sformatf("capture window of %0.0f core cycles is shorter than four lines", capture_cycles));
+      capture_rate = 2.0 * real'(capture_last_pairs - capture_first_pairs) / capture_cycles * 1000.0 / core_period;
+      note($sformatf("capture window of %0.0f core cycles: %0d pixel pairs and %0d line starts stored",
+                     capture_cycles, capture_last_pairs - capture_first_pairs,
+                     capture_last_lines - capture_first_lines));
+    end
+    if (!capture_closed)
+      fail("the capture window did not close after the measured picture");
+
+    // Output: pixels of lines sent whole over the active lines of one picture
+    output_lines = output_active_ns / (2.0 * real'(h_active) * sample_ns);
+    if (output_lines < real'(v_active) - 0.5 || output_lines > real'(v_active) + 0.5)
+      fail($sformatf("output window held %0.1f lines, not %0d", output_lines, v_active));
+    output_rate = 1000.0 * real'(output_pixels - output_pixels_start) / (real'(v_active) * line_ns());
+
     capture_line_rate = 1000.0 * real'(2 * written_words) / real'(window_end - window_start);
     write_rate = 1000.0 * real'(write_end - write_start) / real'(window_end - window_start);
-    output_window_ns = output_active_ns / 2.0;
-    output_rate = 1000.0 * real'(output_pixels - output_pixels_start) / output_window_ns;
-    output_line_rate = 1000.0 * real'(output_pixels - output_pixels_start) / (real'(v_active) * line_ns());
     read_rate = 1000.0 * real'(read_end - read_start) / real'(read_window_end - read_window_start);
     $display("FIGURE capture_mpixel_per_s %0.1f", capture_rate);
     $display("FIGURE output_mpixel_per_s %0.1f", output_rate);
     $display("FIGURE capture_line_mpixel_per_s %0.1f", capture_line_rate);
-    $display("FIGURE output_line_mpixel_per_s %0.1f", output_line_rate);
     $display("FIGURE axi_write_mpixel_per_s %0.1f", write_rate);
     $display("FIGURE axi_read_mpixel_per_s %0.1f", read_rate);
 

@@ -50,7 +50,7 @@ change. At 52% utilization the frozen netlist gives a die of 3077.28 um x
 | mux pulse width, both corners | 45% of the faster period (3.03 and 6.061 ns) | PASS, slow 3.247 and 6.615 ns, fast 3.327 and 6.684 ns | PASS, slow 3.257 and 6.624 ns, fast 3.327 and 6.694 ns |
 | control outputs after reset | none unknown | PASS | PASS |
 | scan shift | no bit lost | PASS | PASS |
-| capture and output throughput | 288 Mpixel/s | 297 and 297 Mpixel/s (bench `test=workload`) | 297 and 297 |
+| capture and output throughput | 288 Mpixel/s | capture misses (284.6 Mpixel/s), output 288.0 Mpixel/s (bench run `test=workload`) | the same RTL, so 284.6 (miss) and 288.0 |
 | bench | every run passes in 40 s | 21 of 21 items | 21 of 21 |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 |
 | utilization | 52% | 51.4% (floorplan check) | 51.4% |
@@ -93,6 +93,12 @@ in runs/README.rst.
   assertion. The raster now turns its phase while it waits (9647d44), and
   bench run `test=reset_vo` applies 24 pulses of 1.5 to 14.25 ns in active
   lines (`+vo_pulses=24`). Releases 1.2 to 1.4 have the fix.
+- The capture side sustains 284.6 Mpixel/s, short of the specification's
+  288 (bench run `test=workload`). Each camera line begins with a line start
+  marker, which takes one write engine cycle. When the four cameras begin
+  their lines together, the engine then waits two more cycles, because every
+  camera is still busy with its own marker. In the run's window of 3,582 core
+  cycles the engine stored 3,540 pixel pairs and 27 line starts.
 - Two mutants of the default draw survive (1 and 92), and no bench run that
   passes on the design as it stands can catch them. The sign-off catches 29
   of 30 and 19 of 20 (release 1.4).
@@ -136,6 +142,18 @@ unconstrained endpoint, an SDC query that matches nothing, an illegal macro
 or an unconnected supply), then `signoff run --early` on the placed database
 and the floorplan check with its rejected bad case. The verdicts are SIGNOFF
 PARTIAL or OPEN while the items in `signoff/pending` are open.
+
+Bench run `test=workload` gives the throughput figures, with four cameras
+and an output raster whose lines carry 256 active samples in 264, or
+288 Mpixel/s on average. For capture, the bench holds W at the start of one
+picture until every camera is 160 pixel pairs ahead of memory, and the
+cameras keep that backlog up through the picture. The figure is the pixel
+pairs stored per core cycle, at two pixels a pair and 144 MHz, over the
+stretch in which every camera stays at least 96 pairs ahead. That is more
+than a 16-beat burst in every capture queue, so the write engine is the
+limit. For output, the figure is the pixels of whole lines that the lanes
+send over the active lines of one picture, and the run fails on any
+underflow.
 
 ## Sign-off
 
