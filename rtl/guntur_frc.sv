@@ -484,6 +484,7 @@ module guntur_frc (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
     .cfg_enable      (cfg_enable),
+    .cfg_sd          (cfg_sd),
     .cfg_interlaced  (cfg_interlaced),
     .cfg_cam_base    (cfg_cam_base),
     .cfg_cam_lines   (cfg_cam_lines),

@@ -6,6 +6,7 @@ module read_scheduler
   input  logic         clk,
   input  logic         rst_n,
   input  logic         cfg_enable,
+  input  logic         cfg_sd,
   input  logic         cfg_interlaced,
   input  logic [43:0]  cfg_cam_lines,
   input  logic [11:0]  cfg_line_pixels,
@@ -93,12 +94,17 @@ module read_scheduler
   logic [10:0] end_line;
   logic [10:0] field_last;
   logic [8:0]  last_slot;
+  logic        scan_matched;
 
+  // A camera's scan matches the raster's when SD cameras, which are interlaced, feed an
+  // interlaced raster or HD cameras a progressive one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_line <= '0;
+      scan_matched <= 1'b0;
     end else begin
       end_line <= cfg_interlaced ? (cfg_v_total >> 1) + (cfg_v_active >> 1) : cfg_v_active;
+      scan_matched <= cfg_sd == cfg_interlaced;
     end
   end
 
@@ -135,6 +141,49 @@ module read_scheduler
       end
     end else if (line_timer != '1) begin
       line_timer <= line_timer + 16'd1;
+    end
+  end
+
+  // Reader span below the top margin, (E - 16) x L_out, negative when E is under 16
+  // Multiply in the background, one bit a cycle, the top bit of E - 16 with negative weight.
+  // Both factors settle at least a line before an output picture start, so the product is
+  // current when the engine reads it.
+  localparam int SPAN_W = 30;
+
+  logic signed [MUL_BITS-1:0] span_lines;
+  logic signed [SPAN_W-1:0]   line_negative;
+  logic [3:0]                 span_bit;
+  logic signed [SPAN_W-1:0]   span_sum;
+  logic signed [SPAN_W-1:0]   span_addend;
+  logic signed [SPAN_W-1:0]   span_next;
+  logic signed [SPAN_W-1:0]   follow_span;
+
+  always_comb begin
+    span_addend = '0;
+    if (span_lines[span_bit]) begin
+      span_addend = (span_bit == 4'(MUL_BITS - 1)) ? line_negative : SPAN_W'(line_time);
+    end
+    span_next = (span_sum <<< 1) + span_addend;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      span_lines <= '0;
+      line_negative <= '0;
+      span_bit <= 4'(MUL_BITS - 1);
+      span_sum <= '0;
+      follow_span <= '0;
+    end else begin
+      span_lines <= MUL_BITS'(end_line) - MUL_BITS'(OVERTAKE_MARGIN_LINES);
+      line_negative <= -SPAN_W'(line_time);
+      if (span_bit == 4'd0) begin
+        follow_span <= span_next;
+        span_sum <= '0;
+        span_bit <= 4'(MUL_BITS - 1);
+      end else begin
+        span_sum <= span_next;
+        span_bit <= span_bit - 4'd1;
+      end
     end
   end
 
@@ -232,6 +281,9 @@ module read_scheduler
   logic signed [TIME_W-1:0] denominator;
   logic [31:0] age [3];
   logic [2:0]  reached;
+  logic signed [TIME_W-1:0] bottom_gap;
+  logic        follow_top;
+  logic [2:0]  follow_slot;
   logic [1:0]  pick_a;
   logic [1:0]  pick_b;
   logic        pick_pair;
@@ -278,6 +330,8 @@ module read_scheduler
   logic       cam_pair;
   logic [1:0] cam_a;
   logic [1:0] cam_b;
+  logic       cam_writing;
+  logic [1:0] cam_writer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -285,6 +339,8 @@ module read_scheduler
       cam_pair <= 1'b0;
       cam_a <= '0;
       cam_b <= '0;
+      cam_writing <= 1'b0;
+      cam_writer <= '0;
       for (int k = 0; k < 3; k++) begin
         cam_rank[k] <= '0;
       end
@@ -293,6 +349,8 @@ module read_scheduler
       cam_pair <= reader_pair[engine_cam];
       cam_a <= reader_a[engine_cam];
       cam_b <= reader_b[engine_cam];
+      cam_writing <= writing[engine_cam];
+      cam_writer <= writer_slot[engine_cam];
       for (int k = 0; k < 3; k++) begin
         cam_rank[k] <= rank[engine_cam][k];
       end
@@ -311,7 +369,7 @@ module read_scheduler
   logic       found_second;
 
   always_comb begin
-    slot_usable = cam_complete;
+    slot_usable = cam_complete | follow_slot;
     straddle_a = '0;
     straddle_b = '0;
     found_a = 1'b0;
@@ -374,7 +432,14 @@ module read_scheduler
         found_oldest = 1'b1;
       end
     end
-    reader_position = (reader_started && reader_line < end_line) ? reader_line : 11'd0;
+    // Hold a reader past its last active line at E, because the synthesizer may still read slot A
+    if (!reader_started) begin
+      reader_position = '0;
+    end else if (reader_line < end_line) begin
+      reader_position = reader_line;
+    end else begin
+      reader_position = end_line;
+    end
   end
 
   // Engine sequence
@@ -391,6 +456,9 @@ module read_scheduler
       numerator <= '0;
       denominator <= '0;
       reached <= '0;
+      bottom_gap <= '0;
+      follow_top <= 1'b0;
+      follow_slot <= '0;
       pick_a <= '0;
       pick_b <= '0;
       pick_pair <= 1'b0;
@@ -418,6 +486,7 @@ module read_scheduler
       case (engine_state)
         ENG_IDLE: begin
           engine_step <= '0;
+          follow_slot <= '0;
           engine_out <= out_pending;
           if (out_pending) begin
             engine_state <= ENG_OUT;
@@ -437,6 +506,7 @@ module read_scheduler
           engine_step <= engine_step + 5'd1;
           case (engine_step)
             5'd0: begin
+              follow_slot <= '0;
               alu_x <= TIME_W'(period[engine_cam]) <<< 1;
               alu_y <= TIME_W'(line_time) * TIME_W'(TRAIL_SHORTEN_LINES);
             end
@@ -453,6 +523,8 @@ module read_scheduler
             end
             5'd4: begin
               age[0] <= alu_q[31:0];
+              alu_x <= TIME_W'(active_time[engine_cam]);
+              alu_y <= TIME_W'(follow_span);
             end
             5'd5: begin
               age[1] <= alu_q[31:0];
@@ -464,18 +536,36 @@ module read_scheduler
               alu_x <= TIME_W'(age[1]);
             end
             5'd7: begin
+              bottom_gap <= alu_q;
               alu_x <= TIME_W'(age[2]);
             end
+
+            // Writer's lead at the top, and its lead past A_cam - (E - 16) x L_out at the bottom
             5'd8: begin
               reached[0] <= !alu_q[TIME_W-1];
+              alu_x <= TIME_W'(age[cam_writer]);
+              alu_y <= TIME_W'(line_time) <<< 4;
             end
             5'd9: begin
               reached[1] <= !alu_q[TIME_W-1];
+              alu_y <= bottom_gap;
             end
             5'd10: begin
               reached[2] <= !alu_q[TIME_W-1];
             end
             5'd11: begin
+              follow_top <= !alu_q[TIME_W-1];
+            end
+
+            // The reader may follow the writer's picture when the writer stays at least 16 lines
+            // ahead of it from the top to the bottom, so a matched scan at the raster's rate never
+            // waits a whole picture for its newest one
+            5'd12: begin
+              if (scan_matched && active_known[engine_cam] && cam_writing && !age[cam_writer][31] && follow_top && !alu_q[TIME_W-1]) begin
+                follow_slot[cam_writer] <= 1'b1;
+              end
+            end
+            5'd13: begin
               if (found_a && found_b) begin
                 pick_a <= straddle_a;
                 pick_b <= straddle_b;
@@ -486,26 +576,26 @@ module read_scheduler
                 pick_pair <= found_second;
               end
             end
-            5'd12: begin
+            5'd14: begin
               alu_x <= TIME_W'(age[pick_a]);
               alu_y <= display_age;
             end
-            5'd13: begin
+            5'd15: begin
               alu_y <= TIME_W'(age[pick_b]);
             end
-            5'd14: begin
+            5'd16: begin
             end
-            5'd15: begin
+            5'd17: begin
               numerator <= alu_q;
             end
-            5'd16: begin
+            5'd18: begin
               denominator <= alu_q;
               alu_x <= numerator;
               alu_y <= alu_q;
             end
-            5'd17: begin
+            5'd19: begin
             end
-            5'd18: begin
+            5'd20: begin
             end
             default: begin
               // Clamp before dividing, so the divider only sees 0 <= num < den
@@ -552,7 +642,9 @@ module read_scheduler
           end else if (engine_step == 5'd1) begin
             chosen_found <= found_free || found_oldest;
             chosen_slot <= found_free ? free_slot : oldest_slot;
-            overtake_allowed <= cam_pair && active_known[engine_cam] && reader_position >= 11'(OVERTAKE_MARGIN_LINES);
+            // Overtake only with a matched scan. Otherwise the reader comes back to the top of A
+            // for its second field, or the writer does, after the writer has passed those lines.
+            overtake_allowed <= cam_pair && scan_matched && active_known[engine_cam] && reader_position >= 11'(OVERTAKE_MARGIN_LINES);
             reader_done <= cam_pair && reader_started && reader_line >= end_line && !reading[engine_cam];
             remain_lines <= MUL_BITS'(end_line) - MUL_BITS'(reader_position) + MUL_BITS'(OVERTAKE_MARGIN_LINES);
             product <= '0;

@@ -259,7 +259,9 @@ package frc_bench_pkg;
       int above;
       bit raw_above [MAX_SEGMENTS + 2];
       segments = line_pixels / SEG_W;
-      above = interlaced ? line - 2 : line - 1;
+
+      // Take the line above from the raster's own field, whatever the camera's scan
+      above = cfg_interlaced ? line - 2 : line - 1;
       for (int s = 0; s < MAX_SEGMENTS + 2; s++)
         raw_above[s] = 1'b0;
       if (above >= 0)
@@ -388,6 +390,16 @@ package frc_bench_pkg;
       return 1'b0;
     slot = slot_of(picture);
     return pic_num[cam][slot] == picture && pic_state[cam][slot] == PIC_SENT
+           && pic_gate[cam][slot] != GATE_BLOCKED && pic_sd[cam][slot] == cfg_sd;
+  endfunction
+
+  // Picture still being sent that may be shown as B, because the reader may follow the writer
+  function automatic bit followable(int cam, int picture);
+    int slot;
+    if (picture < 0 || picture < valid_from[cam] || picture < pic_count[cam] - HISTORY)
+      return 1'b0;
+    slot = slot_of(picture);
+    return pic_num[cam][slot] == picture && pic_state[cam][slot] == PIC_SENDING
            && pic_gate[cam][slot] != GATE_BLOCKED && pic_sd[cam][slot] == cfg_sd;
   endfunction
 

@@ -735,6 +735,104 @@ module guntur_frc_tb;
     end
   endtask
 
+  // Reset every domain and forget the rings, ahead of a new raster
+  task automatic reset_all();
+    for (int cam = 0; cam < CAMS; cam++) begin
+      stop_camera(cam);
+      abandon_all(cam);
+    end
+    hresetn = 1'b0;
+    #1;
+    vo_reset_change = $realtime;
+    core_rst_n = 1'b0;
+    cap_rst_n = 1'b0;
+    vo_rst_n = 1'b0;
+    note("every reset asserted");
+    #1000;
+  endtask
+
+  // Read the complete and slip counts of every camera
+  task automatic read_counts(output int complete [CAMS], output int slips [CAMS]);
+    logic [31:0] value;
+    for (int cam = 0; cam < CAMS; cam++) begin
+      u_ahb.read(REG_CAM_COUNT + 12'(16 * cam), value);
+      complete[cam] = value[15:0];
+      slips[cam] = value[31:16];
+    end
+  endtask
+
+  // Hold arready low for four cycles in every five while slow reads are wanted
+  bit reads_slowed = 1'b0;
+
+  always begin
+    wait (reads_slowed);
+    while (reads_slowed) begin
+      u_memory.ar_stall = 1'b0;
+      @(posedge core_clk);
+      u_memory.ar_stall = 1'b1;
+      repeat (4)
+        @(posedge core_clk);
+    end
+    u_memory.ar_stall = 1'b0;
+  end
+
+  // Cameras at the raster's own rate, with 12 blanking lines. Cameras 0 and 1 start their pictures
+  // about 13 lines after the raster's picture toggle, so no slot is free at their next start unless
+  // the reader follows the writer. Cameras 2 and 3 start on the first blanking line, where with slow
+  // reads the synthesizer has not finished, so slot A must pass the overtaking test there.
+  task automatic test_short_blanking();
+    int complete_before [CAMS];
+    int complete [CAMS];
+    int slips [CAMS];
+    logic [31:0] status_value;
+    reset_all();
+    hd_raster(64, 192, 24, 36);
+    start_line = '{11, 12, 23, 23};
+    underflow_tolerated = 1'b1;
+    bring_up();
+
+    // Slow every read, so that the synthesizer finishes each picture after its last active line
+    u_memory.r_latency_min = 300;
+    u_memory.r_latency_max = 900;
+    reads_slowed = 1'b1;
+    note("reads slowed");
+    start_cameras();
+    wait_raster_pictures(3);
+    read_counts(complete_before, slips);
+    wait_raster_pictures(2);
+    read_counts(complete, slips);
+    u_ahb.read(REG_IRQ_STATUS, status_value);
+    reads_slowed = 1'b0;
+    note($sformatf("short blanking: CAMn_COUNT complete %0d %0d %0d %0d, slips %0d %0d %0d %0d, IRQ_STATUS 0x%03h",
+                   complete[0], complete[1], complete[2], complete[3], slips[0], slips[1], slips[2], slips[3],
+                   status_value[8:0]));
+    for (int cam = 0; cam < CAMS; cam++) begin
+      if (slips[cam] != 0 || status_value[cam])
+        fail($sformatf("camera %0d at the raster's own rate, starting on raster line %0d, slipped %0d pictures, IRQ_STATUS.SLIP%0d %0d",
+                       cam, start_line[cam] + 1, slips[cam], cam, status_value[cam]));
+      if (complete[cam] < complete_before[cam] + 2)
+        fail($sformatf("camera %0d completed %0d pictures in two raster pictures", cam,
+                       complete[cam] - complete_before[cam]));
+    end
+  endtask
+
+  // HD cameras on an interlaced raster, a scan that does not match the raster's. Each camera
+  // picture starts at raster line 16 or 17 of the first field and takes about 61 raster lines, so
+  // the overtaking test would pass while the second field has still to read the top of slot A.
+  // The first field is 28 lines long, so that the prefetch has not yet reached the second field.
+  task automatic test_mismatched_scan();
+    reset_all();
+    hd_raster(128, 192, 56, 64);
+    cfg_interlaced = 1'b1;
+    for (int cam = 0; cam < CAMS; cam++)
+      set_camera(cam, 208, 59, 56);
+    start_line = '{16, 16, 16, 16};
+    bring_up();
+    start_cameras();
+    wait_raster_pictures(4);
+    final_checks(1, 1'b1, 1'b0);
+  endtask
+
   // Tests
 
   task automatic test_workload();
@@ -844,7 +942,7 @@ module guntur_frc_tb;
     set_camera(2, 50, 52, 8);
     set_camera(3, 40, 16, 8);
     start_line = '{2, 6, 10, 14};
-    watchdog_ns = 1.2e6;
+    watchdog_ns = 1.5e6;
     bring_up();
     start_cameras();
     wait_shown(1, 8);
@@ -864,6 +962,7 @@ module guntur_frc_tb;
     end
     if (irq != |(value[8:0] & irq_enable_value[8:0]))
       fail($sformatf("irq is %0d with IRQ_STATUS 0x%03h", irq, value[8:0]));
+    test_short_blanking();
   endtask
 
   task automatic test_motion();
@@ -1399,7 +1498,7 @@ module guntur_frc_tb;
   task automatic test_mode_switch();
     hd_raster(32, 192, 8, 16);
     clocks(1'b1, 1'b1, 1'b0);
-    watchdog_ns = 1.4e6;
+    watchdog_ns = 1.8e6;
     bring_up();
     start_cameras();
     wait_shown(1, 8);
@@ -1410,6 +1509,7 @@ module guntur_frc_tb;
     wait_shown(1, 8);
     note("HD pictures shown again");
     final_checks(2, 1'b0, 1'b0);
+    test_mismatched_scan();
   endtask
 
   task automatic test_axi_errors();

@@ -204,7 +204,7 @@ module output_lane_checker
     found = 0;
     worst = 0;
     for (int picture_b = newest; picture_b >= 0 && picture_b > newest - WINDOW; picture_b--) begin
-      if (!showable(cam, picture_b))
+      if (!showable(cam, picture_b) && !followable(cam, picture_b))
         continue;
       for (int picture_a = picture_b - 1; picture_a >= 0 && picture_a > newest - WINDOW; picture_a--) begin
         if (!showable(cam, picture_a))
@@ -246,7 +246,8 @@ module output_lane_checker
     last_a = -1;
     last_b = -1;
     for (int k = 0; k < candidate_count[index]; k++) begin
-      if (!showable(cam, candidate_a[index][k]) || !showable(cam, candidate_b[index][k]))
+      if (!showable(cam, candidate_a[index][k])
+          || !(showable(cam, candidate_b[index][k]) || followable(cam, candidate_b[index][k])))
         continue;
       if (candidate_a[index][k] != last_a || candidate_b[index][k] != last_b) begin
         last_a = candidate_a[index][k];
