@@ -285,11 +285,15 @@ class Camera:
 class Scheduler:
     """Ring ownership, pair and phase of the read scheduler, event by event."""
 
-    def __init__(self, v_active=1080, v_total=1125, interlaced=False, cams=4):
+    def __init__(self, v_active=1080, v_total=1125, interlaced=False, sd=None, cams=4):
         if interlaced:
             self.end_line = v_total // 2 + v_active // 2
         else:
             self.end_line = v_active
+        if sd is None:
+            sd = interlaced
+        self.scan_matched = sd == interlaced
+        self.reading = False
         self.cams = [Camera() for _ in range(cams)]
         self.line_time = 0
         self.last_line_stamp = None
@@ -302,13 +306,14 @@ class Scheduler:
     def reader_line(self):
         if self.line_count is None or self.line_count < 0:
             return 0
-        if self.line_count >= self.end_line:
-            return 0
-        return self.line_count
+        return min(self.line_count, self.end_line)
 
     def raster_picture(self, now):
         self.picture_since_line = True
         self.line_count = -1
+
+    def synthesizer_done(self):
+        self.reading = False
 
     def raster_line(self, now):
         if self.last_line_stamp is not None and not self.picture_since_line:
@@ -336,14 +341,17 @@ class Scheduler:
             camera.pictures += 1
         camera.writer = None
 
-    # A reader past its last active line has finished with slot A, so the writer may take it.
-    # Counting that reader as line 0 drops every other picture of a camera at the raster's rate.
+    # A reader past its last active line whose synthesizer has finished is done with slot A.
     def reader_finished(self):
-        return self.line_count is not None and self.line_count >= self.end_line
+        return self.line_count is not None and self.line_count >= self.end_line and not self.reading
 
+    # Overtake only with a matched scan, because otherwise one of the two comes back to the top of A.
+    # A reader past E that is still reading counts as E, not 0, or a picture slips.
     def overtake_allowed(self, camera):
         if self.reader_finished():
             return True
+        if not self.scan_matched:
+            return False
         line = self.reader_line()
         if line < OVERTAKE_MARGIN_LINES:
             return False
@@ -390,14 +398,28 @@ class Scheduler:
 
     # Output picture
 
+    # The reader follows the writer's picture when the writer stays 16 lines ahead from top to bottom.
+    def followed(self, camera, now):
+        if not self.scan_matched or camera.writer is None or camera.active_time is None:
+            return False
+        lead = age(now, camera.stamps[camera.writer])
+        if lead >= 1 << 31:
+            return False
+        top = OVERTAKE_MARGIN_LINES * self.line_time
+        bottom = (self.end_line - OVERTAKE_MARGIN_LINES) * self.line_time
+        return lead >= top and camera.active_time - lead <= bottom
+
     def output_start(self, now):
         display_lines = TRAIL_SHORTEN_LINES * self.line_time
+        self.reading = True
         for cam, camera in enumerate(self.cams):
             display_age = 2 * camera.period - display_lines
             ages = {}
             for slot in range(3):
                 if camera.complete[slot] and slot != camera.writer:
                     ages[slot] = age(now, camera.stamps[slot])
+            if self.followed(camera, now):
+                ages[camera.writer] = age(now, camera.stamps[camera.writer])
             choice = choose_pair(ages, display_age)
             if choice is None:
                 camera.pair = None

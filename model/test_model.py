@@ -128,6 +128,49 @@ camera.active_time = 0
 scheduler.line_count = 100
 check("reader past its last active line releases A", scheduler.picture_start(0, 600), 0)
 
+# Reader at E = 100 whose synthesizer is still reading: (100 - 100 + 16) x 10 = 160 cycles
+camera.complete = [True, True, True]
+camera.stamps = [0, 100, 200]
+camera.active_time = 160
+scheduler.reading = True
+scheduler.line_count = 100
+check("reader at E still reading counts as E: takes A", scheduler.picture_start(0, 700), 0)
+scheduler.line_count = 104
+camera.complete = [True, True, True]
+camera.active_time = 159
+check("reader past E still reading, writer one cycle too fast: slip", scheduler.picture_start(0, 800), None)
+
+# HD cameras on an interlaced raster, E = 55 + 50 = 105, reader at line 23 in the first field
+mismatched = model.Scheduler(v_active=100, v_total=110, interlaced=True, sd=False)
+camera = mismatched.cams[0]
+camera.complete = [True, True, True]
+camera.stamps = [0, 100, 200]
+camera.pair = (0, 1)
+camera.active_time = 100000
+mismatched.line_time = 10
+mismatched.line_count = 23
+check("scan not matched, reader in its first field: slip", mismatched.picture_start(0, 300), None)
+mismatched.line_count = 105
+check("scan not matched, reader done: takes A", mismatched.picture_start(0, 400), 0)
+
+# Output start with the writer 40 lines into a picture of A_cam = 100 lines, E = 100, L_out = 10
+follow = model.Scheduler(v_active=100, v_total=110)
+camera = follow.cams[0]
+follow.line_time = 10
+camera.period = 600
+camera.active_time = 1000
+camera.complete = [True, True, False]
+camera.stamps = [0, 1100, 2200]
+camera.writer = 2
+follow.output_start(2600)
+check("writer 16 lines ahead at top and bottom: reader follows it", camera.pair, (1, 2))
+camera.active_time = 1241
+follow.output_start(2600)
+check("writer less than 16 lines ahead at the bottom: complete pair", camera.pair, (0, 1))
+camera.active_time = 1000
+follow.output_start(2359)
+check("writer less than 16 lines ahead at the top: complete pair", camera.pair, (0, 1))
+
 events = model.Scheduler(v_active=100, v_total=110)
 events.cams[0].complete = [True, True, False]
 events.cams[0].stamps = [1000, 2000, 2900]
@@ -190,9 +233,10 @@ check("next line is in step", lane.active_line(1), line_words(4, 1, 4))
 
 # Camera against raster timelines
 
-def run_timeline(camera_period, camera_offset, line_time, v_total, v_active, pictures):
+def run_timeline(camera_period, camera_offset, line_time, v_total, v_active, pictures, read_lag=0):
     """Drive one camera and the raster and return the scheduler's log."""
     scheduler = model.Scheduler(v_active=v_active, v_total=v_total)
+    read_time = (scheduler.end_line + 1 + read_lag) * line_time
     active_time = (v_active - 1) * camera_period // v_total + camera_period // (2 * v_total)
     done_delay = 600
     events = []
@@ -202,6 +246,7 @@ def run_timeline(camera_period, camera_offset, line_time, v_total, v_active, pic
     while time < raster_end:
         if line == v_total - 1:
             events.append((time, "ras_pic"))
+            events.append((time + read_time, "read_done"))
         else:
             events.append((time, "ras_line"))
         line = (line + 1) % v_total
@@ -220,6 +265,8 @@ def run_timeline(camera_period, camera_offset, line_time, v_total, v_active, pic
         while index < len(events) and events[index][0] == now:
             kinds.add(events[index][1])
             index += 1
+        if "read_done" in kinds:
+            scheduler.synthesizer_done()
         scheduler.cycle(now,
                         ras_pic="ras_pic" in kinds,
                         ras_line="ras_line" in kinds,
@@ -242,14 +289,14 @@ def shown_sequence(scheduler, camera_offset, camera_period):
     return shown
 
 
-def timeline_loses_nothing(name, camera_period, line_time, v_total, v_active):
+def timeline_loses_nothing(name, camera_period, line_time, v_total, v_active, read_lag=0):
     global failures
     raster_period = line_time * v_total
     pictures = 40
     worst = ""
     for step in range(24):
         offset = 1 + step * camera_period // 24
-        scheduler = run_timeline(camera_period, offset, line_time, v_total, v_active, pictures)
+        scheduler = run_timeline(camera_period, offset, line_time, v_total, v_active, pictures, read_lag)
         slips = scheduler.cams[0].slips
         shown = shown_sequence(scheduler, offset, camera_period)
         nearest = [a if phase < 32 else b for a, b, phase in shown]
@@ -274,6 +321,9 @@ print("camera against raster")
 line_time = 4267
 timeline_loses_nothing("30 Hz camera on its own raster rate", line_time * 1125, line_time, 1125, 1080)
 timeline_loses_nothing("25 Hz camera on a 30 Hz raster", line_time * 1125 * 6 // 5, line_time, 1125, 1080)
+timeline_loses_nothing("camera at the raster's rate, 12 blanking lines", 372 * 60, 372, 60, 48)
+timeline_loses_nothing("camera at the raster's rate, V_TOTAL 33", 372 * 33, 372, 33, 20)
+timeline_loses_nothing("camera at the raster's rate, reads ending 3 lines past E", 372 * 36, 372, 36, 24, read_lag=3)
 
 if failures:
     print(f"MODEL FAIL ({failures} failed)")
