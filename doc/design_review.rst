@@ -20,6 +20,12 @@ architecture and was not given a review read of its own. The same holds for
 the write engine's change for timing (Guntur-FRC plan, section Sizes and
 floorplan), which selects the camera's ring base one stage earlier.
 
+The read scheduler was changed after the RTL freeze for SCH-3 to SCH-5, faults
+found by running the RTL. The change for SCH-4 lets the reader follow a
+picture that is still being written, which changes the pair choice of the plan
+(Guntur-FRC plan, section Ring ownership and phase). It has not had a review
+read of its own.
+
 .. list-table::
    :header-rows: 1
 
@@ -94,8 +100,9 @@ floorplan), which selects the camera's ring base one stage earlier.
      - The overtaking test checked only the bottom of the picture, so the
        writer could overwrite the top of picture A before it was read
      - high
-     - the reader must also be at least 16 lines into its active lines, a
-       reader in vertical blanking counts as line 0
+     - the reader must also be at least 16 lines into its active lines.
+       Before its first line it counts as line 0, and from E on as E until
+       the synthesizer has finished (SCH-5).
      - bench run ``test=drift`` (passes)
    * - R2-2
      - A camera at the raster's own rate could lose every third picture
@@ -123,6 +130,46 @@ floorplan), which selects the camera's ring base one stage earlier.
        ``scan_en`` free, so functional crossings between trees are checked
        for hold on ``test_clk`` at both corners
      - sign-off timing in ``shift`` at the fast corner (not run)
+   * - SCH-3
+     - HD cameras on an interlaced raster of 40 active and 50 total lines
+       (E = 45). A camera picture starts with no free slot at reader line 23
+       of the first field. The overtaking test passes, the writer rewrites
+       picture lines 0 and 1 of slot A before the second field starts, and
+       raster line 25 shows picture line 1 of the new picture.
+     - medium
+     - slot A is taken by the overtaking test only when ``CTRL.SD`` equals
+       ``CTRL.INTERLACED``, and otherwise only once the reader is done with
+       it. Such a camera slips instead.
+     - bench run ``test=mode_switch``, last phase: HD cameras on an interlaced
+       raster of 56 and 64 lines, starting at raster line 16 (passes; failed
+       with ``no pair of complete pictures explains camera 0 picture line 1``
+       before the fix)
+   * - SCH-4
+     - A camera at the raster's own rate on a raster of 48 active and 60 total
+       lines. Its picture starts 13.5 lines after the raster's picture toggle
+       and completes 1.5 lines after the output picture start, so the pair is
+       the two older pictures. At its next start no slot is free and the
+       reader is at line 12 to 14, so every second picture slips.
+     - high
+     - with a matched scan the writer's picture joins the pair choice when the
+       writer is at least 16 output lines ahead of the reader at the top and
+       at the bottom. A camera at the raster's rate then never slips when
+       ``V_TOTAL`` is at least 33.
+     - bench run ``test=drift``, last phase: 24 active and 36 total lines,
+       cameras 0 and 1 starting on raster lines 12 and 13 (passes; each
+       slipped one picture before the fix), and the reference model's
+       timelines
+   * - SCH-5
+     - Reads slowed to 300 to 900 core cycles, with ``arready`` high one cycle
+       in five, so the synthesizer finishes after raster line E. A camera
+       picture starts at reader line E with no free slot. The reader counts as
+       line 0, slot A fails the overtaking test and the picture slips.
+     - high
+     - the reader counts as line E from E on until the synthesizer has
+       finished
+     - bench run ``test=drift``, last phase: cameras 2 and 3 starting on raster
+       line 24 (E) with those reads (passes; each slipped one picture before
+       the fix)
    * - AHB-1
      - ``CTRL.SD`` is set and ``hresetn`` alone falls while a mux is switching
        to SD. The select returns to HD at once, inside the 32-cycle hold. If

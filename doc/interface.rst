@@ -196,10 +196,15 @@ looks for again after ``CTRL.ENABLE`` is cleared.
 Picture content
 ---------------
 
-For every output picture and camera the scheduler picks two complete
-pictures, A (older) and B (newer), and a phase p from 0 to 63, and keeps them
-for the whole output picture. How they are picked is specified in the plan
-(Guntur-FRC plan, section Ring ownership and phase).
+For every output picture and camera the scheduler picks two pictures,
+A (older) and B (newer), and a phase p from 0 to 63, and keeps them for the
+whole output picture. Both are complete, except that when the cameras' scan
+matches the raster's (``CTRL.SD`` equal to ``CTRL.INTERLACED``) B can be the
+picture still being written, if it is far enough ahead of the output to be
+written before each of its lines is read. Every line shown then comes from
+the pair's own pictures. How they are picked is specified in the plan
+(Guntur-FRC plan, section Ring ownership and phase). With a matched scan a
+camera at the raster's own rate never slips when ``V_TOTAL`` is at least 33.
 
 Each line is cut into segments of W pixels (W = 8), from the left. For
 segment s of line j the detector sums the absolute differences of the W luma

@@ -325,8 +325,13 @@ For the output raster:
   from 0 at the first one after ``ras_pic``. The reader is active while that
   line is below ``E``, where ``E`` = ``V_ACTIVE`` (progressive) or
   ``V_TOTAL`` / 2 + ``V_ACTIVE`` / 2 (interlaced). Before the first line the
-  reader counts as being at line 0. From ``E`` on, once the synthesizer has
-  finished the picture, the reader is done with its slot A.
+  reader counts as being at line 0. From ``E`` on it counts as being at line
+  ``E`` until the synthesizer has finished the picture, and then it is done
+  with its slot A.
+
+The cameras' scan matches the raster's when ``CTRL.SD`` equals
+``CTRL.INTERLACED``, because an SD camera is interlaced and an HD camera
+progressive. The modes of the requirements have a matched scan.
 
 Each camera has three slots, each with a stamp and a complete flag. The
 reader holds a pair (A, B) for each camera for a whole output picture, or no
@@ -340,20 +345,36 @@ finished the previous picture (otherwise the pulse is missed and the next one
 is used). ``T_out`` is ``now`` at that pulse. For each camera, with
 ``D`` = 32 x ``L_out``:
 
-1. Age of each complete slot (not the writer's): a = ``T_out`` - stamp.
-   The display age is a_S = 2 x ``P_cam`` - ``D``.
-2. Sort the complete slots by age, oldest first. The pair is the adjacent
+1. The usable slots are the complete slots and, with a matched scan, the
+   writer's slot when the writer is far enough ahead of the reader for the
+   whole picture. With w = ``T_out`` minus the writer's stamp, that is when
+   w >= 16 x ``L_out`` (the top) and ``A_cam`` - w <= (``E`` - 16) x
+   ``L_out`` (the bottom, negative for ``E`` under 16). A camera with no
+   ``A_cam`` measured has no usable writer's slot.
+2. Age of each usable slot: a = ``T_out`` - stamp. The display age is
+   a_S = 2 x ``P_cam`` - ``D``.
+3. Sort the usable slots by age, oldest first. The pair is the adjacent
    pair (A, B) with a_A >= a_S > a_B. If none straddles, the pair is the two
-   newest complete slots. With fewer than two complete slots there is no pair,
+   newest usable slots. With fewer than two usable slots there is no pair,
    and the camera is black for this picture.
-3. p = floor(64 x (a_A - a_S) / (a_A - a_B)), 0 if a_A < a_S, and 63 if
+4. p = floor(64 x (a_A - a_S) / (a_A - a_B)), 0 if a_A < a_S, and 63 if
    it would exceed 63.
 
-A reader that counted as being at line 0 from ``E`` on would make a camera
-at the raster's own rate lose every second picture whenever its picture start
-falls in the raster's vertical blanking, because slot A then fails the
-overtaking test although it has been read. The reference model showed this in
-9 of 225 start phases.
+The reader follows the writer so that a camera at the raster's own rate does
+not slip when the vertical blanking is short. If the camera's newest picture
+is still being written at ``T_out`` and may not be used, the pair is the two
+older pictures. At the camera's next start the third slot then holds the
+newest complete picture, so no slot is free, and the reader is only about
+``V_TOTAL`` - w - 1 lines into its picture. With 12 blanking lines that is
+under 16 lines for some start phases, and every second picture would slip.
+The overtaking test covers w up to ``V_TOTAL`` - 17 lines and following covers
+w from 16 lines, so a camera at the raster's rate never slips when
+``V_TOTAL`` is at least 33. The reference model's timeline tests cover 12
+blanking lines and ``V_TOTAL`` 33.
+
+A followed picture that then fails (a lost word, or a picture start before
+its end) is shown as it stands, because the pair is kept for the whole output
+picture.
 
 Taking ``D`` off the two-period trail makes the newer complete pair win when a
 camera runs at the raster's own rate, because the pair then never waits on a
@@ -370,16 +391,39 @@ new slot is chosen as follows.
    complete slot. Take an incomplete candidate first (lowest index), else the
    oldest complete one.
 2. With no candidate, the reader's slot A is taken at once if the reader is
-   done with it. Otherwise it is taken only if both tests pass:
-   the reader line is at least 16, and ``A_cam`` >= (``E`` - reader line +
-   16) x ``L_out``, the reader's remaining time with a margin of 16 lines.
-   ``A_cam`` is the last measured value, and a camera with no measurement
-   fails the test.
+   done with it. Otherwise, and only with a matched scan, it is taken only if
+   both tests pass: the reader line is at least 16, and ``A_cam`` >=
+   (``E`` - reader line + 16) x ``L_out``, the reader's remaining time with a
+   margin of 16 lines. ``A_cam`` is the last measured value, and a camera with
+   no measurement fails the test.
 3. Otherwise the picture is dropped (a slip, counted), and the writer holds no
    slot until the next picture start.
 
 The chosen slot loses its complete flag and takes the new stamp. The
 decision is offered to the write engine with ``sch_wr_valid``.
+
+With a matched scan the writer and the reader move through a picture in the
+same order, and for a camera that is uniformly faster or slower than the
+raster the gap between a line's write and its last read changes in one
+direction only, so the two tests at the top and the bottom bound it. With a
+scan that does not match one side comes back to the top: an interlaced raster
+reads picture lines 1, 3, 5 again in its second field, and an SD camera writes
+its second field from the top. An HD camera on an interlaced raster that
+overtakes at reader line 16 can rewrite lines of slot A before the second
+field reads them. Such a camera therefore slips whenever no slot is free and
+the reader is not done.
+
+A reader past ``E`` that is still reading counts as ``E``, not as line 0. At
+line 0 slot A fails the overtaking test although nearly all of it has been
+read, and a camera at the raster's rate whose start falls in the vertical
+blanking would slip every second picture while reads are slow.
+
+The engine makes its decisions one at a time. By its state sequence each
+camera's pair and phase take at most 41 core cycles and each writer decision
+18, so four pairs and then four starts take 237 cycles, and up to 18 more when
+a writer decision is already under way at the output picture start.
+The product (``E`` - 16) x ``L_out`` is formed in the background, one bit a
+cycle, and is shared by the four cameras.
 
 Picture done
 ~~~~~~~~~~~~
