@@ -494,6 +494,7 @@ module guntur_frc (
     .rst_n           (rst_core_n),
     .port_rst_n      (rst_core_edge_n),
     .cfg_enable      (cfg_enable),
+    .cfg_sd          (cfg_sd),
     .cfg_interlaced  (cfg_interlaced),
     .cfg_cam_base    (cfg_cam_base),
     .cfg_cam_lines   (cfg_cam_lines),
