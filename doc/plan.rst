@@ -54,9 +54,15 @@ Each reset is synchronized in its own tree (asynchronous assert, release two
 cycles later). In test mode the synchronizers are bypassed and the port drives
 the reset directly. The AXI4 protocol state has a reset of its own, asserted
 while both ``core_rst_n`` and ``hresetn`` are low and synchronized to the core
-tree. Inside the AXI4 master the protocol flops see a core reset alone only
-through a synchronized copy, because an asynchronous clear that lands near a
-clock edge could load one protocol register and not another.
+tree. The protocol flops see a core reset alone only through a copy of
+``core_rst_n`` taken on a core clock edge by a second synchronizer, because an
+asynchronous clear that lands near a clock edge could load one protocol
+register and not another. The flops that the AXI4 master reads (the write
+engine's burst request and beat packer, the prefetch's read request and burst
+count, the staging read request and the core configuration) are cleared by
+that copy too, two cycles after the pin falls. The rest of the core tree
+leaves reset only when both synchronizers have released, so none of those
+flops is still held while the logic that drives it runs.
 
 Three sign-off modes are closed on one layout: ``hd`` (main), ``sd`` and
 ``shift``. Place and route uses one merged SDC with all clocks, the HD and SD

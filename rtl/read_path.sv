@@ -83,6 +83,7 @@ module read_path
   read_scheduler u_scheduler (
     .clk             (clk),
     .rst_n           (rst_n),
+    .port_rst_n      (port_rst_n),
     .cfg_enable      (cfg_enable),
     .cfg_sd          (cfg_sd),
     .cfg_interlaced  (cfg_interlaced),

@@ -5,6 +5,7 @@ module read_scheduler
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         cfg_enable,
   input  logic         cfg_sd,
   input  logic         cfg_interlaced,
@@ -933,6 +934,15 @@ module read_scheduler
     end
   end
 
+  // Bank request, on the port reset, because the staging fill's ready follows it into the AXI4 master's read beats
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      rd_req <= 1'b0;
+    end else begin
+      rd_req <= issue && !line_black[issue_cam];
+    end
+  end
+
   // Slot metadata, two stages behind the bank request
   logic       meta_valid [2];
   logic [1:0] meta_cam [2];
@@ -957,7 +967,6 @@ module read_scheduler
       turn_wait <= '0;
       second_slot <= 1'b0;
       turn_cam <= '0;
-      rd_req <= 1'b0;
       rd_addr <= '0;
       for (int c = 0; c < CAMS; c++) begin
         line_index[c] <= '0;
@@ -1003,7 +1012,6 @@ module read_scheduler
       end
 
       // Bank request and slot fields
-      rd_req <= issue && !line_black[issue_cam];
       rd_addr <= {issue_cam, read_pointer[issue_cam]};
       meta_valid[0] <= issue;
       meta_cam[0] <= issue_cam;

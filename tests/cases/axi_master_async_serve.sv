@@ -1,9 +1,10 @@
-// AXI4 master port
+// AXI4 master with serve cleared by the core reset, a bad case for the reset path check
 
 module axi_master (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         proto_rst_n,
+  input  logic         core_run,
   input  logic [21:0]  cfg_axi_attr,
 
   input  logic         aw_req_valid,
@@ -80,16 +81,6 @@ module axi_master (
   assign m_axi_arsize = 3'd4;
   assign m_axi_arburst = 2'b01;
 
-  // Core reset as seen by the protocol state
-  logic core_run;
-
-  sync_bit u_core_sync (
-    .clk   (clk),
-    .rst_n (proto_rst_n),
-    .d     (rst_n),
-    .q     (core_run)
-  );
-
   // Open is low from a core reset until every owed transfer has finished, so
   // the port never takes a new request while stale ones are in the fabric.
   logic open;
@@ -103,16 +94,30 @@ module axi_master (
     end
   end
 
-  // Serve follows open but drops at once with the core reset, so that the
-  // reset write engine and prefetch never meet a request, beat or response
-  // while the synchronized copy still lags.
+  // Serve follows open on the protocol reset, so the protocol flops see a core
+  // reset only through core_run. Gate the handshakes with core_run as well,
+  // because it falls before the write engine and prefetch can leave a short reset.
   logic serve;
+  logic serve_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       serve <= 1'b0;
     end else begin
       serve <= core_run && open;
+    end
+  end
+
+  assign serve_now = serve && core_run;
+
+  // Pass responses to the core side from a flop that clears with the core reset
+  logic core_serve;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_serve <= 1'b0;
+    end else begin
+      core_serve <= serve_now;
     end
   end
 
@@ -133,7 +138,7 @@ module axi_master (
   // Write address
   logic aw_take;
 
-  assign aw_req_ready = serve && !m_axi_awvalid && (wq_used < 4'd8);
+  assign aw_req_ready = serve_now && !m_axi_awvalid && (wq_used < 4'd8);
   assign aw_take = aw_req_valid && aw_req_ready;
 
   always_ff @(posedge clk or negedge proto_rst_n) begin
@@ -169,8 +174,8 @@ module axi_master (
   logic         w_in_take;
   logic         w_out_free;
 
-  assign w_req_ready = serve && !w_skid_valid;
-  assign w_in_valid = open ? (serve && w_req_valid) : !wq_w_empty;
+  assign w_req_ready = serve_now && !w_skid_valid;
+  assign w_in_valid = open ? (serve_now && w_req_valid) : !wq_w_empty;
   assign w_in_data = open ? w_req_data : 128'd0;
   assign w_in_strb = open ? w_req_strb : 16'd0;
   assign w_in_last = (w_beat == wq_len[wq_w_rd[2:0]]);
@@ -192,9 +197,9 @@ module axi_master (
       end
 
       // Check the write engine against the burst lengths
-      assert (!(serve && w_req_valid && wq_w_empty))
+      assert (!(serve_now && w_req_valid && wq_w_empty))
         else $error("write beat before its burst request");
-      assert (!(serve && w_in_take && (w_req_last != w_in_last)))
+      assert (!(serve_now && w_in_take && (w_req_last != w_in_last)))
         else $error("write engine last beat disagrees with the burst length");
     end
   end
@@ -215,7 +220,7 @@ module axi_master (
         m_axi_wvalid <= 1'b1;
         m_axi_wdata <= w_skid_data;
         // A beat still in the skid at a core reset was never presented, so it goes out empty
-        m_axi_wstrb <= serve ? w_skid_strb : 16'd0;
+        m_axi_wstrb <= serve_now ? w_skid_strb : 16'd0;
         m_axi_wlast <= w_skid_last;
         w_skid_valid <= 1'b0;
       end else if (w_in_take) begin
@@ -242,12 +247,18 @@ module axi_master (
   always_ff @(posedge clk or negedge proto_rst_n) begin
     if (!proto_rst_n) begin
       m_axi_bready <= 1'b0;
+    end else begin
+      m_axi_bready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       b_done <= 1'b0;
       b_err <= 1'b0;
     end else begin
-      m_axi_bready <= 1'b1;
-      b_done <= b_take && serve;
-      b_err <= b_take && serve && m_axi_bresp[1];
+      b_done <= b_take && serve_now && core_serve;
+      b_err <= b_take && serve_now && core_serve && m_axi_bresp[1];
     end
   end
 
@@ -287,7 +298,7 @@ module axi_master (
   // Read address
   logic ar_take;
 
-  assign ar_req_ready = serve && !m_axi_arvalid && !rq_full;
+  assign ar_req_ready = serve_now && !m_axi_arvalid && !rq_full;
   assign ar_take = ar_req_valid && ar_req_ready;
 
   always_ff @(posedge clk or negedge proto_rst_n) begin
@@ -362,8 +373,8 @@ module axi_master (
   logic         r_skid_next;
 
   assign r_out_free = !r_beat_valid || r_beat_ready;
-  assign r_keep = r_take && serve;
-  assign r_skid_next = serve && (r_skid_valid ? !r_out_free : (r_keep && !r_out_free));
+  assign r_keep = r_take && serve_now;
+  assign r_skid_next = serve_now && (r_skid_valid ? !r_out_free : (r_keep && !r_out_free));
 
   always_ff @(posedge clk or negedge proto_rst_n) begin
     if (!proto_rst_n) begin
@@ -373,9 +384,9 @@ module axi_master (
     end
   end
 
-  // Beats already taken belong to the consumer and go with the core reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Beats already taken belong to the consumer and go once core_run falls
+  always_ff @(posedge clk or negedge proto_rst_n) begin
+    if (!proto_rst_n) begin
       r_beat_valid <= 1'b0;
       r_beat_data <= 128'd0;
       r_beat_last <= 1'b0;
@@ -387,7 +398,7 @@ module axi_master (
     end else begin
       r_skid_valid <= r_skid_next;
 
-      if (!serve) begin
+      if (!serve_now) begin
         r_beat_valid <= 1'b0;
       end else if (r_out_free) begin
         if (r_skid_valid) begin
@@ -426,8 +437,8 @@ module axi_master (
   logic [31:0] b_fail_addr;
   logic [31:0] r_fail_addr;
 
-  assign b_fail = b_take && serve && m_axi_bresp[1];
-  assign r_fail = r_take && serve && r_end && (r_bad || m_axi_rresp[1]);
+  assign b_fail = b_take && serve_now && m_axi_bresp[1];
+  assign r_fail = r_take && serve_now && r_end && (r_bad || m_axi_rresp[1]);
 
   always_ff @(posedge clk or negedge proto_rst_n) begin
     if (!proto_rst_n) begin
