@@ -320,7 +320,8 @@ Measurements, for each camera:
 - ``t_start``, the stamp of the latest picture start, and ``P_cam``, the
   difference between the latest two picture starts (0 until there are two).
   ``P_cam`` is only updated when the earlier of the two pictures reached its
-  picture end with no capture reset since, because a start lost in a capture reset would double it and
+  picture end (a picture cut short by a lost word has none) with no capture
+  reset since, because a start lost in a capture reset would double it and
   move the display time back by a whole period.
 - ``A_cam``, the time from the latest picture start to its picture end, when
   that end has arrived (the writer's time to the bottom of a picture).
@@ -350,8 +351,10 @@ Output picture start
 
 An output picture begins at a ``ras_pic`` pulse, taken when the synthesizer has
 finished the previous picture (otherwise the pulse is missed and the next one
-is used). ``T_out`` is ``now`` at that pulse. For each camera, with
-``D`` = 32 x ``L_out``:
+is used). ``T_out`` is ``now`` at that pulse. The pairs are chosen one camera
+at a time within 200 core cycles of the pulse, each from its ring as it stands
+at its turn, and camera picture starts that arrive meanwhile are decided after
+them. For each camera, with ``D`` = 32 x ``L_out``:
 
 1. The usable slots are the complete slots and, with a matched scan, the
    writer's slot when the writer is far enough ahead of the reader for the
@@ -360,7 +363,7 @@ is used). ``T_out`` is ``now`` at that pulse. For each camera, with
    ``L_out`` (the bottom, negative for ``E`` under 16). A camera with no
    ``A_cam`` measured has no usable writer's slot.
 2. Age of each usable slot: a = ``T_out`` - stamp. The display age is
-   a_S = 2 x ``P_cam`` - ``D``.
+   a_S = 2 x ``P_cam`` - ``D``, a signed number.
 3. Sort the usable slots by age, oldest first. The pair is the adjacent
    pair (A, B) with a_A >= a_S > a_B. If none straddles, the pair is the two
    newest usable slots. With fewer than two usable slots there is no pair,
