@@ -90,12 +90,13 @@ module clock_reset (
 
   // Take the core reset on a clock edge as well, for the flops that the AXI4 protocol state reads.
   // Those flops change only on an edge, so the protocol flops never load a half-cleared request.
-  // The core tree waits for this copy before it leaves reset, so that no such flop is still held
-  // while the logic that drives it runs.
+  // Sample the synchronizer's output rather than the pin, so that a pulse shorter than a cycle,
+  // which clears the synchronizer at once, still reaches the copy. The core tree waits for this
+  // copy before it leaves reset, so that no such flop is still held while the logic that drives it runs.
   sync_bit u_core_run (
     .clk   (clk_core),
     .rst_n (rst_axi_n),
-    .d     (core_rst_n),
+    .d     (core_sync_n),
     .q     (core_run)
   );
 

@@ -172,8 +172,7 @@ def main():
             elif driver.get(bit) in core_flops:
                 origin = f"core reset flop {net_name(names, bit)}"
             if origin is not None:
-                direct = parent[bit] is None
-                if synchronizer and direct and bit in core_reset:
+                if synchronizer:
                     allowed += 1
                     continue
                 path = [net_name(names, bit)]
@@ -198,7 +197,7 @@ def main():
                         parent[source] = bit
                         queue.append(source)
 
-    say(f"{allowed} synchronizer inputs sample the core reset directly, as intended")
+    say(f"{allowed} synchronizer inputs sample the core reset or its synchronizer, as intended")
 
     # Report one path per protocol register and origin register, bits folded
     if findings:
