@@ -536,8 +536,10 @@ Resets
 The four resets ``core_rst_n``, ``cap_rst_n``, ``vo_rst_n`` and ``hresetn``
 are active low. Each is asserted asynchronously and released inside the block
 through a two-flop synchronizer in its own tree. The clocks of a domain must
-run for its release. The core and register trees leave reset two cycles of
-their clock after the pin rises. The capture and output trees leave it at most
+run for its release. The register tree leaves reset two cycles of
+``hclk`` after the pin rises, and the core tree four core cycles after it,
+because it also waits for the clocked copy of its reset that the AXI4
+protocol state sees. The capture and output trees leave it at most
 five cycles of the selected clock after the pin rises, because their
 glitch-free mux restarts the tree clock first. In normal operation
 the tree behind ``cap_rst_n`` or ``vo_rst_n`` gets no clock while that reset
@@ -551,7 +553,9 @@ Use this sequence at power-up:
    run.
 3. Release the resets in any order. ``core_rst_n`` and ``hresetn`` must have
    been low together at least once, because the AXI4 protocol state is
-   cleared only while both are asserted.
+   cleared only while both are asserted. That clears it at once, in the
+   middle of any burst, so assert both together only while the AXI4
+   interconnect is reset as well.
 4. Program the registers and set ``CTRL.ENABLE``.
 
 Any domain can later be reset alone, in mid-traffic, as the Guntur-FRC

@@ -58,8 +58,8 @@ must be released synchronously to ``hclk``, as the AMBA 3 AHB-Lite Protocol
 Specification requires of HRESETn (section Reset), and it has the same input
 delay as the other AHB-Lite inputs. The AHB-Lite port flops are released by
 ``hresetn`` itself, not through a synchronizer. Inside, each reset is released
-synchronously in its own domain, two cycles of that domain's clock after the
-port rises for the core and register trees. The capture and output trees are
+synchronously in its own domain, two ``hclk`` cycles after the port rises for
+the register tree and four core cycles after it for the core tree. The capture and output trees are
 released at most 5 cycles of the selected clock after the port rises, because
 their glitch-free mux restarts the tree clock first. Until then the logic
 behind the port is still in reset.
@@ -287,7 +287,10 @@ The data of a failed read is used as it is.
 A core reset alone keeps every presented request (AW, AR, W) on the port
 until it is accepted, completes every accepted write burst with zero-strobe
 beats, and accepts and discards every outstanding R beat and B response.
-During the reset and until that is done no new request is presented. Both
+The port sees the reset two core cycles after ``core_rst_n`` falls, so in
+those cycles a request made before the reset can still be presented and a
+beat or response can still be taken. From then until the owed transfers are
+done no new request is presented. Both
 sides of the port therefore count the same transfers, and after the reset the
 port starts from an empty state. A response that arrives in the first cycle
 after the reset is handled in the same way.

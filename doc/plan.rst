@@ -62,7 +62,12 @@ engine's burst request and beat packer, the prefetch's read request and burst
 count, the staging read request and the core configuration) are cleared by
 that copy too, two cycles after the pin falls. The rest of the core tree
 leaves reset only when both synchronizers have released, so none of those
-flops is still held while the logic that drives it runs.
+flops is still held while the logic that drives it runs. A request made
+before the reset can therefore still be taken in its first two cycles. The
+master then keeps every presented request until its handshake, sends the
+owed W beats of accepted bursts itself with zero strobes, and takes and
+discards the R beats and B responses still owed before it serves a new
+request (Guntur-FRC interface, section AXI4 master).
 
 Three sign-off modes are closed on one layout: ``hd`` (main), ``sd`` and
 ``shift``. Place and route uses one merged SDC with all clocks, the HD and SD
@@ -437,7 +442,7 @@ blanking would slip every second picture while reads are slow.
 
 The engine makes its decisions one at a time. By its state sequence each
 camera's pair and phase take at most 41 core cycles and each writer decision
-18, so four pairs and then four starts take 237 cycles, and up to 18 more when
+18, so four pairs and then four starts take about 240 cycles, and up to 18 more when
 a writer decision is already under way at the output picture start.
 The product (``E`` - 16) x ``L_out`` is formed in the background, one bit a
 cycle, and is shared by the four cameras.
