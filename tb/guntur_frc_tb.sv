@@ -1215,6 +1215,33 @@ module guntur_frc_tb;
         stop_all("AXI port never returned to an empty state after the core reset");
     end
     wait_shown(1, 8);
+
+    // Pulse the core reset for 2 ns between two core clock edges, in traffic
+    note("core_rst_n pulsed for 2 ns between clock edges");
+    @(posedge core_clk);
+    #2;
+    core_rst_n = 1'b0;
+    for (int cam = 0; cam < CAMS; cam++) begin
+      abandon_all(cam);
+      set_gate(cam, GATE_BLOCKED);
+      if (lenient_until[cam] < $realtime + picture_ns())
+        lenient_until[cam] = $realtime + picture_ns();
+      order_reset_at[cam] = $realtime;
+    end
+    #2;
+    core_rst_n = 1'b1;
+    for (int cam = 0; cam < CAMS; cam++)
+      set_gate(cam, GATE_MAYBE);
+    #2000;
+    for (int cam = 0; cam < CAMS; cam++)
+      set_gate(cam, GATE_SURE);
+    deadline = $realtime + 100000.0;
+    while (u_memory.recovering) begin
+      #100;
+      if ($realtime > deadline)
+        stop_all("AXI port never returned to an empty state after the short core reset");
+    end
+    wait_shown(1, 8);
     final_checks(2, 1'b0, 1'b0);
   endtask
 
