@@ -238,6 +238,34 @@ module read_scheduler
     end
   end
 
+  // Trail shortening per camera, D = max(32, E + 18 - A_cam / L_out) x L_out
+  // A camera whose active time is more than 16 lines short of E completes each picture late in the raster's
+  // picture, so the overtaking test needs the reader further down than 32 lines past the next start. Raising D
+  // that far keeps the newest picture in the pair instead, and a camera at the raster's rate never slips.
+  // E + 18 lines is (E - 16) + 34 lines. The difference and the choice are registered in two steps.
+  logic signed [SPAN_W-1:0] lead_span;
+  logic signed [SPAN_W-1:0] trail_floor;
+  logic signed [SPAN_W-1:0] trail_want [CAMS];
+  logic signed [SPAN_W-1:0] trail [CAMS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_span <= '0;
+      trail_floor <= '0;
+      for (int c = 0; c < CAMS; c++) begin
+        trail_want[c] <= '0;
+        trail[c] <= '0;
+      end
+    end else begin
+      lead_span <= follow_span + (SPAN_W'(line_time) <<< 5) + (SPAN_W'(line_time) <<< 1);
+      trail_floor <= SPAN_W'(line_time) * SPAN_W'(TRAIL_SHORTEN_LINES);
+      for (int c = 0; c < CAMS; c++) begin
+        trail_want[c] <= lead_span - SPAN_W'(active_time[c]);
+        trail[c] <= (active_known[c] && trail_want[c] > trail_floor) ? trail_want[c] : trail_floor;
+      end
+    end
+  end
+
   // Ring state per camera
   logic [31:0] stamp [CAMS][3];
   logic [2:0]  complete [CAMS];
@@ -509,7 +537,7 @@ module read_scheduler
             5'd0: begin
               follow_slot <= '0;
               alu_x <= TIME_W'(period[engine_cam]) <<< 1;
-              alu_y <= TIME_W'(line_time) * TIME_W'(TRAIL_SHORTEN_LINES);
+              alu_y <= TIME_W'(trail[engine_cam]);
             end
             5'd1: begin
               alu_x <= TIME_W'(out_time);
