@@ -23,8 +23,11 @@ floorplan), which selects the camera's ring base one stage earlier.
 The read scheduler was changed after the RTL freeze for SCH-3 to SCH-5, faults
 found by running the RTL. The change for SCH-4 lets the reader follow a
 picture that is still being written, which changes the pair choice of the plan
-(Guntur-FRC plan, section Ring ownership and phase). It has not had a review
-read of its own.
+(Guntur-FRC plan, section Ring ownership and phase). The write engine was
+changed for WE-1 and the reset of the AXI4 port's flops for RST-1, which
+change the plan's rules for a camera picture start and for a core reset. Each
+change got a review read of its own, given only the requirements and the
+changed plan. Their findings are SCH-6 to SCH-10 and RST-2 to RST-6.
 
 .. list-table::
    :header-rows: 1
@@ -153,8 +156,8 @@ read of its own.
      - high
      - with a matched scan the writer's picture joins the pair choice when the
        writer is at least 16 output lines ahead of the reader at the top and
-       at the bottom. A camera at the raster's rate then never slips when
-       ``V_TOTAL`` is at least 33.
+       at the bottom. With SCH-6, a camera at the raster's rate then never
+       slips when ``V_TOTAL`` is at least 34 (SCH-10).
      - bench run ``test=drift``, last phase: 24 active and 36 total lines,
        cameras 0 and 1 starting on raster lines 12 and 13 (passes; each
        slipped one picture before the fix), and the reference model's
@@ -170,6 +173,138 @@ read of its own.
      - bench run ``test=drift``, last phase: cameras 2 and 3 starting on raster
        line 24 (E) with those reads (passes; each slipped one picture before
        the fix)
+   * - SCH-6
+     - A 1080p30 raster of 1092 total lines (12 blanking) and a standard
+       1080p30 camera of 1125 lines at the same picture rate, so A_cam is
+       1048 raster lines. For a writer age of 1043 to 1060 lines at the
+       output picture start the newest complete picture is younger than the
+       display age, so the pair is the two older pictures. At the next start
+       no slot is free and the overtaking test needs reader line 48, so one
+       picture in three slips over part of the camera's phase drift.
+     - high
+     - the trail is shortened by D = max(32, E + 18 - A_cam / L_out) lines
+       per camera instead of 32, so the newest picture stays in the pair
+       wherever the overtaking test would fail
+     - bench run ``test=drift``, phase with a camera of short active time at
+       the raster's rate, and the reference model's tests
+   * - SCH-7
+     - A camera changes from 1080p25 to 1080p30 timing without a capture
+       reset. At its first 30 Hz start A_cam still holds the 25 Hz value, the
+       overtaking test passes at reader line 16, and the faster writer
+       rewrites lines of slot A before their last read (16 of 120 start
+       phases in the review's model).
+     - medium
+     - open. A_cam is measured again at the end of that picture, so one
+       picture can tear. Treating A_cam as unmeasured after a change of the
+       camera's line length would close it.
+     - not covered
+   * - SCH-8
+     - A camera whose scan does not match the raster's (a 1080p30 camera on a
+       1080i30 raster, or a 576i camera on a 576p raster) at the raster's
+       rate slips every second picture in most start phases (381 of 400 and
+       177 of 200 in the review's model).
+     - medium
+     - open by design. The modes of the requirements have a matched scan,
+       and the plan states that such a camera slips whenever no slot is free
+       and the reader is not done. Overtaking tests for the two mismatched
+       cases would about halve the slips.
+     - reference model tests; bench run ``test=mode_switch`` checks that such
+       a camera does not tear
+   * - SCH-9
+     - A 576i camera at the raster's rate is followed (writer age 593 to 601
+       lines) and is then cut short, or loses a word, in its last lines. The
+       last lines of B are shown from the older picture that the slot held.
+     - medium
+     - open. The plan states that a followed picture that fails is shown as
+       it stands. Taking the lines below the writer's last complete line from
+       A would close it.
+     - not covered
+   * - SCH-10
+     - The plan claimed that a camera at the raster's rate never slips from
+       ``V_TOTAL`` 33 on. A_cam runs from the first SAV to the picture end,
+       a little less than E lines, so the overtaking test needs reader line
+       17 while following starts at a writer age of 16 lines, and with
+       ``V_TOTAL`` 33 a writer age of 15 to 16 lines slips.
+     - low
+     - the plan and the interface specification give 34
+     - the reference model's tests
+   * - WE-1
+     - A camera picture start next to the output picture start, or four
+       genlocked starts in one cycle. The scheduler computes the four pairs
+       first, the write engine drops the start marker after 31 cycles without
+       a decision, and the scheduler then commits its decision into a
+       complete slot: the picture is neither written nor counted, and the
+       slot is lost.
+     - high
+     - the marker waits for its decision with no limit, since every marker
+       follows its own picture start and the scheduler decides every start
+       within about 260 cycles
+     - bench run ``test=motion``, last phase: four genlocked cameras whose
+       starts reach the core in one cycle, 8 cycles after the raster's
+       picture toggle (passes; no picture was written or counted before the
+       fix), with a bench assertion that no start waits 511 cycles
+   * - RST-1
+     - ``core_rst_n`` falls alone in a cycle in which the AXI4 master takes a
+       request or a beat. The request and handshake flops on the core reset
+       clear asynchronously, and protocol flops that load from them through
+       logic can load on one side of the edge and not on the other (an AR
+       with no read-queue entry, or AWLEN and the W beat count out of step).
+     - high
+     - every flop that the master reads is cleared by a copy of the core
+       reset taken on a clock edge, which the master also sees, and the core
+       tree leaves reset with that copy
+     - ``make check-reset-paths``: no protocol flop has a combinational path
+       from the core reset or a flop on it (passes; 1389 paths before the
+       fix, and its bad case, the master with ``serve`` on the core reset,
+       is rejected)
+   * - RST-2
+     - A ``core_rst_n`` pulse of 3 ns between two core clock edges. The core
+       synchronizer clears at once, but a copy that samples the pin misses
+       the pulse, so the beat packer and request flops keep their state
+       while the write engine restarts, and beats no longer match AWLEN.
+     - high
+     - the copy samples the core synchronizer's output, not the pin
+     - bench run ``test=reset_core``, last phase: a 2 ns pulse between edges
+       in traffic (passes; failed with ``new AW request presented during core
+       reset recovery`` and the master's burst length assertion with the
+       copy on the pin)
+   * - RST-3
+     - The plan did not say what the protocol flops do with the copy of the
+       core reset. If they cleared, ARVALID would fall without a handshake;
+       if not, the cleared beat packer would leave owed W beats without a
+       source.
+     - high
+     - the plan now states the drain: every presented request is held until
+       its handshake, owed W beats go out with zero strobes from the master,
+       and owed R beats and B responses are taken and discarded
+     - bench run ``test=reset_core`` (passes)
+   * - RST-4
+     - For two core cycles after ``core_rst_n`` falls the master can still
+       present a request that was made before the reset and take a beat or
+       response for logic that is already in reset.
+     - medium
+     - none in the RTL, because the protocol state must see the reset only
+       on a clock edge. The interface specification states the two cycles,
+       and what is taken then is handled as owed or discarded as stale.
+     - bench run ``test=reset_core`` (passes)
+   * - RST-5
+     - A capture reset falls between a picture start's toggle and its marker,
+       so the decision for that start has no marker; or a picture start cuts
+       the previous picture short and its done arrives after the new
+       decision.
+     - high (as reported)
+     - none needed. The scheduler withdraws a camera's decision at its next
+       picture start, so a later marker never takes it, and a done changes
+       the ring only while the writer holds the slot of the last decision
+       that the write engine took.
+     - bench runs ``test=reset_cap`` and ``test=motion`` (pass)
+   * - RST-6
+     - ``hresetn`` falls while ``core_rst_n`` is low, so the AXI4 protocol
+       state is cleared at once in the middle of a drain.
+     - low
+     - the integration notes ask that both be asserted together only while
+       the AXI4 interconnect is reset as well
+     - not covered
    * - AHB-1
      - ``CTRL.SD`` is set and ``hresetn`` alone falls while a mux is switching
        to SD. The select returns to HD at once, inside the 32-cycle hold. If
