@@ -107,10 +107,11 @@ set_input_delay {*}$registers -max 5.5 -add_delay [get_ports hresetn]
 set_input_delay {*}$registers -min 0.0 -add_delay [get_ports hresetn]
 # Removal is false only into the register tree's reset synchronizer, whose two stages absorb any arrival
 set_false_path -hold -from [get_ports hresetn] -to [get_pins {u_clock_reset.u_reg_reset.*/RESET_B}]
-# hresetn also reaches the AXI4 protocol reset synchronizer on core_clk, through an OR with core_rst_n. Its arrival
-# counts from the register clock's mean arrival, so this crossing is bounded at one hclk period plus the 5 ns reset bound
-# in place of the core_clk period, which would leave the pin 1.4 ns after its 5.5 ns budget.
-set_max_delay 15.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_pins {u_clock_reset.u_axi_reset.*/RESET_B}]
+# hresetn also reaches the AXI4 protocol reset synchronizer on core_clk, through an OR with core_rst_n, and in test mode,
+# where the synchronizers pass their input straight through, every protocol flop. Its arrival counts from the register
+# clock's mean arrival, so these paths are bounded at one hclk period plus the 5 ns reset bound in place of the core_clk
+# period, which would leave the pin 1.4 ns after its 5.5 ns budget.
+set_max_delay 15.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
 
 # Reset releases against the tester, as in the shift mode.
 # The shift mode times removal from each reset port at the test clock's mean arrival, and the synchronizers late on
