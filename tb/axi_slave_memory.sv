@@ -147,6 +147,7 @@ module axi_slave_memory
   bit ar_held = 1'b0;
   bit w_held = 1'b0;
   int reset_cycles = 0;
+  int reset_edges = 4;
   int both_reset_cycles = 0;
 
   // Next outputs
@@ -352,6 +353,7 @@ module axi_slave_memory
 
   // Note what the port holds when a core reset starts
   always @(negedge core_rst_n) begin
+    reset_edges = 0;
     if (hresetn) begin
       recovering = 1'b1;
       aw_held = awvalid;
@@ -406,6 +408,18 @@ module axi_slave_memory
         fail("AR request withdrawn or changed before arready");
       if (previous_wvalid && !previous_wready && (!wvalid || previous_w != {wdata, wstrb, wlast}))
         fail("W beat withdrawn or changed before wready");
+
+      // Count what the port presents in the two cycles before it sees the core reset as held. Its
+      // flops loaded at the second edge after core_rst_n falls are sampled here at the third.
+      if (reset_edges < 4)
+        reset_edges++;
+      if (recovering && reset_edges <= 3 && ((awvalid && !aw_held) || (arvalid && !ar_held) || (wvalid && !w_held))) begin
+        note($sformatf("presented at edge %0d after core_rst_n fell: AW %0d, AR %0d, W %0d", reset_edges,
+                       awvalid, arvalid, wvalid));
+        aw_held |= awvalid;
+        ar_held |= arvalid;
+        w_held |= wvalid;
+      end
 
       // Check that recovery from a core reset presents nothing new
       if (recovering) begin
