@@ -287,6 +287,9 @@ The data of a failed read is used as it is.
 A core reset alone keeps every presented request (AW, AR, W) on the port
 until it is accepted, completes every accepted write burst with zero-strobe
 beats, and accepts and discards every outstanding R beat and B response.
+Error responses among them are not counted. The core reset clears
+``AXI_ERR_COUNT`` and ``AXI_ERR_ADDR``, and this sets no bit in
+``IRQ_STATUS``.
 The port sees the reset two core cycles after ``core_rst_n`` falls, so in
 those cycles a request made before the reset can still be presented and a
 beat or response can still be taken. From then until the owed transfers are

@@ -72,6 +72,7 @@ module axi_slave_memory
   int inject_b_error = 0;
   int inject_r_error = 0;
   bit r_error_first_beat = 1'b0;
+  bit recovery_errors = 1'b0;
   logic [1:0] error_kind = 2'b10;
 
   // Rounds of held write responses. Each round holds B until eight bursts are outstanding, then for
@@ -94,6 +95,8 @@ module axi_slave_memory
   int read_bursts = 0;
   int zero_strobe_beats = 0;
   int discarded_after_reset = 0;
+  int errors_discarded = 0;
+  int late_read_errors = 0;
   int b_hold_hits = 0;
 
   // Memory in 16-byte beats
@@ -148,6 +151,7 @@ module axi_slave_memory
   bit w_held = 1'b0;
   int reset_cycles = 0;
   int reset_edges = 4;
+  int released_cycles = 0;
   int both_reset_cycles = 0;
 
   // Next outputs
@@ -353,6 +357,8 @@ module axi_slave_memory
 
   // Note what the port holds when a core reset starts
   always @(negedge core_rst_n) begin
+    // Follow AXI_ERR_COUNT, which the core reset clears
+    errors_answered = 0;
     reset_edges = 0;
     if (hresetn) begin
       recovering = 1'b1;
@@ -379,6 +385,10 @@ module axi_slave_memory
       reset_cycles++;
     else
       reset_cycles = 0;
+    if (core_rst_n)
+      released_cycles++;
+    else
+      released_cycles = 0;
 
     // Protocol state cleared by both resets
     if (both_reset_cycles >= 2) begin
@@ -479,7 +489,9 @@ module axi_slave_memory
         ar_held = 1'b0;
       end
       if (bvalid && bready) begin
-        if (bresp != 2'b00) begin
+        if (bresp != 2'b00 && recovering) begin
+          errors_discarded++;
+        end else if (bresp != 2'b00) begin
           errors_answered++;
           last_error_address = b_address_q[0];
         end
@@ -493,7 +505,12 @@ module axi_slave_memory
       end
       if (rvalid && rready) begin
         read_pixels += 8;
-        if (rresp != 2'b00) begin
+        if (rresp != 2'b00 && recovering) begin
+          errors_discarded++;
+          // Count a failed read that ends once the core tree has left reset, four cycles after the release
+          if (rlast && released_cycles >= 8)
+            late_read_errors++;
+        end else if (rresp != 2'b00) begin
           errors_answered++;
           last_error_address = r_address_q[0];
         end
@@ -576,6 +593,8 @@ module axi_slave_memory
         if (inject_b_error > 0 && !recovering && core_rst_n) begin
           next_bresp = error_kind;
           inject_b_error--;
+        end else if (recovery_errors && recovering) begin
+          next_bresp = error_kind;
         end
       end else begin
         next_bvalid = 1'b0;
@@ -599,6 +618,8 @@ module axi_slave_memory
             && core_rst_n) begin
           next_rresp = error_kind;
           inject_r_error--;
+        end else if (recovery_errors && recovering) begin
+          next_rresp = error_kind;
         end
       end else begin
         next_rvalid = 1'b0;

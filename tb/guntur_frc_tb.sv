@@ -1128,6 +1128,16 @@ module guntur_frc_tb;
     end
   endtask
 
+  // Check that error responses discarded after a core reset were not counted
+  task automatic expect_errors_discarded(string reset_name);
+    #1000;
+    note($sformatf("after the %s: %0d error responses discarded so far, %0d failed read bursts ended after a release",
+                   reset_name, u_memory.errors_discarded, u_memory.late_read_errors));
+    u_ahb.expect_value(REG_AXI_ERR_COUNT, 32'h0, 32'hFF, $sformatf("AXI_ERR_COUNT after the %s", reset_name));
+    u_ahb.expect_value(REG_AXI_ERR_ADDR, 32'h0, 32'hFFFF_FFFF, $sformatf("AXI_ERR_ADDR after the %s", reset_name));
+    u_ahb.expect_value(REG_IRQ_STATUS, 32'h0, 32'h10, $sformatf("IRQ_STATUS.AXI after the %s", reset_name));
+  endtask
+
   // Hold a write and a read burst part way, with requests waiting on AW and AR
   task automatic test_reset_core();
     realtime deadline;
@@ -1139,6 +1149,9 @@ module guntur_frc_tb;
     bring_up();
     u_memory.ready_low_percent = 10;
     u_memory.response_gap_percent = 10;
+
+    // Fail every response owed at a core reset
+    u_memory.recovery_errors = 1'b1;
     start_cameras();
     wait_shown(1, 8);
 
@@ -1214,6 +1227,9 @@ module guntur_frc_tb;
       if ($realtime > deadline)
         stop_all("AXI port never returned to an empty state after the core reset");
     end
+    if (u_memory.late_read_errors == 0)
+      fail("no failed read burst ended while the port recovered from the core reset");
+    expect_errors_discarded("core reset");
     wait_shown(1, 8);
 
     // Pulse the core reset for 2 ns between two core clock edges, in traffic
@@ -1241,6 +1257,7 @@ module guntur_frc_tb;
       if ($realtime > deadline)
         stop_all("AXI port never returned to an empty state after the short core reset");
     end
+    expect_errors_discarded("short core reset");
     wait_shown(1, 8);
     final_checks(2, 1'b0, 1'b0);
   endtask
