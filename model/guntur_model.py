@@ -9,6 +9,7 @@ PICTURE_START_BIT = 1 << 33
 
 OVERTAKE_MARGIN_LINES = 16
 TRAIL_SHORTEN_LINES = 32
+TRAIL_LEAD_LINES = 18
 TIME_MASK = (1 << 32) - 1
 
 
@@ -409,11 +410,18 @@ class Scheduler:
         bottom = (self.end_line - OVERTAKE_MARGIN_LINES) * self.line_time
         return lead >= top and camera.active_time - lead <= bottom
 
+    # Shorten the trail further for a camera whose active time is more than 16 lines short of E, because
+    # its next start would fail the overtaking test while the pair still missed its newest picture.
+    def trail(self, camera):
+        shortest = TRAIL_SHORTEN_LINES * self.line_time
+        if camera.active_time is None:
+            return shortest
+        return max(shortest, (self.end_line + TRAIL_LEAD_LINES) * self.line_time - camera.active_time)
+
     def output_start(self, now):
-        display_lines = TRAIL_SHORTEN_LINES * self.line_time
         self.reading = True
         for cam, camera in enumerate(self.cams):
-            display_age = 2 * camera.period - display_lines
+            display_age = 2 * camera.period - self.trail(camera)
             ages = {}
             for slot in range(3):
                 if camera.complete[slot] and slot != camera.writer:

@@ -233,11 +233,20 @@ check("next line is in step", lane.active_line(1), line_words(4, 1, 4))
 
 # Camera against raster timelines
 
-def run_timeline(camera_period, camera_offset, line_time, v_total, v_active, pictures, read_lag=0):
+class FixedTrailScheduler(model.Scheduler):
+    """A trail shortened by a fixed 32 lines for every camera."""
+
+    def trail(self, camera):
+        return model.TRAIL_SHORTEN_LINES * self.line_time
+
+
+def run_timeline(camera_period, camera_offset, line_time, v_total, v_active, pictures, read_lag=0,
+                 camera_total=None, scheduler_class=model.Scheduler):
     """Drive one camera and the raster and return the scheduler's log."""
-    scheduler = model.Scheduler(v_active=v_active, v_total=v_total)
+    scheduler = scheduler_class(v_active=v_active, v_total=v_total)
     read_time = (scheduler.end_line + 1 + read_lag) * line_time
-    active_time = (v_active - 1) * camera_period // v_total + camera_period // (2 * v_total)
+    camera_total = camera_total or v_total
+    active_time = (v_active - 1) * camera_period // camera_total + camera_period // (2 * camera_total)
     done_delay = 600
     events = []
     raster_end = camera_offset + pictures * camera_period
@@ -289,6 +298,84 @@ def shown_sequence(scheduler, camera_offset, camera_period):
     return shown
 
 
+# Reads lead the raster by up to this many lines, through the staging banks and output queues
+READ_AHEAD_LINES = 8
+
+
+def torn_lines(scheduler, camera_line, line_time):
+    """Count the pair pictures that are written while the reader reads them.
+
+    The reader reads raster line j of a picture between T_out + (j + 1 - READ_AHEAD_LINES) x L_out and
+    T_out + (j + 2) x L_out, and a camera writes its line j from its start + j x camera_line to half a
+    camera line later.
+    """
+    end_line = scheduler.end_line
+    ahead = READ_AHEAD_LINES * line_time
+    stamps = {}
+    showing = None
+    torn = 0
+    for entry in scheduler.log:
+        if entry[0] == "show":
+            showing = (entry[2], entry[3]) if entry[3] is not None else None
+            if showing:
+                for slot in showing[1]:
+                    start = stamps.get(slot)
+                    if start is not None and start <= showing[0] and any(
+                            start + j * camera_line + camera_line // 2 > showing[0] + (j + 1) * line_time - ahead
+                            for j in range(end_line)):
+                        torn += 1
+        elif entry[0] == "write":
+            start = entry[2]
+            stamps[entry[3]] = start
+            if showing and entry[3] in showing[1] and any(
+                    start + j * camera_line < showing[0] + (j + 2) * line_time for j in range(end_line)):
+                torn += 1
+    return torn
+
+
+def timeline_fault(camera_period, offset, line_time, v_total, v_active, pictures, read_lag=0,
+                   camera_total=None, scheduler_class=model.Scheduler):
+    """Return what went wrong for one start phase, or an empty string."""
+    scheduler = run_timeline(camera_period, offset, line_time, v_total, v_active, pictures, read_lag,
+                             camera_total, scheduler_class)
+    slips = scheduler.cams[0].slips
+    torn = torn_lines(scheduler, camera_period // (camera_total or v_total), line_time)
+    shown = shown_sequence(scheduler, offset, camera_period)
+    nearest = [a if phase < 32 else b for a, b, phase in shown]
+    in_order = all(later >= earlier for earlier, later in zip(nearest, nearest[1:]))
+    pairs_in_order = all(later[0] >= earlier[0] for earlier, later in zip(shown, shown[1:]))
+    settled = [a for a, b, phase in shown[4:-2]] + [b for a, b, phase in shown[4:-2]]
+    missing = [picture for picture in range(min(settled), max(settled) + 1)
+               if picture not in settled]
+    if slips or torn or not in_order or not pairs_in_order or missing:
+        return (f"offset {offset}: {slips} slips, {torn} torn, nearest in order {in_order}, "
+                f"missing pictures {missing[:4]}")
+    return ""
+
+
+def writer_offset(lag, camera_period, line_time, v_total, v_active):
+    """Camera start offset that puts the writer lag cycles into its picture at each output start."""
+    first_output = (v_total - 1 - v_active) * line_time
+    return (first_output - lag) % camera_period or camera_period
+
+
+def faulty_lags(lags, camera_period, line_time, v_total, v_active, pictures, read_lag=0,
+                camera_total=None, scheduler_class=model.Scheduler):
+    """Map each writer lag at the output start, in cycles, that loses or tears a picture to its fault."""
+    faulty = {}
+    for lag in lags:
+        offset = writer_offset(lag, camera_period, line_time, v_total, v_active)
+        fault = timeline_fault(camera_period, offset, line_time, v_total, v_active, pictures, read_lag,
+                               camera_total, scheduler_class)
+        if fault:
+            faulty[lag] = fault
+    return faulty
+
+
+def lag_span(lags, line_time):
+    return f"{min(lags) / line_time:.2f} to {max(lags) / line_time:.2f} lines"
+
+
 def timeline_loses_nothing(name, camera_period, line_time, v_total, v_active, read_lag=0):
     global failures
     raster_period = line_time * v_total
@@ -296,18 +383,8 @@ def timeline_loses_nothing(name, camera_period, line_time, v_total, v_active, re
     worst = ""
     for step in range(24):
         offset = 1 + step * camera_period // 24
-        scheduler = run_timeline(camera_period, offset, line_time, v_total, v_active, pictures, read_lag)
-        slips = scheduler.cams[0].slips
-        shown = shown_sequence(scheduler, offset, camera_period)
-        nearest = [a if phase < 32 else b for a, b, phase in shown]
-        in_order = all(later >= earlier for earlier, later in zip(nearest, nearest[1:]))
-        pairs_in_order = all(later[0] >= earlier[0] for earlier, later in zip(shown, shown[1:]))
-        settled = [a for a, b, phase in shown[4:-2]] + [b for a, b, phase in shown[4:-2]]
-        missing = [picture for picture in range(min(settled), max(settled) + 1)
-                   if picture not in settled]
-        if slips or not in_order or not pairs_in_order or missing:
-            worst = (f"offset {offset}: {slips} slips, nearest in order {in_order}, "
-                     f"missing pictures {missing[:4]}")
+        worst = timeline_fault(camera_period, offset, line_time, v_total, v_active, pictures, read_lag)
+        if worst:
             break
     if worst:
         failures += 1
@@ -317,13 +394,70 @@ def timeline_loses_nothing(name, camera_period, line_time, v_total, v_active, re
               f"raster period {raster_period} cycles)")
 
 
+def lags_fault_free(name, lags, *timeline, **options):
+    global failures
+    faulty = faulty_lags(lags, *timeline, **options)
+    line_time = timeline[1]
+    if faulty:
+        failures += 1
+        print(f"  FAIL {name}: writer {lag_span(faulty, line_time)} into its picture at T_out, "
+              f"first {next(iter(faulty.values()))}")
+    else:
+        print(f"  ok   {name} (writer {lag_span(lags, line_time)} into its picture at T_out, "
+              f"{len(lags)} phases)")
+
+
+def lags_faulty(name, lags, *timeline, **options):
+    global failures
+    faulty = faulty_lags(lags, *timeline, **options)
+    line_time = timeline[1]
+    if faulty:
+        print(f"  ok   {name} (writer {lag_span(faulty, line_time)} into its picture at T_out, "
+              f"first {next(iter(faulty.values()))})")
+    else:
+        failures += 1
+        print(f"  FAIL {name}: no phase lost or tore a picture")
+
+
 print("camera against raster")
 line_time = 4267
 timeline_loses_nothing("30 Hz camera on its own raster rate", line_time * 1125, line_time, 1125, 1080)
 timeline_loses_nothing("25 Hz camera on a 30 Hz raster", line_time * 1125 * 6 // 5, line_time, 1125, 1080)
 timeline_loses_nothing("camera at the raster's rate, 12 blanking lines", 372 * 60, 372, 60, 48)
-timeline_loses_nothing("camera at the raster's rate, V_TOTAL 33", 372 * 33, 372, 33, 20)
 timeline_loses_nothing("camera at the raster's rate, reads ending 3 lines past E", 372 * 36, 372, 36, 24, read_lag=3)
+
+# A 1125-line 1080p30 camera on a 1092-line raster at the same picture rate, A_cam about 1048 lines
+line_time = 4396
+timeline = (line_time * 1092, line_time, 1092, 1080, 8)
+lags = range(1036 * line_time, 1068 * line_time, line_time // 2)
+lags_faulty("1125-line camera on a 1092-line raster, 32-line trail: slips", lags, *timeline,
+          camera_total=1125, scheduler_class=FixedTrailScheduler)
+lags_fault_free("1125-line camera on a 1092-line raster", lags, *timeline, camera_total=1125)
+
+# Cameras at the raster's rate with 48 active lines in 100 and 120, E = 48 in V_TOTAL 60
+line_time = 372
+timeline = (line_time * 60, line_time, 60, 48, 12)
+lags = range(0, line_time * 60, line_time // 4)
+lags_faulty("A_cam 28.5 lines, 32-line trail: slips", lags, *timeline,
+          camera_total=100, scheduler_class=FixedTrailScheduler)
+lags_fault_free("A_cam 28.5 lines", lags, *timeline, camera_total=100)
+lags_fault_free("A_cam 23.7 lines", lags, *timeline, camera_total=120)
+
+# Bound on V_TOTAL - 33 lines against the difference between E and A_cam, either way
+lags_fault_free("A_cam 21.3 lines, 26.7 short of E", lags, *timeline, camera_total=134)
+lags_faulty("A_cam 20.9 lines, 27.1 short of E: slips", lags, *timeline, camera_total=136)
+timeline = (line_time * 34, line_time, 34, 20, 12)
+lags = range(0, line_time * 34, line_time // 4)
+lags_fault_free("raster's own line timing, V_TOTAL 34", lags, *timeline)
+lags_faulty("raster's own line timing, V_TOTAL 33: slips", range(0, line_time * 33, line_time // 4),
+          line_time * 33, line_time, 33, 20, 12)
+lags_fault_free("A_cam 20.7 lines, 0.7 past E", lags, *timeline, camera_total=32)
+lags_faulty("A_cam 22.1 lines, 2.1 past E: slips", lags, *timeline, camera_total=30)
+
+# Check the tear test itself, on a reader that follows a writer only 4 lines ahead
+model.OVERTAKE_MARGIN_LINES = 4
+lags_faulty("top margin of 4 lines: torn", lags, *timeline)
+model.OVERTAKE_MARGIN_LINES = 16
 
 if failures:
     print(f"MODEL FAIL ({failures} failed)")
