@@ -222,7 +222,8 @@ picture still being written, if it is far enough ahead of the output to be
 written before each of its lines is read. Every line shown then comes from
 the pair's own pictures. How they are picked is specified in the plan
 (Guntur-FRC plan, section Ring ownership and phase). With a matched scan a
-camera at the raster's own rate never slips when ``V_TOTAL`` is at least 33.
+camera at the raster's own rate with the raster's line timing never slips when
+``V_TOTAL`` is at least 34.
 
 Each line is cut into segments of W pixels (W = 8), from the left. For
 segment s of line j the detector sums the absolute differences of the W luma

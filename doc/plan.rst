@@ -359,7 +359,8 @@ finished the previous picture (otherwise the pulse is missed and the next one
 is used). ``T_out`` is ``now`` at that pulse. The pairs are chosen one camera
 at a time within 200 core cycles of the pulse, each from its ring as it stands
 at its turn, and camera picture starts that arrive meanwhile are decided after
-them. For each camera, with ``D`` = 32 x ``L_out``:
+them. For each camera, with ``D`` = max(32, ``E`` + 18 - ``A_cam`` / ``L_out``)
+x ``L_out``, or 32 x ``L_out`` while no ``A_cam`` has been measured:
 
 1. The usable slots are the complete slots and, with a matched scan, the
    writer's slot when the writer is far enough ahead of the reader for the
@@ -383,10 +384,15 @@ older pictures. At the camera's next start the third slot then holds the
 newest complete picture, so no slot is free, and the reader is only about
 ``V_TOTAL`` - w - 1 lines into its picture. With 12 blanking lines that is
 under 16 lines for some start phases, and every second picture would slip.
-The overtaking test covers w up to ``V_TOTAL`` - 17 lines and following covers
-w from 16 lines, so a camera at the raster's rate never slips when
-``V_TOTAL`` is at least 33. The reference model's timeline tests cover 12
-blanking lines and ``V_TOTAL`` 33.
+Following covers w from 16 lines, or from (16 + ``A_cam`` / ``L_out`` - ``E``)
+lines when ``A_cam`` is longer than ``E`` lines. Just below that, the reader
+is at line ``V_TOTAL`` - 17 at the next start. A camera at the raster's rate
+therefore never slips when ``A_cam`` differs from ``E`` x ``L_out`` by at most
+(``V_TOTAL`` - 33) x ``L_out`` either way. ``A_cam`` runs from the first SAV
+to the picture end and is about half a line short of ``E`` for a camera with
+the raster's line timing, so such a camera needs ``V_TOTAL`` of at least 34
+(with 33 it slips for w between 15 and 16 lines). The reference model's
+timeline tests sweep the start phase in quarter lines across both limits.
 
 A followed picture that then fails (a lost word, or a picture start before
 its end) is shown as it stands, because the pair is kept for the whole output
@@ -394,7 +400,14 @@ picture.
 
 Taking ``D`` off the two-period trail makes the newer complete pair win when a
 camera runs at the raster's own rate, because the pair then never waits on a
-picture that the writer has just started.
+picture that the writer has just started. The pair holds the camera's newest
+picture once w reaches ``P_cam`` - ``D``. Below that it holds the two older
+pictures, and the overtaking test at the camera's next start, ``P_cam`` - w
+later, needs the reader at line ``E`` + 16 - ``A_cam`` / ``L_out``. With ``D``
+fixed at 32 lines a camera whose active time is more than 16 lines short of
+``E`` fails that test for some start phases, and one picture in three slips
+(a 1125-line 1080p30 camera on a 1092-line raster, for w from 1043 to 1060
+lines). ``D`` therefore reaches past that line with about two lines of margin.
 
 Camera picture start
 ~~~~~~~~~~~~~~~~~~~~
@@ -445,7 +458,8 @@ camera's pair and phase take at most 41 core cycles and each writer decision
 18, so four pairs and then four starts take about 240 cycles, and up to 18 more when
 a writer decision is already under way at the output picture start.
 The product (``E`` - 16) x ``L_out`` is formed in the background, one bit a
-cycle, and is shared by the four cameras.
+cycle, and is shared by the four cameras. Each camera's ``D`` is derived from
+it and ``A_cam`` in two registered steps.
 
 Picture done
 ~~~~~~~~~~~~
