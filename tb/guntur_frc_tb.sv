@@ -856,6 +856,40 @@ module guntur_frc_tb;
     end
   endtask
 
+  // Cameras at the raster's picture rate with a short active time, 48 active lines in 100 of 84 samples
+  // against a raster of 48 active lines in 60 of 140. A_cam is then about 28.5 raster lines, 19.5 short
+  // of E. The cameras start on raster lines 32 to 35, where a trail of 32 lines leaves the newest
+  // picture out of the pair and the next start fails the overtaking test.
+  task automatic test_short_active();
+    int complete_before [CAMS];
+    int complete [CAMS];
+    int slips [CAMS];
+    logic [31:0] status_value;
+    reset_all();
+    hd_raster(32, 140, 48, 60);
+    for (int cam = 0; cam < CAMS; cam++)
+      set_camera(cam, 84, 100, 48);
+    start_line = '{31, 32, 33, 34};
+    bring_up();
+    start_cameras();
+    wait_raster_pictures(1);
+    read_counts(complete_before, slips);
+    wait_raster_pictures(3);
+    read_counts(complete, slips);
+    u_ahb.read(REG_IRQ_STATUS, status_value);
+    note($sformatf("short active time: CAMn_COUNT complete %0d %0d %0d %0d, slips %0d %0d %0d %0d, IRQ_STATUS 0x%03h",
+                   complete[0], complete[1], complete[2], complete[3], slips[0], slips[1], slips[2], slips[3],
+                   status_value[8:0]));
+    for (int cam = 0; cam < CAMS; cam++) begin
+      if (slips[cam] != 0 || status_value[cam])
+        fail($sformatf("camera %0d at the raster's picture rate with a short active time, starting on raster line %0d, slipped %0d pictures, IRQ_STATUS.SLIP%0d %0d",
+                       cam, start_line[cam] + 1, slips[cam], cam, status_value[cam]));
+      if (complete[cam] < complete_before[cam] + 3)
+        fail($sformatf("camera %0d completed %0d pictures in three raster pictures", cam,
+                       complete[cam] - complete_before[cam]));
+    end
+  endtask
+
   // HD cameras on an interlaced raster, a scan that does not match the raster's. Each camera
   // picture starts at raster line 16 or 17 of the first field and takes about 61 raster lines, so
   // the overtaking test would pass while the second field has still to read the top of slot A.
@@ -1032,7 +1066,7 @@ module guntur_frc_tb;
     set_camera(2, 50, 52, 8);
     set_camera(3, 40, 16, 8);
     start_line = '{2, 6, 10, 14};
-    watchdog_ns = 1.5e6;
+    watchdog_ns = 2.1e6;
     bring_up();
     start_cameras();
     wait_shown(1, 8);
@@ -1052,6 +1086,7 @@ module guntur_frc_tb;
     end
     if (irq != |(value[8:0] & irq_enable_value[8:0]))
       fail($sformatf("irq is %0d with IRQ_STATUS 0x%03h", irq, value[8:0]));
+    test_short_active();
     test_short_blanking();
   endtask
 
