@@ -407,7 +407,8 @@ later, needs the reader at line ``E`` + 16 - ``A_cam`` / ``L_out``. With ``D``
 fixed at 32 lines a camera whose active time is more than 16 lines short of
 ``E`` fails that test for some start phases, and one picture in three slips
 (a 1125-line 1080p30 camera on a 1092-line raster, for w from 1043 to 1060
-lines). ``D`` therefore reaches past that line with about two lines of margin.
+lines). ``D`` therefore reaches just past that line. Its margin is under one
+line, because the reference model slips with 17 in place of 18.
 
 Camera picture start
 ~~~~~~~~~~~~~~~~~~~~
