@@ -182,7 +182,7 @@ changed plan. Their findings are SCH-6 to SCH-10 and RST-2 to RST-6.
        no slot is free and the overtaking test needs reader line 48, so one
        picture in three slips over part of the camera's phase drift.
      - high
-     - the trail is shortened by D = max(32, E + 18 - A_cam / L_out) lines
+     - the trail is shortened by D = max(32, E + 19 - A_cam / L_out) lines
        per camera instead of 32, so the newest picture stays in the pair
        wherever the overtaking test would fail
      - bench run ``test=drift``, phase with a camera of short active time at

@@ -359,7 +359,7 @@ finished the previous picture (otherwise the pulse is missed and the next one
 is used). ``T_out`` is ``now`` at that pulse. The pairs are chosen one camera
 at a time within 200 core cycles of the pulse, each from its ring as it stands
 at its turn, and camera picture starts that arrive meanwhile are decided after
-them. For each camera, with ``D`` = max(32, ``E`` + 18 - ``A_cam`` / ``L_out``)
+them. For each camera, with ``D`` = max(32, ``E`` + 19 - ``A_cam`` / ``L_out``)
 x ``L_out``, or 32 x ``L_out`` while no ``A_cam`` has been measured:
 
 1. The usable slots are the complete slots and, with a matched scan, the
@@ -407,8 +407,8 @@ later, needs the reader at line ``E`` + 16 - ``A_cam`` / ``L_out``. With ``D``
 fixed at 32 lines a camera whose active time is more than 16 lines short of
 ``E`` fails that test for some start phases, and one picture in three slips
 (a 1125-line 1080p30 camera on a 1092-line raster, for w from 1043 to 1060
-lines). ``D`` therefore reaches just past that line. Its margin is under one
-line, because the reference model slips with 17 in place of 18.
+lines). ``D`` therefore reaches past that line with a margin of about one
+line, because the reference model slips with 17 in place of 19.
 
 Camera picture start
 ~~~~~~~~~~~~~~~~~~~~

@@ -238,11 +238,11 @@ module read_scheduler
     end
   end
 
-  // Trail shortening per camera, D = max(32, E + 18 - A_cam / L_out) x L_out
+  // Trail shortening per camera, D = max(32, E + 19 - A_cam / L_out) x L_out
   // A camera whose active time is more than 16 lines short of E completes each picture late in the raster's
   // picture, so the overtaking test needs the reader further down than 32 lines past the next start. Raising D
-  // that far keeps the newest picture in the pair instead, and a camera at the raster's rate never slips.
-  // E + 18 lines is (E - 16) + 34 lines. The difference and the choice are registered in two steps.
+  // that far, with a line of margin, keeps the newest picture in the pair instead.
+  // E + 19 lines is (E - 16) + 35 lines. The difference and the choice are registered in two steps.
   logic signed [SPAN_W-1:0] lead_span;
   logic signed [SPAN_W-1:0] trail_floor;
   logic signed [SPAN_W-1:0] trail_want [CAMS];
@@ -257,7 +257,7 @@ module read_scheduler
         trail[c] <= '0;
       end
     end else begin
-      lead_span <= follow_span + (SPAN_W'(line_time) <<< 5) + (SPAN_W'(line_time) <<< 1);
+      lead_span <= follow_span + (SPAN_W'(line_time) <<< 5) + (SPAN_W'(line_time) <<< 1) + SPAN_W'(line_time);
       trail_floor <= SPAN_W'(line_time) * SPAN_W'(TRAIL_SHORTEN_LINES);
       for (int c = 0; c < CAMS; c++) begin
         trail_want[c] <= lead_span - SPAN_W'(active_time[c]);
