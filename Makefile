@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/guntur_frc.toml
 .PHONY: test ci signoff-function lock early signoff
 
 # Run what CI runs
-test: lock signoff-function ci-place early check-floorplan check-floorplan-bad check-reset-paths check-reset-paths-bad
+test: lock signoff-function ci-place early check-floorplan check-floorplan-bad check-reset-paths check-reset-paths-bad check-hresetn-timing check-hresetn-timing-bad
 
 # Compare the locked limits with the shared copy
 lock:

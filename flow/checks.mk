@@ -9,14 +9,15 @@ RESET_X_NETLIST ?= $(BUILD_ROOT)/guntur_frc/synth/synth.v
 MUX_NETLIST ?= $(BUILD_ROOT)/guntur_frc/finish/guntur_frc.v
 MUX_SPEF ?= $(BUILD_ROOT)/guntur_frc/finish/guntur_frc.spef
 SCAN_NETLIST ?= $(BUILD_ROOT)/guntur_frc/finish/guntur_frc.v
+HRESETN_NETLIST ?= $(BUILD_ROOT)/guntur_frc/synth/synth.v
 
 .PHONY: checks checks-bad
 .PHONY: check-reset-x check-reset-x-bad check-mux-switch check-mux-switch-bad check-scan-shift check-scan-shift-bad
-.PHONY: check-reset-paths check-reset-paths-bad
+.PHONY: check-reset-paths check-reset-paths-bad check-hresetn-timing check-hresetn-timing-bad
 
-checks: check-reset-x check-mux-switch check-scan-shift check-reset-paths
+checks: check-reset-x check-mux-switch check-scan-shift check-reset-paths check-hresetn-timing
 
-checks-bad: check-reset-x-bad check-mux-switch-bad check-scan-shift-bad check-reset-paths-bad
+checks-bad: check-reset-x-bad check-mux-switch-bad check-scan-shift-bad check-reset-paths-bad check-hresetn-timing-bad
 
 # Exit status 1 is a check that ran and failed, 2 one that could not run.
 # A bad case passes only on status 1, so that a broken setup never counts
@@ -65,3 +66,12 @@ check-reset-paths:
 check-reset-paths-bad:
 	@$(call expect_reject,$(PYTHON) scripts/reset_path_check.py \
 	    --replace rtl/axi_master.sv tests/cases/axi_master_async_serve.sv --out $(CHECKS_DIR)/reset_paths_bad,$@)
+
+# hresetn with the AHB-Lite input budget, and recovery and removal timed on every register port flop that it clears
+check-hresetn-timing: synth
+	$(PYTHON) scripts/hresetn_timing_check.py --netlist $(HRESETN_NETLIST) --out $(CHECKS_DIR)/hresetn_timing
+
+check-hresetn-timing-bad: synth
+	$(PYTHON) tests/cases/hresetn_old_constraints.py constraints/guntur_frc_hd.sdc $(CHECKS_DIR)/hresetn_timing_bad/old_hd.sdc
+	@$(call expect_reject,$(PYTHON) scripts/hresetn_timing_check.py --netlist $(HRESETN_NETLIST) \
+	    --sdc $(CHECKS_DIR)/hresetn_timing_bad/old_hd.sdc --out $(CHECKS_DIR)/hresetn_timing_bad,$@)
