@@ -126,6 +126,15 @@ puts [format "outline: + macros %.0f um2 = %.0f um2 placed" $macro_area $placed_
 puts [format "outline: / %.2f = %.0f um2, core %.2f x %.2f um (%.0f um2), die %.2f x %.2f um" \
     $utilization $core_area $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
 
+# Keep the outline derived at the RTL freeze (runs/place-3.rst), which the specification's limits hold.
+# The netlist has grown since by the mends of later faults, so its utilization rises a little above 52%.
+set core_width 3061.92
+set core_height 1530.90
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "outline: kept at the frozen core %.2f x %.2f um, die %.2f x %.2f um, %.1f%% placed" \
+    $core_width $core_height $die_width $die_height [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
+
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

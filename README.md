@@ -23,15 +23,31 @@ pulse-width, reset, scan shift and floorplan checks. The clock report fails
 Every open item stands in `signoff/pending` with its figure, its cause and
 what was tried.
 
-RTL freeze: the RTL was frozen at commit b3bbcbd. The register port was
-changed after the freeze, in commit 2d75da4, for timing (doc/plan.rst,
-Register port), and the raster in commit 9647d44, for the output lane fault
-below (doc/design_review.rst, LANE-1). Neither change alters the
-architecture. The write engine was changed in commit 889c178 for timing: it
-selects the camera's ring base one stage earlier, which adds 20 flops
-(doc/plan.rst, Sizes and floorplan). Releases 1.3 and 1.4 carry that
-change. At 52% utilization the frozen netlist gives a die of 3077.28 um x
-1546.02 um (4,757,536 um2); the derivation is in runs/place-3.rst.
+RTL freeze: the RTL was frozen at commit b3bbcbd. It was changed after the
+freeze for timing in the register port (2d75da4, doc/plan.rst, Register port)
+and the write engine (889c178, doc/plan.rst, Sizes and floorplan), and for
+faults: the raster in 9647d44 (doc/design_review.rst, LANE-1), and for
+release 1.5 nine design faults (runs/release-1.5.rst):
+
+- a picture start marker that the write engine dropped after 31 cycles
+  without a decision (WE-1)
+- a picture whose last line ended short, whose words waited for the next
+  picture (the capture queues now signal end and abort markers)
+- the read scheduler's ring rules: a reader may follow the writer, slot A is
+  overtaken only when the cameras' scan matches the raster's, a reader past
+  E counts as E, and each camera's trail is shortened by its own D
+  (SCH-3 to SCH-6)
+- a configuration written while a domain was held in reset, which the first
+  snapshot after the release did not carry (word crossings)
+- an assertion of the write engine that fired on legal B stalls
+- the AXI4 port's flops, which now see a core reset only on a clock edge
+  (RST-1, RST-2)
+- the constraints on `hresetn`, which now take the AHB-Lite input budget
+
+The ring rules and the reset of the AXI4 port change the architecture, and
+each change got a review read (doc/design_review.rst). At 52% utilization the
+frozen netlist gives a die of 3077.28 um x 1546.02 um (4,757,536 um2); the
+derivation is in runs/place-3.rst.
 
 | Target | Specification | Release 1.4 (d391665) | Release 1.3 (539fd44) |
 | --- | --- | --- | --- |
