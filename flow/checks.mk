@@ -64,8 +64,9 @@ check-reset-paths:
 	$(PYTHON) scripts/reset_path_check.py --out $(CHECKS_DIR)/reset_paths
 
 check-reset-paths-bad:
+	$(PYTHON) tests/cases/axi_master_async_serve.py rtl/axi_master.sv $(CHECKS_DIR)/reset_paths_bad/axi_master.sv
 	@$(call expect_reject,$(PYTHON) scripts/reset_path_check.py \
-	    --replace rtl/axi_master.sv tests/cases/axi_master_async_serve.sv --out $(CHECKS_DIR)/reset_paths_bad,$@)
+	    --replace rtl/axi_master.sv $(CHECKS_DIR)/reset_paths_bad/axi_master.sv --out $(CHECKS_DIR)/reset_paths_bad,$@)
 
 # hresetn with the AHB-Lite input budget, and recovery and removal timed on every register port flop that it clears
 check-hresetn-timing: synth

@@ -843,16 +843,22 @@ module guntur_frc_tb;
     read_counts(complete, slips);
     u_ahb.read(REG_IRQ_STATUS, status_value);
     reads_slowed = 1'b0;
-    note($sformatf("short blanking: CAMn_COUNT complete %0d %0d %0d %0d, slips %0d %0d %0d %0d, IRQ_STATUS 0x%03h",
+    expect_no_slips("short blanking", "at the raster's own rate", 2, complete_before, complete, slips, status_value);
+  endtask
+
+  // Check that no camera slipped and that each completed a picture in every raster picture
+  task automatic expect_no_slips(string label, string what, int pictures, int complete_before [CAMS],
+                                 int complete [CAMS], int slips [CAMS], logic [31:0] status_value);
+    note($sformatf("%s: CAMn_COUNT complete %0d %0d %0d %0d, slips %0d %0d %0d %0d, IRQ_STATUS 0x%03h", label,
                    complete[0], complete[1], complete[2], complete[3], slips[0], slips[1], slips[2], slips[3],
                    status_value[8:0]));
     for (int cam = 0; cam < CAMS; cam++) begin
       if (slips[cam] != 0 || status_value[cam])
-        fail($sformatf("camera %0d at the raster's own rate, starting on raster line %0d, slipped %0d pictures, IRQ_STATUS.SLIP%0d %0d",
-                       cam, start_line[cam] + 1, slips[cam], cam, status_value[cam]));
-      if (complete[cam] < complete_before[cam] + 2)
-        fail($sformatf("camera %0d completed %0d pictures in two raster pictures", cam,
-                       complete[cam] - complete_before[cam]));
+        fail($sformatf("camera %0d %s, starting on raster line %0d, slipped %0d pictures, IRQ_STATUS.SLIP%0d %0d",
+                       cam, what, start_line[cam] + 1, slips[cam], cam, status_value[cam]));
+      if (complete[cam] < complete_before[cam] + pictures)
+        fail($sformatf("camera %0d completed %0d pictures in %0d raster pictures", cam,
+                       complete[cam] - complete_before[cam], pictures));
     end
   endtask
 
@@ -877,17 +883,8 @@ module guntur_frc_tb;
     wait_raster_pictures(3);
     read_counts(complete, slips);
     u_ahb.read(REG_IRQ_STATUS, status_value);
-    note($sformatf("short active time: CAMn_COUNT complete %0d %0d %0d %0d, slips %0d %0d %0d %0d, IRQ_STATUS 0x%03h",
-                   complete[0], complete[1], complete[2], complete[3], slips[0], slips[1], slips[2], slips[3],
-                   status_value[8:0]));
-    for (int cam = 0; cam < CAMS; cam++) begin
-      if (slips[cam] != 0 || status_value[cam])
-        fail($sformatf("camera %0d at the raster's picture rate with a short active time, starting on raster line %0d, slipped %0d pictures, IRQ_STATUS.SLIP%0d %0d",
-                       cam, start_line[cam] + 1, slips[cam], cam, status_value[cam]));
-      if (complete[cam] < complete_before[cam] + 3)
-        fail($sformatf("camera %0d completed %0d pictures in three raster pictures", cam,
-                       complete[cam] - complete_before[cam]));
-    end
+    expect_no_slips("short active time", "at the raster's picture rate with a short active time", 3, complete_before,
+                    complete, slips, status_value);
   endtask
 
   // HD cameras on an interlaced raster, a scan that does not match the raster's. Each camera
