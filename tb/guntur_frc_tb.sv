@@ -1695,20 +1695,8 @@ module guntur_frc_tb;
         fail($sformatf("no segment was set by the line above alone in lines of %0d pixels", line_lengths[k]));
 
       // Reset every domain before the next line length
-      if (k == 0) begin
-        for (int cam = 0; cam < CAMS; cam++) begin
-          stop_camera(cam);
-          abandon_all(cam);
-        end
-        hresetn = 1'b0;
-        #1;
-        vo_reset_change = $realtime;
-        core_rst_n = 1'b0;
-        cap_rst_n = 1'b0;
-        vo_rst_n = 1'b0;
-        note("every reset asserted");
-        #1000;
-      end
+      if (k == 0)
+        reset_all();
     end
     final_checks(1, 1'b1, 1'b0);
     short_last_line();
