@@ -158,8 +158,14 @@ This runs `signoff run signoff/guntur_frc.toml --only lock,design,bench,coverage
 beside the flow through placement (`make ci-place`, which fails on an
 unconstrained endpoint, an SDC query that matches nothing, an illegal macro
 or an unconnected supply), then `signoff run --early` on the placed database
-and the floorplan check with its rejected bad case. The verdicts are SIGNOFF
-PARTIAL or OPEN while the items in `signoff/pending` are open.
+and the floorplan check with its rejected bad case. It also runs two checks
+that zero-delay simulation cannot make, each with a rejected bad case: that no
+AXI4 protocol flop has a combinational path from the core reset or a flop on
+it (`make check-reset-paths`, Yosys on the RTL), and that `hresetn` is timed
+with the AHB-Lite input budget, with recovery and removal on every register
+port flop that it clears (`make check-hresetn-timing`, OpenSTA on the
+synthesized netlist with the `hd` and `sd` constraints). The verdicts are
+SIGNOFF PARTIAL or OPEN while the items in `signoff/pending` are open.
 
 Bench run `test=workload` gives the throughput figures, with four cameras
 and an output raster whose lines carry 256 active samples in 264, or
@@ -180,8 +186,8 @@ underflow.
 This rebuilds the design to GDS, then runs the whole sign-off and, beside it,
 the project's own checks on the final netlist (clock skew and insertion per
 tree, the floorplan check, the four-state reset check, the mux pulse-width
-check with the SPEF and the scan shift check, each with its rejected bad
-case). From an empty `build/` it takes about three and a quarter hours on 15
+check with the SPEF, the scan shift check and the two reset checks above,
+each with its rejected bad case). From an empty `build/` it takes about three and a quarter hours on 15
 cores: 2 hours 45 minutes to the GDS (89 minutes of it in the routing stage
 and 43 in the ECO stage) and 26 minutes of sign-off in release 1.1, with the
 own checks taking 32 minutes beside it. In release 1.2 the stages from the
