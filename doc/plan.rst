@@ -366,8 +366,8 @@ x ``L_out``, or 32 x ``L_out`` while no ``A_cam`` has been measured:
    writer's slot when the writer is far enough ahead of the reader for the
    whole picture. With w = ``T_out`` minus the writer's stamp, that is when
    w >= 16 x ``L_out`` (the top) and ``A_cam`` - w <= (``E`` - 16) x
-   ``L_out`` (the bottom, negative for ``E`` under 16). A camera with no
-   ``A_cam`` measured has no usable writer's slot.
+   ``L_out`` (the bottom). A camera with no ``A_cam`` measured, or a raster
+   with ``E`` under 16 lines, has no usable writer's slot.
 2. Age of each usable slot: a = ``T_out`` - stamp. The display age is
    a_S = 2 x ``P_cam`` - ``D``, a signed number.
 3. Sort the usable slots by age, oldest first. The pair is the adjacent
@@ -458,9 +458,11 @@ The engine makes its decisions one at a time. By its state sequence each
 camera's pair and phase take at most 41 core cycles and each writer decision
 18, so four pairs and then four starts take about 240 cycles, and up to 18 more when
 a writer decision is already under way at the output picture start.
-The product (``E`` - 16) x ``L_out`` is formed in the background, one bit a
-cycle, and is shared by the four cameras. Each camera's ``D`` is derived from
-it and ``A_cam`` in two registered steps.
+The products (``E`` - 16) x ``L_out`` and (``E`` + 19) x ``L_out`` are
+formed in the background by shift and add, one bit a cycle, and are shared by
+the four cameras. Each camera's ``D`` is derived from the second and ``A_cam``
+in three registered steps, the difference in two halves, so that no step
+holds a carry chain of more than 16 bits.
 
 Picture done
 ~~~~~~~~~~~~

@@ -403,6 +403,8 @@ class Scheduler:
     def followed(self, camera, now):
         if not self.scan_matched or camera.writer is None or camera.active_time is None:
             return False
+        if self.end_line < OVERTAKE_MARGIN_LINES:
+            return False
         lead = age(now, camera.stamps[camera.writer])
         if lead >= 1 << 31:
             return False

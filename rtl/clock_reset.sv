@@ -91,8 +91,7 @@ module clock_reset (
   // Take the core reset on a clock edge as well, for the flops that the AXI4 protocol state reads.
   // Those flops change only on an edge, so the protocol flops never load a half-cleared request.
   // Sample the synchronizer's output rather than the pin, so that a pulse shorter than a cycle,
-  // which clears the synchronizer at once, still reaches the copy. The core tree waits for this
-  // copy before it leaves reset, so that no such flop is still held while the logic that drives it runs.
+  // which clears the synchronizer at once, still reaches the copy.
   sync_bit u_core_run (
     .clk   (clk_core),
     .rst_n (rst_axi_n),
@@ -100,8 +99,16 @@ module clock_reset (
     .q     (core_run)
   );
 
-  assign rst_core_n = test_mode ? core_sync_n : (core_sync_n && core_run);
   assign rst_core_edge_n = test_mode ? core_sync_n : core_run;
+
+  // Release the core tree at the same edge as that copy, so that no flop on the copy is still held
+  // while the logic that drives it runs. The tree still enters reset as soon as the pin falls.
+  reset_sync u_core_release (
+    .clk       (clk_core),
+    .test_mode (test_mode),
+    .rst_in_n  (core_sync_n),
+    .rst_out_n (rst_core_n)
+  );
 
   reset_sync u_cap_reset (
     .clk       (clk_cap),

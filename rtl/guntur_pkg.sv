@@ -28,5 +28,6 @@ package guntur_pkg;
   // Scheduler margins in output lines
   localparam int OVERTAKE_MARGIN_LINES = 16;
   localparam int TRAIL_SHORTEN_LINES = 32;
+  localparam int TRAIL_LEAD_LINES = 19;
 
 endpackage

@@ -145,46 +145,49 @@ module read_scheduler
     end
   end
 
-  // Reader span below the top margin, (E - 16) x L_out, negative when E is under 16
-  // Multiply in the background, one bit a cycle, the top bit of E - 16 with negative weight.
-  // Both factors settle at least a line before an output picture start, so the product is
-  // current when the engine reads it.
-  localparam int SPAN_W = 30;
+  // Reader spans, (E - 16) x L_out and (E + 19) x L_out
+  // Multiply in the background by shift and add, most significant bit first, one bit a cycle. The
+  // multiplier bits are shifted out of a register rather than selected, and the products are unsigned,
+  // with a raster of E under 16 lines never followed, so each step is one add of the line time.
+  // Both factors settle at least a line before an output picture start, so the products are current
+  // when the engine reads them.
+  localparam int SPAN_W = 28;
+  localparam int SPAN_BITS = 12;
 
-  logic signed [MUL_BITS-1:0] span_lines;
-  logic signed [SPAN_W-1:0]   line_negative;
-  logic [3:0]                 span_bit;
-  logic signed [SPAN_W-1:0]   span_sum;
-  logic signed [SPAN_W-1:0]   span_addend;
-  logic signed [SPAN_W-1:0]   span_next;
-  logic signed [SPAN_W-1:0]   follow_span;
-
-  always_comb begin
-    span_addend = '0;
-    if (span_lines[span_bit]) begin
-      span_addend = (span_bit == 4'(MUL_BITS - 1)) ? line_negative : SPAN_W'(line_time);
-    end
-    span_next = (span_sum <<< 1) + span_addend;
-  end
+  logic [SPAN_BITS-1:0] follow_bits;
+  logic [SPAN_BITS-1:0] lead_bits;
+  logic [3:0]           span_step;
+  logic [SPAN_W-1:0]    follow_sum;
+  logic [SPAN_W-1:0]    lead_sum;
+  logic [SPAN_W-1:0]    follow_span;
+  logic [SPAN_W-1:0]    lead_span;
+  logic                 follow_short;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      span_lines <= '0;
-      line_negative <= '0;
-      span_bit <= 4'(MUL_BITS - 1);
-      span_sum <= '0;
+      follow_bits <= '0;
+      lead_bits <= '0;
+      span_step <= '0;
+      follow_sum <= '0;
+      lead_sum <= '0;
       follow_span <= '0;
+      lead_span <= '0;
+      follow_short <= 1'b1;
+    end else if (span_step == 4'd0) begin
+      follow_span <= follow_sum;
+      lead_span <= lead_sum;
+      follow_sum <= '0;
+      lead_sum <= '0;
+      follow_short <= end_line < 11'(OVERTAKE_MARGIN_LINES);
+      follow_bits <= (end_line < 11'(OVERTAKE_MARGIN_LINES)) ? '0 : SPAN_BITS'(end_line - 11'(OVERTAKE_MARGIN_LINES));
+      lead_bits <= SPAN_BITS'(end_line) + SPAN_BITS'(TRAIL_LEAD_LINES);
+      span_step <= 4'(SPAN_BITS);
     end else begin
-      span_lines <= MUL_BITS'(end_line) - MUL_BITS'(OVERTAKE_MARGIN_LINES);
-      line_negative <= -SPAN_W'(line_time);
-      if (span_bit == 4'd0) begin
-        follow_span <= span_next;
-        span_sum <= '0;
-        span_bit <= 4'(MUL_BITS - 1);
-      end else begin
-        span_sum <= span_next;
-        span_bit <= span_bit - 4'd1;
-      end
+      follow_sum <= (follow_sum << 1) + (follow_bits[SPAN_BITS-1] ? SPAN_W'(line_time) : '0);
+      lead_sum <= (lead_sum << 1) + (lead_bits[SPAN_BITS-1] ? SPAN_W'(line_time) : '0);
+      follow_bits <= follow_bits << 1;
+      lead_bits <= lead_bits << 1;
+      span_step <= span_step - 4'd1;
     end
   end
 
@@ -242,26 +245,37 @@ module read_scheduler
   // A camera whose active time is more than 16 lines short of E completes each picture late in the raster's
   // picture, so the overtaking test needs the reader further down than 32 lines past the next start. Raising D
   // that far, with a line of margin, keeps the newest picture in the pair instead.
-  // E + 19 lines is (E - 16) + 35 lines. The difference and the choice are registered in two steps.
-  logic signed [SPAN_W-1:0] lead_span;
-  logic signed [SPAN_W-1:0] trail_floor;
-  logic signed [SPAN_W-1:0] trail_want [CAMS];
-  logic signed [SPAN_W-1:0] trail [CAMS];
+  // The difference is taken in two halves, the low half and its borrow a cycle ahead, and then compared.
+  localparam int TRAIL_LOW_W = SPAN_W / 2;
+  localparam int TRAIL_HIGH_W = SPAN_W - TRAIL_LOW_W + 1;
+
+  logic [SPAN_W-1:0]       trail_floor;
+  logic [TRAIL_LOW_W:0]    trail_low [CAMS];
+  logic [TRAIL_HIGH_W-1:0] trail_lead_high;
+  logic [TRAIL_HIGH_W-1:0] trail_active_high [CAMS];
+  logic [SPAN_W:0]         trail_want [CAMS];
+  logic [SPAN_W-1:0]       trail [CAMS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lead_span <= '0;
       trail_floor <= '0;
+      trail_lead_high <= '0;
       for (int c = 0; c < CAMS; c++) begin
+        trail_low[c] <= '0;
+        trail_active_high[c] <= '0;
         trail_want[c] <= '0;
         trail[c] <= '0;
       end
     end else begin
-      lead_span <= follow_span + (SPAN_W'(line_time) <<< 5) + (SPAN_W'(line_time) <<< 1) + SPAN_W'(line_time);
       trail_floor <= SPAN_W'(line_time) * SPAN_W'(TRAIL_SHORTEN_LINES);
+      trail_lead_high <= TRAIL_HIGH_W'(lead_span[SPAN_W-1:TRAIL_LOW_W]);
       for (int c = 0; c < CAMS; c++) begin
-        trail_want[c] <= lead_span - SPAN_W'(active_time[c]);
-        trail[c] <= (active_known[c] && trail_want[c] > trail_floor) ? trail_want[c] : trail_floor;
+        trail_low[c] <= {1'b0, lead_span[TRAIL_LOW_W-1:0]} - {1'b0, active_time[c][TRAIL_LOW_W-1:0]};
+        trail_active_high[c] <= TRAIL_HIGH_W'(active_time[c][23:TRAIL_LOW_W]);
+        trail_want[c] <= {trail_lead_high - trail_active_high[c] - TRAIL_HIGH_W'(trail_low[c][TRAIL_LOW_W]),
+                          trail_low[c][TRAIL_LOW_W-1:0]};
+        trail[c] <= (active_known[c] && !trail_want[c][SPAN_W] && trail_want[c][SPAN_W-1:0] > trail_floor)
+                  ? trail_want[c][SPAN_W-1:0] : trail_floor;
       end
     end
   end
@@ -590,7 +604,8 @@ module read_scheduler
             // ahead of it from the top to the bottom, so a matched scan at the raster's rate never
             // waits a whole picture for its newest one
             5'd12: begin
-              if (scan_matched && active_known[engine_cam] && cam_writing && !age[cam_writer][31] && follow_top && !alu_q[TIME_W-1]) begin
+              if (scan_matched && !follow_short && active_known[engine_cam] && cam_writing && !age[cam_writer][31]
+                  && follow_top && !alu_q[TIME_W-1]) begin
                 follow_slot[cam_writer] <= 1'b1;
               end
             end

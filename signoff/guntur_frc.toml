@@ -109,7 +109,7 @@ reason = "AHB-Lite releases HRESETn synchronously to HCLK, and hresetn sets the 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clock_reset.u_core_reset.held*", "u_clock_reset.u_vo_reset.held*"]
+from = ["u_clock_reset.u_core_release.held*", "u_clock_reset.u_vo_reset.held*"]
 to = ["g_output_queue[*].u_queue.u_rd_reset.*", "g_output_queue[*].u_queue.u_wr_reset.*"]
 reason = "each output queue is cleared when either side is reset, so the synchronized reset of one side enters a reset synchronizer on the other"
 
