@@ -54,15 +54,17 @@ Each reset is synchronized in its own tree (asynchronous assert, release two
 cycles later). In test mode the synchronizers are bypassed and the port drives
 the reset directly. The AXI4 protocol state has a reset of its own, asserted
 while both ``core_rst_n`` and ``hresetn`` are low and synchronized to the core
-tree. The protocol flops see a core reset alone only through a copy of
-``core_rst_n`` taken on a core clock edge by a second synchronizer, because an
-asynchronous clear that lands near a clock edge could load one protocol
-register and not another. The flops that the AXI4 master reads (the write
-engine's burst request and beat packer, the prefetch's read request and burst
-count, the staging read request and the core configuration) are cleared by
-that copy too, two cycles after the pin falls. The rest of the core tree
-leaves reset only when both synchronizers have released, so none of those
-flops is still held while the logic that drives it runs. A request made
+tree. The protocol flops see a core reset alone only through a copy of the
+core synchronizer's output taken on a core clock edge by a second
+synchronizer, because an asynchronous clear that lands near a clock edge
+could load one protocol register and not another. The flops that the AXI4
+master reads (the write engine's burst request and beat packer, the
+prefetch's read request and burst count, the staging read request and the
+core configuration) are cleared by that copy too, two cycles after the pin
+falls. The rest of the core tree enters reset with the pin and is released
+by a third synchronizer at the same edge as the copy, four cycles after the
+pin rises, so none of those flops is still held while the logic that drives
+it runs. A request made
 before the reset can therefore still be taken in its first two cycles. The
 master then keeps every presented request until its handshake, sends the
 owed W beats of accepted bursts itself with zero strobes, and takes and
