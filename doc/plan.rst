@@ -574,8 +574,8 @@ a 2:1 core, the core is 3061.92 x 1530.90 um, and with the 7.68 um and
 
 The floorplan keeps this outline for later netlists, because the
 specification's limits hold the die area of the RTL freeze. The mends of
-release 1.5 (runs/release-1.5.rst) grew the netlist to 2,494,046 um2 placed
-(18,754 flops), which fills 53.2% of the core.
+release 1.5 (runs/release-1.5.rst) grew the netlist to 2,502,049 um2 placed
+(18,882 flops), which fills 53.4% of the core.
 
 The two macros of each row stand 100 um apart, a 10 um halo on each and an
 80 um channel between. The SRAMs block Metal1 to Metal4 and Metal5 runs east

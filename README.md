@@ -48,8 +48,8 @@ The ring rules and the reset of the AXI4 port change the architecture, and
 each change got a review read (doc/design_review.rst). The outline is the
 one derived at the RTL freeze, where at 52% utilization the frozen netlist
 gave a die of 3077.28 um x 1546.02 um (4,757,536 um2, runs/place-3.rst). The
-mends grew the netlist by 2.4%, so the floorplan keeps that outline and the
-estimate of placed area fills 53.2% of its core.
+mends grew the netlist by 2.7%, so the floorplan keeps that outline and the
+estimate of placed area fills 53.4% of its core.
 
 | Target | Specification | Release 1.4 (d391665) | Release 1.3 (539fd44) |
 | --- | --- | --- | --- |
