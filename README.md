@@ -118,23 +118,42 @@ in runs/README.rst.
   camera is still busy with its own marker. In the run's window of 3,582 core
   cycles the engine stored 3,540 pixel pairs and 27 line starts.
 - Two mutants of the default draw survive (1 and 92), and no bench run that
-  passes on the design as it stands can catch them. The sign-off catches 29
-  of 30 and 19 of 20 (release 1.4).
+  passes on the design as it stands can catch them. The mutant check of
+  commit 9d4496d catches 29 of 30 and 19 of 20. Mutant 31 (the AXI4 master's
+  `serve_now` stuck at 1 in the read error count) survived the first draw on
+  the changed master, and `test=reset_core` now catches it with error
+  responses on the beats owed at a core reset.
 - Mutant 1 (the write engine's `job_cam` without its reset) is equivalent.
   Every use of `job_cam` is qualified by `job_active`, which is reset, and
   `job_cam` is loaded in the cycle that sets `job_active`. An unbounded
-  comparison (abc pdr) of the write engine with and without that reset, from
-  any power-up state with a reset in the first cycle and any inputs after
-  it, proved every output equal in 30 minutes. The sign-off's own proof
-  stops after a minute, so it still counts the mutant as a survivor.
+  comparison (abc pdr) of release 1.4's write engine with and without that
+  reset, from any power-up state with a reset in the first cycle and any
+  inputs after it, proved every output equal in 30 minutes. It was not
+  repeated on release 1.5's write engine. The sign-off's own proof stops
+  after a minute, so it still counts the mutant as a survivor.
 - Mutant 0 (bit 0 of output queue 1's write address cleared in every cycle
   without a write) shows only when a `vo_rst_n` pulse splits one of the
   synthesizer's groups of four writes to queue 1 and leaves an odd number of
-  them after the queue's write side leaves reset. Four of the 24 pulses of
-  `test=reset_vo` do so, and the mutant then shows three lines of camera 1
-  that no pair of pictures explains, so the sign-off counts it caught. The
-  catch rests on those four pulses, and a timing change elsewhere can move
-  it.
+  them after the queue's write side leaves reset. In release 1.4 four of the
+  24 pulses of `test=reset_vo` did so. The catch rests on such pulses, and a
+  timing change elsewhere can move it.
+- Three findings of the review of the ring rules are open
+  (doc/design_review.rst): a camera that changes its timing without a
+  capture reset keeps its old A_cam for one picture, which can tear it
+  (SCH-7); a camera whose scan does not match the raster's slips every
+  second picture at the raster's rate (SCH-8); and a followed picture that
+  then fails is shown with the older picture's lines below the failure
+  (SCH-9).
+- A `CTRL.ENABLE` clear that starts after a camera's picture has ended makes
+  the next `P_cam` span the skipped pictures (Guntur-FRC interface, section
+  AHB-Lite registers), which moves that camera's display phase for one
+  picture.
+- A picture start that reaches the scheduler between the write engine's
+  choice of a marker job and its first cycle is still dropped untaken. It
+  needs two picture starts of one camera within one AXI4 stall, and no
+  bench run makes it.
+- The bench runs take 50 to 61 s of simulation together, over the 40 s that
+  the sign-off suggests for its gate simulation and mutant runs.
 - Mutant 92 (bit 2 of the write engine's discard count inverted before the
   increment) ends a discard job after 60 words instead of 64. No bench run
   has a discard job that long. With camera lines four times the output line
