@@ -15,7 +15,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from scan_shift_check import Netlist, output_pins  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
-UNIT_FILES = ["rtl/reset_sync.sv", "rtl/clock_mux_test.sv", "rtl/clock_mux_glitchfree.sv", "rtl/clock_reset.sv"]
+UNIT_FILES = ["rtl/reset_sync.sv", "rtl/sync_bit.sv", "rtl/clock_mux_test.sv", "rtl/clock_mux_glitchfree.sv", "rtl/clock_reset.sv"]
 CORNERS = {
     "slow": ("sg13g2_stdcell_slow_1p08V_125C.lib", "slow_1p08V_125C"),
     "fast": ("sg13g2_stdcell_fast_1p32V_m40C.lib", "fast_1p32V_m55C"),
