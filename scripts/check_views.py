@@ -855,8 +855,8 @@ def check_sdc(path, facts, constraints):
                     failures.append(f"get_ports {pattern} matches no port of the database")
             elif query == "get_pins":
                 instance, _, pin = pattern.rpartition("/")
-                master = facts.instances.get(instance)
-                if master is None or pin not in facts.masters.get(master, set()):
+                instances = glob_match(instance, facts.instances) if re.search(r"[*?]", instance) else [instance]
+                if not any(pin in facts.masters.get(facts.instances.get(name), set()) for name in instances):
                     failures.append(f"get_pins {pattern} matches no pin of the database")
             elif pattern not in created:
                 failures.append(f"get_clocks {pattern} names no clock of this file")
