@@ -216,3 +216,12 @@ table.
      - 0
      - 0 (without the kit's extra rules); routing check 3 opens
      - 3077.28 x 1546.02 um
+   * - :doc:`release-1.5`
+     - 9d4496d (sign-off at 0db651a)
+     - GDS after the ECO stage from an empty build folder at 12 threads, full sign-off and views (release run)
+     - -0.911 (hd, routed, sign-off)
+     - -27.9 (hd, routed, sign-off)
+     - passes in every mode and corner (worst 0.014 ns, shift, fast); removal -0.030 ns in shift
+     - 0
+     - 0 (without the kit's extra rules)
+     - 3077.28 x 1546.02 um, 56,457 cells synthesized

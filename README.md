@@ -9,19 +9,24 @@ that straddle its time. The block is one flat level, `guntur_frc`, for IHP
 SG13G2 at 144 MHz at the slow corner, signed off in the modes `hd`, `sd` and
 `shift`. It has no hierarchy, so there is no timing across levels to close.
 
-![Routed layout, release 1.4](runs/release-1.4.png)
+![Routed layout, release 1.5](runs/release-1.5.png)
 
-This design is not signed off. Release 1.4 (commit d4986da, build of
-d391665, runs/release-1.4.rst) is the last release run and the database that
-the hand-off views come from. `make signoff` on its build gave SIGNOFF OPEN
-with 27 items passed: only electrical is open, with 2 slew and 4 capacitance
-pins on four register block nets. Setup, hold, removal, clock pin slew and
-port register skew pass in every mode and corner. DRC, LVS, antennas, IR
-drop, crossings, equivalence and gate simulation pass, and so do the mux
-pulse-width, reset, scan shift and floorplan checks. The clock report fails
-(insertion over 2.7 ns on every tree, core and output skew over 0.6 ns).
-Every open item stands in `signoff/pending` with its figure, its cause and
-what was tried.
+This design is not signed off. Release 1.5 (build of commit 9d4496d,
+runs/release-1.5.rst) is the last release run and the database that the
+hand-off views come from. It carries the mends of nine design faults, and
+its sign-off gave SIGNOFF FAIL with 24 items passed: slack and clocks
+failed, and electrical and goals stood open. Setup misses by 0.911 ns at the
+slow corner in `hd` and `sd` (106 endpoints, the worst through the read
+scheduler's slip count), `hresetn` recovery by 0.268 ns on one register port
+flop, removal in `shift` by 0.030 ns, and the test clock's port register
+skew is 1.311 ns against 1.2. The capture throughput is 284.6 Mpixel/s
+against 288. Hold, clock pin slew, DRC, LVS, antennas, IR drop, crossings,
+equivalence, gate simulation, coverage and mutants pass, and so do the mux
+pulse-width, reset, scan shift, floorplan, reset path and `hresetn` timing
+checks. The clock report fails. The misses of this build were then entered
+in `signoff/pending` with their figures and causes. Release 1.4 (commit
+d4986da, build of d391665, runs/release-1.4.rst) passed setup, hold and
+clocks on the RTL before these mends.
 
 RTL freeze: the RTL was frozen at commit b3bbcbd. It was changed after the
 freeze for timing in the register port (2d75da4, doc/plan.rst, Register port)
@@ -51,56 +56,68 @@ gave a die of 3077.28 um x 1546.02 um (4,757,536 um2, runs/place-3.rst). The
 mends grew the netlist by 2.7%, so the floorplan keeps that outline and the
 estimate of placed area fills 53.4% of its core.
 
-| Target | Specification | Release 1.4 (d391665) | Release 1.3 (539fd44) |
+| Target | Specification | Release 1.5 (9d4496d) | Release 1.4 (d391665) |
 | --- | --- | --- | --- |
-| setup, hd and sd, slow corner | WNS 0 | passes (0.033 ns) | -0.159 ns, 12 endpoints, TNS -0.92 ns |
-| hrdata output setup, slow | 0 | passes | passes (1.278 ns) |
-| hold, hd and sd | WNS 0 | passes (slow 0.109 ns, fast 0.080 ns) | passes (slow 0.109 ns, fast 0.060 ns) |
-| hold and removal, shift | WNS 0 | pass (hold 0.080 ns, removal 0.098 ns, fast) | pass (hold 0.054 ns, removal 0.089 ns, fast) |
-| slew, capacitance, fanout (hd, slow) | none over | 2, 4 and 0 pins | 4, 8 and 0 pins |
-| clock pin slew, typical | 150 ps | passes (87 ps) | 627 ps on 23 pins |
-| port register skew | 0.5 ns (1.2 ns in shift) | passes (worst 0.272 ns, hclk; test_clk 0.761 ns) | cap_hd_clk 0.503 ns; the others pass |
-| clock insertion, routed (hd, slow) | 2.7 ns or less | greatest 3.65 ns (register) to 3.92 ns (core) | 3.58 ns (register) to 3.98 ns (capture) |
-| clock skew, routed (hd, slow) | 0.6 ns or less | 0.48 ns (capture) to 0.81 ns (core); capture and register pass | 0.50 ns (register) to 0.78 ns (capture) |
+| setup, hd and sd, slow corner | WNS 0 | -0.911 ns, 106 endpoints, TNS -27.9 ns | passes (0.033 ns) |
+| hrdata output setup, slow | 0 | passes | passes |
+| hold, hd and sd | WNS 0 | passes (slow 0.016 ns, fast 0.035 ns) | passes (slow 0.109 ns, fast 0.080 ns) |
+| recovery and removal | WNS 0 | recovery -0.268 ns (hd and sd, slow, `hresetn`), removal in shift -0.030 ns (fast) | pass |
+| hold, shift | WNS 0 | passes (0.014 ns, fast) | passes (0.080 ns, fast) |
+| slew, capacitance, fanout (hd, slow) | none over | 2, 2 and 0 pins | 2, 4 and 0 pins |
+| clock pin slew, typical | 150 ps | passes (72 ps) | passes (87 ps) |
+| port register skew | 0.5 ns (1.2 ns in shift) | hclk 0.483 ns passes; test_clk 1.311 ns in shift | passes (worst 0.272 ns, hclk; test_clk 0.761 ns) |
+| clock insertion, routed (hd, slow) | 2.7 ns or less | greatest 3.92 ns (output) to 4.78 ns (register) | 3.65 ns (register) to 3.92 ns (core) |
+| clock skew, routed (hd, slow) | 0.6 ns or less | 0.53 ns (output) to 1.26 ns (core); output passes | 0.48 ns (capture) to 0.81 ns (core) |
 | antennas | none | none | none |
 | DRC, LVS | clean | clean (DRC without the kit's extra rules) | clean (DRC without the kit's extra rules) |
-| static IR drop | 2.5% per rail | 0.232% (VDD), 0.097% (VSS) | 0.147% (VDD), 0.111% (VSS) |
-| mux pulse width, both corners | 45% of the faster period (3.03 and 6.061 ns) | PASS, slow 3.247 and 6.615 ns, fast 3.327 and 6.684 ns | PASS, slow 3.257 and 6.624 ns, fast 3.327 and 6.694 ns |
+| static IR drop | 2.5% per rail | 0.238% (VDD), 0.106% (VSS) | 0.232% (VDD), 0.097% (VSS) |
+| mux pulse width, both corners | 45% of the faster period (3.03 and 6.061 ns) | PASS, slow 3.247 and 6.614 ns, fast 3.328 and 6.695 ns | PASS, slow 3.247 and 6.615 ns, fast 3.327 and 6.684 ns |
 | control outputs after reset | none unknown | PASS | PASS |
 | scan shift | no bit lost | PASS | PASS |
-| capture and output throughput | 288 Mpixel/s | capture misses (284.6 Mpixel/s), output 288.0 Mpixel/s (bench run `test=workload`) | the same RTL, so 284.6 (miss) and 288.0 |
-| bench | every run passes in 40 s | 21 of 21 items | 21 of 21 |
+| capture and output throughput | 288 Mpixel/s | capture misses (284.6 Mpixel/s), output 288.0 Mpixel/s (bench run `test=workload`) | the workload of its time gave 297 and 297, a rate inside the lines that is not sustained |
+| bench | every run passes in 40 s | 21 of 21 items; the runs take 50 to 61 s together | 21 of 21 |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 |
-| utilization | 52% | 51.4% (floorplan check) | 51.4% |
-| power | none set | 125.9 mW | 126.1 mW |
+| utilization | 52% | 52.6% (floorplan check) in the outline of the RTL freeze | 51.4% |
+| power | none set | 144.3 mW (new workload) | 125.9 mW |
 
 Release 1.0 (a45a2a4, runs/release-1.0.rst) had setup at -10.21 ns,
 release 1.1 (d7d2f7c, runs/release-1.1.rst) at -0.373 ns and release 1.2
-(5d56f79, runs/release-1.2.rst) at -0.387 ns. The runs table is
+(5d56f79, runs/release-1.2.rst) at -0.387 ns and release 1.3 (539fd44,
+runs/release-1.3.rst) at -0.159 ns. The runs table is
 in runs/README.rst.
 
 ## Open items
 
-- Every tree stays over the 2.7 ns insertion target (3.65 to 3.92 ns at its
-  greatest in release 1.4), and the core and output trees over the 0.6 ns
-  skew target (0.81 and 0.65 ns). The core tree's latency balancer adds about
-  1 ns of delay buffers against the clock gates' subtrees, and the other
-  trees are padded to its mean, which keeps the shift hold repair off the
-  crossings. Splitting the clock gates by eight and building without the
-  insertion delay lowered the core tree's mean by 0.6 ns but left the gated
-  flops 0.5 ns behind (runs/cts-1.rst). The output tree's latest sinks are
-  the output configuration registers, which sit across a staging row from
-  their leaf drivers.
-- Four nets that the ECO stage changed and repaired on placement estimates
-  came out over the electrical limits once routed: a read multiplexer gate
-  of the register block's status word (345 fF and 4.4 ns of slew against
-  300 fF and 2.5 ns) and three drivers just over 300 fF. A stage that buffers
-  such nets beside their driver after the ECO stage passed electrical and
-  slack in the sign-off, but three output tree nets under a non-default rule
-  came out open (runs/fix-1.rst), so it is not in the flow.
-- The ECO stage's own measure reports one setup miss (-0.305 ns) on an
-  antenna diode's input behind `hresetn`, which only the merged place and
-  route constraints time; the sign-off modes pass setup.
+- Setup misses by 0.911 ns at the slow corner in release 1.5 (106
+  endpoints). The worst path is the read scheduler's slip count: at each
+  start decision the count of the engine's camera is selected from four,
+  incremented over 16 bits and written back. The staging and capture queue
+  read-capture flops miss by up to about 0.4 ns, because their clock arrives
+  up to 1.45 ns before the SRAM's. Neither was worked on in that run.
+- `hresetn` recovery misses by 0.268 ns on one register port flop at the
+  slow corner, and its removal into the register tree's synchronizer by
+  0.030 ns in `shift`. These are new checks of the AHB-Lite budget that
+  `hresetn` now has.
+- The test clock's port register skew is 1.311 ns in `shift` (limit 1.2 ns)
+  on the capture mux's reset synchronizer, which passed at 0.761 ns in
+  release 1.4.
+- Every tree stays over the 2.7 ns insertion target (3.92 to 4.78 ns at its
+  greatest in release 1.5), and the core, capture and register trees over
+  the 0.6 ns skew target (1.26, 0.77 and 0.81 ns). Release 1.5's trees came
+  out later than release 1.4's (3.65 to 3.92 ns and 0.48 to 0.81 ns). The
+  core tree's latency balancer adds about 1 ns of delay buffers against the
+  clock gates' subtrees, and the other trees are padded to its mean, which
+  keeps the shift hold repair off the crossings. Splitting the clock gates
+  by eight and building without the insertion delay lowered the core tree's
+  mean by 0.6 ns but left the gated flops 0.5 ns behind (runs/cts-1.rst).
+- Two slew and two capacitance pins stay over the electrical limits after
+  the ECO stage in release 1.5, at an a22oi_1 of the register block's
+  configuration write decode (488 fF and 6.3 ns of slew against 300 fF and
+  2.5 ns) and at `hrdata[19]`'s flop (313 fF). A stage that buffers such
+  nets beside their driver after the ECO stage passed electrical and slack
+  in a sign-off of release 1.4's database, but three output tree nets under
+  a non-default rule came out open (runs/fix-1.rst), so it is not in the
+  flow. It ran at commit aa01e3b and is not in the tree.
 - Asserting a domain reset cuts the selected clock's high phase at the
   glitch-free mux (doc/design_review.rst, MUX-1). No check covers it.
 - Moving the register domain into the west corridor met placement timing
@@ -214,7 +231,9 @@ floorplan on took 2 hours 28 minutes (81 in routing, 44 in the ECO stage)
 and the sign-off 20 minutes. In release 1.3 the last routing stage took
 86 minutes, the ECO stage 45 and the sign-off 21. In release 1.4 the build
 from an empty folder took 2 hours 33 minutes to the GDS (80 minutes of
-routing, 45 of ECO) and the sign-off 26 minutes. The stages are `make synth
+routing, 45 of ECO) and the sign-off 26 minutes. In release 1.5, at 12
+threads, it took 2 hours 42 minutes to the GDS (84 minutes of routing, 39
+of ECO) and the sign-off 27 minutes. The stages are `make synth
 floorplan pdn place cts route eco finish gds`, each kept in `build/` and
 rerun only when its inputs change. The ECO stage (`flow/guntur_frc/eco.tcl`)
 repairs slew, capacitance, fanout, setup and hold on the routed database's
@@ -256,17 +275,22 @@ database, and `make views-bad` shows that each check rejects a broken view.
 | Constraints | `guntur_frc_{hd,sd,shift}.sdc` | The mode files of `constraints/` below a header. |
 | Pin order | `guntur_frc.pins` | The database's placed pins; the north order is the hub's. |
 
-The views were built and checked on the release 1.4 build (d391665): all
-eight checks pass, and each check rejects its broken view.
+The views were built on the release 1.5 build (9d4496d) and checked
+after commit d2c4e4e, which lets the checker expand a pattern in a
+`get_pins` query: all eight checks pass, and each check rejects its broken
+view (the first check of this build failed only on those four queries).
 
 ## Releases
 
-Release 1.4 is the build of commit d391665, made from an empty build folder
-in one clone, with `make signoff RECORD=1` run on it at commit d4986da, which
-changes only the pending rows and documents, so every stage was kept
-(runs/release-1.4.rst). The views were built on the same build. Nothing is
-signed off. The verdict is SIGNOFF OPEN. The `--release` run was not made on
-this build.
+Release 1.5 is the build of commit 9d4496d, made from an empty build folder
+in one clone, with `make signoff RECORD=1` run on it at commit 0db651a,
+which changes only documents, so every stage was kept (runs/release-1.5.rst).
+The views were built on the same build. Nothing is signed off. The verdict
+was SIGNOFF FAIL on slack and clocks, whose misses now stand in
+`signoff/pending`. The `--release` run was not made on this build.
+
+Release 1.4 is the build of commit d391665, signed off at commit d4986da
+(runs/release-1.4.rst), with SIGNOFF OPEN on electrical alone.
 
 Release 1.3 is commit 539fd44 (runs/release-1.3.rst), release 1.2 is
 commit 5d56f79 (runs/release-1.2.rst), release 1.1 is commit
