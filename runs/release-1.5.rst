@@ -119,7 +119,9 @@ Verdict
    SIGNOFF FAIL guntur_frc (not signed off): 24 passed; failed: slack, clocks; open: electrical, goals
 
 The slack and clocks misses of this build were then entered in
-``signoff/pending`` (commit 57a2cbd). Passed: design, size, placement, bench
+``signoff/pending`` (commit 57a2cbd), and ``signoff run --only
+slack,clocks,electrical`` on the same build then gave SIGNOFF PARTIAL with
+all three open. Passed: design, size, placement, bench
 (21 of 21), structure, grid, antenna, equivalence, crossings, coverage (lines
 98.8%, branches 97.6%), parasitics, corners, power (144.3 mW), macros,
 constraints, exceptions, SDC, routing, gate simulation (24 of 24), LVS,

@@ -24,7 +24,8 @@ against 288. Hold, clock pin slew, DRC, LVS, antennas, IR drop, crossings,
 equivalence, gate simulation, coverage and mutants pass, and so do the mux
 pulse-width, reset, scan shift, floorplan, reset path and `hresetn` timing
 checks. The clock report fails. The misses of this build were then entered
-in `signoff/pending` with their figures and causes. Release 1.4 (commit
+in `signoff/pending` with their figures and causes, and a sign-off of slack,
+clocks and electrical alone on the same build found all three open. Release 1.4 (commit
 d4986da, build of d391665, runs/release-1.4.rst) passed setup, hold and
 clocks on the RTL before these mends.
 
