@@ -313,6 +313,8 @@ module guntur_frc (
   logic [3:0]   we_wr_take;
   logic [3:0]   we_pic_done;
   logic [3:0]   we_pic_ok;
+  logic [43:0]  we_safe_even;
+  logic [43:0]  we_safe_odd;
 
   logic         aw_req_valid;
   logic         aw_req_ready;
@@ -359,6 +361,8 @@ module guntur_frc (
     .we_wr_take      (we_wr_take),
     .we_pic_done     (we_pic_done),
     .we_pic_ok       (we_pic_ok),
+    .we_safe_even    (we_safe_even),
+    .we_safe_odd     (we_safe_odd),
     .aw_req_valid    (aw_req_valid),
     .aw_req_ready    (aw_req_ready),
     .aw_req_addr     (aw_req_addr),
@@ -510,6 +514,8 @@ module guntur_frc (
     .we_wr_take      (we_wr_take),
     .we_pic_done     (we_pic_done),
     .we_pic_ok       (we_pic_ok),
+    .we_safe_even    (we_safe_even),
+    .we_safe_odd     (we_safe_odd),
     .ras_pic         (ras_pic),
     .ras_line        (ras_line),
     .ar_req_valid    (ar_req_valid),

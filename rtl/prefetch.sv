@@ -17,6 +17,10 @@ module prefetch
   input  logic [3:0]   pair_valid,
   input  logic [7:0]   pair_a,
   input  logic [7:0]   pair_b,
+  input  logic [3:0]   pair_b_whole,
+  input  logic [3:0]   pair_b_follow,
+  input  logic [43:0]  we_safe_even,
+  input  logic [43:0]  we_safe_odd,
   output logic [3:0]   stream_want,
   output logic [19:0]  stream_len,
   output logic         grant_ready,
@@ -78,6 +82,22 @@ module prefetch
   logic [CAMS-1:0] black;
   logic [CAMS-1:0] granted;
   logic [CAMS-1:0] line_done;
+  logic [CAMS-1:0] line_written;
+  logic [CAMS-1:0] line_from_b;
+  logic [CAMS-1:0] burst_from_b;
+
+  // Read a line of B only when it is whole, and otherwise read A in its place
+  // A B still being written has its line whole once the write engine holds a response for a later line,
+  // so no line is read before its writes are answered. The choice is made at the line's first grant and
+  // kept for the line.
+  always_comb begin
+    for (int c = 0; c < CAMS; c++) begin
+      line_written[c] = pair_b_whole[c]
+                     || (pair_b_follow[c] && (line_index[c][0] ? line_index[c] < we_safe_odd[c*11 +: 11]
+                                                               : line_index[c] < we_safe_even[c*11 +: 11]));
+      burst_from_b[c] = (line_beat[c] == '0) ? line_written[c] : line_from_b[c];
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < CAMS; c++) begin
@@ -93,6 +113,7 @@ module prefetch
       active <= '0;
       field <= '0;
       stream_want <= '0;
+      line_from_b <= '0;
       for (int c = 0; c < CAMS; c++) begin
         line_index[c] <= '0;
         line_count[c] <= '0;
@@ -109,6 +130,7 @@ module prefetch
 
         if (granted[c]) begin
           write_pointer[c] <= write_pointer[c] + 6'(want_len[c]);
+          line_from_b[c] <= burst_from_b[c];
         end
 
         if (pic_go) begin
@@ -147,6 +169,7 @@ module prefetch
   logic [7:0]  grant_fifo_beat [GRANT_DEPTH];
   logic [4:0]  grant_fifo_len [GRANT_DEPTH];
   logic [5:0]  grant_fifo_pointer [GRANT_DEPTH];
+  logic        grant_fifo_b [GRANT_DEPTH];
   logic        grant_write;
   logic        grant_read;
   logic [1:0]  grant_count;
@@ -189,7 +212,8 @@ module prefetch
     end
   end
 
-  assign head_page = second_half ? page_b[grant_fifo_cam[grant_read]] : page_a[grant_fifo_cam[grant_read]];
+  assign head_page = (second_half && grant_fifo_b[grant_read]) ? page_b[grant_fifo_cam[grant_read]]
+                                                                : page_a[grant_fifo_cam[grant_read]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -206,6 +230,7 @@ module prefetch
         grant_fifo_beat[i] <= '0;
         grant_fifo_len[i] <= '0;
         grant_fifo_pointer[i] <= '0;
+        grant_fifo_b[i] <= 1'b0;
       end
       for (int i = 0; i < TRACK_DEPTH; i++) begin
         track_cam[i] <= '0;
@@ -220,6 +245,7 @@ module prefetch
         grant_fifo_beat[grant_write] <= line_beat[grant_cam][7:0];
         grant_fifo_len[grant_write] <= want_len[grant_cam];
         grant_fifo_pointer[grant_write] <= write_pointer[grant_cam];
+        grant_fifo_b[grant_write] <= burst_from_b[grant_cam];
         grant_write <= !grant_write;
       end
       grant_count <= grant_count + (grant_valid ? 2'd1 : 2'd0) - ((ar_load && second_half) ? 2'd1 : 2'd0);

@@ -25,6 +25,8 @@ module read_path
   input  logic [3:0]   we_wr_take,
   input  logic [3:0]   we_pic_done,
   input  logic [3:0]   we_pic_ok,
+  input  logic [43:0]  we_safe_even,
+  input  logic [43:0]  we_safe_odd,
 
   // Raster events
   input  logic         ras_pic,
@@ -66,6 +68,8 @@ module read_path
   logic [3:0]   pair_valid;
   logic [7:0]   pair_a;
   logic [7:0]   pair_b;
+  logic [3:0]   pair_b_whole;
+  logic [3:0]   pair_b_follow;
   logic [3:0]   stream_want;
   logic [19:0]  stream_len;
   logic         grant_ready;
@@ -106,6 +110,8 @@ module read_path
     .pair_valid      (pair_valid),
     .pair_a          (pair_a),
     .pair_b          (pair_b),
+    .pair_b_whole    (pair_b_whole),
+    .pair_b_follow   (pair_b_follow),
     .stream_want     (stream_want),
     .stream_len      (stream_len),
     .grant_ready     (grant_ready),
@@ -138,10 +144,14 @@ module read_path
     .cfg_cam_lines   (cfg_cam_lines),
     .cfg_line_pixels (cfg_line_pixels),
     .cfg_v_active    (cfg_v_active),
+    .we_safe_even    (we_safe_even),
+    .we_safe_odd     (we_safe_odd),
     .pic_go          (pic_go),
     .pair_valid      (pair_valid),
     .pair_a          (pair_a),
     .pair_b          (pair_b),
+    .pair_b_whole    (pair_b_whole),
+    .pair_b_follow   (pair_b_follow),
     .stream_want     (stream_want),
     .stream_len      (stream_len),
     .grant_ready     (grant_ready),

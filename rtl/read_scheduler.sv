@@ -34,6 +34,8 @@ module read_scheduler
   output logic [3:0]   pair_valid,
   output logic [7:0]   pair_a,
   output logic [7:0]   pair_b,
+  output logic [3:0]   pair_b_whole,
+  output logic [3:0]   pair_b_follow,
   input  logic [3:0]   stream_want,
   input  logic [19:0]  stream_len,
   input  logic         grant_ready,
@@ -294,6 +296,8 @@ module read_scheduler
   logic [1:0]  decision_slot [CAMS];
   logic [CAMS-1:0] decision_keep;
   logic [15:0] slip_count [CAMS];
+  logic [CAMS-1:0] slip_bump;
+  logic [CAMS-1:0] last_complete;
   logic [15:0] picture_count [CAMS];
   logic [CAMS-1:0] start_pending;
 
@@ -375,6 +379,7 @@ module read_scheduler
   logic [1:0] cam_b;
   logic       cam_writing;
   logic [1:0] cam_writer;
+  logic       cam_last_complete;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -384,6 +389,7 @@ module read_scheduler
       cam_b <= '0;
       cam_writing <= 1'b0;
       cam_writer <= '0;
+      cam_last_complete <= 1'b0;
       for (int k = 0; k < 3; k++) begin
         cam_rank[k] <= '0;
       end
@@ -394,6 +400,7 @@ module read_scheduler
       cam_b <= reader_b[engine_cam];
       cam_writing <= writing[engine_cam];
       cam_writer <= writer_slot[engine_cam];
+      cam_last_complete <= last_complete[engine_cam];
       for (int k = 0; k < 3; k++) begin
         cam_rank[k] <= rank[engine_cam][k];
       end
@@ -602,10 +609,11 @@ module read_scheduler
 
             // The reader may follow the writer's picture when the writer stays at least 16 lines
             // ahead of it from the top to the bottom, so a matched scan at the raster's rate never
-            // waits a whole picture for its newest one
+            // waits a whole picture for its newest one. A camera whose last picture failed is not
+            // followed, because its lines would mostly be fetched from A.
             5'd12: begin
-              if (scan_matched && !follow_short && active_known[engine_cam] && cam_writing && !age[cam_writer][31]
-                  && follow_top && !alu_q[TIME_W-1]) begin
+              if (scan_matched && !follow_short && active_known[engine_cam] && cam_writing && cam_last_complete
+                  && !age[cam_writer][31] && follow_top && !alu_q[TIME_W-1]) begin
                 follow_slot[cam_writer] <= 1'b1;
               end
             end
@@ -689,7 +697,9 @@ module read_scheduler
             // Overtake only with a matched scan. Otherwise the reader comes back to the top of A
             // for its second field, or the writer does, after the writer has passed those lines.
             overtake_allowed <= cam_pair && scan_matched && active_known[engine_cam] && reader_position >= 11'(OVERTAKE_MARGIN_LINES);
-            reader_done <= cam_pair && reader_started && reader_line >= end_line && !reading[engine_cam];
+            // Count the reader as done while a taken output picture start waits for its pairs. The reader
+            // line is already cleared then, but the pairs are still the old ones, whose reads have ended.
+            reader_done <= cam_pair && (out_pending || (reader_started && reader_line >= end_line && !reading[engine_cam]));
             remain_lines <= MUL_BITS'(end_line) - MUL_BITS'(reader_position) + MUL_BITS'(OVERTAKE_MARGIN_LINES);
             product <= '0;
             multiply_bit <= 4'(MUL_BITS - 1);
@@ -788,6 +798,8 @@ module read_scheduler
       start_pending <= '0;
       out_pending <= 1'b0;
       out_time <= '0;
+      slip_bump <= '0;
+      last_complete <= '0;
       for (int c = 0; c < CAMS; c++) begin
         complete[c] <= '0;
         writer_slot[c] <= '0;
@@ -804,6 +816,7 @@ module read_scheduler
       for (int c = 0; c < CAMS; c++) begin
         if (we_pic_done[c] && writing[c]) begin
           writing[c] <= 1'b0;
+          last_complete[c] <= we_pic_ok[c];
           if (we_pic_ok[c]) begin
             complete[c][writer_slot[c]] <= 1'b1;
             picture_count[c] <= picture_count[c] + 16'd1;
@@ -835,6 +848,14 @@ module read_scheduler
         end
       end
 
+      // Count slips a cycle after the decision, which keeps the camera select off the counters
+      slip_bump <= '0;
+      for (int c = 0; c < CAMS; c++) begin
+        if (slip_bump[c]) begin
+          slip_count[c] <= slip_count[c] + 16'd1;
+        end
+      end
+
       // Writer decision
       if (start_commit) begin
         decision_valid[engine_cam] <= 1'b1;
@@ -851,7 +872,7 @@ module read_scheduler
           end
           rank[engine_cam][chosen_slot] <= 2'd0;
         end else begin
-          slip_count[engine_cam] <= slip_count[engine_cam] + 16'd1;
+          slip_bump[engine_cam] <= 1'b1;
         end
       end
     end
@@ -872,6 +893,20 @@ module read_scheduler
       pair_valid[c] = reader_pair[c];
       pair_a[c*2 +: 2] = reader_a[c];
       pair_b[c*2 +: 2] = reader_b[c];
+    end
+  end
+
+  // Tell prefetch whether B is whole or still being written
+  // Prefetch reads a line of a B that is being written only once the write engine has its responses.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_b_whole <= '0;
+      pair_b_follow <= '0;
+    end else begin
+      for (int c = 0; c < CAMS; c++) begin
+        pair_b_whole[c] <= complete[c][reader_b[c]];
+        pair_b_follow[c] <= writing[c] && writer_slot[c] == reader_b[c];
+      end
     end
   end
 

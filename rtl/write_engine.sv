@@ -22,6 +22,8 @@ module write_engine
   output logic [3:0]   we_wr_take,
   output logic [3:0]   we_pic_done,
   output logic [3:0]   we_pic_ok,
+  output logic [43:0]  we_safe_even,
+  output logic [43:0]  we_safe_odd,
   output logic         aw_req_valid,
   input  logic         aw_req_ready,
   output logic [31:0]  aw_req_addr,
@@ -104,11 +106,14 @@ module write_engine
   logic         acc_full;
   logic         acc_last;
 
-  // Camera of each write burst awaiting its response
-  logic [1:0] tag_mem [8];
-  logic [3:0] tag_wr;
-  logic [3:0] tag_rd;
-  logic [1:0] done_cam;
+  // Camera and line of each write burst awaiting its response
+  logic [10:0] open_line [CAMS];
+  logic [1:0]  tag_mem [8];
+  logic [10:0] tag_line [8];
+  logic [3:0]  tag_wr;
+  logic [3:0]  tag_rd;
+  logic [1:0]  done_cam;
+  logic [10:0] done_line;
 
   logic [1:0] rr_last;
 
@@ -640,6 +645,7 @@ module write_engine
 
   assign aw_take = aw_req_valid && aw_req_ready;
   assign done_cam = tag_mem[tag_rd[2:0]];
+  assign done_line = tag_line[tag_rd[2:0]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -647,10 +653,12 @@ module write_engine
       tag_rd <= 4'd0;
       for (int i = 0; i < 8; i++) begin
         tag_mem[i] <= 2'd0;
+        tag_line[i] <= 11'd0;
       end
     end else begin
       if (aw_take) begin
         tag_mem[tag_wr[2:0]] <= job_cam;
+        tag_line[tag_wr[2:0]] <= open_line[job_cam];
         tag_wr <= tag_wr + 4'd1;
       end
       if (b_done) begin
@@ -663,6 +671,73 @@ module write_engine
       // it can take a request while eight tags are counted and one is retiring.
       assert (!(aw_take && !b_done && (tag_wr == (tag_rd ^ 4'b1000))))
         else $error("more than eight write bursts outstanding");
+    end
+  end
+
+  // Lines written and answered in the current picture
+  // A line is whole once a response has come for a later line of the picture, because bursts are answered in
+  // order and a line ends only at the next line's start marker. Lines below safe_even (even lines) and
+  // safe_odd (odd lines) are whole. An SD camera writes the even lines first, so its first answer on an odd
+  // line also makes the last even line whole. A failure clears both, and they stay clear to the picture's end.
+  logic [10:0]     answered_line [CAMS];
+  logic [CAMS-1:0] answered_any;
+  logic [CAMS-1:0] picture_good;
+  logic [10:0]     safe_even [CAMS];
+  logic [10:0]     safe_odd [CAMS];
+  logic [CAMS-1:0] picture_fails;
+
+  always_comb begin
+    for (int c = 0; c < CAMS; c++) begin
+      picture_fails[c] = !cfg_enable || cq_flushed[c] || flush_pending[c]
+                      || (b_done && b_err && (done_cam == c[1:0]))
+                      || (s1_finish && (s1_cam == c[1:0]) && !s1_end_good);
+      we_safe_even[c*11 +: 11] = safe_even[c];
+      we_safe_odd[c*11 +: 11] = safe_odd[c];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answered_any <= '0;
+      picture_good <= '0;
+      for (int c = 0; c < CAMS; c++) begin
+        open_line[c] <= 11'd0;
+        answered_line[c] <= 11'd0;
+        safe_even[c] <= 11'd0;
+        safe_odd[c] <= 11'd0;
+      end
+    end else begin
+      for (int c = 0; c < CAMS; c++) begin
+        if (s2_line_ok && (s2_cam == c[1:0])) begin
+          open_line[c] <= s2_line;
+        end
+
+        if (s1_start && (s1_cam == c[1:0])) begin
+          picture_good[c] <= s1_decided && s1_keep && cfg_enable;
+          answered_any[c] <= 1'b0;
+          safe_even[c] <= 11'd0;
+          safe_odd[c] <= 11'd0;
+        end else if (picture_fails[c] || !picture_good[c]) begin
+          picture_good[c] <= 1'b0;
+          safe_even[c] <= 11'd0;
+          safe_odd[c] <= 11'd0;
+        end else if (b_done && (done_cam == c[1:0])) begin
+          answered_any[c] <= 1'b1;
+          answered_line[c] <= done_line;
+          if (done_line[0]) begin
+            safe_odd[c] <= done_line;
+          end else begin
+            safe_even[c] <= done_line;
+          end
+          if (answered_any[c] && (answered_line[c][0] != done_line[0])) begin
+            if (answered_line[c][0]) begin
+              safe_odd[c] <= answered_line[c] + 11'd1;
+            end else begin
+              safe_even[c] <= answered_line[c] + 11'd1;
+            end
+          end
+        end
+      end
     end
   end
 
