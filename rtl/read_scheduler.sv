@@ -842,6 +842,9 @@ module read_scheduler
           start_pending[c] <= 1'b1;
           decision_valid[c] <= 1'b0;
           writing[c] <= 1'b0;
+          if (writing[c] && !we_pic_done[c]) begin
+            last_complete[c] <= 1'b0;
+          end
         end else if (we_wr_take[c]) begin
           decision_valid[c] <= 1'b0;
           writing[c] <= decision_keep[c];
