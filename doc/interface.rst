@@ -129,7 +129,8 @@ A short line leaves the rest of its memory line unwritten. A picture is
 complete only if it ends with exactly ``CAMn_LINES`` active lines, lost no
 word to a full capture queue, and had no write answered with SLVERR or DECERR.
 Lines past ``CAMn_LINES`` are not written. An incomplete picture is never
-shown.
+shown, except the lines that a followed picture has written before it fails
+(Picture content).
 
 Output lanes
 ------------
@@ -216,14 +217,16 @@ Picture content
 
 For every output picture and camera the scheduler picks two pictures,
 A (older) and B (newer), and a phase p from 0 to 63, and keeps them for the
-whole output picture. Both are complete, except that when the cameras' scan
-matches the raster's (``CTRL.SD`` equal to ``CTRL.INTERLACED``) B can be the
-picture still being written, if it is far enough ahead of the output to be
-written before each of its lines is read. Every line shown then comes from
-the pair's own pictures. How they are picked is specified in the plan
-(Guntur-FRC plan, section Ring ownership and phase). With a matched scan a
-camera at the raster's own rate with the raster's line timing never slips when
-``V_TOTAL`` is at least 34.
+whole output picture. Both are complete, except that B can be the picture
+still being written, if it is far enough ahead of the output and the camera's
+previous picture completed. A line of such a B is read only after the writer
+has written it and every write of it has been answered. Any other line, and
+every line read after the picture has failed, is read from A in its place, so
+that line shows A alone. Every line shown therefore comes from the pair's own
+pictures, and no line that a picture did not write is shown. How they are
+picked is specified in the plan (Guntur-FRC plan, section Ring ownership and
+phase). A camera at the raster's own rate with the raster's line timing never
+slips when ``V_TOTAL`` is at least 34.
 
 Each line is cut into segments of W pixels (W = 8), from the left. For
 segment s of line j the detector sums the absolute differences of the W luma
@@ -332,7 +335,7 @@ writes.
      - RW
      - 0x0
      - bit 0 ENABLE, bit 1 SD (both muxes and both lane formats), bit 2
-       INTERLACED (output raster)
+       INTERLACED (output raster), which must equal SD
    * - 0x008
      - ``IRQ_STATUS``
      - W1C
@@ -407,8 +410,10 @@ Bits outside the listed fields read 0 and ignore writes.
 The reset values give a 1080p30 raster. For 960H, program ``H_TIMING`` with
 H_ACTIVE 1920 and H_TOTAL 2304 (bytes), ``V_TIMING`` with V_ACTIVE 576 and
 V_TOTAL 624, ``CAMn_LINES`` with 576 or 480, and ``CTRL`` with SD and
-INTERLACED set. H_TOTAL must be at least H_ACTIVE + 8, V_TOTAL must be even in
-an interlaced raster, ``line pixels`` must be a multiple of 8 and at most
+INTERLACED set. ``CTRL.INTERLACED`` must equal ``CTRL.SD``, because the cameras
+then scan in the raster's order. With a scan that does not match, a camera at
+the raster's rate slips about every second picture. H_TOTAL must be at least
+H_ACTIVE + 8, V_TOTAL must be even in an interlaced raster, ``line pixels`` must be a multiple of 8 and at most
 1920, and ``CAMn_LINES`` must be at most V_ACTIVE.
 
 Clearing ``CTRL.ENABLE`` abandons the camera pictures in progress, except one
@@ -483,7 +488,8 @@ Where events meet
      - both apply; the grant was decided on the credits before the return
    * - output picture start and camera picture start
      - the pair is chosen first; the writer's slot is then decided on the new
-       pair
+       pair. A start whose decision began before the output picture start is
+       decided on the old pair, with the reader done
    * - camera picture complete and output picture start
      - the picture is marked complete first, so it can be chosen
    * - two camera picture starts

@@ -347,7 +347,8 @@ For the output raster:
 
 The cameras' scan matches the raster's when ``CTRL.SD`` equals
 ``CTRL.INTERLACED``, because an SD camera is interlaced and an HD camera
-progressive. The modes of the requirements have a matched scan.
+progressive. The modes of the requirements have a matched scan, and the
+interface requires it.
 
 Each camera has three slots, each with a stamp and a complete flag. The
 reader holds a pair (A, B) for each camera for a whole output picture, or no
@@ -361,12 +362,14 @@ finished the previous picture (otherwise the pulse is missed and the next one
 is used). ``T_out`` is ``now`` at that pulse. The pairs are chosen one camera
 at a time within 200 core cycles of the pulse, each from its ring as it stands
 at its turn, and camera picture starts that arrive meanwhile are decided after
-them. For each camera, with ``D`` = max(32, ``E`` + 19 - ``A_cam`` / ``L_out``)
+them. A start whose decision is already under way at the pulse counts the
+reader as done with its slot A, because the pairs are still the old ones and
+their reads have ended when the pulse is taken. For each camera, with ``D`` = max(32, ``E`` + 19 - ``A_cam`` / ``L_out``)
 x ``L_out``, or 32 x ``L_out`` while no ``A_cam`` has been measured:
 
 1. The usable slots are the complete slots and, with a matched scan, the
-   writer's slot when the writer is far enough ahead of the reader for the
-   whole picture. With w = ``T_out`` minus the writer's stamp, that is when
+   writer's slot when the camera's previous picture completed and the writer
+   is far enough ahead of the reader for the whole picture. With w = ``T_out`` minus the writer's stamp, that is when
    w >= 16 x ``L_out`` (the top) and ``A_cam`` - w <= (``E`` - 16) x
    ``L_out`` (the bottom). A camera with no ``A_cam`` measured, or a raster
    with ``E`` under 16 lines, has no usable writer's slot.
@@ -396,9 +399,26 @@ the raster's line timing, so such a camera needs ``V_TOTAL`` of at least 34
 (with 33 it slips for w between 15 and 16 lines). The reference model's
 timeline tests sweep the start phase in quarter lines across both limits.
 
-A followed picture that then fails (a lost word, or a picture start before
-its end) is shown as it stands, because the pair is kept for the whole output
-picture.
+Following bounds the writer's lead against the raster, but prefetch reads
+ahead of the raster (up to 64 slots of each camera, and across the field
+blanking of an interlaced raster), and the writes lag behind the camera by the
+capture queue and up to eight bursts without a response. Prefetch therefore
+fetches a line of a B that is still being written only when the line is
+whole, and otherwise fetches the same line of A in its place. The choice is
+made at the line's first grant and kept for the line, so the line shows A
+alone. The write engine marks a line whole once a write response has come for
+a later line of the same picture. Bursts are answered in order and a line ends
+only at the next line's start marker, so every burst of the line is then
+answered. It keeps two bounds for each camera, below which every even and every
+odd line is whole, since an SD camera writes its even lines first. Its first
+answer on an odd line also makes the last even line whole. When the picture
+fails (a capture reset, an abort marker or an end with fewer than
+``CAMn_LINES`` lines, a write answered with SLVERR or DECERR, or ``ENABLE``
+cleared), both bounds are cleared for the rest of the picture, and so are they
+when the camera's next picture starts. Every later line is then fetched from A.
+The last line of B becomes whole when the picture completes. A camera whose
+picture failed is not followed at the next output picture start, so that a
+camera whose pictures keep failing is shown from complete pictures.
 
 Taking ``D`` off the two-period trail makes the newer complete pair win when a
 camera runs at the raster's own rate, because the pair then never waits on a
@@ -448,8 +468,9 @@ scan that does not match one side comes back to the top: an interlaced raster
 reads picture lines 1, 3, 5 again in its second field, and an SD camera writes
 its second field from the top. An HD camera on an interlaced raster that
 overtakes at reader line 16 can rewrite lines of slot A before the second
-field reads them. Such a camera therefore slips whenever no slot is free and
-the reader is not done.
+field reads them. The scheduler therefore never overtakes with such a scan,
+and a camera at the raster's rate then slips about every second picture, which
+is why the interface requires a matched scan.
 
 A reader past ``E`` that is still reading counts as ``E``, not as line 0. At
 line 0 slot A fails the overtaking test although nearly all of it has been

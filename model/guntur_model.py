@@ -279,6 +279,7 @@ class Camera:
         self.pair = None
         self.phase = 0
         self.writer = None
+        self.last_complete = False
         self.slips = 0
         self.pictures = 0
 
@@ -337,9 +338,11 @@ class Scheduler:
 
     def picture_done(self, cam, ok):
         camera = self.cams[cam]
-        if camera.writer is not None and ok:
-            camera.complete[camera.writer] = True
-            camera.pictures += 1
+        if camera.writer is not None:
+            camera.last_complete = ok
+            if ok:
+                camera.complete[camera.writer] = True
+                camera.pictures += 1
         camera.writer = None
 
     # A reader past its last active line whose synthesizer has finished is done with slot A.
@@ -369,6 +372,7 @@ class Scheduler:
         camera.t_start = now
         if camera.writer is not None:
             camera.complete[camera.writer] = False
+            camera.last_complete = False
             camera.writer = None
 
         reader = set(camera.pair[:2]) if camera.pair else set()
@@ -399,9 +403,12 @@ class Scheduler:
 
     # Output picture
 
-    # The reader follows the writer's picture when the writer stays 16 lines ahead from top to bottom.
+    # The reader follows the writer's picture when the writer stays 16 lines ahead from top to bottom,
+    # unless the camera's last picture failed.
     def followed(self, camera, now):
         if not self.scan_matched or camera.writer is None or camera.active_time is None:
+            return False
+        if not camera.last_complete:
             return False
         if self.end_line < OVERTAKE_MARGIN_LINES:
             return False

@@ -162,8 +162,13 @@ camera.active_time = 1000
 camera.complete = [True, True, False]
 camera.stamps = [0, 1100, 2200]
 camera.writer = 2
+camera.last_complete = True
 follow.output_start(2600)
 check("writer 16 lines ahead at top and bottom: reader follows it", camera.pair, (1, 2))
+camera.last_complete = False
+follow.output_start(2600)
+check("last picture failed: writer not followed", camera.pair, (0, 1))
+camera.last_complete = True
 camera.active_time = 1241
 follow.output_start(2600)
 check("writer less than 16 lines ahead at the bottom: complete pair", camera.pair, (0, 1))
