@@ -98,6 +98,7 @@ module axi_slave_memory
   int errors_discarded = 0;
   int late_read_errors = 0;
   int b_hold_hits = 0;
+  int early_reads = 0;
 
   // Memory in 16-byte beats
   logic [127:0] memory [int unsigned];
@@ -113,9 +114,14 @@ module axi_slave_memory
   logic [15:0] ahead_strobe_q [$];
   bit ahead_last_q [$];
 
-  // Responses owed
+  // Responses owed, each with the words of the one picture that its burst carried
   int unsigned b_address_q [$];
+  int b_length_q [$];
   longint b_due_q [$];
+  int b_cam_q [$];
+  int b_picture_q [$];
+  int b_words_q [$];
+  int b_record_q [$];
   int unsigned r_address_q [$];
   int r_length_q [$];
   longint r_due_q [$];
@@ -123,6 +129,26 @@ module axi_slave_memory
   int r_sent_in_burst = 0;
 
   int write_outstanding = 0;
+
+  // Picture words in the burst being taken
+  int burst_cam = -1;
+  int burst_picture = -1;
+  int burst_words = 0;
+
+  // Picture held by each beat, write bursts over it still owed a response, and the newest
+  // picture written into each ring slot, all for the current picture record
+  int beat_owner [int unsigned];
+  int beat_open [int unsigned];
+  int slot_newest [CAMS][3];
+  int slot_reported [CAMS][3];
+  int answered_picture [CAMS][HISTORY];
+  int answered_words [CAMS][HISTORY];
+  int owner_record = -1;
+
+  // A half of the read pair in progress
+  bit pair_open = 1'b0;
+  int unsigned pair_address = 0;
+  int pair_length = 0;
 
   // Held response round: 0 filling, 1 holding, 2 releasing
   int b_hold_phase = 0;
@@ -247,6 +273,91 @@ module axi_slave_memory
       fail($sformatf("%s burst at 0x%08h of %0d beats runs past the line", channel, address, length + 1));
   endfunction
 
+  // Forget the picture numbers of an earlier record
+  function automatic void sync_record();
+    if (owner_record == record_number)
+      return;
+    owner_record = record_number;
+    beat_owner.delete();
+    for (int cam = 0; cam < CAMS; cam++) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        slot_newest[cam][slot] = -1;
+        slot_reported[cam][slot] = -2;
+      end
+      for (int slot = 0; slot < HISTORY; slot++) begin
+        answered_picture[cam][slot] = -1;
+        answered_words[cam][slot] = 0;
+      end
+    end
+  endfunction
+
+  // Mark a picture stored once memory has answered the write of each of its words
+  function automatic void answer_words(int cam, int picture, int words);
+    int slot;
+    int lines;
+    slot = slot_of(picture);
+    if (pic_num[cam][slot] != picture)
+      return;
+    if (answered_picture[cam][slot] != picture) begin
+      answered_picture[cam][slot] = picture;
+      answered_words[cam][slot] = 0;
+    end
+    answered_words[cam][slot] += words;
+    lines = (pic_lines[cam][slot] < int'(cam_lines[cam])) ? pic_lines[cam][slot] : int'(cam_lines[cam]);
+    if (answered_words[cam][slot] >= lines * pic_lp[cam][slot] / 2 && pic_stored[cam][slot] == 0.0)
+      pic_stored[cam][slot] = $realtime;
+  endfunction
+
+  // Two reads of a pair cover the same camera, line and bytes, in pictures A and B
+  function automatic bit same_place(int unsigned first, int first_length, int unsigned second, int second_length);
+    int cam [2];
+    int picture_slot [2];
+    int line [2];
+    int byte_offset [2];
+    if (!decode(first, cam[0], picture_slot[0], line[0], byte_offset[0])
+        || !decode(second, cam[1], picture_slot[1], line[1], byte_offset[1]))
+      return 1'b0;
+    return cam[0] == cam[1] && line[0] == line[1] && byte_offset[0] == byte_offset[1] && first_length == second_length;
+  endfunction
+
+  // A read of B in a ring slot whose newest picture is not yet stored follows the writer, so every
+  // beat must already hold that picture with its write answered. Reads of A are not checked, because
+  // the writer may overtake the reader in slot A.
+  function automatic void check_following_read(int unsigned address, int length);
+    int cam;
+    int picture_slot;
+    int line;
+    int byte_offset;
+    int newest;
+    int unsigned beat;
+    int owner;
+    int open;
+    if (!check_content || !decode(address, cam, picture_slot, line, byte_offset))
+      return;
+    sync_record();
+    newest = slot_newest[cam][picture_slot];
+    if (newest >= 0 && pic_num[cam][slot_of(newest)] == newest && pic_stored[cam][slot_of(newest)] != 0.0)
+      return;
+    for (int k = 0; k <= length; k++) begin
+      beat = (address >> 4) + k;
+      owner = beat_owner.exists(beat) ? beat_owner[beat] : -1;
+      open = beat_open.exists(beat) ? beat_open[beat] : 0;
+      if (newest >= 0 && owner == newest && open == 0)
+        continue;
+      early_reads++;
+      if (slot_reported[cam][picture_slot] == newest)
+        return;
+      slot_reported[cam][picture_slot] = newest;
+      if (owner == newest && newest >= 0)
+        fail($sformatf("B read at 0x%08h (camera %0d ring slot %0d line %0d) while the write of picture %0d there has had no response",
+                       address + 16 * k, cam, picture_slot, line, newest));
+      else
+        fail($sformatf("B read at 0x%08h (camera %0d ring slot %0d line %0d) before picture %0d, which is being written there, wrote it",
+                       address + 16 * k, cam, picture_slot, line, newest));
+      return;
+    end
+  endfunction
+
   // Store one W beat and check its pixels against the pictures being captured
   function automatic void store_beat(int unsigned address, logic [127:0] data, logic [15:0] strobe, bit zero_only);
     int cam;
@@ -258,6 +369,8 @@ module axi_slave_memory
     int slot;
     bit found;
     bit cut_short;
+    int found_picture;
+    int owner;
     logic [127:0] old;
     if (strobe == 16'h0) begin
       zero_strobe_beats++;
@@ -269,6 +382,8 @@ module axi_slave_memory
       fail($sformatf("W beat at 0x%08h is outside every ring", address));
       return;
     end
+    sync_record();
+    owner = -2;
     old = memory.exists(address >> 4) ? memory[address >> 4] : {4{32'hDEAD_BEEF}};
     for (int word = 0; word < 4; word++) begin
       if (strobe[4 * word +: 4] == 4'h0)
@@ -287,6 +402,7 @@ module axi_slave_memory
         if (data[32 * word +: 32]
             == picture_model::stored_pair(cam, picture, line, pair, pic_lp[cam][slot], pic_sd[cam][slot])) begin
           found = 1'b1;
+          found_picture = picture;
           pic_words[cam][slot]++;
           break;
         end
@@ -305,15 +421,33 @@ module axi_slave_memory
         write_pairs[cam]++;
         if (pair == 0)
           write_line_starts++;
+        burst_cam = cam;
+        burst_picture = found_picture;
+        burst_words++;
       end
+
+      // Note the one picture that the beat holds, if any
+      if (!found || (owner != -2 && owner != found_picture))
+        owner = -1;
+      else if (owner == -2)
+        owner = found_picture;
     end
     memory[address >> 4] = old;
+    if (owner != -2)
+      beat_owner[address >> 4] = owner;
+    if (owner >= 0 && owner > slot_newest[cam][picture_slot])
+      slot_newest[cam][picture_slot] = owner;
   endfunction
 
   // Take one W beat for the oldest burst that still owes beats
   function automatic void take_beat(logic [127:0] data, logic [15:0] strobe, bit last);
     int unsigned address;
     address = w_address_q[0] + 16 * w_beat;
+    if (w_beat == 0) begin
+      burst_cam = -1;
+      burst_picture = -1;
+      burst_words = 0;
+    end
     if (last != (w_beat == w_length_q[0]))
       fail($sformatf("wlast is %0d on beat %0d of the burst at 0x%08h of %0d beats", last, w_beat,
                      w_address_q[0], w_length_q[0] + 1));
@@ -321,6 +455,11 @@ module axi_slave_memory
     w_beat++;
     if (w_beat > w_length_q[0]) begin
       b_address_q.push_back(w_address_q[0]);
+      b_length_q.push_back(w_length_q[0]);
+      b_cam_q.push_back(burst_cam);
+      b_picture_q.push_back(burst_picture);
+      b_words_q.push_back(burst_words);
+      b_record_q.push_back(record_number);
       b_due_q.push_back(cycle + latency(b_latency_min, b_latency_max));
       void'(w_address_q.pop_front());
       void'(w_length_q.pop_front());
@@ -338,7 +477,14 @@ module axi_slave_memory
     ahead_strobe_q.delete();
     ahead_last_q.delete();
     b_address_q.delete();
+    b_length_q.delete();
+    b_cam_q.delete();
+    b_picture_q.delete();
+    b_words_q.delete();
+    b_record_q.delete();
     b_due_q.delete();
+    beat_open.delete();
+    pair_open = 1'b0;
     r_address_q.delete();
     r_length_q.delete();
     r_due_q.delete();
@@ -360,6 +506,7 @@ module axi_slave_memory
     // Follow AXI_ERR_COUNT, which the core reset clears
     errors_answered = 0;
     reset_edges = 0;
+    pair_open = 1'b0;
     if (hresetn) begin
       recovering = 1'b1;
       aw_held = awvalid;
@@ -454,6 +601,8 @@ module axi_slave_memory
         write_bursts++;
         w_address_q.push_back(awaddr);
         w_length_q.push_back(awlen);
+        for (int k = 0; k <= int'(awlen); k++)
+          beat_open[(awaddr >> 4) + k] = (beat_open.exists((awaddr >> 4) + k) ? beat_open[(awaddr >> 4) + k] : 0) + 1;
         w_zero_q.push_back(recovering);
         aw_held = 1'b0;
         while (ahead_data_q.size() > 0 && w_address_q.size() > 0) begin
@@ -479,6 +628,19 @@ module axi_slave_memory
       end
       if (arvalid && arready) begin
         check_request("AR", araddr, arlen, arid, arsize, arburst, arcache, arprot, arqos, 11);
+
+        // Take the second read of a pair as B, unless it reads A's own lines in its place
+        if (recovering) begin
+          pair_open = 1'b0;
+        end else if (pair_open && same_place(pair_address, pair_length, araddr, arlen)) begin
+          pair_open = 1'b0;
+          if (araddr != pair_address)
+            check_following_read(araddr, arlen);
+        end else begin
+          pair_open = 1'b1;
+          pair_address = araddr;
+          pair_length = arlen;
+        end
         if (read_outstanding >= 16)
           fail("more than 16 read bursts outstanding");
         read_outstanding++;
@@ -499,7 +661,24 @@ module axi_slave_memory
           discarded_after_reset++;
         if (write_outstanding == 8)
           full_freed_cycle = cycle;
+        for (int k = 0; k <= b_length_q[0]; k++) begin
+          int unsigned beat;
+          beat = (b_address_q[0] >> 4) + k;
+          if (beat_open.exists(beat)) begin
+            beat_open[beat] = beat_open[beat] - 1;
+            if (beat_open[beat] <= 0)
+              beat_open.delete(beat);
+          end
+        end
+        sync_record();
+        if (b_record_q[0] == record_number && b_picture_q[0] >= 0)
+          answer_words(b_cam_q[0], b_picture_q[0], b_words_q[0]);
         void'(b_address_q.pop_front());
+        void'(b_length_q.pop_front());
+        void'(b_cam_q.pop_front());
+        void'(b_picture_q.pop_front());
+        void'(b_words_q.pop_front());
+        void'(b_record_q.pop_front());
         void'(b_due_q.pop_front());
         write_outstanding--;
       end

@@ -104,6 +104,12 @@ package frc_bench_pkg;
   realtime pic_start [CAMS][HISTORY];
   realtime pic_end [CAMS][HISTORY];
 
+  // Time at which memory had answered the write of every word of a picture, 0 until then
+  realtime pic_stored [CAMS][HISTORY];
+
+  // Count of record clears, so that the memory drops picture numbers of an earlier record
+  int record_number = 0;
+
   // Results seen at the output
   int shown_pictures [CAMS] = '{0, 0, 0, 0};
   int black_pictures [CAMS] = '{0, 0, 0, 0};
@@ -329,7 +335,9 @@ package frc_bench_pkg;
         pic_words[cam][slot] = 0;
         pic_start[cam][slot] = 0.0;
         pic_end[cam][slot] = 0.0;
+        pic_stored[cam][slot] = 0.0;
       end
+    record_number++;
   endfunction
 
   // Picture record upkeep
@@ -352,6 +360,7 @@ package frc_bench_pkg;
     pic_words[cam][slot] = 0;
     pic_start[cam][slot] = $realtime;
     pic_end[cam][slot] = 0.0;
+    pic_stored[cam][slot] = 0.0;
     return picture;
   endfunction
 

@@ -680,9 +680,9 @@ module guntur_frc_tb;
     if (value[7:0] != 8'(u_memory.errors_answered))
       fail($sformatf("AXI_ERR_COUNT is %0d, %0d error responses were given", value[7:0],
                      u_memory.errors_answered));
-    note($sformatf("AXI: %0d write bursts, %0d read bursts, %0d zero-strobe beats, %0d error responses",
+    note($sformatf("AXI: %0d write bursts, %0d read bursts, %0d zero-strobe beats, %0d error responses, %0d reads of B ahead of its writer",
                    u_memory.write_bursts, u_memory.read_bursts, u_memory.zero_strobe_beats,
-                   u_memory.errors_answered));
+                   u_memory.errors_answered, u_memory.early_reads));
     final_pending = 1'b0;
   end
 
