@@ -259,9 +259,10 @@ package frc_bench_pkg;
       return sum > int'(threshold);
     endfunction
 
-    // Moving flags of a whole line after dilation
-    static function void line_flags(int cam, int picture_a, int picture_b, int line, int line_pixels,
-                                    bit interlaced, output bit moving [MAX_SEGMENTS],
+    // Moving flags of a whole line after dilation. The line above was shown from picture_a and
+    // picture_b_above, which is picture_a when that line came from A alone.
+    static function void line_flags(int cam, int picture_a, int picture_b, int picture_b_above, int line,
+                                    int line_pixels, bit interlaced, output bit moving [MAX_SEGMENTS],
                                     output bit raw [MAX_SEGMENTS]);
       int segments;
       int above;
@@ -274,7 +275,7 @@ package frc_bench_pkg;
         raw_above[s] = 1'b0;
       if (above >= 0)
         for (int s = 0; s < segments; s++)
-          raw_above[s + 1] = raw_flag(cam, picture_a, picture_b, above, s, line_pixels, interlaced);
+          raw_above[s + 1] = raw_flag(cam, picture_a, picture_b_above, above, s, line_pixels, interlaced);
       for (int s = 0; s < MAX_SEGMENTS; s++) begin
         raw[s] = 1'b0;
         moving[s] = 1'b0;
@@ -412,6 +413,25 @@ package frc_bench_pkg;
     slot = slot_of(picture);
     return pic_num[cam][slot] == picture && pic_state[cam][slot] == PIC_SENDING
            && pic_gate[cam][slot] != GATE_BLOCKED && pic_sd[cam][slot] == cfg_sd;
+  endfunction
+
+  // Picture of the current format still in the record and not lost with the ring state
+  function automatic bit recorded(int cam, int picture);
+    int slot;
+    if (picture < 0 || picture < valid_from[cam] || picture < pic_count[cam] - HISTORY)
+      return 1'b0;
+    slot = slot_of(picture);
+    return pic_num[cam][slot] == picture && pic_sd[cam][slot] == cfg_sd;
+  endfunction
+
+  // Picture that the reader may have followed at an output picture start: memory had not yet answered
+  // every word of it two raster lines before, which covers the scheduler's lead on the lanes
+  function automatic bit followed(int cam, int picture, realtime moment);
+    int slot;
+    if (!recorded(cam, picture))
+      return 1'b0;
+    slot = slot_of(picture);
+    return pic_stored[cam][slot] == 0.0 || pic_stored[cam][slot] > moment - 2.0 * real'(h_total) * sample_ns;
   endfunction
 
   // A camera whose two periods are shorter than 32 output lines always has its display age past

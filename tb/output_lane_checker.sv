@@ -44,6 +44,7 @@ module output_lane_checker
   int candidate_a [2][MAX_CANDIDATES];
   int candidate_b [2][MAX_CANDIDATES];
   int candidate_p [2][MAX_CANDIDATES];
+  bit candidate_plain [2][MAX_CANDIDATES];
   bit picture_failed [2] = '{1'b0, 1'b0};
   bit picture_black_lines [2] = '{1'b0, 1'b0};
   int leading_black_lines [2] = '{0, 0};
@@ -162,8 +163,8 @@ module output_lane_checker
     slot = slot_of(picture_a);
     segments = pic_lp[cam][slot] / SEG_W;
     field_line = picture_model::field_line_of(picture_line, pic_sd[cam][slot]);
-    picture_model::line_flags(cam, picture_a, picture_b, picture_line, pic_lp[cam][slot], pic_sd[cam][slot],
-                              moving, raw);
+    picture_model::line_flags(cam, picture_a, picture_b, picture_b, picture_line, pic_lp[cam][slot],
+                              pic_sd[cam][slot], moving, raw);
     for (int s = 0; s < segments; s++) begin
       if (moving[s] && !raw[s] && !(s > 0 && raw[s - 1]))
         above_only_segments++;
@@ -190,6 +191,35 @@ module output_lane_checker
                      words[index][0], words[index][1], words[index][2], words[index][3]);
   endfunction
 
+  // Check one line against picture A alone, which is what a line of B that was not ready shows
+  function automatic int match_plain(int index, int picture_a, int picture_line);
+    bit still [MAX_SEGMENTS];
+    for (int s = 0; s < MAX_SEGMENTS; s++)
+      still[s] = 1'b0;
+    return match_line(index, picture_a, picture_a, 0, picture_line, still);
+  endfunction
+
+  // Name a recent picture whose stored line is exactly the line seen, to tell a stale line apart
+  function automatic string stale_source(int index, int picture_line);
+    int cam;
+    int slot;
+    bit same;
+    cam = lane_cam(index);
+    for (int picture = pic_count[cam] - 1; picture >= 0 && picture > pic_count[cam] - WINDOW; picture--) begin
+      slot = slot_of(picture);
+      if (pic_num[cam][slot] != picture || picture_line >= pic_lines[cam][slot])
+        continue;
+      same = 1'b1;
+      for (int pair = 0; pair < pic_lp[cam][slot] / 2 && same; pair++)
+        if (words[index][pair] != picture_model::stored_pair(cam, picture, picture_line, pair, pic_lp[cam][slot],
+                                                             pic_sd[cam][slot]))
+          same = 1'b0;
+      if (same)
+        return $sformatf(", the line is picture %0d as stored", picture);
+    end
+    return "";
+  endfunction
+
   // Find every pair and phase that explains the first line of a picture
   function automatic int identify(int index, int picture_line);
     int cam;
@@ -197,6 +227,8 @@ module output_lane_checker
     int found;
     int worst;
     int result;
+    int plain;
+    bit b_followed;
     bit moving [MAX_SEGMENTS];
     bit raw [MAX_SEGMENTS];
     cam = lane_cam(index);
@@ -206,21 +238,26 @@ module output_lane_checker
     for (int picture_b = newest; picture_b >= 0 && picture_b > newest - WINDOW; picture_b--) begin
       if (!showable(cam, picture_b) && !followable(cam, picture_b))
         continue;
+      b_followed = followed(cam, picture_b, picture_time[index]);
       for (int picture_a = picture_b - 1; picture_a >= 0 && picture_a > newest - WINDOW; picture_a--) begin
         if (!showable(cam, picture_a))
           continue;
-        picture_model::line_flags(cam, picture_a, picture_b, picture_line, pic_lp[cam][slot_of(picture_a)],
-                                  pic_sd[cam][slot_of(picture_a)], moving, raw);
+        picture_model::line_flags(cam, picture_a, picture_b, picture_b, picture_line,
+                                  pic_lp[cam][slot_of(picture_a)], pic_sd[cam][slot_of(picture_a)], moving, raw);
+        plain = b_followed ? match_plain(index, picture_a, picture_line) : 2;
         for (int phase_value = 0; phase_value < 64; phase_value++) begin
           result = match_line(index, picture_a, picture_b, phase_value, picture_line, moving);
-          if (result == 2)
+          if (result == 2 && plain == 2)
             continue;
           if (found < MAX_CANDIDATES) begin
             candidate_a[index][found] = picture_a;
             candidate_b[index][found] = picture_b;
             candidate_p[index][found] = phase_value;
+            candidate_plain[index][found] = result == 2;
             found++;
           end
+          if (result == 2)
+            result = plain;
           if (result > worst)
             worst = result;
         end
@@ -231,6 +268,7 @@ module output_lane_checker
   endfunction
 
   // Keep the candidates that also explain this line
+  // A followed B that failed after the first line still explains the lines that it wrote
   function automatic int narrow(int index, int picture_line);
     int cam;
     int kept;
@@ -238,6 +276,11 @@ module output_lane_checker
     int result;
     int last_a;
     int last_b;
+    int last_above;
+    int above;
+    int plain;
+    int plain_a;
+    bit line_plain;
     bit moving [MAX_SEGMENTS];
     bit raw [MAX_SEGMENTS];
     cam = lane_cam(index);
@@ -245,23 +288,37 @@ module output_lane_checker
     worst = 0;
     last_a = -1;
     last_b = -1;
+    last_above = -1;
+    plain_a = -1;
+    plain = 2;
     for (int k = 0; k < candidate_count[index]; k++) begin
-      if (!showable(cam, candidate_a[index][k])
-          || !(showable(cam, candidate_b[index][k]) || followable(cam, candidate_b[index][k])))
+      if (!showable(cam, candidate_a[index][k]) || !recorded(cam, candidate_b[index][k]))
         continue;
-      if (candidate_a[index][k] != last_a || candidate_b[index][k] != last_b) begin
+      above = candidate_plain[index][k] ? candidate_a[index][k] : candidate_b[index][k];
+      if (candidate_a[index][k] != last_a || candidate_b[index][k] != last_b || above != last_above) begin
         last_a = candidate_a[index][k];
         last_b = candidate_b[index][k];
-        picture_model::line_flags(cam, last_a, last_b, picture_line, pic_lp[cam][slot_of(last_a)],
+        last_above = above;
+        picture_model::line_flags(cam, last_a, last_b, above, picture_line, pic_lp[cam][slot_of(last_a)],
                                   pic_sd[cam][slot_of(last_a)], moving, raw);
       end
       result = match_line(index, candidate_a[index][k], candidate_b[index][k], candidate_p[index][k],
                           picture_line, moving);
+      line_plain = 1'b0;
+      if (result == 2 && followed(cam, candidate_b[index][k], picture_time[index])) begin
+        if (candidate_a[index][k] != plain_a) begin
+          plain_a = candidate_a[index][k];
+          plain = match_plain(index, plain_a, picture_line);
+        end
+        result = plain;
+        line_plain = 1'b1;
+      end
       if (result == 2)
         continue;
       candidate_a[index][kept] = candidate_a[index][k];
       candidate_b[index][kept] = candidate_b[index][k];
       candidate_p[index][kept] = candidate_p[index][k];
+      candidate_plain[index][kept] = line_plain;
       kept++;
       if (result > worst)
         worst = result;
@@ -355,8 +412,9 @@ module output_lane_checker
         note($sformatf("lane %0d: camera %0d shows a picture of the previous format", LANE, cam));
         return;
       end
-      fail($sformatf("lane %0d: no pair of complete pictures explains %s (pictures sent %0d, valid from %0d)",
-                     LANE, describe_line(index, picture_line), pic_count[cam], valid_from[cam]));
+      fail($sformatf("lane %0d: no pair of complete pictures explains %s (pictures sent %0d, valid from %0d%s)",
+                     LANE, describe_line(index, picture_line), pic_count[cam], valid_from[cam],
+                     stale_source(index, picture_line)));
       return;
     end
     if (result == 1) begin
@@ -370,7 +428,7 @@ module output_lane_checker
       return;
     end
     line_good[index] = 1'b1;
-    if (candidate_count[index] == 1)
+    if (candidate_count[index] == 1 && !candidate_plain[index][0])
       count_segments(index, candidate_a[index][0], candidate_b[index][0], candidate_p[index][0], picture_line);
   endfunction
 
