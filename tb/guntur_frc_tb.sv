@@ -456,6 +456,14 @@ module guntur_frc_tb;
     end
   endtask
 
+  // Wait until a number of lines past the latest raster picture toggle
+  task automatic wait_picture_lines(int lines);
+    realtime target;
+    target = raster_picture_time[0] + real'(lines) * line_ns();
+    if (target > $realtime)
+      #(target - $realtime);
+  endtask
+
   task automatic wait_raster_pictures(int count);
     int target;
     realtime deadline;
@@ -589,6 +597,82 @@ module guntur_frc_tb;
     cfg_enable = 1'b1;
     write_register(REG_CTRL, ctrl_value());
     note("resets released, ENABLE written");
+    wait_lanes_locked(200000.0);
+  endtask
+
+  // Power-up with the cameras started first and the output domain released last, so that the
+  // raster's second picture toggle comes lead[cam] raster lines after the second picture start of
+  // camera cam. The ring then holds one complete picture and the writer's at that toggle, and with a
+  // matched scan the reader follows the writer. A camera with a negative lead is not started.
+  task automatic bring_up_ahead(real lead [CAMS]);
+    real most;
+    real least;
+    real first_line;
+    realtime origin;
+    realtime when [CAMS + 1];
+    int order [CAMS + 1];
+    note($sformatf("test %s: core clock %0.4f ns", test_name, core_period));
+    clear_record();
+    for (int cam = 0; cam < CAMS; cam++) begin
+      limit_lines[cam] = cam_lines[cam];
+      set_gate(cam, GATE_BLOCKED);
+    end
+    limit_line_bytes = 2 * line_pixels_now();
+    #203;
+    hresetn = 1'b1;
+    cfg_enable = 1'b0;
+    program_registers();
+    u_ahb.expect_value(REG_ID, 32'h4746_5243, 32'hFFFF_FFFF, "ID");
+    #500;
+    core_rst_n = 1'b1;
+    cap_rst_n = 1'b1;
+    cfg_enable = 1'b1;
+    write_register(REG_CTRL, ctrl_value());
+
+    // Place the first raster toggle so that the camera with the longest lead starts a line from now.
+    // The raster restarts on its first blanking line after the active lines.
+    most = 0.0;
+    least = 1.0e6;
+    for (int cam = 0; cam < CAMS; cam++) begin
+      if (lead[cam] > most)
+        most = lead[cam];
+      if (lead[cam] >= 0.0 && lead[cam] < least)
+        least = lead[cam];
+    end
+    origin = $realtime + (most + 2.0) * line_ns();
+    first_line = cfg_interlaced ? real'(v_total / 2 + v_active / 2) : real'(v_active);
+    for (int cam = 0; cam < CAMS; cam++) begin
+      camera_period_ns[cam] = real'(src_h_total[cam] * src_v_total[cam]) * source_period();
+      when[cam] = origin - lead[cam] * line_ns() - real'(src_h_total[cam]) * source_period();
+      order[cam] = cam;
+    end
+    when[CAMS] = origin - (real'(v_total) - 1.0 - first_line) * line_ns();
+    order[CAMS] = CAMS;
+    for (int i = 0; i < CAMS + 1; i++)
+      for (int j = 0; j < CAMS; j++)
+        if (when[order[j]] > when[order[j + 1]]) begin
+          int swap;
+          swap = order[j];
+          order[j] = order[j + 1];
+          order[j + 1] = swap;
+        end
+
+    // Start the cameras and release the output domain in time order
+    for (int i = 0; i < CAMS + 1; i++) begin
+      if (order[i] < CAMS && lead[order[i]] < 0.0)
+        continue;
+      if (when[order[i]] > $realtime)
+        #(when[order[i]] - $realtime);
+      if (order[i] == CAMS) begin
+        vo_reset_change = $realtime;
+        vo_rst_n = 1'b1;
+        note("vo_rst_n released");
+      end else begin
+        set_gate(order[i], GATE_SURE);
+        start_camera(order[i]);
+      end
+    end
+    note($sformatf("cameras started %0.1f to %0.1f lines ahead of the raster's picture toggle", least, most));
     wait_lanes_locked(200000.0);
   endtask
 
@@ -902,6 +986,33 @@ module guntur_frc_tb;
     start_cameras();
     wait_raster_pictures(4);
     final_checks(1, 1'b1, 1'b0);
+  endtask
+
+  // Cameras at the raster's own rate whose pictures start 31.5 lines ahead of its picture toggle, past
+  // P_cam - D (28 lines), so every pair holds the writer's picture as B. A capture reset four lines
+  // into the first such picture abandons B with about 36 of its 48 lines written. No line shown may
+  // hold data that neither picture of the pair wrote, and no read of B may pass the writer.
+  task automatic followed_capture_reset();
+    reset_all();
+    hd_raster(64, 200, 48, 60);
+    bring_up_ahead('{31.5, 31.5, 31.5, 31.5});
+    wait_raster_pictures(2);
+    #(4.0 * line_ns());
+    @(posedge cap_hd_clk);
+    #1;
+    cap_rst_n = 1'b0;
+    for (int cam = 0; cam < CAMS; cam++)
+      set_gate(cam, GATE_BLOCKED);
+    repeat (4)
+      @(posedge cap_hd_clk);
+    #1;
+    cap_rst_n = 1'b1;
+    note("cap_rst_n pulsed for 4 capture cycles, four lines into a followed picture");
+    #2000;
+    for (int cam = 0; cam < CAMS; cam++)
+      set_gate(cam, GATE_SURE);
+    wait_picture_lines(50);
+    note("followed picture cut by a capture reset checked");
   endtask
 
   // Tests
@@ -1319,7 +1430,7 @@ module guntur_frc_tb;
     realtime deadline;
     hd_raster(32, 192, 8, 16);
     clocks(1'b1, 1'b0, 1'b0);
-    watchdog_ns = 1.0e6;
+    watchdog_ns = 1.4e6;
     bring_up();
     start_cameras();
     wait_shown(1, 8);
@@ -1366,6 +1477,7 @@ module guntur_frc_tb;
     final_checks(3, 1'b1, 1'b0);
     if (last_pair_b[0] < first_after)
       fail($sformatf("camera 0 shows picture %0d, none of those captured after the reset", last_pair_b[0]));
+    followed_capture_reset();
   endtask
 
   // Short output resets in lines 1 to 3 of the first picture after the last restart, while the lanes
