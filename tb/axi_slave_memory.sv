@@ -63,6 +63,7 @@ module axi_slave_memory
   bit aw_stall = 1'b0;
   bit ar_stall = 1'b0;
   bit response_hold = 1'b0;
+  bit write_response_hold = 1'b0;
   int w_stall_every = 0;
   int w_stall_cycles = 0;
   int w_freeze_after = -1;
@@ -759,7 +760,7 @@ module axi_slave_memory
       if (bvalid && !bready) begin
         next_bvalid = 1'b1;
         next_bresp = bresp;
-      end else if (b_hold_rounds > 0 && b_hold_phase != 2) begin
+      end else if (write_response_hold || (b_hold_rounds > 0 && b_hold_phase != 2)) begin
         next_bvalid = 1'b0;
         next_bresp = 2'b00;
       end else if (b_hold_rounds > 0) begin

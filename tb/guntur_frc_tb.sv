@@ -1015,6 +1015,72 @@ module guntur_frc_tb;
     note("followed picture cut by a capture reset checked");
   endtask
 
+  // SD cameras on an interlaced raster, a matched scan, whose pictures start 17 to 20 lines ahead of
+  // its picture toggle. The first output picture with a pair follows the writer. Fields of 28 lines
+  // with 16 active keep the run short, and the prefetch, 8 lines ahead, moves on to the second field
+  // about 9 lines into the picture, 20 lines before the writer reaches picture line 1. At phase 0 the
+  // lanes show A alone, so only the memory sees the early read.
+  task automatic followed_second_field();
+    reset_all();
+    sd_raster(128, 144, 32, 56);
+    bring_up_ahead('{17.0, 18.0, 19.0, 20.0});
+    wait_raster_pictures(2);
+    wait_picture_lines(20);
+    note("second field of a followed picture fetched");
+  endtask
+
+  // Lines of 8 pixels, so that the 64 staging slots of a camera hold its whole picture and the
+  // prefetch reads every line of B at the output picture start. The writer is then 31.5 lines in.
+  task automatic followed_short_lines();
+    reset_all();
+    check_content = 1'b1;
+    src_last_line_pixels = 0;
+    hd_raster(8, 200, 48, 60);
+    bring_up_ahead('{31.5, 31.5, 31.5, 31.5});
+    wait_raster_pictures(2);
+    wait_picture_lines(50);
+    note("followed picture in lines of 8 pixels checked");
+  endtask
+
+  // Camera 0 is 17 lines ahead of the raster's picture toggle, and every write response is held from
+  // 3 lines before the first followed picture to 8 lines into it. Lines 13 to 15 of B are then written
+  // but unanswered when the prefetch, 8 lines ahead of the output, reads them. Camera 3 is 31.5 lines
+  // ahead, and its followed picture ends after 40 of its 48 lines.
+  task automatic followed_slow_writes();
+    realtime target;
+    int short_picture;
+    reset_all();
+    short_picture = pic_count[3] + 1;
+    u_memory.ready_low_percent = 0;
+    u_memory.response_gap_percent = 0;
+    u_memory.w_stall_every = 0;
+    hd_raster(64, 200, 48, 60);
+    bring_up_ahead('{17.0, -1.0, -1.0, 31.5});
+
+    // Cut camera 3's second picture short
+    wait_raster_pictures(1);
+    while (pic_count[3] <= short_picture)
+      #500;
+    src_lines[3] = 40;
+
+    // Hold the write responses across the followed picture start
+    target = raster_picture_time[0] + picture_ns() - 4.0 * line_ns();
+    #(target - $realtime);
+    u_memory.write_response_hold = 1'b1;
+    note("write responses held");
+    #(11.0 * line_ns());
+    u_memory.write_response_hold = 1'b0;
+    note("write responses released");
+    // Restore the line count in the camera's blanking, past line 48
+    while (pic_state[3][slot_of(short_picture)] != PIC_SENT)
+      #500;
+    pic_gate[3][slot_of(short_picture)] = GATE_BLOCKED;
+    #(10.0 * line_ns());
+    src_lines[3] = 48;
+    wait_picture_lines(50);
+    note("followed pictures behind held write responses and with a short picture checked");
+  endtask
+
   // Tests
 
   // Lines of 256 samples in 264 carry 288 Mpixel/s on four cameras and on the output raster. W is
@@ -1772,7 +1838,7 @@ module guntur_frc_tb;
     set_camera(1, 40, 30, 8);
     set_camera(3, 40, 30, 8);
     start_line = '{2, 7, 12, 17};
-    watchdog_ns = 0.9e6;
+    watchdog_ns = 1.5e6;
     lose_hd_capture_clock();
     bring_up();
     start_cameras();
@@ -1782,6 +1848,7 @@ module guntur_frc_tb;
     final_checks(2, 1'b1, 1'b0);
     if (above_only_segments == 0)
       fail("no segment was set by the line above alone");
+    followed_second_field();
   endtask
 
   // Lines of 512 and then 848 pixels (64 and 106 segments) take the line above from two taps of the flag
@@ -1793,7 +1860,7 @@ module guntur_frc_tb;
     clocks(1'b1, 1'b0, 1'b0);
     pattern = PATTERN_MOTION;
     start_line = '{0, 0, 0, 0};
-    watchdog_ns = 0.6e6;
+    watchdog_ns = 1.1e6;
     foreach (line_lengths[k]) begin
       hd_raster(line_lengths[k], line_lengths[k] + 8, 2, 4);
       for (int cam = 0; cam < CAMS; cam++)
@@ -1812,6 +1879,7 @@ module guntur_frc_tb;
     end
     final_checks(1, 1'b1, 1'b0);
     short_last_line();
+    followed_short_lines();
   endtask
 
   // End every picture's last line after 6 samples. The words of that line must be written at once,
@@ -1910,7 +1978,7 @@ module guntur_frc_tb;
     axi_attr = 32'hA | (32'h5 << 4) | (32'h9 << 7) | (32'h6 << 11) | (32'h3 << 15) | (32'hC << 18);
     underflow_tolerated = 1'b1;
     irq_enable_value = 32'h010;
-    watchdog_ns = 0.8e6;
+    watchdog_ns = 1.4e6;
     bring_up();
     u_memory.ready_low_percent = 30;
     u_memory.response_gap_percent = 30;
@@ -1989,6 +2057,7 @@ module guntur_frc_tb;
     wait_shown(1, 4);
     check_pictures_written($realtime - 4.0 * line_ns());
     final_checks(2, 1'b0, 1'b0);
+    followed_slow_writes();
   endtask
 
   // Scan shift, then the design on the test clock alone
