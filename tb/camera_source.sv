@@ -82,6 +82,10 @@ module camera_source
 
     h_active = src_sd ? 2 * src_line_pixels : src_line_pixels;
     h_total = src_h_total[CAM];
+
+    // Lengthen the last blanking line, so that a camera can drift by less than a line a picture
+    if (line == src_v_total[CAM] - 1)
+      h_total += src_extra_samples[CAM];
     next_line = (line + 1) % src_v_total[CAM];
     line_kind(line, field, blank, picture_line);
     line_kind(next_line, next_field, next_blank, next_picture_line);

@@ -49,6 +49,7 @@ package frc_bench_pkg;
   int src_h_total [CAMS] = '{96, 96, 96, 96};
   int src_v_total [CAMS] = '{64, 64, 64, 64};
   int src_lines [CAMS] = '{24, 24, 24, 24};
+  int src_extra_samples [CAMS] = '{0, 0, 0, 0};
   int src_line_pixels = 64;
   int src_last_line_pixels = 0;
   bit src_sd = 1'b0;

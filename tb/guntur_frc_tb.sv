@@ -642,7 +642,7 @@ module guntur_frc_tb;
     origin = $realtime + (most + 2.0) * line_ns();
     first_line = cfg_interlaced ? real'(v_total / 2 + v_active / 2) : real'(v_active);
     for (int cam = 0; cam < CAMS; cam++) begin
-      camera_period_ns[cam] = real'(src_h_total[cam] * src_v_total[cam]) * source_period();
+      camera_period_ns[cam] = real'(src_h_total[cam] * src_v_total[cam] + src_extra_samples[cam]) * source_period();
       when[cam] = origin - lead[cam] * line_ns() - real'(src_h_total[cam]) * source_period();
       order[cam] = cam;
     end
@@ -1081,6 +1081,51 @@ module guntur_frc_tb;
     note("followed pictures behind held write responses and with a short picture checked");
   endtask
 
+  // Genlocked cameras whose pictures are a sample longer than the raster's, so that their starts drift
+  // two core cycles a picture later against its picture pulse. From the fourth picture on, the ring
+  // holds three complete pictures, the pair is the older two, and the reader is done with it, so each
+  // start takes slot A. The first start reaches the scheduler about 21 core cycles ahead of the pulse,
+  // so over the next six pictures the pulse meets the four starts, which are decided one after another
+  // in about 20 cycles. Every picture must be written, none slipped.
+  task automatic starts_at_picture_pulse();
+    realtime target;
+    int first [CAMS];
+    logic [31:0] value;
+    int due;
+    reset_all();
+    hd_raster(64, 200, 8, 16);
+    bring_up();
+    for (int cam = 0; cam < CAMS; cam++) begin
+      set_gate(cam, GATE_SURE);
+      src_extra_samples[cam] = 1;
+      camera_period_ns[cam] = real'(src_h_total[cam] * src_v_total[cam] + 1) * source_period();
+      first[cam] = pic_count[cam];
+    end
+
+    // Start 2920 ns ahead of one line before a raster picture
+    wait_raster_pictures(1);
+    target = raster_picture_time[0] + real'(v_total - 1) * line_ns() - 2920.0;
+    while (target < $realtime + 1000.0)
+      target += picture_ns();
+    #(target - $realtime);
+    for (int cam = 0; cam < CAMS; cam++)
+      start_camera(cam);
+    note("drifting genlocked cameras started");
+
+    // Read the counts once the last picture is written
+    wait_raster_pictures(9);
+    #(10.0 * line_ns());
+    for (int cam = 0; cam < CAMS; cam++) begin
+      u_ahb.read(REG_CAM_COUNT + 12'(16 * cam), value);
+      due = pic_count[cam] - first[cam];
+      note($sformatf("camera %0d: %0d drifting pictures sent, CAM%0d_COUNT 0x%08h", cam, due, cam, value));
+      if (value != 32'(due))
+        fail($sformatf("CAM%0d_COUNT reads 0x%08h where 0x%08h is due, with picture starts next to the raster's picture pulse",
+                       cam, value, due));
+      src_extra_samples[cam] = 0;
+    end
+  endtask
+
   // Tests
 
   // Lines of 256 samples in 264 carry 288 Mpixel/s on four cameras and on the output raster. W is
@@ -1271,7 +1316,7 @@ module guntur_frc_tb;
     threshold = 80;
     set_camera(2, 72, 34, 8);
     start_line = '{2, 7, 12, 22};
-    watchdog_ns = 0.9e6;
+    watchdog_ns = 1.5e6;
     bring_up();
     start_cameras();
     wait_shown(1, 8);
@@ -1289,6 +1334,7 @@ module guntur_frc_tb;
       fail($sformatf("threshold probes: %0d equal and static, %0d above and moving", threshold_equal_static,
                      threshold_above_moving));
     genlocked_starts();
+    starts_at_picture_pulse();
   endtask
 
   // Four genlocked cameras at the raster's rate whose picture starts reach the core together, just
