@@ -456,6 +456,14 @@ module guntur_frc_tb;
     end
   endtask
 
+  // Wait until a number of lines past the latest raster picture toggle
+  task automatic wait_picture_lines(int lines);
+    realtime target;
+    target = raster_picture_time[0] + real'(lines) * line_ns();
+    if (target > $realtime)
+      #(target - $realtime);
+  endtask
+
   task automatic wait_raster_pictures(int count);
     int target;
     realtime deadline;
@@ -592,6 +600,82 @@ module guntur_frc_tb;
     wait_lanes_locked(200000.0);
   endtask
 
+  // Power-up with the cameras started first and the output domain released last, so that the
+  // raster's second picture toggle comes lead[cam] raster lines after the second picture start of
+  // camera cam. The ring then holds one complete picture and the writer's at that toggle, and with a
+  // matched scan the reader follows the writer. A camera with a negative lead is not started.
+  task automatic bring_up_ahead(real lead [CAMS]);
+    real most;
+    real least;
+    real first_line;
+    realtime origin;
+    realtime when [CAMS + 1];
+    int order [CAMS + 1];
+    note($sformatf("test %s: core clock %0.4f ns", test_name, core_period));
+    clear_record();
+    for (int cam = 0; cam < CAMS; cam++) begin
+      limit_lines[cam] = cam_lines[cam];
+      set_gate(cam, GATE_BLOCKED);
+    end
+    limit_line_bytes = 2 * line_pixels_now();
+    #203;
+    hresetn = 1'b1;
+    cfg_enable = 1'b0;
+    program_registers();
+    u_ahb.expect_value(REG_ID, 32'h4746_5243, 32'hFFFF_FFFF, "ID");
+    #500;
+    core_rst_n = 1'b1;
+    cap_rst_n = 1'b1;
+    cfg_enable = 1'b1;
+    write_register(REG_CTRL, ctrl_value());
+
+    // Place the first raster toggle so that the camera with the longest lead starts a line from now.
+    // The raster restarts on its first blanking line after the active lines.
+    most = 0.0;
+    least = 1.0e6;
+    for (int cam = 0; cam < CAMS; cam++) begin
+      if (lead[cam] > most)
+        most = lead[cam];
+      if (lead[cam] >= 0.0 && lead[cam] < least)
+        least = lead[cam];
+    end
+    origin = $realtime + (most + 2.0) * line_ns();
+    first_line = cfg_interlaced ? real'(v_total / 2 + v_active / 2) : real'(v_active);
+    for (int cam = 0; cam < CAMS; cam++) begin
+      camera_period_ns[cam] = real'(src_h_total[cam] * src_v_total[cam] + src_extra_samples[cam]) * source_period();
+      when[cam] = origin - lead[cam] * line_ns() - real'(src_h_total[cam]) * source_period();
+      order[cam] = cam;
+    end
+    when[CAMS] = origin - (real'(v_total) - 1.0 - first_line) * line_ns();
+    order[CAMS] = CAMS;
+    for (int i = 0; i < CAMS + 1; i++)
+      for (int j = 0; j < CAMS; j++)
+        if (when[order[j]] > when[order[j + 1]]) begin
+          int swap;
+          swap = order[j];
+          order[j] = order[j + 1];
+          order[j + 1] = swap;
+        end
+
+    // Start the cameras and release the output domain in time order
+    for (int i = 0; i < CAMS + 1; i++) begin
+      if (order[i] < CAMS && lead[order[i]] < 0.0)
+        continue;
+      if (when[order[i]] > $realtime)
+        #(when[order[i]] - $realtime);
+      if (order[i] == CAMS) begin
+        vo_reset_change = $realtime;
+        vo_rst_n = 1'b1;
+        note("vo_rst_n released");
+      end else begin
+        set_gate(order[i], GATE_SURE);
+        start_camera(order[i]);
+      end
+    end
+    note($sformatf("cameras started %0.1f to %0.1f lines ahead of the raster's picture toggle", least, most));
+    wait_lanes_locked(200000.0);
+  endtask
+
   // Status read at the end of every run, in one process for every caller
   int final_min_shown;
   bit final_no_underflow;
@@ -680,9 +764,9 @@ module guntur_frc_tb;
     if (value[7:0] != 8'(u_memory.errors_answered))
       fail($sformatf("AXI_ERR_COUNT is %0d, %0d error responses were given", value[7:0],
                      u_memory.errors_answered));
-    note($sformatf("AXI: %0d write bursts, %0d read bursts, %0d zero-strobe beats, %0d error responses",
+    note($sformatf("AXI: %0d write bursts, %0d read bursts, %0d zero-strobe beats, %0d error responses, %0d reads of B ahead of its writer",
                    u_memory.write_bursts, u_memory.read_bursts, u_memory.zero_strobe_beats,
-                   u_memory.errors_answered));
+                   u_memory.errors_answered, u_memory.early_reads));
     final_pending = 1'b0;
   end
 
@@ -904,6 +988,144 @@ module guntur_frc_tb;
     final_checks(1, 1'b1, 1'b0);
   endtask
 
+  // Cameras at the raster's own rate whose pictures start 31.5 lines ahead of its picture toggle, past
+  // P_cam - D (28 lines), so every pair holds the writer's picture as B. A capture reset four lines
+  // into the first such picture abandons B with about 36 of its 48 lines written. No line shown may
+  // hold data that neither picture of the pair wrote, and no read of B may pass the writer.
+  task automatic followed_capture_reset();
+    reset_all();
+    hd_raster(64, 200, 48, 60);
+    bring_up_ahead('{31.5, 31.5, 31.5, 31.5});
+    wait_raster_pictures(2);
+    #(4.0 * line_ns());
+    @(posedge cap_hd_clk);
+    #1;
+    cap_rst_n = 1'b0;
+    for (int cam = 0; cam < CAMS; cam++)
+      set_gate(cam, GATE_BLOCKED);
+    repeat (4)
+      @(posedge cap_hd_clk);
+    #1;
+    cap_rst_n = 1'b1;
+    note("cap_rst_n pulsed for 4 capture cycles, four lines into a followed picture");
+    #2000;
+    for (int cam = 0; cam < CAMS; cam++)
+      set_gate(cam, GATE_SURE);
+    wait_picture_lines(50);
+    note("followed picture cut by a capture reset checked");
+  endtask
+
+  // SD cameras on an interlaced raster, a matched scan, whose pictures start 17 to 20 lines ahead of
+  // its picture toggle. The first output picture with a pair follows the writer. Fields of 28 lines
+  // with 16 active keep the run short, and the prefetch, 8 lines ahead, moves on to the second field
+  // about 9 lines into the picture, 20 lines before the writer reaches picture line 1. At phase 0 the
+  // lanes show A alone, so only the memory sees the early read.
+  task automatic followed_second_field();
+    reset_all();
+    sd_raster(128, 144, 32, 56);
+    bring_up_ahead('{17.0, 18.0, 19.0, 20.0});
+    wait_raster_pictures(2);
+    wait_picture_lines(20);
+    note("second field of a followed picture fetched");
+  endtask
+
+  // Lines of 8 pixels, so that the 64 staging slots of a camera hold its whole picture and the
+  // prefetch reads every line of B at the output picture start. The writer is then 31.5 lines in.
+  task automatic followed_short_lines();
+    reset_all();
+    check_content = 1'b1;
+    src_last_line_pixels = 0;
+    hd_raster(8, 200, 48, 60);
+    bring_up_ahead('{31.5, 31.5, 31.5, 31.5});
+    wait_raster_pictures(2);
+    wait_picture_lines(50);
+    note("followed picture in lines of 8 pixels checked");
+  endtask
+
+  // Camera 0 is 17 lines ahead of the raster's picture toggle, and every write response is held from
+  // 3 lines before the first followed picture to 8 lines into it. Lines 13 to 15 of B are then written
+  // but unanswered when the prefetch, 8 lines ahead of the output, reads them. Camera 3 is 31.5 lines
+  // ahead, and its followed picture ends after 40 of its 48 lines.
+  task automatic followed_slow_writes();
+    realtime target;
+    int short_picture;
+    reset_all();
+    short_picture = pic_count[3] + 1;
+    u_memory.ready_low_percent = 0;
+    u_memory.response_gap_percent = 0;
+    u_memory.w_stall_every = 0;
+    hd_raster(64, 200, 48, 60);
+    bring_up_ahead('{17.0, -1.0, -1.0, 31.5});
+
+    // Cut camera 3's second picture short
+    wait_raster_pictures(1);
+    while (pic_count[3] <= short_picture)
+      #500;
+    src_lines[3] = 40;
+
+    // Hold the write responses across the followed picture start
+    target = raster_picture_time[0] + picture_ns() - 4.0 * line_ns();
+    #(target - $realtime);
+    u_memory.write_response_hold = 1'b1;
+    note("write responses held");
+    #(11.0 * line_ns());
+    u_memory.write_response_hold = 1'b0;
+    note("write responses released");
+    // Restore the line count in the camera's blanking, past line 48
+    while (pic_state[3][slot_of(short_picture)] != PIC_SENT)
+      #500;
+    pic_gate[3][slot_of(short_picture)] = GATE_BLOCKED;
+    #(10.0 * line_ns());
+    src_lines[3] = 48;
+    wait_picture_lines(50);
+    note("followed pictures behind held write responses and with a short picture checked");
+  endtask
+
+  // Genlocked cameras whose pictures are a sample longer than the raster's, so that their starts drift
+  // two core cycles a picture later against its picture pulse. From the fourth picture on, the ring
+  // holds three complete pictures, the pair is the older two, and the reader is done with it, so each
+  // start takes slot A. The first start reaches the scheduler about 21 core cycles ahead of the pulse,
+  // so over the next six pictures the pulse meets the four starts, which are decided one after another
+  // in about 20 cycles. Every picture must be written, none slipped.
+  task automatic starts_at_picture_pulse();
+    realtime target;
+    int first [CAMS];
+    logic [31:0] value;
+    int due;
+    reset_all();
+    hd_raster(64, 200, 8, 16);
+    bring_up();
+    for (int cam = 0; cam < CAMS; cam++) begin
+      set_gate(cam, GATE_SURE);
+      src_extra_samples[cam] = 1;
+      camera_period_ns[cam] = real'(src_h_total[cam] * src_v_total[cam] + 1) * source_period();
+      first[cam] = pic_count[cam];
+    end
+
+    // Start 2920 ns ahead of one line before a raster picture
+    wait_raster_pictures(1);
+    target = raster_picture_time[0] + real'(v_total - 1) * line_ns() - 2920.0;
+    while (target < $realtime + 1000.0)
+      target += picture_ns();
+    #(target - $realtime);
+    for (int cam = 0; cam < CAMS; cam++)
+      start_camera(cam);
+    note("drifting genlocked cameras started");
+
+    // Read the counts once the last picture is written
+    wait_raster_pictures(9);
+    #(10.0 * line_ns());
+    for (int cam = 0; cam < CAMS; cam++) begin
+      u_ahb.read(REG_CAM_COUNT + 12'(16 * cam), value);
+      due = pic_count[cam] - first[cam];
+      note($sformatf("camera %0d: %0d drifting pictures sent, CAM%0d_COUNT 0x%08h", cam, due, cam, value));
+      if (value != 32'(due))
+        fail($sformatf("CAM%0d_COUNT reads 0x%08h where 0x%08h is due, with picture starts next to the raster's picture pulse",
+                       cam, value, due));
+      src_extra_samples[cam] = 0;
+    end
+  endtask
+
   // Tests
 
   // Lines of 256 samples in 264 carry 288 Mpixel/s on four cameras and on the output raster. W is
@@ -1094,7 +1316,7 @@ module guntur_frc_tb;
     threshold = 80;
     set_camera(2, 72, 34, 8);
     start_line = '{2, 7, 12, 22};
-    watchdog_ns = 0.9e6;
+    watchdog_ns = 1.5e6;
     bring_up();
     start_cameras();
     wait_shown(1, 8);
@@ -1112,6 +1334,7 @@ module guntur_frc_tb;
       fail($sformatf("threshold probes: %0d equal and static, %0d above and moving", threshold_equal_static,
                      threshold_above_moving));
     genlocked_starts();
+    starts_at_picture_pulse();
   endtask
 
   // Four genlocked cameras at the raster's rate whose picture starts reach the core together, just
@@ -1319,7 +1542,7 @@ module guntur_frc_tb;
     realtime deadline;
     hd_raster(32, 192, 8, 16);
     clocks(1'b1, 1'b0, 1'b0);
-    watchdog_ns = 1.0e6;
+    watchdog_ns = 1.4e6;
     bring_up();
     start_cameras();
     wait_shown(1, 8);
@@ -1366,6 +1589,7 @@ module guntur_frc_tb;
     final_checks(3, 1'b1, 1'b0);
     if (last_pair_b[0] < first_after)
       fail($sformatf("camera 0 shows picture %0d, none of those captured after the reset", last_pair_b[0]));
+    followed_capture_reset();
   endtask
 
   // Short output resets in lines 1 to 3 of the first picture after the last restart, while the lanes
@@ -1660,7 +1884,7 @@ module guntur_frc_tb;
     set_camera(1, 40, 30, 8);
     set_camera(3, 40, 30, 8);
     start_line = '{2, 7, 12, 17};
-    watchdog_ns = 0.9e6;
+    watchdog_ns = 1.5e6;
     lose_hd_capture_clock();
     bring_up();
     start_cameras();
@@ -1670,6 +1894,7 @@ module guntur_frc_tb;
     final_checks(2, 1'b1, 1'b0);
     if (above_only_segments == 0)
       fail("no segment was set by the line above alone");
+    followed_second_field();
   endtask
 
   // Lines of 512 and then 848 pixels (64 and 106 segments) take the line above from two taps of the flag
@@ -1681,7 +1906,7 @@ module guntur_frc_tb;
     clocks(1'b1, 1'b0, 1'b0);
     pattern = PATTERN_MOTION;
     start_line = '{0, 0, 0, 0};
-    watchdog_ns = 0.6e6;
+    watchdog_ns = 1.1e6;
     foreach (line_lengths[k]) begin
       hd_raster(line_lengths[k], line_lengths[k] + 8, 2, 4);
       for (int cam = 0; cam < CAMS; cam++)
@@ -1700,6 +1925,7 @@ module guntur_frc_tb;
     end
     final_checks(1, 1'b1, 1'b0);
     short_last_line();
+    followed_short_lines();
   endtask
 
   // End every picture's last line after 6 samples. The words of that line must be written at once,
@@ -1798,7 +2024,7 @@ module guntur_frc_tb;
     axi_attr = 32'hA | (32'h5 << 4) | (32'h9 << 7) | (32'h6 << 11) | (32'h3 << 15) | (32'hC << 18);
     underflow_tolerated = 1'b1;
     irq_enable_value = 32'h010;
-    watchdog_ns = 0.8e6;
+    watchdog_ns = 1.4e6;
     bring_up();
     u_memory.ready_low_percent = 30;
     u_memory.response_gap_percent = 30;
@@ -1877,6 +2103,7 @@ module guntur_frc_tb;
     wait_shown(1, 4);
     check_pictures_written($realtime - 4.0 * line_ns());
     final_checks(2, 1'b0, 1'b0);
+    followed_slow_writes();
   endtask
 
   // Scan shift, then the design on the test clock alone
