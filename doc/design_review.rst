@@ -29,6 +29,13 @@ change the plan's rules for a camera picture start and for a core reset. Each
 change got a review read of its own, given only the requirements and the
 changed plan. Their findings are SCH-6 to SCH-10 and RST-2 to RST-6.
 
+The read side was then changed for SCH-9, SCH-11 and SCH-12, found by running
+the RTL. A followed picture is now read line by line only where its writes are
+answered, and a start decision that meets an output picture start sees one
+state. SCH-8 was closed in the interface by requiring a matched scan. The
+change got a review read given only the requirements and the changed plan,
+whose findings are SCH-13 to SCH-16.
+
 .. list-table::
    :header-rows: 1
 
@@ -204,21 +211,28 @@ changed plan. Their findings are SCH-6 to SCH-10 and RST-2 to RST-6.
        rate slips every second picture in most start phases (381 of 400 and
        177 of 200 in the review's model).
      - medium
-     - open by design. The modes of the requirements have a matched scan,
-       and the plan states that such a camera slips whenever no slot is free
-       and the reader is not done. Overtaking tests for the two mismatched
-       cases would about halve the slips.
+     - the interface requires ``CTRL.INTERLACED`` to equal ``CTRL.SD``, as in
+       every mode of the requirements. The RTL is unchanged, and such a camera
+       still slips whenever no slot is free and the reader is not done.
      - reference model tests; bench run ``test=mode_switch`` checks that such
-       a camera does not tear
+       a camera does not tear. No test can fail on a rule of use.
    * - SCH-9
      - A 576i camera at the raster's rate is followed (writer age 593 to 601
        lines) and is then cut short, or loses a word, in its last lines. The
        last lines of B are shown from the older picture that the slot held.
      - medium
-     - open. The plan states that a followed picture that fails is shown as
-       it stands. Taking the lines below the writer's last complete line from
-       A would close it.
-     - not covered
+     - prefetch reads a line of a followed B only when the write engine holds
+       a write response for a later line of that picture, and otherwise the
+       same line of A. A failure clears the write engine's bounds, so every
+       later line comes from A, and a camera whose previous picture failed is
+       not followed.
+     - bench run ``test=reset_cap``, last phase: a capture reset four lines
+       into a followed picture (passes; failed with ``B read at 0x02463070
+       (camera 2 ring slot 1 line 35) before picture 10 ... wrote it`` before
+       the fix), and ``test=axi_errors``, a followed picture that ends after
+       40 of 48 lines. The bench memory checks every read of B in every run.
+       ENABLE cleared, a register reset, a lost word and an error response on
+       a followed picture have no case of their own.
    * - SCH-10
      - The plan claimed that a camera at the raster's rate never slips from
        ``V_TOTAL`` 33 on. A_cam runs from the first SAV to the picture end,
@@ -228,6 +242,73 @@ changed plan. Their findings are SCH-6 to SCH-10 and RST-2 to RST-6.
      - low
      - the plan and the interface specification give 34
      - the reference model's tests
+   * - SCH-11
+     - Following compared the writer's lead with the raster only. Prefetch
+       reads up to 64 slots of each camera ahead of the raster, and across
+       the field blanking of an interlaced raster, while the writes lag the
+       camera by the capture queue and up to eight unanswered bursts. An SD
+       camera 17 to 20 lines ahead of an interlaced raster had picture line 1
+       read at the end of the first field, before it was written. Lines of 8
+       pixels and a slow write port gave the same.
+     - high
+     - the per-line rule of SCH-9, which needs no timing margin
+     - bench runs ``test=sd_mixed`` (second field), ``test=long_line``
+       (8-pixel lines) and ``test=axi_errors`` (write responses held across
+       the output picture start), each failing before the fix on the bench
+       memory's check of B reads
+   * - SCH-12
+     - A camera picture start reached the scheduler a cycle before a taken
+       raster picture pulse. The pulse cleared the reader line while the old
+       pairs stayed until the new ones were committed, so the decision saw
+       no candidate, a reader at line 0 and not done, and slipped the
+       picture.
+     - medium
+     - a decision under way while a taken output picture start waits for its
+       pairs counts the reader as done with slot A
+     - bench run ``test=motion``, last phase: four genlocked cameras that
+       drift one sample a picture, so their starts meet the raster's picture
+       pulse (passes; ``CAM1_COUNT`` read 0x00010008 where 0x00000009 was due
+       before the fix)
+   * - SCH-13
+     - The write engine's bounds belong to the camera. A followed B fails and
+       is cleared, and the camera's next picture, in another slot and faster
+       than the raster, raises the bounds again before prefetch reaches the
+       lines that B never wrote.
+     - high
+     - already so in the RTL, and now stated in the plan: prefetch uses the
+       bounds only while B is the writer's slot, reads a complete B whole, and
+       reads every later line of any other B from A
+     - not covered by a case of its own. The bench memory's check of every B
+       read would flag it.
+   * - SCH-14
+     - A followed camera whose picture fails, with the next picture in the
+       only free slot. At the next output picture start that picture was not
+       followed, because the previous one failed, and only one complete
+       picture was left, so the camera was black for one output picture.
+     - medium
+     - following stops only after two failed pictures in a row. A camera whose
+       pictures keep failing still shows the written lines of one or two of
+       them, and with a camera faster than the raster the review found the
+       camera black for one picture after a failure even without the rule.
+     - reference model tests
+   * - SCH-15
+     - The plan did not say where the abort marker goes after a lost word. If
+       the rest of the line and the next line's start marker came first, the
+       line with the lost word would be marked whole.
+     - medium
+     - the front end writes nothing of the picture after a lost word but its
+       abort marker (it was already so in the RTL), and the plan states it
+     - not covered. No bench run loses a word of a followed picture.
+   * - SCH-16
+     - Lines of 8 pixels on a raster of 40 lines with 30 active, and a camera
+       at the raster's rate 20 lines ahead. Prefetch reads the whole picture
+       about 200 cycles after the output picture start, so lines 19 to 29
+       show A alone in every picture although the writer is far enough
+       ahead.
+     - low
+     - open. The plan states when it happens (lines of fewer than 128 pixels
+       or a slow write port). Every line still comes from the pair.
+     - not covered
    * - WE-1
      - A camera picture start next to the output picture start, or four
        genlocked starts in one cycle. The scheduler computes the four pairs

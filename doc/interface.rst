@@ -218,8 +218,8 @@ Picture content
 For every output picture and camera the scheduler picks two pictures,
 A (older) and B (newer), and a phase p from 0 to 63, and keeps them for the
 whole output picture. Both are complete, except that B can be the picture
-still being written, if it is far enough ahead of the output and the camera's
-previous picture completed. A line of such a B is read only after the writer
+still being written, if it is far enough ahead of the output and one of the
+camera's last two pictures completed. A line of such a B is read only after the writer
 has written it and every write of it has been answered. Any other line, and
 every line read after the picture has failed, is read from A in its place, so
 that line shows A alone. Every line shown therefore comes from the pair's own

@@ -368,8 +368,9 @@ their reads have ended when the pulse is taken. For each camera, with ``D`` = ma
 x ``L_out``, or 32 x ``L_out`` while no ``A_cam`` has been measured:
 
 1. The usable slots are the complete slots and, with a matched scan, the
-   writer's slot when the camera's previous picture completed and the writer
-   is far enough ahead of the reader for the whole picture. With w = ``T_out`` minus the writer's stamp, that is when
+   writer's slot when one of the camera's last two finished pictures
+   completed and the writer is far enough ahead of the reader for the whole
+   picture. With w = ``T_out`` minus the writer's stamp, that is when
    w >= 16 x ``L_out`` (the top) and ``A_cam`` - w <= (``E`` - 16) x
    ``L_out`` (the bottom). A camera with no ``A_cam`` measured, or a raster
    with ``E`` under 16 lines, has no usable writer's slot.
@@ -415,10 +416,23 @@ answer on an odd line also makes the last even line whole. When the picture
 fails (a capture reset, an abort marker or an end with fewer than
 ``CAMn_LINES`` lines, a write answered with SLVERR or DECERR, or ``ENABLE``
 cleared), both bounds are cleared for the rest of the picture, and so are they
-when the camera's next picture starts. Every later line is then fetched from A.
-The last line of B becomes whole when the picture completes. A camera whose
-picture failed is not followed at the next output picture start, so that a
-camera whose pictures keep failing is shown from complete pictures.
+when the camera's next picture starts. After a lost word the front end writes
+nothing more of that picture but its abort marker, so no line after the loss
+is marked whole. The bounds describe the writer's picture, so prefetch uses them
+only while B is the writer's slot. A complete B is read whole, and a B that is
+neither complete nor the writer's slot, such as a followed picture after it
+failed, is read from A for every later line. A camera whose last two pictures
+failed (an abandoned picture counts as failed) is not followed, so that a
+camera whose pictures keep failing is shown only from complete pictures, and
+black while fewer than two are left. One failure alone does not stop
+following, because the ring then often holds only one other complete picture.
+
+Lines of a followed B can also come from A while the writer is ahead by the
+16-line margin, when the read-ahead and the write lag together exceed it. The
+read-ahead is up to 512 pixels of each camera and the write lag up to 1,536
+(a full capture queue and eight bursts), so that can happen with lines of
+fewer than 128 pixels or with a write port that falls behind the cameras.
+Each such line shows A alone.
 
 Taking ``D`` off the two-period trail makes the newer complete pair win when a
 camera runs at the raster's own rate, because the pair then never waits on a

@@ -280,6 +280,7 @@ class Camera:
         self.phase = 0
         self.writer = None
         self.last_complete = False
+        self.before_complete = False
         self.slips = 0
         self.pictures = 0
 
@@ -339,6 +340,7 @@ class Scheduler:
     def picture_done(self, cam, ok):
         camera = self.cams[cam]
         if camera.writer is not None:
+            camera.before_complete = camera.last_complete
             camera.last_complete = ok
             if ok:
                 camera.complete[camera.writer] = True
@@ -372,6 +374,7 @@ class Scheduler:
         camera.t_start = now
         if camera.writer is not None:
             camera.complete[camera.writer] = False
+            camera.before_complete = camera.last_complete
             camera.last_complete = False
             camera.writer = None
 
@@ -404,11 +407,11 @@ class Scheduler:
     # Output picture
 
     # The reader follows the writer's picture when the writer stays 16 lines ahead from top to bottom,
-    # unless the camera's last picture failed.
+    # unless the camera's last two pictures failed.
     def followed(self, camera, now):
         if not self.scan_matched or camera.writer is None or camera.active_time is None:
             return False
-        if not camera.last_complete:
+        if not (camera.last_complete or camera.before_complete):
             return False
         if self.end_line < OVERTAKE_MARGIN_LINES:
             return False

@@ -163,11 +163,15 @@ camera.complete = [True, True, False]
 camera.stamps = [0, 1100, 2200]
 camera.writer = 2
 camera.last_complete = True
+camera.before_complete = True
 follow.output_start(2600)
 check("writer 16 lines ahead at top and bottom: reader follows it", camera.pair, (1, 2))
 camera.last_complete = False
 follow.output_start(2600)
-check("last picture failed: writer not followed", camera.pair, (0, 1))
+check("last picture failed, the one before complete: reader follows it", camera.pair, (1, 2))
+camera.before_complete = False
+follow.output_start(2600)
+check("last two pictures failed: writer not followed", camera.pair, (0, 1))
 camera.last_complete = True
 camera.active_time = 1241
 follow.output_start(2600)

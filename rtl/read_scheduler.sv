@@ -298,6 +298,7 @@ module read_scheduler
   logic [15:0] slip_count [CAMS];
   logic [CAMS-1:0] slip_bump;
   logic [CAMS-1:0] last_complete;
+  logic [CAMS-1:0] before_complete;
   logic [15:0] picture_count [CAMS];
   logic [CAMS-1:0] start_pending;
 
@@ -379,7 +380,7 @@ module read_scheduler
   logic [1:0] cam_b;
   logic       cam_writing;
   logic [1:0] cam_writer;
-  logic       cam_last_complete;
+  logic       cam_recent_complete;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -389,7 +390,7 @@ module read_scheduler
       cam_b <= '0;
       cam_writing <= 1'b0;
       cam_writer <= '0;
-      cam_last_complete <= 1'b0;
+      cam_recent_complete <= 1'b0;
       for (int k = 0; k < 3; k++) begin
         cam_rank[k] <= '0;
       end
@@ -400,7 +401,7 @@ module read_scheduler
       cam_b <= reader_b[engine_cam];
       cam_writing <= writing[engine_cam];
       cam_writer <= writer_slot[engine_cam];
-      cam_last_complete <= last_complete[engine_cam];
+      cam_recent_complete <= last_complete[engine_cam] || before_complete[engine_cam];
       for (int k = 0; k < 3; k++) begin
         cam_rank[k] <= rank[engine_cam][k];
       end
@@ -609,10 +610,10 @@ module read_scheduler
 
             // The reader may follow the writer's picture when the writer stays at least 16 lines
             // ahead of it from the top to the bottom, so a matched scan at the raster's rate never
-            // waits a whole picture for its newest one. A camera whose last picture failed is not
-            // followed, because its lines would mostly be fetched from A.
+            // waits a whole picture for its newest one. A camera whose last two pictures failed is not
+            // followed, so that pictures that keep failing are not shown in part.
             5'd12: begin
-              if (scan_matched && !follow_short && active_known[engine_cam] && cam_writing && cam_last_complete
+              if (scan_matched && !follow_short && active_known[engine_cam] && cam_writing && cam_recent_complete
                   && !age[cam_writer][31] && follow_top && !alu_q[TIME_W-1]) begin
                 follow_slot[cam_writer] <= 1'b1;
               end
@@ -800,6 +801,7 @@ module read_scheduler
       out_time <= '0;
       slip_bump <= '0;
       last_complete <= '0;
+      before_complete <= '0;
       for (int c = 0; c < CAMS; c++) begin
         complete[c] <= '0;
         writer_slot[c] <= '0;
@@ -817,6 +819,7 @@ module read_scheduler
         if (we_pic_done[c] && writing[c]) begin
           writing[c] <= 1'b0;
           last_complete[c] <= we_pic_ok[c];
+          before_complete[c] <= last_complete[c];
           if (we_pic_ok[c]) begin
             complete[c][writer_slot[c]] <= 1'b1;
             picture_count[c] <= picture_count[c] + 16'd1;
@@ -844,6 +847,7 @@ module read_scheduler
           writing[c] <= 1'b0;
           if (writing[c] && !we_pic_done[c]) begin
             last_complete[c] <= 1'b0;
+            before_complete[c] <= last_complete[c];
           end
         end else if (we_wr_take[c]) begin
           decision_valid[c] <= 1'b0;
