@@ -105,8 +105,10 @@ set_false_path -hold -from [get_ports {core_rst_n cap_rst_n vo_rst_n}] \
 # the other AHB-Lite inputs, and recovery and removal are timed on those flops.
 set_input_delay {*}$registers -max 5.5 -add_delay [get_ports hresetn]
 set_input_delay {*}$registers -min 0.0 -add_delay [get_ports hresetn]
-# Removal is false only into the register tree's reset synchronizer, whose two stages absorb any arrival
-set_false_path -hold -from [get_ports hresetn] -to [get_pins {u_clock_reset.u_reg_reset.*/RESET_B}]
+# Removal is false only into the register tree's reset synchronizer, whose two stages absorb any arrival, and only
+# against hclk. The test clock is left out, so that removal in shift is repaired as below.
+set_false_path -hold -from [get_ports hresetn] -through [get_pins {u_clock_reset.u_reg_reset.*/RESET_B}] \
+    -to [get_clocks hclk]
 # hresetn also reaches the AXI4 protocol reset synchronizer on core_clk, through an OR with core_rst_n, and in test mode,
 # where the synchronizers pass their input straight through, every protocol flop. Its arrival counts from the register
 # clock's mean arrival, so these paths are bounded at one hclk period plus the 5 ns reset bound in place of the core_clk
