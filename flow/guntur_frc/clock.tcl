@@ -43,6 +43,21 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Take the SRAM clock pins off the trees while they are built.
+# The tree builder clusters each SRAM with clock gates on its macro tree, and the latency balancer then pads that
+# cluster for the gates' subtrees, which an SRAM does not have. In release 1.5 that put 18 delay buffers ahead of each
+# staging bank, whose clock came 1.45 ns after its read-capture flops' (setup -0.39 ns at those flops).
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK} || [$iterm getNet] eq "NULL"} continue
+        lappend sram_clock_pins $iterm
+        $iterm disconnect
+    }
+}
+puts "SRAM clock pins held off the trees: [llength $sram_clock_pins]"
+
 # Build the trees.
 # The kit's fanout limit of 8 holds on clock nets too, so leaves are clustered by eight. Repeaters on the upper levels
 # are 300 um apart and no buffer is weaker than sg13g2_buf_8, to keep the number of stages and so the insertion delay down. The tree gets no non-default
@@ -91,6 +106,75 @@ puts "glitch-free mux flops: [dict size $mux_delays] delay buffers to remove"
 if {[dict size $mux_delays] > 0} {
     remove_buffers {*}[get_cells [dict keys $mux_delays]]
 }
+
+# Hang each SRAM clock pin on the leaf of the flops on its own port.
+# Those are the flops that capture its read data, or else the flops that drive its inputs. A leaf with room takes the
+# pin itself. A full leaf drives a new buffer beside the pin instead, which also takes over one of those flops, so that
+# no leaf exceeds the fanout limit of 8.
+set sram_buffers 0
+foreach sram_pin $sram_clock_pins {
+    set sram [$sram_pin getInst]
+    set port [string index [[$sram_pin getMTerm] getName] 0]
+    set captures {}
+    set drivers {}
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match ${port}_* [[$iterm getMTerm] getName]]} continue
+        foreach term [$net getITerms] {
+            set flop [$term getInst]
+            if {$flop eq $sram || ![regexp {^sg13g2_s?df} [[$flop getMaster] getName]]} continue
+            if {[$iterm isOutputSignal] && [[$term getMTerm] getName] eq "D"} {
+                lappend captures $flop
+            } elseif {![$iterm isOutputSignal] && [[$term getMTerm] getName] eq "Q"} {
+                lappend drivers $flop
+            }
+        }
+    }
+    set flops $captures
+    if {[llength $flops] == 0} {
+        set flops $drivers
+    }
+    if {[llength $flops] == 0} {
+        error "[$sram getName] [[$sram_pin getMTerm] getName]: no flop reads or drives its port"
+    }
+
+    # Take the leaf that clocks most of those flops
+    set leaves [dict create]
+    foreach flop $flops {
+        dict incr leaves [[[$flop findITerm CLK] getNet] getName]
+    }
+    set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+    set leaf [$block findNet $leaf_name]
+    set loads [llength [lsearch -all [lmap term [$leaf getITerms] {$term isOutputSignal}] 0]]
+    if {$loads < 8} {
+        $sram_pin connect $leaf
+        puts "SRAM clock [$sram getName] [[$sram_pin getMTerm] getName] on $leaf_name ($loads loads)"
+        continue
+    }
+    set moved ""
+    foreach flop $flops {
+        if {[[[$flop findITerm CLK] getNet] getName] eq $leaf_name} {
+            set moved $flop
+            break
+        }
+    }
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    lassign [beside_macro_pin $sram_pin $master] x y
+    set name "clkbuf_sram_$sram_buffers"
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $leaf
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    $sram_pin connect $output
+    [$moved findITerm CLK] disconnect
+    [$moved findITerm CLK] connect $output
+    puts "SRAM clock [$sram getName] [[$sram_pin getMTerm] getName] on $name, from $leaf_name with [$moved getName]"
+    incr sram_buffers
+}
+puts "SRAM clock pins hung on leaves: [llength $sram_clock_pins], $sram_buffers through a buffer of their own"
 
 # Drive each tree from its mux through a buffered trunk.
 # The tree builder leaves the mux to drive the wire to the tree's first buffers, up to 1.7 mm away, which took 1.1 ns
