@@ -424,6 +424,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
     progress "round $round, $padded hold endpoints padded"
 
+    # Give back recovery that the hold repair took from hresetn's early flops
+    move_reset_pins_up hresetn 0.1
+
     # Legalize only new and resized cells
     legalize_changed $cells_before
     progress "round $round detailed_placement"

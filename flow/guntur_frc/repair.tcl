@@ -187,3 +187,67 @@ proc place_read_capture_flops {pairs} {
     }
     puts "read capture: [llength $pairs] flops moved beside their SRAM pins"
 }
+
+# Move each reset pin that misses recovery from an input port up the port's buffer tree.
+# Hold repair pads the tree for removal at flops clocked late, and a flop clocked early on the same branch then misses
+# recovery. In release 1.5 hrdata[27] missed by 0.268 ns behind two delay cells that the routing stage had put in for
+# removal elsewhere on its branch. A pin moves to the first net up the tree that gives it the margin, has fewer than
+# eight loads and leaves its removal slack at the margin or more.
+proc move_reset_pins_up {port margin} {
+    set pins {}
+    foreach path [find_timing_paths -from [get_ports $port] -path_delay max -corner slow -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max $margin] {
+        set pin [get_property $path endpoint]
+        if {[string match */RESET_B [get_full_name $pin]]} {
+            lappend pins $pin
+        }
+    }
+    set moved 0
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        set recovery [get_property $pin slack_max]
+        set removal [dict create]
+        foreach corner {slow fast} {
+            set paths [find_timing_paths -to $pin -path_delay min -corner $corner]
+            dict set removal $corner [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+        }
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+
+        # Climb the port's buffers and delay cells while removal keeps the margin at both corners
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        set target NULL
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+            set source [$net getFirstOutput]
+            set source_pin [get_ports $port]
+            if {$source ne "NULL"} {
+                set source_name "[[$source getInst] getName]/[[$source getMTerm] getName]"
+                set source_pin [get_pins [string map {\[ \\[ \] \\]} $source_name]]
+            }
+            set gain [expr {$late - [get_property $source_pin arrival_max_rise]}]
+            set early_gain [expr {$early - [get_property $source_pin arrival_min_rise]}]
+            if {[dict get $removal slow] - $gain < $margin || [dict get $removal fast] - $early_gain < $margin} break
+            set loads [llength [lsearch -all [lmap term [$net getITerms] {$term isOutputSignal}] 0]]
+            incr loads [llength [$net getBTerms]]
+            if {$loads < 8 && $recovery + $gain >= $margin} {
+                set target $net
+                break
+            }
+        }
+        if {$target eq "NULL"} {
+            puts [format "reset pin %s: recovery %.3f ns, removal %.3f and %.3f ns, left in place" $name $recovery \
+                [dict get $removal slow] [dict get $removal fast]]
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $target
+        puts [format "reset pin %s: recovery %.3f ns, removal %.3f and %.3f ns, moved %.3f ns up to %s" $name $recovery \
+            [dict get $removal slow] [dict get $removal fast] $gain [$target getName]]
+        incr moved
+    }
+    return $moved
+}

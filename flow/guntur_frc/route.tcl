@@ -47,6 +47,7 @@ repair_timing -setup -verbose
 remove_buffer_chains
 # The hold margin covers the detailed routes, which left 34 hold misses of up to 0.083 ns at 0.05 ns of margin
 repair_timing -hold -hold_margin 0.1 -verbose
+move_reset_pins_up hresetn 0.1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
