@@ -52,6 +52,11 @@ module axi_slave_memory
   timeprecision 1ps;
 
   localparam int unsigned RING_BYTES = 3 * 32'h0044_0000;
+  localparam int RING_LINES = 32'h0044_0000 >> 12;
+
+  // An output picture's pairs are chosen within 200 cycles of its start, and its first reads follow a
+  // few requests later
+  localparam int PAIR_LEAD = 1024;
 
   // Behaviour set by the test
   int ready_low_percent = 0;
@@ -100,6 +105,9 @@ module axi_slave_memory
   int late_read_errors = 0;
   int b_hold_hits = 0;
   int early_reads = 0;
+  int followed_reads = 0;
+  int whole_reads_from_a = 0;
+  int whole_reads_completed = 0;
 
   // Memory in 16-byte beats
   logic [127:0] memory [int unsigned];
@@ -145,6 +153,30 @@ module axi_slave_memory
   int answered_picture [CAMS][HISTORY];
   int answered_words [CAMS][HISTORY];
   int owner_record = -1;
+
+  // Lines made whole in the picture that each camera is writing. A picture is tracked from its first
+  // write response, and its lines are numbered by tracking pass, so that no clearing is needed.
+  int writer_picture [CAMS];
+  int writer_slot [CAMS];
+  int writer_pass [CAMS];
+  longint writer_first [CAMS];
+  int even_bound [CAMS];
+  int odd_bound [CAMS];
+  longint even_all [CAMS];
+  int whole_pass [CAMS][RING_LINES];
+  longint whole_cycle [CAMS][RING_LINES];
+  int pass_count = 0;
+
+  // First read of each camera's output picture, and the longest read latency drawn
+  longint picture_first_read [CAMS];
+  longint read_latency_most = 0;
+  longint r_held_cycle = -1;
+
+  // Reads of B taken from A for a whole line, held until their picture completes
+  int suspect_picture [CAMS];
+  int suspect_lines [CAMS];
+  string suspect_text [CAMS];
+  realtime last_error_time [CAMS] = '{-1.0, -1.0, -1.0, -1.0};
 
   // A half of the read pair in progress
   bit pair_open = 1'b0;
@@ -274,12 +306,147 @@ module axi_slave_memory
       fail($sformatf("%s burst at 0x%08h of %0d beats runs past the line", channel, address, length + 1));
   endfunction
 
+  // Forget the writers' pictures and the reads held against them
+  function automatic void forget_writers();
+    for (int cam = 0; cam < CAMS; cam++) begin
+      writer_picture[cam] = -1;
+      picture_first_read[cam] = -1;
+      suspect_picture[cam] = -1;
+    end
+  endfunction
+
+  // Time from a line's first grant to the B request of its first burst, counted after R was last held.
+  // The request waits behind the other grant in the queue until four of the 16 read bursts in flight
+  // have retired, so allow the longest read latency drawn, four 16-beat bursts at a quarter of the beat
+  // rate, and the request path.
+  function automatic longint choice_lag();
+    return read_latency_most + 4 * 16 * 4 + 64;
+  endfunction
+
+  // Mark lines of the writer's picture whole
+  function automatic void mark_whole(int cam, int first, int last, int step);
+    for (int line = first; line < last && line < RING_LINES; line += step) begin
+      whole_pass[cam][line] = writer_pass[cam];
+      whole_cycle[cam][line] = cycle;
+    end
+  endfunction
+
+  // Follow the lines that write responses make whole. A line is whole once a later line of its picture
+  // is answered. An SD camera writes its even lines first, so an answer on an odd line makes every even
+  // line whole.
+  function automatic void note_response(int unsigned address, int picture, bit error);
+    int cam;
+    int picture_slot;
+    int line;
+    int byte_offset;
+    if (!decode(address, cam, picture_slot, line, byte_offset))
+      return;
+    sync_record();
+    if (error)
+      last_error_time[cam] = $realtime;
+    if (picture < 0 || picture < writer_picture[cam] || pic_num[cam][slot_of(picture)] != picture)
+      return;
+
+    // Start on a new picture
+    if (picture > writer_picture[cam]) begin
+      writer_picture[cam] = picture;
+      writer_slot[cam] = picture_slot;
+      writer_first[cam] = cycle;
+      pass_count++;
+      writer_pass[cam] = pass_count;
+      even_bound[cam] = 0;
+      odd_bound[cam] = 1;
+      even_all[cam] = -1;
+    end
+
+    if (!pic_sd[cam][slot_of(picture)]) begin
+      mark_whole(cam, even_bound[cam], line, 1);
+      if (line > even_bound[cam])
+        even_bound[cam] = line;
+    end else if (line % 2 == 0) begin
+      mark_whole(cam, even_bound[cam], line, 2);
+      if (line > even_bound[cam])
+        even_bound[cam] = line;
+    end else begin
+      if (even_all[cam] < 0)
+        even_all[cam] = cycle;
+      mark_whole(cam, odd_bound[cam], line, 2);
+      if (line > odd_bound[cam])
+        odd_bound[cam] = line;
+    end
+  endfunction
+
+  // Note the first read of each camera's output picture, which is its line 0
+  function automatic void note_first_read(int unsigned address);
+    int cam;
+    int picture_slot;
+    int line;
+    int byte_offset;
+    if (!decode(address, cam, picture_slot, line, byte_offset) || line != 0 || byte_offset != 0)
+      return;
+    sync_record();
+    picture_first_read[cam] = cycle;
+  endfunction
+
+  // Hold a read in the B position that went to A's slot for a line of the writer's picture that was whole
+  // long enough before. The writer's picture can be B only if it was being written when the pair was
+  // chosen, so its first response must come well ahead of the output picture's first read. Once the
+  // camera starts its next picture, the write engine may leave the picture before it completes. The read
+  // is held until the picture completes, because a lost word or a short picture fails it unseen, and
+  // prefetch then rightly reads A.
+  function automatic void check_read_from_a(int unsigned address);
+    int cam;
+    int picture_slot;
+    int line;
+    int byte_offset;
+    int picture;
+    longint whole;
+    if (!check_content || !decode(address, cam, picture_slot, line, byte_offset) || byte_offset != 0)
+      return;
+    sync_record();
+    picture = writer_picture[cam];
+    if (picture < 0 || picture != pic_count[cam] - 1 || writer_slot[cam] == picture_slot
+        || picture_first_read[cam] < 0 || writer_first[cam] > picture_first_read[cam] - PAIR_LEAD)
+      return;
+    if (whole_pass[cam][line] == writer_pass[cam])
+      whole = whole_cycle[cam][line];
+    else if (pic_sd[cam][slot_of(picture)] && line % 2 == 0 && even_all[cam] >= 0)
+      whole = even_all[cam];
+    else
+      return;
+    if (cycle - whole < choice_lag() || cycle - r_held_cycle < choice_lag())
+      return;
+    whole_reads_from_a++;
+    if (suspect_picture[cam] != picture) begin
+      suspect_picture[cam] = picture;
+      suspect_lines[cam] = 0;
+      suspect_text[cam] = $sformatf("B read at 0x%08h (camera %0d line %0d) at %0t went to A's ring slot %0d, %0d cycles after picture %0d in ring slot %0d had that line whole",
+                                    address, cam, line, $realtime, picture_slot, cycle - whole, picture, writer_slot[cam]);
+    end
+    suspect_lines[cam]++;
+  endfunction
+
+  // Fail a held read once its picture completes with no error response and no capture loss
+  function automatic void confirm_read_from_a(int cam, int picture);
+    int slot;
+    if (suspect_picture[cam] != picture)
+      return;
+    slot = slot_of(picture);
+    if (pic_gate[cam][slot] == GATE_SURE && pic_lines[cam][slot] >= int'(cam_lines[cam]) && cfg_enable
+        && last_error_time[cam] < pic_start[cam][slot]) begin
+      whole_reads_completed += suspect_lines[cam];
+      fail($sformatf("%s, and the picture completed (%0d such lines)", suspect_text[cam], suspect_lines[cam]));
+    end
+    suspect_picture[cam] = -1;
+  endfunction
+
   // Forget the picture numbers of an earlier record
   function automatic void sync_record();
     if (owner_record == record_number)
       return;
     owner_record = record_number;
     beat_owner.delete();
+    forget_writers();
     for (int cam = 0; cam < CAMS; cam++) begin
       for (int slot = 0; slot < 3; slot++) begin
         slot_newest[cam][slot] = -1;
@@ -305,8 +472,10 @@ module axi_slave_memory
     end
     answered_words[cam][slot] += words;
     lines = (pic_lines[cam][slot] < int'(cam_lines[cam])) ? pic_lines[cam][slot] : int'(cam_lines[cam]);
-    if (answered_words[cam][slot] >= lines * pic_lp[cam][slot] / 2 && pic_stored[cam][slot] == 0.0)
+    if (answered_words[cam][slot] >= lines * pic_lp[cam][slot] / 2 && pic_stored[cam][slot] == 0.0) begin
       pic_stored[cam][slot] = $realtime;
+      confirm_read_from_a(cam, picture);
+    end
   endfunction
 
   // Two reads of a pair cover the same camera, line and bytes, in pictures A and B
@@ -339,6 +508,7 @@ module axi_slave_memory
     newest = slot_newest[cam][picture_slot];
     if (newest >= 0 && pic_num[cam][slot_of(newest)] == newest && pic_stored[cam][slot_of(newest)] != 0.0)
       return;
+    followed_reads++;
     for (int k = 0; k <= length; k++) begin
       beat = (address >> 4) + k;
       owner = beat_owner.exists(beat) ? beat_owner[beat] : -1;
@@ -508,6 +678,7 @@ module axi_slave_memory
     errors_answered = 0;
     reset_edges = 0;
     pair_open = 1'b0;
+    forget_writers();
     if (hresetn) begin
       recovering = 1'b1;
       aw_held = awvalid;
@@ -525,6 +696,8 @@ module axi_slave_memory
   // Sample and answer at the rising edge; the design's own flops see the outputs one edge later
   always @(posedge clk) begin
     cycle++;
+    if (r_frozen || response_hold)
+      r_held_cycle = cycle;
     if (!core_rst_n && !hresetn)
       both_reset_cycles++;
     else
@@ -628,6 +801,7 @@ module axi_slave_memory
         w_held = 1'b0;
       end
       if (arvalid && arready) begin
+        longint read_latency;
         check_request("AR", araddr, arlen, arid, arsize, arburst, arcache, arprot, arqos, 11);
 
         // Take the second read of a pair as B, unless it reads A's own lines in its place
@@ -637,10 +811,13 @@ module axi_slave_memory
           pair_open = 1'b0;
           if (araddr != pair_address)
             check_following_read(araddr, arlen);
+          else
+            check_read_from_a(araddr);
         end else begin
           pair_open = 1'b1;
           pair_address = araddr;
           pair_length = arlen;
+          note_first_read(araddr);
         end
         if (read_outstanding >= 16)
           fail("more than 16 read bursts outstanding");
@@ -648,7 +825,10 @@ module axi_slave_memory
         read_bursts++;
         r_address_q.push_back(araddr);
         r_length_q.push_back(arlen);
-        r_due_q.push_back(cycle + latency(r_latency_min, r_latency_max));
+        read_latency = latency(r_latency_min, r_latency_max);
+        if (read_latency > read_latency_most)
+          read_latency_most = read_latency;
+        r_due_q.push_back(cycle + read_latency);
         ar_held = 1'b0;
       end
       if (bvalid && bready) begin
@@ -672,6 +852,8 @@ module axi_slave_memory
           end
         end
         sync_record();
+        if (b_record_q[0] == record_number && !recovering)
+          note_response(b_address_q[0], b_picture_q[0], bresp != 2'b00);
         if (b_record_q[0] == record_number && b_picture_q[0] >= 0)
           answer_words(b_cam_q[0], b_picture_q[0], b_words_q[0]);
         void'(b_address_q.pop_front());

@@ -799,6 +799,8 @@ module guntur_frc_tb;
   task automatic finish_run();
     note($sformatf("segments: %0d blended, %0d woven from A, %0d woven from B, %0d dilated, %0d from the line above",
                    blend_segments, weave_a_segments, weave_b_segments, dilated_segments, above_only_segments));
+    note($sformatf("reads of B: %0d behind its writer, %0d taken from A for a line already whole, %0d of them in pictures that completed",
+                   u_memory.followed_reads, u_memory.whole_reads_from_a, u_memory.whole_reads_completed));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1019,7 +1021,9 @@ module guntur_frc_tb;
   // its picture toggle. The first output picture with a pair follows the writer. Fields of 28 lines
   // with 16 active keep the run short, and the prefetch, 8 lines ahead, moves on to the second field
   // about 9 lines into the picture, 20 lines before the writer reaches picture line 1. At phase 0 the
-  // lanes show A alone, so only the memory sees the early read.
+  // lanes show A alone, so only the memory sees the early read. The even lines below the last are whole
+  // when the first field is fetched, and the run waits for the followed pictures to complete, so that
+  // the memory can tell whether they were read from A in B's place.
   task automatic followed_second_field();
     reset_all();
     sd_raster(128, 144, 32, 56);
@@ -1027,6 +1031,8 @@ module guntur_frc_tb;
     wait_raster_pictures(2);
     wait_picture_lines(20);
     note("second field of a followed picture fetched");
+    wait_picture_lines(50);
+    note("followed pictures written whole");
   endtask
 
   // Lines of 8 pixels, so that the 64 staging slots of a camera hold its whole picture and the
