@@ -2,6 +2,7 @@
 
 source $::env(DESIGN_DIR)/setup.tcl
 source $::env(DESIGN_DIR)/repair.tcl
+source $::env(DESIGN_DIR)/unloaded.tcl
 set stage eco
 start_checks $stage
 load_stage route
@@ -426,6 +427,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
     # Give back recovery that the hold repair took from hresetn's early flops
     move_reset_pins_up hresetn 0.1
+    remove_unloaded_buffers
 
     # Legalize only new and resized cells
     legalize_changed $cells_before

@@ -203,7 +203,6 @@ proc move_reset_pins_up {port margin} {
         }
     }
     set moved 0
-    set left {}
     foreach pin $pins {
         set name [get_full_name $pin]
         set recovery [get_property $pin slack_max]
@@ -244,33 +243,11 @@ proc move_reset_pins_up {port margin} {
                 [dict get $removal slow] [dict get $removal fast]]
             continue
         }
-        lappend left [$iterm getNet]
         $iterm disconnect
         $iterm connect $target
         puts [format "reset pin %s: recovery %.3f ns, removal %.3f and %.3f ns, moved %.3f ns up to %s" $name $recovery \
             [dict get $removal slow] [dict get $removal fast] $gain [$target getName]]
         incr moved
     }
-
-    # Remove the buffers and delay cells that the moves left without a load, up the tree.
-    # A net with only its driver has no route guide, and the detailed router stops on it with DRT-0222.
-    set removed 0
-    while {[llength $left]} {
-        set above {}
-        foreach net [lsort -unique $left] {
-            set loads [lsearch -all -inline -not [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? "" : $term}}] ""]
-            if {[llength $loads] || [llength [$net getBTerms]]} continue
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} continue
-            set inst [$driver getInst]
-            if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
-            lappend above [[$inst findITerm A] getNet]
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $net
-            incr removed
-        }
-        set left $above
-    }
-    puts "reset pins moved up: $moved, buffers and delay cells left without a load and removed: $removed"
     return $moved
 }

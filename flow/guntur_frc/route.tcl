@@ -2,6 +2,7 @@
 
 source $::env(DESIGN_DIR)/setup.tcl
 source $::env(DESIGN_DIR)/repair.tcl
+source $::env(DESIGN_DIR)/unloaded.tcl
 set stage route
 start_checks $stage
 load_stage cts
@@ -48,6 +49,7 @@ remove_buffer_chains
 # The hold margin covers the detailed routes, which left 34 hold misses of up to 0.083 ns at 0.05 ns of margin
 repair_timing -hold -hold_margin 0.1 -verbose
 move_reset_pins_up hresetn 0.1
+remove_unloaded_buffers
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
