@@ -48,9 +48,13 @@ repair_timing -setup -verbose
 remove_buffer_chains
 # The hold margin covers the detailed routes, which left 34 hold misses of up to 0.083 ns at 0.05 ns of margin
 repair_timing -hold -hold_margin 0.1 -verbose
+
+# Move reset pins inside the incremental route, so that it sees their nets change.
+# Moved outside it, a net with a new pin kept its old route, and the estimate from global routes stopped on it with
+# RSZ-0074.
+global_route -start_incremental
 move_reset_pins_up hresetn 0.1
 remove_unloaded_buffers
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 
