@@ -225,3 +225,12 @@ table.
      - 0
      - 0 (without the kit's extra rules)
      - 3077.28 x 1546.02 um, 56,457 cells synthesized
+   * - :doc:`release-1.6`
+     - 27ac091
+     - routing and ECO stages from an empty build folder at 8 threads; sign-off not run
+     - -1.66 (hd, routed, before the ECO stage, flow's extraction)
+     - -101.5 (hd, routed, before the ECO stage)
+     - routing stage -0.412 ns (merged, fast)
+     - 0
+     - router 0
+     - 3077.28 x 1546.02 um

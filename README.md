@@ -12,22 +12,23 @@ SG13G2 at 144 MHz at the slow corner, signed off in the modes `hd`, `sd` and
 ![Routed layout, release 1.5](runs/release-1.5.png)
 
 This design is not signed off. Release 1.5 (build of commit 9d4496d,
-runs/release-1.5.rst) is the last release run and the database that the
-hand-off views come from. It carries the mends of nine design faults, and
-its sign-off gave SIGNOFF FAIL with 24 items passed: slack and clocks
-failed, and electrical and goals stood open. Setup misses by 0.911 ns at the
-slow corner in `hd` and `sd` (106 endpoints, the worst through the read
-scheduler's slip count), `hresetn` recovery by 0.268 ns on one register port
-flop, removal in `shift` by 0.030 ns, and the test clock's port register
-skew is 1.311 ns against 1.2. The capture throughput is 284.6 Mpixel/s
-against 288. Hold, clock pin slew, DRC, LVS, antennas, IR drop, crossings,
-equivalence, gate simulation, coverage and mutants pass, and so do the mux
-pulse-width, reset, scan shift, floorplan, reset path and `hresetn` timing
-checks. The clock report fails. The misses of this build were then entered
-in `signoff/pending` with their figures and causes, and a sign-off of slack,
-clocks and electrical alone on the same build found all three open. Release 1.4 (commit
-d4986da, build of d391665, runs/release-1.4.rst) passed setup, hold and
-clocks on the RTL before these mends.
+runs/release-1.5.rst) is the last release that was signed off and the
+database that the hand-off views come from. Its sign-off gave SIGNOFF FAIL
+with 24 items passed: slack and clocks failed, and electrical and goals
+stood open. Setup missed by 0.911 ns at the slow corner in `hd` and `sd`,
+`hresetn` recovery by 0.268 ns, removal in `shift` by 0.030 ns, and the
+test clock's port register skew was 1.311 ns against 1.2. Release 1.4
+(commit d4986da, build of d391665, runs/release-1.4.rst) passed setup, hold
+and clocks on the RTL before release 1.5's mends.
+
+Release 1.6 (runs/release-1.6.rst) carries the read side's mends below and
+flow changes for the clock trees and the `hresetn` tree. Its layout was
+built through the ECO stage at commit 27ac091, and its sign-off has not been
+run. Before the ECO stage the routed database missed setup in `hd` by
+1.66 ns at the slow corner: the routing stage's hold repair padded the
+`m_axi_rdata` inputs ahead of `r_beat_data`, and the slip count's increment
+runs through weak cells across spread-out flops. The ECO stage had not ended when these figures were taken.
+The capture throughput is 284.6 Mpixel/s against 288.
 
 RTL freeze: the RTL was frozen at commit b3bbcbd. It was changed after the
 freeze for timing in the register port (2d75da4, doc/plan.rst, Register port)
@@ -50,8 +51,25 @@ release 1.5 nine design faults (runs/release-1.5.rst):
   (RST-1, RST-2)
 - the constraints on `hresetn`, which now take the AHB-Lite input budget
 
+For release 1.6 the read side was changed for three more faults of the ring
+rules and for timing (runs/release-1.6.rst):
+
+- a followed picture that failed, which was read to its end so that the
+  lines it never wrote showed an older picture (SCH-9)
+- following, which read lines of the writer's picture before they were
+  written or their writes answered (SCH-11). Prefetch now reads a line of a
+  followed picture only once the write engine holds a write response for a
+  later line of it, and otherwise the same line of A.
+- a camera picture start decided across an output picture start, which saw
+  the new reader line with the old pairs and slipped (SCH-12)
+- the slip count, now incremented a cycle after the decision
+
+The interface now requires `CTRL.INTERLACED` to equal `CTRL.SD` (SCH-8),
+which every mode of the requirements has.
+
 The ring rules and the reset of the AXI4 port change the architecture, and
-each change got a review read (doc/design_review.rst). The outline is the
+each change got a review read (doc/design_review.rst), the changes of
+release 1.6 too. The outline is the
 one derived at the RTL freeze, where at 52% utilization the frozen netlist
 gave a die of 3077.28 um x 1546.02 um (4,757,536 um2, runs/place-3.rst). The
 mends grew the netlist by 2.7%, so the floorplan keeps that outline and the
@@ -89,19 +107,19 @@ in runs/README.rst.
 
 ## Open items
 
-- Setup misses by 0.911 ns at the slow corner in release 1.5 (106
-  endpoints). The worst path is the read scheduler's slip count: at each
-  start decision the count of the engine's camera is selected from four,
-  incremented over 16 bits and written back. The staging and capture queue
-  read-capture flops miss by up to about 0.4 ns, because their clock arrives
-  up to 1.45 ns before the SRAM's. Neither was worked on in that run.
-- `hresetn` recovery misses by 0.268 ns on one register port flop at the
-  slow corner, and its removal into the register tree's synchronizer by
-  0.030 ns in `shift`. These are new checks of the AHB-Lite budget that
-  `hresetn` now has.
-- The test clock's port register skew is 1.311 ns in `shift` (limit 1.2 ns)
-  on the capture mux's reset synchronizer, which passed at 0.761 ns in
-  release 1.4.
+- Setup misses in release 1.6's routed database before the ECO stage, at
+  the slow corner in `hd`: the slip count's increment (-1.66 ns), the read
+  beat registers behind `m_axi_rdata` (-1.20 ns), whose hold padding from
+  the routing stage the setup check cannot afford, and scheduler counters
+  and credits (-0.7 to -0.8 ns). The core configuration's port reset flops
+  miss recovery by 0.48 ns behind the reset tree's hold delay cells. In
+  release 1.5 the sign-off gave -0.911 ns (slip count), `hresetn` recovery
+  -0.268 ns and removal in `shift` -0.030 ns. The clock tree stage's change
+  for the SRAM clock pins took release 1.5's read-capture misses away on its
+  placement (runs/release-1.6.rst).
+- The test clock's port register skew was 1.311 ns in `shift` in release
+  1.5 (limit 1.2 ns), on the capture mux's reset synchronizer. It has not
+  been measured on release 1.6.
 - Every tree stays over the 2.7 ns insertion target (3.92 to 4.78 ns at its
   greatest in release 1.5), and the core, capture and register trees over
   the 0.6 ns skew target (1.26, 0.77 and 0.81 ns). Release 1.5's trees came
@@ -155,13 +173,21 @@ in runs/README.rst.
   them after the queue's write side leaves reset. In release 1.4 four of the
   24 pulses of `test=reset_vo` did so. The catch rests on such pulses, and a
   timing change elsewhere can move it.
-- Three findings of the review of the ring rules are open
-  (doc/design_review.rst): a camera that changes its timing without a
+- Three findings of the reviews of the ring rules are open
+  (doc/design_review.rst). A camera that changes its timing without a
   capture reset keeps its old A_cam for one picture, which can tear it
-  (SCH-7); a camera whose scan does not match the raster's slips every
-  second picture at the raster's rate (SCH-8); and a followed picture that
-  then fails is shown with the older picture's lines below the failure
-  (SCH-9).
+  (SCH-7). A followed camera can be black for one output picture after a
+  failed picture, when the ring holds only one other complete picture and
+  the camera is faster than the raster (SCH-14). With lines of fewer than
+  128 pixels, or a write port that falls behind, lines of a followed
+  picture are read from A although the writer is ahead (SCH-16).
+- The bench has no case of its own for a followed picture that fails by
+  `CTRL.ENABLE` cleared, a register reset, a lost word or an error
+  response. A capture reset and a short picture are tested, and the bench
+  memory checks every read of B in every run. Its check that whole lines
+  of a completed followed picture are read from B allows a read latency
+  margin that was measured (241 cycles at least over every run), not
+  derived.
 - A `CTRL.ENABLE` clear that starts after a camera's picture has ended makes
   the next `P_cam` span the skipped pictures (Guntur-FRC interface, section
   AHB-Lite registers), which moves that camera's display phase for one
@@ -282,6 +308,10 @@ after commit d2c4e4e, which lets the checker expand a pattern in a
 view (the first check of this build failed only on those four queries).
 
 ## Releases
+
+Release 1.6 is commit 27ac091, laid out from an empty build folder through
+the ECO stage (runs/release-1.6.rst). Its sign-off, views and own checks
+have not been run.
 
 Release 1.5 is the build of commit 9d4496d, made from an empty build folder
 in one clone, with `make signoff RECORD=1` run on it at commit 0db651a,
