@@ -227,7 +227,7 @@ table.
      - 3077.28 x 1546.02 um, 56,457 cells synthesized
    * - :doc:`release-1.6`
      - 27ac091
-     - routing and ECO stages from an empty build folder at 8 threads; sign-off not run
+     - routing from an empty build folder at 8 threads; ECO stage stopped unfinished, no sign-off
      - -1.66 (hd, routed, before the ECO stage, flow's extraction)
      - -101.5 (hd, routed, before the ECO stage)
      - routing stage -0.412 ns (merged, fast)

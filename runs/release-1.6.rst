@@ -7,11 +7,14 @@ with the clone pulled forward between stages. Synthesis ran at commit
 6358adb (23:58 to 00:22), and the routing stage, after two stopped starts,
 at 27ac091 from 02:05 to 03:55. Every stage's inputs are those of 27ac091,
 because the commits in between change only later stages' scripts and the
-documents. The ECO stage started at 03:55.
+documents. The ECO stage started at 03:55. It was still routing its first
+round's changes at 04:30 (its setup repair on the merged constraints had
+ended at -0.445 ns, 36 endpoints, and its hold repair at +0.100 ns), when
+the run was stopped unfinished, so there is no ECO database and no GDS.
 
 The run carries the mends of the read side's faults against release 1.5,
-and the flow changes below. The sign-off was not run on this build
-(see the end).
+and the flow changes below. The sign-off, the own checks and the views were
+not run on this build.
 
 Starts that were stopped
 ------------------------
@@ -176,3 +179,20 @@ Diagnosis
 - The reset pin moves fixed the recovery that they were written for, and
   they also moved 100 pins of the test-mode paths of the merged
   constraints, which no sign-off mode times.
+
+Not run or not checked
+----------------------
+
+- The ECO stage did not finish, so the finish stage, the GDS, the
+  sign-off, the own checks (clock report, mux pulse width, reset, scan
+  shift, floorplan, reset paths, ``hresetn`` timing on the final netlist)
+  and the views were not run on this build. Setup, hold, recovery, port
+  register skew, clock trees and electrical pins are therefore not known
+  at sign-off.
+- The ``hresetn`` timing and reset path checks ran on this build's
+  synthesized netlist and RTL and passed (66 port flops judged in each of
+  ``hd`` and ``sd``; no protocol flop with a combinational path from the
+  core reset).
+- The function checks (lock, design, bench, coverage, mutants) passed on
+  the RTL and bench of commit c8d66a2: bench 21 of 21, mutants 29 of 30 and
+  19 of 20. The CI script passed on commit 96df40c in 19 minutes.

@@ -23,11 +23,11 @@ and clocks on the RTL before release 1.5's mends.
 
 Release 1.6 (runs/release-1.6.rst) carries the read side's mends below and
 flow changes for the clock trees and the `hresetn` tree. Its layout was
-built through the ECO stage at commit 27ac091, and its sign-off has not been
-run. Before the ECO stage the routed database missed setup in `hd` by
+routed at commit 27ac091, and the ECO stage was stopped before it ended, so
+there is no GDS and no sign-off of it. Before the ECO stage the routed database missed setup in `hd` by
 1.66 ns at the slow corner: the routing stage's hold repair padded the
 `m_axi_rdata` inputs ahead of `r_beat_data`, and the slip count's increment
-runs through weak cells across spread-out flops. The ECO stage had not ended when these figures were taken.
+runs through weak cells across spread-out flops.
 The capture throughput is 284.6 Mpixel/s against 288.
 
 RTL freeze: the RTL was frozen at commit b3bbcbd. It was changed after the
@@ -310,8 +310,9 @@ view (the first check of this build failed only on those four queries).
 ## Releases
 
 Release 1.6 is commit 27ac091, laid out from an empty build folder through
-the ECO stage (runs/release-1.6.rst). Its sign-off, views and own checks
-have not been run.
+the routing stage, with the ECO stage stopped unfinished
+(runs/release-1.6.rst). Its sign-off, views and own checks have not been
+run.
 
 Release 1.5 is the build of commit 9d4496d, made from an empty build folder
 in one clone, with `make signoff RECORD=1` run on it at commit 0db651a,
