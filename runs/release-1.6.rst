@@ -8,7 +8,7 @@ with the clone pulled forward between stages. Synthesis ran at commit
 at 27ac091 from 02:05 to 03:55. Every stage's inputs are those of 27ac091,
 because the commits in between change only later stages' scripts and the
 documents. The ECO stage started at 03:55. It was still routing its first
-round's changes at 04:30 (its setup repair on the merged constraints had
+round's changes at 04:42 (its setup repair on the merged constraints had
 ended at -0.445 ns, 36 endpoints, and its hold repair at +0.100 ns), when
 the run was stopped unfinished, so there is no ECO database and no GDS.
 
