@@ -182,7 +182,8 @@ lines, and blanks the rest. F is 1 in the second field.
 
 Active video carries the synthesized pixels (see Picture content). It carries
 black (Y = 0x10, C = 0x80) on lines past a camera's ``CAMn_LINES``, for a
-camera that has fewer than two complete pictures, while ``CTRL.ENABLE`` is 0,
+camera that has fewer than two usable pictures (the usable slots of the Guntur-FRC
+plan, section Output picture start), while ``CTRL.ENABLE`` is 0,
 and in place of any sample that is not ready in time (an underflow). A lane
 keeps its raster position and its data in step from line and picture flags that
 travel with the data. A line that starts out of step is sent black, and the
@@ -219,8 +220,9 @@ For every output picture and camera the scheduler picks two pictures,
 A (older) and B (newer), and a phase p from 0 to 63, and keeps them for the
 whole output picture. Both are complete, except that B can be the picture
 still being written, if it is far enough ahead of the output and one of the
-camera's last two pictures completed. A line of such a B is read only after the writer
-has written it and every write of it has been answered. Any other line, and
+camera's last two pictures completed. A line of such a B is read only once a
+write response has come for a line that the camera writes after it (an SD
+camera writes its even lines first), or once the picture is complete. Any other line, and
 every line read after the picture has failed, is read from A in its place, so
 that line shows A alone. Every line shown therefore comes from the pair's own
 pictures, and no line that a picture did not write is shown. How they are
@@ -513,8 +515,9 @@ acknowledged.
   end is in reset or waiting are ignored.
 
 ``core_rst_n`` alone
-  The ring state is lost, so every camera shows black until two new pictures
-  are complete. The capture queues drop data until the next picture start. The
+  The ring state is lost, so every camera shows black until it has two usable
+  pictures again. One complete picture and a writer far enough ahead are
+  enough. The capture queues drop data until the next picture start. The
   output lanes keep their raster and send black until the synthesizer has
   waited for the next picture start of the raster and sent it. The AXI4 port
   behaves as given under AXI4 master.

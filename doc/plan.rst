@@ -432,7 +432,11 @@ Lines of a followed B can also come from A while the writer is ahead by the
 read-ahead is up to 512 pixels of each camera and the write lag up to 1,536
 (a full capture queue and eight bursts), so that can happen with lines of
 fewer than 128 pixels or with a write port that falls behind the cameras.
-Each such line shows A alone.
+In an interlaced raster with the writer less than about a field blanking
+ahead, the last line of the first field and the first lines of the second
+field come from A as well, because prefetch reads them at the end of the
+first field, before the camera has written a later line. Each such line
+shows A alone.
 
 Taking ``D`` off the two-period trail makes the newer complete pair win when a
 camera runs at the raster's own rate, because the pair then never waits on a

@@ -180,7 +180,10 @@ in runs/README.rst.
   failed picture, when the ring holds only one other complete picture and
   the camera is faster than the raster (SCH-14). With lines of fewer than
   128 pixels, or a write port that falls behind, lines of a followed
-  picture are read from A although the writer is ahead (SCH-16).
+  picture are read from A although the writer is ahead (SCH-16). So are
+  the last line of the first field and the first lines of the second field
+  in an interlaced raster, when the writer is less than about a field
+  blanking ahead, because prefetch reads them at the end of the first field.
 - The bench has no case of its own for a followed picture that fails by
   `CTRL.ENABLE` cleared, a register reset, a lost word or an error
   response. A capture reset and a short picture are tested, and the bench
