@@ -3,6 +3,7 @@
 source $::env(DESIGN_DIR)/setup.tcl
 source $::env(DESIGN_DIR)/repair.tcl
 source $::env(DESIGN_DIR)/unloaded.tcl
+source $::env(DESIGN_DIR)/surplus_hold.tcl
 set stage eco
 start_checks $stage
 load_stage route
@@ -380,6 +381,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             $mean_arrival]
     }
 
+
+    # Take out the hold delay cells that the extracted wires show to be surplus on paths short of the setup margin
+    remove_surplus_hold_cells 0.2 0.1
+    progress "round $round surplus hold cells"
 
     # Repair setup, then hold at both corners with a margin for the new wires.
     # The setup margin covers the routed wires of the repaired nets. In release 1.3 this repair ended at +0.013 ns on
