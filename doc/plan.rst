@@ -683,7 +683,13 @@ them, shared by up to eight pins of one net within 60 um. The stage then
 repairs slew, capacitance and fanout, moves far clock sinks as the clock tree
 stage does, splits the clock nets over the fanout limit, repairs setup with a
 0.2 ns margin for the wires that the changed nets get once routed, and repairs
-hold at both corners with a 0.1 ns margin. Only new and changed cells are
+hold at both corners with a 0.1 ns margin. Before the setup repair it removes
+each hold delay cell on a path short of that margin whose worst hold path
+keeps 0.1 ns at both corners without the cell's delay. The clock tree stage
+pads hold on placement estimates, and on release 1.6's extraction such cells
+held up to 0.8 ns of hold slack at the fast corner while each cost 0.7 to
+0.8 ns of setup at the slow corner (``flow/guntur_frc/surplus_hold.tcl``).
+The routing stage removes them on the global routes in the same way. Only new and changed cells are
 legalized.
 The changed nets lose their wires, and so does every net under a non-default
 rule (the output tree's double-width trunk), because the detailed router
