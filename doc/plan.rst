@@ -689,7 +689,10 @@ keeps 0.1 ns at both corners without the cell's delay. The clock tree stage
 pads hold on placement estimates, and on release 1.6's extraction such cells
 held up to 0.8 ns of hold slack at the fast corner while each cost 0.7 to
 0.8 ns of setup at the slow corner (``flow/guntur_frc/surplus_hold.tcl``).
-The routing stage removes them on the global routes in the same way. Only new and changed cells are
+After the setup repair, each output over 1 ns of slew on a path inside its
+margin gets a buffer beside it that takes the whole net. Many of the kit's
+gates come in one drive strength, so the repair cannot size them up
+(``flow/guntur_frc/weak_drivers.tcl``). Only new and changed cells are
 legalized.
 The changed nets lose their wires, and so does every net under a non-default
 rule (the output tree's double-width trunk), because the detailed router

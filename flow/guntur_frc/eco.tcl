@@ -4,6 +4,7 @@ source $::env(DESIGN_DIR)/setup.tcl
 source $::env(DESIGN_DIR)/repair.tcl
 source $::env(DESIGN_DIR)/unloaded.tcl
 source $::env(DESIGN_DIR)/surplus_hold.tcl
+source $::env(DESIGN_DIR)/weak_drivers.tcl
 set stage eco
 start_checks $stage
 load_stage route
@@ -392,6 +393,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     repair_timing -setup -setup_margin 0.2 -verbose
     progress "round $round repair_timing -setup"
     remove_buffer_chains
+
+    # Drive the slow nets that the setup repair leaves inside its margin from a buffer beside their driver
+    buffer_weak_drivers 0.2 1.0 sg13g2_buf_8
+    progress "round $round weak drivers"
     repair_timing -hold -hold_margin 0.1 -verbose
     progress "round $round repair_timing -hold"
 
