@@ -11,10 +11,10 @@ load_stage route
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set ::started [clock seconds]
-# Repair in one round.
-# A second round, on the first round's new extraction, stopped at once with EST-0104 (inconsistent parasitics state),
-# so what the first round's Steiner-planned nets put back stays for the next run to measure.
-set max_rounds 1
+# Repair in one round, and pad the hold misses that it leaves in a second.
+# A second repair round, on the first round's new extraction, stopped at once with EST-0104 (inconsistent parasitics
+# state), so what the first round's Steiner-planned nets put back stays for the next run to measure, but for hold.
+set max_rounds 2
 
 proc progress {step} {
     puts [format "eco: %s at %.1f min" $step [expr {([clock seconds] - $::started) / 60.0}]]
@@ -179,265 +179,311 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     set cells_before [cell_signatures]
     set nets_before [net_signatures]
 
-    # Work the SRAM pins that miss a limit on the extracted wires at their macro.
-    # In release 1.3 a hold buffer north of staging bank 1 drove A_DIN[10], whose pin faces the channel south of the
-    # row, round the row (1.733 ns against the macro's 0.595 ns), and read-capture flops stood up to 290 um from their
-    # A_DOUT pins (108 fF against 64 fF). An input pin gets a buffer beside it, which takes the long wire at the
-    # standard cells' limit of 2.5 ns, and an output pin's one load (the capture flop, or a buffer that repair put in
-    # front of it) moves beside the pin.
-    set slow_pins [concat [limit_misses -max_slew slow] [limit_misses -max_capacitance slow]]
-    set pin_misses [lsort -unique [lsearch -all -inline -glob $slow_pins *u_macro/*]]
-
-    # Note the clock pins over 0.15 ns of slew at the slow corner, with their nets.
-    # The sign-off's limit is 150 ps at the typical corner, which the slow corner exceeds by 17 to 25% on these pins.
-    set slow_clock_pins [dict create]
-    foreach pin [get_pins -hierarchical {*/CLK */A_CLK */B_CLK}] {
-        set slew [get_property $pin slew_max]
-        if {[string is double -strict $slew] && $slew > 0.15} {
-            dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
-        }
-    }
-
-    # Time the nets that change from here on placement estimates.
-    # Every other net keeps its extracted wires until it is routed again. A net that crosses a macro row detours to a
-    # channel, so its estimate is low (in release 1.0 a placement buffer's net read 0.08 pF on its Steiner tree and
-    # 0.75 pF extracted), and a second round repairs what such detours put back. Global routes would be closer, but
-    # repair_design stops on them with RSZ-0074.
-    est::set_parasitics_src placement
-    set pin_buffers 0
-    set pin_loads {}
-    foreach name $pin_misses {
-        set pin [get_pins $name]
-        set iterm [sta::sta_to_db_pin $pin]
-        set loads [lsearch -all -inline -not [lmap term [[$iterm getNet] getITerms] {
-            expr {[$term isOutputSignal] ? "" : $term}
-        }] ""]
-        if {[get_property $pin direction] eq "input"} {
-            set master [[ord::get_db] findMaster sg13g2_buf_4]
-            lassign [beside_macro_pin $iterm $master] x y
-            set buffer "sram_pin_buffer_$pin_buffers"
-            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
-                -buffer_name $buffer -net_name ${buffer}_net -location [list [micron $x] [micron $y]]
-            incr pin_buffers
-        } elseif {[llength $loads] == 1} {
-            lappend pin_loads [list $iterm [[lindex $loads 0] getInst]]
-        } else {
-            puts "eco: $name misses a limit and drives [llength $loads] loads, left to repair_design"
-        }
-    }
-    place_read_capture_flops $pin_loads
-    puts "eco: round $round, [llength $pin_misses] SRAM pins over a limit, $pin_buffers buffered"
-
-    # Repair slew, capacitance and fanout on the extracted wires.
-    # Keep the weakest buffer out of the repair, because its loads are planned on Steiner trees too.
-    # On route-7, sg13g2_buf_1 fanout buffers on nets that cross a macro row drove up to 240 fF at 1.5 ns of slew once
-    # routed, and without them the stage's setup went from -0.219 ns to +0.036 ns (runs/eco-1.rst).
-    set_dont_use [get_lib_cells */sg13g2_buf_1]
-    repair_design -slew_margin 20 -cap_margin 20 -verbose
-    progress "round $round repair_design"
-
-    # Hang far clock sinks on a leaf buffer beside them
-    hang_far_clock_sinks
-
-    # Drive the clock pins still over the slew goal through a buffer beside them.
-    # These hang on leaf nets that cross a macro row, so the wire to them runs round the row. In release 1.3 three output
-    # configuration registers north of staging bank 1 read 0.51 ns at the slow corner from a leaf buffer south of it.
-    # Pins of one net within 60 um of each other share a buffer, up to eight.
-    set clock_buffers 0
-    dict for {net_name pin_names} $slow_clock_pins {
-        set pins {}
-        foreach name $pin_names {
-            set pin [get_pins $name]
-            if {[get_full_name [get_nets -of_objects $pin]] eq $net_name} {
-                set iterm [sta::sta_to_db_pin $pin]
-                set box [$iterm getBBox]
-                lappend pins [list [$box xMin] [$box yMin] $pin $iterm]
-            }
-        }
-        set pins [lsort -integer -index 0 $pins]
-        while {[llength $pins] > 0} {
-            lassign [lindex $pins 0] x y pin iterm
-            set group {}
-            set rest {}
-            foreach entry $pins {
-                lassign $entry other_x other_y
-                if {[llength $group] < 8 && abs($other_x - $x) + abs($other_y - $y) <= [dbu 60.0]} {
-                    lappend group [lindex $entry 2]
-                } else {
-                    lappend rest $entry
+    if {$round > 1} {
+        # Pad each hold miss that the routed round left at its own load pin, on the database alone.
+        # A second repair in this session stops with EST-0104, and the output tree's trunk, routed again in every round,
+        # moved hold at the fast corner by up to 0.18 ns in the first round (v_last[0]'s scan input from the repair's
+        # +0.1 ns to -0.083 ns on the ECO database of 6b60a98). A delay cell goes in where the endpoint has a
+        # nanosecond of setup to spare, and a buffer elsewhere, as in the first round. Every figure is read before
+        # the first edit, so that no query meets a net without parasitics.
+        set hold_ends [dict create]
+        foreach corner {fast slow} {
+            foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max 0.0] {
+                set pin [get_property $path endpoint]
+                set name [get_full_name $pin]
+                if {![dict exists $hold_ends $name] && ![llength [get_ports -quiet $name]]} {
+                    dict set hold_ends $name [list $pin [get_property $path slack] $corner]
                 }
             }
-            set pins $rest
-            set master [[ord::get_db] findMaster sg13g2_buf_8]
-            if {[[[$iterm getInst] getMaster] isBlock]} {
+        }
+        set pads {}
+        dict for {name figures} $hold_ends {
+            lassign $figures pin slack corner
+            set setup 0.0
+            foreach setup_path [find_timing_paths -path_delay max -corner slow -to $pin] {
+                set setup [get_property $setup_path slack]
+            }
+            lappend pads [list $name [sta::sta_to_db_pin $pin] $slack $corner $setup]
+        }
+        set padded 0
+        foreach entry $pads {
+            lassign $entry name load slack corner setup
+            set cell [expr {$setup > 1.0 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+            set net [$load getNet]
+            set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "hold_late_pad_$padded"]
+            $pad setLocation {*}[[$load getInst] getLocation]
+            $pad setPlacementStatus PLACED
+            set pad_net [odb::dbNet_create $block "hold_late_pad_${padded}_net"]
+            $load disconnect
+            $load connect $pad_net
+            [$pad findITerm A] connect $net
+            [$pad findITerm X] connect $pad_net
+            puts [format "eco: %s before %s (hold %.3f ns at %s, setup %.3f ns)" $cell $name $slack $corner $setup]
+            incr padded
+        }
+        progress "round $round, $padded hold endpoints padded"
+    } else {
+        # Work the SRAM pins that miss a limit on the extracted wires at their macro.
+        # In release 1.3 a hold buffer north of staging bank 1 drove A_DIN[10], whose pin faces the channel south of the
+        # row, round the row (1.733 ns against the macro's 0.595 ns), and read-capture flops stood up to 290 um from their
+        # A_DOUT pins (108 fF against 64 fF). An input pin gets a buffer beside it, which takes the long wire at the
+        # standard cells' limit of 2.5 ns, and an output pin's one load (the capture flop, or a buffer that repair put in
+        # front of it) moves beside the pin.
+        set slow_pins [concat [limit_misses -max_slew slow] [limit_misses -max_capacitance slow]]
+        set pin_misses [lsort -unique [lsearch -all -inline -glob $slow_pins *u_macro/*]]
+
+        # Note the clock pins over 0.15 ns of slew at the slow corner, with their nets.
+        # The sign-off's limit is 150 ps at the typical corner, which the slow corner exceeds by 17 to 25% on these pins.
+        set slow_clock_pins [dict create]
+        foreach pin [get_pins -hierarchical {*/CLK */A_CLK */B_CLK}] {
+            set slew [get_property $pin slew_max]
+            if {[string is double -strict $slew] && $slew > 0.15} {
+                dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+            }
+        }
+
+        # Time the nets that change from here on placement estimates.
+        # Every other net keeps its extracted wires until it is routed again. A net that crosses a macro row detours to a
+        # channel, so its estimate is low (in release 1.0 a placement buffer's net read 0.08 pF on its Steiner tree and
+        # 0.75 pF extracted), and a second round repairs what such detours put back. Global routes would be closer, but
+        # repair_design stops on them with RSZ-0074.
+        est::set_parasitics_src placement
+        set pin_buffers 0
+        set pin_loads {}
+        foreach name $pin_misses {
+            set pin [get_pins $name]
+            set iterm [sta::sta_to_db_pin $pin]
+            set loads [lsearch -all -inline -not [lmap term [[$iterm getNet] getITerms] {
+                expr {[$term isOutputSignal] ? "" : $term}
+            }] ""]
+            if {[get_property $pin direction] eq "input"} {
+                set master [[ord::get_db] findMaster sg13g2_buf_4]
                 lassign [beside_macro_pin $iterm $master] x y
-            }
-            set buffer "clkbuf_slew_$clock_buffers"
-            set inst [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [lindex $group 0]] -load_pins $group \
-                -buffer_name $buffer -net_name ${buffer}_net -location [list [micron $x] [micron $y]]]
-            [[[$block findInst [get_full_name $inst]] findITerm X] getNet] setSigType CLOCK
-            puts "eco: $buffer drives [llength $group] clock pins of $net_name"
-            incr clock_buffers
-        }
-    }
-    puts "eco: round $round, $clock_buffers buffers for clock pins over the slew goal"
-
-    # Split clock nets over the fanout limit between their buffer and a copy of it.
-    # repair_design leaves clock nets alone. The copy is placed on the buffer and takes the eastern half of the sinks,
-    # so both halves keep about the same delay.
-    set split 0
-    foreach net [fanout_misses] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver NULL
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
+                set buffer "sram_pin_buffer_$pin_buffers"
+                insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+                    -buffer_name $buffer -net_name ${buffer}_net -location [list [micron $x] [micron $y]]
+                incr pin_buffers
+            } elseif {[llength $loads] == 1} {
+                lappend pin_loads [list $iterm [[lindex $loads 0] getInst]]
             } else {
-                lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+                puts "eco: $name misses a limit and drives [llength $loads] loads, left to repair_design"
             }
         }
-        set inst [$driver getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            puts "eco: [$net getName] is driven by [$inst getName], not a buffer, left as it is"
-            continue
-        }
-        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
-        $copy setLocation {*}[$inst getLocation]
-        $copy setPlacementStatus PLACED
-        [$copy findITerm A] connect [[$inst findITerm A] getNet]
-        set half [odb::dbNet_create $block "[$net getName]_split"]
-        $half setSigType CLOCK
-        [$copy findITerm X] connect $half
-        set sinks [lsort -integer -index 0 $sinks]
-        foreach sink [lrange $sinks [expr {[llength $sinks] / 2}] end] {
-            set iterm [lindex $sink 1]
-            $iterm disconnect
-            $iterm connect $half
-        }
-        incr split
-    }
-    puts "eco: round $round, $split clock nets split"
+        place_read_capture_flops $pin_loads
+        puts "eco: round $round, [llength $pin_misses] SRAM pins over a limit, $pin_buffers buffered"
 
-    # Delay the glitch-free muxes' input-0 flops towards the trees' insertion delay.
-    # In shift the test clock reaches these flops through input 0 of each mux at about 0.9 ns, against a mean of 3.7 ns
-    # at every other flop, and the sign-off read 2.8 ns of port register skew (release 1.2). A chain on their branch of
-    # the input clock brings the reset synchronizer's flops to 1 ns under the mean, adding at most 1.8 ns at the slow
-    # corner. The enable flops on the same branch change the enable on the falling edge, so the change still comes
-    # about 1 ns ahead of the next rising edge of vo_hd_clk (half period 3.37 ns). The mux switching check measures the
-    # pulses at both corners.
-    set mean_arrival [lindex [tree_latency [get_pins -hierarchical {*/CLK */A_CLK */B_CLK}]] 0]
-    foreach mux {u_clock_reset.u_cap_mux u_clock_reset.u_vo_mux} {
-        set gate_nets {}
-        set net [[[$block findInst $mux.u_and0] findITerm A] getNet]
-        while {$net ne "NULL"} {
-            lappend gate_nets [$net getName]
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)} [[[$driver getInst] getMaster] getName]]} break
-            set net [[[$driver getInst] findITerm A] getNet]
-        }
-        set branches {}
-        set flop_pins {}
-        foreach inst [$block getInsts] {
-            if {![regexp "^[string map {. \\.} $mux]\\.(u_reset0\\.|meta0|enable0)" [$inst getName]]} continue
-            set clock [$inst findITerm CLK]
-            if {$clock eq "NULL"} continue
-            if {[string match *.u_reset0.* [$inst getName]]} {
-                lappend flop_pins [get_pins [$inst getName]/CLK]
+        # Repair slew, capacitance and fanout on the extracted wires.
+        # Keep the weakest buffer out of the repair, because its loads are planned on Steiner trees too.
+        # On route-7, sg13g2_buf_1 fanout buffers on nets that cross a macro row drove up to 240 fF at 1.5 ns of slew once
+        # routed, and without them the stage's setup went from -0.219 ns to +0.036 ns (runs/eco-1.rst).
+        set_dont_use [get_lib_cells */sg13g2_buf_1]
+        repair_design -slew_margin 20 -cap_margin 20 -verbose
+        progress "round $round repair_design"
+
+        # Hang far clock sinks on a leaf buffer beside them
+        hang_far_clock_sinks
+
+        # Drive the clock pins still over the slew goal through a buffer beside them.
+        # These hang on leaf nets that cross a macro row, so the wire to them runs round the row. In release 1.3 three output
+        # configuration registers north of staging bank 1 read 0.51 ns at the slow corner from a leaf buffer south of it.
+        # Pins of one net within 60 um of each other share a buffer, up to eight.
+        set clock_buffers 0
+        dict for {net_name pin_names} $slow_clock_pins {
+            set pins {}
+            foreach name $pin_names {
+                set pin [get_pins $name]
+                if {[get_full_name [get_nets -of_objects $pin]] eq $net_name} {
+                    set iterm [sta::sta_to_db_pin $pin]
+                    set box [$iterm getBBox]
+                    lappend pins [list [$box xMin] [$box yMin] $pin $iterm]
+                }
             }
-            set net [$clock getNet]
+            set pins [lsort -integer -index 0 $pins]
+            while {[llength $pins] > 0} {
+                lassign [lindex $pins 0] x y pin iterm
+                set group {}
+                set rest {}
+                foreach entry $pins {
+                    lassign $entry other_x other_y
+                    if {[llength $group] < 8 && abs($other_x - $x) + abs($other_y - $y) <= [dbu 60.0]} {
+                        lappend group [lindex $entry 2]
+                    } else {
+                        lappend rest $entry
+                    }
+                }
+                set pins $rest
+                set master [[ord::get_db] findMaster sg13g2_buf_8]
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    lassign [beside_macro_pin $iterm $master] x y
+                }
+                set buffer "clkbuf_slew_$clock_buffers"
+                set inst [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [lindex $group 0]] -load_pins $group \
+                    -buffer_name $buffer -net_name ${buffer}_net -location [list [micron $x] [micron $y]]]
+                [[[$block findInst [get_full_name $inst]] findITerm X] getNet] setSigType CLOCK
+                puts "eco: $buffer drives [llength $group] clock pins of $net_name"
+                incr clock_buffers
+            }
+        }
+        puts "eco: round $round, $clock_buffers buffers for clock pins over the slew goal"
+
+        # Split clock nets over the fanout limit between their buffer and a copy of it.
+        # repair_design leaves clock nets alone. The copy is placed on the buffer and takes the eastern half of the sinks,
+        # so both halves keep about the same delay.
+        set split 0
+        foreach net [fanout_misses] {
+            if {[$net getSigType] ne "CLOCK"} continue
+            set driver NULL
+            set sinks {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                } else {
+                    lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+                }
+            }
+            set inst [$driver getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                puts "eco: [$net getName] is driven by [$inst getName], not a buffer, left as it is"
+                continue
+            }
+            set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+            $copy setLocation {*}[$inst getLocation]
+            $copy setPlacementStatus PLACED
+            [$copy findITerm A] connect [[$inst findITerm A] getNet]
+            set half [odb::dbNet_create $block "[$net getName]_split"]
+            $half setSigType CLOCK
+            [$copy findITerm X] connect $half
+            set sinks [lsort -integer -index 0 $sinks]
+            foreach sink [lrange $sinks [expr {[llength $sinks] / 2}] end] {
+                set iterm [lindex $sink 1]
+                $iterm disconnect
+                $iterm connect $half
+            }
+            incr split
+        }
+        puts "eco: round $round, $split clock nets split"
+
+        # Delay the glitch-free muxes' input-0 flops towards the trees' insertion delay.
+        # In shift the test clock reaches these flops through input 0 of each mux at about 0.9 ns, against a mean of 3.7 ns
+        # at every other flop, and the sign-off read 2.8 ns of port register skew (release 1.2). A chain on their branch of
+        # the input clock brings the reset synchronizer's flops to 1 ns under the mean, adding at most 1.8 ns at the slow
+        # corner. The enable flops on the same branch change the enable on the falling edge, so the change still comes
+        # about 1 ns ahead of the next rising edge of vo_hd_clk (half period 3.37 ns). The mux switching check measures the
+        # pulses at both corners.
+        set mean_arrival [lindex [tree_latency [get_pins -hierarchical {*/CLK */A_CLK */B_CLK}]] 0]
+        foreach mux {u_clock_reset.u_cap_mux u_clock_reset.u_vo_mux} {
+            set gate_nets {}
+            set net [[[$block findInst $mux.u_and0] findITerm A] getNet]
             while {$net ne "NULL"} {
+                lappend gate_nets [$net getName]
                 set driver [$net getFirstOutput]
-                if {$driver eq "NULL"} break
-                set input [[$driver getInst] findITerm A]
-                if {$input eq "NULL"} break
-                if {[[$input getNet] getName] in $gate_nets} {
-                    dict set branches [$net getName] 1
+                if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)} [[[$driver getInst] getMaster] getName]]} break
+                set net [[[$driver getInst] findITerm A] getNet]
+            }
+            set branches {}
+            set flop_pins {}
+            foreach inst [$block getInsts] {
+                if {![regexp "^[string map {. \\.} $mux]\\.(u_reset0\\.|meta0|enable0)" [$inst getName]]} continue
+                set clock [$inst findITerm CLK]
+                if {$clock eq "NULL"} continue
+                if {[string match *.u_reset0.* [$inst getName]]} {
+                    lappend flop_pins [get_pins [$inst getName]/CLK]
+                }
+                set net [$clock getNet]
+                while {$net ne "NULL"} {
+                    set driver [$net getFirstOutput]
+                    if {$driver eq "NULL"} break
+                    set input [[$driver getInst] findITerm A]
+                    if {$input eq "NULL"} break
+                    if {[[$input getNet] getName] in $gate_nets} {
+                        dict set branches [$net getName] 1
+                        break
+                    }
+                    set net [$input getNet]
+                }
+            }
+            if {[dict size $branches] != 1 || [llength $flop_pins] != 2} {
+                error "$mux: [llength $flop_pins] input-0 flops on [dict size $branches] branches of the input clock"
+            }
+            set branch [lindex [dict keys $branches] 0]
+            lassign [[[[$block findNet $branch] getFirstOutput] getInst] getLocation] x y
+            set arrival [tcl::mathfunc::max {*}[lmap pin $flop_pins {get_property $pin arrival_max_rise}]]
+            set goal [expr {min($mean_arrival - 1.0, $arrival + 1.8)}]
+            set first_arrival $arrival
+            for {set pad 0} {$pad < 12 && $goal - $arrival > 0.05} {incr pad} {
+                set cell [expr {$goal - $arrival > 0.8 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+                set name "mux_pad_[regsub -all {[^A-Za-z0-9]+} $mux _]_$pad"
+                set inst [insert_buffer -buffer_cell $cell -net $branch -buffer_name $name -net_name ${name}_in \
+                    -location [list [micron $x] [micron $y]]]
+                set next [tcl::mathfunc::max {*}[lmap pin $flop_pins {get_property $pin arrival_max_rise}]]
+                if {$next > $goal + 0.05} {
+                    remove_buffers $inst
                     break
                 }
-                set net [$input getNet]
+                set arrival $next
+            }
+            puts [format "eco: %s input-0 flops from %.3f to %.3f ns (mean of all flops %.3f ns)" $mux $first_arrival $arrival \
+                $mean_arrival]
+        }
+
+
+        # Take out the hold delay cells that the extracted wires show to be surplus on paths short of the setup margin
+        remove_surplus_hold_cells 0.2 0.1
+        progress "round $round surplus hold cells"
+
+        # Repair setup, then hold at both corners with a margin for the new wires.
+        # The setup margin covers the routed wires of the repaired nets. In release 1.3 this repair ended at +0.013 ns on
+        # the placement estimates, and the stage's own extraction then read -0.159 ns.
+        repair_timing -setup -setup_margin 0.2 -verbose
+        progress "round $round repair_timing -setup"
+        remove_buffer_chains
+
+        # Drive the slow nets that the setup repair leaves inside its margin from a buffer beside their driver
+        buffer_weak_drivers 0.2 1.0 sg13g2_buf_8
+        progress "round $round weak drivers"
+        repair_timing -hold -hold_margin 0.1 -verbose
+        progress "round $round repair_timing -hold"
+
+        # Pad the hold misses that the repair leaves, each at its own load pin.
+        # repair_timing -hold left a capture flop's path into its queue SRAM's data pin at -0.012 ns in release 1.1,
+        # because every buffer it tried on the shared net cost the other loads setup. A delay cell goes in where the
+        # endpoint has a nanosecond of setup to spare, and a buffer elsewhere.
+        # The endpoints are gathered before any other query or edit, because either frees the timer's paths.
+        set hold_ends [dict create]
+        foreach corner {fast slow} {
+            foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max 0.0] {
+                set pin [get_property $path endpoint]
+                set name [get_full_name $pin]
+                if {![dict exists $hold_ends $name]} {
+                    dict set hold_ends $name [list $pin [get_property $path slack] $corner]
+                }
             }
         }
-        if {[dict size $branches] != 1 || [llength $flop_pins] != 2} {
-            error "$mux: [llength $flop_pins] input-0 flops on [dict size $branches] branches of the input clock"
-        }
-        set branch [lindex [dict keys $branches] 0]
-        lassign [[[[$block findNet $branch] getFirstOutput] getInst] getLocation] x y
-        set arrival [tcl::mathfunc::max {*}[lmap pin $flop_pins {get_property $pin arrival_max_rise}]]
-        set goal [expr {min($mean_arrival - 1.0, $arrival + 1.8)}]
-        set first_arrival $arrival
-        for {set pad 0} {$pad < 12 && $goal - $arrival > 0.05} {incr pad} {
-            set cell [expr {$goal - $arrival > 0.8 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
-            set name "mux_pad_[regsub -all {[^A-Za-z0-9]+} $mux _]_$pad"
-            set inst [insert_buffer -buffer_cell $cell -net $branch -buffer_name $name -net_name ${name}_in \
-                -location [list [micron $x] [micron $y]]]
-            set next [tcl::mathfunc::max {*}[lmap pin $flop_pins {get_property $pin arrival_max_rise}]]
-            if {$next > $goal + 0.05} {
-                remove_buffers $inst
-                break
+        set padded 0
+        dict for {name figures} $hold_ends {
+            lassign $figures pin slack corner
+            if {[llength [get_ports -quiet $name]]} continue
+            set net [get_nets -of_objects $pin]
+            set setup 0.0
+            foreach setup_path [find_timing_paths -path_delay max -corner slow -to $pin] {
+                set setup [get_property $setup_path slack]
             }
-            set arrival $next
+            set cell [expr {$setup > 1.0 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+            lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+            set buffer "hold_pad_$padded"
+            insert_buffer -buffer_cell $cell -net $net -load_pins [list $pin] -buffer_name $buffer \
+                -net_name ${buffer}_net -location [list [micron $x] [micron $y]]
+            puts [format "eco: %s before %s (hold %.3f ns at %s, setup %.3f ns)" $cell $name $slack $corner $setup]
+            incr padded
         }
-        puts [format "eco: %s input-0 flops from %.3f to %.3f ns (mean of all flops %.3f ns)" $mux $first_arrival $arrival \
-            $mean_arrival]
+        progress "round $round, $padded hold endpoints padded"
+
+        # Give back recovery that the hold repair took from hresetn's early flops
+        move_reset_pins_up hresetn 0.1
+        remove_unloaded_buffers
     }
-
-
-    # Take out the hold delay cells that the extracted wires show to be surplus on paths short of the setup margin
-    remove_surplus_hold_cells 0.2 0.1
-    progress "round $round surplus hold cells"
-
-    # Repair setup, then hold at both corners with a margin for the new wires.
-    # The setup margin covers the routed wires of the repaired nets. In release 1.3 this repair ended at +0.013 ns on
-    # the placement estimates, and the stage's own extraction then read -0.159 ns.
-    repair_timing -setup -setup_margin 0.2 -verbose
-    progress "round $round repair_timing -setup"
-    remove_buffer_chains
-
-    # Drive the slow nets that the setup repair leaves inside its margin from a buffer beside their driver
-    buffer_weak_drivers 0.2 1.0 sg13g2_buf_8
-    progress "round $round weak drivers"
-    repair_timing -hold -hold_margin 0.1 -verbose
-    progress "round $round repair_timing -hold"
-
-    # Pad the hold misses that the repair leaves, each at its own load pin.
-    # repair_timing -hold left a capture flop's path into its queue SRAM's data pin at -0.012 ns in release 1.1,
-    # because every buffer it tried on the shared net cost the other loads setup. A delay cell goes in where the
-    # endpoint has a nanosecond of setup to spare, and a buffer elsewhere.
-    # The endpoints are gathered before any other query or edit, because either frees the timer's paths.
-    set hold_ends [dict create]
-    foreach corner {fast slow} {
-        foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
-                -slack_max 0.0] {
-            set pin [get_property $path endpoint]
-            set name [get_full_name $pin]
-            if {![dict exists $hold_ends $name]} {
-                dict set hold_ends $name [list $pin [get_property $path slack] $corner]
-            }
-        }
-    }
-    set padded 0
-    dict for {name figures} $hold_ends {
-        lassign $figures pin slack corner
-        if {[llength [get_ports -quiet $name]]} continue
-        set net [get_nets -of_objects $pin]
-        set setup 0.0
-        foreach setup_path [find_timing_paths -path_delay max -corner slow -to $pin] {
-            set setup [get_property $setup_path slack]
-        }
-        set cell [expr {$setup > 1.0 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-        set buffer "hold_pad_$padded"
-        insert_buffer -buffer_cell $cell -net $net -load_pins [list $pin] -buffer_name $buffer \
-            -net_name ${buffer}_net -location [list [micron $x] [micron $y]]
-        puts [format "eco: %s before %s (hold %.3f ns at %s, setup %.3f ns)" $cell $name $slack $corner $setup]
-        incr padded
-    }
-    progress "round $round, $padded hold endpoints padded"
-
-    # Give back recovery that the hold repair took from hresetn's early flops
-    move_reset_pins_up hresetn 0.1
-    remove_unloaded_buffers
 
     # Legalize only new and resized cells
     legalize_changed $cells_before
@@ -528,6 +574,11 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         incr open [dict get $after $name]
     }
     if {$open == 0} {
+        break
+    }
+
+    # Go on only for hold misses, which are all that a later round pads
+    if {[dict get $after "hold endpoints, slow"] + [dict get $after "hold endpoints, fast"] == 0} {
         break
     }
 }
