@@ -11,7 +11,7 @@ load_stage route
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set ::started [clock seconds]
-# Repair in one round, and pad the hold misses that it leaves in a second.
+# Repair in one round, and in a second pad the hold misses that it leaves and buffer the weak drivers of its setup misses.
 # A second repair round, on the first round's new extraction, stopped at once with EST-0104 (inconsistent parasitics
 # state), so what the first round's Steiner-planned nets put back stays for the next run to measure, but for hold.
 set max_rounds 2
@@ -197,6 +197,11 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
                 }
             }
         }
+        set drivers {}
+        dict for {name entry} [weak_drivers 0.0 1.0] {
+            lassign $entry pin slew
+            lappend drivers [list $name [sta::sta_to_db_pin $pin] $slew]
+        }
         set pads {}
         dict for {name figures} $hold_ends {
             lassign $figures pin slack corner
@@ -223,6 +228,29 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             incr padded
         }
         progress "round $round, $padded hold endpoints padded"
+
+        # Drive the slow nets on paths that the routed round left short of setup from a buffer beside their driver
+        set buffered 0
+        foreach entry $drivers {
+            lassign $entry name driver slew
+            set net [$driver getNet]
+            if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "weak_driver_late_$buffered"]
+            $buffer setLocation {*}[[$driver getInst] getLocation]
+            $buffer setPlacementStatus PLACED
+            set buffer_net [odb::dbNet_create $block "weak_driver_late_${buffered}_net"]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $buffer_net
+                }
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $buffer_net
+            puts [format "eco: %s at %.3f ns of slew buffered" $name $slew]
+            incr buffered
+        }
+        progress "round $round, $buffered weak drivers buffered"
     } else {
         # Work the SRAM pins that miss a limit on the extracted wires at their macro.
         # In release 1.3 a hold buffer north of staging bank 1 drove A_DIN[10], whose pin faces the channel south of the
@@ -577,8 +605,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         break
     }
 
-    # Go on only for hold misses, which are all that a later round pads
-    if {[dict get $after "hold endpoints, slow"] + [dict get $after "hold endpoints, fast"] == 0} {
+    # Go on only for hold and setup misses, which are all that a later round works
+    if {[dict get $after "hold endpoints, slow"] + [dict get $after "hold endpoints, fast"] +
+            [dict get $after "setup endpoints, slow"] == 0} {
         break
     }
 }

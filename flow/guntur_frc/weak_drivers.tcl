@@ -4,10 +4,8 @@
 # Many of the kit's gates come in one drive strength only, so the setup repair cannot size them up, and its rebuffering
 # left an o21ai_1 of the prefetch grant decode driving 117 fF at 1.75 ns of slew on release 1.6's extraction (1.39 ns of
 # delay on the worst path, -0.589 ns). A buffer beside such a driver takes the whole net.
-proc buffer_weak_drivers {slack_limit slew_limit buffer_cell} {
-    set block [ord::get_db_block]
-
-    # Gather the output pins over the slew limit along every path short of the slack limit
+# List the output pins over the slew limit along every path short of the slack limit, by name with pin and slew
+proc weak_drivers {slack_limit slew_limit} {
     set drivers [dict create]
     foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
             -slack_max $slack_limit] {
@@ -20,6 +18,11 @@ proc buffer_weak_drivers {slack_limit slew_limit buffer_cell} {
             }
         }
     }
+    return $drivers
+}
+
+proc buffer_weak_drivers {slack_limit slew_limit buffer_cell} {
+    set drivers [weak_drivers $slack_limit $slew_limit]
 
     # Put a buffer beside each driver for all of its loads
     set buffered 0
