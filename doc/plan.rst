@@ -700,7 +700,12 @@ reroutes those nets in any case and, starting from their saved wires, left
 most of them open (runs/eco-1.rst). The design is then routed globally again,
 and the detailed router routes those nets and keeps every other wire.
 Antennas are repaired as in the routing stage. The stage extracts its result
-and measures it again. It runs one round. A second round in the same session
-stops with EST-0104, and one in a session of its own cured the hold misses
-but made setup worse, because the load repair's new buffers are again planned
-on Steiner trees. The finish stage reads the ECO stage's database.
+and measures it again. A second repair round in the same session stops with
+EST-0104, and one in a session of its own cured the hold misses but made setup
+worse, because the load repair's new buffers are again planned on Steiner
+trees. The stage therefore repairs in one round. When that round's extraction
+still misses setup or hold, a second round edits the database alone: each hold
+miss gets a delay cell or buffer at its load pin, and each output over 1 ns
+of slew on a failing setup path gets an ``sg13g2_buf_8`` beside it for its
+whole net. It is then routed, extracted and measured like the first. The
+finish stage reads the ECO stage's database.
