@@ -234,3 +234,39 @@ table.
      - 0
      - router 0
      - 3077.28 x 1546.02 um
+   * - :doc:`release-1.6`
+     - 6b60a98 (ECO stage on 27ac091's routing)
+     - ECO stage with surplus hold cells removed, GDS, full sign-off
+     - -0.589 (hd, routed, sign-off)
+     - -16.72 (hd, routed, sign-off)
+     - -0.083 ns, 2 endpoints (hd, fast); 13 in shift
+     - 0
+     - 0 (without the kit's extra rules)
+     - 3077.28 x 1546.02 um
+   * - :doc:`release-1.6`
+     - 8fdc882 (ECO stage on 27ac091's routing)
+     - ECO stage with weak drivers buffered, GDS; no sign-off
+     - -0.119 (merged, routed, ECO stage's extraction)
+     - -0.269 (merged, ECO stage)
+     - -0.050 ns, 1 endpoint (merged, fast)
+     - 0
+     - router 0
+     - 3077.28 x 1546.02 um
+   * - :doc:`release-1.6`
+     - e990550 (ECO stage on 27ac091's routing)
+     - ECO stage with a second round of hold pads, GDS; no sign-off
+     - -0.119 (merged, routed, ECO stage's extraction)
+     - -0.269 (merged, ECO stage)
+     - -0.073 ns, 3 endpoints (merged, fast)
+     - 0
+     - router 0
+     - 3077.28 x 1546.02 um
+   * - :doc:`release-1.6` (release build)
+     - d2453ff (ECO stage on 27ac091's routing; sign-off at d372548)
+     - ECO stage in two rounds, GDS, full sign-off and views
+     - 0.022 (hd, routed, sign-off)
+     - 0 (sign-off)
+     - -0.055 ns, 2 endpoints (hd and sd, fast); 13 in shift
+     - 0
+     - 0 (without the kit's extra rules)
+     - 3077.28 x 1546.02 um, 58,315 cells synthesized

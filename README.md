@@ -9,25 +9,20 @@ that straddle its time. The block is one flat level, `guntur_frc`, for IHP
 SG13G2 at 144 MHz at the slow corner, signed off in the modes `hd`, `sd` and
 `shift`. It has no hierarchy, so there is no timing across levels to close.
 
-![Routed layout, release 1.5](runs/release-1.5.png)
+![Routed layout, release 1.6](runs/release-1.6.png)
 
-This design is not signed off. Release 1.5 (build of commit 9d4496d,
-runs/release-1.5.rst) is the last release that was signed off and the
-database that the hand-off views come from. Its sign-off gave SIGNOFF FAIL
-with 24 items passed: slack and clocks failed, and electrical and goals
-stood open. Setup missed by 0.911 ns at the slow corner in `hd` and `sd`,
-`hresetn` recovery by 0.268 ns, removal in `shift` by 0.030 ns, and the
-test clock's port register skew was 1.311 ns against 1.2. Release 1.4
-(commit d4986da, build of d391665, runs/release-1.4.rst) passed setup, hold
-and clocks on the RTL before release 1.5's mends.
-
-Release 1.6 (runs/release-1.6.rst) carries the read side's mends below and
-flow changes for the clock trees and the `hresetn` tree. Its layout was
-routed at commit 27ac091, and the ECO stage was stopped before it ended, so
-there is no GDS and no sign-off of it. Before the ECO stage the routed database missed setup in `hd` by
-1.66 ns at the slow corner: the routing stage's hold repair padded the
-`m_axi_rdata` inputs ahead of `r_beat_data`, and the slip count's increment
-runs through weak cells across spread-out flops.
+This design is not signed off. Release 1.6 (runs/release-1.6.rst) is the
+routing of commit 27ac091 with the ECO stage of commit d2453ff, and the
+database that the hand-off views come from. Its sign-off gave SIGNOFF OPEN
+with 25 items passed: slack, clocks, electrical and goals stand
+open in `signoff/pending`. Setup, recovery and removal pass in every mode
+and corner. Hold misses by 0.055 ns at the fast corner on two output domain
+flops in `hd` and `sd`, and in `shift` also on AHB-Lite inputs (13
+endpoints). Port register skew misses on the core and capture clocks
+(0.708 and 0.841 ns against 0.5) and on the test clock in `shift` (1.244
+against 1.2 ns). Release 1.4 (commit d4986da, build of d391665,
+runs/release-1.4.rst) passed setup, hold and clocks on the RTL before
+release 1.5's mends.
 The capture throughput is 284.6 Mpixel/s against 288.
 
 RTL freeze: the RTL was frozen at commit b3bbcbd. It was changed after the
@@ -75,29 +70,29 @@ gave a die of 3077.28 um x 1546.02 um (4,757,536 um2, runs/place-3.rst). The
 mends grew the netlist by 2.7%, so the floorplan keeps that outline and the
 estimate of placed area fills 53.4% of its core.
 
-| Target | Specification | Release 1.5 (9d4496d) | Release 1.4 (d391665) |
-| --- | --- | --- | --- |
-| setup, hd and sd, slow corner | WNS 0 | -0.911 ns, 106 endpoints, TNS -27.9 ns | passes (0.033 ns) |
-| hrdata output setup, slow | 0 | passes | passes |
-| hold, hd and sd | WNS 0 | passes (slow 0.016 ns, fast 0.035 ns) | passes (slow 0.109 ns, fast 0.080 ns) |
-| recovery and removal | WNS 0 | recovery -0.268 ns (hd and sd, slow, `hresetn`), removal in shift -0.030 ns (fast) | pass |
-| hold, shift | WNS 0 | passes (0.014 ns, fast) | passes (0.080 ns, fast) |
-| slew, capacitance, fanout (hd, slow) | none over | 2, 2 and 0 pins | 2, 4 and 0 pins |
-| clock pin slew, typical | 150 ps | passes (72 ps) | passes (87 ps) |
-| port register skew | 0.5 ns (1.2 ns in shift) | hclk 0.483 ns passes; test_clk 1.311 ns in shift | passes (worst 0.272 ns, hclk; test_clk 0.761 ns) |
-| clock insertion, routed (hd, slow) | 2.7 ns or less | greatest 3.92 ns (output) to 4.78 ns (register) | 3.65 ns (register) to 3.92 ns (core) |
-| clock skew, routed (hd, slow) | 0.6 ns or less | 0.53 ns (output) to 1.26 ns (core); output passes | 0.48 ns (capture) to 0.81 ns (core) |
-| antennas | none | none | none |
-| DRC, LVS | clean | clean (DRC without the kit's extra rules) | clean (DRC without the kit's extra rules) |
-| static IR drop | 2.5% per rail | 0.238% (VDD), 0.106% (VSS) | 0.232% (VDD), 0.097% (VSS) |
-| mux pulse width, both corners | 45% of the faster period (3.03 and 6.061 ns) | PASS, slow 3.247 and 6.614 ns, fast 3.328 and 6.695 ns | PASS, slow 3.247 and 6.615 ns, fast 3.327 and 6.684 ns |
-| control outputs after reset | none unknown | PASS | PASS |
-| scan shift | no bit lost | PASS | PASS |
-| capture and output throughput | 288 Mpixel/s | capture misses (284.6 Mpixel/s), output 288.0 Mpixel/s (bench run `test=workload`) | the workload of its time gave 297 and 297, a rate inside the lines that is not sustained |
-| bench | every run passes in 40 s | 21 of 21 items; the runs take 50 to 61 s together | 21 of 21 |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 |
-| utilization | 52% | 52.6% (floorplan check) in the outline of the RTL freeze | 51.4% |
-| power | none set | 144.3 mW (new workload) | 125.9 mW |
+| Target | Specification | Release 1.6 (d2453ff on 27ac091) | Release 1.5 (9d4496d) | Release 1.4 (d391665) |
+| --- | --- | --- | --- | --- |
+| setup, hd and sd, slow corner | WNS 0 | passes (0.022 ns) | -0.911 ns, 106 endpoints, TNS -27.9 ns | passes (0.033 ns) |
+| hrdata output setup, slow | 0 | passes | passes | passes |
+| hold, hd and sd | WNS 0 | slow passes (0.233 ns); fast -0.055 ns, 2 endpoints (output domain) | passes (slow 0.016 ns, fast 0.035 ns) | passes (slow 0.109 ns, fast 0.080 ns) |
+| recovery and removal | WNS 0 | pass (recovery 0.419 ns, removal 0.070 ns in shift, fast) | recovery -0.268 ns (hd and sd, slow, `hresetn`), removal in shift -0.030 ns (fast) | pass |
+| hold, shift | WNS 0 | -0.055 ns, 13 endpoints (fast) | passes (0.014 ns, fast) | passes (0.080 ns, fast) |
+| slew, capacitance, fanout (hd, slow) | none over | 2, 4 and 1 pins | 2, 2 and 0 pins | 2, 4 and 0 pins |
+| clock pin slew, typical | 150 ps | passes (103 ps) | passes (72 ps) | passes (87 ps) |
+| port register skew | 0.5 ns (1.2 ns in shift) | core_clk 0.708 ns and cap_hd_clk 0.841 ns (slow); test_clk 1.244 ns in shift; vo and hclk pass | hclk 0.483 ns passes; test_clk 1.311 ns in shift | passes (worst 0.272 ns, hclk; test_clk 0.761 ns) |
+| clock insertion, routed (hd, slow) | 2.7 ns or less | greatest 3.93 ns (output) to 4.31 ns (capture) | greatest 3.92 ns (output) to 4.78 ns (register) | 3.65 ns (register) to 3.92 ns (core) |
+| clock skew, routed (hd, slow) | 0.6 ns or less | 0.79 ns (register) to 1.42 ns (core) | 0.53 ns (output) to 1.26 ns (core); output passes | 0.48 ns (capture) to 0.81 ns (core) |
+| antennas | none | none | none | none |
+| DRC, LVS | clean | clean (DRC without the kit's extra rules) | clean (DRC without the kit's extra rules) | clean (DRC without the kit's extra rules) |
+| static IR drop | 2.5% per rail | 0.202% (VDD), 0.129% (VSS) | 0.238% (VDD), 0.106% (VSS) | 0.232% (VDD), 0.097% (VSS) |
+| mux pulse width, both corners | 45% of the faster period (3.03 and 6.061 ns) | PASS, slow 3.237 and 6.594 ns, fast 3.327 and 6.684 ns | PASS, slow 3.247 and 6.614 ns, fast 3.328 and 6.695 ns | PASS, slow 3.247 and 6.615 ns, fast 3.327 and 6.684 ns |
+| control outputs after reset | none unknown | PASS | PASS | PASS |
+| scan shift | no bit lost | PASS | PASS | PASS |
+| capture and output throughput | 288 Mpixel/s | capture misses (284.6 Mpixel/s), output 288.0 Mpixel/s | capture misses (284.6 Mpixel/s), output 288.0 Mpixel/s (bench run `test=workload`) | the workload of its time gave 297 and 297, a rate inside the lines that is not sustained |
+| bench | every run passes in 40 s | 21 of 21 items; the runs took 55 s together in the sign-off | 21 of 21 items; the runs take 50 to 61 s together | 21 of 21 |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 |
+| utilization | 52% | 53.3% (floorplan check) in the outline of the RTL freeze | 52.6% (floorplan check) in the outline of the RTL freeze | 51.4% |
+| power | none set | 143.5 mW | 144.3 mW (new workload) | 125.9 mW |
 
 Release 1.0 (a45a2a4, runs/release-1.0.rst) had setup at -10.21 ns,
 release 1.1 (d7d2f7c, runs/release-1.1.rst) at -0.373 ns and release 1.2
@@ -107,35 +102,38 @@ in runs/README.rst.
 
 ## Open items
 
-- Setup misses in release 1.6's routed database before the ECO stage, at
-  the slow corner in `hd`: the slip count's increment (-1.66 ns), the read
-  beat registers behind `m_axi_rdata` (-1.20 ns), whose hold padding from
-  the routing stage the setup check cannot afford, and scheduler counters
-  and credits (-0.7 to -0.8 ns). The core configuration's port reset flops
-  miss recovery by 0.48 ns behind the reset tree's hold delay cells. In
-  release 1.5 the sign-off gave -0.911 ns (slip count), `hresetn` recovery
-  -0.268 ns and removal in `shift` -0.030 ns. The clock tree stage's change
-  for the SRAM clock pins took release 1.5's read-capture misses away on its
-  placement (runs/release-1.6.rst).
-- The test clock's port register skew was 1.311 ns in `shift` in release
-  1.5 (limit 1.2 ns), on the capture mux's reset synchronizer. It has not
-  been measured on release 1.6.
-- Every tree stays over the 2.7 ns insertion target (3.92 to 4.78 ns at its
-  greatest in release 1.5), and the core, capture and register trees over
-  the 0.6 ns skew target (1.26, 0.77 and 0.81 ns). Release 1.5's trees came
-  out later than release 1.4's (3.65 to 3.92 ns and 0.48 to 0.81 ns). The
-  core tree's latency balancer adds about 1 ns of delay buffers against the
-  clock gates' subtrees, and the other trees are padded to its mean, which
-  keeps the shift hold repair off the crossings. Splitting the clock gates
-  by eight and building without the insertion delay lowered the core tree's
-  mean by 0.6 ns but left the gated flops 0.5 ns behind (runs/cts-1.rst).
-- Two slew and two capacitance pins stay over the electrical limits after
-  the ECO stage in release 1.5, at an a22oi_1 of the register block's
-  configuration write decode (488 fF and 6.3 ns of slew against 300 fF and
-  2.5 ns) and at `hrdata[19]`'s flop (313 fF). A stage that buffers such
-  nets beside their driver after the ECO stage passed electrical and slack
-  in a sign-off of release 1.4's database, but three output tree nets under
-  a non-default rule came out open (runs/fix-1.rst), so it is not in the
+- Hold misses by up to 0.055 ns at the fast corner in release 1.6, on lane
+  0's `running` flop and the raster's `v_last[0]` scan input. These move by
+  up to 0.18 ns with each reroute of the ECO stage, which routes the output
+  tree's trunk again in every round, and the `running` flop's clock comes
+  through a far-sink buffer that the ECO stage adds. In `shift` AHB-Lite
+  inputs miss hold into the register block's flops by up to 0.045 ns
+  against the tester's input budget, which the merged place and route
+  constraints do not give the flow (they put only the scan ports and the
+  outputs against the tester).
+- Port register skew misses in release 1.6: the R channel's `r_skid_data`
+  and `r_beat_data` flops hang on leaf buffers behind a long wire of the
+  core tree (0.708 ns against 0.5), capture front ends 2 and 3's lane
+  registers come 0.84 ns after their tree's mean, and the test clock reads
+  1.244 ns in `shift` (limit 1.2). Release 1.5 passed port register skew
+  in `hd` and `sd`.
+- Every tree stays over the 2.7 ns insertion target and the 0.6 ns skew
+  target, and in release 1.6 the trees are worse than release 1.4's
+  (greatest 3.93 to 4.31 ns and skew 0.79 to 1.42 ns at the slow corner in
+  `hd`, against 3.65 to 3.92 ns and 0.48 to 0.81 ns). The core tree's latency balancer adds about 1 ns of delay
+  buffers against the clock gates' subtrees, and the other trees are padded
+  to its mean, which keeps the shift hold repair off the crossings.
+  Splitting the clock gates by eight and building without the insertion
+  delay lowered the core tree's mean by 0.6 ns but left the gated flops
+  0.5 ns behind (runs/cts-1.rst).
+- Two slew, four capacitance and one fanout pin stay over the electrical
+  limits after the ECO stage in release 1.6: an a21o_1 input of the write
+  engine's `s1_cam_base[7]` logic at 2.886 ns of slew (limit 2.507),
+  `r_beat_data[116]`'s flop output at 322 fF (limit 300), and a placement
+  buffer with ten loads (limit 8). A stage that buffers such nets beside
+  their driver after the ECO stage passed electrical and slack in a
+  sign-off of release 1.4's database, but three output tree nets under a
+  non-default rule came out open (runs/fix-1.rst), so it is not in the
   flow. It ran at commit aa01e3b and is not in the tree.
 - Asserting a domain reset cuts the selected clock's high phase at the
   glitch-free mux (doc/design_review.rst, MUX-1). No check covers it.
@@ -199,7 +197,7 @@ in runs/README.rst.
   choice of a marker job and its first cycle is still dropped untaken. It
   needs two picture starts of one camera within one AXI4 stall, and no
   bench run makes it.
-- The bench runs take 50 to 61 s of simulation together, over the 40 s that
+- The bench runs take 50 to 61 s of simulation together (55 s in release 1.6's sign-off), over the 40 s that
   the sign-off suggests for its gate simulation and mutant runs.
 - Mutant 92 (bit 2 of the write engine's discard count inverted before the
   increment) ends a discard job after 60 words instead of 64. No bench run
@@ -263,7 +261,9 @@ and the sign-off 20 minutes. In release 1.3 the last routing stage took
 from an empty folder took 2 hours 33 minutes to the GDS (80 minutes of
 routing, 45 of ECO) and the sign-off 26 minutes. In release 1.5, at 12
 threads, it took 2 hours 42 minutes to the GDS (84 minutes of routing, 39
-of ECO) and the sign-off 27 minutes. The stages are `make synth
+of ECO) and the sign-off 27 minutes. In release 1.6 the ECO stage took
+92 minutes in two rounds on the routed database and the sign-off 30
+minutes. The stages are `make synth
 floorplan pdn place cts route eco finish gds`, each kept in `build/` and
 rerun only when its inputs change. The ECO stage (`flow/guntur_frc/eco.tcl`)
 repairs slew, capacitance, fanout, setup and hold on the routed database's
@@ -305,17 +305,20 @@ database, and `make views-bad` shows that each check rejects a broken view.
 | Constraints | `guntur_frc_{hd,sd,shift}.sdc` | The mode files of `constraints/` below a header. |
 | Pin order | `guntur_frc.pins` | The database's placed pins; the north order is the hub's. |
 
-The views were built on the release 1.5 build (9d4496d) and checked
-after commit d2c4e4e, which lets the checker expand a pattern in a
-`get_pins` query: all eight checks pass, and each check rejects its broken
-view (the first check of this build failed only on those four queries).
+The views were built on the release 1.6 build (ECO stage of d2453ff) and
+checked beside its sign-off: all eight checks pass, and each check rejects
+its broken view.
 
 ## Releases
 
-Release 1.6 is commit 27ac091, laid out from an empty build folder through
-the routing stage, with the ECO stage stopped unfinished
-(runs/release-1.6.rst). Its sign-off, views and own checks have not been
-run.
+Release 1.6 is the routing of commit 27ac091 (from an empty build folder)
+with the ECO stage of commit d2453ff, each at 8 threads, and `make signoff
+RECORD=1` and the views run on that build at commit d372548, which
+changes only documents (runs/release-1.6.rst). Nothing is signed off. The
+verdict was SIGNOFF OPEN on slack, clocks, electrical and goals. No stage's
+script or input has changed since, but no build of a later commit from an
+empty folder was run. The
+`--release` run was not made on this build.
 
 Release 1.5 is the build of commit 9d4496d, made from an empty build folder
 in one clone, with `make signoff RECORD=1` run on it at commit 0db651a,
