@@ -1,0 +1,215 @@
+# Guntur-FRC clock loads behind routed detours
+
+# The SRAM rows block Metal1 to Metal4, so a clock net can cross a row only through the gaps between its macros, and the
+# gap between staging banks 0 and 1 carries most of the west half's traffic between the bands. A clock net whose route
+# the router could not fit there runs round the row's east end: delaynet_2_vo_hd_clk, 257 um between its pins, was
+# routed over 2,094 um with 0.8 ns of slew (release 1.6). The R channel's port registers and capture front ends 2 and 3's
+# lane registers came up to 0.7 ns and 0.8 ns after their tree's mean in that way.
+# Each clock load that comes more than `late` ns after its driver's output on the routed wires moves to a net of the same
+# tree, in the same gated branch, whose driver stands in the load's own band: no macro lies in the rectangle between the
+# two, the driver is within `reach` um, and its net keeps within the fanout limit of 8. Of those nets it takes the one
+# whose estimated arrival at the load comes nearest to the load's arrival without the detour, and at most 0.25 ns before
+# or 0.15 ns after it, where the estimate is the driver's output arrival plus 0.05 ns and 0.2 ns a millimetre. A load
+# that no such net brings at least 0.15 ns earlier stays where it is.
+
+# The cell that starts a clock net's branch: the nearest driver upstream that is no buffer or delay cell
+proc clock_branch_root {net} {
+    global clock_branch_roots
+    set name [$net getName]
+    if {[info exists clock_branch_roots($name)]} {
+        return $clock_branch_roots($name)
+    }
+    set root "port"
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            set root [clock_branch_root [[$inst findITerm A] getNet]]
+        } else {
+            set root [$inst getName]
+        }
+    }
+    set clock_branch_roots($name) $root
+    return $root
+}
+
+# The buffers between a clock net and the root of its branch
+proc clock_branch_path {net} {
+    set path {}
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} break
+        lappend path [$inst getName]
+        set net [[$inst findITerm A] getNet]
+    }
+    return $path
+}
+
+proc clock_pin_arrival {iterm} {
+    set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+        return ""
+    }
+    return $arrival
+}
+
+proc clock_net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The least setup slack at the slow corner through the registers of a leaf buffer, or "" if it drives anything else
+proc clock_leaf_setup_slack {inst} {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        return ""
+    }
+    set least ""
+    foreach term [[[$inst findITerm X] getNet] getITerms] {
+        if {[$term isOutputSignal]} continue
+        set flop [$term getInst]
+        if {[[$flop getMaster] getName] eq "sg13g2_antennanp" || [string match clkload* [$flop getName]]} continue
+        if {![regexp {^sg13g2_(s?df|dll)} [[$flop getMaster] getName]]} {
+            return ""
+        }
+        foreach pin [get_pins -of_objects [get_cells [$flop getName]]] {
+            if {[get_full_name $pin] ne "[$flop getName]/[[$term getMTerm] getName]"} {
+                set slack [get_property $pin slack_max]
+                if {[string is double -strict $slack] && abs($slack) < 1e9 && ($least eq "" || $slack < $least)} {
+                    set least $slack
+                }
+            }
+        }
+    }
+    return $least
+}
+
+# Move the clock loads behind detours; with dry_run set, only report the moves. Returns the number of loads moved.
+proc move_detoured_clock_loads {late reach slack_floor {dry_run 0}} {
+    set block [ord::get_db_block]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+
+    # Note every buffer-driven clock net with its driver's place and output arrival, by branch
+    set donors [dict create]
+    set detoured {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        set out [clock_pin_arrival $driver]
+        if {$out eq ""} continue
+        lassign [iterm_centre $driver] x y
+        dict lappend donors [clock_branch_root $net] [list $net $x $y $out]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master getName] eq "sg13g2_antennanp"} continue
+            set arrival [clock_pin_arrival $iterm]
+            if {$arrival ne "" && $arrival - $out > $late} {
+                lappend detoured [list $iterm $net $x $y $out $arrival [clock_leaf_setup_slack [$iterm getInst]]]
+            }
+        }
+    }
+
+    set moved 0
+    set relocated 0
+    set added [dict create]
+    foreach entry [lsort -real -decreasing -index 5 $detoured] {
+        lassign $entry iterm net driver_x driver_y out arrival leaf_slack
+        lassign [iterm_centre $iterm] x y
+        set load [$iterm getInst]
+        set ideal [expr {$out + 0.05 + 0.0002 * (abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
+        set own_path [expr {[string match sg13g2_buf_* [[$load getMaster] getName]] ? [$load getName] : ""}]
+        set best ""
+        set best_error 1.0
+        foreach donor [dict get $donors [clock_branch_root $net]] {
+            lassign $donor other other_x other_y other_out
+            if {$other eq $net} continue
+            set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+            if {$distance > [dbu $reach]} continue
+            set loads [clock_net_loads $other]
+            if {$dry_run && [dict exists $added [$other getName]]} {
+                incr loads [dict get $added [$other getName]]
+            }
+            if {$loads >= 8} continue
+            set estimate [expr {$other_out + 0.05 + 0.0002 * $distance / 1000.0}]
+            if {$arrival - $estimate < 0.15 || $estimate < $ideal - 0.25 || $estimate > $ideal + 0.15 ||
+                    abs($estimate - $ideal) >= $best_error} continue
+            set x0 [expr {min($x, $other_x)}]
+            set x1 [expr {max($x, $other_x)}]
+            set y0 [expr {min($y, $other_y)}]
+            set y1 [expr {max($y, $other_y)}]
+            set blocked 0
+            foreach box $macros {
+                lassign $box mx0 my0 mx1 my1
+                if {$mx0 < $x1 && $mx1 > $x0 && $my0 < $y1 && $my1 > $y0} {
+                    set blocked 1
+                    break
+                }
+            }
+            if {$blocked} continue
+            if {$own_path ne "" && $own_path in [clock_branch_path $other]} continue
+            set best $other
+            set best_error [expr {abs($estimate - $ideal)}]
+            set best_estimate $estimate
+        }
+        set name "[$load getName]/[[$iterm getMTerm] getName]"
+        if {$best eq "" && $leaf_slack ne "" && $leaf_slack > $slack_floor} {
+            # Bring a leaf whose registers have setup to spare into its driver's band, beside the driver
+            puts [format "clock detour: %s at %.3f ns, %.3f ns after its driver on %s, moves with its registers to its driver (setup %.3f ns)" \
+                $name $arrival [expr {$arrival - $out}] [$net getName] $leaf_slack]
+            if {!$dry_run} {
+                set site [[[$block getRows] get 0] getSite]
+                set step [dbu 6.0]
+                set cells [list $load]
+                foreach term [[[$load findITerm X] getNet] getITerms] {
+                    if {![$term isOutputSignal] && [[[$term getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                        lappend cells [$term getInst]
+                    }
+                }
+                set index 0
+                foreach cell $cells {
+                    $cell setLocation [expr {$driver_x + ($index % 4) * 4 * $step}] \
+                        [expr {$driver_y + ($index / 4 - 1) * $step}]
+                    $cell setPlacementStatus PLACED
+                    incr index
+                }
+            }
+            incr relocated
+            continue
+        }
+        if {$best eq ""} {
+            puts [format "clock detour: %s at %.3f ns, %.3f ns after its driver on %s, has no net nearby in its band (setup %s)" \
+                $name $arrival [expr {$arrival - $out}] [$net getName] $leaf_slack]
+            continue
+        }
+        puts [format "clock detour: %s from %s (%.3f ns) to %s (about %.3f ns, %.3f ns without the detour)" \
+            $name [$net getName] $arrival [$best getName] $best_estimate $ideal]
+        if {$dry_run} {
+            dict incr added [$best getName]
+        } else {
+            $iterm disconnect
+            $iterm connect $best
+        }
+        incr moved
+    }
+    puts "clock loads behind detours: [llength $detoured], $moved moved to another net, $relocated leaves moved to their driver"
+    return [expr {$moved + $relocated}]
+}
