@@ -176,7 +176,6 @@ proc move_detoured_clock_loads {late reach slack_floor {dry_run 0}} {
             puts [format "clock detour: %s at %.3f ns, %.3f ns after its driver on %s, moves with its registers to its driver (setup %.3f ns)" \
                 $name $arrival [expr {$arrival - $out}] [$net getName] $leaf_slack]
             if {!$dry_run} {
-                set site [[[$block getRows] get 0] getSite]
                 set step [dbu 6.0]
                 set cells [list $load]
                 foreach term [[[$load findITerm X] getNet] getITerms] {
