@@ -673,7 +673,26 @@ reads up to nine times lighter than routed, while its global route is within
 about 10% of the extraction (runs/route-6.rst).
 
 The ECO stage reads the routing stage's extraction with the capacitance scaled
-per corner, as the sign-off reads it. It first works the SRAM pins that miss a
+per corner, as the sign-off reads it, and gives every data input the tester's
+early arrival, as the ``shift`` mode does. The merged constraints give that
+arrival only to the scan and reset ports, so the earlier stages repair no hold
+against it on the other inputs.
+
+The stage first moves the clock loads that a routed detour makes late. A
+clock net that found no room in a row's channel runs round the row's end: in
+release 1.6, 22 clock nets put over 0.2 ns of wire delay on a load, and
+``delaynet_2_vo_hd_clk`` took 2,094 um of wire between pins 257 um apart.
+Each load that comes over 0.2 ns after its driver's output moves to a net of
+the same tree and the same gated branch whose driver stands in the load's own
+band (no macro lies between the two) within 500 um, has room under the
+fanout limit, and brings the load nearest to its arrival without the detour.
+A register, or a leaf buffer that drives only registers, for which there is
+no such net moves beside its driver, the leaf with its registers, if every
+path through those registers has over 2 ns of setup slack
+(``flow/guntur_frc/clock_detours.tcl``). These cells are legalized within
+500 um, since they all start on one spot.
+
+It then works the SRAM pins that miss a
 slew or capacitance limit at the slow corner. An input pin gets a buffer
 beside it, which takes the long wire at the standard cells' 2.5 ns limit, and
 an output pin's one load moves beside the pin. Clock pins over 0.15 ns of
@@ -705,7 +724,8 @@ EST-0104, and one in a session of its own cured the hold misses but made setup
 worse, because the load repair's new buffers are again planned on Steiner
 trees. The stage therefore repairs in one round. When that round's extraction
 still misses setup or hold, a second round edits the database alone: each hold
-miss gets a delay cell or buffer at its load pin, and each output over 1 ns
+miss, and each endpoint within 0.05 ns of one that has 0.3 ns of setup to
+spare, gets a delay cell or buffer at its load pin, and each output over 1 ns
 of slew on a failing setup path gets an ``sg13g2_buf_8`` beside it for its
 whole net. It is then routed, extracted and measured like the first. The
 finish stage reads the ECO stage's database.

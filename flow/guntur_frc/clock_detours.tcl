@@ -10,7 +10,9 @@
 # two, the driver is within `reach` um, and its net keeps within the fanout limit of 8. Of those nets it takes the one
 # whose estimated arrival at the load comes nearest to the load's arrival without the detour, and at most 0.25 ns before
 # or 0.15 ns after it, where the estimate is the driver's output arrival plus 0.05 ns and 0.2 ns a millimetre. A load
-# that no such net brings at least 0.15 ns earlier stays where it is.
+# that no such net brings at least 0.15 ns earlier, if it is a register or a leaf buffer that drives only registers,
+# moves with those registers beside its driver, where the paths through them have `slack_floor` ns of setup to spare.
+# Any other load stays where it is.
 
 # The cell that starts a clock net's branch: the nearest driver upstream that is no buffer or delay cell
 proc clock_branch_root {net} {
@@ -70,25 +72,47 @@ proc iterm_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The least setup slack at the slow corner through the registers of a leaf buffer, or "" if it drives anything else
-proc clock_leaf_setup_slack {inst} {
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        return ""
+# The cells that move with a clock load to its driver: a register alone, or a leaf buffer with the registers that it
+# drives; none if the leaf drives anything else
+proc clock_load_cells {inst} {
+    set register {^sg13g2_(s?df|dll)}
+    if {[regexp $register [[$inst getMaster] getName]]} {
+        return [list $inst]
     }
-    set least ""
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        return {}
+    }
+    set cells [list $inst]
     foreach term [[[$inst findITerm X] getNet] getITerms] {
         if {[$term isOutputSignal]} continue
-        set flop [$term getInst]
-        if {[[$flop getMaster] getName] eq "sg13g2_antennanp" || [string match clkload* [$flop getName]]} continue
-        if {![regexp {^sg13g2_(s?df|dll)} [[$flop getMaster] getName]]} {
-            return ""
+        set load [$term getInst]
+        if {[[$load getMaster] getName] eq "sg13g2_antennanp"} continue
+        if {![regexp $register [[$load getMaster] getName]] && ![string match clkload* [$load getName]]} {
+            return {}
         }
-        foreach pin [get_pins -of_objects [get_cells [$flop getName]]] {
-            if {[get_full_name $pin] ne "[$flop getName]/[[$term getMTerm] getName]"} {
-                set slack [get_property $pin slack_max]
-                if {[string is double -strict $slack] && abs($slack) < 1e9 && ($least eq "" || $slack < $least)} {
-                    set least $slack
-                }
+        lappend cells $load
+    }
+    return $cells
+}
+
+# The least setup slack at the slow corner at the data pins of the registers among the cells, or "" if there is none
+proc clock_cells_setup_slack {cells} {
+    set least ""
+    foreach cell $cells {
+        if {![regexp {^sg13g2_(s?df|dll)} [[$cell getMaster] getName]]} continue
+        foreach iterm [$cell getITerms] {
+            set mterm [[$iterm getMTerm] getName]
+            if {[$iterm getNet] eq "NULL" || [$iterm isOutputSignal] || $mterm in {CLK GATE GATE_N}} continue
+            set slack [get_property [get_pins "[$cell getName]/$mterm"] slack_max]
+            if {[string is double -strict $slack] && abs($slack) < 1e9 && ($least eq "" || $slack < $least)} {
+                set least $slack
+            }
+        }
+        foreach iterm [$cell getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set slack [get_property [get_pins "[$cell getName]/[[$iterm getMTerm] getName]"] slack_max]
+            if {[string is double -strict $slack] && abs($slack) < 1e9 && ($least eq "" || $slack < $least)} {
+                set least $slack
             }
         }
     }
@@ -123,7 +147,8 @@ proc move_detoured_clock_loads {late reach slack_floor {dry_run 0}} {
             if {[$master getName] eq "sg13g2_antennanp"} continue
             set arrival [clock_pin_arrival $iterm]
             if {$arrival ne "" && $arrival - $out > $late} {
-                lappend detoured [list $iterm $net $x $y $out $arrival [clock_leaf_setup_slack [$iterm getInst]]]
+                set cells [clock_load_cells [$iterm getInst]]
+                lappend detoured [list $iterm $net $x $y $out $arrival $cells [clock_cells_setup_slack $cells]]
             }
         }
     }
@@ -132,7 +157,7 @@ proc move_detoured_clock_loads {late reach slack_floor {dry_run 0}} {
     set relocated 0
     set added [dict create]
     foreach entry [lsort -real -decreasing -index 5 $detoured] {
-        lassign $entry iterm net driver_x driver_y out arrival leaf_slack
+        lassign $entry iterm net driver_x driver_y out arrival cells cells_slack
         lassign [iterm_centre $iterm] x y
         set load [$iterm getInst]
         set ideal [expr {$out + 0.05 + 0.0002 * (abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
@@ -171,18 +196,13 @@ proc move_detoured_clock_loads {late reach slack_floor {dry_run 0}} {
             set best_estimate $estimate
         }
         set name "[$load getName]/[[$iterm getMTerm] getName]"
-        if {$best eq "" && $leaf_slack ne "" && $leaf_slack > $slack_floor} {
-            # Bring a leaf whose registers have setup to spare into its driver's band, beside the driver
-            puts [format "clock detour: %s at %.3f ns, %.3f ns after its driver on %s, moves with its registers to its driver (setup %.3f ns)" \
-                $name $arrival [expr {$arrival - $out}] [$net getName] $leaf_slack]
+        if {$best eq "" && $cells_slack ne "" && $cells_slack > $slack_floor} {
+            # Bring a register, or a leaf with its registers, that has setup to spare into its driver's band, beside the
+            # driver
+            puts [format "clock detour: %s at %.3f ns, %.3f ns after its driver on %s, moves with %d cells to its driver (setup %.3f ns)" \
+                $name $arrival [expr {$arrival - $out}] [$net getName] [llength $cells] $cells_slack]
             if {!$dry_run} {
                 set step [dbu 6.0]
-                set cells [list $load]
-                foreach term [[[$load findITerm X] getNet] getITerms] {
-                    if {![$term isOutputSignal] && [[[$term getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-                        lappend cells [$term getInst]
-                    }
-                }
                 set index 0
                 foreach cell $cells {
                     $cell setLocation [expr {$driver_x + ($index % 4) * 4 * $step}] \
@@ -196,7 +216,7 @@ proc move_detoured_clock_loads {late reach slack_floor {dry_run 0}} {
         }
         if {$best eq ""} {
             puts [format "clock detour: %s at %.3f ns, %.3f ns after its driver on %s, has no net nearby in its band (setup %s)" \
-                $name $arrival [expr {$arrival - $out}] [$net getName] $leaf_slack]
+                $name $arrival [expr {$arrival - $out}] [$net getName] $cells_slack]
             continue
         }
         puts [format "clock detour: %s from %s (%.3f ns) to %s (about %.3f ns, %.3f ns without the detour)" \
@@ -209,6 +229,6 @@ proc move_detoured_clock_loads {late reach slack_floor {dry_run 0}} {
         }
         incr moved
     }
-    puts "clock loads behind detours: [llength $detoured], $moved moved to another net, $relocated leaves moved to their driver"
+    puts "clock loads behind detours: [llength $detoured], $moved moved to another net, $relocated moved to their driver"
     return [expr {$moved + $relocated}]
 }

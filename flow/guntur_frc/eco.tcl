@@ -165,7 +165,9 @@ proc legalize_changed {before} {
             lappend held $inst
         }
     }
-    detailed_placement
+    # The clock loads moved beside their driver stand on one spot, and the default search window left every one of them
+    # unplaced on the routing stage's database of release 1.6
+    detailed_placement -max_displacement {500 200}
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
