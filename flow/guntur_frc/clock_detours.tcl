@@ -17,6 +17,9 @@
 # The cell that starts a clock net's branch: the nearest driver upstream that is no buffer or delay cell
 proc clock_branch_root {net} {
     global clock_branch_roots
+    if {$net eq "NULL"} {
+        return "none"
+    }
     set name [$net getName]
     if {[info exists clock_branch_roots($name)]} {
         return $clock_branch_roots($name)
@@ -119,6 +122,40 @@ proc clock_cells_setup_slack {cells} {
     return $least
 }
 
+# Remove the clock buffers that the moves left without a load, up the tree, with the antenna diodes on their nets.
+# A net with only its driver gets no route guide, and the detailed router stops on it with DRT-0222.
+proc remove_unloaded_clock_buffers {nets} {
+    set removed 0
+    while {[llength $nets]} {
+        set above {}
+        foreach net $nets {
+            set diodes {}
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                    lappend diodes [$iterm getInst]
+                } else {
+                    incr loads
+                }
+            }
+            set driver [$net getFirstOutput]
+            if {$loads > 0 || [llength [$net getBTerms]] || $driver eq "NULL"} continue
+            set inst [$driver getInst]
+            if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
+            lappend above [[$inst findITerm A] getNet]
+            foreach diode $diodes {
+                odb::dbInst_destroy $diode
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
+        set nets [lsort -unique [lsearch -all -inline -not $above NULL]]
+    }
+    return $removed
+}
+
 # Move the clock loads behind detours; with dry_run set, only report the moves. Returns the number of loads moved.
 proc move_detoured_clock_loads {late reach slack_floor {dry_run 0}} {
     set block [ord::get_db_block]
@@ -155,6 +192,7 @@ proc move_detoured_clock_loads {late reach slack_floor {dry_run 0}} {
 
     set moved 0
     set relocated 0
+    set emptied {}
     set added [dict create]
     foreach entry [lsort -real -decreasing -index 5 $detoured] {
         lassign $entry iterm net driver_x driver_y out arrival cells cells_slack
@@ -226,9 +264,12 @@ proc move_detoured_clock_loads {late reach slack_floor {dry_run 0}} {
         } else {
             $iterm disconnect
             $iterm connect $best
+            lappend emptied $net
         }
         incr moved
     }
-    puts "clock loads behind detours: [llength $detoured], $moved moved to another net, $relocated moved to their driver"
+    set removed [remove_unloaded_clock_buffers [lsort -unique $emptied]]
+    puts "clock loads behind detours: [llength $detoured], $moved moved to another net, $relocated moved to their driver,\
+        $removed buffers left without a load removed"
     return [expr {$moved + $relocated}]
 }
