@@ -273,3 +273,124 @@ proc move_detoured_clock_loads {late reach slack_floor {dry_run 0}} {
         $removed buffers left without a load removed"
     return [expr {$moved + $relocated}]
 }
+
+# The top of a clock net's tree: the first driver upstream that is no buffer, delay cell or clock gate
+proc clock_tree_top {net} {
+    global clock_tree_tops
+    if {$net eq "NULL"} {
+        return "none"
+    }
+    set name [$net getName]
+    if {[info exists clock_tree_tops($name)]} {
+        return $clock_tree_tops($name)
+    }
+    set top "port"
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+            set top [clock_tree_top [[$inst findITerm A] getNet]]
+        } elseif {[string match sg13g2_slgcp* $master]} {
+            set top [clock_tree_top [[$inst findITerm CLK] getNet]]
+        } else {
+            set top [$inst getName]
+        }
+    }
+    set clock_tree_tops($name) $top
+    return $top
+}
+
+# The register clock pins below a clock net, through buffers, delay cells and clock gates
+proc clock_net_registers {net} {
+    set pins {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(s?df|dll)} $master]} {
+                lappend pins $iterm
+            } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                lappend pending [[$inst findITerm X] getNet]
+            } elseif {[string match sg13g2_slgcp* $master]} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            }
+        }
+    }
+    return $pins
+}
+
+# Bring the clock gates whose registers come well before their tree's mean towards it.
+# The tree builder balances the gated branches coarsely: in release 1.6 the output queues' entry gates, whose branches
+# are two buffers deep, clocked 1,632 registers 0.25 to 0.5 ns before the core tree's mean of 3.03 ns at the slow
+# corner, which set the tree's skew of 1.4 ns with the detoured loads above. Each clock net that drives only clock gates
+# and whose registers come more than `early` ns before their tree's mean gets a chain of delay cells and buffers at its
+# driver that takes all its loads, until its registers' mean comes within 0.1 ns of the goal of `early` / 2 ns before the
+# tree's mean on placement estimates. Returns the number of nets padded.
+proc pad_early_clock_gates {early} {
+    set block [ord::get_db_block]
+    set tree_pins [dict create]
+    set gate_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        set gates 0
+        set others 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_slgcp* $master]} {
+                incr gates
+            } elseif {$master ne "sg13g2_antennanp"} {
+                incr others
+            }
+        }
+        if {$gates > 0 && $others == 0} {
+            lappend gate_nets $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![regexp {^sg13g2_(s?df|dll)} [[$inst getMaster] getName]]} continue
+        dict lappend tree_pins [clock_tree_top [$clock getNet]] [get_pins "[$inst getName]/CLK"]
+    }
+    set tree_means [dict create]
+    dict for {top pins} $tree_pins {
+        dict set tree_means $top [lindex [tree_latency $pins] 0]
+    }
+
+    # Read every figure before the first edit
+    set pads {}
+    foreach net $gate_nets {
+        set pins [lmap iterm [clock_net_registers $net] {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+        if {[llength $pins] == 0} continue
+        set mean [lindex [tree_latency $pins] 0]
+        set goal [expr {[dict get $tree_means [clock_tree_top $net]] - $early / 2.0}]
+        if {$goal - $mean > $early / 2.0} {
+            lappend pads [list $net $pins $mean $goal]
+        }
+    }
+    foreach entry $pads {
+        lassign $entry net pins mean goal
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] x y
+        set first $mean
+        for {set pad 0} {$pad < 6 && $goal - $mean > 0.1} {incr pad} {
+            set cell [expr {$goal - $mean > 0.6 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+            set name "clock_gate_pad_[regsub -all {[^A-Za-z0-9]+} [$net getName] _]_$pad"
+            set inst [insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name $name -net_name ${name}_in \
+                -location [list [micron $x] [micron $y]]]
+            [[[$block findInst [get_full_name $inst]] findITerm A] getNet] setSigType CLOCK
+            set mean [lindex [tree_latency $pins] 0]
+        }
+        puts [format "clock gates on %s: registers from %.3f to %.3f ns (goal %.3f ns)" [$net getName] $first $mean $goal]
+    }
+    puts "clock gate nets early by over $early ns: [llength $pads] padded"
+    return [llength $pads]
+}

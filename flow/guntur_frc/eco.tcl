@@ -295,6 +295,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         # Move the clock loads that come late behind a routed detour onto a net in their own band
         move_detoured_clock_loads 0.2 500 2.0
         progress "round $round clock detours"
+
+        # Bring the clock gates' branches that come early towards their tree's mean
+        pad_early_clock_gates 0.3
         set pin_buffers 0
         set pin_loads {}
         foreach name $pin_misses {
