@@ -686,11 +686,14 @@ Each load that comes over 0.2 ns after its driver's output moves to a net of
 the same tree and the same gated branch whose driver stands in the load's own
 band (no macro lies between the two) within 500 um, has room under the
 fanout limit, and brings the load nearest to its arrival without the detour.
-A register, or a leaf buffer that drives only registers, for which there is
-no such net moves beside its driver, the leaf with its registers, if every
-path through those registers has over 2 ns of setup slack
-(``flow/guntur_frc/clock_detours.tcl``). These cells are legalized within
-500 um, since they all start on one spot.
+A load for which there is no such net stays where it is, since registers
+moved across a row to their clock's driver take their signal nets round the
+row too. Buffers left without a load are removed. The stage then pads the
+clock nets that drive only clock gates whose registers come more than 0.3 ns
+before their tree's mean, with buffers at the driver, to 0.15 ns before it:
+the tree builder balances the gated branches coarsely, and the output
+queues' entry gates clocked 1,632 registers 0.25 to 0.5 ns before the core
+tree's mean in release 1.6 (``flow/guntur_frc/clock_detours.tcl``).
 
 It then works the SRAM pins that miss a
 slew or capacitance limit at the slow corner. An input pin gets a buffer

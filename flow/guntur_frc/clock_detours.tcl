@@ -10,9 +10,8 @@
 # two, the driver is within `reach` um, and its net keeps within the fanout limit of 8. Of those nets it takes the one
 # whose estimated arrival at the load comes nearest to the load's arrival without the detour, and at most 0.25 ns before
 # or 0.15 ns after it, where the estimate is the driver's output arrival plus 0.05 ns and 0.2 ns a millimetre. A load
-# that no such net brings at least 0.15 ns earlier, if it is a register or a leaf buffer that drives only registers,
-# moves with those registers beside its driver, where the paths through them have `slack_floor` ns of setup to spare.
-# Any other load stays where it is.
+# that no such net brings at least 0.15 ns earlier stays where it is: registers moved across a row to their clock's
+# driver take their signal nets round the row too.
 
 # The cell that starts a clock net's branch: the nearest driver upstream that is no buffer or delay cell
 proc clock_branch_root {net} {
@@ -75,53 +74,6 @@ proc iterm_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The cells that move with a clock load to its driver: a register alone, or a leaf buffer with the registers that it
-# drives; none if the leaf drives anything else
-proc clock_load_cells {inst} {
-    set register {^sg13g2_(s?df|dll)}
-    if {[regexp $register [[$inst getMaster] getName]]} {
-        return [list $inst]
-    }
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        return {}
-    }
-    set cells [list $inst]
-    foreach term [[[$inst findITerm X] getNet] getITerms] {
-        if {[$term isOutputSignal]} continue
-        set load [$term getInst]
-        if {[[$load getMaster] getName] eq "sg13g2_antennanp"} continue
-        if {![regexp $register [[$load getMaster] getName]] && ![string match clkload* [$load getName]]} {
-            return {}
-        }
-        lappend cells $load
-    }
-    return $cells
-}
-
-# The least setup slack at the slow corner at the data pins of the registers among the cells, or "" if there is none
-proc clock_cells_setup_slack {cells} {
-    set least ""
-    foreach cell $cells {
-        if {![regexp {^sg13g2_(s?df|dll)} [[$cell getMaster] getName]]} continue
-        foreach iterm [$cell getITerms] {
-            set mterm [[$iterm getMTerm] getName]
-            if {[$iterm getNet] eq "NULL" || [$iterm isOutputSignal] || $mterm in {CLK GATE GATE_N}} continue
-            set slack [get_property [get_pins "[$cell getName]/$mterm"] slack_max]
-            if {[string is double -strict $slack] && abs($slack) < 1e9 && ($least eq "" || $slack < $least)} {
-                set least $slack
-            }
-        }
-        foreach iterm [$cell getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-            set slack [get_property [get_pins "[$cell getName]/[[$iterm getMTerm] getName]"] slack_max]
-            if {[string is double -strict $slack] && abs($slack) < 1e9 && ($least eq "" || $slack < $least)} {
-                set least $slack
-            }
-        }
-    }
-    return $least
-}
-
 # Remove the clock buffers that the moves left without a load, up the tree, with the antenna diodes on their nets.
 # A net with only its driver gets no route guide, and the detailed router stops on it with DRT-0222.
 proc remove_unloaded_clock_buffers {nets} {
@@ -157,7 +109,7 @@ proc remove_unloaded_clock_buffers {nets} {
 }
 
 # Move the clock loads behind detours; with dry_run set, only report the moves. Returns the number of loads moved.
-proc move_detoured_clock_loads {late reach slack_floor {dry_run 0}} {
+proc move_detoured_clock_loads {late reach {dry_run 0}} {
     set block [ord::get_db_block]
     set macros {}
     foreach inst [$block getInsts] {
@@ -184,18 +136,16 @@ proc move_detoured_clock_loads {late reach slack_floor {dry_run 0}} {
             if {[$master getName] eq "sg13g2_antennanp"} continue
             set arrival [clock_pin_arrival $iterm]
             if {$arrival ne "" && $arrival - $out > $late} {
-                set cells [clock_load_cells [$iterm getInst]]
-                lappend detoured [list $iterm $net $x $y $out $arrival $cells [clock_cells_setup_slack $cells]]
+                lappend detoured [list $iterm $net $x $y $out $arrival]
             }
         }
     }
 
     set moved 0
-    set relocated 0
     set emptied {}
     set added [dict create]
     foreach entry [lsort -real -decreasing -index 5 $detoured] {
-        lassign $entry iterm net driver_x driver_y out arrival cells cells_slack
+        lassign $entry iterm net driver_x driver_y out arrival
         lassign [iterm_centre $iterm] x y
         set load [$iterm getInst]
         set ideal [expr {$out + 0.05 + 0.0002 * (abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
@@ -234,27 +184,9 @@ proc move_detoured_clock_loads {late reach slack_floor {dry_run 0}} {
             set best_estimate $estimate
         }
         set name "[$load getName]/[[$iterm getMTerm] getName]"
-        if {$best eq "" && $cells_slack ne "" && $cells_slack > $slack_floor} {
-            # Bring a register, or a leaf with its registers, that has setup to spare into its driver's band, beside the
-            # driver
-            puts [format "clock detour: %s at %.3f ns, %.3f ns after its driver on %s, moves with %d cells to its driver (setup %.3f ns)" \
-                $name $arrival [expr {$arrival - $out}] [$net getName] [llength $cells] $cells_slack]
-            if {!$dry_run} {
-                set step [dbu 6.0]
-                set index 0
-                foreach cell $cells {
-                    $cell setLocation [expr {$driver_x + ($index % 4) * 4 * $step}] \
-                        [expr {$driver_y + ($index / 4 - 1) * $step}]
-                    $cell setPlacementStatus PLACED
-                    incr index
-                }
-            }
-            incr relocated
-            continue
-        }
         if {$best eq ""} {
-            puts [format "clock detour: %s at %.3f ns, %.3f ns after its driver on %s, has no net nearby in its band (setup %s)" \
-                $name $arrival [expr {$arrival - $out}] [$net getName] $cells_slack]
+            puts [format "clock detour: %s at %.3f ns, %.3f ns after its driver on %s, has no net nearby in its band" \
+                $name $arrival [expr {$arrival - $out}] [$net getName]]
             continue
         }
         puts [format "clock detour: %s from %s (%.3f ns) to %s (about %.3f ns, %.3f ns without the detour)" \
@@ -269,9 +201,8 @@ proc move_detoured_clock_loads {late reach slack_floor {dry_run 0}} {
         incr moved
     }
     set removed [remove_unloaded_clock_buffers [lsort -unique $emptied]]
-    puts "clock loads behind detours: [llength $detoured], $moved moved to another net, $relocated moved to their driver,\
-        $removed buffers left without a load removed"
-    return [expr {$moved + $relocated}]
+    puts "clock loads behind detours: [llength $detoured], $moved moved, $removed buffers left without a load removed"
+    return $moved
 }
 
 # The top of a clock net's tree: the first driver upstream that is no buffer, delay cell or clock gate

@@ -165,9 +165,7 @@ proc legalize_changed {before} {
             lappend held $inst
         }
     }
-    # The clock loads moved beside their driver stand on one spot, and the default search window left every one of them
-    # unplaced on the routing stage's database of release 1.6
-    detailed_placement -max_displacement {500 200}
+    detailed_placement
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
@@ -293,7 +291,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         est::set_parasitics_src placement
 
         # Move the clock loads that come late behind a routed detour onto a net in their own band
-        move_detoured_clock_loads 0.2 500 2.0
+        move_detoured_clock_loads 0.2 500
         progress "round $round clock detours"
 
         # Bring the clock gates' branches that come early towards their tree's mean
