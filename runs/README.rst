@@ -270,3 +270,12 @@ table.
      - 0
      - 0 (without the kit's extra rules)
      - 3077.28 x 1546.02 um, 58,315 cells synthesized
+   * - :doc:`eco-3`
+     - 0ac0040 (ECO stage on 27ac091's routing)
+     - ECO stage in two rounds with clock loads moved off routed detours, GDS, full sign-off and views; not the release
+     - -0.147 (hd, routed, sign-off)
+     - -0.267 (hd, sign-off)
+     - -0.113 ns, 3 endpoints (hd and sd, fast); 34 in shift
+     - 0
+     - @DRC@
+     - 3077.28 x 1546.02 um

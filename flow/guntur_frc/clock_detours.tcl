@@ -1,5 +1,8 @@
 # Guntur-FRC clock loads behind routed detours
 
+# Not in the flow: the ECO stage of commit 0ac0040 sources this file and calls move_detoured_clock_loads 0.2 500 and
+# pad_early_clock_gates 0.3 at the start of its first round (runs/eco-3.rst). The ECO stage of the release does not.
+
 # The SRAM rows block Metal1 to Metal4, so a clock net can cross a row only through the gaps between its macros, and the
 # gap between staging banks 0 and 1 carries most of the west half's traffic between the bands. A clock net whose route
 # the router could not fit there runs round the row's east end: delaynet_2_vo_hd_clk, 257 um between its pins, was

@@ -5,7 +5,6 @@ source $::env(DESIGN_DIR)/repair.tcl
 source $::env(DESIGN_DIR)/unloaded.tcl
 source $::env(DESIGN_DIR)/surplus_hold.tcl
 source $::env(DESIGN_DIR)/weak_drivers.tcl
-source $::env(DESIGN_DIR)/clock_detours.tcl
 set stage eco
 start_checks $stage
 load_stage route
@@ -37,14 +36,6 @@ proc read_extraction {spef} {
     read_corner_spefs $spef
     read_constraints $::sdc_file
     set_disable_timing -from B -to X [get_cells {*.u_and0 *.u_and1}]
-
-    # Give every other data input the tester's early arrival, as in the shift mode.
-    # The merged constraints give it only to the scan and reset ports, so the earlier stages repair no hold against it;
-    # release 1.6 missed hold in shift by up to 0.045 ns from hwdata into register port flops late on the register tree.
-    # Only the early arrival is added, as for the resets.
-    set tester [at_mean_arrival test_clk]
-    set_input_delay {*}$tester -min 0.0 -add_delay [get_ports -filter "direction == input" \
-        {hsel haddr* htrans* hwrite hsize* hwdata* hready m_axi_* cap*_data*}]
 }
 
 # Count the drivers over the kit's fanout limit of 8.
@@ -193,14 +184,12 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         # A second repair in this session stops with EST-0104, and the output tree's trunk, routed again in every round,
         # moved hold at the fast corner by up to 0.18 ns in the first round (v_last[0]'s scan input from the repair's
         # +0.1 ns to -0.083 ns on the ECO database of 6b60a98). A delay cell goes in where the endpoint has a
-        # nanosecond of setup to spare, and a buffer elsewhere, as in the first round. Endpoints within 0.05 ns of a
-        # hold miss are padded too where they have 0.3 ns of setup to spare, because this round's reroute moves them
-        # as well: the second round of d2453ff cured the miss that it padded and left two others at -0.055 ns. Every
-        # figure is read before the first edit, so that no query meets a net without parasitics.
+        # nanosecond of setup to spare, and a buffer elsewhere, as in the first round. Every figure is read before
+        # the first edit, so that no query meets a net without parasitics.
         set hold_ends [dict create]
         foreach corner {fast slow} {
             foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
-                    -endpoint_path_count 1 -slack_max 0.05] {
+                    -endpoint_path_count 1 -slack_max 0.0] {
                 set pin [get_property $path endpoint]
                 set name [get_full_name $pin]
                 if {![dict exists $hold_ends $name] && ![llength [get_ports -quiet $name]]} {
@@ -220,7 +209,6 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             foreach setup_path [find_timing_paths -path_delay max -corner slow -to $pin] {
                 set setup [get_property $setup_path slack]
             }
-            if {$slack >= 0.0 && $setup < 0.3} continue
             lappend pads [list $name [sta::sta_to_db_pin $pin] $slack $corner $setup]
         }
         set padded 0
@@ -289,13 +277,6 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         # 0.75 pF extracted), and a second round repairs what such detours put back. Global routes would be closer, but
         # repair_design stops on them with RSZ-0074.
         est::set_parasitics_src placement
-
-        # Move the clock loads that come late behind a routed detour onto a net in their own band
-        move_detoured_clock_loads 0.2 500
-        progress "round $round clock detours"
-
-        # Bring the clock gates' branches that come early towards their tree's mean
-        pad_early_clock_gates 0.3
         set pin_buffers 0
         set pin_loads {}
         foreach name $pin_misses {

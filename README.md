@@ -110,13 +110,24 @@ in runs/README.rst.
   inputs miss hold into the register block's flops by up to 0.045 ns
   against the tester's input budget, which the merged place and route
   constraints do not give the flow (they put only the scan ports and the
-  outputs against the tester).
+  outputs against the tester). A trial ECO stage that gave every data input
+  the tester's early arrival no longer led with those inputs, but missed
+  hold by 0.113 ns elsewhere and setup by 0.147 ns (runs/eco-3.rst).
 - Port register skew misses in release 1.6: the R channel's `r_skid_data`
   and `r_beat_data` flops hang on leaf buffers behind a long wire of the
   core tree (0.708 ns against 0.5), capture front ends 2 and 3's lane
   registers come 0.84 ns after their tree's mean, and the test clock reads
   1.244 ns in `shift` (limit 1.2). Release 1.5 passed port register skew
-  in `hd` and `sd`.
+  in `hd` and `sd`. These registers hang behind clock nets that the router
+  took round the staging row's east end, 2 to 4 mm of wire between pins
+  0.26 to 1.4 mm apart, because the row's channel had no room for them. The
+  ECO stage of commit 0ac0040 moves such loads onto a net of their own tree
+  in their band (`flow/guntur_frc/clock_detours.tcl`, not in the flow of
+  this commit). On release 1.6's routing it passed port register skew on
+  the core, SD capture and test clocks and left the HD capture clock at
+  0.651 ns and `hclk` at 0.501 ns, but missed setup by 0.147 ns at
+  `r_beat_data[88]`, whose late clock had covered its input path
+  (runs/eco-3.rst).
 - Every tree stays over the 2.7 ns insertion target and the 0.6 ns skew
   target, and in release 1.6 the trees are worse than release 1.4's
   (greatest 3.93 to 4.31 ns and skew 0.79 to 1.42 ns at the slow corner in
@@ -125,7 +136,9 @@ in runs/README.rst.
   to its mean, which keeps the shift hold repair off the crossings.
   Splitting the clock gates by eight and building without the insertion
   delay lowered the core tree's mean by 0.6 ns but left the gated flops
-  0.5 ns behind (runs/cts-1.rst).
+  0.5 ns behind (runs/cts-1.rst). The trial ECO stage of 0ac0040 brought
+  the greatest insertion to 3.675 to 4.100 ns and the core tree's skew to
+  0.982 ns (runs/eco-3.rst).
 - Two slew, four capacitance and one fanout pin stay over the electrical
   limits after the ECO stage in release 1.6: an a21o_1 input of the write
   engine's `s1_cam_base[7]` logic at 2.886 ns of slew (limit 2.507),
@@ -319,6 +332,13 @@ verdict was SIGNOFF OPEN on slack, clocks, electrical and goals. No stage's
 script or input has changed since, but no build of a later commit from an
 empty folder was run. The
 `--release` run was not made on this build.
+
+The ECO stage of commit 0ac0040, on the same routing, was a trial and is not
+a release (runs/eco-3.rst): it passed port register skew on three of the
+four clocks that release 1.6 missed, missed it on `hclk` by under a
+picosecond, and failed setup. The flow at later
+commits runs release 1.6's ECO stage. `flow/guntur_frc/clock_detours.tcl`,
+which that trial sourced, stays in the tree and is used by no target.
 
 Release 1.5 is the build of commit 9d4496d, made from an empty build folder
 in one clone, with `make signoff RECORD=1` run on it at commit 0db651a,
