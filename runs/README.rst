@@ -277,5 +277,5 @@ table.
      - -0.267 (hd, sign-off)
      - -0.113 ns, 3 endpoints (hd and sd, fast); 34 in shift
      - 0
-     - @DRC@
+     - 0 (without the kit's extra rules)
      - 3077.28 x 1546.02 um

@@ -123,7 +123,17 @@ The stage's own measure (merged constraints, ``eco/misses.rpt``):
 ``make signoff RECORD=1`` at commit 0ac0040 on this build, from 16:10 (the
 hand-off views were written and checked beside it):
 
-@VERDICT@
+.. code-block:: text
+
+   SIGNOFF OPEN guntur_frc (not signed off): 25 passed; open: slack, clocks, electrical, goals
+
+DRC (without the kit's extra rules), LVS, IR drop (0.2015% worst), power
+(142.9 mW), the bench (21 of 21), gate simulation and the mutants pass, as
+in release 1.6. All eight hand-off view checks passed on this build, and
+each broken view was rejected. The own checks on this build: mux pulse
+width, reset four-state, scan shift, reset paths and ``hresetn`` timing
+pass with release 1.6's figures, floorplan passes (53.3%), and the clock
+report fails (below).
 
 .. code-block:: text
 
