@@ -223,7 +223,8 @@ still being written, if it is far enough ahead of the output and one of the
 camera's last two pictures completed. A line of such a B is read only once a
 write response has come for a line that the camera writes after it (an SD
 camera writes its even lines first), or once the picture is complete. Any other line, and
-every line read after the picture has failed, is read from A in its place, so
+every line read after the picture has failed, or after ``CTRL.ENABLE`` has been
+cleared and before the picture is complete, is read from A in its place, so
 that line shows A alone. Every line shown therefore comes from the pair's own
 pictures, and no line that a picture did not write is shown. How they are
 picked is specified in the plan (Guntur-FRC plan, section Ring ownership and

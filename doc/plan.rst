@@ -414,9 +414,10 @@ answered. It keeps two bounds for each camera, below which every even and every
 odd line is whole, since an SD camera writes its even lines first. Its first
 answer on an odd line also makes the last even line whole. When the picture
 fails (a capture reset, an abort marker or an end with fewer than
-``CAMn_LINES`` lines, a write answered with SLVERR or DECERR, or ``ENABLE``
-cleared), both bounds are cleared for the rest of the picture, and so are they
-when the camera's next picture starts. After a lost word the front end writes
+``CAMn_LINES`` lines, or a write answered with SLVERR or DECERR) or ``ENABLE``
+is cleared, both bounds are cleared for the rest of the picture, even for a
+picture that then completes, and so are they when the camera's next picture
+starts. After a lost word the front end writes
 nothing more of that picture but its abort marker, so no line after the loss
 is marked whole. The bounds describe the writer's picture, so prefetch uses them
 only while B is the writer's slot. A complete B is read whole, and a B that is
