@@ -674,7 +674,31 @@ reads up to nine times lighter than routed, while its global route is within
 about 10% of the extraction (runs/route-6.rst).
 
 The ECO stage reads the routing stage's extraction with the capacitance scaled
-per corner, as the sign-off reads it. It first works the SRAM pins that miss a
+per corner, as the sign-off reads it, and gives every data input the tester's
+early arrival, as the ``shift`` mode does. The merged constraints give that
+arrival only to the scan and reset ports, so the earlier stages repair no hold
+against it on the other inputs.
+
+The stage first moves the clock loads that a routed detour makes late. A
+clock net that found no room in a row's channel runs round the row's end: in
+release 1.6, 22 clock nets put over 0.2 ns of wire delay on a load, and
+``delaynet_2_vo_hd_clk`` took 2,094 um of wire between pins 257 um apart.
+Each load that comes over 0.2 ns after its driver's output moves to a net of
+the same tree and the same gated branch within 500 um, in the load's own band
+(no macro lies between the two), that has room under the fanout limit and
+brings the load nearest to its arrival without the detour. Such a net has its
+driver in the band or, failing that, a load in the band that comes on time,
+so that its wire already reaches there. A load for which there is no such net
+stays where it is, since registers moved across a row to their clock's driver
+take their signal nets round the row too. Buffers left without a load are
+removed. The stage then pads the clock nets that drive only clock gates whose
+registers come more than 0.3 ns before their tree's mean, with buffers at the
+driver, to 0.15 ns before it: the tree builder balances the gated branches
+coarsely, and the output queues' entry gates clocked 1,632 registers 0.25 to
+0.5 ns before the core tree's mean in release 1.6
+(``flow/guntur_frc/clock_detours.tcl``).
+
+It then works the SRAM pins that miss a
 slew or capacitance limit at the slow corner. An input pin gets a buffer
 beside it, which takes the long wire at the standard cells' 2.5 ns limit, and
 an output pin's one load moves beside the pin. Clock pins over 0.15 ns of
@@ -682,7 +706,8 @@ slew at the slow corner, which corresponds to the sign-off's 150 ps at the
 typical corner with a little margin, are driven through a new buffer beside
 them, shared by up to eight pins of one net within 60 um. The stage then
 repairs slew, capacitance and fanout, moves far clock sinks as the clock tree
-stage does, splits the clock nets over the fanout limit, repairs setup with a
+stage does, splits the nets over the fanout limit (the merged constraints set
+none, so the repair leaves signal nets over it too), repairs setup with a
 0.2 ns margin for the wires that the changed nets get once routed, and repairs
 hold at both corners with a 0.1 ns margin. Before the setup repair it removes
 each hold delay cell on a path short of that margin whose worst hold path
@@ -705,8 +730,12 @@ and measures it again. A second repair round in the same session stops with
 EST-0104, and one in a session of its own cured the hold misses but made setup
 worse, because the load repair's new buffers are again planned on Steiner
 trees. The stage therefore repairs in one round. When that round's extraction
-still misses setup or hold, a second round edits the database alone: each hold
-miss gets a delay cell or buffer at its load pin, and each output over 1 ns
-of slew on a failing setup path gets an ``sg13g2_buf_8`` beside it for its
-whole net. It is then routed, extracted and measured like the first. The
-finish stage reads the ECO stage's database.
+still misses setup or hold, a second round edits the database alone. Each hold
+miss, and each endpoint within 0.05 ns of one that has 0.3 ns of setup to
+spare, gets a chain of delay cells or buffers at its load pin, built to the
+miss and 0.05 ns on the cells' light-load delays at the fast corner while it
+leaves 0.3 ns of setup at the slow corner. Hold pads in both rounds are chosen
+so. Each output over 0.5 ns of slew on a failing setup path, and the driver of
+each net over a slew or capacitance limit at the slow corner, gets an
+``sg13g2_buf_8`` beside it for its whole net. It is then routed, extracted and
+measured like the first. The finish stage reads the ECO stage's database.

@@ -1,8 +1,5 @@
 # Guntur-FRC clock loads behind routed detours
 
-# Not in the flow: the ECO stage of commit 0ac0040 sources this file and calls move_detoured_clock_loads 0.2 500 and
-# pad_early_clock_gates 0.3 at the start of its first round (runs/eco-3.rst). The ECO stage of the release does not.
-
 # The SRAM rows block Metal1 to Metal4, so a clock net can cross a row only through the gaps between its macros, and the
 # gap between staging banks 0 and 1 carries most of the west half's traffic between the bands. A clock net whose route
 # the router could not fit there runs round the row's east end: delaynet_2_vo_hd_clk, 257 um between its pins, was
@@ -12,9 +9,13 @@
 # tree, in the same gated branch, whose driver stands in the load's own band: no macro lies in the rectangle between the
 # two, the driver is within `reach` um, and its net keeps within the fanout limit of 8. Of those nets it takes the one
 # whose estimated arrival at the load comes nearest to the load's arrival without the detour, and at most 0.25 ns before
-# or 0.15 ns after it, where the estimate is the driver's output arrival plus 0.05 ns and 0.2 ns a millimetre. A load
-# that no such net brings at least 0.15 ns earlier stays where it is: registers moved across a row to their clock's
-# driver take their signal nets round the row too.
+# or 0.15 ns after it, where the estimate is the driver's output arrival plus 0.05 ns and 0.2 ns a millimetre. Where no
+# such driver stands in the band, the load joins a net of its branch one of whose loads does, in the same way, with the
+# estimate taken from that load's arrival plus 0.02 ns, if that load comes no more than `late` / 2 ns after its own
+# driver: the net's wire then already reaches the band. With drivers alone, the ECO run of 0ac0040 left 56 of 99 late
+# loads, among them the lane registers of capture front ends 2 and 3 (cap_hd_clk port register skew 0.651 ns) and the
+# register tree's leaves south of the staging row. A load that no such net brings at least 0.15 ns earlier stays where it is:
+# registers moved across a row to their clock's driver take their signal nets round the row too.
 
 # The cell that starts a clock net's branch: the nearest driver upstream that is no buffer or delay cell
 proc clock_branch_root {net} {
@@ -124,6 +125,7 @@ proc move_detoured_clock_loads {late reach {dry_run 0}} {
 
     # Note every buffer-driven clock net with its driver's place and output arrival, by branch
     set donors [dict create]
+    set pin_donors [dict create]
     set detoured {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
@@ -138,8 +140,12 @@ proc move_detoured_clock_loads {late reach {dry_run 0}} {
             set master [[$iterm getInst] getMaster]
             if {[$master getName] eq "sg13g2_antennanp"} continue
             set arrival [clock_pin_arrival $iterm]
-            if {$arrival ne "" && $arrival - $out > $late} {
+            if {$arrival eq ""} continue
+            if {$arrival - $out > $late} {
                 lappend detoured [list $iterm $net $x $y $out $arrival]
+            } elseif {$arrival - $out <= $late / 2.0} {
+                lassign [iterm_centre $iterm] pin_x pin_y
+                dict lappend pin_donors [clock_branch_root $net] [list $net $pin_x $pin_y $arrival]
             }
         }
     }
@@ -155,19 +161,28 @@ proc move_detoured_clock_loads {late reach {dry_run 0}} {
         set own_path [expr {[string match sg13g2_buf_* [[$load getMaster] getName]] ? [$load getName] : ""}]
         set best ""
         set best_error 1.0
-        foreach donor [dict get $donors [clock_branch_root $net]] {
-            lassign $donor other other_x other_y other_out
+        set root [clock_branch_root $net]
+        set candidates {}
+        foreach donor [expr {[dict exists $donors $root] ? [dict get $donors $root] : {}}] {
+            lappend candidates [list driver {*}$donor]
+        }
+        foreach donor [expr {[dict exists $pin_donors $root] ? [dict get $pin_donors $root] : {}}] {
+            lappend candidates [list pin {*}$donor]
+        }
+        foreach candidate $candidates {
+            lassign $candidate kind other other_x other_y other_out
+            if {$kind eq "pin" && $best ne ""} break
             if {$other eq $net} continue
             set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
             if {$distance > [dbu $reach]} continue
+            set estimate [expr {$other_out + ($kind eq "driver" ? 0.05 : 0.02) + 0.0002 * $distance / 1000.0}]
+            if {$arrival - $estimate < 0.15 || $estimate < $ideal - 0.25 || $estimate > $ideal + 0.15 ||
+                    abs($estimate - $ideal) >= $best_error} continue
             set loads [clock_net_loads $other]
             if {$dry_run && [dict exists $added [$other getName]]} {
                 incr loads [dict get $added [$other getName]]
             }
             if {$loads >= 8} continue
-            set estimate [expr {$other_out + 0.05 + 0.0002 * $distance / 1000.0}]
-            if {$arrival - $estimate < 0.15 || $estimate < $ideal - 0.25 || $estimate > $ideal + 0.15 ||
-                    abs($estimate - $ideal) >= $best_error} continue
             set x0 [expr {min($x, $other_x)}]
             set x1 [expr {max($x, $other_x)}]
             set y0 [expr {min($y, $other_y)}]
@@ -185,6 +200,7 @@ proc move_detoured_clock_loads {late reach {dry_run 0}} {
             set best $other
             set best_error [expr {abs($estimate - $ideal)}]
             set best_estimate $estimate
+            set best_kind $kind
         }
         set name "[$load getName]/[[$iterm getMTerm] getName]"
         if {$best eq ""} {
@@ -192,8 +208,9 @@ proc move_detoured_clock_loads {late reach {dry_run 0}} {
                 $name $arrival [expr {$arrival - $out}] [$net getName]]
             continue
         }
-        puts [format "clock detour: %s from %s (%.3f ns) to %s (about %.3f ns, %.3f ns without the detour)" \
-            $name [$net getName] $arrival [$best getName] $best_estimate $ideal]
+        puts [format "clock detour: %s from %s (%.3f ns) to %s beside its %s (about %.3f ns, %.3f ns without the detour)" \
+            $name [$net getName] $arrival [$best getName] [expr {$best_kind eq "pin" ? "load" : "driver"}] $best_estimate \
+            $ideal]
         if {$dry_run} {
             dict incr added [$best getName]
         } else {

@@ -5,6 +5,7 @@ source $::env(DESIGN_DIR)/repair.tcl
 source $::env(DESIGN_DIR)/unloaded.tcl
 source $::env(DESIGN_DIR)/surplus_hold.tcl
 source $::env(DESIGN_DIR)/weak_drivers.tcl
+source $::env(DESIGN_DIR)/clock_detours.tcl
 set stage eco
 start_checks $stage
 load_stage route
@@ -36,6 +37,14 @@ proc read_extraction {spef} {
     read_corner_spefs $spef
     read_constraints $::sdc_file
     set_disable_timing -from B -to X [get_cells {*.u_and0 *.u_and1}]
+
+    # Give every other data input the tester's early arrival, as in the shift mode.
+    # The merged constraints give it only to the scan and reset ports, so the earlier stages repair no hold against it;
+    # release 1.6 missed hold in shift by up to 0.045 ns from hwdata into register port flops late on the register tree.
+    # Only the early arrival is added, as for the resets.
+    set tester [at_mean_arrival test_clk]
+    set_input_delay {*}$tester -min 0.0 -add_delay [get_ports -filter "direction == input" \
+        {hsel haddr* htrans* hwrite hsize* hwdata* hready m_axi_* cap*_data*}]
 }
 
 # Count the drivers over the kit's fanout limit of 8.
@@ -58,6 +67,81 @@ proc fanout_misses {} {
         }
     }
     return $nets
+}
+
+# Split the nets over the fanout limit between their buffer and a copy of it.
+# repair_design leaves clock nets alone, and the merged constraints set no fanout limit, so it leaves signal nets
+# too: in release 1.6 the placement buffer place30732 drove 10 loads. The copy is placed on the buffer and takes
+# the eastern half of the loads, so both halves keep about the same delay.
+set splits 0
+proc split_fanout_misses {} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach net [fanout_misses] {
+        set driver NULL
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+            }
+        }
+        if {$driver eq "NULL"} {
+            puts "eco: [$net getName] is driven by a port, left as it is"
+            continue
+        }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            puts "eco: [$net getName] is driven by [$inst getName], not a buffer, left as it is"
+            continue
+        }
+        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split_[incr ::splits]"]
+        $copy setLocation {*}[$inst getLocation]
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        set half [odb::dbNet_create $block "[$net getName]_split_$::splits"]
+        $half setSigType [$net getSigType]
+        [$copy findITerm X] connect $half
+        set sinks [lsort -integer -index 0 $sinks]
+        foreach sink [lrange $sinks [expr {[llength $sinks] / 2}] end] {
+            set iterm [lindex $sink 1]
+            $iterm disconnect
+            $iterm connect $half
+        }
+        incr split
+    }
+    puts "eco: $split nets over the fanout limit split"
+    return $split
+}
+
+# Choose the cells of a hold pad for a miss of `miss` ns at an endpoint with `setup` ns of setup slack.
+# One sg13g2_dlygate4sd1_1 adds only 0.08 to 0.15 ns at the fast corner, and in the ECO run of 0ac0040 it left misses of
+# 0.22 to 0.24 ns at the hrdata flops' scan inputs at -0.113 ns. A chain is built to the miss and a margin of 0.05 ns on
+# the kit's light-load delays at the fast corner (sg13g2_dlygate4sd3_1 0.26 ns, sg13g2_dlygate4sd1_1 0.10 ns,
+# sg13g2_buf_2 0.06 ns), taking the largest cell whose delay at the slow corner (0.62, 0.25, 0.15 ns) still leaves
+# 0.3 ns of setup. One sg13g2_buf_2 goes in where none fits, as before.
+proc hold_pad_cells {miss setup} {
+    set cells {}
+    set need [expr {$miss + 0.05}]
+    set spare [expr {$setup - 0.3}]
+    while {$need > 0.0 && [llength $cells] < 4} {
+        set chosen ""
+        foreach {cell fast slow} {sg13g2_dlygate4sd3_1 0.26 0.62 sg13g2_dlygate4sd1_1 0.10 0.25 sg13g2_buf_2 0.06 0.15} {
+            if {$slow <= $spare && ($fast <= $need + 0.05 || $cell eq "sg13g2_buf_2")} {
+                set chosen $cell
+                break
+            }
+        }
+        if {$chosen eq ""} break
+        lappend cells $chosen
+        set need [expr {$need - $fast}]
+        set spare [expr {$spare - $slow}]
+    }
+    if {![llength $cells]} {
+        set cells sg13g2_buf_2
+    }
+    return $cells
 }
 
 # List the pins over a slew or capacitance limit at one corner
@@ -183,13 +267,15 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         # Pad each hold miss that the routed round left at its own load pin, on the database alone.
         # A second repair in this session stops with EST-0104, and the output tree's trunk, routed again in every round,
         # moved hold at the fast corner by up to 0.18 ns in the first round (v_last[0]'s scan input from the repair's
-        # +0.1 ns to -0.083 ns on the ECO database of 6b60a98). A delay cell goes in where the endpoint has a
-        # nanosecond of setup to spare, and a buffer elsewhere, as in the first round. Every figure is read before
-        # the first edit, so that no query meets a net without parasitics.
+        # +0.1 ns to -0.083 ns on the ECO database of 6b60a98). The pad is the chain that hold_pad_cells chooses for
+        # the miss and the endpoint's setup slack, as in the first round. Endpoints within 0.05 ns of a
+        # hold miss are padded too where they have 0.3 ns of setup to spare, because this round's reroute moves them
+        # as well: the second round of d2453ff cured the miss that it padded and left two others at -0.055 ns. Every
+        # figure is read before the first edit, so that no query meets a net without parasitics.
         set hold_ends [dict create]
         foreach corner {fast slow} {
             foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
-                    -endpoint_path_count 1 -slack_max 0.0] {
+                    -endpoint_path_count 1 -slack_max 0.05] {
                 set pin [get_property $path endpoint]
                 set name [get_full_name $pin]
                 if {![dict exists $hold_ends $name] && ![llength [get_ports -quiet $name]]} {
@@ -197,10 +283,29 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
                 }
             }
         }
-        set drivers {}
-        dict for {name entry} [weak_drivers 0.0 1.0] {
+        # The weak drivers are those over 0.5 ns of slew on failing setup paths: in the ECO run of 0ac0040 an a21oi_1 of
+        # m_axi_rdata[88]'s input path drove 230 um of the north band towards r_beat_data[88] (0.665 ns of slew on the
+        # placement's estimate), and setup missed there by 0.147 ns once that flop's clock no longer came late.
+        set drivers [dict create]
+        dict for {name entry} [weak_drivers 0.0 0.5] {
             lassign $entry pin slew
-            lappend drivers [list $name [sta::sta_to_db_pin $pin] $slew]
+            dict set drivers $name [list [sta::sta_to_db_pin $pin] $slew]
+        }
+
+        # Drive the nets that the routed round left over a slew or capacitance limit at the slow corner from a buffer
+        # beside their driver too. Their repair in the first round planned them on placement estimates, and a net that
+        # crosses a macro row detours once routed: release 1.6 kept 2 slew and 4 capacitance pins over the limits.
+        foreach name [lsort -unique [concat [limit_misses -max_slew slow] [limit_misses -max_capacitance slow]]] {
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} continue
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                set driver_name [get_full_name $driver]
+                if {[dict exists $drivers $driver_name]} continue
+                set db_driver [sta::sta_to_db_pin $driver]
+                if {[[[$db_driver getInst] getMaster] isBlock]} continue
+                set slew [get_property $driver slew_max]
+                dict set drivers $driver_name [list $db_driver [expr {[string is double -strict $slew] ? $slew : 0.0}]]
+            }
         }
         set pads {}
         dict for {name figures} $hold_ends {
@@ -209,30 +314,37 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             foreach setup_path [find_timing_paths -path_delay max -corner slow -to $pin] {
                 set setup [get_property $setup_path slack]
             }
+            if {$slack >= 0.0 && $setup < 0.3} continue
             lappend pads [list $name [sta::sta_to_db_pin $pin] $slack $corner $setup]
         }
         set padded 0
+        set pad_cells 0
         foreach entry $pads {
             lassign $entry name load slack corner setup
-            set cell [expr {$setup > 1.0 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-            set net [$load getNet]
-            set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "hold_late_pad_$padded"]
-            $pad setLocation {*}[[$load getInst] getLocation]
-            $pad setPlacementStatus PLACED
-            set pad_net [odb::dbNet_create $block "hold_late_pad_${padded}_net"]
-            $load disconnect
-            $load connect $pad_net
-            [$pad findITerm A] connect $net
-            [$pad findITerm X] connect $pad_net
-            puts [format "eco: %s before %s (hold %.3f ns at %s, setup %.3f ns)" $cell $name $slack $corner $setup]
+            set cells [hold_pad_cells [expr {-$slack}] $setup]
+            foreach cell $cells {
+                set net [$load getNet]
+                set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "hold_late_pad_$pad_cells"]
+                $pad setLocation {*}[[$load getInst] getLocation]
+                $pad setPlacementStatus PLACED
+                set pad_net [odb::dbNet_create $block "hold_late_pad_${pad_cells}_net"]
+                $load disconnect
+                $load connect $pad_net
+                [$pad findITerm A] connect $net
+                [$pad findITerm X] connect $pad_net
+                incr pad_cells
+            }
+            puts [format "eco: %s before %s (hold %.3f ns at %s, setup %.3f ns)" [join $cells " + "] $name $slack $corner \
+                $setup]
             incr padded
         }
         progress "round $round, $padded hold endpoints padded"
 
-        # Drive the slow nets on paths that the routed round left short of setup from a buffer beside their driver
+        # Drive the slow nets on paths that the routed round left short of setup, and the nets over a limit, from a buffer
+        # beside their driver
         set buffered 0
-        foreach entry $drivers {
-            lassign $entry name driver slew
+        dict for {name entry} $drivers {
+            lassign $entry driver slew
             set net [$driver getNet]
             if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "weak_driver_late_$buffered"]
@@ -277,6 +389,13 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         # 0.75 pF extracted), and a second round repairs what such detours put back. Global routes would be closer, but
         # repair_design stops on them with RSZ-0074.
         est::set_parasitics_src placement
+
+        # Move the clock loads that come late behind a routed detour onto a net in their own band
+        move_detoured_clock_loads 0.2 500
+        progress "round $round clock detours"
+
+        # Bring the clock gates' branches that come early towards their tree's mean
+        pad_early_clock_gates 0.3
         set pin_buffers 0
         set pin_loads {}
         foreach name $pin_misses {
@@ -355,42 +474,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         }
         puts "eco: round $round, $clock_buffers buffers for clock pins over the slew goal"
 
-        # Split clock nets over the fanout limit between their buffer and a copy of it.
-        # repair_design leaves clock nets alone. The copy is placed on the buffer and takes the eastern half of the sinks,
-        # so both halves keep about the same delay.
-        set split 0
-        foreach net [fanout_misses] {
-            if {[$net getSigType] ne "CLOCK"} continue
-            set driver NULL
-            set sinks {}
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver $iterm
-                } else {
-                    lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
-                }
-            }
-            set inst [$driver getInst]
-            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                puts "eco: [$net getName] is driven by [$inst getName], not a buffer, left as it is"
-                continue
-            }
-            set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
-            $copy setLocation {*}[$inst getLocation]
-            $copy setPlacementStatus PLACED
-            [$copy findITerm A] connect [[$inst findITerm A] getNet]
-            set half [odb::dbNet_create $block "[$net getName]_split"]
-            $half setSigType CLOCK
-            [$copy findITerm X] connect $half
-            set sinks [lsort -integer -index 0 $sinks]
-            foreach sink [lrange $sinks [expr {[llength $sinks] / 2}] end] {
-                set iterm [lindex $sink 1]
-                $iterm disconnect
-                $iterm connect $half
-            }
-            incr split
-        }
-        puts "eco: round $round, $split clock nets split"
+        split_fanout_misses
 
         # Delay the glitch-free muxes' input-0 flops towards the trees' insertion delay.
         # In shift the test clock reaches these flops through input 0 of each mux at about 0.9 ns, against a mean of 3.7 ns
@@ -475,8 +559,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
         # Pad the hold misses that the repair leaves, each at its own load pin.
         # repair_timing -hold left a capture flop's path into its queue SRAM's data pin at -0.012 ns in release 1.1,
-        # because every buffer it tried on the shared net cost the other loads setup. A delay cell goes in where the
-        # endpoint has a nanosecond of setup to spare, and a buffer elsewhere.
+        # because every buffer it tried on the shared net cost the other loads setup. The pad is the chain that
+        # hold_pad_cells chooses for the miss and the endpoint's setup slack.
         # The endpoints are gathered before any other query or edit, because either frees the timer's paths.
         set hold_ends [dict create]
         foreach corner {fast slow} {
@@ -490,6 +574,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             }
         }
         set padded 0
+        set pad_cells 0
         dict for {name figures} $hold_ends {
             lassign $figures pin slack corner
             if {[llength [get_ports -quiet $name]]} continue
@@ -498,12 +583,16 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             foreach setup_path [find_timing_paths -path_delay max -corner slow -to $pin] {
                 set setup [get_property $setup_path slack]
             }
-            set cell [expr {$setup > 1.0 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+            set cells [hold_pad_cells [expr {-$slack}] $setup]
             lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-            set buffer "hold_pad_$padded"
-            insert_buffer -buffer_cell $cell -net $net -load_pins [list $pin] -buffer_name $buffer \
-                -net_name ${buffer}_net -location [list [micron $x] [micron $y]]
-            puts [format "eco: %s before %s (hold %.3f ns at %s, setup %.3f ns)" $cell $name $slack $corner $setup]
+            foreach cell $cells {
+                set buffer "hold_pad_$pad_cells"
+                insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+                    -buffer_name $buffer -net_name ${buffer}_net -location [list [micron $x] [micron $y]]
+                incr pad_cells
+            }
+            puts [format "eco: %s before %s (hold %.3f ns at %s, setup %.3f ns)" [join $cells " + "] $name $slack $corner \
+                $setup]
             incr padded
         }
         progress "round $round, $padded hold endpoints padded"
@@ -512,6 +601,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         move_reset_pins_up hresetn 0.1
         remove_unloaded_buffers
     }
+
+    # Split the nets that the edits above took over the fanout limit
+    split_fanout_misses
 
     # Legalize only new and resized cells
     legalize_changed $cells_before
