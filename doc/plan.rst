@@ -730,7 +730,11 @@ and measures it again. A second repair round in the same session stops with
 EST-0104, and one in a session of its own cured the hold misses but made setup
 worse, because the load repair's new buffers are again planned on Steiner
 trees. The stage therefore repairs in one round. When that round's extraction
-still misses setup or hold, a second round edits the database alone. Each hold
+still misses setup or hold, a second round edits the database alone. It
+removes the hold delay cells on paths that miss setup by more than 0.05 ns
+whose worst hold path keeps 0.15 ns at both corners without them, planned on
+the first round's extraction with the delays of the cells already chosen
+taken off, since the first round judged them on placement estimates. Each hold
 miss, and each endpoint within 0.05 ns of one that has 0.3 ns of setup to
 spare, gets a chain of delay cells or buffers at its load pin, built to the
 miss and 0.05 ns on the cells' light-load delays at the fast corner while it

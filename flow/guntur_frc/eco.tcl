@@ -317,6 +317,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             if {$slack >= 0.0 && $setup < 0.3} continue
             lappend pads [list $name [sta::sta_to_db_pin $pin] $slack $corner $setup]
         }
+        # Take out the hold delay cells that the routed round shows to be surplus on paths that miss setup
+        set surplus_removed [remove_surplus_hold_cells_routed 0.05 0.15]
+        progress "round $round surplus hold cells"
+
         set padded 0
         set pad_cells 0
         foreach entry $pads {
@@ -345,6 +349,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         set buffered 0
         dict for {name entry} $drivers {
             lassign $entry driver slew
+            if {[lindex [split $name /] 0] in $surplus_removed} continue
             set net [$driver getNet]
             if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "weak_driver_late_$buffered"]
