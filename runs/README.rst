@@ -279,3 +279,30 @@ table.
      - 0
      - 0 (without the kit's extra rules)
      - 3077.28 x 1546.02 um
+   * - :doc:`eco-4`
+     - d641511 (routing from an empty build folder on a new machine, 8 threads)
+     - routing; its timing report reads release 1.6's routing figures
+     - -1.723 (core_clk, routed, flow's extraction, merged)
+     - -990.847 (core_clk, merged)
+     - -0.412 ns (merged, fast)
+     - 0
+     - router 0
+     - 3077.28 x 1546.02 um
+   * - :doc:`eco-4` (release 1.7)
+     - 8f08477 (ECO stage on 27ac091's routing)
+     - ECO stage in two rounds with clock loads moved off routed detours and hold chains, GDS, full sign-off and views
+     - 0.078 (hd, routed, sign-off)
+     - 0 (sign-off)
+     - passes (0.025 ns hd and sd, 0.012 ns shift, fast)
+     - 0
+     - 0 (without the kit's extra rules)
+     - 3077.28 x 1546.02 um
+   * - :doc:`eco-4`
+     - d3eaccf (ECO stage on 27ac091's routing)
+     - ECO stage with surplus hold cells removed in its second round, GDS; no sign-off
+     - -0.31 (merged, routed, ECO stage's extraction; recovery from hresetn)
+     - -2.299 (merged, ECO stage)
+     - passes (0.013 ns, merged, fast)
+     - 0
+     - router 0
+     - 3077.28 x 1546.02 um

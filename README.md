@@ -9,20 +9,21 @@ that straddle its time. The block is one flat level, `guntur_frc`, for IHP
 SG13G2 at 144 MHz at the slow corner, signed off in the modes `hd`, `sd` and
 `shift`. It has no hierarchy, so there is no timing across levels to close.
 
-![Routed layout, release 1.6](runs/release-1.6.png)
+![Routed layout, release 1.7](runs/eco-4.png)
 
-This design is not signed off. Release 1.6 (runs/release-1.6.rst) is the
-routing of commit 27ac091 with the ECO stage of commit d2453ff, and the
-database that the hand-off views come from. Its sign-off gave SIGNOFF OPEN
-with 25 items passed: slack, clocks, electrical and goals stand
-open in `signoff/pending`. Setup, recovery and removal pass in every mode
-and corner. Hold misses by 0.055 ns at the fast corner on two output domain
-flops in `hd` and `sd`, and in `shift` also on AHB-Lite inputs (13
-endpoints). Port register skew misses on the core and capture clocks
-(0.708 and 0.841 ns against 0.5) and on the test clock in `shift` (1.244
-against 1.2 ns). Release 1.4 (commit d4986da, build of d391665,
-runs/release-1.4.rst) passed setup, hold and clocks on the RTL before
-release 1.5's mends.
+This design is not signed off. Release 1.7 (runs/eco-4.rst) is the routing
+of commit 27ac091 with the ECO stage of commit 8f08477, and the database
+that the hand-off views come from. Its sign-off gave SIGNOFF FAIL with
+24 items passed: slack failed, and clocks, electrical and goals stand
+open in `signoff/pending`. Setup, hold, recovery and removal pass in every mode and
+corner. The sign-off failed its slack item only on the pending row for
+slack, which no longer had a miss under it and has since been removed
+(`signoff run --only slack,clocks,electrical` on the same build with the
+row removed passed slack, 63 of 63). Port register skew misses on the HD capture clock alone
+(0.640 ns against 0.5 at the slow corner, 0.508 ns at the typical corner),
+and one pin is over the capacitance limit (301.8 fF against 300). Release
+1.4 (commit d4986da, build of d391665, runs/release-1.4.rst) passed setup,
+hold and clocks on the RTL before release 1.5's mends.
 The capture throughput is 284.6 Mpixel/s against 288.
 
 RTL freeze: the RTL was frozen at commit b3bbcbd. It was changed after the
@@ -70,29 +71,29 @@ gave a die of 3077.28 um x 1546.02 um (4,757,536 um2, runs/place-3.rst). The
 mends grew the netlist by 2.7%, so the floorplan keeps that outline and the
 estimate of placed area fills 53.4% of its core.
 
-| Target | Specification | Release 1.6 (d2453ff on 27ac091) | Release 1.5 (9d4496d) | Release 1.4 (d391665) |
+| Target | Specification | Release 1.7 (8f08477 on 27ac091) | Release 1.6 (d2453ff on 27ac091) | Release 1.4 (d391665) |
 | --- | --- | --- | --- | --- |
-| setup, hd and sd, slow corner | WNS 0 | passes (0.022 ns) | -0.911 ns, 106 endpoints, TNS -27.9 ns | passes (0.033 ns) |
-| hrdata output setup, slow | 0 | passes | passes | passes |
-| hold, hd and sd | WNS 0 | slow passes (0.233 ns); fast -0.055 ns, 2 endpoints (output domain) | passes (slow 0.016 ns, fast 0.035 ns) | passes (slow 0.109 ns, fast 0.080 ns) |
-| recovery and removal | WNS 0 | pass (recovery 0.419 ns, removal 0.070 ns in shift, fast) | recovery -0.268 ns (hd and sd, slow, `hresetn`), removal in shift -0.030 ns (fast) | pass |
-| hold, shift | WNS 0 | -0.055 ns, 13 endpoints (fast) | passes (0.014 ns, fast) | passes (0.080 ns, fast) |
-| slew, capacitance, fanout (hd, slow) | none over | 2, 4 and 1 pins | 2, 2 and 0 pins | 2, 4 and 0 pins |
-| clock pin slew, typical | 150 ps | passes (103 ps) | passes (72 ps) | passes (87 ps) |
-| port register skew | 0.5 ns (1.2 ns in shift) | core_clk 0.708 ns and cap_hd_clk 0.841 ns (slow); test_clk 1.244 ns in shift; vo and hclk pass | hclk 0.483 ns passes; test_clk 1.311 ns in shift | passes (worst 0.272 ns, hclk; test_clk 0.761 ns) |
-| clock insertion, routed (hd, slow) | 2.7 ns or less | greatest 3.93 ns (output) to 4.31 ns (capture) | greatest 3.92 ns (output) to 4.78 ns (register) | 3.65 ns (register) to 3.92 ns (core) |
-| clock skew, routed (hd, slow) | 0.6 ns or less | 0.79 ns (register) to 1.42 ns (core) | 0.53 ns (output) to 1.26 ns (core); output passes | 0.48 ns (capture) to 0.81 ns (core) |
+| setup, hd and sd, slow corner | WNS 0 | passes (0.078 ns) | passes (0.022 ns) | passes (0.033 ns) |
+| hrdata output setup, slow | 0 | passes (1.684 ns) | passes | passes |
+| hold, hd and sd | WNS 0 | passes (slow 0.228 ns, fast 0.025 ns) | slow passes (0.233 ns); fast -0.055 ns, 2 endpoints (output domain) | passes (slow 0.109 ns, fast 0.080 ns) |
+| recovery and removal | WNS 0 | pass (recovery 0.462 ns in hd, slow; removal 0.071 ns in shift, fast) | pass (recovery 0.419 ns, removal 0.070 ns in shift, fast) | pass |
+| hold, shift | WNS 0 | passes (0.012 ns, fast) | -0.055 ns, 13 endpoints (fast) | passes (0.080 ns, fast) |
+| slew, capacitance, fanout (hd, slow) | none over | 0, 1 and 0 pins | 2, 4 and 1 pins | 2, 4 and 0 pins |
+| clock pin slew, typical | 150 ps | passes | passes (103 ps) | passes (87 ps) |
+| port register skew | 0.5 ns (1.2 ns in shift) | cap_hd_clk 0.640 ns (slow) and 0.508 ns (typical); core, cap_sd, vo, hclk and test_clk pass | core_clk 0.708 ns and cap_hd_clk 0.841 ns (slow); test_clk 1.244 ns in shift; vo and hclk pass | passes (worst 0.272 ns, hclk; test_clk 0.761 ns) |
+| clock insertion, routed (hd, slow) | 2.7 ns or less | greatest 3.672 ns (core) to 4.090 ns (capture) | greatest 3.93 ns (output) to 4.31 ns (capture) | 3.65 ns (register) to 3.92 ns (core) |
+| clock skew, routed (hd, slow) | 0.6 ns or less | 0.826 ns (capture) to 0.981 ns (core) | 0.79 ns (register) to 1.42 ns (core) | 0.48 ns (capture) to 0.81 ns (core) |
 | antennas | none | none | none | none |
 | DRC, LVS | clean | clean (DRC without the kit's extra rules) | clean (DRC without the kit's extra rules) | clean (DRC without the kit's extra rules) |
-| static IR drop | 2.5% per rail | 0.202% (VDD), 0.129% (VSS) | 0.238% (VDD), 0.106% (VSS) | 0.232% (VDD), 0.097% (VSS) |
-| mux pulse width, both corners | 45% of the faster period (3.03 and 6.061 ns) | PASS, slow 3.237 and 6.594 ns, fast 3.327 and 6.684 ns | PASS, slow 3.247 and 6.614 ns, fast 3.328 and 6.695 ns | PASS, slow 3.247 and 6.615 ns, fast 3.327 and 6.684 ns |
+| static IR drop | 2.5% per rail | 0.202% (VDD), 0.118% (VSS) | 0.202% (VDD), 0.129% (VSS) | 0.232% (VDD), 0.097% (VSS) |
+| mux pulse width, both corners | 45% of the faster period (3.03 and 6.061 ns) | PASS, slow 3.237 and 6.594 ns, fast 3.327 and 6.684 ns | PASS, slow 3.237 and 6.594 ns, fast 3.327 and 6.684 ns | PASS, slow 3.247 and 6.615 ns, fast 3.327 and 6.684 ns |
 | control outputs after reset | none unknown | PASS | PASS | PASS |
 | scan shift | no bit lost | PASS | PASS | PASS |
-| capture and output throughput | 288 Mpixel/s | capture misses (284.6 Mpixel/s), output 288.0 Mpixel/s | capture misses (284.6 Mpixel/s), output 288.0 Mpixel/s (bench run `test=workload`) | the workload of its time gave 297 and 297, a rate inside the lines that is not sustained |
-| bench | every run passes in 40 s | 21 of 21 items; the runs took 55 s together in the sign-off | 21 of 21 items; the runs take 50 to 61 s together | 21 of 21 |
+| capture and output throughput | 288 Mpixel/s | capture misses (284.6 Mpixel/s), output 288.0 Mpixel/s | capture misses (284.6 Mpixel/s), output 288.0 Mpixel/s | the workload of its time gave 297 and 297, a rate inside the lines that is not sustained |
+| bench | every run passes in 40 s | 21 of 21 items; the runs took 72 s together in the sign-off | 21 of 21 items; the runs took 55 s together in the sign-off | 21 of 21 |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 |
-| utilization | 52% | 53.3% (floorplan check) in the outline of the RTL freeze | 52.6% (floorplan check) in the outline of the RTL freeze | 51.4% |
-| power | none set | 143.5 mW | 144.3 mW (new workload) | 125.9 mW |
+| utilization | 52% | 53.3% (floorplan check) in the outline of the RTL freeze | 53.3% (floorplan check) in the outline of the RTL freeze | 51.4% |
+| power | none set | 142.8 mW | 143.5 mW | 125.9 mW |
 
 Release 1.0 (a45a2a4, runs/release-1.0.rst) had setup at -10.21 ns,
 release 1.1 (d7d2f7c, runs/release-1.1.rst) at -0.373 ns and release 1.2
@@ -102,52 +103,41 @@ in runs/README.rst.
 
 ## Open items
 
-- Hold misses by up to 0.055 ns at the fast corner in release 1.6, on lane
-  0's `running` flop and the raster's `v_last[0]` scan input. These move by
-  up to 0.18 ns with each reroute of the ECO stage, which routes the output
-  tree's trunk again in every round, and the `running` flop's clock comes
-  through a far-sink buffer that the ECO stage adds. In `shift` AHB-Lite
-  inputs miss hold into the register block's flops by up to 0.045 ns
-  against the tester's input budget, which the merged place and route
-  constraints do not give the flow (they put only the scan ports and the
-  outputs against the tester). A trial ECO stage that gave every data input
-  the tester's early arrival no longer led with those inputs, but missed
-  hold by 0.113 ns elsewhere and setup by 0.147 ns (runs/eco-3.rst).
-- Port register skew misses in release 1.6: the R channel's `r_skid_data`
-  and `r_beat_data` flops hang on leaf buffers behind a long wire of the
-  core tree (0.708 ns against 0.5), capture front ends 2 and 3's lane
-  registers come 0.84 ns after their tree's mean, and the test clock reads
-  1.244 ns in `shift` (limit 1.2). Release 1.5 passed port register skew
-  in `hd` and `sd`. These registers hang behind clock nets that the router
-  took round the staging row's east end, 2 to 4 mm of wire between pins
-  0.26 to 1.4 mm apart, because the row's channel had no room for them. The
-  ECO stage of commit 0ac0040 moves such loads onto a net of their own tree
-  in their band (`flow/guntur_frc/clock_detours.tcl`, not in the flow of
-  this commit). On release 1.6's routing it passed port register skew on
-  the core, SD capture and test clocks and left the HD capture clock at
-  0.651 ns and `hclk` at 0.501 ns, but missed setup by 0.147 ns at
-  `r_beat_data[88]`, whose late clock had covered its input path
-  (runs/eco-3.rst).
+- Port register skew misses on `cap_hd_clk` in release 1.7: capture front
+  end 3's lane registers come up to 0.640 ns after their tree's mean at the
+  slow corner (0.508 ns at the typical corner). They hang behind a clock net
+  that the router took round the staging row's east end, because the row's
+  channel had no room, and the ECO stage found no net of their gated branch
+  in their band to move them to. It left 49 of the 99 clock loads that came
+  over 0.2 ns after their driver on the routing stage's extraction.
 - Every tree stays over the 2.7 ns insertion target and the 0.6 ns skew
-  target, and in release 1.6 the trees are worse than release 1.4's
-  (greatest 3.93 to 4.31 ns and skew 0.79 to 1.42 ns at the slow corner in
-  `hd`, against 3.65 to 3.92 ns and 0.48 to 0.81 ns). The core tree's latency balancer adds about 1 ns of delay
-  buffers against the clock gates' subtrees, and the other trees are padded
-  to its mean, which keeps the shift hold repair off the crossings.
-  Splitting the clock gates by eight and building without the insertion
-  delay lowered the core tree's mean by 0.6 ns but left the gated flops
-  0.5 ns behind (runs/cts-1.rst). The trial ECO stage of 0ac0040 brought
-  the greatest insertion to 3.675 to 4.100 ns and the core tree's skew to
-  0.982 ns (runs/eco-3.rst).
-- Two slew, four capacitance and one fanout pin stay over the electrical
-  limits after the ECO stage in release 1.6: an a21o_1 input of the write
-  engine's `s1_cam_base[7]` logic at 2.886 ns of slew (limit 2.507),
-  `r_beat_data[116]`'s flop output at 322 fF (limit 300), and a placement
-  buffer with ten loads (limit 8). A stage that buffers such nets beside
-  their driver after the ECO stage passed electrical and slack in a
-  sign-off of release 1.4's database, but three output tree nets under a
-  non-default rule came out open (runs/fix-1.rst), so it is not in the
-  flow. It ran at commit aa01e3b and is not in the tree.
+  target. In release 1.7 the greatest insertion is 3.672 to 4.090 ns and the
+  skew 0.826 to 0.981 ns at the slow corner in `hd`, against release 1.4's
+  3.65 to 3.92 ns and 0.48 to 0.81 ns. The core tree's latency balancer adds
+  about 1 ns of delay buffers against the clock gates' subtrees, and the
+  other trees are padded to its mean, which keeps the shift hold repair off
+  the crossings. Splitting the clock gates by eight and building without the
+  insertion delay lowered the core tree's mean by 0.6 ns but left the gated
+  flops 0.5 ns behind (runs/cts-1.rst).
+- One capacitance pin stays over the limit after the ECO stage in release
+  1.7: an and2_1 output of prefetch's `line_beats[2]` logic at 301.8 fF
+  (limit 300) in every mode at the slow corner. It was within the limit on
+  the first round's extraction, so the second round did not buffer it.
+- The ECO stage's own measure, on the merged constraints, reads recovery
+  from `hresetn` into 14 `reg_core_stat` flops at -0.313 ns in release 1.7,
+  where the sign-off's modes pass recovery (worst 0.462 ns in `hd`). The
+  move of clock loads off a detour made their clock earlier, and the reset
+  pin move runs only in the stage's first round, on placement estimates.
+  The two measures were not reconciled.
+- The merged place and route constraints put only the scan ports, the
+  resets and the outputs against the tester. The ECO stage gives every other
+  data input the tester's early arrival, but the earlier stages' hold repair
+  does not see it.
+- Hold at the fast corner keeps 0.025 ns in `hd` and `sd` (lane 0's
+  `running` flop) and 0.012 ns in `shift` (an output configuration
+  register). The ECO stage routes the trunks under a non-default rule again
+  in every round, which moves hold by up to 0.18 ns, and its second round
+  pads only endpoints within 0.05 ns of a miss.
 - Asserting a domain reset cuts the selected clock's high phase at the
   glitch-free mux (doc/design_review.rst, MUX-1). No check covers it.
 - Moving the register domain into the west corridor met placement timing
@@ -276,7 +266,11 @@ routing, 45 of ECO) and the sign-off 26 minutes. In release 1.5, at 12
 threads, it took 2 hours 42 minutes to the GDS (84 minutes of routing, 39
 of ECO) and the sign-off 27 minutes. In release 1.6 the ECO stage took
 92 minutes in two rounds on the routed database and the sign-off 30
-minutes. The stages are `make synth
+minutes. In release 1.7, on a new machine from an empty folder at 8
+threads, synthesis took 1 minute, the floorplan to the clock tree stage 30
+minutes and the routing stage 112 minutes; the ECO stage took 138 minutes
+in two rounds beside a second ECO stage run, and the sign-off 63
+minutes beside the views, the own checks and that run. The stages are `make synth
 floorplan pdn place cts route eco finish gds`, each kept in `build/` and
 rerun only when its inputs change. The ECO stage (`flow/guntur_frc/eco.tcl`)
 repairs slew, capacitance, fanout, setup and hold on the routed database's
@@ -318,27 +312,38 @@ database, and `make views-bad` shows that each check rejects a broken view.
 | Constraints | `guntur_frc_{hd,sd,shift}.sdc` | The mode files of `constraints/` below a header. |
 | Pin order | `guntur_frc.pins` | The database's placed pins; the north order is the hub's. |
 
-The views were built on the release 1.6 build (ECO stage of d2453ff) and
+The views were built on the release 1.7 build (ECO stage of 8f08477) and
 checked beside its sign-off: all eight checks pass, and each check rejects
 its broken view.
 
 ## Releases
 
+Release 1.7 is the routing of commit 27ac091, rebuilt from an empty build
+folder at commit d641511 (its routing stage's report read release 1.6's
+figures), with the ECO stage of commit 8f08477, each at 8 threads, and
+`make signoff RECORD=1` and the views run on that build at 8f08477
+(runs/eco-4.rst). Nothing is signed off. The verdict was SIGNOFF FAIL,
+24 items passed; slack failed on its pending row alone, which has since
+been removed, and clocks, electrical and goals stayed open. The `--release` run was not made on this build.
+
+The flow at later commits adds to the ECO stage's second round the removal
+of hold delay cells that the first round's extraction shows to be surplus
+on paths that miss setup (commit d3eaccf). Its build on the same routing
+measured no pin over a slew or capacitance limit on the stage's own
+extraction, and the same setup and hold figures as release 1.7's. It was
+not signed off.
+
 Release 1.6 is the routing of commit 27ac091 (from an empty build folder)
 with the ECO stage of commit d2453ff, each at 8 threads, and `make signoff
 RECORD=1` and the views run on that build at commit d372548, which
-changes only documents (runs/release-1.6.rst). Nothing is signed off. The
-verdict was SIGNOFF OPEN on slack, clocks, electrical and goals. No stage's
-script or input has changed since, but no build of a later commit from an
-empty folder was run. The
-`--release` run was not made on this build.
+changes only documents (runs/release-1.6.rst). The verdict was SIGNOFF
+OPEN on slack, clocks, electrical and goals: hold missed by 0.055 ns at the
+fast corner and port register skew on four clocks.
 
 The ECO stage of commit 0ac0040, on the same routing, was a trial and is not
 a release (runs/eco-3.rst): it passed port register skew on three of the
 four clocks that release 1.6 missed, missed it on `hclk` by under a
-picosecond, and failed setup. The flow at later
-commits runs release 1.6's ECO stage. `flow/guntur_frc/clock_detours.tcl`,
-which that trial sourced, stays in the tree and is used by no target.
+picosecond, and failed setup.
 
 Release 1.5 is the build of commit 9d4496d, made from an empty build folder
 in one clone, with `make signoff RECORD=1` run on it at commit 0db651a,
