@@ -200,7 +200,7 @@ in runs/README.rst.
   choice of a marker job and its first cycle is still dropped untaken. It
   needs two picture starts of one camera within one AXI4 stall, and no
   bench run makes it.
-- The bench runs take 50 to 61 s of simulation together (55 s in release 1.6's sign-off), over the 40 s that
+- The bench runs take 50 to 61 s of simulation together (72 s in release 1.7's sign-off, beside other runs), over the 40 s that
   the sign-off suggests for its gate simulation and mutant runs.
 - Mutant 92 (bit 2 of the write engine's discard count inverted before the
   increment) ends a discard job after 60 words instead of 64. No bench run
