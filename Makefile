@@ -5,7 +5,8 @@ SIGNOFF_CONFIG := signoff/guntur_frc.toml
 .PHONY: test ci signoff-function lock early signoff
 
 # Run what CI runs
-test: lock signoff-function ci-place early check-floorplan check-floorplan-bad check-reset-paths check-reset-paths-bad check-hresetn-timing check-hresetn-timing-bad
+test: lock signoff-function ci-place early check-floorplan check-floorplan-bad check-reset-paths check-reset-paths-bad check-hresetn-timing check-hresetn-timing-bad \
+    check-antenna-strict-bad
 
 # Compare the locked limits with the shared copy
 lock:
@@ -28,7 +29,7 @@ OWN_CHECKS_LOG = $(BUILD_DIR)/own_checks.log
 signoff: gds
 	@status=0; \
 	{ status=0; \
-	  $(MAKE) -k clock-report clock-report-bad check-floorplan check-floorplan-bad || status=1; \
+	  $(MAKE) -k clock-report clock-report-bad check-floorplan check-floorplan-bad check-antenna-strict || status=1; \
 	  $(MAKE) -k checks checks-bad RESET_X_NETLIST=$(FINAL_NETLIST) MUX_NETLIST=$(FINAL_NETLIST) MUX_SPEF=$(FINAL_SPEF) || status=1; \
 	  exit $$status; } > $(OWN_CHECKS_LOG) 2>&1 & checks=$$!; \
 	echo "signoff: own checks started, log in $(OWN_CHECKS_LOG)"; \

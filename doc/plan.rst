@@ -743,3 +743,20 @@ so. Each output over 0.5 ns of slew on a failing setup path, and the driver of
 each net over a slew or capacitance limit at the slow corner, gets an
 ``sg13g2_buf_8`` beside it for its whole net. It is then routed, extracted and
 measured like the first. The finish stage reads the ECO stage's database.
+
+The flow's view of an SRAM holds only what its LEF states, so
+``check_antennas`` sees neither the metal and gates inside it nor the drivers
+behind its outputs, and ``repair_antennas`` can leave a net across a macro's
+edge that breaks the kit's antenna rule in the GDS. An SRAM's own wire behind
+an input takes up to 41% of the ratio's limit. So the routing stage puts an
+``sg13g2_antennanp`` beside every SRAM input and beside every gate that an
+SRAM output drives, after its last load repair and before its last global
+route, and the ECO stage gives the pins that its edits change a diode of
+their own in each round (``flow/guntur_frc/macro_diodes.tcl``). An input's
+diode is put at its pin, and the legalizer moves it to a free site just
+outside the macro's 10 um halo. ``make check-antenna-strict`` reads the
+GDS with a stricter copy of the kit's antenna deck, written from the kit's
+deck at run time, that counts a diode or a driver for a layer only where the
+metal up to that layer joins it (``scripts/antenna_strict.py``), and
+``make check-antenna-strict-bad`` shows that it rejects a gate whose diode
+only Metal3 joins.

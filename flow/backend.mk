@@ -1,8 +1,8 @@
 # Clock tree, routing and layout views
 
 CTS_INPUTS := $(BUILD_DIR)/place/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/scan.tcl $(DESIGN_DIR)/clock.tcl $(DESIGN_DIR)/repair.tcl
-ROUTE_INPUTS := $(BUILD_DIR)/cts/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/route.tcl $(DESIGN_DIR)/repair.tcl $(DESIGN_DIR)/unloaded.tcl
-ECO_INPUTS := $(BUILD_DIR)/route/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/eco.tcl $(DESIGN_DIR)/repair.tcl $(DESIGN_DIR)/unloaded.tcl $(DESIGN_DIR)/surplus_hold.tcl $(DESIGN_DIR)/weak_drivers.tcl $(DESIGN_DIR)/clock_detours.tcl
+ROUTE_INPUTS := $(BUILD_DIR)/cts/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/route.tcl $(DESIGN_DIR)/repair.tcl $(DESIGN_DIR)/unloaded.tcl $(DESIGN_DIR)/macro_diodes.tcl
+ECO_INPUTS := $(BUILD_DIR)/route/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/eco.tcl $(DESIGN_DIR)/repair.tcl $(DESIGN_DIR)/unloaded.tcl $(DESIGN_DIR)/surplus_hold.tcl $(DESIGN_DIR)/weak_drivers.tcl $(DESIGN_DIR)/clock_detours.tcl $(DESIGN_DIR)/macro_diodes.tcl
 FINISH_INPUTS := $(BUILD_DIR)/eco/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/finish.tcl
 
 FINISH_DIR := $(BUILD_DIR)/finish
@@ -23,7 +23,7 @@ STREAM = klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINISH_DIR)/$(DESIGN
     -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file="" -rd out_file=$(GDS_FILE) \
     -rd tech_file=$(FINISH_DIR)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py
 
-.PHONY: cts route eco finish gds clock-report clock-report-bad power-sources congestion-map
+.PHONY: cts route eco finish gds clock-report clock-report-bad power-sources congestion-map check-antenna-strict
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(OPENROAD_RUN) $(DESIGN_DIR)/clock.tcl)
@@ -40,6 +40,12 @@ finish: eco
 
 gds: finish
 	@ls -l $(GDS_FILE)
+
+# Antenna rules on the GDS with the metal and gates inside the SRAMs, each diode and driver counted only from the
+# metal that joins it (scripts/antenna_strict.py). The deck takes over half an hour on this block.
+check-antenna-strict: gds
+	$(PYTHON) scripts/antenna_strict.py --gds $(GDS_FILE) --top $(DESIGN) --work $(BUILD_DIR)/antenna_strict \
+	    --threads $(NUM_THREADS) --timeout 10800
 
 # Measure skew and insertion delay per tree in every mode at both corners
 CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --odb $(BUILD_DIR)/eco/$(DESIGN).odb \

@@ -14,10 +14,12 @@ HRESETN_NETLIST ?= $(BUILD_ROOT)/guntur_frc/synth/synth.v
 .PHONY: checks checks-bad
 .PHONY: check-reset-x check-reset-x-bad check-mux-switch check-mux-switch-bad check-scan-shift check-scan-shift-bad
 .PHONY: check-reset-paths check-reset-paths-bad check-hresetn-timing check-hresetn-timing-bad
+.PHONY: check-antenna-strict-bad
 
 checks: check-reset-x check-mux-switch check-scan-shift check-reset-paths check-hresetn-timing
 
-checks-bad: check-reset-x-bad check-mux-switch-bad check-scan-shift-bad check-reset-paths-bad check-hresetn-timing-bad
+checks-bad: check-reset-x-bad check-mux-switch-bad check-scan-shift-bad check-reset-paths-bad check-hresetn-timing-bad \
+    check-antenna-strict-bad
 
 # Exit status 1 is a check that ran and failed, 2 one that could not run.
 # A bad case passes only on status 1, so that a broken setup never counts
@@ -76,3 +78,15 @@ check-hresetn-timing-bad: synth
 	$(PYTHON) tests/cases/hresetn_old_constraints.py constraints/guntur_frc_hd.sdc $(CHECKS_DIR)/hresetn_timing_bad/old_hd.sdc
 	@$(call expect_reject,$(PYTHON) scripts/hresetn_timing_check.py --netlist $(HRESETN_NETLIST) \
 	    --sdc $(CHECKS_DIR)/hresetn_timing_bad/old_hd.sdc --out $(CHECKS_DIR)/hresetn_timing_bad,$@)
+
+# The strict antenna deck (scripts/antenna_strict.py) on a gate whose diode only Metal3 joins must reject it, and
+# must pass the same gate with its diode on the gate's Metal1 wire
+ANTENNA_CASES := $(CHECKS_DIR)/antenna_cases
+check-antenna-strict-bad:
+	@mkdir -p $(ANTENNA_CASES)
+	$(PYTHON) tests/cases/antenna_bad_gds.py $(ANTENNA_CASES)/joined_metal3.gds --joined metal3
+	@$(call expect_reject,$(PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_CASES)/joined_metal3.gds \
+	    --top antenna_case --work $(ANTENNA_CASES)/joined_metal3 --threads 2,$@)
+	$(PYTHON) tests/cases/antenna_bad_gds.py $(ANTENNA_CASES)/joined_metal1.gds --joined metal1
+	$(PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_CASES)/joined_metal1.gds --top antenna_case \
+	    --work $(ANTENNA_CASES)/joined_metal1 --threads 2

@@ -6,6 +6,7 @@ source $::env(DESIGN_DIR)/unloaded.tcl
 source $::env(DESIGN_DIR)/surplus_hold.tcl
 source $::env(DESIGN_DIR)/weak_drivers.tcl
 source $::env(DESIGN_DIR)/clock_detours.tcl
+source $::env(DESIGN_DIR)/macro_diodes.tcl
 set stage eco
 start_checks $stage
 load_stage route
@@ -609,6 +610,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
     # Split the nets that the edits above took over the fanout limit
     split_fanout_misses
+
+    # Give the SRAM pins and the gates behind SRAM outputs that the edits above changed a diode of their own.
+    # They are new cells, so the legalization below moves them.
+    place_macro_diodes
 
     # Legalize only new and resized cells
     legalize_changed $cells_before

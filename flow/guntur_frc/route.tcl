@@ -3,6 +3,7 @@
 source $::env(DESIGN_DIR)/setup.tcl
 source $::env(DESIGN_DIR)/repair.tcl
 source $::env(DESIGN_DIR)/unloaded.tcl
+source $::env(DESIGN_DIR)/macro_diodes.tcl
 set stage route
 start_checks $stage
 load_stage cts
@@ -63,6 +64,13 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
+
+# Put a diode beside each SRAM input and each gate that an SRAM output drives, after the last repair that changes
+# those nets and before the last global route, so that the routes are planned with them (macro_diodes.tcl).
+# Only the diodes are legalized, so that no cell of the clock tree or the repaired paths moves.
+place_macro_diodes
+global_connect
+legalize_macro_diodes
 
 # Route globally from scratch once more.
 # After the crossing gaps were closed to cells, the last incremental route left overflow, and the detailed router
