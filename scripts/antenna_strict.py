@@ -116,6 +116,9 @@ def main() -> int:
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=7200, help="seconds")
     args = parser.parse_args()
+    # KLayout reads the deck's paths from its own folder, so every path it gets is absolute
+    args.gds = args.gds.resolve()
+    args.work = args.work.resolve()
 
     try:
         pdk_root = os.environ.get("PDK_ROOT")

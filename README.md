@@ -231,7 +231,9 @@ AXI4 protocol flop has a combinational path from the core reset or a flop on
 it (`make check-reset-paths`, Yosys on the RTL), and that `hresetn` is timed
 with the AHB-Lite input budget, with recovery and removal on every register
 port flop that it clears (`make check-hresetn-timing`, OpenSTA on the
-synthesized netlist with the `hd` and `sd` constraints). The verdicts are
+synthesized netlist with the `hd` and `sd` constraints). It also shows that
+the strict antenna check below rejects a gate whose diode only Metal3 joins
+(`make check-antenna-strict-bad`, KLayout on a small generated layout). The verdicts are
 SIGNOFF PARTIAL or OPEN while the items in `signoff/pending` are open.
 
 Bench run `test=workload` gives the throughput figures, with four cameras
@@ -253,8 +255,8 @@ underflow.
 This rebuilds the design to GDS, then runs the whole sign-off and, beside it,
 the project's own checks on the final netlist (clock skew and insertion per
 tree, the floorplan check, the four-state reset check, the mux pulse-width
-check with the SPEF, the scan shift check and the two reset checks above,
-each with its rejected bad case). From an empty `build/` it takes about three and a quarter hours on 15
+check with the SPEF, the scan shift check, the two reset checks above and
+the strict antenna check on the GDS, each with its rejected bad case). From an empty `build/` it takes about three and a quarter hours on 15
 cores: 2 hours 45 minutes to the GDS (89 minutes of it in the routing stage
 and 43 in the ECO stage) and 26 minutes of sign-off in release 1.1, with the
 own checks taking 32 minutes beside it. In release 1.2 the stages from the
@@ -285,8 +287,17 @@ hours of DRC in the first routed run, where they passed.
 
 The project's own checks stand for what the sign-off command does not
 measure: scan shift through every chain, no unknown control output after
-reset, the glitch-free muxes' narrowest pulse, and skew and insertion delay
-per tree in every mode and corner.
+reset, the glitch-free muxes' narrowest pulse, skew and insertion delay
+per tree in every mode and corner, and antennas across the SRAMs' edges.
+The sign-off's antenna item runs `check_antennas`, which sees nothing inside
+an SRAM but what its LEF states, and the kit's antenna deck counts a diode or
+a driver that only a higher metal joins. `make check-antenna-strict` reads
+the GDS, the SRAMs' metal and gates too, with a stricter copy of the kit's
+deck that counts a diode or a driver for a layer only where the metal up to
+that layer joins it (`scripts/antenna_strict.py`; the copy is written from
+the kit's deck at run time). It takes over half an hour. `make
+check-antenna-strict-bad` shows that it rejects a gate whose diode only
+Metal3 joins.
 
 `make correlation` sets the flow's worst setup and hold slack per clock, mode
 and corner beside the sign-off's on the finished database, and flags every
