@@ -83,7 +83,7 @@ estimate of placed area fills 53.4% of its core.
 | port register skew | 0.5 ns (1.2 ns in shift) | cap_hd_clk 0.640 ns (slow) and 0.508 ns (typical); core, cap_sd, vo, hclk and test_clk pass | core_clk 0.708 ns and cap_hd_clk 0.841 ns (slow); test_clk 1.244 ns in shift; vo and hclk pass | passes (worst 0.272 ns, hclk; test_clk 0.761 ns) |
 | clock insertion, routed (hd, slow) | 2.7 ns or less | greatest 3.672 ns (core) to 4.090 ns (capture) | greatest 3.93 ns (output) to 4.31 ns (capture) | 3.65 ns (register) to 3.92 ns (core) |
 | clock skew, routed (hd, slow) | 0.6 ns or less | 0.826 ns (capture) to 0.981 ns (core) | 0.79 ns (register) to 1.42 ns (core) | 0.48 ns (capture) to 0.81 ns (core) |
-| antennas | none | none | none | none |
+| antennas | none | none by `check_antennas`; the strict antenna check was not run on its GDS, which has no diode at the SRAM pins | none by `check_antennas` | none by `check_antennas` |
 | DRC, LVS | clean | clean (DRC without the kit's extra rules) | clean (DRC without the kit's extra rules) | clean (DRC without the kit's extra rules) |
 | static IR drop | 2.5% per rail | 0.202% (VDD), 0.118% (VSS) | 0.202% (VDD), 0.129% (VSS) | 0.232% (VDD), 0.097% (VSS) |
 | mux pulse width, both corners | 45% of the faster period (3.03 and 6.061 ns) | PASS, slow 3.237 and 6.594 ns, fast 3.327 and 6.684 ns | PASS, slow 3.237 and 6.594 ns, fast 3.327 and 6.684 ns | PASS, slow 3.247 and 6.615 ns, fast 3.327 and 6.684 ns |
@@ -103,6 +103,17 @@ in runs/README.rst.
 
 ## Open items
 
+- Antennas across the SRAMs' edges: release 1.7's routing has no diode at
+  the SRAM pins, and its GDS was not read with the strict antenna check.
+  In the build of commit f06c1a0 (runs/antenna-1.rst) the strict check on
+  the routing stage's database found no SRAM gate and no net with an SRAM
+  pin over the limit, but four standard cell inputs: three on nets that
+  `check_antennas` also finds at that point and the ECO stage repairs
+  again (ratios 300.6, 290.8 and 255.8), and one flop input at 200.7, whose
+  driver only Metal5 joins, which `check_antennas` does not find. On the database that the ECO stage saved after its first
+  round, only one input is over: a hold delay cell on the input port net
+  `m_axi_rdata[92]`, at 201.2, which has no driver inside the block and no
+  diode. The finished GDS of that build was not read.
 - Port register skew misses on `cap_hd_clk` in release 1.7: capture front
   end 3's lane registers come up to 0.640 ns after their tree's mean at the
   slow corner (0.508 ns at the typical corner). They hang behind a clock net
@@ -343,6 +354,13 @@ on paths that miss setup (commit d3eaccf). Its build on the same routing
 measured no pin over a slew or capacitance limit on the stage's own
 extraction, and the same setup and hold figures as release 1.7's. It was
 not signed off.
+
+From commit f06c1a0 the flow puts an antenna diode beside every SRAM input
+and every gate that an SRAM output drives, in the routing stage and in each
+ECO round (runs/antenna-1.rst). Its build from an empty folder at 14
+threads was read with the strict antenna check on the routing stage's
+database and on the ECO stage's first round; the finished GDS of that build
+was not read, and it was not signed off.
 
 Release 1.6 is the routing of commit 27ac091 (from an empty build folder)
 with the ECO stage of commit d2453ff, each at 8 threads, and `make signoff
