@@ -308,10 +308,10 @@ table.
      - 3077.28 x 1546.02 um
    * - :doc:`antenna-1`
      - f06c1a0 (from an empty build folder on a new machine, 14 threads)
-     - routing with diodes at the SRAM pins, ECO stage; strict antenna check on the routing stage and the ECO stage's first round; no sign-off
-     - -1.983 (core_clk, routing stage, flow's extraction, merged); -0.585 after the ECO stage's first round (merged)
+     - routing with diodes at the SRAM pins, ECO stage; strict antenna check on the routing stage and the ECO stage's first round; no finish stage, no sign-off
+     - -1.983 (core_clk, routing stage, flow's extraction, merged); -0.231 after the ECO stage (merged, 18 endpoints)
      - -908.082 (core_clk, routing stage, merged)
-     - -0.341 ns (routing stage, merged, fast); 0.002 ns after the ECO stage's first round
+     - -0.341 ns (routing stage, merged, fast); -0.021 ns, 1 endpoint, after the ECO stage (merged, fast)
      - 0
      - router 0
      - 3077.28 x 1546.02 um

@@ -31,9 +31,24 @@ report reads release 1.6's figures: ``core_clk`` setup 0.016 ns,
 ``vo_hd_clk`` -0.011 ns, ``test_clk`` hold -0.038 ns at the fast corner),
 the routing stage to 21:41 and the ECO stage from 21:41.
 The ECO stage's second round padded 14 hold endpoints, buffered 20 weak
-drivers and removed 2 surplus hold cells, and was still in its antenna
-passes at 23:55, when this record was written: each pass found no violation
-and still routed again, as ``repair_antennas`` gave true.
+drivers and removed 2 surplus hold cells. The stage ended at 00:00 (138
+minutes, two rounds); in each round an antenna pass that found no violation
+still routed again, as ``repair_antennas`` gave true.
+Its own measure (merged constraints, ``eco/misses.rpt``):
+
+.. code-block:: text
+
+   figure                              route       eco
+   setup worst ns, slow               -3.362    -0.231
+   setup total ns, slow             -2134.608   -2.377
+   setup endpoints, slow                2234        18
+   hold worst ns, slow                -0.256     0.126
+   hold worst ns, fast                -0.341    -0.021
+   hold endpoints, fast                   60         1
+
+It left no slew, capacitance or fanout pin and no antenna net by
+``check_antennas``. Its 18 setup endpoints and 1 hold endpoint were not
+read further, and the sign-off's modes were not run on them.
 
 The routing stage added 2,360 diodes at SRAM inputs and 384 at gates that
 SRAM outputs drive, after its last load repair and before its last global
@@ -128,7 +143,7 @@ SRAM pin, is over the limit.
 Not run
 -------
 
-The end of the ECO stage, the finish stage, ``make signoff`` and the own
-checks on the finished database, the hand-off views and the strict check
-on the finished GDS were not run on this build, for want of time. The
+The finish stage, ``make signoff`` and the own checks on the finished
+database, the hand-off views and the strict check on the finished GDS were
+not run on this build, for want of time. The
 picture (``antenna-1.png``) is the routing stage's GDS.

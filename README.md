@@ -359,8 +359,11 @@ From commit f06c1a0 the flow puts an antenna diode beside every SRAM input
 and every gate that an SRAM output drives, in the routing stage and in each
 ECO round (runs/antenna-1.rst). Its build from an empty folder at 14
 threads was read with the strict antenna check on the routing stage's
-database and on the ECO stage's first round; the finished GDS of that build
-was not read, and it was not signed off.
+database and on the ECO stage's first round. Its ECO stage's own measure
+on the merged constraints read setup -0.231 ns at 18 endpoints and hold
+-0.021 ns at 1 endpoint at the fast corner, with no slew, capacitance,
+fanout or antenna miss. The finished GDS of that build was not read, and it
+was not signed off.
 
 Release 1.6 is the routing of commit 27ac091 (from an empty build folder)
 with the ECO stage of commit d2453ff, each at 8 threads, and `make signoff
