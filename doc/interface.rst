@@ -167,10 +167,12 @@ camera (``h``, from 0 to ``H_TOTAL`` - 1) and in lines (from 0 to
 The protection bits are P3 = V xor H, P2 = F xor H, P1 = F xor V and
 P0 = F xor V xor H.
 
-A raster line must last at least 360 core cycles (2.5 us). The pair and
-phase of all four cameras are chosen in the last blanking line before the
-first active line, and the first line's bursts are fetched behind them, so a
-shorter line starts its pictures black. The 1080p30 and 960H rasters have
+A raster line must last at least 360 core cycles (2.5 us), and at least 351
+core cycles more than the memory takes from a read burst's address to its
+first beat, with no stall between beats. The pair and phase of all four
+cameras are chosen in the last blanking line before the first active line,
+and the first line's bursts are fetched behind them, so a shorter line, or a
+slower memory, can start a picture black. The 1080p30 and 960H rasters have
 lines of 29.6 us and 64 us.
 
 A progressive raster (``CTRL.INTERLACED`` = 0) shows picture lines 0 to
