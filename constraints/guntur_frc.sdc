@@ -76,6 +76,11 @@ set tester [at_mean_arrival test_clk]
 set_input_delay {*}$tester -max 12.0 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$tester -min 0.0 [get_ports {scan_en scan_in*}]
 
+# Every other data input's early arrival against the tester, as in the shift mode.
+# Only the early arrival is given, as for the resets below, so that each hold repair sees these inputs in shift.
+set_input_delay {*}$tester -min 0.0 -add_delay [get_ports -filter "direction == input" \
+    {hsel haddr* htrans* hwrite hsize* hwdata* hready m_axi_* cap*_data*}]
+
 # Every output against the tester, as in the shift mode.
 # Registers early on the test clock's spread of arrivals miss output hold in shift, and without this budget no repair
 # saw it (route-7 missed by 0.045 ns on 24 hrdata outputs at the fast corner).

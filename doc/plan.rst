@@ -93,21 +93,31 @@ Once the trees are built, each mux drives its tree through a trunk of
 ``sg13g2_buf_16``, one every 250 um, which runs from beside the mux along the
 corridor and then east along the macro channel nearest the tree's first
 buffers. The trunk goes in after the tree build, because the builder's latency
-balancing pads a buffer placed ahead of the tree with delay buffers. Every
-output tree net longer than 300 um is then routed at double width and
-spacing.
+balancing pads a buffer placed ahead of the tree with delay buffers. No
+clock net takes a non-default rule, because the detailed router reworks the
+wires of such nets whenever it routes the design again, which moved hold by
+up to 0.18 ns in every ECO round and left kept wires open.
 
-The builder's clusters take no account of the macro rows, so a few sinks end
-up on a tree net whose wire runs round a row. Right after the build, every
-sink more than 300 um from its driver moves to a leaf buffer of the same net
-within 60 um that drives fewer than eight loads, or else gets a new buffer of
-that leaf's type beside it, which later far sinks can share. In release 1.3 a
-capture lane register hung on a net of 2.7 mm that crossed two rows, with
-627 ps of clock slew at the typical corner against the sign-off's 150 ps. The
-four trees are padded at their roots to one common insertion delay, so that
-the hold repair on crossings in ``shift`` stays small. The target is 2.3 ns,
-raised to the slowest tree's mean, which is the core tree's (about 3.8 ns at
-the clock tree stage in release 1.2), so the 2.7 ns limit is not met.
+The builder's clusters take no account of the macro rows, so leaves and
+branches reach across a row, and the router takes such a net through the
+row's crossing gap or, where the gap is full, round the row's east end.
+There were 53 clock nets whose guides ran more than 300 um beyond their pins
+on the global routes of the build of commit f06c1a0, with pins 150 um apart
+across the staging row and routes of 2.6 mm. After the build, every register
+or buffer on a clock net whose every north-south line to its driver meets a
+macro moves to a net of the same branch (the same clock gate, or none) and
+depth whose driver stands on its own side within 400 um and drives fewer
+than eight loads (``flow/guntur_frc/clock_detours.tcl``). Then every sink
+more than 300 um from its driver moves to a leaf buffer of the same net
+within 60 um that drives fewer than eight loads, or else gets a new buffer
+of that leaf's type beside it, which later far sinks can share. In release
+1.3 a capture lane register hung on a net of 2.7 mm that crossed two rows,
+with 627 ps of clock slew at the typical corner against the sign-off's 150
+ps. The four trees are padded at their roots to one common insertion delay,
+so that the hold repair on crossings in ``shift`` stays small. The target is
+2.3 ns, raised to the slowest tree's mean, which is the core tree's (about
+3.8 ns at the clock tree stage in release 1.2), so the 2.7 ns limit is not
+met.
 
 The builder takes each glitch-free mux's AND gates for clock gates and
 balances the mux's own flops against the whole tree behind them, with about
@@ -617,10 +627,13 @@ specification's limits hold the die area of the RTL freeze. The mends of
 release 1.5 (runs/release-1.5.rst) grew the netlist to 2,502,049 um2 placed
 (18,882 flops), which fills 53.4% of the core.
 
-The two macros of each row stand 100 um apart, a 10 um halo on each and an
-80 um channel between. The SRAMs block Metal1 to Metal4 and Metal5 runs east
+The two macros of each row stand 180 um apart, a 10 um halo on each and a
+160 um channel between. The SRAMs block Metal1 to Metal4 and Metal5 runs east
 to west, so this channel is where north-south wires cross a row. No cell is
-placed in it. In release 1.2 the placer put about 1,000 cells there, and the
+placed in it. An 80 um channel in the staging row carried about 230 nets on
+the global routes, all that Metal2 and Metal4 give there at the routing
+layer adjustments, and the clock nets that found no room went round the
+row's east end. In release 1.2 the placer put about 1,000 cells there, and the
 leaf clock and tie nets that had to leave it for a macro channel were routed
 round the row's east end, up to 2.7 mm long.
 
@@ -668,16 +681,15 @@ The flow repairs loads and timing three times: on placement estimates, on the
 global routes, and on the routed design's own extraction in the ECO stage
 (``flow/guntur_frc/eco.tcl``). The last repair is needed because a net whose
 pins lie on both sides of a macro row cannot cross it. The SRAMs block Metal1
-to Metal4 and Metal5 runs east to west, so such a net goes round to the 80 um
+to Metal4 and Metal5 runs east to west, so such a net goes round to the 160 um
 channel in the middle of the row or to the row's end. On its Steiner tree it
 reads up to nine times lighter than routed, while its global route is within
 about 10% of the extraction (runs/route-6.rst).
 
 The ECO stage reads the routing stage's extraction with the capacitance scaled
-per corner, as the sign-off reads it, and gives every data input the tester's
-early arrival, as the ``shift`` mode does. The merged constraints give that
-arrival only to the scan and reset ports, so the earlier stages repair no hold
-against it on the other inputs.
+per corner, as the sign-off reads it. The merged constraints give every data
+input the tester's early arrival beside its functional budget, as the
+``shift`` mode does, so that every hold repair sees those inputs in ``shift``.
 
 The stage first moves the clock loads that a routed detour makes late. A
 clock net that found no room in a row's channel runs round the row's end: in
@@ -720,11 +732,8 @@ margin gets a buffer beside it that takes the whole net. Many of the kit's
 gates come in one drive strength, so the repair cannot size them up
 (``flow/guntur_frc/weak_drivers.tcl``). Only new and changed cells are
 legalized.
-The changed nets lose their wires, and so does every net under a non-default
-rule (the output tree's double-width trunk), because the detailed router
-reroutes those nets in any case and, starting from their saved wires, left
-most of them open (runs/eco-1.rst). The design is then routed globally again,
-and the detailed router routes those nets and keeps every other wire.
+The changed nets lose their wires. The design is then routed globally
+again, and the detailed router routes those nets and keeps every other wire.
 Antennas are repaired as in the routing stage. The stage extracts its result
 and measures it again. A second repair round in the same session stops with
 EST-0104, and one in a session of its own cured the hold misses but made setup
@@ -750,7 +759,8 @@ behind its outputs, and ``repair_antennas`` can leave a net across a macro's
 edge that breaks the kit's antenna rule in the GDS. An SRAM's own wire behind
 an input takes up to 41% of the ratio's limit. So the routing stage puts an
 ``sg13g2_antennanp`` beside every SRAM input and beside every gate that an
-SRAM output drives, after its last load repair and before its last global
+SRAM output or a block input drives (whose driver is outside the block),
+after its last load repair and before its last global
 route, and the ECO stage gives the pins that its edits change a diode of
 their own in each round (``flow/guntur_frc/macro_diodes.tcl``). An input's
 diode is put at its pin, and the legalizer moves it to a free site just

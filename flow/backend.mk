@@ -1,6 +1,6 @@
 # Clock tree, routing and layout views
 
-CTS_INPUTS := $(BUILD_DIR)/place/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/scan.tcl $(DESIGN_DIR)/clock.tcl $(DESIGN_DIR)/repair.tcl
+CTS_INPUTS := $(BUILD_DIR)/place/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/scan.tcl $(DESIGN_DIR)/clock.tcl $(DESIGN_DIR)/repair.tcl $(DESIGN_DIR)/clock_detours.tcl
 ROUTE_INPUTS := $(BUILD_DIR)/cts/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/route.tcl $(DESIGN_DIR)/repair.tcl $(DESIGN_DIR)/unloaded.tcl $(DESIGN_DIR)/macro_diodes.tcl
 ECO_INPUTS := $(BUILD_DIR)/route/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/eco.tcl $(DESIGN_DIR)/repair.tcl $(DESIGN_DIR)/unloaded.tcl $(DESIGN_DIR)/surplus_hold.tcl $(DESIGN_DIR)/weak_drivers.tcl $(DESIGN_DIR)/clock_detours.tcl $(DESIGN_DIR)/macro_diodes.tcl
 FINISH_INPUTS := $(BUILD_DIR)/eco/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/finish.tcl

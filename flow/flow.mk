@@ -3,7 +3,7 @@
 DESIGN ?= guntur_frc
 BUILD_ROOT ?= build
 BUILD_DIR := $(BUILD_ROOT)/$(DESIGN)
-NUM_THREADS ?= 14
+NUM_THREADS ?= 8
 PYTHON ?= python3
 OPENROAD ?= openroad
 YOSYS ?= yosys

@@ -2,6 +2,7 @@
 
 source $::env(DESIGN_DIR)/setup.tcl
 source $::env(DESIGN_DIR)/repair.tcl
+source $::env(DESIGN_DIR)/clock_detours.tcl
 set stage cts
 start_checks $stage
 load_stage place
@@ -60,8 +61,7 @@ puts "SRAM clock pins held off the trees: [llength $sram_clock_pins]"
 
 # Build the trees.
 # The kit's fanout limit of 8 holds on clock nets too, so leaves are clustered by eight. Repeaters on the upper levels
-# are 300 um apart and no buffer is weaker than sg13g2_buf_8, to keep the number of stages and so the insertion delay down. The tree gets no non-default
-# rule here, because repair_timing stops with ODB-0445 on such nets. The trunks get theirs after repair.
+# are 300 um apart and no buffer is weaker than sg13g2_buf_8, to keep the number of stages and so the insertion delay down.
 # The core tree's clock gates and SRAMs form a tree of their own, which is clustered by eight within 100 um. Its
 # default clusters spanned 1.6 mm, and the delay buffers that balanced it against the registers added 0.6 ns.
 clock_tree_synthesis \
@@ -176,11 +176,16 @@ foreach sram_pin $sram_clock_pins {
 }
 puts "SRAM clock pins hung on leaves: [llength $sram_clock_pins], $sram_buffers through a buffer of their own"
 
+# Keep each clock net on one side of every macro row (clock_detours.tcl)
+regroup_clock_loads_by_band 400
+
 # Drive each tree from its mux through a buffered trunk.
 # The tree builder leaves the mux to drive the wire to the tree's first buffers, up to 1.7 mm away, which took 1.1 ns
 # in the second routed run. A trunk of sg13g2_buf_16 every 250 um runs from beside the mux to those buffers, along the
 # corridor and then east along the macro channel nearest to them, because no cell can sit on a macro. It goes in once
 # the tree is built, because the tree's latency balancing padded a buffer added before with hundreds of delay buffers.
+# The trunk takes no non-default rule, because the detailed router reworks the wires of such nets whenever it routes
+# the design again, which moves hold by up to 0.18 ns and can leave them open.
 package require json
 set trunk_spacing 250.0
 set floorplan [json::json2dict [read_file [file join [stage_dir floorplan] floorplan.json]]]
@@ -345,47 +350,6 @@ detailed_placement
 optimize_mirroring
 set failed [catch {check_placement -verbose -report_file_name [file join [stage_dir $stage] placement.rpt]} message]
 record_check $stage legal_placement [expr {!$failed}] [expr {$failed ? $message : "check_placement clean"}]
-
-# Route the output tree's trunk at double width and spacing.
-# The trunk is every net of the output tree that spans more than 300 um, which covers the run from the mux and along
-# the north band to the lane registers. The rule is kept off the other trees, because with it on every tree net over
-# 300 um the global router stopped with GRT-0183 (heap underflow) on a core tree leaf net after repair. The router
-# has no layer range per net, so the rule cannot hold the trunk to Metal5.
-create_ndr -name clock_trunk -spacing *2 -width *2
-set trunk_nets {}
-foreach mux $root_muxes {
-    if {![string match *vo_mux* [$mux getName]]} continue
-    set pending [list [[$mux findITerm X] getNet]]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set xs {}
-        set ys {}
-        foreach iterm [$net getITerms] {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend xs $x
-            lappend ys $y
-        }
-        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {$span > [dbu 300.0]} {
-            lappend trunk_nets [$net getName]
-        }
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-            set inst [$iterm getInst]
-            set output [expr {[string match sg13g2_slgcp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]
-            if {![regexp {^sg13g2_(buf|dlygate|slgcp)} [[$inst getMaster] getName]]} continue
-            set next [[$inst findITerm $output] getNet]
-            if {$next ne "NULL"} {
-                lappend pending $next
-            }
-        }
-    }
-}
-foreach name $trunk_nets {
-    assign_ndr -ndr clock_trunk -net $name
-}
-puts "output trunk: [llength $trunk_nets] nets over 300 um, [join [lrange $trunk_nets 0 9] {, }]"
 
 save_stage $stage
 

@@ -345,3 +345,127 @@ proc pad_early_clock_gates {early} {
     puts "clock gate nets early by over $early ns: [llength $pads] padded"
     return [llength $pads]
 }
+
+# The number of buffers and delay cells between a clock net and the root of its branch
+proc clock_branch_depth {net} {
+    return [llength [clock_branch_path $net]]
+}
+
+# Tell whether every north-south line between two points meets a macro row.
+# `rows` holds the macros' boxes with their halo. A route between the points then has to leave their span for a gap
+# or a row end.
+proc macro_row_between {rows x0 y0 x1 y1} {
+    set lower [expr {min($x0, $x1)}]
+    set upper [expr {max($x0, $x1)}]
+    set bottom [expr {min($y0, $y1)}]
+    set top [expr {max($y0, $y1)}]
+    set spans {}
+    foreach box $rows {
+        lassign $box mx0 my0 mx1 my1
+        if {$my0 < $top && $my1 > $bottom && $mx0 < $upper && $mx1 > $lower} {
+            lappend spans [list $mx0 $mx1]
+        }
+    }
+    if {![llength $spans]} {
+        return 0
+    }
+
+    # Walk the covered spans from the west
+    set reach $lower
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span mx0 mx1
+        if {$mx0 > $reach} {
+            return 0
+        }
+        set reach [expr {max($reach, $mx1)}]
+        if {$reach >= $upper} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Move the clock loads that lie across a macro row from their driver onto a net of their own side.
+# The tree builder clusters sinks without regard to the macro rows, so leaves and branches of all four trees reached
+# both sides of the staging row (clock loads 150 um apart across it, routed over 2.6 mm round the row's east end), and
+# their registers came up to 0.7 ns late. Each such load moves to a net of the same branch and depth whose driver
+# stands on its side within `reach` um and which keeps within the fanout limit of 8, the nearest first. A load that no
+# such net can take stays where it is. Returns the number of loads moved.
+proc regroup_clock_loads_by_band {reach} {
+    set block [ord::get_db_block]
+    set halo [dbu 10.0]
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend rows [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+
+    # Note every buffer-driven clock net by branch and depth, with its driver's place and load count
+    set donors [dict create]
+    set blocked {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [iterm_centre $driver] x y
+        set key [list [clock_branch_root $net] [clock_branch_depth $net]]
+        dict lappend donors $key [list $net $x $y]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![regexp {^sg13g2_(s?df|buf_)} $master]} continue
+            lassign [iterm_centre $iterm] load_x load_y
+            if {[macro_row_between $rows $x $y $load_x $load_y]} {
+                lappend blocked [list $iterm $net $key $load_x $load_y]
+            }
+        }
+    }
+
+    # Move each load to the nearest net of its side that has room
+    set loads [dict create]
+    set moved 0
+    set emptied {}
+    foreach entry $blocked {
+        lassign $entry iterm net key x y
+        set load [$iterm getInst]
+        set best ""
+        set best_distance [dbu $reach]
+        foreach donor [dict get $donors $key] {
+            lassign $donor other other_x other_y
+            if {$other eq $net} continue
+            set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+            if {$distance >= $best_distance || [macro_row_between $rows $x $y $other_x $other_y]} continue
+            set name [$other getName]
+            if {![dict exists $loads $name]} {
+                dict set loads $name [clock_net_loads $other]
+            }
+            if {[dict get $loads $name] >= 8} continue
+            if {[string match sg13g2_buf_* [[$load getMaster] getName]] &&
+                    [$load getName] in [clock_branch_path $other]} continue
+            set best $other
+            set best_distance $distance
+        }
+        set name "[$load getName]/[[$iterm getMTerm] getName]"
+        if {$best eq ""} {
+            puts "clock band: $name on [$net getName] lies across a macro row, and no net of its side can take it"
+            continue
+        }
+        puts [format "clock band: %s from %s to %s, %.0f um from its driver" $name [$net getName] [$best getName] \
+            [micron $best_distance]]
+        $iterm disconnect
+        $iterm connect $best
+        dict incr loads [$best getName]
+        if {![dict exists $loads [$net getName]]} {
+            dict set loads [$net getName] [clock_net_loads $net]
+        }
+        dict incr loads [$net getName] -1
+        lappend emptied $net
+        incr moved
+    }
+    set removed [remove_unloaded_clock_buffers [lsort -unique $emptied]]
+    puts "clock loads across a macro row: [llength $blocked], $moved moved, $removed buffers left without a load removed"
+    return $moved
+}

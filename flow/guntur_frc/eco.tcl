@@ -38,14 +38,6 @@ proc read_extraction {spef} {
     read_corner_spefs $spef
     read_constraints $::sdc_file
     set_disable_timing -from B -to X [get_cells {*.u_and0 *.u_and1}]
-
-    # Give every other data input the tester's early arrival, as in the shift mode.
-    # The merged constraints give it only to the scan and reset ports, so the earlier stages repair no hold against it;
-    # release 1.6 missed hold in shift by up to 0.045 ns from hwdata into register port flops late on the register tree.
-    # Only the early arrival is added, as for the resets.
-    set tester [at_mean_arrival test_clk]
-    set_input_delay {*}$tester -min 0.0 -add_delay [get_ports -filter "direction == input" \
-        {hsel haddr* htrans* hwrite hsize* hwdata* hready m_axi_* cap*_data*}]
 }
 
 # Count the drivers over the kit's fanout limit of 8.
@@ -638,14 +630,6 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             }
         }
     }
-    # Route the nets under a non-default rule again from scratch as well.
-    # The detailed router reroutes them anyway, and starting from their saved double-width wires it left 23 of the
-    # output tree's 30 such nets open, with Metal2 to Metal5 minimum-area errors.
-    foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            dict set touched [$net getName] 1
-        }
-    }
     foreach name [dict keys $touched] {
         set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} {
@@ -676,7 +660,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     while {$passes < 3} {
         remove_fillers
         set cells_before [cell_signatures]
-        if {![repair_antennas sg13g2_antennanp -ratio_margin 10]} {
+
+        # Stop once a pass inserts no diode, since repair_antennas reports a repair then as well
+        if {![repair_antennas sg13g2_antennanp -ratio_margin 10] || [dict size [cell_signatures]] == [dict size $cells_before]} {
             filler_placement $fill_cells
             break
         }

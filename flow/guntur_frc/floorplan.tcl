@@ -201,8 +201,9 @@ set back_gap [expr {2 * $halo}]
 # Leave a channel between the two macros of each row for north-south wires.
 # The SRAMs block Metal1 to Metal4 and Metal5 runs east to west, so a vertical wire can cross a row only between
 # macros. With the macros 20 um apart, the first routed run sent such nets round the east end of the rows, 2.5 mm out
-# of their way.
-set crossing_gap 80.0
+# of their way. An 80 um gap in the staging row carried about 230 nets, its whole capacity on Metal2 and Metal4, and
+# 53 clock nets still went round the row's east end.
+set crossing_gap 160.0
 set core_box [$block getCoreArea]
 set core_x [micron [$core_box xMin]]
 set core_y [micron [$core_box yMin]]

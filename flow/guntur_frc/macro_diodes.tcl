@@ -1,10 +1,11 @@
-# Antenna diodes at the SRAMs' pins
+# Antenna diodes at the SRAMs' pins and the block's inputs
 #
 # OpenROAD's view of an SRAM has only what its LEF states, so check_antennas sees neither the metal nor the gates
 # inside it, nor the drivers behind its outputs, and repair_antennas leaves nets across a macro's edge that break the
 # kit's antenna rule in the GDS. An SRAM's own wire behind an input takes up to 41% of the limit. So every SRAM input
 # gets an sg13g2_antennanp beside it, and so does every gate that an SRAM output drives, whatever check_antennas says
-# of the net ('signoff help closing', ihp-sg13g2).
+# of the net ('signoff help closing', ihp-sg13g2). The gates behind the block's inputs get one too, because their
+# driver stands outside the block: a hold delay cell on m_axi_rdata[92] came to 201.2 in the GDS.
 #
 # The procedure is idempotent: each diode names the pin that it protects in a property, and a pin whose net holds
 # its diode keeps it, so the procedure can run again after each repair that changes the nets at the macros, and adds
@@ -75,7 +76,7 @@ proc new_macro_diode {block master net point iterm} {
     return $inst
 }
 
-# Put a diode beside each SRAM input and beside each gate that an SRAM output drives.
+# Put a diode beside each SRAM input and beside each gate that an SRAM output or a block input drives.
 # Returns the number of diodes added.
 proc place_macro_diodes {} {
     set block [ord::get_db_block]
@@ -117,8 +118,24 @@ proc place_macro_diodes {} {
     if {$macros == 0} {
         error "place_macro_diodes found no macro"
     }
-    puts "macro diodes: $inputs added at SRAM inputs, $sinks at gates that SRAM outputs drive, on $macros macros"
-    return [expr {$inputs + $sinks}]
+
+    # Protect the gates behind the block's inputs too, whose drivers stand outside the block
+    set port_sinks 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach sink [$net getITerms] {
+            set inst [$sink getInst]
+            if {[$sink isOutputSignal] || [is_diode $inst] || [[$inst getMaster] isBlock]} continue
+            if {![has_own_diode $net $sink]} {
+                new_macro_diode $block $master $net [iterm_centre $sink] $sink
+                incr port_sinks
+            }
+        }
+    }
+    puts "macro diodes: $inputs added at SRAM inputs, $sinks at gates that SRAM outputs drive, on $macros macros,\
+        $port_sinks at gates that block inputs drive"
+    return [expr {$inputs + $sinks + $port_sinks}]
 }
 
 # Legalize the diodes that place_macro_diodes added since the last call, with every other placed cell held

@@ -105,7 +105,10 @@ set rounds 0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 while {$rounds < 2} {
     remove_fillers
-    if {![repair_antennas sg13g2_antennanp -ratio_margin 10]} {
+
+    # Stop once a pass inserts no diode, since repair_antennas reports a repair then as well
+    set cells [llength [$block getInsts]]
+    if {![repair_antennas sg13g2_antennanp -ratio_margin 10] || [llength [$block getInsts]] == $cells} {
         filler_placement $fill_cells
         break
     }
