@@ -76,6 +76,20 @@ proc new_macro_diode {block master net point iterm} {
     return $inst
 }
 
+# Put a diode on each gate of a net that has none of its own. Returns the number of diodes added.
+proc protect_gates {block master net} {
+    set added 0
+    foreach sink [$net getITerms] {
+        set inst [$sink getInst]
+        if {[$sink isOutputSignal] || [is_diode $inst] || [[$inst getMaster] isBlock]} continue
+        if {![has_own_diode $net $sink]} {
+            new_macro_diode $block $master $net [iterm_centre $sink] $sink
+            incr added
+        }
+    }
+    return $added
+}
+
 # Put a diode beside each SRAM input and beside each gate that an SRAM output or a block input drives.
 # Returns the number of diodes added.
 proc place_macro_diodes {} {
@@ -104,14 +118,7 @@ proc place_macro_diodes {} {
                     incr inputs
                 }
             } elseif {[$iterm isOutputSignal]} {
-                foreach sink [$net getITerms] {
-                    set inst [$sink getInst]
-                    if {[$sink isOutputSignal] || [is_diode $inst] || [[$inst getMaster] isBlock]} continue
-                    if {![has_own_diode $net $sink]} {
-                        new_macro_diode $block $master $net [iterm_centre $sink] $sink
-                        incr sinks
-                    }
-                }
+                incr sinks [protect_gates $block $master $net]
             }
         }
     }
@@ -124,14 +131,7 @@ proc place_macro_diodes {} {
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        foreach sink [$net getITerms] {
-            set inst [$sink getInst]
-            if {[$sink isOutputSignal] || [is_diode $inst] || [[$inst getMaster] isBlock]} continue
-            if {![has_own_diode $net $sink]} {
-                new_macro_diode $block $master $net [iterm_centre $sink] $sink
-                incr port_sinks
-            }
-        }
+        incr port_sinks [protect_gates $block $master $net]
     }
     puts "macro diodes: $inputs added at SRAM inputs, $sinks at gates that SRAM outputs drive, on $macros macros,\
         $port_sinks at gates that block inputs drive"
