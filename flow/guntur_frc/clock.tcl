@@ -120,14 +120,26 @@ foreach sram_pin $sram_clock_pins {
     foreach iterm [$sram getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![string match ${port}_* [[$iterm getMTerm] getName]]} continue
-        foreach term [$net getITerms] {
-            set flop [$term getInst]
-            if {$flop eq $sram || ![regexp {^sg13g2_s?df} [[$flop getMaster] getName]]} continue
-            if {[$iterm isOutputSignal] && [[$term getMTerm] getName] eq "D"} {
-                lappend captures $flop
-            } elseif {![$iterm isOutputSignal] && [[$term getMTerm] getName] eq "Q"} {
-                lappend drivers $flop
+        if {[$iterm isOutputSignal]} {
+            foreach term [$net getITerms] {
+                set flop [$term getInst]
+                if {$flop ne $sram && [regexp {^sg13g2_s?df} [[$flop getMaster] getName]] &&
+                        [[$term getMTerm] getName] eq "D"} {
+                    lappend captures $flop
+                }
             }
+            continue
+        }
+
+        # Look through the placement's buffers for the flop that drives an input
+        set driver [$net getFirstOutput]
+        while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            set input [[[$driver getInst] findITerm A] getNet]
+            set driver [expr {$input eq "NULL" ? "NULL" : [$input getFirstOutput]}]
+        }
+        if {$driver ne "NULL" && [regexp {^sg13g2_s?df} [[[$driver getInst] getMaster] getName]] &&
+                [[$driver getMTerm] getName] eq "Q"} {
+            lappend drivers [$driver getInst]
         }
     }
     set flops $captures
