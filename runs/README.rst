@@ -315,3 +315,12 @@ table.
      - 0
      - router 0
      - 3077.28 x 1546.02 um
+   * - :doc:`release-1.8` (release 1.8)
+     - f06c1a0 (from an empty build folder, 14 threads; signed off at 277d8df)
+     - GDS, full sign-off, own checks and views; strict antenna check of the GDS
+     - 0.006 (hd, routed, sign-off)
+     - 0 (sign-off)
+     - -0.021 ns, 1 endpoint (fast, every mode)
+     - 0
+     - 0 (without the kit's extra rules)
+     - 3077.28 x 1546.02 um

@@ -9,22 +9,32 @@ that straddle its time. The block is one flat level, `guntur_frc`, for IHP
 SG13G2 at 144 MHz at the slow corner, signed off in the modes `hd`, `sd` and
 `shift`. It has no hierarchy, so there is no timing across levels to close.
 
-![Routed layout, release 1.7](runs/eco-4.png)
+![Routed layout, release 1.8](runs/release-1.8.png)
 
-This design is not signed off. Release 1.7 (runs/eco-4.rst) is the routing
-of commit 27ac091 with the ECO stage of commit 8f08477, and the database
-that the hand-off views come from. Its sign-off gave SIGNOFF FAIL with
-24 items passed: slack failed, and clocks, electrical and goals stand
-open in `signoff/pending`. Setup, hold, recovery and removal pass in every mode and
-corner. The sign-off failed its slack item only on the pending row for
-slack, which no longer had a miss under it and has since been removed
-(`signoff run --only slack,clocks,electrical` on the same build with the
-row removed passed slack, 63 of 63). Port register skew misses on the HD capture clock alone
-(0.640 ns against 0.5 at the slow corner, 0.508 ns at the typical corner),
-and one pin is over the capacitance limit (301.8 fF against 300). Release
-1.4 (commit d4986da, build of d391665, runs/release-1.4.rst) passed setup,
-hold and clocks on the RTL before release 1.5's mends.
-The capture throughput is 284.6 Mpixel/s against 288.
+This design is not signed off. Release 1.8 (runs/release-1.8.rst) is the
+build of commit f06c1a0, which puts an antenna diode beside every SRAM input
+and every gate that an SRAM output drives, and the database that the
+hand-off views come from. It is the last finished layout. Its sign-off gave
+SIGNOFF FAIL with 25 items passed:
+
+- Hold misses by 0.021 ns at the fast corner in every mode, on one endpoint
+  (lane 0's `running` flop). Setup (worst 0.006 ns), recovery and removal
+  pass.
+- Port register skew misses on the HD capture clock alone (0.732 ns against
+  0.5 at the slow corner, 0.580 ns at the typical corner).
+- No pin is over a slew, capacitance or fanout limit. The electrical item
+  failed only on its pending row, under which nothing failed, and the row
+  has since been removed.
+- Clocks and goals stand open in `signoff/pending`. The capture throughput is
+  284.6 Mpixel/s against 288.
+- The strict antenna check of its GDS finds one cell over the limit, a hold
+  delay cell on the input port net `m_axi_rdata[92]` at 201.2 against 200.
+
+The flow from commit e84377d changes the floorplan, the clock tree stage,
+the merged constraints and the diodes (doc/plan.rst), and its layout has not
+been finished, so no release is built by the flow as it stands. Release 1.4
+(commit d4986da, build of d391665, runs/release-1.4.rst) passed setup, hold
+and clocks on the RTL before release 1.5's mends.
 
 RTL freeze: the RTL was frozen at commit b3bbcbd. It was changed after the
 freeze for timing in the register port (2d75da4, doc/plan.rst, Register port)
@@ -71,29 +81,29 @@ gave a die of 3077.28 um x 1546.02 um (4,757,536 um2, runs/place-3.rst). The
 mends grew the netlist by 2.7%, so the floorplan keeps that outline and the
 estimate of placed area fills 53.4% of its core.
 
-| Target | Specification | Release 1.7 (8f08477 on 27ac091) | Release 1.6 (d2453ff on 27ac091) | Release 1.4 (d391665) |
+| Target | Specification | Release 1.8 (f06c1a0) | Release 1.7 (8f08477 on 27ac091) | Release 1.4 (d391665) |
 | --- | --- | --- | --- | --- |
-| setup, hd and sd, slow corner | WNS 0 | passes (0.078 ns) | passes (0.022 ns) | passes (0.033 ns) |
-| hrdata output setup, slow | 0 | passes (1.684 ns) | passes | passes |
-| hold, hd and sd | WNS 0 | passes (slow 0.228 ns, fast 0.025 ns) | slow passes (0.233 ns); fast -0.055 ns, 2 endpoints (output domain) | passes (slow 0.109 ns, fast 0.080 ns) |
-| recovery and removal | WNS 0 | pass (recovery 0.462 ns in hd, slow; removal 0.071 ns in shift, fast) | pass (recovery 0.419 ns, removal 0.070 ns in shift, fast) | pass |
-| hold, shift | WNS 0 | passes (0.012 ns, fast) | -0.055 ns, 13 endpoints (fast) | passes (0.080 ns, fast) |
-| slew, capacitance, fanout (hd, slow) | none over | 0, 1 and 0 pins | 2, 4 and 1 pins | 2, 4 and 0 pins |
-| clock pin slew, typical | 150 ps | passes | passes (103 ps) | passes (87 ps) |
-| port register skew | 0.5 ns (1.2 ns in shift) | cap_hd_clk 0.640 ns (slow) and 0.508 ns (typical); core, cap_sd, vo, hclk and test_clk pass | core_clk 0.708 ns and cap_hd_clk 0.841 ns (slow); test_clk 1.244 ns in shift; vo and hclk pass | passes (worst 0.272 ns, hclk; test_clk 0.761 ns) |
-| clock insertion, routed (hd, slow) | 2.7 ns or less | greatest 3.672 ns (core) to 4.090 ns (capture) | greatest 3.93 ns (output) to 4.31 ns (capture) | 3.65 ns (register) to 3.92 ns (core) |
-| clock skew, routed (hd, slow) | 0.6 ns or less | 0.826 ns (capture) to 0.981 ns (core) | 0.79 ns (register) to 1.42 ns (core) | 0.48 ns (capture) to 0.81 ns (core) |
-| antennas | none | none by `check_antennas`; the strict antenna check was not run on its GDS, which has no diode at the SRAM pins | none by `check_antennas` | none by `check_antennas` |
+| setup, hd and sd, slow corner | WNS 0 | passes (0.006 ns) | passes (0.078 ns) | passes (0.033 ns) |
+| hrdata output setup, slow | 0 | passes (every output 0.225 ns or more) | passes (1.684 ns) | passes |
+| hold, hd and sd | WNS 0 | slow passes (0.161 ns); fast -0.021 ns, 1 endpoint (output domain) | passes (slow 0.228 ns, fast 0.025 ns) | passes (slow 0.109 ns, fast 0.080 ns) |
+| recovery and removal | WNS 0 | pass (recovery 0.325 ns in hd, slow; removal 0.133 ns in shift, fast) | pass (recovery 0.462 ns in hd, slow; removal 0.071 ns in shift, fast) | pass |
+| hold, shift | WNS 0 | -0.021 ns, 1 endpoint (fast) | passes (0.012 ns, fast) | passes (0.080 ns, fast) |
+| slew, capacitance, fanout (hd, slow) | none over | 0, 0 and 0 pins | 0, 1 and 0 pins | 2, 4 and 0 pins |
+| clock pin slew, typical | 150 ps | passes (102 ps) | passes | passes (87 ps) |
+| port register skew | 0.5 ns (1.2 ns in shift) | cap_hd_clk 0.732 ns (slow) and 0.580 ns (typical); core, cap_sd, vo, hclk and test_clk pass | cap_hd_clk 0.640 ns (slow) and 0.508 ns (typical); core, cap_sd, vo, hclk and test_clk pass | passes (worst 0.272 ns, hclk; test_clk 0.761 ns) |
+| clock insertion, routed (hd, slow) | 2.7 ns or less | greatest 3.436 ns (output) to 4.203 ns (register) | greatest 3.672 ns (core) to 4.090 ns (capture) | 3.65 ns (register) to 3.92 ns (core) |
+| clock skew, routed (hd, slow) | 0.6 ns or less | 0.456 ns (output) to 1.024 ns (core) | 0.826 ns (capture) to 0.981 ns (core) | 0.48 ns (capture) to 0.81 ns (core) |
+| antennas | none | none by `check_antennas`; the strict antenna check finds one cell on an input port net at 201.2 and none at an SRAM | none by `check_antennas`; the strict antenna check was not run on its GDS, which has no diode at the SRAM pins | none by `check_antennas` |
 | DRC, LVS | clean | clean (DRC without the kit's extra rules) | clean (DRC without the kit's extra rules) | clean (DRC without the kit's extra rules) |
-| static IR drop | 2.5% per rail | 0.202% (VDD), 0.118% (VSS) | 0.202% (VDD), 0.129% (VSS) | 0.232% (VDD), 0.097% (VSS) |
-| mux pulse width, both corners | 45% of the faster period (3.03 and 6.061 ns) | PASS, slow 3.237 and 6.594 ns, fast 3.327 and 6.684 ns | PASS, slow 3.237 and 6.594 ns, fast 3.327 and 6.684 ns | PASS, slow 3.247 and 6.615 ns, fast 3.327 and 6.684 ns |
+| static IR drop | 2.5% per rail | 0.202% (VDD), 0.116% (VSS) | 0.202% (VDD), 0.118% (VSS) | 0.232% (VDD), 0.097% (VSS) |
+| mux pulse width, both corners | 45% of the faster period (3.03 and 6.061 ns) | PASS, slow 3.237 and 6.595 ns, fast 3.327 and 6.684 ns | PASS, slow 3.237 and 6.594 ns, fast 3.327 and 6.684 ns | PASS, slow 3.247 and 6.615 ns, fast 3.327 and 6.684 ns |
 | control outputs after reset | none unknown | PASS | PASS | PASS |
 | scan shift | no bit lost | PASS | PASS | PASS |
 | capture and output throughput | 288 Mpixel/s | capture misses (284.6 Mpixel/s), output 288.0 Mpixel/s | capture misses (284.6 Mpixel/s), output 288.0 Mpixel/s | the workload of its time gave 297 and 297, a rate inside the lines that is not sustained |
-| bench | every run passes in 40 s | 21 of 21 items; the runs took 72 s together in the sign-off | 21 of 21 items; the runs took 55 s together in the sign-off | 21 of 21 |
+| bench | every run passes in 40 s | 21 of 21 items; the runs took 97 s together in the sign-off | 21 of 21 items; the runs took 72 s together in the sign-off | 21 of 21 |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 |
 | utilization | 52% | 53.3% (floorplan check) in the outline of the RTL freeze | 53.3% (floorplan check) in the outline of the RTL freeze | 51.4% |
-| power | none set | 142.8 mW | 143.5 mW | 125.9 mW |
+| power | none set | 142.9 mW | 142.8 mW | 125.9 mW |
 
 Release 1.0 (a45a2a4, runs/release-1.0.rst) had setup at -10.21 ns,
 release 1.1 (d7d2f7c, runs/release-1.1.rst) at -0.373 ns and release 1.2
@@ -103,52 +113,49 @@ in runs/README.rst.
 
 ## Open items
 
-- Antennas across the SRAMs' edges: release 1.7's routing has no diode at
-  the SRAM pins, and its GDS was not read with the strict antenna check.
-  In the build of commit f06c1a0 (runs/antenna-1.rst) the strict check on
-  the routing stage's database found no SRAM gate and no net with an SRAM
-  pin over the limit, but four standard cell inputs: three on nets that
-  `check_antennas` also finds at that point and the ECO stage repairs
-  again (ratios 300.6, 290.8 and 255.8), and one flop input at 200.7, whose
-  driver only Metal5 joins, which `check_antennas` does not find. On the database that the ECO stage saved after its first
-  round, only one input is over: a hold delay cell on the input port net
-  `m_axi_rdata[92]`, at 201.2, which has no driver inside the block and no
-  diode. The finished GDS of that build was not read.
-- Port register skew misses on `cap_hd_clk` in release 1.7: capture front
-  end 3's lane registers come up to 0.640 ns after their tree's mean at the
-  slow corner (0.508 ns at the typical corner). They hang behind a clock net
-  that the router took round the staging row's east end, because the row's
-  channel had no room, and the ECO stage found no net of their gated branch
-  in their band to move them to. It left 49 of the 99 clock loads that came
-  over 0.2 ns after their driver on the routing stage's extraction.
+- Antennas: in release 1.8 the strict antenna check finds no gate inside an
+  SRAM and no net with an SRAM pin over the limit, but one hold delay cell
+  on the input port net `m_axi_rdata[92]` at 201.2 against 200, whose net
+  has no driver inside the block and no diode. From commit e84377d the flow
+  also puts a diode beside every gate that a block input drives (274 on
+  release 1.8's routing), which has not been in a finished layout.
+- Port register skew misses on `cap_hd_clk` in release 1.8: capture front
+  end 3's lane registers come up to 0.732 ns after their tree's mean at the
+  slow corner (0.580 ns at the typical corner). They hang behind a capture
+  tree net that the router took round the staging row's east end, because
+  the row's crossing gap had no room, and the ECO stage found no net of
+  their branch in their band to move them to.
 - Every tree stays over the 2.7 ns insertion target and the 0.6 ns skew
-  target. In release 1.7 the greatest insertion is 3.672 to 4.090 ns and the
-  skew 0.826 to 0.981 ns at the slow corner in `hd`, against release 1.4's
-  3.65 to 3.92 ns and 0.48 to 0.81 ns. The core tree's latency balancer adds
-  about 1 ns of delay buffers against the clock gates' subtrees, and the
-  other trees are padded to its mean, which keeps the shift hold repair off
-  the crossings. Splitting the clock gates by eight and building without the
-  insertion delay lowered the core tree's mean by 0.6 ns but left the gated
-  flops 0.5 ns behind (runs/cts-1.rst).
-- One capacitance pin stays over the limit after the ECO stage in release
-  1.7: an and2_1 output of prefetch's `line_beats[2]` logic at 301.8 fF
-  (limit 300) in every mode at the slow corner. It was within the limit on
-  the first round's extraction, so the second round did not buffer it.
+  target. In release 1.8 the greatest insertion is 3.436 to 4.203 ns and the
+  skew 0.456 to 1.024 ns at the slow corner in `hd`, against release 1.4's
+  3.65 to 3.92 ns and 0.48 to 0.81 ns; only the output tree is within
+  release 1.4's figures. The core tree's latency balancer adds about 1 ns of
+  delay buffers against the clock gates' subtrees, and the other trees are
+  padded to its mean, which keeps the shift hold repair off the crossings.
+  Splitting the clock gates by eight and building without the insertion
+  delay lowered the core tree's mean by 0.6 ns but left the gated flops
+  0.5 ns behind (runs/cts-1.rst). The late tails are clock loads behind nets
+  routed round the staging row. From commit e84377d the crossing gaps are
+  160 um wide (80 before), and the clock tree stage moves each clock load
+  that lies across a macro row from its driver to a net of its own side. On
+  release 1.8's placement the move took 181 of 408 such loads, and the clock
+  nets whose global routes ran over 300 um beyond their pins fell from 53 to
+  33 with the 80 um gaps. No finished layout has these changes yet.
 - The ECO stage's own measure, on the merged constraints, reads recovery
-  from `hresetn` into 14 `reg_core_stat` flops at -0.313 ns in release 1.7,
-  where the sign-off's modes pass recovery (worst 0.462 ns in `hd`). The
-  move of clock loads off a detour made their clock earlier, and the reset
-  pin move runs only in the stage's first round, on placement estimates.
-  The two measures were not reconciled.
-- The merged place and route constraints put only the scan ports, the
-  resets and the outputs against the tester. The ECO stage gives every other
-  data input the tester's early arrival, but the earlier stages' hold repair
-  does not see it.
-- Hold at the fast corner keeps 0.025 ns in `hd` and `sd` (lane 0's
-  `running` flop) and 0.012 ns in `shift` (an output configuration
-  register). The ECO stage routes the trunks under a non-default rule again
-  in every round, which moves hold by up to 0.18 ns, and its second round
-  pads only endpoints within 0.05 ns of a miss.
+  from `hresetn` into 17 register block flops (`reg_core_stat`,
+  `reg_core_cfg`) at up to -0.231 ns and one `hresetn` path into an
+  `hrdata` flop at -0.146 ns in release 1.8, where the sign-off's modes pass
+  recovery (worst 0.325 ns) and setup. The two measures were not
+  reconciled.
+- Hold at the fast corner misses by 0.021 ns in release 1.8 on lane 0's
+  `running` flop, whose capture clock passes the far-sink buffer
+  `clkbuf_far_1`. Release 1.8's ECO stage routed the output tree's trunk,
+  then under a non-default rule, again in every round, which moves hold on
+  that tree by up to 0.18 ns, and its second round pads only endpoints
+  within 0.05 ns of a miss. From commit e84377d no clock net has a
+  non-default rule, and the merged constraints give every data input the
+  tester's early arrival, so that each hold repair sees the inputs in
+  `shift`. No finished layout has these changes yet.
 - Asserting a domain reset cuts the selected clock's high phase at the
   glitch-free mux (doc/design_review.rst, MUX-1). No check covers it.
 - Moving the register domain into the west corridor met placement timing
@@ -211,7 +218,7 @@ in runs/README.rst.
   choice of a marker job and its first cycle is still dropped untaken. It
   needs two picture starts of one camera within one AXI4 stall, and no
   bench run makes it.
-- The bench runs take 50 to 61 s of simulation together (72 s in release 1.7's sign-off, beside other runs), over the 40 s that
+- The bench runs take 50 to 61 s of simulation together (97 s in release 1.8's sign-off, beside other runs), over the 40 s that
   the sign-off suggests for its gate simulation and mutant runs.
 - Mutant 92 (bit 2 of the write engine's discard count inverted before the
   increment) ends a discard job after 60 words instead of 64. No bench run
@@ -283,7 +290,11 @@ minutes. In release 1.7, on a new machine from an empty folder at 8
 threads, synthesis took 1 minute, the floorplan to the clock tree stage 30
 minutes and the routing stage 112 minutes; the ECO stage took 138 minutes
 in two rounds beside a second ECO stage run, and the sign-off 63
-minutes beside the views, the own checks and that run. The stages are `make synth
+minutes beside the views, the own checks and that run. In release 1.8, on a
+new machine from an empty folder at 14 threads, the floorplan to the clock
+tree stage took 47 minutes, the routing stage 143, the ECO stage 138 in two
+rounds and the finish stage 2, and the sign-off 46 minutes beside the own
+checks and the views. The stages are `make synth
 floorplan pdn place cts route eco finish gds`, each kept in `build/` and
 rerun only when its inputs change. The ECO stage (`flow/guntur_frc/eco.tcl`)
 repairs slew, capacitance, fanout, setup and hold on the routed database's
@@ -334,36 +345,37 @@ database, and `make views-bad` shows that each check rejects a broken view.
 | Constraints | `guntur_frc_{hd,sd,shift}.sdc` | The mode files of `constraints/` below a header. |
 | Pin order | `guntur_frc.pins` | The database's placed pins; the north order is the hub's. |
 
-The views were built on the release 1.7 build (ECO stage of 8f08477) and
-checked beside its sign-off: all eight checks pass, and each check rejects
-its broken view.
+The views were built on the release 1.8 build and checked beside its
+sign-off: all eight checks pass, and each check rejects its broken view.
 
 ## Releases
+
+Release 1.8 is the build of commit f06c1a0 from an empty build folder at
+14 threads (`NUM_THREADS=14`; the flow's default is now 8), with `make
+signoff RECORD=1` and the views run on that build at commit 277d8df, whose
+flow files equal f06c1a0's but for the paths that the strict antenna check
+gives KLayout (runs/antenna-1.rst, runs/release-1.8.rst). Nothing is signed
+off. The verdict was SIGNOFF FAIL, 25 items passed: slack failed on one hold
+endpoint, electrical failed only on its pending row (since removed), and
+clocks and goals stayed open. The `--release` run was not made on this
+build.
+
+The flow from commit e84377d widens the crossing gaps, regroups clock loads
+by band, drops the output trunk's non-default rule, gives every data input
+the tester's early arrival in the merged constraints, puts a diode beside
+every gate that a block input drives, and stops each antenna loop once a
+pass inserts no diode. Its layout was started from the floorplan and has
+not been finished, so release 1.8 stays the release.
 
 Release 1.7 is the routing of commit 27ac091, rebuilt from an empty build
 folder at commit d641511 (its routing stage's report read release 1.6's
 figures), with the ECO stage of commit 8f08477, each at 8 threads, and
 `make signoff RECORD=1` and the views run on that build at 8f08477
-(runs/eco-4.rst). Nothing is signed off. The verdict was SIGNOFF FAIL,
-24 items passed; slack failed on its pending row alone, which has since
-been removed, and clocks, electrical and goals stayed open. The `--release` run was not made on this build.
-
-The flow at later commits adds to the ECO stage's second round the removal
-of hold delay cells that the first round's extraction shows to be surplus
-on paths that miss setup (commit d3eaccf). Its build on the same routing
-measured no pin over a slew or capacitance limit on the stage's own
-extraction, and the same setup and hold figures as release 1.7's. It was
-not signed off.
-
-From commit f06c1a0 the flow puts an antenna diode beside every SRAM input
-and every gate that an SRAM output drives, in the routing stage and in each
-ECO round (runs/antenna-1.rst). Its build from an empty folder at 14
-threads was read with the strict antenna check on the routing stage's
-database and on the ECO stage's first round. Its ECO stage's own measure
-on the merged constraints read setup -0.231 ns at 18 endpoints and hold
--0.021 ns at 1 endpoint at the fast corner, with no slew, capacitance,
-fanout or antenna miss. The finished GDS of that build was not read, and it
-was not signed off.
+(runs/eco-4.rst). The verdict was SIGNOFF FAIL, 24 items passed; slack
+failed on its pending row alone, and clocks, electrical and goals stayed
+open. Its GDS has no diode at the SRAM pins. The ECO stage of commit
+d3eaccf on the same routing adds the removal of surplus hold delay cells
+to the second round; it was not signed off.
 
 Release 1.6 is the routing of commit 27ac091 (from an empty build folder)
 with the ECO stage of commit d2453ff, each at 8 threads, and `make signoff
