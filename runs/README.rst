@@ -324,3 +324,12 @@ table.
      - 0
      - 0 (without the kit's extra rules)
      - 3077.28 x 1546.02 um
+   * - :doc:`route-8`
+     - c554ec3 (8 threads, from the floorplan, with release 1.8's synthesized netlist)
+     - routing stage; the ECO stage was stopped
+     - -0.663 (core_clk, routing stage, flow's extraction, merged)
+     - -8.659 (core_clk, routing stage, merged)
+     - -0.054 ns (test_clk, routing stage, merged, fast); 0.032 ns core_clk
+     - 0
+     - router 0
+     - 3077.28 x 1546.02 um

@@ -31,8 +31,12 @@ SIGNOFF FAIL with 25 items passed:
   delay cell on the input port net `m_axi_rdata[92]` at 201.2 against 200.
 
 The flow from commit e84377d changes the floorplan, the clock tree stage,
-the merged constraints and the diodes (doc/plan.rst), and its layout has not
-been finished, so no release is built by the flow as it stands. Release 1.4
+the merged constraints and the diodes (doc/plan.rst). Its layout (commit
+c554ec3, runs/route-8.rst) has reached the end of the routing stage, where
+every clock tree meets the 0.6 ns skew target in every mode and corner and
+the merged constraints' worst setup is -0.663 ns (release 1.8's routing
+stage: -1.983 ns). It has no ECO stage, finish or sign-off yet, so no
+release is built by the flow as it stands. Release 1.4
 (commit d4986da, build of d391665, runs/release-1.4.rst) passed setup, hold
 and clocks on the RTL before release 1.5's mends.
 
@@ -137,10 +141,14 @@ in runs/README.rst.
   0.5 ns behind (runs/cts-1.rst). The late tails are clock loads behind nets
   routed round the staging row. From commit e84377d the crossing gaps are
   160 um wide (80 before), and the clock tree stage moves each clock load
-  that lies across a macro row from its driver to a net of its own side. On
-  release 1.8's placement the move took 181 of 408 such loads, and the clock
-  nets whose global routes ran over 300 um beyond their pins fell from 53 to
-  33 with the 80 um gaps. No finished layout has these changes yet.
+  that lies across a macro row from its driver to a net of its own side.
+  The clock nets whose global routes ran over 300 um beyond their pins fell
+  from 53 to 8. On that layout's routing stage (runs/route-8.rst) every
+  tree's skew is 0.599 ns or less in every mode and corner, and the
+  greatest insertion 3.363 to 3.594 ns in `hd` at the slow corner, within
+  release 1.4's figures but for the capture tree's skew (0.574 against
+  0.483 ns). Its ECO stage, which moves and pads clock loads, has not run
+  to its end, and no finished layout has these changes yet.
 - The ECO stage's own measure, on the merged constraints, reads recovery
   from `hresetn` into 17 register block flops (`reg_core_stat`,
   `reg_core_cfg`) at up to -0.231 ns and one `hresetn` path into an
@@ -365,7 +373,9 @@ by band, drops the output trunk's non-default rule, gives every data input
 the tester's early arrival in the merged constraints, puts a diode beside
 every gate that a block input drives, and stops each antenna loop once a
 pass inserts no diode. Its layout was started from the floorplan and has
-not been finished, so release 1.8 stays the release.
+not been finished, so release 1.8 stays the release. That layout, the build
+of commit c554ec3 at 8 threads from the floorplan on (runs/route-8.rst), was
+stopped in its ECO stage.
 
 Release 1.7 is the routing of commit 27ac091, rebuilt from an empty build
 folder at commit d641511 (its routing stage's report read release 1.6's
