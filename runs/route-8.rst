@@ -194,6 +194,15 @@ release 1.4's figures, every greatest insertion is lower, and so is every
 skew but the capture tree's (0.574 against 0.483 ns). These figures are
 from the routing stage, before the ECO stage's moves and pads.
 
+ECO stage's start
+-----------------
+
+The ECO stage's first measure on the routing stage's extraction read 9 slew
+pins, 2 capacitance pins and 5 fanout drivers at the slow corner, setup
+-0.663 ns at 58 endpoints, and hold -0.094 ns (slow) and -0.061 ns (fast) on
+10 endpoints. It found 6 clock loads more than 0.2 ns after their driver
+(release 1.8's stage: 101) and moved 3.
+
 What was not run
 ----------------
 
