@@ -203,6 +203,25 @@ pins, 2 capacitance pins and 5 fanout drivers at the slow corner, setup
 10 endpoints. It found 6 clock loads more than 0.2 ns after their driver
 (release 1.8's stage: 101) and moved 3.
 
+Strict antenna check of the routing stage
+-----------------------------------------
+
+``scripts/antenna_strict.py`` at 4 threads (05:46 to about 06:28) on a GDS
+streamed from the routing stage's database with the flow's stream commands
+found one input over the limit, at 201.6 against 200 on Metal3:
+
+.. code-block:: text
+
+   Ant.b_Metal3: gate at (254.255, 1125.770) to (254.385, 1126.755) um: sum_m1_m3 201.6
+   FAIL: 2 gates, 2 at Ant.b_Metal3, 2 at Ant.b_Metal4, 2 at Ant.b_Metal5, 2 at Ant.b_TopMetal1, 2 at Ant.b_TopMetal2
+
+The gate lies inside staging bank 0 at its ``A_DIN[11]`` pin (net
+``net43289``, driven by the repair buffer ``wire43297``), whose net has its
+diode. The diode is not joined to the gate below Metal3, which was not traced
+further. The hold delay cell on ``m_axi_rdata[92]`` of release 1.8 is not
+over the limit on this layout. The ECO stage reroutes nets after this, so
+the finished GDS can differ.
+
 What was not run
 ----------------
 

@@ -122,7 +122,10 @@ in runs/README.rst.
   on the input port net `m_axi_rdata[92]` at 201.2 against 200, whose net
   has no driver inside the block and no diode. From commit e84377d the flow
   also puts a diode beside every gate that a block input drives (274 on
-  release 1.8's routing), which has not been in a finished layout.
+  release 1.8's routing), which has not been in a finished layout. On that
+  layout's routing stage (runs/route-8.rst) the strict check finds one SRAM
+  input over the limit instead: staging bank 0's `A_DIN[11]` at 201.6,
+  whose diode the metal below Metal3 does not join.
 - Port register skew misses on `cap_hd_clk` in release 1.8: capture front
   end 3's lane registers come up to 0.732 ns after their tree's mean at the
   slow corner (0.580 ns at the typical corner). They hang behind a capture
