@@ -751,7 +751,19 @@ leaves 0.3 ns of setup at the slow corner. Hold pads in both rounds are chosen
 so. Each output over 0.5 ns of slew on a failing setup path, and the driver of
 each net over a slew or capacitance limit at the slow corner, gets an
 ``sg13g2_buf_8`` beside it for its whole net. It is then routed, extracted and
-measured like the first. The finish stage reads the ECO stage's database.
+measured like the first.
+
+The antenna stage (``flow/guntur_frc/antenna.tcl``) repairs antennas once more
+on the ECO stage's database, with the metal inside each SRAM behind its input
+counted. ``check_antennas`` leaves that metal out, while the SRAM LEF states
+it as the pin's ``ANTENNAMAXAREACAR`` (3 to 82 on these SRAMs' inputs) and the
+kit's rule sums it with the route's. For the stage's check and repair, each
+SRAM input's gate area is scaled so that the route's metal is held to the
+layer's limit of 200 less the pin's own ratio and a margin of 4, which is for
+the GDS measure reading a little more metal than the checker. The new diodes
+are legalized with every other cell held, and their nets are routed in detail
+again. The kit's gate areas are put back before the database is saved. The
+finish stage reads the antenna stage's database.
 
 The flow's view of an SRAM holds only what its LEF states, so
 ``check_antennas`` sees neither the metal and gates inside it nor the drivers
@@ -762,7 +774,9 @@ an input takes up to 41% of the ratio's limit. So the routing stage puts an
 SRAM output or a block input drives (whose driver is outside the block),
 after its last load repair and before its last global
 route, and the ECO stage gives the pins that its edits change a diode of
-their own in each round (``flow/guntur_frc/macro_diodes.tcl``). An input's
+their own in each round (``flow/guntur_frc/macro_diodes.tcl``). Where the
+router joins such a diode to the pin only through a higher metal than the
+route's long wire, the antenna stage adds another. An input's
 diode is put at its pin, and the legalizer moves it to a free site just
 outside the macro's 10 um halo. ``make check-antenna-strict`` reads the
 GDS with a stricter copy of the kit's antenna deck, written from the kit's

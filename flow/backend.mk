@@ -3,7 +3,8 @@
 CTS_INPUTS := $(BUILD_DIR)/place/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/scan.tcl $(DESIGN_DIR)/clock.tcl $(DESIGN_DIR)/repair.tcl $(DESIGN_DIR)/clock_detours.tcl
 ROUTE_INPUTS := $(BUILD_DIR)/cts/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/route.tcl $(DESIGN_DIR)/repair.tcl $(DESIGN_DIR)/unloaded.tcl $(DESIGN_DIR)/macro_diodes.tcl
 ECO_INPUTS := $(BUILD_DIR)/route/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/eco.tcl $(DESIGN_DIR)/repair.tcl $(DESIGN_DIR)/unloaded.tcl $(DESIGN_DIR)/surplus_hold.tcl $(DESIGN_DIR)/weak_drivers.tcl $(DESIGN_DIR)/clock_detours.tcl $(DESIGN_DIR)/macro_diodes.tcl
-FINISH_INPUTS := $(BUILD_DIR)/eco/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/finish.tcl
+ANTENNA_INPUTS := $(BUILD_DIR)/eco/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/antenna.tcl $(DESIGN_DIR)/macro_diodes.tcl
+FINISH_INPUTS := $(BUILD_DIR)/antenna/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/finish.tcl
 
 FINISH_DIR := $(BUILD_DIR)/finish
 GDS_FILE := $(FINISH_DIR)/$(DESIGN).gds
@@ -23,7 +24,7 @@ STREAM = klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINISH_DIR)/$(DESIGN
     -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file="" -rd out_file=$(GDS_FILE) \
     -rd tech_file=$(FINISH_DIR)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py
 
-.PHONY: cts route eco finish gds clock-report clock-report-bad power-sources congestion-map check-antenna-strict
+.PHONY: cts route eco antenna finish gds clock-report clock-report-bad power-sources congestion-map check-antenna-strict
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(OPENROAD_RUN) $(DESIGN_DIR)/clock.tcl)
@@ -35,7 +36,11 @@ route: cts
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),$(OPENROAD_RUN) $(DESIGN_DIR)/eco.tcl)
 
-finish: eco
+# Repair antennas once more with the SRAM inputs' own metal counted
+antenna: eco
+	$(call run_stage,antenna,$(ANTENNA_INPUTS),$(OPENROAD_RUN) $(DESIGN_DIR)/antenna.tcl)
+
+finish: antenna
 	$(call run_stage,finish,$(FINISH_INPUTS),$(OPENROAD_RUN) $(DESIGN_DIR)/finish.tcl && $(STREAM_TECH) && $(STREAM))
 
 gds: finish
@@ -48,16 +53,16 @@ check-antenna-strict: gds
 	    --threads $(NUM_THREADS) --timeout 10800
 
 # Measure skew and insertion delay per tree in every mode at both corners
-CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --odb $(BUILD_DIR)/eco/$(DESIGN).odb \
+CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --odb $(BUILD_DIR)/antenna/$(DESIGN).odb \
     --work $(BUILD_DIR)/clock_report --openroad $(OPENROAD) --threads $(NUM_THREADS) \
     --mode hd=constraints/$(DESIGN)_hd.sdc --mode sd=constraints/$(DESIGN)_sd.sdc \
     --mode shift=constraints/$(DESIGN)_shift.sdc
 
-clock-report: eco
+clock-report: antenna
 	$(CLOCK_REPORT)
 
 # Show that the clock report fails against a skew limit that no tree meets
-clock-report-bad: eco
+clock-report-bad: antenna
 	@if $(CLOCK_REPORT) --limits tests/cases/clock_limits_bad.toml; then \
 	    echo "clock-report-bad: the bad case passed"; exit 1; \
 	else \

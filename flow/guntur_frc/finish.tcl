@@ -4,7 +4,7 @@ source $::env(DESIGN_DIR)/setup.tcl
 set stage finish
 start_checks $stage
 read_libraries
-read_db [file join [stage_dir eco] $::env(DESIGN).odb]
+read_db [file join [stage_dir antenna] $::env(DESIGN).odb]
 set out [stage_dir $stage]
 
 # Write the final database, DEF and netlist
