@@ -124,6 +124,19 @@ proc set_input_models {models factor} {
     return $count
 }
 
+# The supply pins of placed cells that are on no net
+proc open_supply_pins {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr open
+            }
+        }
+    }
+    return $open
+}
+
 # Run check_antennas and return its count of nets
 proc antenna_nets {report} {
     tee -quiet -variable log [list check_antennas -report_file $report]
@@ -173,6 +186,8 @@ while {$passes < 3} {
     detailed_route -output_drc $drc_file -or_seed 1 -verbose 1
     incr passes
 }
+# Tie the supply pins of the fill that the last pass put back
+global_connect
 
 set after [antenna_nets [file join [stage_dir $stage] antenna_sram.rpt]]
 record_check $stage antennas_with_sram_metal [expr {$after == 0}] \
@@ -188,6 +203,8 @@ if {[file exists $drc_file]} {
     set markers [llength [regexp -all -inline {violation type:} [read_file $drc_file]]]
 }
 record_check $stage router_violations [expr {$markers == 0}] "$markers markers left by the detailed router"
+set open [open_supply_pins]
+record_check $stage supply_pins [expr {$open == 0}] "$open supply pins of cells on no net"
 set failed [catch {check_placement -verbose -report_file_name [file join [stage_dir $stage] placement.rpt]} message]
 record_check $stage legal_placement [expr {!$failed}] [expr {$failed ? $message : "check_placement clean"}]
 
