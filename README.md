@@ -9,36 +9,31 @@ that straddle its time. The block is one flat level, `guntur_frc`, for IHP
 SG13G2 at 144 MHz at the slow corner, signed off in the modes `hd`, `sd` and
 `shift`. It has no hierarchy, so there is no timing across levels to close.
 
-![Routed layout, release 1.8](runs/release-1.8.png)
+![Routed layout, release 1.9](runs/release-1.9.png)
 
-This design is not signed off. Release 1.8 (runs/release-1.8.rst) is the
-build of commit f06c1a0, which puts an antenna diode beside every SRAM input
-and every gate that an SRAM output drives, and the database that the
-hand-off views come from. It is the last finished layout. Its sign-off gave
-SIGNOFF FAIL with 25 items passed:
+This design is not signed off. Release 1.9 (runs/release-1.9.rst) is the
+layout of commit c554ec3 with the ECO stage run at 5331aee and the antenna
+stage and finish at ca27e07, and the database that the hand-off views come
+from. It is the last finished layout. Its sign-off gave SIGNOFF FAIL with
+27 items passed, where clocks failed only on its pending row, under which
+nothing failed; the row is removed, and the clocks item alone then passed
+33 of 33 on the same build (`signoff run --only clocks`):
 
-- Hold misses by 0.021 ns at the fast corner in every mode, on one endpoint
-  (lane 0's `running` flop). Setup (worst 0.006 ns), recovery and removal
-  pass.
-- Port register skew misses on the HD capture clock alone (0.732 ns against
-  0.5 at the slow corner, 0.580 ns at the typical corner).
-- No pin is over a slew, capacitance or fanout limit. The electrical item
-  failed only on its pending row, under which nothing failed, and the row
-  has since been removed.
-- Clocks and goals stand open in `signoff/pending`. The capture throughput is
+- Setup (worst 0.023 ns), hold (0.057 ns at the fast corner), recovery and
+  removal pass in hd, sd and shift at every corner.
+- Port register skew passes on every clock (`cap_hd_clk` 0.144 ns at the
+  slow corner).
+- No pin is over a slew, capacitance or fanout limit.
+- Goals stand open in `signoff/pending`: the capture throughput is
   284.6 Mpixel/s against 288.
-- The strict antenna check of its GDS finds one cell over the limit, a hold
-  delay cell on the input port net `m_axi_rdata[92]` at 201.2 against 200.
+- The strict antenna check of its GDS finds no item at any rule.
+- The clock report fails: every tree misses the 2.7 ns insertion target
+  (3.316 to 3.595 ns in hd at the slow corner) and the core tree misses the
+  0.6 ns skew target (0.628 ns). The capture tree's skew (0.574 ns) is over
+  release 1.4's 0.483 ns.
 
-The flow from commit e84377d changes the floorplan, the clock tree stage,
-the merged constraints and the diodes (doc/plan.rst). Its layout (commit
-c554ec3, runs/route-8.rst) has reached the end of the routing stage, where
-every clock tree meets the 0.6 ns skew target in every mode and corner and
-the merged constraints' worst setup is -0.663 ns (release 1.8's routing
-stage: -1.983 ns). It has no ECO stage, finish or sign-off yet, so no
-release is built by the flow as it stands. Release 1.4
-(commit d4986da, build of d391665, runs/release-1.4.rst) passed setup, hold
-and clocks on the RTL before release 1.5's mends.
+Release 1.4 (commit d4986da, build of d391665, runs/release-1.4.rst) passed
+setup, hold and clocks on the RTL before release 1.5's mends.
 
 RTL freeze: the RTL was frozen at commit b3bbcbd. It was changed after the
 freeze for timing in the register port (2d75da4, doc/plan.rst, Register port)
@@ -113,7 +108,8 @@ Release 1.0 (a45a2a4, runs/release-1.0.rst) had setup at -10.21 ns,
 release 1.1 (d7d2f7c, runs/release-1.1.rst) at -0.373 ns and release 1.2
 (5d56f79, runs/release-1.2.rst) at -0.387 ns and release 1.3 (539fd44,
 runs/release-1.3.rst) at -0.159 ns. The runs table is
-in runs/README.rst.
+in runs/README.rst. Release 1.9's figures are in the list at the top and in
+runs/release-1.9.rst; the table above is of release 1.8 and before.
 
 ## Open items
 
