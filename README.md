@@ -113,23 +113,10 @@ runs/release-1.9.rst; the table above is of release 1.8 and before.
 
 ## Open items
 
-- Antennas: in release 1.8 the strict antenna check finds no gate inside an
-  SRAM and no net with an SRAM pin over the limit, but one hold delay cell
-  on the input port net `m_axi_rdata[92]` at 201.2 against 200, whose net
-  has no driver inside the block and no diode. From commit e84377d the flow
-  also puts a diode beside every gate that a block input drives (274 on
-  release 1.8's routing), which has not been in a finished layout. On that
-  layout's routing stage (runs/route-8.rst) the strict check finds one SRAM
-  input over the limit instead: staging bank 0's `A_DIN[11]` at 201.6,
-  whose diode the metal below Metal3 does not join.
-- Port register skew misses on `cap_hd_clk` in release 1.8: capture front
-  end 3's lane registers come up to 0.732 ns after their tree's mean at the
-  slow corner (0.580 ns at the typical corner). They hang behind a capture
-  tree net that the router took round the staging row's east end, because
-  the row's crossing gap had no room, and the ECO stage found no net of
-  their branch in their band to move them to.
-- Every tree stays over the 2.7 ns insertion target and the 0.6 ns skew
-  target. In release 1.8 the greatest insertion is 3.436 to 4.203 ns and the
+- The routing and ECO stages' antenna loops put the fill back without
+  `global_connect` when a pass adds no diode. The antenna stage ties the
+  fill after them and checks that no supply pin is on no net.
+- Every tree stays over the 2.7 ns insertion target. In release 1.8 the greatest insertion is 3.436 to 4.203 ns and the
   skew 0.456 to 1.024 ns at the slow corner in `hd`, against release 1.4's
   3.65 to 3.92 ns and 0.48 to 0.81 ns; only the output tree is within
   release 1.4's figures. The core tree's latency balancer adds about 1 ns of
@@ -146,23 +133,12 @@ runs/release-1.9.rst; the table above is of release 1.8 and before.
   tree's skew is 0.599 ns or less in every mode and corner, and the
   greatest insertion 3.363 to 3.594 ns in `hd` at the slow corner, within
   release 1.4's figures but for the capture tree's skew (0.574 against
-  0.483 ns). Its ECO stage, which moves and pads clock loads, has not run
-  to its end, and no finished layout has these changes yet.
-- The ECO stage's own measure, on the merged constraints, reads recovery
-  from `hresetn` into 17 register block flops (`reg_core_stat`,
-  `reg_core_cfg`) at up to -0.231 ns and one `hresetn` path into an
-  `hrdata` flop at -0.146 ns in release 1.8, where the sign-off's modes pass
-  recovery (worst 0.325 ns) and setup. The two measures were not
-  reconciled.
-- Hold at the fast corner misses by 0.021 ns in release 1.8 on lane 0's
-  `running` flop, whose capture clock passes the far-sink buffer
-  `clkbuf_far_1`. Release 1.8's ECO stage routed the output tree's trunk,
-  then under a non-default rule, again in every round, which moves hold on
-  that tree by up to 0.18 ns, and its second round pads only endpoints
-  within 0.05 ns of a miss. From commit e84377d no clock net has a
-  non-default rule, and the merged constraints give every data input the
-  tester's early arrival, so that each hold repair sees the inputs in
-  `shift`. No finished layout has these changes yet.
+  0.483 ns). Release 1.9 is that layout finished.
+- In release 1.9 the core tree's skew is 0.628 ns (hd, slow): its latest
+  sinks sit behind the ECO stage's far-sink buffer `clkbuf_far_9`
+  (`slot_data[183]` at 3.417 ns), its earliest are the `u_core_stat_crossing`
+  hold flops (2.789 ns). The capture tree's skew is 0.574 ns, over release
+  1.4's 0.483 ns. Every tree's greatest insertion is 3.316 to 3.595 ns.
 - Asserting a domain reset cuts the selected clock's high phase at the
   glitch-free mux (doc/design_review.rst, MUX-1). No check covers it.
 - Moving the register domain into the west corridor met placement timing
