@@ -3,7 +3,8 @@
 CTS_INPUTS := $(BUILD_DIR)/place/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/scan.tcl $(DESIGN_DIR)/clock.tcl $(DESIGN_DIR)/repair.tcl $(DESIGN_DIR)/clock_detours.tcl
 ROUTE_INPUTS := $(BUILD_DIR)/cts/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/route.tcl $(DESIGN_DIR)/repair.tcl $(DESIGN_DIR)/unloaded.tcl $(DESIGN_DIR)/macro_diodes.tcl
 ECO_INPUTS := $(BUILD_DIR)/route/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/eco.tcl $(DESIGN_DIR)/repair.tcl $(DESIGN_DIR)/unloaded.tcl $(DESIGN_DIR)/surplus_hold.tcl $(DESIGN_DIR)/weak_drivers.tcl $(DESIGN_DIR)/clock_detours.tcl $(DESIGN_DIR)/macro_diodes.tcl
-ANTENNA_INPUTS := $(BUILD_DIR)/eco/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/antenna.tcl $(DESIGN_DIR)/macro_diodes.tcl
+SKEW_INPUTS := $(BUILD_DIR)/eco/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/skew.tcl $(DESIGN_DIR)/clock_skew.tcl $(DESIGN_DIR)/clock_detours.tcl $(DESIGN_DIR)/eco.tcl
+ANTENNA_INPUTS := $(BUILD_DIR)/skew/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/antenna.tcl $(DESIGN_DIR)/macro_diodes.tcl
 FINISH_INPUTS := $(BUILD_DIR)/antenna/stamp $(SETUP_INPUTS) $(DESIGN_DIR)/finish.tcl
 
 FINISH_DIR := $(BUILD_DIR)/finish
@@ -24,7 +25,7 @@ STREAM = klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINISH_DIR)/$(DESIGN
     -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file="" -rd out_file=$(GDS_FILE) \
     -rd tech_file=$(FINISH_DIR)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py
 
-.PHONY: cts route eco antenna finish gds clock-report clock-report-bad power-sources congestion-map check-antenna-strict
+.PHONY: cts route eco skew antenna finish gds clock-report clock-report-bad power-sources congestion-map check-antenna-strict
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(OPENROAD_RUN) $(DESIGN_DIR)/clock.tcl)
@@ -36,8 +37,12 @@ route: cts
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),$(OPENROAD_RUN) $(DESIGN_DIR)/eco.tcl)
 
+# Pad the clock trees' early branches on the routed database
+skew: eco
+	$(call run_stage,skew,$(SKEW_INPUTS),$(OPENROAD_RUN) $(DESIGN_DIR)/skew.tcl)
+
 # Repair antennas once more with the SRAM inputs' own metal counted
-antenna: eco
+antenna: skew
 	$(call run_stage,antenna,$(ANTENNA_INPUTS),$(OPENROAD_RUN) $(DESIGN_DIR)/antenna.tcl)
 
 finish: antenna

@@ -18,7 +18,7 @@ source $::env(DESIGN_DIR)/macro_diodes.tcl
 set stage antenna
 start_checks $stage
 read_libraries
-read_db [file join [stage_dir eco] $::env(DESIGN).odb]
+read_db [file join [stage_dir skew] $::env(DESIGN).odb]
 set block [ord::get_db_block]
 set antenna_margin 4.0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
