@@ -753,8 +753,30 @@ each net over a slew or capacitance limit at the slow corner, gets an
 ``sg13g2_buf_8`` beside it for its whole net. It is then routed, extracted and
 measured like the first.
 
+The skew stage (``flow/guntur_frc/skew.tcl``) pads each clock tree's early
+branches on the ECO stage's database, measured on that stage's extraction
+with the merged constraints at the slow corner
+(``flow/guntur_frc/clock_skew.tcl``). The trees are balanced on placement
+estimates, and on release 1.9's extraction the capture tree's registers
+behind the delay chain of ``clk_cap`` came 0.57 ns before its latest SRAM
+clock pin, and the core tree's ``u_core_stat_crossing`` hold flops 0.63 ns
+before its latest register. In each tree the goal is 0.4 ns before the
+latest register, which leaves room under the requirements' 0.6 ns for the
+difference between the estimates and the routed wires. From the tree's top
+down, a clock net whose registers all stay 0.12 ns or more under the ceiling
+(0.02 ns under the latest register) gets buffers of its driver's type at its
+driver, one at a time, until its earliest register reaches the goal. A pad
+that takes a register of the net past the ceiling, or the design's worst
+setup slack under 0.02 ns, is taken out again. What stays early is worked in
+the branches below, and the early registers on a leaf get an ``sg13g2_buf_4``
+beside them. The hold misses that the pads leave get delay cells at their
+load pins, chosen as in the ECO stage. The new cells are legalized with the
+rest held, the changed nets are routed globally from scratch and in detail,
+and the stage measures itself on a new extraction. It repairs no antenna;
+the antenna stage checks every net after it.
+
 The antenna stage (``flow/guntur_frc/antenna.tcl``) repairs antennas once more
-on the ECO stage's database, with the metal inside each SRAM behind its input
+on the skew stage's database, with the metal inside each SRAM behind its input
 counted. ``check_antennas`` leaves that metal out, while the SRAM LEF states
 it as the pin's ``ANTENNAMAXAREACAR`` (3 to 82 on these SRAMs' inputs) and the
 kit's rule sums it with the route's. For the stage's check and repair, each

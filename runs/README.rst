@@ -333,3 +333,21 @@ table.
      - 0
      - router 0
      - 3077.28 x 1546.02 um
+   * - :doc:`release-1.9` (release 1.9)
+     - c554ec3 through routing (runs/route-8.rst), ECO stage at 5331aee, antenna stage and finish at ca27e07 (8 threads)
+     - GDS, full sign-off (SIGNOFF FAIL on the clocks pending row alone, goals open), own checks and views; strict antenna check of the GDS
+     - 0.023 (hd, routed, sign-off)
+     - 0 (sign-off)
+     - 0.057 ns (fast, every mode)
+     - 0
+     - 0 (without the kit's extra rules)
+     - 3077.28 x 1546.02 um
+   * - :doc:`release-1.10` (release 1.10)
+     - c554ec3 through routing (runs/route-8.rst), ECO stage at 5331aee, skew and antenna stages and finish at 3e1af62 (8 threads)
+     - GDS, full sign-off (SIGNOFF OPEN, only goals open), own checks and views; strict antenna check of the GDS
+     - 0.026 (hd, routed, sign-off)
+     - 0 (sign-off)
+     - 0.049 ns (fast, every mode)
+     - 0
+     - 0 (without the kit's extra rules)
+     - 3077.28 x 1546.02 um

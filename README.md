@@ -9,28 +9,27 @@ that straddle its time. The block is one flat level, `guntur_frc`, for IHP
 SG13G2 at 144 MHz at the slow corner, signed off in the modes `hd`, `sd` and
 `shift`. It has no hierarchy, so there is no timing across levels to close.
 
-![Routed layout, release 1.9](runs/release-1.9.png)
+![Routed layout, release 1.10](runs/release-1.10.png)
 
-This design is not signed off. Release 1.9 (runs/release-1.9.rst) is the
-layout of commit c554ec3 with the ECO stage run at 5331aee and the antenna
-stage and finish at ca27e07, and the database that the hand-off views come
-from. It is the last finished layout. Its sign-off gave SIGNOFF FAIL with
-27 items passed, where clocks failed only on its pending row, under which
-nothing failed; the row is removed, and the clocks item alone then passed
-33 of 33 on the same build (`signoff run --only clocks`):
+This design is not signed off: the sign-off of release 1.10 gave SIGNOFF
+OPEN with 28 items passed, where only the goals stand open (the capture
+throughput is 284.6 Mpixel/s against 288, `signoff/pending`). Release 1.10
+(runs/release-1.10.rst) is the layout of commit c554ec3 with the ECO stage
+run at 5331aee and the skew stage, the antenna stage and the finish at
+3e1af62, and the database that the hand-off views come from. It is the last
+finished layout.
 
-- Setup (worst 0.023 ns), hold (0.057 ns at the fast corner), recovery and
+- Setup (worst 0.026 ns), hold (0.049 ns at the fast corner), recovery and
   removal pass in hd, sd and shift at every corner.
-- Port register skew passes on every clock (`cap_hd_clk` 0.144 ns at the
-  slow corner).
+- Port register skew passes on every clock (`cap_hd_clk` 0.168 ns at the
+  slow corner, `test_clk` 1.020 ns in shift against 1.2).
 - No pin is over a slew, capacitance or fanout limit.
-- Goals stand open in `signoff/pending`: the capture throughput is
-  284.6 Mpixel/s against 288.
 - The strict antenna check of its GDS finds no item at any rule.
-- The clock report fails: every tree misses the 2.7 ns insertion target
-  (3.316 to 3.595 ns in hd at the slow corner) and the core tree misses the
-  0.6 ns skew target (0.628 ns). The capture tree's skew (0.574 ns) is over
-  release 1.4's 0.483 ns.
+- The clock report fails only on insertion: every tree misses the 2.7 ns
+  target (3.316 to 3.598 ns in hd at the slow corner). Every tree's skew
+  meets 0.6 ns in every mode and corner (0.354 to 0.404 ns at the slow
+  corner, 0.229 to 0.299 ns at the fast), and each tree's skew and
+  greatest insertion are under release 1.4's figures (runs/release-1.4.rst).
 
 Release 1.4 (commit d4986da, build of d391665, runs/release-1.4.rst) passed
 setup, hold and clocks on the RTL before release 1.5's mends.
@@ -108,8 +107,9 @@ Release 1.0 (a45a2a4, runs/release-1.0.rst) had setup at -10.21 ns,
 release 1.1 (d7d2f7c, runs/release-1.1.rst) at -0.373 ns and release 1.2
 (5d56f79, runs/release-1.2.rst) at -0.387 ns and release 1.3 (539fd44,
 runs/release-1.3.rst) at -0.159 ns. The runs table is
-in runs/README.rst. Release 1.9's figures are in the list at the top and in
-runs/release-1.9.rst; the table above is of release 1.8 and before.
+in runs/README.rst. Release 1.10's figures are in the list at the top and in
+runs/release-1.10.rst, release 1.9's in runs/release-1.9.rst; the table
+above is of release 1.8 and before.
 
 ## Open items
 
@@ -133,12 +133,16 @@ runs/release-1.9.rst; the table above is of release 1.8 and before.
   tree's skew is 0.599 ns or less in every mode and corner, and the
   greatest insertion 3.363 to 3.594 ns in `hd` at the slow corner, within
   release 1.4's figures but for the capture tree's skew (0.574 against
-  0.483 ns). Release 1.9 is that layout finished.
-- In release 1.9 the core tree's skew is 0.628 ns (hd, slow): its latest
-  sinks sit behind the ECO stage's far-sink buffer `clkbuf_far_9`
-  (`slot_data[183]` at 3.417 ns), its earliest are the `u_core_stat_crossing`
-  hold flops (2.789 ns). The capture tree's skew is 0.574 ns, over release
-  1.4's 0.483 ns. Every tree's greatest insertion is 3.316 to 3.595 ns.
+  0.483 ns). Release 1.9 is that layout finished, and release 1.10 is
+  release 1.9 with the skew stage below.
+- Release 1.10's skew stage pads the trees' early branches
+  (`flow/guntur_frc/skew.tcl`, doc/plan.rst): skew 0.354 to 0.404 ns in hd
+  at the slow corner, against release 1.9's 0.508 to 0.628 ns. The pads
+  delay the trees' early registers, while the glitch-free muxes' input-0
+  flops stay early in shift, so `test_clk` port register skew rose from
+  0.910 to 1.020 ns (limit 1.2). The stage repeats the ECO stage's removal
+  of changed nets' wires and its routing layer settings, since moving them
+  out of `eco.tcl` would change that stage's inputs and run it again.
 - Asserting a domain reset cuts the selected clock's high phase at the
   glitch-free mux (doc/design_review.rst, MUX-1). No check covers it.
 - Moving the register domain into the west corridor met placement timing
@@ -277,12 +281,17 @@ minutes beside the views, the own checks and that run. In release 1.8, on a
 new machine from an empty folder at 14 threads, the floorplan to the clock
 tree stage took 47 minutes, the routing stage 143, the ECO stage 138 in two
 rounds and the finish stage 2, and the sign-off 46 minutes beside the own
-checks and the views. The stages are `make synth
-floorplan pdn place cts route eco finish gds`, each kept in `build/` and
+checks and the views. In release 1.10 the skew stage took 39 minutes, the antenna stage 25 and the
+sign-off 78 beside the own checks, the views and a CI rehearsal. The stages
+are `make synth floorplan pdn place cts route eco skew antenna finish gds`,
+each kept in `build/` and
 rerun only when its inputs change. The ECO stage (`flow/guntur_frc/eco.tcl`)
 repairs slew, capacitance, fanout, setup and hold on the routed database's
-own extraction, routes the changed nets again, and is what the finish stage
-reads (runs/eco-1.rst). `make signoff RECORD=1` also writes the sign-off's
+own extraction and routes the changed nets again (runs/eco-1.rst). The skew
+stage (`flow/guntur_frc/skew.tcl`) pads the clock trees' early branches on
+its database, and the antenna stage repairs antennas once more with the
+SRAM inputs' own metal counted; the finish stage reads the antenna stage's
+database. `make signoff RECORD=1` also writes the sign-off's
 figures to `runs/signoff.csv`. `make congestion-map` draws the
 global route's use of each gcell.
 
