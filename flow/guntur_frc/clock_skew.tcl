@@ -5,11 +5,12 @@
 # of release 1.9 (hd, slow corner) the capture tree's registers behind the delay chain of clk_cap, among them the
 # u_cap_cfg_crossing flops, came at 3.02 ns against 3.60 ns at capture queue 0's SRAM clock pin (skew 0.574 ns), and the
 # core tree's u_core_stat_crossing hold flops at 2.79 ns against 3.42 ns (skew 0.628 ns).
-# The procedures below bring such branches later. In each tree, the highest clock net whose registers can all be delayed
-# until the earliest reaches the tree's goal, while its latest stays a margin under the tree's latest register, gets pad
-# buffers at its driver that take all its loads. Where no such net lies above a leaf, the leaf's early loads get pad
-# buffers beside them. Pads go in one at a time until the earliest register reaches the goal, and a pad that takes the
-# latest past the ceiling is taken out again.
+# The procedures below bring such branches later, working each tree from its top down. A clock net with an early register
+# whose registers all stay at least 0.12 ns under the ceiling (a margin under the tree's latest register) gets pad
+# buffers at its driver that take all its loads, one at a time, until its earliest register reaches the tree's goal. A
+# pad that takes one of its registers past the ceiling, or the design's worst setup slack under a floor, is taken out
+# again. What stays early is worked in the branches below the net, and the early registers on the net itself get pad
+# buffers beside them.
 
 # The pin of the timer for a database pin
 proc skew_sta_pin {iterm} {
