@@ -74,9 +74,11 @@ Own checks
   every tree's skew and greatest insertion are under release 1.4's. The
   report fails only on insertion: every tree misses 2.7 ns at the slow
   corner (3.063 to 3.598 ns in hd and sd, 3.555 to 3.845 ns in shift).
-- Floorplan, reset paths, hresetn timing, four-state reset, mux pulse width
-  and scan shift: see the sign-off log's own-checks section; each bad case
-  is rejected.
+- Floorplan (53.3%), reset paths, hresetn timing, four-state reset, mux
+  pulse width (slow 6.624 and 3.247 ns, fast 6.684 and 3.317 ns, limits
+  6.061 and 3.030 ns) and scan shift pass; each bad case is rejected. The
+  clock report is the only own check that fails, on insertion alone, so
+  ``make signoff`` exits with an error.
 - Views: 8 of 8 pass and every bad view is rejected.
 
 Skew stage
